@@ -1,0 +1,212 @@
+Frangipani-DLC interface
+========================
+
+This is what is seen at the ports and registers of ``dlc``, in enough detail to
+verify the block from. Times are in ``clk`` cycles unless stated. A cycle is
+named by the rising edge of ``clk`` that ends it, and a transfer on a
+valid/ready pair happens at an edge where both are high.
+
+Ports
+-----
+
+Every port is registered at the block edge: one flop between a pin and any
+logic. The valid/ready pairs use a skid register, so that the ready path is one
+gate level. ``scan_en`` and ``test_mode`` are buffered only.
+
+=====================  ===  =====  ======  ========================================================
+port                   dir  width  clock   description
+=====================  ===  =====  ======  ========================================================
+clk                    in   1              core clock, 1105.92 MHz
+rst_n                  in   1      clk     core reset, active low, synchronous
+cfg_phase              out  1      clk     high in each cycle that begins with a ``clk_cfg`` edge
+s_axis_tvalid          in   1      clk     ingress beat valid
+s_axis_tready          out  1      clk     ingress beat accepted
+s_axis_tdata           in   128    clk     beat data, byte b in bits [8b+7:8b]
+s_axis_tkeep           in   16     clk     byte b present; all ones but on a last beat
+s_axis_tuser           in   1      clk     first beat of a section (its header)
+s_axis_tlast           in   1      clk     last beat of a section
+eg_valid               out  1      clk     egress sample valid
+eg_ready               in   1      clk     framer takes the sample
+eg_data                out  32     clk     I in [31:16], Q in [15:0]
+eg_axc                 out  1      clk     antenna-carrier of the sample
+eg_first               out  1      clk     first sample of a symbol (AxC 0, first prefix sample)
+sym_strobe             in   1      clk     symbol strobe from the timing unit, one cycle
+sym_number             in   8      clk     number of the symbol that starts filling
+s_axil_aresetn         in   1      clk_cfg AXI4-Lite reset, active low, synchronous
+s_axil_awvalid         in   1      clk_cfg write address valid
+s_axil_awready         out  1      clk_cfg
+s_axil_awaddr          in   12     clk_cfg byte address, bits [1:0] ignored
+s_axil_wvalid          in   1      clk_cfg
+s_axil_wready          out  1      clk_cfg
+s_axil_wdata           in   32     clk_cfg
+s_axil_wstrb           in   4      clk_cfg byte enables
+s_axil_bvalid          out  1      clk_cfg
+s_axil_bready          in   1      clk_cfg
+s_axil_bresp           out  2      clk_cfg OKAY (0) always
+s_axil_arvalid         in   1      clk_cfg
+s_axil_arready         out  1      clk_cfg
+s_axil_araddr          in   12     clk_cfg
+s_axil_rvalid          out  1      clk_cfg
+s_axil_rready          in   1      clk_cfg
+s_axil_rdata           out  32     clk_cfg
+s_axil_rresp           out  2      clk_cfg OKAY (0) always
+scan_en                in   1      clk     scan shift enable
+test_mode              in   1      clk     test mode, opens every clock gate
+scan_in                in   16     clk     scan chain inputs
+scan_out               out  16     clk     scan chain outputs (low in the RTL)
+=====================  ===  =====  ======  ========================================================
+
+The AXI4-Lite master runs on ``clk_cfg``, which it can rebuild from ``clk`` and
+``cfg_phase``.
+
+Sections
+--------
+
+One packet on ``s_axis`` is one section. Its first beat, marked by
+``s_axis_tuser``, is the header:
+
+=======  =====================================================================
+byte     field
+=======  =====================================================================
+0        symbol number, in the numbering of ``sym_number``
+1        bit 0: AxC; bits 7:1 ignored
+2        first PRB, 0 to 127
+3        ignored
+4        PRB count, 1 to 128
+5        compression header: bits 7:4 IQ width (9), bits 3:0 method (1, block
+         floating point)
+6-15     ignored
+=======  =====================================================================
+
+The PRBs follow from the second beat on, packed byte by byte, 28 bytes each.
+Byte 0 of a PRB holds the exponent in bits 3:0 (bits 7:4 ignored). Bytes 1 to
+27 hold the 24 mantissas of 9 bits (I0, Q0, I1, Q1, .., I11, Q11) as one
+bit string, most significant bit first: the first mantissa starts at bit 7 of
+byte 1. PRB j of the section (j = 0, 1, ..) is stored at PRB first + j.
+
+A section ends at ``s_axis_tlast``, whatever its count says. PRBs past the count
+are ignored, and a PRB cut short by ``s_axis_tlast`` is dropped. ``s_axis_tkeep``
+counts the bytes of the last beat; its set bits are contiguous from bit 0. A
+section whose count is 0, whose first PRB plus count passes 128, or whose
+compression header is not 9-bit block floating point is dropped whole and
+counted in ``MALFORMED``, before any of its PRBs is written. A beat without
+``s_axis_tuser`` outside a section is dropped.
+
+Ordering
+--------
+
+A PRB is *complete* at the edge that accepts the beat holding its last byte.
+It is classified against the state in force at that edge. A strobe takes effect
+at the edge where ``sym_strobe`` is sampled high: a PRB complete at that edge or
+later sees the new state.
+
+======================================  ========================================================
+PRB symbol, against filling symbol F    outcome
+======================================  ========================================================
+F                                       written to the filling grid, valid bit set
+F + 1 (mod 256)                         written to the staging buffer and listed
+older (F - 1 down to F - 127)           dropped, counted in ``LATE``
+F + 2 up to F + 128, or no F yet        dropped, counted in ``AHEAD``
+======================================  ========================================================
+
+Each strobe sets F to ``sym_number``, closes the filling grid, which becomes
+ready to read, and opens the other grid for symbol F. Opening clears the grid's
+valid map and moves every staged PRB of symbol F into it. Staged PRBs of another
+symbol are dropped and counted in ``LATE``. A strobe number that is not the
+previous one plus one is counted in ``SKIPS``. The first strobe after ``rst_n``
+closes nothing.
+
+Where requests meet on one address or resource, the outcome is fixed:
+
+* A staged and a direct write of one PRB: the move is done before any direct
+  write to the opened grid, so the later arrival wins. Two arrivals of one PRB
+  into the same place: the later wins.
+* The staging move against ingress: ``s_axis_tready`` is low while the move
+  runs, and a PRB already inside the ingress waits for it.
+* A strobe against a section in flight: each PRB is classified on its own
+  completion edge, so a section of the filling symbol that is cut by the strobe
+  loses the PRBs that complete at or after the strobe's edge (``LATE``).
+* A grid still being read when it must reopen: ``s_axis_tready`` is low until
+  the read ends, and the event is counted in ``HOLDOFFS``.
+* A register write against a commit at a strobe: see Commit below.
+
+Egress
+------
+
+For a symbol of N points with prefix Ncp, the egress sends N + Ncp samples per
+AxC, interleaved AxC 0, AxC 1: the prefix x[N-Ncp] .. x[N-1], then x[0] .. x[N-1].
+Samples x[0] .. x[N-Ncp-1] come from the transform, and x[N-Ncp] .. x[N-1] are
+replayed from the prefix buffer. ``eg_first`` is high on the first
+sample. The values follow the arithmetic in the specification.
+
+A symbol's first sample is offered no earlier than ``RELEASE`` cycles after the
+strobe that closed its grid. If it is not there by then it is offered as soon as
+it is, and ``UNDERRUNS`` counts the event.
+
+Registers
+---------
+
+All registers are 32 bits wide at word addresses. Reads of unlisted addresses
+return 0 and writes to them are ignored. The configuration registers are a
+register bank on ``clk_cfg``. They take effect through a commit, which loads
+the active bank on ``clk``. Counters are on ``clk``, wrap at 2\ :sup:`32`, and
+are cleared by ``rst_n`` only.
+
+======  ===============  ====  ============  =====================================================
+addr    name             type  reset         fields
+======  ===============  ====  ============  =====================================================
+0x000   ID               RO    0x444C4301    block identifier and version
+0x004   COMMIT           RW    0             bit 0: write 1 to request a commit; reads 1 while
+                                             it is pending
+0x010   SIZE             RW    11            bits 3:0: log2 N, 7 to 11
+0x014   PREFIX           RW    144           bits 8:0: Ncp, 0 to 256, less than N
+0x018   SCALING          RW    0x7FF         bits 10:0: stage s scales by one half if bit s-1
+0x01C   RELEASE          RW    see below     bits 16:0: release delay in cycles
+0x020   BAND0            RW    0x0005846A    bits 7:0 nprb (0 to 128), bits 18:8 k0, bit 24
+                                             dc_gap, for AxC 0
+0x024   BAND1            RW    0x0005846A    the same for AxC 1
+0x028   PHASE_STEP0      RW    0             bits 15:0: phase step of AxC 0, 2 pi / 65536
+0x02C   PHASE_STEP1      RW    0             bits 15:0: phase step of AxC 1
+0x040   LATE             RO    0             PRBs dropped as late
+0x044   AHEAD            RO    0             PRBs dropped as too far ahead or before a strobe
+0x048   MALFORMED        RO    0             sections dropped as malformed
+0x04C   SKIPS            RO    0             strobes whose number was not the previous plus one
+0x050   HOLDOFFS         RO    0             grid reopenings delayed by a read
+0x054   UNDERRUNS        RO    0             symbols offered after their release time
+0x058   READ_PUSHES      RO    0             pushes taken by the last completed grid read
+0x05C   SYMBOLS          RO    0             symbols sent
+======  ===============  ====  ============  =====================================================
+
+Values outside a field's range are taken as written; the block's behaviour with
+them is not specified. The band reset (nprb 106, k0 1412, dc_gap 0) centres a
+40 MHz NR carrier at 30 kHz in 2048 points.
+
+Commit
+~~~~~~
+
+Writing 1 to ``COMMIT`` bit 0 makes a commit pending. At the next strobe that
+closes a grid, the active bank is loaded from the register bank, and the
+control word of the symbol closed by that strobe is built from the new values.
+The pending bit then clears. A register write that completes on the ``clk_cfg``
+edge that coincides with the strobe's edge is not in that load. A commit
+written during ``rst_n`` waits for the load that follows the reset.
+
+Resets
+------
+
+=====================  =====================================================================
+reset                  effect
+=====================  =====================================================================
+rst_n                  clears the datapath, the ordering state, the counters and the active
+                       bank; ``s_axis_tready`` and ``eg_valid`` are low from the first cycle
+                       of reset to the first cycle after it. The register bank keeps its
+                       contents, and the active bank is loaded from it in the first cycle
+                       after the reset. After the reset the ingress drops beats until one
+                       with ``s_axis_tuser``.
+s_axil_aresetn         clears the AXI4-Lite slave and the register bank, and a pending
+                       commit. No AXI4-Lite channel accepts a transfer during it. The
+                       datapath runs on with the active bank.
+=====================  =====================================================================
+
+An access in the first cycle after either reset ends is accepted and behaves as
+from the reset state.

@@ -1,0 +1,412 @@
+Frangipani-DLC specification
+============================
+
+Frangipani-DLC converts the downlink U-plane of two antenna-carriers (AxC) from
+O-RAN split 7.2 to CPRI time-domain samples. Each AxC has up to 2048 points at
+up to 61.44 Msps. Sections arrive compressed on a 128-bit AXI4-Stream and are
+sorted into a grid per symbol. The grid is read back in bit-reversed order,
+expanded, rotated, transformed by a streaming inverse FFT, given its cyclic
+prefix and sent to the CPRI framer as 32-bit samples.
+
+The block is one flat hard macro, ``dlc``, on ASAP7 at 1105.92 MHz, with about
+52,000 placed cells and ten SRAM macros. It sits in a 3:1 strip between the
+fronthaul packet engine (north) and the CPRI framers (south). The ports, the
+section format, the register map and the behaviour at the ports are given in
+the interface description (``doc/interface.rst``). This document covers what
+lies behind them.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   s_axis --> ingress --> order --+--> grid0 --+
+                            |     +--> grid1 --+--> read/expand --> rotate --> IFFT --> egress --> eg_*
+                            +--> staging, list                                           |
+   sym_strobe --> control ----------------- control word -------------------------------+
+   s_axil --> regs (clk_cfg) --> active bank (clk)
+
+A symbol of N points is read as index i = 0 .. N-1, with bin k = bitrev(i),
+first for AxC 0 and then for AxC 1, one subcarrier per enabled cycle. Both AxC
+therefore travel interleaved through the whole datapath, and a symbol of both
+AxC takes 2N enabled cycles.
+
+Units
+-----
+
+==============  =========================================================================
+unit            job
+==============  =========================================================================
+dlc_clock       divider, ``clk_cfg`` clock gate, ``cfg_phase``, reset input registers
+dlc_regs        AXI4-Lite slave on ``clk_cfg``, register bank, commit request, read-back
+dlc_control     strobe input, filling symbol, commit, active bank, control word, release
+dlc_ingress     header parse, two-register barrel shifter, PRB extraction, classification
+dlc_order       staging buffer and list, grid write arbitration, move, PRB valid maps
+dlc_grid        the two grids, bit-reversed read, band mapping, expansion
+dlc_rotate      phase per subcarrier, twiddle table, streamed complex multiply
+dlc_ifft        eleven single-delay-feedback stages, twiddle multipliers, control queue
+dlc_egress      prefix buffer, prefix insertion and replay, egress FIFO, output register
+dlc_enable      flag registers of the datapath enable, one set per zone, and their gates
+==============  =========================================================================
+
+The wrappers ``dlc_ram_256x256``, ``dlc_ram_256x128``, ``dlc_ram_256x64``,
+``dlc_ram_128x64``, ``dlc_rf_64x64`` and ``dlc_clock_gate`` hold every macro and
+clock-gate cell. The project writes its own simulation model of each macro type
+(``macros/``), with the kit's read timing and a plain write, because the kit's
+models OR new data into the word, the 128x64 model is an empty stub and the
+register file model has the wrong ports.
+
+Clocks and resets
+-----------------
+
+=========  =======  =====================================  =====================================
+clock      period   source                                 serves
+=========  =======  =====================================  =====================================
+clk        904 ps   port ``clk``                           everything except the AXI4-Lite slave
+clk_cfg    1808 ps  clock gate in ``dlc_clock``, enabled   AXI4-Lite slave and register bank
+                    every second cycle by a toggle register
+=========  =======  =====================================  =====================================
+
+``clk_cfg`` is synchronous to ``clk`` and is defined as a generated clock on the
+clock gate's output pin. Paths between the two clocks are ordinary single-cycle
+paths with no synchronizer and no exception. ``cfg_phase`` is the registered
+divider state, high in each ``clk`` cycle that begins with a ``clk_cfg`` rising
+edge.
+
+Both resets are active low and synchronous, since no ASAP7 scan flop has an
+asynchronous reset. Each is registered once at the block edge in ``dlc_clock``,
+``rst_n`` on ``clk`` and ``s_axil_aresetn`` on ``clk_cfg``.
+
+* ``rst_n`` resets the datapath, the ordering state, the counters and the
+  active control bank. The active bank is loaded from the register bank in the
+  first cycle after ``rst_n`` ends.
+* ``s_axil_aresetn`` resets the AXI4-Lite slave and the register bank, and
+  clears a pending commit. The datapath runs on with the active bank.
+* While a domain's reset is asserted every clock-gate enable in that domain is
+  forced on, so that the synchronous reset reaches registers behind a closed
+  gate. SRAM chip enables are low during reset.
+
+Modes
+-----
+
+=======  ===================================================================
+mode     description
+=======  ===================================================================
+func     ``clk`` at 904 ps, ``clk_cfg`` at 1808 ps, ``scan_en`` and
+         ``test_mode`` at 0
+shift    every flop on ``clk`` at 5.0 ns, ``scan_en`` = 1, ``test_mode`` = 1;
+         every clock gate is open, so ``clk_cfg`` equals ``clk``
+=======  ===================================================================
+
+``scan_en`` and ``test_mode`` are buffered only, never registered, because a
+scanned flop on either would corrupt the shift. The 16 scan chains are stitched
+by location after the first global placement and have about 690 flops each.
+
+Datapath stream
+---------------
+
+Every unit from the grid read to the egress input moves in lockstep. A cycle in
+which the datapath enable is high is a *push*. On a push every datapath
+register takes its next value, and a sample enters the read unit. Between units
+the stream carries, per push:
+
+=================  =========================================================
+field              meaning
+=================  =========================================================
+valid              a real sample; low for an empty sample
+first              first sample of a symbol (AxC 0, i = 0)
+axc                antenna-carrier of the sample
+data[31:0]         I in [31:16], Q in [15:0], two's complement
+control            the symbol's control word, meaningful with ``first``
+=================  =========================================================
+
+The pipeline moves only when it is pushed. The read unit therefore pushes empty
+samples (no SRAM read) whenever no grid is ready to be read while any symbol is
+still inside the transform, and the egress drops them. Empty samples only ever
+fall between symbols. Every symbol drains without waiting for the next one,
+sizes can change from one symbol to the next with no flush, and at most two
+symbols are inside the transform at once.
+
+Control word
+------------
+
+``dlc_control`` builds one control word at each strobe that closes a grid, from
+the active bank. It enters the datapath with the symbol's first sample.
+
+============  =====  ==========================================================
+field         bits   meaning
+============  =====  ==========================================================
+log2_size     4      n = log2 N, 7 to 11
+prefix        9      Ncp, 0 to 256, and less than N
+scaling       11     bit s-1 set: stage s scales by one half
+phase0        16     theta of AxC 0 for this symbol, in units of 2 pi / 65536
+phase1        16     theta of AxC 1
+band0         20     AxC 0 band: nprb (8), k0 (11), dc_gap (1)
+band1         20     AxC 1 band
+============  =====  ==========================================================
+
+The phase of AxC a is 0 for the first symbol closed after ``rst_n`` and grows by
+the AxC's phase step (modulo 65536) at each later closing strobe.
+
+Inside the transform the control word travels in a queue of four entries beside
+the stages, since the delay words are full and nothing rides with the samples.
+It is released to each stage, and to the egress, a fixed number of pushes after
+its symbol's first sample entered. The latency in pushes is the same for every
+size. Each stage takes its bypass and scaling settings at that sample.
+
+Arithmetic
+----------
+
+This section is the bit-exact definition that the reference model
+(``model/dlc_model.py``) and the RTL share.
+
+Convergent rounding
+~~~~~~~~~~~~~~~~~~~
+
+``round(x, f)`` divides the integer x by 2\ :sup:`f` and rounds to the nearest
+integer, ties to the even one. All results are then taken modulo 2\ :sup:`16`
+as 16-bit two's complement (``wrap16``); the scaling settings are chosen by the
+user to avoid overflow.
+
+Expansion
+~~~~~~~~~
+
+A PRB holds a 4-bit exponent e and 24 signed 9-bit mantissas (I0, Q0, I1, Q1,
+..., I11, Q11 for resource elements 0 to 11). The exponent is clipped to 6, and
+each mantissa m becomes the 15-bit value m * 2\ :sup:`min(e,6)`, sign-extended
+to 16 bits.
+
+Band mapping
+~~~~~~~~~~~~
+
+For AxC a with band (nprb, k0, dc_gap) and bin k of an N-point symbol:
+
+1. u = (k - k0) mod N.
+2. If dc_gap is set: u = 6 nprb gives zero (the DC bin), and u > 6 nprb is
+   replaced by u - 1.
+3. If u >= 12 nprb the bin gives zero.
+4. Otherwise the PRB is p = u div 12 and the resource element r = u mod 12.
+   If the grid's valid bit for (a, p) is clear, the bin gives zero; else it
+   gives the expanded I and Q of element r of PRB p.
+
+Twiddle table
+~~~~~~~~~~~~~
+
+``W(e)`` for e = 0 .. 2047 represents exp(+j 2 pi e / 2048) as two 16-bit
+integers (c, s) in units of 2\ :sup:`-14`. For e' = 0 .. 256,
+C(e') = round-half-away(16384 cos(2 pi e' / 2048)) and S(e') likewise with sin.
+With quadrant q = e div 512 and f = e mod 512, the first-quadrant value is
+(C(f), S(f)) for f <= 256 and (S(512-f), C(512-f)) otherwise. It is then turned
+by q quarter turns, each mapping (c, s) to (-s, c).
+
+The complex product of x = (xi, xq) and W(e) is
+
+  yi = wrap16(round(xi c - xq s, 14)),  yq = wrap16(round(xi s + xq c, 14)).
+
+Every rotation in the design, trivial, constant or general, gives exactly this
+result. For e a multiple of 512 the product is exact (a swap and negation).
+
+Rotation
+~~~~~~~~
+
+Each subcarrier (AxC a, bin k) is multiplied by W(e) with
+
+  e = ((theta_a >> 5) - ((k Ncp) mod N) * 2048 / N) mod 2048.
+
+The ramp term is phi_k = -2 pi k Ncp / N, which starts the transform's output
+Ncp samples before its end, so that the prefix needs only a prefix-length
+buffer. ``theta_a >> 5`` truncates the 16-bit phase to 11 bits.
+
+Inverse FFT
+~~~~~~~~~~~
+
+The transform is radix-2\ :sup:`k` decimation in time, with bit-reversed input
+and natural-order output, as single-delay-feedback stages. Per AxC, p is the
+sample's index within the symbol (0 .. N-1). Stage s (1 .. 11) combines pairs
+2\ :sup:`s-1` samples apart, which is a delay of 2\ :sup:`s` interleaved
+samples.
+
+Stages are grouped. With ``TWIDDLE_MULTIPLIERS`` = T the group sizes are:
+
+===  ==================
+T    groups (stages)
+===  ==================
+2    4, 4, 3
+3    3, 3, 3, 2
+4    3, 2, 2, 2, 2
+5    2, 2, 2, 2, 2, 1
+===  ==================
+
+A general twiddle multiplier stands ahead of every group but the first. For a
+group that starts after stage s0 (M = 2\ :sup:`s0`) and holds k stages, of
+which k' = min(k, n - s0) are active for the symbol (B = 2\ :sup:`s0+k'`), a
+sample at index p is multiplied by W(e) with
+
+  r = p mod B,  q = bitrev_k'(r div M),  j = r mod M,  e = (q j 2048 / B) mod 2048.
+
+If k' <= 0 the multiplier passes the sample unchanged.
+
+Inside a group, stage s = s0 + t (t = 1 .. k) is a radix-2 butterfly stage.
+For an active stage (s <= n) at index p with h = 2\ :sup:`s-1`:
+
+* the top input is the sample of index p - h when p mod 2h >= h, held in the
+  delay;
+* the bottom input x is first multiplied by W(u 2048 / 2\ :sup:`t`) with
+  u = (p div M) mod 2\ :sup:`t-1` (trivial for t <= 2, the W8 constant for
+  t = 3, the W16 constant for t = 4);
+* the outputs are top + x at index p - h and top - x at index p, each halved by
+  ``round(., 1)`` when the stage's scaling bit is set, and ``wrap16`` in any
+  case.
+
+A stage with s > n passes every sample through its own delay unchanged, so the
+latency is the same for every size. The output for AxC a is the natural-order
+sequence y[0] .. y[N-1], which is x[N-Ncp], .., x[N-1], x[0], .. x[N-Ncp-1] of
+the symbol because of the ramp.
+
+Single-delay-feedback stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage s with delay D = 2\ :sup:`s` works on the push index t, counted from the
+symbol's first sample at the stage input. With the stage's phase bit b = bit s
+of t:
+
+* b = 0, or the stage bypassed, or an empty sample: the output is the delay's
+  oldest sample, and the input enters the delay;
+* b = 1: the output is the butterfly's sum, and the difference enters the
+  delay.
+
+Its latency is D pushes. Stages 1 to 6 keep their delays in flops. Stages 7 to
+11 keep them in memories (``u_delay7`` .. ``u_delay11``) of 2, 2, 2, 4 and 8
+samples per word. A single-port delay reads one word and writes one word back in
+different pushes of each word period.
+
+Egress
+------
+
+The transform's output for one AxC starts at x[N-Ncp]. Per AxC the first Ncp
+outputs are sent as the prefix and written to the prefix buffer (both AxC of
+one index in one 64-bit word, AxC 0 in the low half), the next N-Ncp are sent,
+and then the prefix buffer is replayed as the last Ncp samples: N+Ncp samples
+per AxC, interleaved AxC 0, AxC 1. The datapath is held during the replay.
+
+Samples leave through a FIFO in flops. Its almost-full flag stops the datapath
+with four entries to spare. The FIFO's read side, the output register, the
+replay counter and the prefix reads run on their own enable, never on the
+datapath enable.
+
+Each symbol's output is released a programmable delay after the strobe that
+closed its grid (register ``RELEASE``), so that the block's latency is fixed.
+The first sample of a symbol leaves no earlier than the strobe's cycle plus the
+delay. A strobe that closes a grid starts the release timer. A strobe that
+arrives while the timer is still running releases the pending symbol at once
+and restarts the timer. A symbol that reaches the output after its release time
+is sent at once and counted as an underrun.
+
+Datapath enable
+---------------
+
+The datapath enable is low when the almost-full flag is set, during a prefix
+replay, or when there is neither a grid to read nor a symbol to drain. Each of
+these three flags is a register, duplicated once in each floorplan zone (read,
+rotation, IFFT flop stages, IFFT RAM stages, egress input) with the same
+next-state logic. Each zone's copies are combined by gates and buffers only
+onto that zone's clock-gate enables and SRAM chip enables. No register stands
+between a flag and the pins that it stops, so the enable reaches every datapath
+register and SRAM enable in the cycle after the flag is registered, with no
+multicycle exception.
+
+Memory reads under stall
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro drives unknown read data after a cycle in which its chip enable is low.
+Each memory wrapper therefore has a hold register that loads the macro output
+only on a stalled edge that directly follows a read. The consumer's capture
+register takes the hold register if it is loaded, and the macro output
+otherwise. Read data is thus used on the first push after the read, whatever
+the stall pattern, in every memory on the chain (grids, staging, delays 7 to 11,
+prefix).
+
+Memories
+--------
+
+=====================  ====================  ======================================
+instance               macro                 use
+=====================  ====================  ======================================
+u_order/u_staging      fakeram7_256x256      staging buffer, one PRB per word
+u_order/u_list         fakeram_256x64        staged-PRB list
+u_grid/u_grid0         fakeram7_256x256      grid 0 (AxC 0 in words 0-127)
+u_grid/u_grid1         fakeram7_256x256      grid 1
+u_ifft/u_delay7        fakeregfile_64x64     stage 7 delay, 128 samples
+u_ifft/u_delay8        fakeram7_128x64       stage 8 delay, 256 samples
+u_ifft/u_delay9        fakeram_256x64        stage 9 delay, 512 samples
+u_ifft/u_delay10       fakeram_256x128       stage 10 delay, 1024 samples
+u_ifft/u_delay11       fakeram7_256x256      stage 11 delay, 2048 samples
+u_egress/u_prefix      fakeram_256x64        prefix buffer, up to 256 per AxC
+=====================  ====================  ======================================
+
+Timing rules
+------------
+
+At SS, 0.63 V, 100 C, 904 ps less 27 ps of uncertainty and 5% derate leaves
+about 830 ps of logic and wire, of which a scan flop takes about 100.
+
+* An SRAM output (218 ps at SS) goes straight into its capture register.
+  Address, data and enables come from registers placed in the pin channel.
+* Multipliers take three stages. No adder wider than 20 bits shares a stage with
+  other arithmetic. The barrel shifter takes two stages. Twiddle tables are read
+  in a stage of their own.
+* Every unit's outputs are registered. Nets that cross more than one zone get a
+  register at each end.
+* The datapath enable gets one cycle from its flag registers to the clock-gate
+  enable and chip-enable pins, less the clock gates' earlier clock arrival.
+
+Unit boundaries
+---------------
+
+The top (``rtl/dlc.v``) fixes every unit's ports. What crosses between units:
+
+==========================  ============  ===================================================
+signal                      from, to      meaning
+==========================  ============  ===================================================
+reset_n, cfg_reset_n        clock, all    registered resets of ``clk`` and ``clk_cfg``
+gate_test                   clock, all    ``scan_en`` or ``test_mode``: opens every clock gate
+bank[112:0]                 regs, control register bank on ``clk_cfg``: [3:0] log2 N, [12:4]
+                                          Ncp, [23:13] scaling, [40:24] release, [60:41]
+                                          band0, [80:61] band1, [96:81] phase step 0,
+                                          [112:97] phase step 1; a band is {dc_gap, k0,
+                                          nprb}
+commit_request, commit_ack  regs, control toggles; a commit is pending while they differ
+strobe, strobe_number       control       registered ``sym_strobe`` and ``sym_number``, high
+                                          in the cycle after the edge that sampled the strobe
+filling_valid,              control       F and whether it exists, updated one edge after
+filling_symbol                            ``strobe``
+symbol_close,               control, grid one pulse for every strobe but the first after
+symbol_control[95:0]                      ``rst_n``, with the control word of the closed
+                                          symbol
+release_pulse               control,      the release time of the oldest unreleased symbol
+                            egress
+prb_*                       ingress,      one classified PRB per handshake; class 0 filling,
+                            order         1 staged, 2 late, 3 ahead; slot {AxC, PRB};
+                                          data [219:216] exponent, mantissa m in
+                                          [9m+8:9m]
+ingress_hold                order,        hold ``s_axis_tready`` low (move or hold-off)
+                            ingress
+grid_write*                 order, grid   write of one PRB word into grid 0 or 1
+valid_map0, valid_map1      order, grid   PRB valid bits of grid 0 and 1, bit {AxC, PRB}
+grid_ready,                 order, grid   a closed grid waits to be read; exactly one for
+grid_ready_index                          each ``symbol_close``, in the same order
+read_start, read_done       grid, order   the read of the ready grid began; it ended, and
+                                          the grid may be written from the next cycle
+run_next                    grid, enable  next value of the run flag: a grid to read or a
+                                          symbol to drain
+almost_full_next,           egress,       next values of the almost-full and replay flags
+replay_next                 enable
+enable_*                    enable, units the zone's datapath enable: high on a push
+read_*, rotate_*, ifft_*    datapath      the stream of the datapath; control fields are
+                                          symbol_control[55:0], [23:0] and [12:0]
+count_*                     units, regs   counters on ``clk``, read by the register bank
+==========================  ============  ===================================================
+
+The memory wrappers take a ``chip_enable`` that the user has already combined
+with its zone enable by gates only, and an ``advance`` that is the enable of
+the registers that capture the read data.
