@@ -1,0 +1,16 @@
+// Clock gate built from one ASAP7 integrated clock-gating cell.
+module dlc_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    ICGx2_ASAP7_75t_R u_cell (
+        .GCLK (gated_clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .CLK  (clk)
+    );
+
+endmodule

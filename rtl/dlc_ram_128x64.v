@@ -1,0 +1,49 @@
+// Single-port SRAM wrapper that holds read data through stalls.
+module dlc_ram_128x64 (
+    input  wire           clk,
+    input  wire           reset_n,
+    input  wire           chip_enable,
+    input  wire           write_enable,
+    input  wire [6:0]     address,
+    input  wire [63:0]    write_data,
+    input  wire           advance,
+    output wire [63:0]    read_data
+);
+
+    wire [63:0]    macro_data;
+    reg            read_pending;   // a read was issued at the last edge
+    reg            hold_valid;
+    reg  [63:0]    hold_data;
+
+    fakeram7_128x64 u_macro (
+        .clk     (clk),
+        .ce_in   (chip_enable),
+        .we_in   (write_enable),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (macro_data)
+    );
+
+    // HOLD CONTROL
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            read_pending <= 1'b0;
+            hold_valid <= 1'b0;
+        end else begin
+            read_pending <= chip_enable & ~write_enable;
+            if (advance)
+                hold_valid <= 1'b0;
+            else if (read_pending)
+                hold_valid <= 1'b1;
+        end
+    end
+
+    // HOLD DATA
+    always @(posedge clk) begin
+        if (!advance && read_pending)
+            hold_data <= macro_data;
+    end
+
+    assign read_data = hold_valid ? hold_data : macro_data;
+
+endmodule

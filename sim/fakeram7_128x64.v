@@ -1,0 +1,29 @@
+// Simulation model of the fakeram7_128x64 single-port SRAM macro.
+module fakeram7_128x64 (
+    input  wire           clk,
+    input  wire           ce_in,
+    input  wire           we_in,
+    input  wire [6:0]     addr_in,
+    input  wire [63:0]    wd_in,
+    output reg  [63:0]    rd_out
+);
+
+    reg [63:0] memory [0:127];
+
+    // Read before write, unknown data after an idle cycle
+    always @(posedge clk) begin
+        if (ce_in === 1'b0) begin
+            rd_out <= {64{1'bx}};
+        end else if (ce_in === 1'b1 && we_in === 1'b0) begin
+            rd_out <= memory[addr_in];
+        end else if (ce_in === 1'b1 && we_in === 1'b1) begin
+            rd_out <= memory[addr_in];
+            memory[addr_in] <= wd_in;
+        end else begin
+            rd_out <= {64{1'bx}};
+            if (we_in !== 1'b0)
+                memory[addr_in] <= {64{1'bx}};
+        end
+    end
+
+endmodule
