@@ -1,0 +1,493 @@
+// Egress and datapath enable against a transform stand-in and a framer model.
+module tb_egress;
+
+    localparam FIFO_DEPTH = 8;
+    localparam MAX_SYMBOLS = 64;
+
+    // SETTINGS
+    integer seed = 1;
+    integer stop_delay = 0;         // cycles by which the almost-full stop is late
+    integer ready_mode = 0;         // 0 always, 1 one in nine, 2 random, 3 long stalls
+    integer symbol_count = 8;
+    integer reset_cycle = 0;        // reset in mid-traffic at this cycle, 0 for none
+
+    // CLOCK AND RESET
+    reg clk = 1'b0;
+    reg reset_n = 1'b0;
+
+    always #452 clk = ~clk;
+
+    // DEVICES UNDER TEST
+    reg         run_next = 1'b0;
+    wire        almost_full_next;
+    wire        replay_next;
+    wire        enable_read;
+    wire        enable_rotate;
+    wire        enable_ifft_flops;
+    wire        enable_ifft_rams;
+    wire        enable_egress_in;
+    wire        enable_late;
+
+    reg         in_valid = 1'b0;
+    reg         in_first = 1'b0;
+    reg         in_axc = 1'b0;
+    reg  [31:0] in_data = 32'd0;
+    reg  [12:0] in_control = 13'd0;
+    reg         release_pulse = 1'b0;
+    reg         eg_ready = 1'b0;
+    wire        eg_valid;
+    wire [31:0] eg_data;
+    wire        eg_axc;
+    wire        eg_first;
+    wire [31:0] count_underruns;
+    wire [31:0] count_symbols;
+
+    dlc_enable u_enable (
+        .clk               (clk),
+        .reset_n           (reset_n),
+        .almost_full_next  (almost_full_next),
+        .replay_next       (replay_next),
+        .run_next          (run_next),
+        .enable_read       (enable_read),
+        .enable_rotate     (enable_rotate),
+        .enable_ifft_flops (enable_ifft_flops),
+        .enable_ifft_rams  (enable_ifft_rams),
+        .enable_egress_in  (enable_egress_in)
+    );
+
+    // A late almost-full stop is modelled by delaying that flag on its way to
+    // the egress input enable, so that up to stop_delay more samples are
+    // written after the flag is set. The replay hold has no spare and is
+    // never delayed.
+    reg [7:0] almost_full_line = 8'd0;
+    wire      almost_full_late;
+
+    always @(posedge clk)
+        almost_full_line <= {almost_full_line[6:0], u_enable.almost_full_egress_in};
+
+    assign almost_full_late = (stop_delay == 0) ? u_enable.almost_full_egress_in : almost_full_line[stop_delay-1];
+    assign enable_late = u_enable.run_egress_in & ~u_enable.replay_egress_in & ~almost_full_late;
+
+    dlc_egress u_egress (
+        .clk              (clk),
+        .reset_n          (reset_n),
+        .gate_test        (1'b0),
+        .enable           (enable_late),
+        .in_valid         (in_valid),
+        .in_first         (in_first),
+        .in_axc           (in_axc),
+        .in_data          (in_data),
+        .in_control       (in_control),
+        .release_pulse    (release_pulse),
+        .eg_valid         (eg_valid),
+        .eg_ready         (eg_ready),
+        .eg_data          (eg_data),
+        .eg_axc           (eg_axc),
+        .eg_first         (eg_first),
+        .almost_full_next (almost_full_next),
+        .replay_next      (replay_next),
+        .count_underruns  (count_underruns),
+        .count_symbols    (count_symbols)
+    );
+
+    // SYMBOL PLAN
+    integer size [0:MAX_SYMBOLS-1];
+    integer prefix [0:MAX_SYMBOLS-1];
+    integer gap [0:MAX_SYMBOLS-1];
+    reg     early [0:MAX_SYMBOLS-1];
+
+    function automatic [31:0] sample_value(input integer symbol, input integer axc, input integer index);
+        reg [31:0] x;
+        begin
+            x = symbol * 32'h9E3779B1 ^ (axc ? 32'h5BD1E995 : 32'd0) ^ index * 32'h85EBCA6B ^ seed;
+            x = x ^ (x >> 15);
+            x = x * 32'h2C1B3C6D;
+            x = x ^ (x >> 12);
+            sample_value = x;
+        end
+    endfunction
+
+    function automatic [3:0] log2_size(input integer n);
+        integer k;
+        begin
+            log2_size = 4'd0;
+            for (k = 7; k <= 11; k = k + 1)
+                if (n == (1 << k))
+                    log2_size = k;
+        end
+    endfunction
+
+    task automatic plan_symbols;
+        integer s;
+        integer pick;
+        begin
+            for (s = 0; s < MAX_SYMBOLS; s = s + 1) begin
+                size[s] = 128 << ($urandom % 5);
+                pick = $urandom % 6;
+                case (pick)
+                    0: prefix[s] = 0;
+                    1: prefix[s] = 16;
+                    2: prefix[s] = 144;
+                    3: prefix[s] = 256;
+                    4: prefix[s] = 1;
+                    default: prefix[s] = (size[s] <= 256) ? size[s] - 1 : 256;
+                endcase
+                if (prefix[s] >= size[s])
+                    prefix[s] = 16;
+                gap[s] = ($urandom % 3 == 0) ? 0 : $urandom % 40;
+                early[s] = ($urandom % 4 == 0);
+            end
+        end
+    endtask
+
+    // BENCH STATE
+    integer cycle;
+    integer errors;
+    integer produce_symbol;
+    integer produce_position;
+    integer produce_gap;
+    integer fifo_writes;
+    integer fifo_sent;
+    integer max_level;
+    integer max_fifo_level;
+    integer output_symbol;
+    integer output_position;
+    integer expected_underruns;
+    integer release_next;
+    integer release_wait;
+    integer release_count;
+    integer idle_cycles;
+    integer stall_left;
+    integer enable_expected;
+    reg     first_written [0:MAX_SYMBOLS-1];
+    reg     symbol_done [0:MAX_SYMBOLS-1];
+    reg     first_offered [0:MAX_SYMBOLS-1];
+    integer pulse_cycle [0:MAX_SYMBOLS-1];
+    reg     in_replay_window;
+    integer replay_checked;
+    integer presented_symbol;
+    integer presented_position;
+    integer hold_cycles;
+    integer early_firsts;
+
+    task automatic clear_state;
+        integer s;
+        begin
+            produce_symbol = 0;
+            produce_position = 0;
+            produce_gap = 5;
+            fifo_writes = 0;
+            fifo_sent = 0;
+            max_level = 0;
+            max_fifo_level = 0;
+            output_symbol = 0;
+            output_position = 0;
+            expected_underruns = 0;
+            release_next = 0;
+            release_wait = -1;
+            release_count = 0;
+            idle_cycles = 0;
+            stall_left = 0;
+            enable_expected = 0;
+            in_replay_window = 1'b0;
+            replay_checked = 0;
+            presented_symbol = 0;
+            presented_position = 0;
+            hold_cycles = 0;
+            early_firsts = 0;
+            for (s = 0; s < MAX_SYMBOLS; s = s + 1) begin
+                first_written[s] = 1'b0;
+                symbol_done[s] = 1'b0;
+                first_offered[s] = 1'b0;
+                pulse_cycle[s] = 0;
+            end
+        end
+    endtask
+
+    task automatic fail(input [8*64-1:0] message);
+        begin
+            errors = errors + 1;
+            if (errors <= 10)
+                $display("FAIL %0s at cycle %0d (symbol %0d, position %0d)", message, cycle, output_symbol, output_position);
+        end
+    endtask
+
+    // TRANSFORM STAND-IN
+    // Presents one sample per push in transform order, with empty samples
+    // between symbols.
+    task automatic produce_next;
+        integer n;
+        begin
+            in_valid <= 1'b0;
+            in_first <= 1'b0;
+            in_axc <= 1'b0;
+            in_control <= 13'd0;
+            if (produce_symbol < symbol_count) begin
+                if (produce_gap > 0) begin
+                    produce_gap = produce_gap - 1;
+                end else begin
+                    n = size[produce_symbol];
+                    in_valid <= 1'b1;
+                    in_first <= (produce_position == 0);
+                    in_axc <= produce_position % 2;
+                    in_data <= sample_value(produce_symbol, produce_position % 2, produce_position / 2);
+                    presented_position = produce_position;
+                    if (produce_position == 0) begin
+                        presented_symbol = produce_symbol;
+                        in_control <= {prefix[produce_symbol][8:0], log2_size(n)};
+                    end
+                    produce_position = produce_position + 1;
+                    if (produce_position == 2 * n) begin
+                        produce_gap = gap[produce_symbol];
+                        produce_position = 0;
+                        produce_symbol = produce_symbol + 1;
+                    end
+                end
+            end
+        end
+    endtask
+
+    // FRAMER MODEL
+    task automatic drive_ready;
+        begin
+            case (ready_mode)
+                0: eg_ready <= 1'b1;
+                1: eg_ready <= (cycle % 9 == 0);
+                2: eg_ready <= $urandom % 2;
+                default: begin
+                    if (stall_left > 0) begin
+                        stall_left = stall_left - 1;
+                        eg_ready <= 1'b0;
+                    end else if (cycle == 2000 || $urandom % 3000 == 0) begin
+                        stall_left = 3000 + $urandom % 3000;
+                        eg_ready <= 1'b0;
+                    end else begin
+                        eg_ready <= ($urandom % 8 != 0);
+                    end
+                end
+            endcase
+        end
+    endtask
+
+    // RELEASE
+    // An early pulse comes before the symbol's first sample is written, so
+    // an underrun is expected. A timely pulse comes after the first sample
+    // reached the FIFO head and the previous symbol has left the port.
+    task automatic drive_release;
+        reg ready_to_release;
+        begin
+            release_pulse <= 1'b0;
+            if (release_next < symbol_count) begin
+                if (early[release_next])
+                    ready_to_release = 1'b1;
+                else
+                    ready_to_release = first_written[release_next] && (release_next == 0 || symbol_done[release_next-1]);
+                if (ready_to_release && release_wait < 0)
+                    release_wait = (release_next == 0 && early[0]) ? 0 : $urandom % (early[release_next] ? 60 : 200);
+                if (release_wait == 0) begin
+                    if (early[release_next]) begin
+                        if (first_written[release_next])
+                            fail("bench schedule: early pulse after first write");
+                        expected_underruns = expected_underruns + 1;
+                    end
+                    release_pulse <= 1'b1;
+                    pulse_cycle[release_next] = cycle + 1;
+                    release_next = release_next + 1;
+                    release_count = release_count + 1;
+                    release_wait = -1;
+                end else if (release_wait > 0) begin
+                    release_wait = release_wait - 1;
+                end
+            end
+        end
+    endtask
+
+    // OUTPUT CHECK
+    task automatic check_output;
+        integer n;
+        integer ncp;
+        integer index;
+        integer axc;
+        reg [31:0] expected;
+        begin
+            if (eg_valid && eg_first && output_symbol < symbol_count && !first_offered[output_symbol]) begin
+                first_offered[output_symbol] = 1'b1;
+                if (release_count <= output_symbol)
+                    fail("first sample offered before its release");
+                else if (cycle < pulse_cycle[output_symbol] + 3)
+                    fail("first sample offered too soon after its release");
+                else if (ready_mode == 0 && !early[output_symbol] && cycle != pulse_cycle[output_symbol] + 3)
+                    fail("released first sample not offered three cycles after the pulse");
+            end
+
+            if (in_replay_window) begin
+                replay_checked = replay_checked + 1;
+                if (!(eg_valid && eg_ready))
+                    fail("gap in the output during a replay");
+            end
+
+            if (eg_valid && eg_ready) begin
+                idle_cycles = 0;
+                if (output_symbol >= symbol_count) begin
+                    fail("sample after the last symbol");
+                end else begin
+                    n = size[output_symbol];
+                    ncp = prefix[output_symbol];
+                    axc = output_position % 2;
+                    index = (output_position < 2 * n) ? output_position / 2 : (output_position - 2 * n) / 2;
+                    expected = sample_value(output_symbol, axc, index);
+                    if (eg_data !== expected)
+                        fail("sample data");
+                    if (eg_axc !== axc[0])
+                        fail("sample AxC");
+                    if (eg_first !== (output_position == 0))
+                        fail("first flag");
+                    if (output_position < 2 * n)
+                        fifo_sent = fifo_sent + 1;
+                    in_replay_window = (ready_mode == 0) && (output_position >= 2 * n - 1) && (output_position < 2 * (n + ncp) - 1);
+                    output_position = output_position + 1;
+                    if (output_position == 2 * (n + ncp)) begin
+                        symbol_done[output_symbol] = 1'b1;
+                        output_symbol = output_symbol + 1;
+                        output_position = 0;
+                    end
+                end
+            end
+        end
+    endtask
+
+    // STRUCTURAL CHECKS
+    // The FIFO level is bounded from the ports: samples written and not yet
+    // sent sit in the FIFO or in the two output registers.
+    task automatic check_structure;
+        integer level;
+        begin
+            if (enable_read !== enable_expected[0] || enable_rotate !== enable_expected[0]
+                    || enable_ifft_flops !== enable_expected[0] || enable_ifft_rams !== enable_expected[0]
+                    || enable_egress_in !== enable_expected[0])
+                fail("zone enable");
+            level = fifo_writes - fifo_sent;
+            if (level > max_level)
+                max_level = level;
+            if (level > FIFO_DEPTH + 2)
+                fail("FIFO write lost");
+            if (u_egress.u_fifo.level > max_fifo_level)
+                max_fifo_level = u_egress.u_fifo.level;
+            if (u_egress.u_fifo.level > FIFO_DEPTH)
+                fail("FIFO level above depth");
+            if (u_egress.prefix_write && u_egress.read_issue)
+                fail("prefix write meets a replay read");
+            if (u_egress.prefix_write && u_egress.read_pending)
+                fail("prefix write before the replay was read");
+            if (u_egress.read_inflight && u_egress.word_valid && !(u_egress.replay_mode && u_egress.word_half))
+                fail("replay word overwritten");
+
+            // The replay hold may only stop the next symbol's first pair
+            if (u_enable.replay_egress_in) begin
+                hold_cycles = hold_cycles + 1;
+                if (!(in_valid === 1'b1 && presented_position <= 1))
+                    fail("replay hold stops a sample outside the next symbol's first pair");
+            end
+            if (enable_late && in_valid && in_first && u_egress.read_pending)
+                early_firsts = early_firsts + 1;
+        end
+    endtask
+
+    // MAIN LOOP
+    // Stage 0 holds the reset, stage 1 runs traffic that a reset will cut,
+    // and stage 2 runs the checked traffic to its end.
+    integer stage;
+    integer reset_cycles;
+    reg     reset_pending;
+
+    always @(posedge clk) begin
+        cycle = cycle + 1;
+        if (stage == 0) begin
+            reset_cycles = reset_cycles + 1;
+            if (reset_cycles >= 2 && eg_valid !== 1'b0)
+                fail("eg_valid during reset");
+            if (reset_cycles == 8) begin
+                reset_n <= 1'b1;
+                clear_state;
+                produce_next;
+                stage = reset_pending ? 1 : 2;
+                cycle = 0;
+            end
+        end else if (stage == 1 && cycle == reset_cycle) begin
+            $display("tb_egress: reset at cycle %0d after %0d symbols", cycle, count_symbols);
+            reset_n <= 1'b0;
+            reset_pending = 1'b0;
+            reset_cycles = 0;
+            run_next <= 1'b0;
+            in_valid <= 1'b0;
+            release_pulse <= 1'b0;
+            stage = 0;
+        end else begin
+            if (cycle <= 2 && eg_valid !== 1'b0)
+                fail("eg_valid in the first cycles after reset");
+            check_structure;
+            check_output;
+            if (enable_late && in_valid) begin
+                fifo_writes = fifo_writes + 1;
+                if (in_first)
+                    first_written[presented_symbol] = 1'b1;
+            end
+            if (enable_late)
+                produce_next;
+            enable_expected = (run_next && !almost_full_next && !replay_next) ? 1 : 0;
+            run_next <= (produce_symbol < symbol_count || in_valid) && ($urandom % 16 != 0);
+            drive_ready;
+            drive_release;
+            idle_cycles = idle_cycles + 1;
+            if (idle_cycles > 20000) begin
+                fail("no progress");
+                finish_run;
+            end
+            if (output_symbol == symbol_count)
+                finish_run;
+        end
+    end
+
+    task automatic finish_run;
+        integer s;
+        begin
+            $write("tb_egress: symbols (N/Ncp)");
+            for (s = 0; s < symbol_count; s = s + 1)
+                $write(" %0d/%0d%0s", size[s], prefix[s], early[s] ? "e" : "");
+            $write("\n");
+            repeat (4) @(posedge clk);
+            if (count_symbols !== symbol_count)
+                fail("SYMBOLS count");
+            if (count_underruns !== expected_underruns)
+                fail("UNDERRUNS count");
+            $display("tb_egress: delay %0d ready %0d seed %0d: %0d symbols, %0d underruns, peak FIFO level %0d, peak unsent %0d, %0d replay cycles without a gap, %0d cycles",
+                     stop_delay, ready_mode, seed, count_symbols, count_underruns, max_fifo_level, max_level, replay_checked, cycle);
+            $display("tb_egress: %0d cycles held by a replay, %0d first samples taken before the replay was read",
+                     hold_cycles, early_firsts);
+            if (errors == 0)
+                $display("PASS tb_egress");
+            else
+                $fatal(1, "tb_egress: %0d errors", errors);
+            $finish;
+        end
+    endtask
+
+    initial begin
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("delay=%d", stop_delay));
+        void'($value$plusargs("ready=%d", ready_mode));
+        void'($value$plusargs("symbols=%d", symbol_count));
+        void'($value$plusargs("reset=%d", reset_cycle));
+        void'($urandom(seed));
+        if (symbol_count > MAX_SYMBOLS)
+            symbol_count = MAX_SYMBOLS;
+        cycle = 0;
+        errors = 0;
+        stage = 0;
+        reset_cycles = 0;
+        reset_pending = (reset_cycle > 0);
+        plan_symbols;
+        clear_state;
+    end
+
+endmodule
