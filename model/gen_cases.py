@@ -1,0 +1,598 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dlc_model as model
+from dlc_model import ADDRESS, Event, band_value
+
+RELEASE = 6000
+QUIET = model.STROBE_QUIET
+PIPELINE = 5500         # pipeline and release margin added to each strobe period
+RESET_BANDS = (106, 106)
+
+
+def output_cycles(size, prefix, cycles_per_sample=1):
+    return 2 * (size + prefix) * cycles_per_sample
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.random = random.Random("dlc case " + name)
+        self.events = []
+        self.sections = []
+        self.stray = []
+        self.estimate = 0
+
+    # REGISTERS
+
+    def write(self, cycle, name, value):
+        self.events.append(Event(cycle, model.WRITE, address=ADDRESS[name], value=value))
+        return cycle + model.ACCESS_CYCLES
+
+    def read(self, cycle, name, at_least=False):
+        kind = model.READ_AT_LEAST if at_least else model.READ
+        self.events.append(Event(cycle, kind, address=ADDRESS[name]))
+        return cycle + model.ACCESS_CYCLES
+
+    def configure(self, cycle, values, commit=True):
+        for name, value in values.items():
+            cycle = self.write(cycle, name, value)
+        if commit:
+            cycle = self.write(cycle, "COMMIT", 1)
+        return cycle
+
+    def read_all(self, cycle, names, at_least=()):
+        for name in names:
+            cycle = self.read(cycle, name, name in at_least)
+        return cycle
+
+    # CONTROL
+
+    def strobe(self, cycle, number):
+        self.events.append(Event(cycle, model.STROBE, number=number & 0xFF))
+
+    def core_reset(self, cycle, length):
+        self.events.append(Event(cycle, model.CORE_RESET, length=length))
+
+    def axil_reset(self, cycle, length):
+        self.events.append(Event(cycle, model.AXIL_RESET, length=length))
+
+    # INGRESS
+
+    def word(self, max_exponent=15):
+        exponent = self.random.randint(0, max_exponent)
+        mantissas = tuple(self.random.randint(-256, 255) for _ in range(24))
+        return exponent, mantissas
+
+    def beat(self, cycle, payload, user=0, last=0):
+        keep = (1 << len(payload)) - 1
+        data = int.from_bytes(payload.ljust(16, bytes([self.random.getrandbits(8)])), "little")
+        self.events.append(Event(cycle, model.BEAT, data=data, keep=keep, user=user, last=last))
+
+    def idle_beats(self, cycle, count, last=False):
+        for index in range(count):
+            payload = self.random.randbytes(16)
+            self.beat(cycle, payload, last=int(last and index == count - 1))
+            self.stray.append(cycle)
+            cycle += 1
+        return cycle
+
+    def section(self, cycle, symbol, axc, first, words, count=None,
+                compression=model.COMPRESSION_HEADER, length=None, gaps=True):
+        if count is None:
+            count = len(words)
+        header = bytearray(self.random.randbytes(16))
+        header[0] = symbol & 0xFF
+        header[1] = (header[1] & 0xFE) | axc
+        header[2] = first
+        header[4] = count & 0xFF
+        header[5] = compression
+        payload = b"".join(model.encode_prb(exponent, mantissas, self.random.getrandbits(4))
+                           for exponent, mantissas in words)
+        if length is not None:
+            payload = payload[:length]
+
+        start = cycle
+        self.beat(cycle, bytes(header), user=1, last=int(not payload))
+        for offset in range(0, len(payload), 16):
+            cycle += 1
+            if gaps and self.random.random() < 0.1:
+                cycle += self.random.randint(1, 3)
+            self.beat(cycle, payload[offset:offset + 16], last=int(offset + 16 >= len(payload)))
+        self.sections.append((start, cycle))
+        return cycle + 1
+
+    def finish(self, estimate):
+        self.estimate = estimate
+        last = max(event.cycle for event in self.events)
+        self.events.append(Event(last + 1, model.END, length=int(estimate * 1.5) + 20000))
+
+
+# TRAFFIC
+
+def beats_of(section):
+    return 1 + -(-model.PRB_BYTES * len(section["words"]) // 16)
+
+
+def plan_symbol(case, symbol, nprbs, max_length=24, max_exponent=15):
+    sections = []
+    for axc, nprb in enumerate(nprbs):
+        first = 0
+        while first < nprb:
+            count = min(case.random.randint(1, max_length), nprb - first)
+            words = [case.word(max_exponent) for _ in range(count)]
+            sections.append({"symbol": symbol, "axc": axc, "first": first, "words": words})
+            first += count
+    case.random.shuffle(sections)
+    return sections
+
+
+def send(case, section, cycle, gaps=True):
+    return case.section(cycle, section["symbol"], section["axc"], section["first"],
+                        section["words"], gaps=gaps)
+
+
+def spread(case, start, stop, sections):
+    if not sections:
+        return start
+    needed = sum(beats_of(section) for section in sections) * 13 // 10 + 4 * len(sections)
+    slack = max(0, stop - start - needed)
+    weights = [case.random.random() for _ in range(len(sections) + 1)]
+    scale = slack / sum(weights)
+    cycle = start
+    for section, weight in zip(sections, weights):
+        cycle += int(weight * scale)
+        cycle = send(case, section, cycle)
+    if cycle > stop:
+        raise RuntimeError("%s: sections overrun their window (%d > %d)" % (case.name, cycle, stop))
+    return cycle
+
+
+def take_in_flight(sections):
+    longest = max(sections, key=lambda section: len(section["words"]))
+    sections.remove(longest)
+    return longest
+
+
+def window(case, start, strobe_cycle, sections, in_flight=None):
+    if in_flight is None:
+        spread(case, start, strobe_cycle - 100, sections)
+        return
+    header = strobe_cycle - beats_of(in_flight) // 2
+    spread(case, start, header - 20, sections)
+    send(case, in_flight, header, gaps=False)
+
+
+def stream_traffic(case, strobes, numbers, plans, early_share=0.25, in_flight=True):
+    """Sections of each closed symbol between its two strobes, some of the next
+    symbol staged early, and one section of the filling symbol cut by each strobe."""
+    for index in range(len(strobes) - 1):
+        sections = plans[index]
+        early = []
+        if index + 1 < len(plans) and numbers[index + 1] == (numbers[index] + 1) % 256:
+            upcoming = plans[index + 1]
+            share = int(len(upcoming) * early_share)
+            early = upcoming[:share]
+            del upcoming[:share]
+        cut = take_in_flight(sections) if in_flight and len(sections) > 1 else None
+        mixed = sections + early
+        case.random.shuffle(mixed)
+        window(case, strobes[index] + QUIET, strobes[index + 1], mixed, cut)
+
+
+# CASES
+
+def workload(case):
+    period = 39456
+    numbers = [(254 + index) % 256 for index in range(6)]
+    strobes = [600 + index * period for index in range(6)]
+    for cycle, number in zip(strobes, numbers):
+        case.strobe(cycle, number)
+    plans = [plan_symbol(case, number, RESET_BANDS) for number in numbers[:5]]
+    stream_traffic(case, strobes, numbers, plans)
+
+    # The reset value of RELEASE is not known here, so the reads wait for it
+    # to be below 20,000 cycles.
+    done = strobes[-1] + output_cycles(2048, 144, 9) + 20000
+    case.read_all(done, ["SYMBOLS", "UNDERRUNS", "READ_PUSHES", "LATE"])
+    case.finish(done)
+
+
+def stalls_like(case, closed, cycles_per_sample, stop_cycles):
+    case.configure(0, {
+        "RELEASE": RELEASE,
+        "PHASE_STEP0": 0x1234,
+        "PHASE_STEP1": 0xE01F,
+        "BAND1": band_value(100, 1448, 1),
+    })
+    period = output_cycles(2048, 144, cycles_per_sample) + stop_cycles + PIPELINE + 1000
+    numbers = [(17 + index) % 256 for index in range(closed + 1)]
+    strobes = [800 + index * period for index in range(closed + 1)]
+    for strobe_cycle, number in zip(strobes, numbers):
+        case.strobe(strobe_cycle, number)
+    plans = [plan_symbol(case, number, (106, 100)) for number in numbers[:closed]]
+    stream_traffic(case, strobes, numbers, plans)
+
+    done = strobes[-1] + period
+    case.read_all(strobes[-1] + 1500, ["LATE", "AHEAD"])
+    case.read_all(done, ["SYMBOLS", "READ_PUSHES"])
+    case.finish(done)
+
+
+def stalls(case):
+    stalls_like(case, 3, 2, 0)
+
+
+def long_stall(case):
+    stalls_like(case, 2, 2, 6000)
+
+
+SIZES = [
+    # n, prefix, scaling, nprb pair, k0 pair, dc_gap pair, largest exponent
+    (11, 144, 0x7FF, (106, 106), (1412, 1412), (0, 0), 15),
+    (7, 9, 0x07E, (10, 10), (68, 68), (0, 0), 4),
+    (10, 72, 0x3F8, (80, 85), (544, 514), (0, 1), 2),
+    (8, 18, 0x0FF, (20, 21), (136, 130), (0, 1), 15),
+    (9, 36, 0x1FE, (40, 42), (272, 260), (0, 0), 5),
+    (11, 160, 0x7F0, (106, 106), (1412, 1412), (0, 0), 1),
+]
+
+
+def size_settings(entry):
+    n, prefix, scaling, nprbs, k0s, gaps, _ = entry
+    return {
+        "SIZE": n,
+        "PREFIX": prefix,
+        "SCALING": scaling,
+        "BAND0": band_value(nprbs[0], k0s[0], gaps[0]),
+        "BAND1": band_value(nprbs[1], k0s[1], gaps[1]),
+    }
+
+
+def sizes(case):
+    settings = dict(size_settings(SIZES[0]), RELEASE=RELEASE, PHASE_STEP0=0x0400, PHASE_STEP1=0x7FE1)
+    case.configure(0, settings)
+
+    numbers = [(90 + index) % 256 for index in range(len(SIZES) + 1)]
+    strobes = [800]
+    previous = 0
+    for entry in SIZES:
+        strobes.append(strobes[-1] + max(6000, previous + PIPELINE))
+        previous = output_cycles(1 << entry[0], entry[1])
+    for strobe_cycle, number in zip(strobes, numbers):
+        case.strobe(strobe_cycle, number)
+
+    # each commit lands at the strobe that closes the symbol it is for
+    for index, entry in enumerate(SIZES[1:], start=1):
+        case.configure(strobes[index] + 200, size_settings(entry))
+
+    plans = [plan_symbol(case, number, entry[3], max_exponent=entry[6])
+             for number, entry in zip(numbers, SIZES)]
+    stream_traffic(case, strobes, numbers, plans)
+
+    done = strobes[-1] + RELEASE + previous + 1000
+    case.read_all(done, ["SYMBOLS", "READ_PUSHES", "LATE"])
+    case.finish(done)
+
+
+SMALL_PREFIXES = [9, 32, 0, 127, 16]
+
+
+def small(case):
+    settings = {
+        "RELEASE": RELEASE,
+        "SIZE": 7,
+        "PREFIX": SMALL_PREFIXES[0],
+        "SCALING": 0x07F,
+        "BAND0": band_value(10, 68),
+        "BAND1": band_value(9, 74, 1),
+        "PHASE_STEP0": 0x0800,
+        "PHASE_STEP1": 0x3FF1,
+    }
+    case.configure(0, settings)
+
+    numbers = [(250 + index) % 256 for index in range(len(SMALL_PREFIXES) + 1)]
+    strobes = [800]
+    previous = 0
+    for prefix in SMALL_PREFIXES:
+        strobes.append(strobes[-1] + max(6000, previous + PIPELINE))
+        previous = output_cycles(128, prefix)
+    for strobe_cycle, number in zip(strobes, numbers):
+        case.strobe(strobe_cycle, number)
+    for index, prefix in enumerate(SMALL_PREFIXES[1:], start=1):
+        case.configure(strobes[index] + 200, {"PREFIX": prefix})
+
+    plans = [plan_symbol(case, number, (10, 9), max_length=4) for number in numbers[:-1]]
+    stream_traffic(case, strobes, numbers, plans)
+
+    done = strobes[-1] + RELEASE + previous + 1000
+    case.read_all(done, ["SYMBOLS", "READ_PUSHES", "LATE"])
+    case.finish(done)
+
+
+def ordering(case):
+    n, prefix, nprb, k0 = 8, 18, 20, 136
+    case.configure(0, {
+        "RELEASE": RELEASE,
+        "SIZE": n,
+        "PREFIX": prefix,
+        "SCALING": 0x0FF,
+        "BAND0": band_value(nprb, k0),
+        "BAND1": band_value(nprb, k0),
+    })
+    period = max(6000, output_cycles(1 << n, prefix) + PIPELINE)
+    base = 0x73
+    strobes = [1200 + index * period for index in range(5)]
+    numbers = [base, base + 1, base + 2, base + 4, base + 5]
+    for strobe_cycle, number in zip(strobes, numbers):
+        case.strobe(strobe_cycle, number)
+
+    def words(count, max_exponent=15):
+        return [case.word(max_exponent) for _ in range(count)]
+
+    # before the first strobe: no filling symbol yet
+    cycle = case.idle_beats(300, 3)
+    cycle = case.idle_beats(cycle + 5, 2, last=True)
+    cycle = case.section(cycle + 10, base, 0, 0, words(3)) + 10
+
+    # filling 0x73
+    cycle = strobes[0] + QUIET
+    cycle = case.section(cycle, base, 0, 0, words(10)) + 7
+    cycle = case.section(cycle, base, 1, 0, words(20)) + 3
+    cycle = case.idle_beats(cycle, 2) + 4
+    cycle = case.section(cycle, base + 1, 0, 0, words(10)) + 9
+    cycle = case.section(cycle, base, 0, 10, words(10)) + 5
+    cycle = case.section(cycle, base, 0, 4, words(3)) + 2
+    cycle = case.section(cycle, base, 0, 5, words(1)) + 11
+    cycle = case.section(cycle, base + 1, 1, 10, words(10)) + 6
+    cycle = case.section(cycle, base + 2, 0, 0, words(2)) + 3
+    cycle = case.section(cycle, base - 1, 1, 3, words(2)) + 8
+    cycle = case.section(cycle, base + 128, 0, 7, words(1)) + 4
+    cycle = case.section(cycle, base - 127, 0, 8, words(1)) + 4
+    cycle = case.section(cycle, base, 0, 1, words(1), count=0) + 6
+    cycle = case.section(cycle, base, 1, 120, words(8), count=9) + 6
+    cycle = case.section(cycle, base, 1, 2, words(2), compression=0x81) + 6
+    cycle = case.section(cycle, base, 1, 2, words(2), compression=0x90) + 6
+    cycle = case.idle_beats(cycle, 1, last=True) + 3
+    cycle = case.section(cycle, base, 1, 12, words(4), length=2 * model.PRB_BYTES + 14) + 5
+    cycle = case.section(cycle, base, 0, 16, words(4), count=2) + 5
+    cycle = case.section(cycle, base, 1, 5, [], count=1) + 5
+    case.idle_beats(cycle, 2)
+
+    # filling 0x74, staged PRBs moved in
+    cycle = strobes[1] + QUIET
+    cycle = case.section(cycle, base + 1, 0, 3, words(1)) + 4
+    cycle = case.section(cycle, base + 1, 0, 10, words(10)) + 6
+    cycle = case.section(cycle, base + 2, 1, 0, words(12)) + 3
+    cycle = case.section(cycle, base + 1, 1, 0, words(7)) + 8
+    cycle = case.section(cycle, base + 2, 0, 5, words(15)) + 2
+    cycle = case.section(cycle, base + 2, 1, 7, words(1)) + 2
+    in_flight = {"symbol": base + 1, "axc": 1, "first": 7, "words": words(3)}
+    send(case, in_flight, strobes[2] - 3, gaps=False)
+
+    # filling 0x75, staged PRBs of 0x76 then lost with its strobe
+    cycle = strobes[2] + QUIET
+    cycle = case.section(cycle, base + 2, 1, 7, words(1)) + 5
+    cycle = case.section(cycle, base + 2, 1, 12, words(8)) + 4
+    cycle = case.section(cycle, base + 3, 0, 0, words(5)) + 6
+    cycle = case.section(cycle, base + 2, 0, 0, words(5)) + 6
+
+    # filling 0x77
+    cycle = strobes[3] + QUIET
+    cycle = case.section(cycle, base + 3, 1, 0, words(4)) + 5
+    cycle = case.section(cycle, base + 4, 0, 2, words(14)) + 5
+    cycle = case.section(cycle, base + 4, 1, 0, words(9)) + 5
+
+    done = strobes[-1] + RELEASE + output_cycles(1 << n, prefix) + 1000
+    case.read_all(done, ["LATE", "AHEAD", "MALFORMED", "SKIPS", "SYMBOLS", "READ_PUSHES"])
+    case.finish(done)
+
+
+def core_reset(case):
+    n, prefix = 9, 36
+    case.configure(0, {
+        "RELEASE": RELEASE,
+        "SIZE": n,
+        "PREFIX": prefix,
+        "SCALING": 0x1FF,
+        "BAND0": band_value(40, 272),
+        "BAND1": band_value(40, 272),
+        "PHASE_STEP0": 0x0100,
+        "PHASE_STEP1": 0x0203,
+    })
+    period = output_cycles(1 << n, 64) + PIPELINE + 500
+    nprbs = (40, 40)
+
+    # traffic, then a reset in mid-section while a symbol is sent
+    strobes = [800, 800 + period, 800 + 2 * period]
+    numbers = [40, 41, 42]
+    for strobe_cycle, number in zip(strobes, numbers):
+        case.strobe(strobe_cycle, number)
+    plans = [plan_symbol(case, number, nprbs) for number in numbers[:2]]
+    stream_traffic(case, strobes, numbers, plans)
+
+    reset = strobes[2] + RELEASE + 400
+    spread(case, strobes[2] + QUIET, reset - 300, plan_symbol(case, 42, (20, 0)))
+    cut = {"symbol": 42, "axc": 1, "first": 3, "words": [case.word() for _ in range(12)]}
+    send(case, cut, reset - 12, gaps=False)
+    length = 200
+    case.core_reset(reset, length)
+    case.configure(reset + 20, {
+        "PREFIX": 20,
+        "PHASE_STEP0": 0x0777,
+        "BAND1": band_value(40, 268, 1),
+        "SCALING": 0x1FE,
+    })
+    after = reset + length
+    case.read(after, "LATE")
+    case.section(after + 40, 100, 0, 0, [case.word() for _ in range(3)])
+
+    # traffic with the bank loaded at the end of the reset
+    strobes = [after + 800 + index * period for index in range(3)]
+    numbers = [100, 101, 102]
+    for strobe_cycle, number in zip(strobes, numbers):
+        case.strobe(strobe_cycle, number)
+    plans = [plan_symbol(case, number, nprbs, max_exponent=5) for number in numbers[:2]]
+    stream_traffic(case, strobes, numbers, plans)
+
+    # a second reset while symbol 101 is sent and PRBs of 103 are staged
+    staged = plan_symbol(case, 103, (10, 10), max_exponent=5)
+    spread(case, strobes[2] + QUIET, strobes[2] + 3000,
+           plan_symbol(case, 102, (8, 8), max_exponent=5) + staged)
+    case.read_all(strobes[2] + 3500, ["LATE", "AHEAD", "SKIPS"])
+    reset = strobes[2] + RELEASE + 300
+    case.core_reset(reset, 50)
+    after = reset + 50
+    case.read(after, "AHEAD")
+
+    strobes = [after + 800, after + 800 + period]
+    case.strobe(strobes[0], 103)
+    case.strobe(strobes[1], 104)
+    spread(case, strobes[0] + QUIET, strobes[1] - 200, plan_symbol(case, 103, (5, 40), max_exponent=5))
+    spread(case, after + 100, after + 400, plan_symbol(case, 103, (3, 0), max_exponent=5))
+
+    done = strobes[-1] + RELEASE + output_cycles(1 << n, 20) + 1000
+    case.read_all(done, ["LATE", "AHEAD", "MALFORMED", "SKIPS", "SYMBOLS", "READ_PUSHES"])
+    case.finish(done)
+
+
+def axil_reset(case):
+    n, prefix = 8, 18
+    case.configure(0, {
+        "RELEASE": RELEASE,
+        "SIZE": n,
+        "PREFIX": prefix,
+        "SCALING": 0x0FF,
+        "BAND0": band_value(20, 136),
+        "BAND1": band_value(21, 130, 1),
+    })
+    numbers = [200, 201, 202, 203]
+    strobes = [800, 6800, 15800, 21800]
+    for strobe_cycle, number in zip(strobes, numbers):
+        case.strobe(strobe_cycle, number)
+
+    spread(case, strobes[0] + QUIET, strobes[1] - 200, plan_symbol(case, 200, (20, 21)))
+
+    # a pending commit lost to the reset while traffic runs
+    plan = plan_symbol(case, 201, (20, 21), max_length=3)
+    spread(case, strobes[1] + QUIET, strobes[1] + 5800, plan[:len(plan) // 2])
+    case.configure(strobes[1] + 1500, {"PREFIX": 40})
+    reset = strobes[1] + RELEASE + 200
+    length = 50
+    case.axil_reset(reset, length)
+    spread(case, reset - 100, strobes[2] - 200, plan[len(plan) // 2:])
+    cycle = reset + 2 * length + 2
+    cycle = case.read_all(cycle, ["COMMIT", "SIZE", "PREFIX", "SCALING", "BAND0", "BAND1",
+                                  "PHASE_STEP0", "PHASE_STEP1", "ID"])
+
+    # a later commit loads the reset values, with the release written again
+    case.configure(strobes[2] + 300, {"RELEASE": RELEASE})
+    spread(case, strobes[2] + QUIET, strobes[3] - 200, plan_symbol(case, 202, RESET_BANDS))
+
+    done = strobes[-1] + RELEASE + output_cycles(2048, 144) + 1000
+    case.read_all(done, ["SYMBOLS", "READ_PUSHES", "LATE", "COMMIT", "PREFIX"])
+    case.finish(done)
+
+
+def holdoff(case):
+    n, prefix = 9, 36
+    slow = 4
+    case.configure(0, {
+        "RELEASE": RELEASE,
+        "SIZE": n,
+        "PREFIX": prefix,
+        "SCALING": 0x1FF,
+        "BAND0": band_value(40, 272),
+        "BAND1": band_value(40, 272),
+    })
+    output = output_cycles(1 << n, prefix, slow)
+    numbers = [9, 10, 11, 12, 13]
+    strobes = [800, 6800]
+    strobes.append(strobes[1] + 700)
+    strobes.append(strobes[2] + 2 * output + PIPELINE)
+    strobes.append(strobes[3] + output + PIPELINE)
+    for strobe_cycle, number in zip(strobes, numbers):
+        case.strobe(strobe_cycle, number)
+
+    # symbol 10 is staged whole, and a few PRBs of 11 wait for the held grid
+    sections = plan_symbol(case, 9, (40, 40)) + plan_symbol(case, 10, (40, 40))
+    case.random.shuffle(sections)
+    spread(case, strobes[0] + QUIET, strobes[1] - 200, sections)
+    case.section(strobes[1] + QUIET + 10, 11, 0, 17, [case.word() for _ in range(3)], gaps=False)
+
+    # the held grid opens late, so symbol 11 starts well after its strobe
+    plan = plan_symbol(case, 11, (40, 40))
+    window(case, strobes[2] + 3000, strobes[3], plan, take_in_flight(plan))
+    plan = plan_symbol(case, 12, (40, 40))
+    window(case, strobes[3] + QUIET, strobes[4], plan, take_in_flight(plan))
+
+    done = strobes[-1] + RELEASE + output + 1000
+    case.read_all(done, ["HOLDOFFS", "LATE", "SYMBOLS", "READ_PUSHES"], at_least=("HOLDOFFS",))
+    case.finish(done)
+
+
+CASES = {
+    "workload": workload,
+    "stalls": stalls,
+    "long_stall": long_stall,
+    "sizes": sizes,
+    "small": small,
+    "ordering": ordering,
+    "core_reset": core_reset,
+    "axil_reset": axil_reset,
+    "holdoff": holdoff,
+}
+
+
+# OUTPUT
+
+def build(name, twiddle_multipliers):
+    case = Case(name)
+    CASES[name](case)
+
+    # beats of two sections must not interleave once sorted by cycle
+    spans = sorted(case.sections)
+    for (_, end), (start, _) in zip(spans, spans[1:]):
+        if start <= end:
+            raise RuntimeError("%s: sections overlap at cycle %d" % (name, start))
+    for cycle in case.stray:
+        if any(start <= cycle <= end for start, end in spans):
+            raise RuntimeError("%s: stray beat inside a section at cycle %d" % (name, cycle))
+    events = sorted(case.events, key=lambda event: event.cycle)
+    model.wrap_count[0] = 0
+    result = model.run(events, twiddle_multipliers)
+    if model.wrap_count[0]:
+        raise RuntimeError("%s: %d results overflow 16 bits" % (name, model.wrap_count[0]))
+    if result.hazards:
+        raise RuntimeError("%s breaks the schedule rules:\n  %s" % (name, "\n  ".join(result.hazards)))
+    for index, value in result.reads.items():
+        events[index].value = value
+    return case, events, result
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("--out", default=os.path.join("tests", "cases"))
+    parser.add_argument("--twiddle-multipliers", type=int, default=3, choices=sorted(model.GROUPS))
+    parser.add_argument("--only", choices=sorted(CASES))
+    args = parser.parse_args(argv)
+
+    os.makedirs(args.out, exist_ok=True)
+    names = [args.only] if args.only else list(CASES)
+    for name in names:
+        case, events, result = build(name, args.twiddle_multipliers)
+        model.write_stim(os.path.join(args.out, name + ".stim"), events)
+        model.write_expect(os.path.join(args.out, name + ".expect"), result.expect)
+        samples = sum(1 for word in result.expect if word >> 36 == model.SAMPLE)
+        print("%-11s %5d events %6d samples %2d symbols, about %d cycles" % (
+            name, len(events), samples, len(result.closed), case.estimate))
+    return 0
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())

@@ -1,0 +1,475 @@
+import math
+import os
+import random
+import sys
+from fractions import Fraction
+
+import numpy
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import dlc_model as model  # noqa: E402
+import gen_cases  # noqa: E402
+from dlc_model import (Event, band_map, bitrev, cmul, conv_round, expand, ifft,  # noqa: E402
+                       rotate, rotation_index, twiddle, wrap16)
+
+SIZES = range(7, 12)
+MULTIPLIERS = range(2, 6)
+
+
+# ERROR BOUND
+#
+# One rounding of a complex value to integers moves it by at most sqrt(2)/2.
+# A table entry differs from 16384 exp(j a) by at most sqrt(2)/2 units of
+# 2^-14, so a product with W(e) is off by at most that times |x|, plus its
+# rounding. Multiples of 512 are exact. Starting from integer inputs of
+# magnitude at most `amplitude`, the walk below bounds the distance of each
+# output from the exact scaled inverse DFT of those inputs.
+
+ROUNDING = math.sqrt(2) / 2
+TABLE_ERROR = math.sqrt(2) / 2 / 16384
+
+
+def transform_error_bound(n, scaling, twiddle_multipliers, amplitude):
+    error = 0.0
+    start = 0
+    for group_size in model.GROUPS[twiddle_multipliers]:
+        active = min(group_size, n - start)
+        if start > 0 and active > 0:
+            error = error * (1 + TABLE_ERROR) + amplitude * TABLE_ERROR + ROUNDING
+        for t in range(1, group_size + 1):
+            stage = start + t
+            if stage > n:
+                break
+            bottom = error
+            if t >= 3:
+                bottom = error * (1 + TABLE_ERROR) + amplitude * TABLE_ERROR + ROUNDING
+            error += bottom
+            amplitude *= 2
+            if (scaling >> (stage - 1)) & 1:
+                error = error / 2 + ROUNDING
+                amplitude /= 2
+        start += group_size
+    return error
+
+
+def reference_transform(bins, n, scaling):
+    size = 1 << n
+    scaled = bin(scaling & (size - 1)).count("1")
+    values = numpy.array([complex(i, q) for i, q in bins])
+    return numpy.fft.ifft(values) * size / 2 ** scaled
+
+
+def transform_mismatches(result, reference, bound):
+    values = numpy.array([complex(i, q) for i, q in result])
+    errors = numpy.abs(values - reference)
+    return [int(index) for index in numpy.nonzero(errors > bound)[0]]
+
+
+def run_transform(bins, n, scaling, twiddle_multipliers):
+    stream = [bins[bitrev(i, n)] for i in range(1 << n)]
+    return ifft(stream, n, scaling, twiddle_multipliers)
+
+
+# ROUNDING AND WRAP
+
+def test_conv_round_ties_to_even():
+    cases = {(3, 1): 2, (1, 1): 0, (-1, 1): 0, (-3, 1): -2, (5, 1): 2, (-5, 1): -2,
+             (7, 2): 2, (6, 2): 2, (10, 2): 2, (-6, 2): -2, (-10, 2): -2, (9, 0): 9}
+    for (x, f), expected in cases.items():
+        assert conv_round(x, f) == expected, (x, f)
+
+
+def test_conv_round_against_fractions():
+    rng = random.Random(5)
+    for _ in range(5000):
+        f = rng.randint(1, 16)
+        x = rng.randint(-(1 << 30), 1 << 30)
+        exact = Fraction(x, 1 << f)
+        assert conv_round(x, f) == round(exact), (x, f)
+
+
+def test_wrap16():
+    assert wrap16(32767) == 32767
+    assert wrap16(32768) == -32768
+    assert wrap16(-32769) == 32767
+    assert wrap16(65536 + 5) == 5
+    assert wrap16(-1) == -1
+
+
+# TWIDDLE TABLE
+
+def test_twiddle_exact_values():
+    assert twiddle(0) == (16384, 0)
+    assert twiddle(256) == (11585, 11585)
+    assert twiddle(512) == (0, 16384)
+    assert twiddle(1024) == (-16384, 0)
+    assert twiddle(1536) == (0, -16384)
+
+
+def test_twiddle_symmetry():
+    for e in range(2048):
+        c, s = twiddle(e)
+        assert twiddle((e + 512) % 2048) == (-s, c)
+        assert twiddle((2048 - e) % 2048) == (c, -s)
+        if e <= 512:
+            assert twiddle(512 - e) == (s, c)
+        assert abs(math.hypot(c, s) - 16384) <= 1
+
+
+def test_twiddle_table_has_no_near_ties():
+    # The half-away rounding is only well defined if no entry is close to a tie.
+    for e in range(257):
+        for value in (16384 * math.cos(2 * math.pi * e / 2048),
+                      16384 * math.sin(2 * math.pi * e / 2048)):
+            assert abs(abs(value) % 1 - 0.5) > 1e-6
+
+
+def test_twiddle_against_cosine():
+    for e in range(2048):
+        c, s = twiddle(e)
+        assert abs(c - 16384 * math.cos(2 * math.pi * e / 2048)) <= 0.5 + 1e-9
+        assert abs(s - 16384 * math.sin(2 * math.pi * e / 2048)) <= 0.5 + 1e-9
+
+
+def test_cmul_exact_quarter_turns():
+    rng = random.Random(2)
+    for _ in range(500):
+        x = (rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+        assert cmul(x, 0) == x
+        assert cmul(x, 512) == (wrap16(-x[1]), x[0])
+        assert cmul(x, 1024) == (wrap16(-x[0]), wrap16(-x[1]))
+        assert cmul(x, 1536) == (x[1], wrap16(-x[0]))
+
+
+def test_cmul_rounds_once():
+    assert cmul((3, 0), 256) == (conv_round(3 * 11585, 14), conv_round(3 * 11585, 14))
+    assert cmul((-1000, 77), 300) == (
+        wrap16(conv_round(-1000 * twiddle(300)[0] - 77 * twiddle(300)[1], 14)),
+        wrap16(conv_round(-1000 * twiddle(300)[1] + 77 * twiddle(300)[0], 14)))
+
+
+# EXPANSION, BAND MAPPING AND ROTATION
+
+def test_expand_corners():
+    assert expand(-256, 6) == -16384
+    assert expand(255, 6) == 16320
+    assert expand(-1, 0) == -1
+    assert expand(-1, 3) == -8
+    for exponent in range(6, 16):
+        assert expand(-256, exponent) == -16384
+        assert expand(17, exponent) == 17 * 64
+    with pytest.raises(ValueError):
+        expand(256, 0)
+
+
+def test_band_map_edges():
+    n, nprb, k0 = 11, 106, 1412
+    assert band_map(k0, n, nprb, k0, 0) == (0, 0)
+    assert band_map(k0 - 1, n, nprb, k0, 0) is None
+    last = (k0 + 12 * nprb - 1) % 2048
+    assert band_map(last, n, nprb, k0, 0) == (nprb - 1, 11)
+    assert band_map((last + 1) % 2048, n, nprb, k0, 0) is None
+    assert band_map(0, n, nprb, k0, 0) == divmod(2048 - k0, 12)
+
+
+def test_band_map_dc_gap():
+    n, nprb, k0 = 7, 10, 68
+    dc = (k0 + 6 * nprb) % 128
+    assert dc == 0
+    assert band_map(dc, n, nprb, k0, 1) is None
+    assert band_map(dc - 1 + 128, n, nprb, k0, 1) == (4, 11)
+    assert band_map(dc + 1, n, nprb, k0, 1) == (5, 0)
+    assert band_map((k0 + 12 * nprb) % 128, n, nprb, k0, 1) == (nprb - 1, 11)
+    assert band_map((k0 + 12 * nprb + 1) % 128, n, nprb, k0, 1) is None
+    mapped = [band_map(k, n, nprb, k0, 1) for k in range(128)]
+    assert sum(place is not None for place in mapped) == 12 * nprb
+
+
+def test_band_map_empty_and_full():
+    assert all(band_map(k, 8, 0, 5, 0) is None for k in range(256))
+    assert all(band_map(k, 7, 0, 5, 1) is None for k in range(128))
+    places = {band_map(k, 11, 128, 0, 0) for k in range(2048)}
+    assert None in places and len(places) == 12 * 128 + 1
+
+
+def test_band_map_takes_log2_size():
+    with pytest.raises(ValueError):
+        band_map(0, 2048, 106, 1412, 0)
+
+
+def test_rotation_index():
+    assert rotation_index(5, 11, 0, 0x1234) == 0x1234 >> 5
+    assert rotation_index(1, 11, 144, 0) == 2048 - 144
+    assert rotation_index(3, 7, 9, 0) == (-(27 % 128) * 16) % 2048
+    assert rotation_index(100, 7, 9, 0xFFFF) == (2047 - (900 % 128) * 16) % 2048
+    assert rotate((1000, 0), 0, 11, 144, 16384) == cmul((1000, 0), 512)
+
+
+def test_ramp_moves_the_output_start():
+    n, prefix = 8, 18
+    size = 1 << n
+    rng = random.Random(9)
+    bins = [(rng.randint(-2000, 2000), rng.randint(-2000, 2000)) for _ in range(size)]
+    plain = reference_transform(bins, n, 0xFF)
+    rotated = [rotate(x, k, n, prefix, 0) for k, x in enumerate(bins)]
+    result = run_transform(rotated, n, 0xFF, 3)
+    shifted = numpy.roll(plain, prefix)
+    bound = transform_error_bound(n, 0xFF, 3, 2000 * math.sqrt(2)) + 1
+    assert transform_mismatches(result, shifted, bound) == []
+
+
+# TRANSFORM AGAINST NUMPY
+
+@pytest.mark.parametrize("twiddle_multipliers", MULTIPLIERS)
+@pytest.mark.parametrize("n", SIZES)
+def test_ifft_full_scale(n, twiddle_multipliers):
+    rng = random.Random(1000 * n + twiddle_multipliers)
+    size = 1 << n
+    bins = [(rng.randint(-23000, 23000), rng.randint(-23000, 23000)) for _ in range(size)]
+    result = run_transform(bins, n, 0x7FF, twiddle_multipliers)
+    bound = transform_error_bound(n, 0x7FF, twiddle_multipliers, 23000 * math.sqrt(2))
+    assert transform_mismatches(result, reference_transform(bins, n, 0x7FF), bound) == []
+
+
+@pytest.mark.parametrize("twiddle_multipliers", MULTIPLIERS)
+@pytest.mark.parametrize("n", SIZES)
+def test_ifft_partly_scaled(n, twiddle_multipliers):
+    rng = random.Random(2000 * n + twiddle_multipliers)
+    size = 1 << n
+    scaling = 0x7FF & ~0b1000100101
+    unscaled = bin(~scaling & (size - 1)).count("1")
+    limit = int(32000 / math.sqrt(2) / 2 ** unscaled)
+    bins = [(rng.randint(-limit, limit), rng.randint(-limit, limit)) for _ in range(size)]
+    result = run_transform(bins, n, scaling, twiddle_multipliers)
+    bound = transform_error_bound(n, scaling, twiddle_multipliers, limit * math.sqrt(2))
+    assert transform_mismatches(result, reference_transform(bins, n, scaling), bound) == []
+
+
+@pytest.mark.parametrize("twiddle_multipliers", MULTIPLIERS)
+def test_ifft_single_bins(twiddle_multipliers):
+    n = 9
+    size = 1 << n
+    for k in (0, 1, 7, 255, 256, 511):
+        bins = [(0, 0)] * size
+        bins[k] = (16384, -8192)
+        result = run_transform(bins, n, 0x1FF, twiddle_multipliers)
+        bound = transform_error_bound(n, 0x1FF, twiddle_multipliers, 16384 * math.sqrt(2))
+        assert transform_mismatches(result, reference_transform(bins, n, 0x1FF), bound) == []
+
+
+def test_group_settings_differ_in_rounding_only():
+    rng = random.Random(4)
+    bins = [(rng.randint(-9000, 9000), rng.randint(-9000, 9000)) for _ in range(2048)]
+    results = [run_transform(bins, 11, 0x7FF, multipliers) for multipliers in MULTIPLIERS]
+    assert len({tuple(result) for result in results}) > 1
+    for result in results[1:]:
+        assert max(abs(a - b) for x, y in zip(result, results[0]) for a, b in zip(x, y)) <= 16
+
+
+def test_wrong_transform_is_caught():
+    n = 8
+    rng = random.Random(6)
+    bins = [(rng.randint(-9000, 9000), rng.randint(-9000, 9000)) for _ in range(1 << n)]
+    reference = reference_transform(bins, n, 0xFF)
+    bound = transform_error_bound(n, 0xFF, 3, 9000 * math.sqrt(2))
+    result = run_transform(bins, n, 0xFF, 3)
+    assert transform_mismatches(result, reference, bound) == []
+
+    wrong = list(result)
+    wrong[37] = (wrong[37][0] + int(bound) + 1, wrong[37][1])
+    assert transform_mismatches(wrong, reference, bound) == [37]
+
+    # a transform with the wrong exponent sign
+    conjugated = [(i, -q) for i, q in bins]
+    forward = [(i, -q) for i, q in run_transform(conjugated, n, 0xFF, 3)]
+    assert len(transform_mismatches(forward, reference, bound)) > 200
+
+
+# SECTION FORMAT
+
+def test_prb_bits_are_msb_first():
+    mantissas = [-1] + [0] * 22 + [1]
+    raw = model.encode_prb(9, mantissas, 0xA)
+    assert len(raw) == 28
+    assert raw[0] == 0xA9
+    assert raw[1] == 0xFF and raw[2] == 0x80
+    assert raw[27] == 0x01
+    assert model.decode_prb(raw) == (9, tuple(mantissas))
+
+
+def test_event_round_trip():
+    events = [
+        Event(12, model.BEAT, data=(1 << 127) | 5, keep=0x0FFF, user=1, last=1),
+        Event(3, model.STROBE, number=0xAB),
+        Event(40, model.WRITE, address=0x01C, value=6000),
+        Event(41, model.READ_AT_LEAST, address=0x050, value=1),
+        Event(99, model.CORE_RESET, length=200),
+    ]
+    for event in events:
+        text = event.encode()
+        assert len(text) == 48
+        again = Event.decode(text)
+        assert again.encode() == text
+    assert events[1].encode() == "%08x02" % 3 + "0" * 36 + "ab"
+
+
+# BLOCK
+
+def build_events(case):
+    return sorted(case.events, key=lambda event: event.cycle)
+
+
+def read_values(case):
+    events = build_events(case)
+    result = model.run(events)
+    assert result.hazards == []
+    values = {model.NAME[events[index].address]: value for index, value in result.reads.items()}
+    return result, values
+
+
+def small_case(name):
+    case = gen_cases.Case(name)
+    case.configure(0, {"RELEASE": 6000, "SIZE": 7, "PREFIX": 0, "SCALING": 0x7F,
+                       "BAND0": model.band_value(10, 0), "BAND1": model.band_value(10, 0)})
+    return case
+
+
+def test_single_prb_symbol_against_numpy():
+    n, prefix, nprb, k0 = 8, 18, 20, 136
+    case = gen_cases.Case("test single")
+    case.configure(0, {"RELEASE": 6000, "SIZE": n, "PREFIX": prefix, "SCALING": 0xFF,
+                       "BAND0": model.band_value(nprb, k0), "BAND1": model.band_value(nprb, k0, 1)})
+    case.strobe(1000, 7)
+    prb = case.word(max_exponent=6)
+    case.section(1700, 7, 0, 4, [prb])
+    case.strobe(8000, 8)
+    result = model.run(build_events(case))
+    assert result.hazards == []
+    samples = result.expect
+    size = 1 << n
+    assert len(samples) == 2 * (size + prefix)
+    assert samples[0] >> 32 & 3 == 0b10
+    assert all(sample >> 32 & 3 == index % 2 for index, sample in enumerate(samples[1:], 1))
+
+    def value(word):
+        return complex(model.wrap16(word >> 16 & 0xFFFF), model.wrap16(word & 0xFFFF))
+
+    axc0 = [value(word) for word in samples[0::2]]
+    axc1 = [value(word) for word in samples[1::2]]
+    assert axc0[size:] == axc0[:prefix]
+    assert all(sample == 0 for sample in axc1)
+
+    exponent, mantissas = prb
+    bins = [0j] * size
+    for element in range(12):
+        k = (k0 + 4 * 12 + element) % size
+        bins[k] = complex(mantissas[2 * element] << exponent, mantissas[2 * element + 1] << exponent)
+    reference = numpy.roll(numpy.fft.ifft(bins), prefix)
+    errors = numpy.abs(numpy.array(axc0[:size]) - reference)
+    assert errors.max() <= transform_error_bound(n, 0xFF, 3, 16384 * math.sqrt(2)) + 1
+
+
+def classify_counts(offsets):
+    case = small_case("test classify")
+    case.strobe(1000, 50)
+    cycle = 1700
+    for offset in offsets:
+        cycle = case.section(cycle, 50 + offset, 0, 0, [case.word()]) + 3
+    case.strobe(8000, 51)
+    case.read(9000, "LATE")
+    case.read(9040, "AHEAD")
+    return read_values(case)[1]
+
+
+def test_classification_boundaries():
+    assert classify_counts([-1, -127]) == {"LATE": 2, "AHEAD": 0}
+    assert classify_counts([2, 128]) == {"LATE": 0, "AHEAD": 2}
+    assert classify_counts([0, 1, -128]) == {"LATE": 0, "AHEAD": 1}
+
+
+def test_no_filling_symbol_before_first_strobe():
+    case = small_case("test first strobe")
+    case.section(500, 50, 0, 0, [case.word(), case.word()])
+    case.strobe(1000, 50)
+    case.read(2000, "AHEAD")
+    case.read(2040, "SKIPS")
+    assert read_values(case)[1] == {"AHEAD": 2, "SKIPS": 0}
+
+
+def test_later_arrival_wins_and_skip_drops_staged():
+    case = small_case("test order")
+    first, second, third = case.word(), case.word(), case.word()
+    case.strobe(1000, 10)
+    case.section(1700, 11, 0, 2, [first])
+    case.strobe(8000, 11)
+    case.section(8700, 11, 0, 2, [second])
+    case.section(8800, 12, 0, 3, [third])
+    case.section(8900, 11, 1, 0, [first, third], length=40)
+    case.strobe(15000, 13)
+    case.read(16000, "LATE")
+    case.read(16040, "SKIPS")
+    result, values = read_values(case)
+    assert values == {"LATE": 1, "SKIPS": 1}
+    grid = result.closed[-1].grid
+    assert grid == {(0, 2): second, (1, 0): first}
+
+
+def test_core_reset_clears_ordering_and_loads_bank():
+    case = small_case("test reset")
+    case.configure(100, {"PHASE_STEP0": 0x4000})
+    case.strobe(1000, 10)
+    case.section(1700, 11, 0, 2, [case.word()])
+    case.core_reset(3000, 100)
+    case.configure(3010, {"PREFIX": 9})
+    case.strobe(4000, 11)
+    case.section(4700, 11, 0, 1, [case.word()])
+    case.strobe(11000, 12)
+    case.strobe(18000, 13)
+    case.read(30000, "SYMBOLS")
+    result, values = read_values(case)
+    assert values == {"SYMBOLS": 2}
+    assert result.expect[0] == model.RESET_MARK << 36
+    first, second = result.closed[-2:]
+    assert set(first.grid) == {(0, 1)}
+    assert first.control.prefix == 9
+    assert first.control.phases == (0, 0) and second.control.phases == (0x4000, 0)
+
+
+def test_beats_after_core_reset_wait_for_a_header():
+    case = small_case("test cut")
+    case.strobe(1000, 20)
+    kept = [case.word() for _ in range(4)]
+    case.section(1700, 20, 0, 0, kept)
+    case.section(2990, 20, 1, 0, [case.word() for _ in range(6)], gaps=False)
+    case.core_reset(3000, 30)
+    case.strobe(3500, 30)
+    case.section(4200, 30, 0, 5, [kept[0]])
+    case.strobe(11000, 31)
+    result, _ = read_values(case)
+    assert result.expect.count(model.RESET_MARK << 36) == 1
+    assert result.closed[-1].grid == {(0, 5): kept[0]}
+
+
+def test_reset_mark_and_comparison():
+    expected = [model.sample_word(1, 0, (1, 2)), model.sample_word(0, 1, (3, 4)),
+                model.RESET_MARK << 36, model.sample_word(1, 0, (5, 6))]
+    assert model.compare_output(expected, expected) == []
+    assert model.compare_output(expected, expected[:1] + expected[2:]) == []
+    wrong = list(expected)
+    wrong[3] ^= 1
+    assert len(model.compare_output(expected, wrong)) == 1
+    assert model.compare_output(expected, expected[:3]) != []
+
+
+# GENERATED CASES
+
+@pytest.mark.parametrize("name", sorted(gen_cases.CASES))
+def test_case_files_are_current(name):
+    case, events, result = gen_cases.build(name, 3)
+    folder = os.path.join(ROOT, "tests", "cases")
+    with open(os.path.join(folder, name + ".stim")) as stim:
+        assert [line.strip() for line in stim] == [event.encode() for event in events]
+    assert model.read_expect(os.path.join(folder, name + ".expect")) == result.expect
