@@ -161,7 +161,7 @@ addr    name             type  reset         fields
 0x010   SIZE             RW    11            bits 3:0: log2 N, 7 to 11
 0x014   PREFIX           RW    144           bits 8:0: Ncp, 0 to 256, less than N
 0x018   SCALING          RW    0x7FF         bits 10:0: stage s scales by one half if bit s-1
-0x01C   RELEASE          RW    see below     bits 16:0: release delay in cycles
+0x01C   RELEASE          RW    28000         bits 16:0: release delay in cycles
 0x020   BAND0            RW    0x0005846A    bits 7:0 nprb (0 to 128), bits 18:8 k0, bit 24
                                              dc_gap, for AxC 0
 0x024   BAND1            RW    0x0005846A    the same for AxC 1

@@ -52,7 +52,7 @@ dlc_enable      flag registers of the datapath enable, one set per zone, and the
 The wrappers ``dlc_ram_256x256``, ``dlc_ram_256x128``, ``dlc_ram_256x64``,
 ``dlc_ram_128x64``, ``dlc_rf_64x64`` and ``dlc_clock_gate`` hold every macro and
 clock-gate cell. The project writes its own simulation model of each macro type
-(``macros/``), with the kit's read timing and a plain write, because the kit's
+(``sim/``), with the kit's read timing and a plain write, because the kit's
 models OR new data into the word, the 128x64 model is an empty stub and the
 register file model has the wrong ports.
 
@@ -287,7 +287,16 @@ The transform's output for one AxC starts at x[N-Ncp]. Per AxC the first Ncp
 outputs are sent as the prefix and written to the prefix buffer (both AxC of
 one index in one 64-bit word, AxC 0 in the low half), the next N-Ncp are sent,
 and then the prefix buffer is replayed as the last Ncp samples: N+Ncp samples
-per AxC, interleaved AxC 0, AxC 1. The datapath is held during the replay.
+per AxC, interleaved AxC 0, AxC 1.
+
+The prefix buffer is single-port and holds one symbol's prefix, so the next
+symbol's prefix must not be written before the replay has read it. The datapath
+is therefore held while a replay is unfinished and the sample at the egress
+input is the first sample of the next symbol. Empty samples and the rest of the
+current symbol pass meanwhile. Holding the datapath for the whole replay
+instead would leave the pipeline stopped with empty samples ahead of the next
+symbol, and the framer would miss a pull at every symbol boundary (about 9.03
+cycles per sample in the sustained workload).
 
 Samples leave through a FIFO in flops. Its almost-full flag stops the datapath
 with four entries to spare. The FIFO's read side, the output register, the
@@ -305,8 +314,9 @@ is sent at once and counted as an underrun.
 Datapath enable
 ---------------
 
-The datapath enable is low when the almost-full flag is set, during a prefix
-replay, or when there is neither a grid to read nor a symbol to drain. Each of
+The datapath enable is low when the almost-full flag is set, when a replay holds
+the next symbol (see Egress), or when there is neither a grid to read nor a
+symbol to drain. Each of
 these three flags is a register, duplicated once in each floorplan zone (read,
 rotation, IFFT flop stages, IFFT RAM stages, egress input) with the same
 next-state logic. Each zone's copies are combined by gates and buffers only

@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it by reading, recomputed its budgets, and reported only faults
+that they could show with a failing case. The table keeps each fault, the fix
+that went into the specification, and the test or run that covers it. Bench
+runs are named as in ``design.json``; own scripts are make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The pipeline moved only while a grid was read, so each symbol's tail
+       and its prefix replay waited for the grid after next. A section in
+       flight at the strobe delayed the swap and starved the framer, and the
+       first symbol after reset had a gap of about 2,700 cycles.
+     - The read unit pushes empty samples while a symbol is inside the
+       transform and the egress drops them. The swap is immediate at the
+       strobe, each PRB is classified when it is written, and each symbol is
+       released a programmable delay after its strobe.
+     - bench run ``workload`` (``cycles_per_sample`` at most 9.0 from the
+       first symbol after reset, one section in flight at every strobe)
+   * - R2
+     - high
+     - A capture register enabled by the registered read strobe took a second
+       word over the first when a stall followed two reads, so read-to-use
+       latency depended on the stall pattern.
+     - Every memory output has a hold register loaded on a stalled edge right
+       after a read; the consumer's capture register takes it on the next
+       push.
+     - bench runs ``stalls`` and ``long_stall`` (random ``eg_ready``,
+       bit-exact, every memory on the chain); unit benches of each wrapper
+   * - R3
+     - high
+     - The combined enable and its copies were registered, so a stall reached
+       the clock gates three edges after the flag and the egress overflowed.
+     - Flags are registered per zone and reach the clock-gate enables and chip
+       enables through gates only.
+     - bench runs ``workload`` and ``long_stall`` (bit-exact through every
+       almost-full event); ``make enable-slack`` (the enable's slack from its
+       flags to each unit's registers at SS with OCV)
+   * - R4
+     - high
+     - The egress read side, replay counter and prefix reads sat behind the
+       datapath enable, which is low during a replay, so the replay never
+       ended.
+     - The egress output side runs on its own enable.
+     - bench runs ``workload`` and ``long_stall`` (framer stopped for several
+       thousand cycles)
+   * - R5
+     - high
+     - A lost strobe left the filling-symbol counter one behind the packet
+       engine until reset.
+     - ``sym_number`` loads the filling symbol at every strobe, and a number
+       that is not the previous one plus one is counted.
+     - bench run ``ordering`` (a lost strobe and a start at an arbitrary
+       symbol number, ``SKIPS`` read exactly)
+   * - R6
+     - high
+     - A smaller symbol after a larger one left the larger one's tail in the
+       transform until later symbols pushed it out.
+     - Empty samples as for R1; at most two symbols are inside the transform.
+     - bench run ``sizes`` (2048, 128, 1024, 256, 512, 2048)
+   * - R7
+     - high
+     - A core reset alone reset the active bank while the register bank kept
+       its values, and a commit written during the reset was lost.
+     - The active bank is loaded from the register bank in the first cycle
+       after ``rst_n``; a commit during ``rst_n`` waits for that load.
+     - bench run ``core_reset`` (commit during the reset, an access in the
+       first cycle after it)
+   * - R8
+     - high
+     - After a core reset in mid-section the next data beat was parsed as a
+       header and its PRBs were written at arbitrary addresses.
+     - ``s_axis_tuser`` marks a header; after reset beats are dropped until
+       one has it; first PRB plus count is checked before any write; a
+       section ends at ``s_axis_tlast``.
+     - bench runs ``core_reset`` and ``ordering`` (malformed sections,
+       ``tlast`` early and late)
+   * - R9
+     - high
+     - ``scan_en`` and ``test_mode`` registered at the port became scan flops,
+       so shift data overwrote them.
+     - Both are buffered only, held by case analysis in ``func`` and timed in
+       ``shift``.
+     - ``make scan-shift`` (shift simulation through all 16 chains)
+   * - R10
+     - high
+     - A synchronous reset could not reach registers behind clock gates that
+       the reset itself closed, so stage counters and ``eg_valid`` stayed
+       unknown after power-up.
+     - Clock-gate enables are forced on and SRAM chip enables held low while
+       the domain's reset is asserted.
+     - ``make four-state`` (no control output unknown after reset); gate-level
+       runs from random starts in sign-off
+   * - R11
+     - medium
+     - ``TWIDDLE_MULTIPLIERS`` = 2 needs four-stage groups, which need W16
+       rotations that the plan did not allow.
+     - Four-stage groups use a W16 constant multiplier, in the model too.
+     - ``make twiddle-settings`` (the bench and the model at every setting
+       from 2 to 5); the transform's unit bench at each setting
+   * - R12
+     - medium
+     - At 128 points about 16 control words were in flight and one register
+       per stage was overwritten.
+     - A four-entry queue beside the transform releases each word a fixed
+       number of pushes after its first sample; empty samples keep at most
+       two symbols inside.
+     - bench run ``small`` (128 points with a prefix change between symbols)
+
+The reviewers also checked and found sound: the macro areas (15,278 um2 from
+the LEFs) and the 360 x 120 um outline, the pin counts per edge, the delay
+memories' capacities and port use, the 39,456-cycle and 4,384-sample
+arithmetic, the ramp's sign and the prefix order, the SRAM access of 218 ps
+against the cycle, the port budgets, and 16 scan chains of about 690 flops.
+
+Later changes
+-------------
+
+The egress rule for the prefix replay was refined during design. Holding the
+datapath for the whole replay stopped the pipeline with empty samples ahead of
+the next symbol, so the framer missed a pull at every symbol boundary (about
+9.03 cycles per sample in a cycle model of the sustained workload). The
+datapath is now held only while the replay is unfinished and the next symbol's
+first sample waits at the egress input. This is covered by bench run
+``workload``.
