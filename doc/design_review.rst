@@ -133,5 +133,81 @@ datapath for the whole replay stopped the pipeline with empty samples ahead of
 the next symbol, so the framer missed a pull at every symbol boundary (about
 9.03 cycles per sample in a cycle model of the sustained workload). The
 datapath is now held only while the replay is unfinished and the next symbol's
-first sample waits at the egress input. This is covered by bench run
-``workload``.
+first sample waits at the egress input.
+
+The changed plan went through the same review, by a reviewer who was given
+only the requirements and the plan. The findings and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R13
+     - high
+     - A replay flag computed from the sample at the egress input alone rises
+       one push late and falls again at the next sample, so after a late grid
+       the next symbol's prefix overwrote up to four words before the replay
+       read them.
+     - The flag stays set from the next symbol's first sample until the
+       replay's last read, and the pair write waits for it.
+     - egress unit bench (prefix write before replay read is an error, stop
+       delays 0 to 3); bench runs ``workload`` and ``long_stall``
+   * - R14
+     - medium
+     - A datapath register between the hold point and the FIFO write would
+       keep the current symbol's last sample out of the FIFO, so the replay
+       never started.
+     - The hold is taken at the FIFO write itself; no datapath register lies
+       after it.
+     - egress unit bench; bench run ``workload``
+   * - R15
+     - medium
+     - A register write landing on the strobe's ``clk_cfg`` edge was loaded
+       by the commit at that strobe, against the interface text.
+     - The boundary is the bank update edge; the bank and commit request are
+       sampled on ``clk`` at the strobe's edge.
+     - register-bank unit bench (write and commit on the strobe's edge)
+   * - R16
+     - medium
+     - Resetting one side of the commit toggle pair left a false pending
+       commit.
+     - Each reset sets its own toggle equal to the other side.
+     - register-bank unit bench; bench run ``axil_reset``
+   * - R17
+     - medium
+     - Forcing the divider's gate on during ``rst_n`` made ``clk_cfg`` equal
+       to ``clk`` and broke the AXI4-Lite budgets.
+     - The divider has no reset, runs through both resets, and its gate is
+       not forced on.
+     - ``make four-state`` (``cfg_phase`` known after reset); bench run
+       ``core_reset``
+   * - R18
+     - low
+     - The ports' behaviour at reset entry and the first accepted access were
+       off by one cycle in the text.
+     - The interface names the exact cycles, counted from the edges that
+       sample the reset.
+     - bench runs ``core_reset`` and ``axil_reset``
+   * - R19
+     - low
+     - Which phase step and ``RELEASE`` apply at a commit strobe was not
+       stated.
+     - The new values apply to the symbol closed by that strobe.
+     - bench run ``sizes``
+   * - R20
+     - low
+     - A replay hold that ends at the last pull could offer the next symbol
+       after its release time and count a false underrun.
+     - The hold ends at the replay's last word read.
+     - bench run ``workload`` (``UNDERRUNS`` read as 0)
+   * - R21
+     - low
+     - After two hold-offs three symbols overlap in the transform, against
+       the text's "at most two".
+     - The text says so; the four-entry queue covers it.
+     - transform unit bench (four control words queued)

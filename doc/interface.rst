@@ -187,9 +187,10 @@ Commit
 Writing 1 to ``COMMIT`` bit 0 makes a commit pending. At the next strobe that
 closes a grid, the active bank is loaded from the register bank, and the
 control word of the symbol closed by that strobe is built from the new values.
-The pending bit then clears. A register write that completes on the ``clk_cfg``
-edge that coincides with the strobe's edge is not in that load. A commit
-written during ``rst_n`` waits for the load that follows the reset.
+The pending bit then clears. A register write takes effect at the ``clk_cfg``
+edge that updates the register bank. One that takes effect at the edge that
+samples the strobe, or later, is not in that load. A commit written during
+``rst_n`` waits for the load that follows the reset.
 
 Resets
 ------
@@ -208,5 +209,10 @@ s_axil_aresetn         clears the AXI4-Lite slave and the register bank, and a p
                        datapath runs on with the active bank.
 =====================  =====================================================================
 
-An access in the first cycle after either reset ends is accepted and behaves as
-from the reset state.
+Every input is registered once, so the block acts on a reset one cycle after
+the pin. A beat or sample transferred at the edge that first samples ``rst_n``
+low is discarded. ``s_axis_tready`` and ``eg_valid`` are low in every cycle
+after an edge that samples ``rst_n`` low. The first cycle after a reset is the
+cycle after the first edge that samples the reset high. An access offered in
+that cycle is accepted and behaves as from the reset state. The same holds for
+``s_axil_aresetn`` on ``clk_cfg`` edges.

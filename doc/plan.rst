@@ -85,6 +85,8 @@ asynchronous reset. Each is registered once at the block edge in ``dlc_clock``,
 * While a domain's reset is asserted every clock-gate enable in that domain is
   forced on, so that the synchronous reset reaches registers behind a closed
   gate. SRAM chip enables are low during reset.
+* The divider's toggle register has no reset and runs through both resets, so
+  ``clk_cfg`` and ``cfg_phase`` never stop. Its gate is not forced on.
 
 Modes
 -----
@@ -124,8 +126,10 @@ The pipeline moves only when it is pushed. The read unit therefore pushes empty
 samples (no SRAM read) whenever no grid is ready to be read while any symbol is
 still inside the transform, and the egress drops them. Empty samples only ever
 fall between symbols. Every symbol drains without waiting for the next one,
-sizes can change from one symbol to the next with no flush, and at most two
-symbols are inside the transform at once.
+sizes can change from one symbol to the next with no flush. Normally at most
+two symbols are inside the transform at once. After two hold-offs three grids
+can be read back to back, and three symbols then overlap for a few pushes,
+which the control queue's four entries cover.
 
 Control word
 ------------
@@ -146,7 +150,9 @@ band1         20     AxC 1 band
 ============  =====  ==========================================================
 
 The phase of AxC a is 0 for the first symbol closed after ``rst_n`` and grows by
-the AxC's phase step (modulo 65536) at each later closing strobe.
+the AxC's phase step (modulo 65536) at each later closing strobe. At a strobe
+that loads a commit, the new values apply to that symbol: its phase grows by
+the new step, and its release timer runs for the new ``RELEASE``.
 
 Inside the transform the control word travels in a queue of four entries beside
 the stages, since the delay words are full and nothing rides with the samples.

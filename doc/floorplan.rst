@@ -1,0 +1,162 @@
+Floorplan
+=========
+
+``dlc`` is a 3:1 strip with the fronthaul packet engine to the north and the
+CPRI framers to the south. The datapath runs west to east: ingress and the
+control logic at the west end, the ordering memories and the grids on the
+north edge, rotation and the flop stages of the transform in the middle, the
+delay memories of stages 7 to 11 and the prefix buffer on the south edge, and
+the egress at the east end. The picture (``make layout-picture``) is
+``doc/layout.png``.
+
+Outline
+-------
+
+We size the core from the synthesized netlist at the starting utilization of
+54%, counting cells and macros over the core area.
+
+==========================================  ============
+item                                        value
+==========================================  ============
+standard cells after synthesis              @CELL_AREA@ um2
+growth of @FLOPS@ flops to SDFH scan flops  @SCAN_AREA@ um2
+memories (four 256x256, two 256x64, one     14,576 um2
+256x128, one 128x64, one 64x64 register
+file)
+core area at 54%                            @CORE_AREA@ um2
+core, 3:1                                   @CORE_W@ x @CORE_H@ um
+die, with a 2 um margin                     @DIE_W@ x @DIE_H@ um
+==========================================  ============
+
+The core height is a whole number of 0.27 um rows and the width a whole
+number of 0.054 um sites. The flow snaps the core's lower left corner to the
+site and row grid, so the rows start at (2.052, 2.160).
+
+Zones
+-----
+
+.. code-block:: text
+
+    +---------+---------------------------------+--------+------------------------------+-------+
+    | clock   | staging | list | grid0 | grid1  |        |                              |       |
+    | regs    | (R0)    | (R0) | (MY)  | (R0)   | middle |  stage 7-11 logic            |       |
+    | control |                                 | rotate |                              |egress |
+    | enable  |  order logic, grid read and     | IFFT   | st7 |     |      |      |     |       |
+    | ingress |  expansion below the memories   | 1-6    | st8 | st9 | st10 | st11 | pre |       |
+    +---------+---------------------------------+--------+------------------------------+-------+
+
+* The west block is 48 um wide. It holds the clock unit, the register bank,
+  the symbol control, the enable flags and the ingress, whose pins sit above
+  it on the north edge.
+* The north row starts at the end of the west block and runs east.
+* The south row ends 16 um short of the east edge, which leaves the egress
+  and its pins at the east end.
+* The middle zone between the two rows has the full height for the
+  rotation and the flop stages of the transform. It is @MIDDLE@ um wide. The
+  two rows cannot overlap in x, because an 84 um memory on each edge needs
+  168 um of height.
+
+Memories
+--------
+
+Every memory is flush with a core edge, so that no short row is left beside
+it, and is placed in R0 or MY. The memories have all their pins on one
+vertical edge on M4 (west in R0, east in MY). Each pin edge faces a channel
+of at least 10 um, where the address, data and capture registers sit, and
+pairs of memories share a channel where they can.
+
+=====================  ==================  ==============  ======  ========  ======================
+instance               macro               size (um)       orient  pin edge  channel
+=====================  ==================  ==============  ======  ========  ======================
+u_order/u_staging      fakeram7_256x256    33.25 x 84.0    R0      west      west block
+u_order/u_list         fakeram_256x64      16.72 x 42.0    R0      west      10 um, from staging
+u_grid/u_grid0         fakeram7_256x256    33.25 x 84.0    MY      east      14 um, shared
+u_grid/u_grid1         fakeram7_256x256    33.25 x 84.0    R0      west      14 um, shared
+u_ifft/u_delay8        fakeram7_128x64     16.72 x 21.6    R0      west      middle zone
+u_ifft/u_delay7        fakeregfile_64x64   8.36 x 28.0     R0      west      middle zone, notch
+u_ifft/u_delay9        fakeram_256x64      16.72 x 42.0    MY      east      12 um, shared
+u_ifft/u_delay10       fakeram_256x128     16.72 x 84.0    R0      west      12 um, shared
+u_ifft/u_delay11       fakeram7_256x256    33.25 x 84.0    MY      east      14 um, shared
+u_egress/u_prefix      fakeram_256x64      16.72 x 42.0    R0      west      14 um, shared
+=====================  ==================  ==============  ======  ========  ======================
+
+Notes on the choices:
+
+* The two grids face each other across one channel. Writes from the order
+  logic and both read ports meet there, and the expansion sits under the
+  grids, so the grid select needs no long wire.
+* Staging faces the ingress in the west block. The list is driven from the
+  channel between it and staging.
+* The stage 7 and 8 memories stand in one column facing the middle zone. The
+  narrower register file sits at the east side of the column, so the notch
+  above the 128x64 opens to the middle zone rather than closing into a
+  pocket of short rows.
+* Stages 9 and 10, and stage 11 and the prefix buffer, share a channel each.
+  The channel next to the prefix buffer is 14 um, as it takes the stage 11
+  capture registers (256 bits) as well as the prefix writes.
+* Rows stop 2 um short of every memory (the tap halo), and the grid's
+  memory rings keep a 2 um halo as well.
+
+Pins
+----
+
+=============================================  ======  ================================
+ports                                          edge    place
+=============================================  ======  ================================
+``s_axis_*``                                   north   over the west block, west of
+                                                       the staging memory
+``eg_*``                                       south   the last 16 um at the east end
+``clk``, ``rst_n``, ``cfg_phase``, ``sym_*``,  west    whole edge
+``s_axil_*``, ``scan_*``, ``test_mode``
+=============================================  ======  ================================
+
+Pins on the north and south edges are on M5, those on the west edge on M4.
+The placer orders the pins inside each region after a first placement.
+
+Rows and taps
+-------------
+
+The rows are 0.27 um high on the ``asap7sc7p5t`` site. Taps stand every
+25 um in every row, with a tap cell as end cap, which keeps every cell within
+the kit's 30 um of a tap. The strips above and below the 84 um memories are
+36 um high, well above the 14 um under which a row gets no taps.
+
+Power grid
+----------
+
+=====  ===========  ==========  ========  ==============
+layer  use          width (um)  pitch     note
+=====  ===========  ==========  ========  ==============
+M1     rails        0.018       0.54      follows the rows
+M2     rails        0.018       0.54      follows the rows
+M5     straps       0.12        5.4       takes the memories' M4 rails
+M6     straps       0.288       5.4
+M7     straps       0.544       10.8
+M8     mesh         1.6         21.6
+M9     mesh         1.6         21.6      block supply pins
+=====  ===========  ==========  ========  ==============
+
+* Signals use M1 to M7 only. M8 and M9 carry the supply alone.
+* The via arrays from M6 to M7 use a cut pitch of 0.078 um, and those from
+  M8 to M9 0.114 um, because the default arrays break the deck's cut spacing.
+* The platform gives M8 and M9 no resistance. We set 8.4e-3 and 8.9e-3
+  ohm/sq (the extraction rules' values) before the final report, or the
+  drop analysis stops.
+* Each memory gets a ring grid that connects its M4 rails to the M5 straps
+  that cross it.
+
+Scan
+----
+
+Synthesis maps every register to a plain ``DFFHQN`` flop. Right after the
+floorplan we swap each one for the ``SDFH`` scan flop of the same drive and
+threshold, under the same name, with the scan enable on ``scan_en``. After
+the first global placement the flops are stitched into 16 chains. The
+chains take horizontal bands of equal flop count, and each chain runs east
+through the lower half of its band and back west through the upper half, so
+that it starts and ends next to its ports on the west edge. The placer's
+design repair then builds the buffer tree of ``scan_en``.
+
+The ``SDFH`` flop has only an inverted output, so the data inverts at every
+stage of a chain. The clock gates are the ones that the RTL places; each is
+opened by ``scan_en`` or ``test_mode``.
