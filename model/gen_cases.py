@@ -10,6 +10,7 @@ import dlc_model as model
 from dlc_model import ADDRESS, Event, band_value
 
 RELEASE = 6000
+RESET_RELEASE = 28000   # the interface's reset value of RELEASE
 QUIET = model.STROBE_QUIET
 PIPELINE = 5500         # pipeline and release margin added to each strobe period
 RESET_BANDS = (106, 106)
@@ -196,9 +197,7 @@ def workload(case):
     plans = [plan_symbol(case, number, RESET_BANDS) for number in numbers[:5]]
     stream_traffic(case, strobes, numbers, plans)
 
-    # The reset value of RELEASE is not known here, so the reads wait for it
-    # to be below 20,000 cycles.
-    done = strobes[-1] + output_cycles(2048, 144, 9) + 20000
+    done = strobes[-1] + RESET_RELEASE + output_cycles(2048, 144, 9) + 1000
     case.read_all(done, ["SYMBOLS", "UNDERRUNS", "READ_PUSHES", "LATE"])
     case.finish(done)
 
