@@ -15,22 +15,26 @@ Outline
 We size the core from the synthesized netlist at the starting utilization of
 54%, counting cells and macros over the core area.
 
-==========================================  ============
+==========================================  ==================
 item                                        value
-==========================================  ============
-standard cells after synthesis              @CELL_AREA@ um2
-growth of @FLOPS@ flops to SDFH scan flops  @SCAN_AREA@ um2
-memories (four 256x256, two 256x64, one     14,576 um2
-256x128, one 128x64, one 64x64 register
-file)
-core area at 54%                            @CORE_AREA@ um2
-core, 3:1                                   @CORE_W@ x @CORE_H@ um
-die, with a 2 um margin                     @DIE_W@ x @DIE_H@ um
-==========================================  ============
+==========================================  ==================
+standard cells after synthesis              9,028 um2
+growth of 14,881 flops to SDFH scan flops   1,085 um2
+memories                                    14,576 um2
+core area at 54%                            45,721 um2
+core, 3:1                                   370.386 x 123.66 um
+die                                         374.49 x 127.98 um
+==========================================  ==================
 
-The core height is a whole number of 0.27 um rows and the width a whole
-number of 0.054 um sites. The flow snaps the core's lower left corner to the
-site and row grid, so the rows start at (2.052, 2.160).
+* The memories are four 256x256, two 256x64, one 256x128, one 128x64 and one
+  64x64 register file, at their LEF sizes.
+* The core is 458 rows of 0.27 um and 6,859 sites of 0.054 um, the first
+  whole numbers above 123.45 um and 370.36 um.
+* The core's lower left corner is at (2.052, 2.160), on the site and row
+  grid, so the margin is 2.05 um at the sides and 2.16 um at the top and
+  bottom.
+* Taps, end caps, port buffers and the scan enable tree bring the placed
+  utilization to 55.5%.
 
 Zones
 -----
@@ -52,7 +56,7 @@ Zones
 * The south row ends 16 um short of the east edge, which leaves the egress
   and its pins at the east end.
 * The middle zone between the two rows has the full height for the
-  rotation and the flop stages of the transform. It is @MIDDLE@ um wide. The
+  rotation and the flop stages of the transform. It is 39.8 um wide. The
   two rows cannot overlap in x, because an 84 um memory on each edge needs
   168 um of height.
 
@@ -96,6 +100,8 @@ Notes on the choices:
   capture registers (256 bits) as well as the prefix writes.
 * Rows stop 2 um short of every memory (the tap halo), and the grid's
   memory rings keep a 2 um halo as well.
+* The placer puts each memory's pins on their M4 tracks, so the north row
+  ends 12 nm under the core's top edge. No row fits in that gap.
 
 Pins
 ----
@@ -119,7 +125,7 @@ Rows and taps
 The rows are 0.27 um high on the ``asap7sc7p5t`` site. Taps stand every
 25 um in every row, with a tap cell as end cap, which keeps every cell within
 the kit's 30 um of a tap. The strips above and below the 84 um memories are
-36 um high, well above the 14 um under which a row gets no taps.
+39.7 um high, well above the 14 um under which a row gets no taps.
 
 Power grid
 ----------

@@ -109,7 +109,7 @@ var
   done_pulse: boolean;
   done_grid: Grid;
 
--- HELPERS
+-- FUNCTIONS
 procedure empty(var content: Content);
 begin
   for s: Slot do
