@@ -18,18 +18,20 @@ We size the core from the synthesized netlist at the starting utilization of
 ==========================================  ==================
 item                                        value
 ==========================================  ==================
-standard cells after synthesis              9,028 um2
+standard cells after synthesis              8,321 um2
 growth of 14,881 flops to SDFH scan flops   1,085 um2
-memories                                    14,576 um2
-core area at 54%                            45,721 um2
-core, 3:1                                   370.386 x 123.66 um
+memories                                    15,278 um2
+core area at 54%                            45,712 um2
+3:1 outline of that area                    370.32 x 123.44 um
+core as set                                 370.386 x 123.66 um
 die                                         374.49 x 127.98 um
 ==========================================  ==================
 
-* The memories are four 256x256, two 256x64, one 256x128, one 128x64 and one
-  64x64 register file, at their LEF sizes.
-* The core is 458 rows of 0.27 um and 6,859 sites of 0.054 um, the first
-  whole numbers above 123.45 um and 370.36 um.
+* The memories are four 256x256, three 256x64, one 256x128, one 128x64 and
+  one 64x64 register file, at their LEF sizes.
+* The core is 458 rows of 0.27 um and 6,859 sites of 0.054 um, whole numbers
+  at or just above the outline. The site count was set from an earlier
+  synthesis, one site (54 nm) wider than the present one needs.
 * The core's lower left corner is at (2.052, 2.160), on the site and row
   grid, so the margin is 2.05 um at the sides and 2.16 um at the top and
   bottom.
@@ -67,21 +69,21 @@ Every memory is flush with a core edge, so that no short row is left beside
 it, and is placed in R0 or MY. The memories have all their pins on one
 vertical edge on M4 (west in R0, east in MY). Each pin edge faces a channel
 of at least 10 um, where the address, data and capture registers sit, and
-pairs of memories share a channel where they can.
+two memories face each other across one channel where they can.
 
 =====================  ==================  ==============  ======  ========  ======================
 instance               macro               size (um)       orient  pin edge  channel
 =====================  ==================  ==============  ======  ========  ======================
 u_order/u_staging      fakeram7_256x256    33.25 x 84.0    R0      west      west block
 u_order/u_list         fakeram_256x64      16.72 x 42.0    R0      west      10 um, from staging
-u_grid/u_grid0         fakeram7_256x256    33.25 x 84.0    MY      east      14 um, shared
-u_grid/u_grid1         fakeram7_256x256    33.25 x 84.0    R0      west      14 um, shared
+u_grid/u_grid0         fakeram7_256x256    33.25 x 84.0    MY      east      14 um, with grid1
+u_grid/u_grid1         fakeram7_256x256    33.25 x 84.0    R0      west      14 um, with grid0
 u_ifft/u_delay8        fakeram7_128x64     16.72 x 21.6    R0      west      middle zone
 u_ifft/u_delay7        fakeregfile_64x64   8.36 x 28.0     R0      west      middle zone, notch
-u_ifft/u_delay9        fakeram_256x64      16.72 x 42.0    MY      east      12 um, shared
-u_ifft/u_delay10       fakeram_256x128     16.72 x 84.0    R0      west      12 um, shared
-u_ifft/u_delay11       fakeram7_256x256    33.25 x 84.0    MY      east      14 um, shared
-u_egress/u_prefix      fakeram_256x64      16.72 x 42.0    R0      west      14 um, shared
+u_ifft/u_delay9        fakeram_256x64      16.72 x 42.0    MY      east      12 um, with st10
+u_ifft/u_delay10       fakeram_256x128     16.72 x 84.0    R0      west      12 um, with st9
+u_ifft/u_delay11       fakeram7_256x256    33.25 x 84.0    MY      east      14 um, with prefix
+u_egress/u_prefix      fakeram_256x64      16.72 x 42.0    R0      west      14 um, with st11
 =====================  ==================  ==============  ======  ========  ======================
 
 Notes on the choices:
@@ -95,11 +97,12 @@ Notes on the choices:
   narrower register file sits at the east side of the column, so the notch
   above the 128x64 opens to the middle zone rather than closing into a
   pocket of short rows.
-* Stages 9 and 10, and stage 11 and the prefix buffer, share a channel each.
-  The channel next to the prefix buffer is 14 um, as it takes the stage 11
-  capture registers (256 bits) as well as the prefix writes.
-* Rows stop 2 um short of every memory (the tap halo), and the grid's
-  memory rings keep a 2 um halo as well.
+* Stages 9 and 10 face each other across one channel, and so do stage 11
+  and the prefix buffer. The channel next to the prefix buffer is 14 um, as
+  it takes the stage 11 capture registers (256 bits) as well as the prefix
+  writes.
+* Rows stop 2 um short of every memory (the tap halo), and the power grid
+  keeps a 2 um halo round each memory as well.
 * The placer puts each memory's pins on their M4 tracks, so the north row
   ends 12 nm under the core's top edge. No row fits in that gap.
 
@@ -148,8 +151,8 @@ M9     mesh         1.6         21.6      block supply pins
 * The platform gives M8 and M9 no resistance. We set 8.4e-3 and 8.9e-3
   ohm/sq (the extraction rules' values) before the final report, or the
   drop analysis stops.
-* Each memory gets a ring grid that connects its M4 rails to the M5 straps
-  that cross it.
+* Each memory has a grid of its own that only connects its M4 rails to the
+  M5 straps crossing it.
 
 Scan
 ----
@@ -160,9 +163,12 @@ threshold, under the same name, with the scan enable on ``scan_en``. After
 the first global placement the flops are stitched into 16 chains. The
 chains take horizontal bands of equal flop count, and each chain runs east
 through the lower half of its band and back west through the upper half, so
-that it starts and ends next to its ports on the west edge. The placer's
-design repair then builds the buffer tree of ``scan_en``.
+that it starts and ends next to its ports on the west edge. Every scan
+port, ``scan_en`` and ``test_mode`` get a buffer next to their pins, since
+the stock port buffering leaves out inputs under case analysis and outputs
+that were tied low. The placer's design repair then builds the buffer tree
+of ``scan_en`` (573 nets, at most 64 flops a net).
 
 The ``SDFH`` flop has only an inverted output, so the data inverts at every
-stage of a chain. The clock gates are the ones that the RTL places; each is
+stage of a chain. The clock gates are the ones that the RTL places, and each is
 opened by ``scan_en`` or ``test_mode``.

@@ -1,0 +1,42 @@
+export DESIGN_NAME = dlc
+export DESIGN_NICKNAME = dlc
+export PLATFORM = asap7
+
+DLC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DLC_MACROS = fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step.
+DLC_NETLIST ?= $(DLC_ROOT)/build/synth/dlc.v
+export SYNTH_NETLIST_FILES = $(DLC_NETLIST)
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(DLC_ROOT)/constraints/dlc_func.sdc
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(foreach macro,$(DLC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(DLC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# FLOORPLAN
+# Outline and zones as derived in the floorplan notes.
+export DIE_AREA = 0 0 374.49 127.98
+export CORE_AREA = 2.052 2.16 372.438 125.82
+export WEST_BLOCK_WIDTH = 48
+export EGRESS_BLOCK_WIDTH = 16
+export POST_FLOORPLAN_TCL = $(DLC_ROOT)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(DLC_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DLC_ROOT)/flow/macros.tcl
+export TAPCELL_TCL = $(DLC_ROOT)/flow/taps.tcl
+export PDN_TCL = $(DLC_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
+export PRE_IO_PLACEMENT_TCL = $(DLC_ROOT)/flow/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(DLC_ROOT)/flow/place_settings.tcl
+export POST_GLOBAL_PLACE_TCL = $(DLC_ROOT)/flow/scan_chains.tcl
+export POST_RESIZE_TCL = $(DLC_ROOT)/flow/port_buffers.tcl
+
+# REPORTS
+export PRE_FINAL_REPORT_TCL = $(DLC_ROOT)/flow/layer_rc.tcl
