@@ -454,7 +454,7 @@ class Result:
 
 
 class Block:
-    def __init__(self, twiddle_multipliers=3):
+    def __init__(self, twiddle_multipliers=2):
         if twiddle_multipliers not in GROUPS:
             raise ValueError("TWIDDLE_MULTIPLIERS is 2 to 5")
         self.twiddle_multipliers = twiddle_multipliers
@@ -722,7 +722,7 @@ class Block:
                     self.hazard(cycle, "register access near the strobe at %d" % strobe_cycle)
 
 
-def run(events, twiddle_multipliers=3):
+def run(events, twiddle_multipliers=2):
     return Block(twiddle_multipliers).run(events)
 
 
@@ -774,7 +774,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Run a case stimulus through the reference model.")
     parser.add_argument("stim")
     parser.add_argument("--expect", help="write the expected output to this file")
-    parser.add_argument("--twiddle-multipliers", type=int, default=3)
+    parser.add_argument("--twiddle-multipliers", type=int, default=2)
     args = parser.parse_args(argv)
 
     events = read_stim(args.stim)

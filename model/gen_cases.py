@@ -238,7 +238,7 @@ SIZES = [
     (10, 72, 0x3F8, (80, 85), (544, 514), (0, 1), 2),
     (8, 18, 0x0FF, (20, 21), (136, 130), (0, 1), 15),
     (9, 36, 0x1FE, (40, 42), (272, 260), (0, 0), 5),
-    (11, 160, 0x7F0, (106, 106), (1412, 1412), (0, 0), 1),
+    (11, 161, 0x7F0, (106, 106), (1412, 1412), (0, 0), 1),
 ]
 
 
@@ -359,6 +359,7 @@ def ordering(case):
     cycle = case.section(cycle, base, 1, 2, words(2), compression=0x90) + 6
     cycle = case.idle_beats(cycle, 1, last=True) + 3
     cycle = case.section(cycle, base, 1, 12, words(4), length=2 * model.PRB_BYTES + 14) + 5
+    cycle = case.idle_beats(cycle, 4) + 3
     cycle = case.section(cycle, base, 0, 16, words(4), count=2) + 5
     cycle = case.section(cycle, base, 1, 5, [], count=1) + 5
     case.idle_beats(cycle, 2)
@@ -577,7 +578,7 @@ def build(name, twiddle_multipliers):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
     parser.add_argument("--out", default=os.path.join("tests", "cases"))
-    parser.add_argument("--twiddle-multipliers", type=int, default=3, choices=sorted(model.GROUPS))
+    parser.add_argument("--twiddle-multipliers", type=int, default=2, choices=sorted(model.GROUPS))
     parser.add_argument("--only", choices=sorted(CASES))
     args = parser.parse_args(argv)
 

@@ -1,6 +1,6 @@
 // Downlink split-7.2 to CPRI converter for two antenna-carriers.
 module dlc #(
-    parameter TWIDDLE_MULTIPLIERS = 3
+    parameter TWIDDLE_MULTIPLIERS = 2
 ) (
     input  wire         clk,
     input  wire         rst_n,

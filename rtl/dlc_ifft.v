@@ -1,6 +1,6 @@
 // Streaming inverse FFT of eleven single-delay-feedback stages for two interleaved AxC.
 module dlc_ifft #(
-    parameter TWIDDLE_MULTIPLIERS = 3   // 2 to 5
+    parameter TWIDDLE_MULTIPLIERS = 2   // 2 to 5
 ) (
     input  wire        clk,
     input  wire        reset_n,

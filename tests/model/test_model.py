@@ -468,7 +468,7 @@ def test_reset_mark_and_comparison():
 
 @pytest.mark.parametrize("name", sorted(gen_cases.CASES))
 def test_case_files_are_current(name):
-    case, events, result = gen_cases.build(name, 3)
+    case, events, result = gen_cases.build(name, 2)
     folder = os.path.join(ROOT, "tests", "cases")
     with open(os.path.join(folder, name + ".stim")) as stim:
         assert [line.strip() for line in stim] == [event.encode() for event in events]
