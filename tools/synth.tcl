@@ -56,7 +56,10 @@ set_design_rules -same_polarity
 set_clock_gating -off
 
 # DESIGN
-read_rtl -top dlc {*}$sources
+# Overrides as name=value in SYNTH_PARAMETERS, such as TWIDDLE_MULTIPLIERS=4
+set parameters {}
+foreach setting [expr {[info exists ::env(SYNTH_PARAMETERS)] ? $::env(SYNTH_PARAMETERS) : {}}] { lappend parameters -parameter $setting }
+read_rtl -top dlc {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Placement, the clock tree and scan cost time that the estimate does not
