@@ -7,3 +7,7 @@ place-rvt-barred,working tree 8c98d3366c5b; RVT barred,place,0.8,0,11.5,0.099,no
 place-no-resize,working tree 8c98d3366c5b; no resizing in placement,place,-55.1,-597.5,6.7,0.099,not run,25282
 first-place,working tree 8c98d3366c5b; threshold voltage kept,place,61.5,0,7.8,0.099,not run,25321
 first-place-ports,working tree 8c98d3366c5b; port buffers mended,place,59.9,0,7.9,0.099,not run,25320
+twiddle-2,4774782; TWIDDLE_MULTIPLIERS=2; 57609 cells,synthesis,1.4,0,not run,not run,not run,23594
+twiddle-3,4774782; TWIDDLE_MULTIPLIERS=3; 57852 cells,synthesis,2.0,0,not run,not run,not run,23600
+twiddle-4,4774782; TWIDDLE_MULTIPLIERS=4; 59648 cells,synthesis,1.1,0,not run,not run,not run,23800
+twiddle-5,4774782; TWIDDLE_MULTIPLIERS=5; 62019 cells,synthesis,0.6,0,not run,not run,not run,24127
