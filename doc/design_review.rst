@@ -130,10 +130,11 @@ Later changes
 
 The egress rule for the prefix replay was refined during design. Holding the
 datapath for the whole replay stopped the pipeline with empty samples ahead of
-the next symbol, so the framer missed a pull at every symbol boundary (about
-9.03 cycles per sample in a cycle model of the sustained workload). The
-datapath is now held only while the replay is unfinished and the next symbol's
-first sample waits at the egress input.
+the next symbol, so the framer missed pulls at every symbol boundary. In the
+cycle model of the sustained workload (``model/release_model.py
+--whole-replay``) that gave 9.20 cycles per sample at ``RELEASE`` = 28,000 and
+still 9.03 at 38,000. The datapath is now held only while the replay is
+unfinished and the next symbol's first sample waits at the egress input.
 
 The changed plan went through the same review, by a reviewer who was given
 only the requirements and the plan. The findings and what was done:

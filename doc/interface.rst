@@ -213,6 +213,8 @@ Every input is registered once, so the block acts on a reset one cycle after
 the pin. A beat or sample transferred at the edge that first samples ``rst_n``
 low is discarded. ``s_axis_tready`` and ``eg_valid`` are low in every cycle
 after an edge that samples ``rst_n`` low. The first cycle after a reset is the
-cycle after the first edge that samples the reset high. An access offered in
-that cycle is accepted and behaves as from the reset state. The same holds for
-``s_axil_aresetn`` on ``clk_cfg`` edges.
+cycle after the first edge that samples the reset high. Both stay low in that
+cycle too, and ``s_axis_tready`` rises in the next one, so a beat offered in
+the first cycle after the reset is taken one cycle later. An AXI4-Lite access
+offered in the first ``clk_cfg`` cycle after either reset is accepted, and
+every access behaves as from the reset state.

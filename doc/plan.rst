@@ -49,6 +49,10 @@ dlc_egress      prefix buffer, prefix insertion and replay, egress FIFO, output 
 dlc_enable      flag registers of the datapath enable, one set per zone, and their gates
 ==============  =========================================================================
 
+The ordering state and the results of its model check are in the ordering
+chapter (``doc/ordering.rst``), and the floorplan with its derivation in the
+floorplan notes (``doc/floorplan.rst``).
+
 The wrappers ``dlc_ram_256x256``, ``dlc_ram_256x128``, ``dlc_ram_256x64``,
 ``dlc_ram_128x64``, ``dlc_rf_64x64`` and ``dlc_clock_gate`` hold every macro and
 clock-gate cell. The project writes its own simulation model of each macro type
@@ -301,8 +305,7 @@ is therefore held while a replay is unfinished and the sample at the egress
 input is the first sample of the next symbol. Empty samples and the rest of the
 current symbol pass meanwhile. Holding the datapath for the whole replay
 instead would leave the pipeline stopped with empty samples ahead of the next
-symbol, and the framer would miss a pull at every symbol boundary (about 9.03
-cycles per sample in the sustained workload).
+symbol, and the framer would miss pulls at every symbol boundary.
 
 Samples leave through a FIFO in flops. Its almost-full flag stops the datapath
 with four entries to spare. The FIFO's read side, the output register, the
@@ -316,6 +319,40 @@ delay. A strobe that closes a grid starts the release timer. A strobe that
 arrives while the timer is still running releases the pending symbol at once
 and restarts the timer. A symbol that reaches the output after its release time
 is sent at once and counted as an underrun.
+
+Throughput and latency
+----------------------
+
+One subcarrier enters per push, so a symbol of N points takes 2N pushes, and
+4,096 for 2048 points. At 61.44 Msps with Ncp = 144 a symbol lasts 39,456
+cycles and carries 2 x 2,192 = 4,384 output samples, one every nine cycles.
+
+The transform holds about 4,130 pushes of samples (4,094 in its delays and the
+rest in registers), about one symbol. With the framer taking a sample every
+nine cycles, the pipeline moves only as fast as the output drains it. A
+symbol's first sample therefore reaches the egress long after its strobe, and
+the release delay must cover that. We checked the range with a cycle model of
+the pipeline, the FIFO (almost full at four entries), the replay hold and the
+release (``model/release_model.py``, sustained workload, pipelines of 4,140 and
+4,300 pushes):
+
+==================  ====================================================
+RELEASE (cycles)    result
+==================  ====================================================
+up to 17,000        a pull is missed at some symbol boundaries with one of
+                    the two pipeline lengths (9.005 to 9.02 cycles per
+                    sample)
+18,000 to 39,000    nine cycles per sample, no hold-off
+above 39,456        not allowed: the timer must end before the next strobe
+==================  ====================================================
+
+The reset value is 28,000, near the middle of that range. In the cycle model
+the read of a grid then ends about 12,800 cycles before the grid must reopen.
+The testbench's sustained run measures 9.000 cycles per sample with this
+value.
+Other sizes, prefixes and framer rates need their own ``RELEASE``: it must
+exceed the time from the strobe to the symbol's first sample at the egress
+and stay below the strobe period.
 
 Datapath enable
 ---------------

@@ -402,7 +402,7 @@ module dlc_egress (
         out_data <= skid_select ? skid_data : offer_data;
     end
 
-    assign eg_valid = out_valid;
+    assign eg_valid = out_valid & reset_n;
     assign eg_data = out_data;
     assign eg_axc = out_axc;
     assign eg_first = out_first;
