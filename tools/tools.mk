@@ -15,3 +15,7 @@ REPORT_COMMAND = $(LAYOUT_EXE) -no_splash -exit $(CURDIR)/flow/report_place.tcl
 # PICTURES
 # laypnr draws no picture, so OpenROAD reads the DEF for it.
 PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(CURDIR)/flow/picture.tcl
+
+# FOUR-STATE SIMULATION
+# poppy compiles and runs in one call, with X and Z kept.
+FOUR_STATE_SIM = poppy sim --build-threads 2 --threads 1
