@@ -77,3 +77,6 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 -include tests/unit/*/*.mk tb/bench.mk formal/model.mk
+-include tests/twiddle/twiddle.mk
+-include tools/equiv.mk
+-include scripts/checks.mk

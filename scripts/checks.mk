@@ -1,0 +1,39 @@
+CHECK_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit
+PLACED_DEF = $(FLOW_DIR)/place.def
+
+.PHONY: ci model-test function check-place check-floorplan early four-state
+
+# CONTINUOUS INTEGRATION
+ci: model-test function check-place check-floorplan early equiv
+
+model-test:
+	python3 -m pytest -q tests/model
+
+function:
+	signoff run signoff/dlc.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# PLACED DESIGN
+# The functional mode is held to no constraint gap. Shift mode's ends are
+# judged by the early sign-off check, see scripts/check_place.tcl.
+check-place: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) CHECK_SDC=constraints/dlc_func.sdc $(CHECK_OPENROAD) scripts/check_place.tcl > $(FLOW_DIR)/check_place_func.log 2>&1 \
+	    || { grep 'FAIL\|check:' $(FLOW_DIR)/check_place_func.log; exit 1; }
+	CHECK_DEF=$(PLACED_DEF) CHECK_SDC=constraints/dlc_shift.sdc CHECK_GAPS=0 $(CHECK_OPENROAD) scripts/check_place.tcl > $(FLOW_DIR)/check_place_shift.log 2>&1 \
+	    || { grep 'FAIL\|check:' $(FLOW_DIR)/check_place_shift.log; exit 1; }
+	@grep -h '^ok\|^note\|check:' $(FLOW_DIR)/check_place_func.log $(FLOW_DIR)/check_place_shift.log
+
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) CHECK_STITCHED=1 $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
+	    || { grep 'FAIL\|check:' $(FLOW_DIR)/check_floorplan.log; exit 1; }
+	@grep '^ok\|^note\|check:' $(FLOW_DIR)/check_floorplan.log
+
+early: $(PLACED_DEF)
+	signoff run signoff/dlc.toml --early $(PLACED_DEF) --out build/signoff/early
+
+# FOUR-STATE RUN
+# No control output may be unknown after reset (design review R10).
+four-state:
+	@mkdir -p build/fourstate
+	$(FOUR_STATE_SIM) --top dlc_fourstate_tb --timescale 1ns/1ps $(wildcard sim/*.v) $(RTL) tb/dlc_fourstate_tb.sv > build/fourstate/run.log 2>&1 \
+	    || { tail -20 build/fourstate/run.log; exit 1; }
+	@tail -2 build/fourstate/run.log
