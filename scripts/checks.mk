@@ -10,7 +10,7 @@ model-test:
 	python3 -m pytest -q tests/model
 
 function:
-	signoff run signoff/dlc.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/dlc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # PLACED DESIGN
 # The functional mode is held to no constraint gap. Shift mode's ends are
