@@ -11,6 +11,7 @@ LAYOUT_EXE = /usr/local/bin/laypnr
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(LAYOUT_EXE)
 DEF_COMMAND = $(LAYOUT_EXE) -no_splash -exit $(CURDIR)/flow/write_def.tcl
 REPORT_COMMAND = $(LAYOUT_EXE) -no_splash -exit $(CURDIR)/flow/report_place.tcl
+TIMING_COMMAND = $(LAYOUT_EXE) -no_splash -exit $(CURDIR)/flow/report_timing.tcl
 
 # PICTURES
 # laypnr draws no picture, so OpenROAD reads the DEF for it.
