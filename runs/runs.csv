@@ -12,3 +12,4 @@ twiddle-3,4774782; TWIDDLE_MULTIPLIERS=3; 57852 cells,synthesis,2.0,0,not run,no
 twiddle-4,4774782; TWIDDLE_MULTIPLIERS=4; 59648 cells,synthesis,1.1,0,not run,not run,not run,23800
 twiddle-5,4774782; TWIDDLE_MULTIPLIERS=5; 62019 cells,synthesis,0.6,0,not run,not run,not run,24127
 place-two-multipliers,649b13f; TWIDDLE_MULTIPLIERS=2; 59627 cells synthesized; 62268 placed,place,45.0,0,7.9,0.099,not run,25459
+equiv-place,649b13f placement against 29d6318 RTL; proved equal (exit 0) in 57 s; altered copy found unequal (exit 1),place,not run,not run,not run,not run,not run,not run
