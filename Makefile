@@ -9,8 +9,15 @@ FUNC_SDC = constraints/dlc_func.sdc
 FLOW_CONFIG = flow/config.mk
 FLOOR_SCRIPTS = flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/pins.tcl flow/place_settings.tcl flow/scan_chains.tcl flow/port_buffers.tcl flow/report_place.tcl
+CTS_SCRIPTS = flow/cts_setup.tcl flow/cts_repair.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/libraries.tcl
+VIEW_SCRIPTS = flow/views.tcl flow/view_timing.tcl flow/libraries.tcl
+LOGS = $(FLOW_DIR)/logs/asap7/dlc/base
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/dlc/eco
+VIEWS = $(BUILD)/views
 
 include tools/tools.mk
+include tools/layout.mk
 
 # The platform overwrites DONT_USE_CELLS from the design's settings, so the
 # list goes on the command line. DFFHQx4 has no scan twin.
@@ -20,7 +27,15 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DLC_NETLIST=$(CURDIR)/$(SYNTH_DIR)/dlc.v NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" \
     $(FLOW_TOOL_ARGS)
 
-.PHONY: all synth floorplan place layout-picture clean-flow FORCE
+# Floorplan and placement are timed at SS alone. From the clock tree on, the
+# repairs see both corners, and the delay cells (HB1xp67 to HB4xp67) are no
+# longer barred: one of them does the work of two or three buffers on a path
+# that needs hold. The list bars every other *xp* cell as before.
+LATE_DONT_USE = $(filter-out *xp*_ASAP7*,$(DONT_USE)) *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* \
+    *xp75_ASAP7* AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7*
+CORNER_FLOW = $(FLOW) CORNERS="slow fast" DONT_USE_CELLS="$(LATE_DONT_USE)" $(LAYOUT_LATE_ARGS)
+
+.PHONY: all synth floorplan place cts grt route final eco views layout-picture clean-flow FORCE
 all: place
 
 # STAMPS
@@ -67,10 +82,111 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.sha256
 	REPORT_DB=$(RESULTS)/3_place.odb REPORT_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(REPORT_COMMAND) > $(FLOW_DIR)/place_timing.rpt 2>&1
 
+# CLOCK TREE
+cts: $(FLOW_DIR)/cts.def
+
+$(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/place.def FORCE
+	$(call stamp,$(FLOW_DIR)/place.def $(FUNC_SDC) $(FLOW_CONFIG) $(CTS_SCRIPTS) tools/tools.mk tools/layout.mk Makefile)
+
+$(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.sha256
+	$(CORNER_FLOW) do-cts
+	DEF_FROM=$(RESULTS)/4_cts.odb DEF_TO=$@ $(DEF_COMMAND)
+	REPORT_DB=$(RESULTS)/4_cts.odb REPORT_SDC=$(FUNC_SDC) REPORT_PARASITICS=placement \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(TIMING_COMMAND) > $(FLOW_DIR)/cts_timing.rpt 2>&1
+
+# GLOBAL ROUTE
+grt: $(FLOW_DIR)/grt.def
+
+$(FLOW_DIR)/grt.sha256: $(FLOW_DIR)/cts.def FORCE
+	$(call stamp,$(FLOW_DIR)/cts.def $(FLOW_CONFIG) tools/tools.mk tools/layout.mk Makefile)
+
+$(FLOW_DIR)/grt.def: $(FLOW_DIR)/grt.sha256
+	$(CORNER_FLOW) do-5_1_grt
+	DEF_FROM=$(RESULTS)/5_1_grt.odb DEF_TO=$@ $(DEF_COMMAND)
+	REPORT_DB=$(RESULTS)/5_1_grt.odb REPORT_SDC=$(FUNC_SDC) REPORT_PARASITICS=global \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(TIMING_COMMAND) > $(FLOW_DIR)/grt_timing.rpt 2>&1
+
+# DETAILED ROUTE
+# Detailed routing starts only from a global route without overflow, with
+# setup and hold at both corners no worse than ROUTE_SLACK_FLOOR (ps).
+ROUTE_SLACK_FLOOR = -15
+
+route: $(FLOW_DIR)/route.def
+
+$(FLOW_DIR)/route.sha256: $(FLOW_DIR)/grt.def FORCE
+	$(call stamp,$(FLOW_DIR)/grt.def $(FLOW_CONFIG) tools/tools.mk tools/layout.mk Makefile)
+
+$(FLOW_DIR)/route.def: $(FLOW_DIR)/route.sha256
+	@overflow=$$($(OVERFLOW_COMMAND) $(LOGS)/5_1_grt.log); \
+	if [ "$$overflow" != 0 ]; then echo "global route overflow: $$overflow"; exit 1; fi
+	@awk -v floor=$(ROUTE_SLACK_FLOOR) '/^summary/ && $$5 < floor { print; short = 1 } END { exit short }' \
+	    $(FLOW_DIR)/grt_timing.rpt || { echo "timing too far from met for detailed routing"; exit 1; }
+	$(CORNER_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	DEF_FROM=$(RESULTS)/5_route.odb DEF_TO=$@ $(DEF_COMMAND)
+
+# FINAL AND GDS
+# The GDS is merged by KLayout from the final DEF.
+final: $(FLOW_DIR)/final.def
+
+$(FLOW_DIR)/final.sha256: $(FLOW_DIR)/route.def FORCE
+	$(call stamp,$(FLOW_DIR)/route.def $(FLOW_CONFIG) flow/layer_rc.tcl tools/tools.mk tools/layout.mk Makefile)
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.sha256
+	$(CORNER_FLOW) do-finish
+	$(FLOW) do-gds
+	DEF_FROM=$(RESULTS)/6_final.odb DEF_TO=$@ $(DEF_COMMAND)
+	REPORT_DB=$(RESULTS)/6_final.odb REPORT_SDC=$(FUNC_SDC) REPORT_PARASITICS=extract \
+	    REPORT_SPEF=$(CURDIR)/$(FLOW_DIR)/final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(TIMING_COMMAND) > $(FLOW_DIR)/final_timing.rpt 2>&1
+
+# ECO
+# The ECO works on the final database with extracted wires and writes the
+# fill stage of its own flow variant, whose report and GDS the stock flow
+# then makes. With nothing to mend it copies the database unchanged.
+eco: $(FLOW_DIR)/eco.def
+
+$(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/final.def FORCE
+	$(call stamp,$(FLOW_DIR)/final.def $(FUNC_SDC) $(FLOW_CONFIG) $(ECO_SCRIPTS) tools/tools.mk tools/layout.mk Makefile)
+
+$(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.sha256
+	@mkdir -p $(ECO_RESULTS)
+	ECO_FROM=$(RESULTS)/6_final.odb ECO_TO=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(FUNC_SDC) ECO_DONT_USE="$(LATE_DONT_USE)" \
+	    ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
+	    ECO_SPEF=$(CURDIR)/$(FLOW_DIR)/final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(ECO_COMMAND) > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(CORNER_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(FLOW) FLOW_VARIANT=eco do-gds
+	DEF_FROM=$(ECO_RESULTS)/6_final.odb DEF_TO=$@ $(DEF_COMMAND)
+	REPORT_DB=$(ECO_RESULTS)/6_final.odb REPORT_SDC=$(FUNC_SDC) REPORT_PARASITICS=extract \
+	    REPORT_SPEF=$(CURDIR)/$(FLOW_DIR)/eco.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(TIMING_COMMAND) > $(FLOW_DIR)/eco_timing.rpt 2>&1
+
+# HAND-OFF VIEWS
+# Each corner's Liberty is written in a session of its own, from the
+# constraints without their driving cells.
+views: $(VIEWS)/dlc.def
+
+$(VIEWS)/views.sha256: $(FLOW_DIR)/eco.def FORCE
+	$(call stamp,$(FLOW_DIR)/eco.def $(FUNC_SDC) $(VIEW_SCRIPTS) tools/tools.mk tools/layout.mk Makefile)
+
+$(VIEWS)/dlc.def: $(VIEWS)/views.sha256
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/dlc_views.sdc
+	VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(CURDIR)/$(VIEWS)/dlc_views.sdc VIEW_DIR=$(CURDIR)/$(VIEWS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(VIEW_COMMAND) > $(VIEWS)/views.log 2>&1
+	for corner in SS TT FF; do \
+	    VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(CURDIR)/$(VIEWS)/dlc_views.sdc VIEW_DIR=$(CURDIR)/$(VIEWS) \
+	    VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) $(VIEW_TIMING_COMMAND) > $(VIEWS)/timing_$$corner.log 2>&1 \
+	    || exit 1; done
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/dlc.gds
+	cp $(FUNC_SDC) $(VIEWS)/dlc.sdc
+	DEF_FROM=$(ECO_RESULTS)/6_final.odb DEF_TO=$@ $(DEF_COMMAND)
+
 # PICTURE
 layout-picture: doc/layout.png
 
-doc/layout.png: $(FLOW_DIR)/place.def flow/picture.tcl
+doc/layout.png: $(FLOW_DIR)/eco.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ $(PICTURE_COMMAND)
 
 clean-flow:
@@ -80,3 +196,4 @@ clean-flow:
 -include tests/twiddle/twiddle.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk

@@ -40,3 +40,22 @@ export POST_RESIZE_TCL = $(DLC_ROOT)/flow/port_buffers.tcl
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(DLC_ROOT)/flow/layer_rc.tcl
+
+# TIMING CORNERS
+# From the clock tree on, repairs see SS and FF together. The memories have
+# a typical view only, which both corners take.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export DLC_FUNC_SDC = $(DLC_ROOT)/constraints/dlc_func.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(DLC_ROOT)/flow/cts_setup.tcl
+export POST_CTS_TCL = $(DLC_ROOT)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export DLC_MEMORY_CLOCK_LEVELS = 4
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# GDS
+# The register file's view in the kit holds no layout.
+export GDS_ALLOW_EMPTY = fake.*

@@ -13,3 +13,11 @@ twiddle-4,4774782; TWIDDLE_MULTIPLIERS=4; 59648 cells,synthesis,1.1,0,not run,no
 twiddle-5,4774782; TWIDDLE_MULTIPLIERS=5; 62019 cells,synthesis,0.6,0,not run,not run,not run,24127
 place-two-multipliers,649b13f; TWIDDLE_MULTIPLIERS=2; 59627 cells synthesized; 62268 placed,place,45.0,0,7.9,0.099,not run,25459
 equiv-place,649b13f placement against 29d6318 RTL; proved equal (exit 0) in 57 s; altered copy found unequal (exit 1),place,not run,not run,not run,not run,not run,not run
+cts-leaf-memories,b01a856 (RTL ed87066e349b); memory clocks hung on the nearest leaf net,cts,29.4,0,10.0,not run,not run,26488
+cts-memory-taps,b01a856 (RTL ed87066e349b); memory clocks on own buffers four levels up; delay cells for hold,cts,59.0,0,10.0,not run,not run,25823
+first-route,b01a856 (RTL ed87066e349b); signoff slack at SS and FF on the final layout,final,64.9,0,7.7,0,0,25851
+eco-hold-floor,b01a856 (RTL ed87066e349b); ECO trial with a hold floor of 8 ps on layout-hold-cells (not kept),eco,60.6,0,8.1,0,0,25828
+layout-hold-cells,b01a856 (RTL ed87066e349b); delay cells allowed at global route; signoff slack at SS and FF,final,65.0,0,7.7,0,0,25828
+ir-first-sites,b01a856 (RTL ed87066e349b); IR drop at TT with bumps alternating every 25 um; VDD 3.78% VSS 3.48% (limit 3%),final,not run,not run,not run,0,0,25828
+ir-off-node,b01a856 (RTL ed87066e349b); IR drop with two VDD rows and points off the via nodes; VDD 6.18% VSS 4.33%,final,not run,not run,not run,0,0,25828
+ir-node-sites,b01a856 (RTL ed87066e349b); IR drop with the handed-over bump sites on via nodes; VDD 2.89% VSS 3.03% (limit 3%),final,not run,not run,not run,0,0,25828

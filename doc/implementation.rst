@@ -1,0 +1,132 @@
+Clock tree, routing and hand-off
+================================
+
+``dlc`` is taken from its placement (see the floorplan notes) through the
+clock tree, global and detailed routing, a final ECO and the hand-off views
+by scripted stages of the Makefile. Each stage saves its database, writes a
+DEF into ``build/flow`` and is redone only when the content of its inputs
+changes.
+
+==========  =============================  ==========================================
+target      output                         work
+==========  =============================  ==========================================
+``cts``     ``build/flow/cts.def``         clock tree, memory clock buffers, setup
+                                           and hold repair at SS and FF
+``grt``     ``build/flow/grt.def``         global route with repair on its wires
+``route``   ``build/flow/route.def``       detailed route on M2 to M7, fill
+``final``   ``build/flow/final.def``       final database, extraction, GDS
+``eco``     ``build/flow/eco.def``         repair on extracted wires if any end
+                                           fails, incremental route, GDS
+``views``   ``build/views/``               GDS, LEF, Liberty at SS, TT and FF,
+                                           netlist, SPEF, SDC, DEF
+==========  =============================  ==========================================
+
+Each stage's timing report (``build/flow/*_timing.rpt``) gives the worst
+setup and hold slack at SS and FF and the clock arrivals at the registers.
+The placement is timed at SS alone. From the clock tree on, every repair and
+report loads SS and FF together.
+
+Clock tree
+----------
+
+The tree is built on ``clk``. The clock gate in ``u_clock`` that makes
+``clk_cfg``, and the 28 gates of the datapath, are balanced into it, so the
+``clk_cfg`` registers are clocked within a few picoseconds of the mean
+arrival of ``clk``.
+
+* The tree uses LVT buffers (x4, x8 and x12f) and aims at 60 ps of slew at
+  the registers at SS.
+* Its skew is bounded at 40 ps, half the specification's 80 ps, to leave
+  room for routing, which added about 10 ps in the first runs.
+* The root nets get a non-default rule (double spacing), the leaves none.
+* Clock wires are estimated as M5 (19 ohm/um). The routed tree spreads over
+  M2 to M7 at about 26 ohm/um on average, against the platform's clock
+  estimate of 51 ohm/um.
+
+The memories are taken off the clock net while the tree is built. Each
+memory clock pin (25 fF) then gets a BUFx4 of its own beside it, fed four
+levels above the leaf net of the nearest flop of the same clock. This clocks
+the memories about 60 ps before their flops at SS and 30 ps at FF, which
+covers the 50 ps of hold that their inputs need in the memories' model. The
+inputs had 229 ps of setup to spare after placement. The memories are no
+registers for the skew and the port budgets.
+
+After the tree the functional constraints are read again with the tree
+marked as built, so that the port delays count from the mean clock arrival
+of the registers. Setup and hold are then repaired at SS and FF. The hold
+margin is 10 ps: flat timing of a block in its top reads hold 4 to 6 ps
+worse than the block alone, and the estimates of the tree stage differ from
+extraction by a few picoseconds more.
+
+From the tree on, the list of barred cells leaves out the delay cells
+``HB1xp67`` to ``HB4xp67``, which the kit's ``*xp*`` pattern bars in
+placement, because one of them replaces two or three buffers on a path that
+needs hold.
+
+Routing
+-------
+
+Signals and clocks are routed on M2 to M7. M8 and M9 carry only the supply
+mesh. ``make route`` refuses to start detailed routing unless the last global
+route left no overflow and setup and hold at both corners are no worse than
+``ROUTE_SLACK_FLOOR`` (-15 ps) on the global routes. Every row is filled
+with filler and decap cells after routing, and the taps and end caps stay.
+
+The repairs do not buffer nets against crosstalk, which no limit of the
+block asks for.
+
+ECO
+---
+
+``make eco`` reads the final database with the extracted parasitics of the
+final report at SS and FF. If no end fails setup or hold and no slew,
+capacitance or fanout limit is broken, it copies the database unchanged.
+Otherwise it removes the fill, repairs design limits, then setup and hold
+at the ends that miss, legalizes with all unchanged cells locked,
+removes the wires of every net whose pins or cells changed, and routes those
+nets again before filling the rows. The floors are 0 ps unless
+``ECO_SETUP_MARGIN`` or ``ECO_HOLD_MARGIN`` raise them. The result is the
+fill stage of the flow variant ``eco``, from which the stock flow writes
+the final report and GDS.
+
+Views
+-----
+
+The views are written from the ECO's final database into ``build/views``:
+
+=====================  ==========================================================
+file                   contents
+=====================  ==========================================================
+``dlc.gds``            merged layout
+``dlc.lef``            abstract
+``dlc_ss.lib``         timing model at SS
+``dlc_tt.lib``         timing model at TT
+``dlc_ff.lib``         timing model at FF
+``dlc.v``              netlist without taps, fill and decaps
+``dlc.spef``           extracted parasitics
+``dlc.sdc``            functional constraints
+``dlc.def``            routed design
+=====================  ==========================================================
+
+Each timing model is written in a session of its own with only its corner
+loaded. With several corners loaded, every model would take the slow
+clock-to-output. The constraints for the models leave out
+``set_driving_cell``, which would count the clock port's driver into every
+arc.
+
+Power feed
+----------
+
+The grid is fed at the bumps over the block, and each rail's bumps stand
+50 um apart. VDD has seven columns (x = 43 to 343 um) in two rows
+(y = 28.96 and 78.96 um), which puts a bump over the stage 7 and 8 delay
+memories, where the drop is worst. VSS has seven columns 25 um to the west
+of them (x = 18 to 318 um) in three rows (y = 19, 69 and 119 um). Each bump
+feeds the grid at one point, the via node of its own rail's M8 and M9
+straps under its pad or the nearest one, because the drop analysis feeds a
+strap only at its nodes.
+
+The grid itself drops 2.2% at the stage 7 memory when it is fed along every
+M9 strap, against the specification's 3% per rail. The rest of the die stays
+under 1% in that case, so the margin for the bumps is set by the stage 7
+and 8 memories.

@@ -1,0 +1,76 @@
+# MEMORY CLOCK PINS
+# Each memory clock pin (25 fF) gets a buffer of its own beside it, fed from
+# the tree net $levels levels above the leaf net of the nearest flop on the
+# same clock. At four levels the memories are clocked about 60 ps (SS) before
+# their flops, which covers the 50 ps of hold that their inputs need.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set levels $::env(DLC_MEMORY_CLOCK_LEVELS)
+
+proc pin_center {pin} {
+    set box [$pin getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set index 0
+foreach {key flops} $::memory_clocks {
+    lassign $key name pin_name
+    set pin [[$block findInst $name] findITerm $pin_name]
+    lassign [pin_center $pin] x y
+    set nearest ""
+    set best 1e18
+    foreach flop $flops {
+        set clock_pin [[$block findInst $flop] findITerm CLK]
+        lassign [pin_center $clock_pin] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $clock_pin
+        }
+    }
+
+    set net [$nearest getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    $pin connect $net
+
+    # The buffer stands west of a pin on a west edge and east of one on an east edge.
+    set side [expr {[[$block findInst $name] getOrient] eq "MY" ? 1.5 : -1.5}]
+    set location [list [expr {$x / double($dbu) + $side}] [expr {$y / double($dbu)}]]
+    insert_buffer -load_pins [get_pins $name/$pin_name] \
+        -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+        -buffer_name memory_clock_buffer_$index -net_name memory_clock_$index
+    utl::report [format "Hung %s/%s on %s (%d levels above the leaf of %s, %.1f um away)" \
+        $name $pin_name [$net getName] $level [[$nearest getInst] getName] [expr {$best / double($dbu)}]]
+    incr index
+}
+
+# CONSTRAINTS ON THE TREE
+# The port budgets count from the registers' mean clock arrival, which exists
+# only now.
+set ::clock_tree_built 1
+source $::env(DLC_FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "Clock skew before repair"
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "Clock skew after repair"
+report_clock_skew
+report_clock_skew -hold

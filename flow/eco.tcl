@@ -1,0 +1,120 @@
+set platform $::env(PLATFORM_DIR)
+set corners {slow SS fast FF}
+source [file dirname [info script]]/libraries.tcl
+
+read_db $::env(ECO_FROM)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# An end fails below its own margin: 0 ps unless ECO_SETUP_MARGIN or
+# ECO_HOLD_MARGIN raise it.
+set floor [dict create max [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}] \
+    min [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]]
+
+proc failing_ends {floor} {
+    set count 0
+    foreach corner {slow fast} {
+        foreach check {max min} {
+            set ends [find_timing_paths -path_delay $check -corner $corner -group_path_count 100000 \
+                -slack_max [dict get $floor $check]]
+            set worst [get_property [lindex [find_timing_paths -path_delay $check -corner $corner] 0] slack]
+            utl::report [format "%s %s: %d ends under %s ps, worst %.1f ps" $corner $check [llength $ends] \
+                [dict get $floor $check] $worst]
+            incr count [llength $ends]
+        }
+    }
+    return $count
+}
+
+# Each net's pins and the places and sizes of their cells, to find the nets
+# whose wires the repairs made stale.
+proc net_signatures {block} {
+    set signatures {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            lappend pins [list [$inst getName] [[$pin getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# EXTRACTED WIRES
+# The parasitics come from the final report's extraction. Extracting here
+# would drop the router's patches from the database that is written.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+set failing [failing_ends $floor]
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set limit_misses [regexp -all -line {VIOLATED} $limits]
+utl::report "Limit violations: $limit_misses"
+
+if {$failing == 0 && $limit_misses == 0} {
+    utl::report "Nothing to mend; the database is copied unchanged."
+    file copy -force $::env(ECO_FROM) $::env(ECO_TO)
+    exit
+}
+
+# REPAIR
+# Unchanged cells are locked, so that only new and resized cells move when
+# the rows are legalized again. ECO_HOLD_ARGS holds the layout tool's options
+# that keep hold repair to the ends that miss.
+set before [net_signatures $block]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend locked [$inst getName]
+    }
+}
+set_dont_use $::env(ECO_DONT_USE)
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin [dict get $floor max]
+repair_timing -hold -hold_margin [dict get $floor min] {*}[expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : ""}]
+
+proc set_status {names from to} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq $from} {
+            $inst setPlacementStatus $to
+        }
+    }
+}
+set_status $locked PLACED LOCKED
+detailed_placement
+set_status $locked LOCKED PLACED
+
+# STALE WIRES
+set after [net_signatures $block]
+set touched 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+}
+utl::report "Nets to route again: $touched"
+global_route -end_incremental
+
+# ROUTE AND FILL
+detailed_route -output_drc [file rootname $::env(ECO_TO)]_drc.rpt -verbose 1
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+global_connect
+check_placement
+write_db $::env(ECO_TO)
