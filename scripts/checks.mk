@@ -37,3 +37,14 @@ four-state:
 	$(FOUR_STATE_SIM) --top dlc_fourstate_tb --timescale 1ns/1ps $(wildcard sim/*.v) $(RTL) tb/dlc_fourstate_tb.sv > build/fourstate/run.log 2>&1 \
 	    || { tail -20 build/fourstate/run.log; exit 1; }
 	@tail -2 build/fourstate/run.log
+
+# WHOLE SIGN-OFF
+# Rebuilds the layout through the ECO to the hand-off views, runs the sign-off
+# command on them, then the project's own checks. Every part runs even when
+# an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff: views
+	@status=0; \
+	signoff run signoff/dlc.toml --out build/signoff/dlc || status=1; \
+	$(MAKE) -k --no-print-directory four-state own-checks || status=1; \
+	exit $$status

@@ -1,48 +1,106 @@
-# Worst setup slack from the datapath enable's flag registers to every unit
-# they stop, at the slow corner with the functional constraints.
-# Run with openroad after the design is loaded and timed (see scripts/enable_slack.sh).
-set units {u_grid u_rotate u_ifft u_egress u_order u_control}
-set flags [get_cells u_enable/*]
+set script_dir [file dirname [info script]]
+source $script_dir/load_design.tcl
+set failures 0
+
+proc fail {message} {
+    global failures
+    incr failures
+    puts "FAIL $message"
+}
+
+# FLAG REGISTERS
+set flags [get_cells -quiet -filter "ref_name =~ SDF*" u_enable/*]
 if {[llength $flags] == 0} {
     puts "FAIL no flag registers found under u_enable"
     exit 1
 }
 
-set paths [find_timing_paths -from $flags -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+# PATHS FROM THE FLAGS
+# One path to each end. The count is capped, and a result at the cap means
+# that ends were dropped, so it fails.
+set path_limit 200000
+set paths [find_timing_paths -from $flags -path_delay max -group_path_count $path_limit \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
 if {[llength $paths] == 0} {
     puts "FAIL no timed path starts at the flag registers"
     exit 1
 }
+if {[llength $paths] >= $path_limit} {
+    fail "$path_limit paths found, the search was cut short"
+}
 
+# ENDS BY UNIT AND KIND
+# Scan inputs are left out, because the chain neighbours of a flag are no
+# stop of the datapath.
+set kinds {register gate memory}
 set worst [dict create]
 set count [dict create]
+set worst_end [dict create]
+set skipped 0
 foreach path $paths {
-    set pin [get_full_name [get_property $path endpoint]]
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set port [get_property $pin lib_pin_name]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match SDF* $cell] && $port eq "D"} {
+        set kind register
+    } elseif {[string match ICG* $cell] && $port eq "ENA"} {
+        set kind gate
+    } elseif {[string match fake* $cell] && $port in {ce_in we_in ren_in wen_in}} {
+        set kind memory
+    } else {
+        incr skipped
+        continue
+    }
+    set unit [lindex [split $name /] 0]
     set slack [get_property $path slack]
-    set unit [lindex [split $pin /] 0]
+    dict incr count $unit,$kind
+    dict incr count $unit
+    if {![dict exists $worst $unit,$kind] || $slack < [dict get $worst $unit,$kind]} {
+        dict set worst $unit,$kind $slack
+    }
     if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
         dict set worst $unit $slack
+        dict set worst_end $unit $name
     }
-    dict incr count $unit
 }
 
-set failures 0
-puts [format "%-10s %10s %10s" unit endpoints "slack ps"]
-foreach unit [lsort [dict keys $worst]] {
-    set slack [dict get $worst $unit]
-    puts [format "%-10s %10d %10.1f" $unit [dict get $count $unit] $slack]
-    if {$slack < 0} {
-        incr failures
+# TABLE
+puts "enable slack at $::env(CHECK_CORNER), $::env(CHECK_SDC), parasitics $parasitics,\
+    [expr {$clock_tree_built ? "propagated clocks" : "ideal clocks (no clock tree)"}]"
+puts "[llength $flags] flag registers, [llength $paths] ends reached, $skipped of them scan inputs or other pins"
+puts ""
+puts [format "%-10s %16s %16s %16s %10s  %s" unit "registers" "clock gates" "memory enables" "worst ps" "worst end"]
+set units [lsort -unique [concat {u_grid u_rotate u_ifft u_egress} [lmap key [dict keys $worst] {lindex [split $key ,] 0}]]]
+foreach unit $units {
+    set columns {}
+    foreach kind $kinds {
+        if {[dict exists $count $unit,$kind]} {
+            lappend columns [format "%5d %9.1f" [dict get $count $unit,$kind] [dict get $worst $unit,$kind]]
+        } else {
+            lappend columns [format "%5d %9s" 0 -]
+        }
+    }
+    if {[dict exists $worst $unit]} {
+        puts [format "%-10s %16s %16s %16s %10.1f  %s" $unit {*}$columns [dict get $worst $unit] [dict get $worst_end $unit]]
+    } else {
+        puts [format "%-10s %16s %16s %16s %10s" $unit {*}$columns -]
     }
 }
-foreach unit {u_grid u_rotate u_ifft u_egress} {
+puts ""
+
+# VERDICT
+foreach unit $units {
     if {![dict exists $worst $unit]} {
-        puts "FAIL no path from the flags reaches $unit"
-        incr failures
+        fail "no path from the flags reaches $unit"
+    } elseif {[dict get $worst $unit] < 0} {
+        fail [format "%s misses by %.1f ps at %s" $unit [expr {-[dict get $worst $unit]}] [dict get $worst_end $unit]]
+    } else {
+        puts [format "ok   %-10s %8.1f ps" $unit [dict get $worst $unit]]
     }
 }
 if {$failures > 0} {
-    puts "enable slack: $failures units below zero or unreached"
+    puts "enable slack: $failures failures"
     exit 1
 }
 puts "enable slack: non-negative in every unit"
