@@ -463,3 +463,12 @@ count_*                     units, regs   counters on ``clk``, read by the regis
 The memory wrappers take a ``chip_enable`` that the user has already combined
 with its zone enable by gates only, and an ``advance`` that is the enable of
 the registers that capture the read data.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f549579`` (``sha256sum rtl/*.v | sha256sum``
+gives ``ed87066e349b``), after the first whole layout and sign-off run. From
+here on, every change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, named in its commit message and in the run record
+that follows it.
