@@ -23,3 +23,4 @@ ir-off-node,b01a856 (RTL ed87066e349b); IR drop with two VDD rows and points off
 ir-node-sites,b01a856 (RTL ed87066e349b); IR drop with the handed-over bump sites on via nodes; VDD 2.89% VSS 3.03% (limit 3%),final,not run,not run,not run,0,0,25828
 signoff-first,copies of first-route (RTL f549579); whole sign-off; failed structure ir record,signoff,64.9,0,7.7,0,0,25851
 signoff-record,31d2b92 views (RTL f549579); whole sign-off with --record; failed ir only (5.31% VDD),signoff,65.0,0,7.7,0,0,25828
+ir-skew-trial,clone of a1504b7; memory straps of their own and memory clocks two levels up (not committed),signoff --only power ir slack clocks,73.2,0,5.9,0,0,25915
