@@ -63,10 +63,11 @@ Closed:
   scan shift, four-state run, cell mix, enable slack, skew.
 
 Open (`signoff/pending`):
-- static IR drop, 5.31% and 4.77% against 3%: the grid's path into the
-  narrow stage 7 and 8 memories needs straps of its own;
+- static IR drop, 5.31% and 4.77% against 3%, at the stage 7 memory; a trial
+  with memory straps of their own reached only 5.14% (`runs/ir-skew-trial.rst`);
 - skew with the memory clock pins, 96.4 ps at SS against 80: the memories
-  are clocked early on purpose to spare hold repair at their inputs;
+  are clocked early on purpose to spare hold repair at their inputs; the
+  trial's two-level memory clock gave 44.2 ps and awaits a whole run;
 - mutant survivors that still want a sharper test: the replay hold's copy in
   the rotation zone, the read zone's run flag, the AXI4-Lite read data's load
   condition, `test_mode` into the clock gates (scan only), one stage
