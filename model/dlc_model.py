@@ -118,6 +118,10 @@ def rotate(x, k, n, ncp, theta):
     return cmul(x, rotation_index(k, n, ncp, theta))
 
 
+def advance_phase(theta, step, symbol, previous):
+    return (theta + step * ((symbol - previous) % 256)) % 65536
+
+
 def _butterfly(top, bottom, scale):
     total = (top[0] + bottom[0], top[1] + bottom[1])
     difference = (top[0] - bottom[0], top[1] - bottom[1])
@@ -473,6 +477,7 @@ class Block:
         self.filling = {}
         self.staged = []
         self.phases = None
+        self.closed_number = None
         self.in_section = False
         self.section = None
         self.closed = []
@@ -569,11 +574,14 @@ class Block:
         self.filling_symbol = number
 
     def _close(self, cycle):
-        if self.phases is None:
+        symbol = self.filling_symbol
+        if self.closed_number is None:
             self.phases = (0, 0)
         else:
-            self.phases = ((self.phases[0] + self.active["PHASE_STEP0"]) & 0xFFFF,
-                           (self.phases[1] + self.active["PHASE_STEP1"]) & 0xFFFF)
+            steps = (self.active["PHASE_STEP0"], self.active["PHASE_STEP1"])
+            self.phases = tuple(advance_phase(theta, step, symbol, self.closed_number)
+                                for theta, step in zip(self.phases, steps))
+        self.closed_number = symbol
         control = SymbolControl.from_bank(self.active, self.phases)
         self.expect.extend(symbol_samples(self.filling, control, self.twiddle_multipliers))
 

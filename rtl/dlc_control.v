@@ -60,10 +60,8 @@ module dlc_control (
             loaded <= 1'b0;
             filling_valid <= 1'b0;
             filling_symbol <= 8'd0;
-            symbol_close <= 1'b0;
         end else begin
             loaded <= 1'b1;
-            symbol_close <= close;
             if (close)
                 closed_before <= 1'b1;
             if (strobe) begin
@@ -108,24 +106,128 @@ module dlc_control (
     wire [15:0] phase_step1    = in_force[112:97];
 
     // CONTROL WORD
-    wire        word_clk;
-    reg  [15:0] phase0;
-    reg  [15:0] phase1;
+    // The phase of the closed symbol s is theta(p) + step * (s - p) for the symbol p
+    // closed before it, so a lost strobe still turns every later symbol by the right amount.
+    wire [63:0] word_fields = {band1, band0, scaling, prefix, log2_size};
 
-    wire [15:0] phase0_next = closed_before ? phase0 + phase_step0 : 16'd0;
-    wire [15:0] phase1_next = closed_before ? phase1 + phase_step1 : 16'd0;
+    reg  [7:0]  closed_number;
+
+    always @(posedge clk) begin
+        if (close)
+            closed_number <= filling_symbol;
+    end
+
+    // Operands
+    wire        operand_clk;
+    reg         operand_valid;
+    reg         operand_first;
+    reg  [7:0]  operand_distance;
+    reg  [15:0] operand_step0;
+    reg  [15:0] operand_step1;
+    reg  [63:0] operand_fields;
+
+    dlc_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (close | ~reset_n),
+        .test_enable (gate_test),
+        .gated_clk   (operand_clk)
+    );
+
+    always @(posedge operand_clk) begin
+        operand_first <= ~closed_before;
+        operand_distance <= filling_symbol - closed_number;
+        operand_step0 <= phase_step0;
+        operand_step1 <= phase_step1;
+        operand_fields <= word_fields;
+    end
+
+    // Partial products
+    // The distance is split into nibbles, and the high product keeps only the
+    // 12 bits that survive the shift by four.
+    wire        partial_clk;
+    reg         partial_valid;
+    reg         partial_first;
+    reg  [15:0] partial_low0;
+    reg  [15:0] partial_low1;
+    reg  [11:0] partial_high0;
+    reg  [11:0] partial_high1;
+    reg  [63:0] partial_fields;
+
+    wire [15:0] low_product0 = operand_step0 * operand_distance[3:0];
+    wire [15:0] low_product1 = operand_step1 * operand_distance[3:0];
+    wire [11:0] high_product0 = operand_step0[11:0] * operand_distance[7:4];
+    wire [11:0] high_product1 = operand_step1[11:0] * operand_distance[7:4];
+
+    dlc_clock_gate u_partial_gate (
+        .clk         (clk),
+        .enable      (operand_valid | ~reset_n),
+        .test_enable (gate_test),
+        .gated_clk   (partial_clk)
+    );
+
+    always @(posedge partial_clk) begin
+        partial_first <= operand_first;
+        partial_low0 <= low_product0;
+        partial_low1 <= low_product1;
+        partial_high0 <= high_product0;
+        partial_high1 <= high_product1;
+        partial_fields <= operand_fields;
+    end
+
+    // Products
+    wire        product_clk;
+    reg         product_valid;
+    reg         product_first;
+    reg  [15:0] product0;
+    reg  [15:0] product1;
+    reg  [63:0] product_fields;
+
+    dlc_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (partial_valid | ~reset_n),
+        .test_enable (gate_test),
+        .gated_clk   (product_clk)
+    );
+
+    always @(posedge product_clk) begin
+        product_first <= partial_first;
+        product0 <= partial_low0 + {partial_high0, 4'd0};
+        product1 <= partial_low1 + {partial_high1, 4'd0};
+        product_fields <= partial_fields;
+    end
+
+    // Accumulated phase and word
+    // The phase of the last closed symbol is kept in the word itself.
+    wire        word_clk;
+    wire [15:0] phase0 = symbol_control[39:24];
+    wire [15:0] phase1 = symbol_control[55:40];
+    wire [15:0] phase0_next = product_first ? 16'd0 : phase0 + product0;
+    wire [15:0] phase1_next = product_first ? 16'd0 : phase1 + product1;
 
     dlc_clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (close | ~reset_n),
+        .enable      (product_valid | ~reset_n),
         .test_enable (gate_test),
         .gated_clk   (word_clk)
     );
 
     always @(posedge word_clk) begin
-        phase0 <= phase0_next;
-        phase1 <= phase1_next;
-        symbol_control <= {band1, band0, phase1_next, phase0_next, scaling, prefix, log2_size};
+        symbol_control <= {product_fields[63:24], phase1_next, phase0_next, product_fields[23:0]};
+    end
+
+    // Stage valids
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            operand_valid <= 1'b0;
+            partial_valid <= 1'b0;
+            product_valid <= 1'b0;
+            symbol_close <= 1'b0;
+        end else begin
+            operand_valid <= close;
+            partial_valid <= operand_valid;
+            product_valid <= partial_valid;
+            symbol_close <= product_valid;
+        end
     end
 
     // SKIPS

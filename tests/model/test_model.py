@@ -438,6 +438,74 @@ def test_core_reset_clears_ordering_and_loads_bank():
     assert first.control.phases == (0, 0) and second.control.phases == (0x4000, 0)
 
 
+# PHASE BY SYMBOL NUMBER
+
+def closed_phases(case):
+    result = model.run(build_events(case))
+    assert result.hazards == []
+    return [closed.control.phases for closed in result.closed]
+
+
+def test_advance_phase_by_number():
+    assert model.advance_phase(0x1000, 0x4000, 12, 10) == 0x9000
+    assert model.advance_phase(0x1000, 0x4000, 11, 10) == 0x5000
+    assert model.advance_phase(0x0100, 0x0010, 1, 254) == 0x0130
+    assert model.advance_phase(0xFFFF, 0xFFFF, 10, 10) == 0xFFFF
+    assert model.advance_phase(0, 0xFFFF, 9, 10) == (255 * 0xFFFF) % 65536
+
+
+def test_lost_strobe_turns_by_two_steps():
+    case = small_case("test lost strobe")
+    case.configure(100, {"PHASE_STEP0": 0x4000, "PHASE_STEP1": 0x0123})
+    case.strobe(1000, 9)
+    case.strobe(8000, 10)
+    case.strobe(15000, 12)
+    case.strobe(22000, 13)
+    assert closed_phases(case) == [(0, 0), (0x4000, 0x0123), (0xC000, 0x0369)]
+
+
+def test_symbol_number_wraps():
+    case = small_case("test number wrap")
+    case.configure(100, {"PHASE_STEP0": 0x1001, "PHASE_STEP1": 0x9000})
+    case.strobe(1000, 253)
+    case.strobe(8000, 254)
+    case.strobe(15000, 1)
+    case.strobe(22000, 2)
+    phases = closed_phases(case)
+    assert phases[1] == (0x1001, 0x9000)
+    assert phases[2] == (0x4004, (4 * 0x9000) % 65536)
+
+
+def test_commit_at_closing_strobe_uses_new_step():
+    case = small_case("test step commit")
+    case.configure(100, {"PHASE_STEP0": 0x0100, "PHASE_STEP1": 0x0200})
+    case.strobe(1000, 9)
+    case.strobe(8000, 10)
+    case.strobe(15000, 12)
+    case.configure(18000, {"PHASE_STEP0": 0x1000, "PHASE_STEP1": 0xF000})
+    case.strobe(22000, 15)
+    case.strobe(29000, 16)
+    phases = closed_phases(case)
+    assert phases[1] == (0x0100, 0x0200)
+    assert phases[2] == (0x2100, 0xE200)
+    assert phases[3] == (0x5100, 0xB200)
+
+
+def test_first_symbol_after_reset_has_zero_phase():
+    case = small_case("test phase reset")
+    case.configure(100, {"PHASE_STEP0": 0x4000, "PHASE_STEP1": 0x0001})
+    case.strobe(1000, 10)
+    case.strobe(8000, 11)
+    case.strobe(15000, 12)
+    case.core_reset(18000, 100)
+    case.strobe(20000, 40)
+    case.strobe(27000, 45)
+    case.strobe(34000, 46)
+    phases = closed_phases(case)
+    assert phases[:2] == [(0, 0), (0x4000, 1)]
+    assert phases[2:] == [(0, 0), (0x4000, 5)]
+
+
 def test_beats_after_core_reset_wait_for_a_header():
     case = small_case("test cut")
     case.strobe(1000, 20)

@@ -1,0 +1,378 @@
+// Control unit against a cycle model of its strobe, commit, word, skip and release outputs.
+module tb_control;
+
+    localparam QUEUE_DEPTH = 16;
+    localparam MAX_LATENCY = 8;
+
+    // SETTINGS
+    integer seed = 1;
+    integer strobe_total = 2000;
+
+    // CLOCK AND STIMULUS
+    reg          clk = 1'b0;
+    reg          reset_n = 1'b0;
+    reg          sym_strobe = 1'b0;
+    reg  [7:0]   sym_number = 8'd0;
+    reg  [112:0] bank = 113'd0;
+    reg          commit_request = 1'b0;
+
+    wire         commit_ack;
+    wire         strobe;
+    wire [7:0]   strobe_number;
+    wire         filling_valid;
+    wire [7:0]   filling_symbol;
+    wire         symbol_close;
+    wire [95:0]  symbol_control;
+    wire         release_pulse;
+    wire [31:0]  count_skips;
+
+    always #452 clk = ~clk;
+
+    // DEVICE UNDER TEST
+    dlc_control u_control (
+        .clk             (clk),
+        .reset_n         (reset_n),
+        .gate_test       (1'b0),
+        .sym_strobe      (sym_strobe),
+        .sym_number      (sym_number),
+        .bank            (bank),
+        .commit_request  (commit_request),
+        .commit_ack      (commit_ack),
+        .strobe          (strobe),
+        .strobe_number   (strobe_number),
+        .filling_valid   (filling_valid),
+        .filling_symbol  (filling_symbol),
+        .symbol_close    (symbol_close),
+        .symbol_control  (symbol_control),
+        .release_pulse   (release_pulse),
+        .count_skips     (count_skips)
+    );
+
+    // MODEL STATE
+    // Edge k is the k-th rising edge of clk.
+    integer      edge_count = 0;
+    integer      errors = 0;
+
+    reg          model_strobe = 1'b0;
+    reg  [7:0]   model_number = 8'd0;
+    reg  [112:0] model_bank_sampled = 113'd0;
+    reg          model_request_sampled = 1'b0;
+    reg          model_ack = 1'b0;
+    reg  [112:0] model_active = 113'd0;
+    reg          model_loaded = 1'b0;
+    reg          model_seen = 1'b0;
+    reg          model_closed_before = 1'b0;
+    reg  [7:0]   model_filling = 8'd0;
+    reg  [7:0]   model_closed_number = 8'd0;
+    reg  [7:0]   model_previous = 8'd0;
+    reg  [15:0]  model_phase0 = 16'd0;
+    reg  [15:0]  model_phase1 = 16'd0;
+    reg          model_skip = 1'b0;
+    reg  [31:0]  expected_skips = 32'd0;
+    reg          expected_release = 1'b0;
+    reg          timer_running = 1'b0;
+    integer      release_edge = 0;
+
+    reg  [95:0]  expected_word [0:QUEUE_DEPTH-1];
+    integer      expected_edge [0:QUEUE_DEPTH-1];
+    integer      queue_head = 0;
+    integer      queue_count = 0;
+
+    // STATISTICS
+    integer      closes_pushed = 0;
+    integer      closes_checked = 0;
+    integer      closes_dropped = 0;
+    integer      lost_numbers = 0;
+    integer      commits_applied = 0;
+    integer      pulses_seen = 0;
+    integer      latency = -1;
+
+    task automatic fail(input [8*64-1:0] message);
+        begin
+            errors = errors + 1;
+            if (errors <= 20)
+                $display("FAIL %0s at edge %0d", message, edge_count);
+        end
+    endtask
+
+    function automatic [15:0] advance(input [15:0] phase, input [15:0] step, input [7:0] symbol, input [7:0] previous);
+        reg [7:0] distance;
+        begin
+            distance = symbol - previous;
+            advance = phase + step * distance;
+        end
+    endfunction
+
+    // CYCLE MODEL AND CHECKS
+    reg  [95:0]  word;
+    reg  [16:0]  release_cycles;
+
+    always @(posedge clk) begin
+        edge_count = edge_count + 1;
+
+        // Outputs registered at the previous edge
+        if (symbol_close === 1'b1) begin
+            if (queue_count == 0) begin
+                fail("symbol_close without a closing strobe");
+            end else begin
+                if (symbol_control !== expected_word[queue_head]) begin
+                    fail("control word");
+                    if (errors <= 20)
+                        $display("  symbol %0d: phase0 %h phase1 %h, expected %h %h (word %h, expected %h)",
+                                 closes_checked, symbol_control[39:24], symbol_control[55:40],
+                                 expected_word[queue_head][39:24], expected_word[queue_head][55:40],
+                                 symbol_control, expected_word[queue_head]);
+                end
+                if (latency < 0)
+                    latency = edge_count - 1 - expected_edge[queue_head];
+                else if (edge_count - 1 - expected_edge[queue_head] != latency)
+                    fail("symbol_close latency changed");
+                queue_head = (queue_head + 1) % QUEUE_DEPTH;
+                queue_count = queue_count - 1;
+                closes_checked = closes_checked + 1;
+            end
+        end else if (symbol_close !== 1'b0) begin
+            fail("symbol_close unknown");
+        end
+        if (queue_count > 0 && edge_count - 1 - expected_edge[queue_head] > MAX_LATENCY)
+            fail("symbol_close missing");
+        if (release_pulse !== expected_release)
+            fail("release pulse");
+        if (release_pulse === 1'b1)
+            pulses_seen = pulses_seen + 1;
+        if (count_skips !== expected_skips)
+            fail("SKIPS count");
+        if (commit_ack !== model_ack)
+            fail("commit acknowledge");
+
+        // Model of this edge
+        if (!reset_n) begin
+            closes_dropped = closes_dropped + queue_count;
+            queue_count = 0;
+            model_loaded = 1'b0;
+            model_ack = 1'b0;
+            model_seen = 1'b0;
+            model_closed_before = 1'b0;
+            model_skip = 1'b0;
+            expected_skips = 32'd0;
+            expected_release = 1'b0;
+            timer_running = 1'b0;
+        end else begin
+            expected_skips = expected_skips + {31'd0, model_skip};
+            model_skip = 1'b0;
+            expected_release = 1'b0;
+            if (!model_loaded) begin
+                model_active = model_bank_sampled;
+                model_ack = model_request_sampled;
+                model_loaded = 1'b1;
+            end
+            if (model_strobe && model_seen) begin
+                // A request that changes on the strobe's edge waits for the next strobe.
+                if (model_request_sampled != model_ack && model_request_sampled == commit_request) begin
+                    model_active = model_bank_sampled;
+                    model_ack = model_request_sampled;
+                    commits_applied = commits_applied + 1;
+                end
+                if (model_closed_before) begin
+                    model_phase0 = advance(model_phase0, model_active[96:81], model_filling, model_closed_number);
+                    model_phase1 = advance(model_phase1, model_active[112:97], model_filling, model_closed_number);
+                    if (model_filling != model_closed_number + 8'd1)
+                        lost_numbers = lost_numbers + 1;
+                end else begin
+                    model_phase0 = 16'd0;
+                    model_phase1 = 16'd0;
+                end
+                model_closed_before = 1'b1;
+                model_closed_number = model_filling;
+                word = {model_active[80:41], model_phase1, model_phase0, model_active[23:0]};
+                expected_word[(queue_head + queue_count) % QUEUE_DEPTH] = word;
+                expected_edge[(queue_head + queue_count) % QUEUE_DEPTH] = edge_count;
+                queue_count = queue_count + 1;
+                closes_pushed = closes_pushed + 1;
+                model_skip = model_number != model_previous + 8'd1;
+
+                release_cycles = model_active[40:24];
+                expected_release = timer_running;
+                timer_running = 1'b1;
+                release_edge = edge_count + ((release_cycles > 17'd3) ? release_cycles : 17'd3) - 2;
+            end else if (timer_running && edge_count == release_edge) begin
+                expected_release = 1'b1;
+                timer_running = 1'b0;
+            end
+            if (model_strobe) begin
+                model_seen = 1'b1;
+                model_filling = model_number;
+                model_previous = model_number;
+            end
+        end
+
+        // Port registers
+        model_strobe = reset_n & sym_strobe;
+        model_number = sym_number;
+        model_bank_sampled = bank;
+        model_request_sampled = commit_request;
+    end
+
+    // Filling symbol, checked between edges
+    always @(negedge clk) begin
+        if (reset_n && model_seen && (filling_valid !== 1'b1 || filling_symbol !== model_filling))
+            fail("filling symbol");
+    end
+
+    // STIMULUS
+    task automatic wait_cycles(input integer count);
+        integer index;
+        begin
+            for (index = 0; index < count; index = index + 1)
+                @(negedge clk);
+        end
+    endtask
+
+    task automatic send_strobe(input [7:0] number, input integer gap);
+        begin
+            sym_strobe = 1'b1;
+            sym_number = number;
+            @(negedge clk);
+            sym_strobe = 1'b0;
+            sym_number = $urandom;
+            wait_cycles(gap);
+        end
+    endtask
+
+    // A commit written while one is pending leaves the request as it is.
+    task automatic load_bank(input [15:0] step0, input [15:0] step1, input [16:0] release_value, input commit);
+        begin
+            bank[23:0] = $urandom;
+            bank[40:24] = release_value;
+            bank[72:41] = $urandom;
+            bank[80:73] = $urandom;
+            bank[96:81] = step0;
+            bank[112:97] = step1;
+            if (commit)
+                commit_request = ~commit_ack;
+            wait_cycles(4);
+        end
+    endtask
+
+    task automatic core_reset(input integer length);
+        begin
+            reset_n = 1'b0;
+            wait_cycles(length);
+            reset_n = 1'b1;
+            wait_cycles(4);
+        end
+    endtask
+
+    task automatic drain;
+        begin
+            wait_cycles(MAX_LATENCY + 2);
+            if (queue_count != 0)
+                fail("closes left over");
+        end
+    endtask
+
+    task automatic expect_phases(input [15:0] phase0, input [15:0] phase1, input [8*48-1:0] message);
+        begin
+            drain;
+            if (symbol_control[39:24] !== phase0 || symbol_control[55:40] !== phase1) begin
+                fail(message);
+                $display("  phases %h %h, expected %h %h", symbol_control[39:24], symbol_control[55:40], phase0, phase1);
+            end
+        end
+    endtask
+
+    // TEST SEQUENCE
+    integer index;
+    integer choice;
+    reg [7:0] number;
+
+    initial begin
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("strobes=%d", strobe_total));
+        void'($urandom(seed));
+
+        // Directed cases
+        wait_cycles(4);
+        load_bank(16'h4000, 16'h0123, 17'd40, 1'b0);
+        core_reset(1);
+        send_strobe(8'd9, 6);
+        send_strobe(8'd10, 6);
+        expect_phases(16'h0000, 16'h0000, "first symbol after reset");
+        send_strobe(8'd12, 6);
+        expect_phases(16'h4000, 16'h0123, "one step");
+        send_strobe(8'd13, 6);
+        expect_phases(16'hC000, 16'h0369, "lost strobe, two steps");
+
+        send_strobe(8'd254, 6);
+        expect_phases(16'h0000, 16'h048C, "step to symbol 13");
+        send_strobe(8'd1, 6);
+        expect_phases(16'h4000, 16'h167F, "241 steps to symbol 254");
+        send_strobe(8'd2, 6);
+        expect_phases(16'h0000, 16'h19E8, "wrap from 254 to 1");
+
+        load_bank(16'h1000, 16'hF000, 17'd40, 1'b1);
+        send_strobe(8'd4, 6);
+        expect_phases(16'h1000, 16'h09E8, "new step at its commit");
+        send_strobe(8'd5, 6);
+        expect_phases(16'h3000, 16'hE9E8, "new step over two numbers");
+
+        core_reset(3);
+        send_strobe(8'd40, 6);
+        send_strobe(8'd45, 6);
+        expect_phases(16'h0000, 16'h0000, "first symbol after second reset");
+        send_strobe(8'd46, 6);
+        expect_phases(16'h5000, 16'hB000, "five steps after reset");
+        if (errors == 0)
+            $display("tb_control: directed cases pass");
+
+        // Random strobes, commits and resets
+        number = $urandom;
+        for (index = 0; index < strobe_total; index = index + 1) begin
+            choice = $urandom_range(0, 99);
+            if (choice < 60)
+                number = number + 8'd1;
+            else if (choice < 75)
+                number = number + $urandom_range(2, 4);
+            else if (choice < 80)
+                number = number;
+            else if (choice < 90)
+                number = $urandom;
+            else
+                number = number - $urandom_range(1, 3);
+
+            choice = $urandom_range(0, 99);
+            if (choice < 8)
+                load_bank($urandom, $urandom, $urandom_range(0, 60), 1'b1);
+            else if (choice < 10)
+                load_bank($urandom, $urandom, $urandom_range(0, 60), 1'b0);
+
+            choice = $urandom_range(0, 99);
+            if (choice < 20)
+                send_strobe(number, 0);
+            else if (choice < 40)
+                send_strobe(number, $urandom_range(1, 4));
+            else
+                send_strobe(number, $urandom_range(5, 80));
+
+            choice = $urandom_range(0, 99);
+            if (choice < 2)
+                core_reset($urandom_range(1, 3));
+            else if (choice < 4) begin
+                wait_cycles($urandom_range(0, 3));
+                core_reset($urandom_range(1, 3));
+            end
+        end
+        drain;
+
+        $display("tb_control: seed %0d: %0d closes checked, %0d dropped by reset, %0d with lost numbers, %0d commits, %0d release pulses, close %0d cycles after the closing edge",
+                 seed, closes_checked, closes_dropped, lost_numbers, commits_applied, pulses_seen, latency);
+        if (closes_checked + closes_dropped != closes_pushed)
+            fail("close count");
+        if (errors == 0)
+            $display("PASS tb_control");
+        else
+            $fatal(1, "tb_control: %0d errors", errors);
+        $finish;
+    end
+
+endmodule
