@@ -116,76 +116,168 @@ module dlc_egress (
     assign prefix_write = write_request & enable;
     assign prefix_done = prefix_write & write_last;
 
+    // SYMBOL INDEX AT THE INPUT
+    // Release count and symbol indices wrap at 16. A symbol is released while
+    // the count is 1 to 7 ahead of its index.
+    reg  [3:0]  release_count;
+    reg  [3:0]  input_index;
+    wire [3:0]  input_distance;
+    wire        input_late;
+
+    assign input_distance = release_count - input_index;
+    assign input_late = ~input_distance[3] & (|input_distance[2:0]);
+
+    always @(posedge input_clk) begin
+        if (!reset_n)
+            input_index <= 4'd0;
+        else if (in_valid && in_first)
+            input_index <= input_index + 4'd1;
+    end
+
     // SAMPLE FIFO
     wire        fifo_write;
-    wire        fifo_read;
-    wire [3:0]  fifo_head_tag;
+    wire        fifo_pop;
+    wire        fifo_read_clk;
+    wire [4:0]  fifo_head_tag;
     wire        fifo_not_empty;
     wire        head_replay;
     wire        head_end;
     wire        head_first;
     wire        head_axc;
+    wire        head_late;
     wire [31:0] head_data;
+    reg         replay_mode;
+    reg         replay_select;      // copy of replay_mode for the data multiplexers
 
     assign fifo_write = enable & in_valid;
+
+    // Drops do not wait for the port, so the read side also runs while no
+    // replay is being sent.
+    dlc_clock_gate u_fifo_gate (
+        .clk         (clk),
+        .enable      (advance | ~replay_mode | ~reset_n),
+        .test_enable (gate_test),
+        .gated_clk   (fifo_read_clk)
+    );
 
     dlc_egress_fifo u_fifo (
         .clk              (clk),
         .write_clk        (input_clk),
-        .read_clk         (output_clk),
+        .read_clk         (fifo_read_clk),
         .reset_n          (reset_n),
         .write            (fifo_write),
         .write_data       (in_data),
-        .write_tag        ({sample_last & has_prefix, sample_last & ~has_prefix, in_first, in_axc}),
-        .read             (fifo_read),
+        .write_tag        ({sample_last & has_prefix, sample_last & ~has_prefix, in_first, in_axc, in_first & input_late}),
+        .read             (fifo_pop),
         .read_data        (head_data),
         .read_tag         (fifo_head_tag),
         .not_empty        (fifo_not_empty),
         .almost_full_next (almost_full_next)
     );
 
-    assign head_replay = fifo_head_tag[3];
-    assign head_end = fifo_head_tag[2];
-    assign head_first = fifo_head_tag[1];
-    assign head_axc = fifo_head_tag[0];
+    assign head_replay = fifo_head_tag[4];
+    assign head_end = fifo_head_tag[3];
+    assign head_first = fifo_head_tag[2];
+    assign head_axc = fifo_head_tag[1];
+    assign head_late = fifo_head_tag[0];
 
-    // RELEASE CREDITS
+    // RELEASE COUNT
     reg         release_registered;
-    reg  [2:0]  credits;
-    reg         underrun;
-    reg  [31:0] underruns;
-    wire        credit_available;
-    wire        first_waiting;
-    wire        credit_taken;
-
-    assign credit_available = |credits;
 
     // The pulse crosses the strip from the control unit, so it is registered
     // again at this end.
     always @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_n) begin
             release_registered <= 1'b0;
-        else
+            release_count <= 4'd0;
+        end else begin
             release_registered <= release_pulse;
+            if (release_registered)
+                release_count <= release_count + 4'd1;
+        end
     end
+
+    // SYMBOL STATE AT THE OUTPUT
+    // The FIFO keeps symbols in order, so the index of the next first sample
+    // at the head is the count of first samples that have left it. Its
+    // distance to the release count is kept in a register of its own, which
+    // keeps the subtraction out of the read decision.
+    reg  [3:0]  head_distance;      // release count less the head symbol's index
+    reg         current_open;       // a symbol was started and is not yet fully taken
+    reg         discard;            // dropping the rest of a symbol
+    wire        head_start;
+    wire        head_abandoned;
+    wire        cut;
+
+    assign head_start = (head_distance == 4'd1);
+    assign head_abandoned = ~head_distance[3] & (|head_distance[2:1]);
+
+    // The current symbol is one behind the head symbol, so it is abandoned
+    // at a head distance of 1 to 6.
+    assign cut = current_open & ~head_distance[3] & (|head_distance[2:0]) & (head_distance[2:0] != 3'd7);
+
+    // OUTPUT SIDE SELECTION
+    reg         word_valid;
+    reg         word_half;
+    reg         word_last;
+    reg  [63:0] word_data;
+    wire        fifo_offer;
+    wire        fifo_read;
+    wire        fifo_drop;
+    wire        drop_first;
+    wire        replay_offer;
+    wire        replay_end;
+    wire        replay_cancel;
+    wire        offer;
+    wire [31:0] offer_data;
+    wire        offer_axc;
+    wire        offer_first;
+    wire        offer_end;
+
+    assign fifo_offer = ~replay_mode & fifo_not_empty & ~cut & (head_first ? (head_start & ~head_late) : ~discard);
+    assign fifo_drop = ~replay_mode & fifo_not_empty & (head_first ? (head_late | head_abandoned) : discard);
+    assign replay_offer = replay_mode & word_valid & ~cut;
+    assign offer = fifo_offer | replay_offer;
+
+    assign offer_data = replay_select ? (word_half ? word_data[63:32] : word_data[31:0]) : head_data;
+    assign offer_axc = replay_mode ? word_half : head_axc;
+    assign offer_first = ~replay_mode & head_first;
+    assign offer_end = replay_mode ? (word_half & word_last) : head_end;
+
+    assign fifo_read = advance & fifo_offer;
+    assign fifo_pop = fifo_read | fifo_drop;
+    assign drop_first = fifo_drop & head_first;
+    assign replay_end = advance & replay_offer & word_half & word_last;
+
+    // A cut during the replay, or the drop of a symbol's replay entry, ends
+    // that symbol's replay.
+    assign replay_cancel = (cut & replay_mode) | (fifo_drop & head_replay);
 
     always @(posedge clk) begin
-        if (!reset_n)
-            credits <= 3'd0;
-        else if (release_registered && !credit_taken && credits != 3'd7)
-            credits <= credits + 3'd1;
-        else if (!release_registered && credit_taken)
-            credits <= credits - 3'd1;
+        if (!reset_n) begin
+            head_distance <= 4'd0;
+            current_open <= 1'b0;
+            discard <= 1'b0;
+        end else begin
+            if (release_registered && !(fifo_pop && head_first))
+                head_distance <= head_distance + 4'd1;
+            else if (!release_registered && fifo_pop && head_first)
+                head_distance <= head_distance - 4'd1;
+            current_open <= (fifo_read & head_first) | (current_open & ~cut & ~(fifo_read & head_end) & ~replay_end);
+            discard <= (cut & ~replay_mode) | drop_first | (discard & ~(fifo_not_empty & head_first));
+        end
     end
 
-    // A credit that finds its symbol's first sample missing from the FIFO head
-    // is an underrun. The sample then leaves as soon as it arrives.
+    // UNDERRUNS
+    reg         underrun;
+    reg  [31:0] underruns;
+
     always @(posedge clk) begin
         if (!reset_n) begin
             underrun <= 1'b0;
             underruns <= 32'd0;
         end else begin
-            underrun <= release_registered & (credit_available | ~first_waiting);
+            underrun <= drop_first | cut;
             if (underrun)
                 underruns <= underruns + 32'd1;
         end
@@ -193,47 +285,24 @@ module dlc_egress (
 
     assign count_underruns = underruns;
 
-    // OUTPUT SIDE SELECTION
-    reg         replay_mode;
-    reg         word_valid;
-    reg         word_half;
-    reg         word_last;
-    reg  [63:0] word_data;
-    wire        fifo_offer;
-    wire        replay_offer;
-    wire        offer;
-    wire [31:0] offer_data;
-    wire        offer_axc;
-    wire        offer_first;
-    wire        offer_end;
-
-    assign fifo_offer = ~replay_mode & fifo_not_empty & (~head_first | credit_available);
-    assign replay_offer = replay_mode & word_valid;
-    assign offer = fifo_offer | replay_offer;
-
-    assign offer_data = replay_mode ? (word_half ? word_data[63:32] : word_data[31:0]) : head_data;
-    assign offer_axc = replay_mode ? word_half : head_axc;
-    assign offer_first = ~replay_mode & head_first;
-    assign offer_end = replay_mode ? (word_half & word_last) : head_end;
-
-    assign fifo_read = advance & fifo_offer;
-    assign first_waiting = ~replay_mode & fifo_not_empty & head_first;
-    assign credit_taken = fifo_read & head_first;
-
     // REPLAY READS
     // Word 0 is fetched as soon as the prefix is complete, while the body is
     // still being sent, so that the replay follows the body with no gap. The
-    // later words are fetched one per word sent.
+    // later words are fetched one per word sent. Once a symbol's last word
+    // has been read, the next symbol's reads wait for the end of its replay.
+    // A cancel can then tell its own pending reads from the next symbol's.
     reg         read_pending;       // words of the replay remain to be read
     reg         read_request;
     reg         read_inflight;
     reg         inflight_last;
+    reg         reads_done;         // the replaying symbol's last word was read
     reg  [7:0]  read_address;
     reg  [7:0]  replay_last;        // Ncp - 1 of the symbol being replayed
     reg         replay_active;
     wire        read_issue;
     wire        address_is_last;
     wire        read_pending_next;
+    wire        reads_done_next;
     wire        replay_mode_advanced;
     wire        word_valid_advanced;
     wire        replay_mode_next;
@@ -243,14 +312,19 @@ module dlc_egress (
 
     assign read_issue = advance & read_request;
     assign address_is_last = (read_address == replay_last);
-    assign read_pending_next = (read_pending | prefix_done) & ~(read_issue & address_is_last);
+
+    // A pending read at a cancel belongs to the next symbol once the
+    // cancelled symbol's own reads are done.
+    assign read_pending_next = replay_cancel ? (read_pending & reads_done) | prefix_done
+                                             : (read_pending | prefix_done) & ~(read_issue & address_is_last);
+    assign reads_done_next = (reads_done | (read_issue & address_is_last)) & ~replay_end & ~replay_cancel;
 
     assign replay_mode_advanced = (fifo_offer & head_replay) | (replay_mode & ~(word_valid & word_half & word_last));
     assign word_valid_advanced = read_inflight | (word_valid & ~(replay_mode & word_half));
 
-    assign replay_mode_next = advance ? replay_mode_advanced : replay_mode;
-    assign word_valid_next = advance ? word_valid_advanced : word_valid;
-    assign read_inflight_next = advance ? read_request : read_inflight;
+    assign replay_mode_next = replay_cancel ? 1'b0 : advance ? replay_mode_advanced : replay_mode;
+    assign word_valid_next = replay_cancel ? 1'b0 : advance ? word_valid_advanced : word_valid;
+    assign read_inflight_next = replay_cancel ? 1'b0 : advance ? read_request : read_inflight;
 
     // A read is requested only while the word register will be free at the
     // next advancing edge, where the read data must be captured.
@@ -258,9 +332,11 @@ module dlc_egress (
         if (!reset_n) begin
             read_pending <= 1'b0;
             read_request <= 1'b0;
+            reads_done <= 1'b0;
         end else begin
             read_pending <= read_pending_next;
-            read_request <= read_pending_next & ~read_inflight_next & (~word_valid_next | replay_mode_next);
+            read_request <= read_pending_next & ~read_inflight_next & ~reads_done_next & (~word_valid_next | replay_mode_next);
+            reads_done <= reads_done_next;
         end
     end
 
@@ -271,12 +347,15 @@ module dlc_egress (
             replay_last <= prefix_last;
     end
 
-    always @(posedge output_clk) begin
+    always @(posedge clk) begin
         if (!reset_n) begin
             read_address <= 8'd0;
             read_inflight <= 1'b0;
             inflight_last <= 1'b0;
-        end else begin
+        end else if (replay_cancel) begin
+            read_address <= 8'd0;
+            read_inflight <= 1'b0;
+        end else if (advance) begin
             read_inflight <= read_request;
             if (read_request) begin
                 read_address <= address_is_last ? 8'd0 : read_address + 8'd1;
@@ -285,19 +364,21 @@ module dlc_egress (
         end
     end
 
-    always @(posedge output_clk) begin
+    always @(posedge clk) begin
         if (!reset_n) begin
             replay_mode <= 1'b0;
+            replay_select <= 1'b0;
             word_valid <= 1'b0;
             word_half <= 1'b0;
             word_last <= 1'b0;
         end else begin
-            replay_mode <= replay_mode_advanced;
-            word_valid <= word_valid_advanced;
-            if (read_inflight) begin
+            replay_mode <= replay_mode_next;
+            replay_select <= replay_mode_next;
+            word_valid <= word_valid_next;
+            if (advance && read_inflight) begin
                 word_half <= 1'b0;
                 word_last <= inflight_last;
-            end else if (replay_offer) begin
+            end else if (advance && replay_offer) begin
                 word_half <= ~word_half;
             end
         end

@@ -10,15 +10,28 @@ EGRESS_SOURCES := \
 	sim/ICGx2_ASAP7_75t_R.v \
 	tests/unit/egress/tb_egress.sv
 
-# Late stop of 0 to 3 cycles against each framer pattern, then one reset in mid-traffic
+# Late stop of 0 to 3 cycles against each framer pattern with some late
+# symbols, the same patterns without them, scheduled releases with and without
+# one long port stall (with a one-word prefix, the next symbol's replay read
+# is pending when a symbol is dropped, and at 2048 points a sample every nine
+# cycles fills the period), and resets in mid-traffic
 EGRESS_RUNS := \
 	$(foreach delay,0 1 2 3,$(foreach ready,0 1 2 3,+delay=$(delay)+ready=$(ready)+seed=1$(delay)$(ready))) \
-	+delay=1+ready=2+seed=7+reset=20000
+	$(foreach ready,0 1 2 3,+delay=3+ready=$(ready)+late=0+seed=4$(ready)) \
+	+ready=0+period=6000+seed=51 \
+	$(foreach seed,52 53 54 55,+ready=0+period=6000+stall=20000+seed=$(seed)) \
+	+ready=2+period=12000+stall=40000+delay=2+seed=56 \
+	+ready=0+period=6000+stall=6500+stall_start=8300+seed=57 \
+	$(foreach seed,60 61 62,+ready=2+period=12000+stall=40000+prefix=1+seed=$(seed)) \
+	+ready=0+period=6000+stall=4020+stall_start=10180+prefix=1+seed=1420 \
+	+size=2048+prefix=144+ready=1+period=40000+stall=120000+seed=70 \
+	+delay=1+ready=2+seed=7+reset=20000 \
+	+ready=0+period=6000+stall=20000+seed=58+reset=14000
 
 .PHONY: unit-egress
 
 $(EGRESS_BUILD)/verilator/tb_egress: $(EGRESS_SOURCES)
-	verilator --binary --timing -j 2 --top-module tb_egress -Mdir $(EGRESS_BUILD)/verilator -o tb_egress \
+	verilator --binary --timing -j 4 --top-module tb_egress -Mdir $(EGRESS_BUILD)/verilator -o tb_egress \
 		-Wno-fatal -Wno-lint -Wno-style $(EGRESS_SOURCES)
 
 unit-egress: $(EGRESS_BUILD)/verilator/tb_egress

@@ -1,8 +1,9 @@
 // Egress and datapath enable against a transform stand-in and a framer model.
 module tb_egress;
 
-    localparam FIFO_DEPTH = 8;
+    localparam FIFO_DEPTH = 32;
     localparam MAX_SYMBOLS = 64;
+    localparam SCHEDULE_START = 2000;   // first scheduled release
 
     // SETTINGS
     integer seed = 1;
@@ -10,6 +11,12 @@ module tb_egress;
     integer ready_mode = 0;         // 0 always, 1 one in nine, 2 random, 3 long stalls
     integer symbol_count = 8;
     integer reset_cycle = 0;        // reset in mid-traffic at this cycle, 0 for none
+    integer late_symbols = 1;       // some symbols are written after their release
+    integer period = 0;             // release period, 0 to release each symbol when it is ready
+    integer stall_length = 0;       // one port stall of this length, 0 for none
+    integer stall_start = 0;
+    integer fixed_size = 0;         // one size for every symbol, 0 for a random choice
+    integer fixed_prefix = -1;      // one prefix for every symbol, -1 for a random choice
 
     // CLOCK AND RESET
     reg clk = 1'b0;
@@ -94,7 +101,8 @@ module tb_egress;
     integer size [0:MAX_SYMBOLS-1];
     integer prefix [0:MAX_SYMBOLS-1];
     integer gap [0:MAX_SYMBOLS-1];
-    reg     early [0:MAX_SYMBOLS-1];
+    reg     early [0:MAX_SYMBOLS-1];    // released before its first sample is presented
+    integer hold [0:MAX_SYMBOLS-1];     // cycles from that release to the first sample
 
     function automatic [31:0] sample_value(input integer symbol, input integer axc, input integer index);
         reg [31:0] x;
@@ -122,7 +130,7 @@ module tb_egress;
         integer pick;
         begin
             for (s = 0; s < MAX_SYMBOLS; s = s + 1) begin
-                size[s] = 128 << ($urandom % 5);
+                size[s] = (fixed_size > 0) ? fixed_size : 128 << ($urandom % 5);
                 pick = $urandom % 6;
                 case (pick)
                     0: prefix[s] = 0;
@@ -132,35 +140,45 @@ module tb_egress;
                     4: prefix[s] = 1;
                     default: prefix[s] = (size[s] <= 256) ? size[s] - 1 : 256;
                 endcase
+                if (fixed_prefix >= 0)
+                    prefix[s] = fixed_prefix;
                 if (prefix[s] >= size[s])
                     prefix[s] = 16;
                 gap[s] = ($urandom % 3 == 0) ? 0 : $urandom % 40;
-                early[s] = ($urandom % 4 == 0);
+                early[s] = (late_symbols != 0) && (period == 0) && ($urandom % 4 == 0);
+                hold[s] = $urandom % 4;
             end
         end
     endtask
 
     // BENCH STATE
+    // A symbol at the port is complete, cut (its first samples only) or
+    // absent. Its first write is late when the release was already counted
+    // in the egress, two cycles after the pulse.
+    localparam ABSENT = 0;
+    localparam CUT = 1;
+    localparam COMPLETE = 2;
+
     integer cycle;
     integer errors;
     integer produce_symbol;
     integer produce_position;
     integer produce_gap;
     integer fifo_writes;
-    integer fifo_sent;
-    integer max_level;
+    integer fifo_pops;
     integer max_fifo_level;
     integer output_symbol;
     integer output_position;
-    integer expected_underruns;
     integer release_next;
     integer release_wait;
     integer release_count;
     integer idle_cycles;
-    integer stall_left;
+    integer drain_cycles;
     integer enable_expected;
+    integer status [0:MAX_SYMBOLS-1];
     reg     first_written [0:MAX_SYMBOLS-1];
-    reg     symbol_done [0:MAX_SYMBOLS-1];
+    integer first_cycle [0:MAX_SYMBOLS-1];
+    reg     late [0:MAX_SYMBOLS-1];
     reg     first_offered [0:MAX_SYMBOLS-1];
     integer pulse_cycle [0:MAX_SYMBOLS-1];
     reg     in_replay_window;
@@ -169,6 +187,9 @@ module tb_egress;
     integer presented_position;
     integer hold_cycles;
     integer early_firsts;
+    integer stall_left;
+    integer stall_pushes;
+    integer stall_reads;
 
     task automatic clear_state;
         integer s;
@@ -177,17 +198,15 @@ module tb_egress;
             produce_position = 0;
             produce_gap = 5;
             fifo_writes = 0;
-            fifo_sent = 0;
-            max_level = 0;
+            fifo_pops = 0;
             max_fifo_level = 0;
             output_symbol = 0;
             output_position = 0;
-            expected_underruns = 0;
             release_next = 0;
             release_wait = -1;
             release_count = 0;
             idle_cycles = 0;
-            stall_left = 0;
+            drain_cycles = 0;
             enable_expected = 0;
             in_replay_window = 1'b0;
             replay_checked = 0;
@@ -195,9 +214,14 @@ module tb_egress;
             presented_position = 0;
             hold_cycles = 0;
             early_firsts = 0;
+            stall_left = 0;
+            stall_pushes = 0;
+            stall_reads = 0;
             for (s = 0; s < MAX_SYMBOLS; s = s + 1) begin
+                status[s] = ABSENT;
                 first_written[s] = 1'b0;
-                symbol_done[s] = 1'b0;
+                first_cycle[s] = 0;
+                late[s] = 1'b0;
                 first_offered[s] = 1'b0;
                 pulse_cycle[s] = 0;
             end
@@ -212,20 +236,27 @@ module tb_egress;
         end
     endtask
 
+    function automatic in_stall(input integer at);
+        in_stall = (stall_length > 0) && (at >= stall_start) && (at < stall_start + stall_length);
+    endfunction
+
     // TRANSFORM STAND-IN
     // Presents one sample per push in transform order, with empty samples
-    // between symbols.
+    // between symbols. An early symbol's first sample waits for its release.
     task automatic produce_next;
         integer n;
+        reg     wait_release;
         begin
             in_valid <= 1'b0;
             in_first <= 1'b0;
             in_axc <= 1'b0;
             in_control <= 13'd0;
             if (produce_symbol < symbol_count) begin
+                wait_release = early[produce_symbol] && produce_position == 0
+                               && !(release_next > produce_symbol && cycle >= pulse_cycle[produce_symbol] + hold[produce_symbol]);
                 if (produce_gap > 0) begin
                     produce_gap = produce_gap - 1;
-                end else begin
+                end else if (!wait_release) begin
                     n = size[produce_symbol];
                     in_valid <= 1'b1;
                     in_first <= (produce_position == 0);
@@ -249,47 +280,53 @@ module tb_egress;
 
     // FRAMER MODEL
     task automatic drive_ready;
+        reg ready;
         begin
             case (ready_mode)
-                0: eg_ready <= 1'b1;
-                1: eg_ready <= (cycle % 9 == 0);
-                2: eg_ready <= $urandom % 2;
+                0: ready = 1'b1;
+                1: ready = (cycle % 9 == 0);
+                2: ready = $urandom % 2;
                 default: begin
                     if (stall_left > 0) begin
                         stall_left = stall_left - 1;
-                        eg_ready <= 1'b0;
+                        ready = 1'b0;
                     end else if (cycle == 2000 || $urandom % 3000 == 0) begin
                         stall_left = 3000 + $urandom % 3000;
-                        eg_ready <= 1'b0;
+                        ready = 1'b0;
                     end else begin
-                        eg_ready <= ($urandom % 8 != 0);
+                        ready = ($urandom % 8 != 0);
                     end
                 end
             endcase
+            eg_ready <= ready && !in_stall(cycle + 1);
         end
     endtask
 
     // RELEASE
-    // An early pulse comes before the symbol's first sample is written, so
-    // an underrun is expected. A timely pulse comes after the first sample
-    // reached the FIFO head and the previous symbol has left the port.
+    // Without a period, a symbol is released once its first sample is
+    // written and the previous symbol has left the port or is late, so
+    // that nothing is cut. An early symbol is released before its first
+    // sample is presented. With a period, the releases follow a fixed
+    // schedule like the control unit's.
     task automatic drive_release;
         reg ready_to_release;
+        reg previous_done;
         begin
             release_pulse <= 1'b0;
             if (release_next < symbol_count) begin
-                if (early[release_next])
-                    ready_to_release = 1'b1;
+                previous_done = (release_next == 0) || status[release_next-1] == COMPLETE
+                                || (first_written[release_next-1] && late[release_next-1]);
+                if (period > 0)
+                    ready_to_release = (cycle + 1 == SCHEDULE_START + release_next * period);
+                else if (early[release_next])
+                    ready_to_release = previous_done;
                 else
-                    ready_to_release = first_written[release_next] && (release_next == 0 || symbol_done[release_next-1]);
-                if (ready_to_release && release_wait < 0)
+                    ready_to_release = first_written[release_next] && previous_done;
+                if (period > 0)
+                    release_wait = ready_to_release ? 0 : -1;
+                else if (ready_to_release && release_wait < 0)
                     release_wait = (release_next == 0 && early[0]) ? 0 : $urandom % (early[release_next] ? 60 : 200);
                 if (release_wait == 0) begin
-                    if (early[release_next]) begin
-                        if (first_written[release_next])
-                            fail("bench schedule: early pulse after first write");
-                        expected_underruns = expected_underruns + 1;
-                    end
                     release_pulse <= 1'b1;
                     pulse_cycle[release_next] = cycle + 1;
                     release_next = release_next + 1;
@@ -303,21 +340,39 @@ module tb_egress;
     endtask
 
     // OUTPUT CHECK
+    // A first sample is matched to its symbol by its value, so that cut and
+    // absent symbols can be told apart from data errors.
+    function automatic integer find_symbol(input [31:0] value, input integer from);
+        integer s;
+        begin
+            find_symbol = -1;
+            for (s = symbol_count - 1; s >= from; s = s - 1)
+                if (sample_value(s, 0, 0) == value)
+                    find_symbol = s;
+        end
+    endfunction
+
     task automatic check_output;
         integer n;
         integer ncp;
         integer index;
         integer axc;
+        integer symbol;
         reg [31:0] expected;
         begin
-            if (eg_valid && eg_first && output_symbol < symbol_count && !first_offered[output_symbol]) begin
-                first_offered[output_symbol] = 1'b1;
-                if (release_count <= output_symbol)
-                    fail("first sample offered before its release");
-                else if (cycle < pulse_cycle[output_symbol] + 3)
-                    fail("first sample offered too soon after its release");
-                else if (ready_mode == 0 && !early[output_symbol] && cycle != pulse_cycle[output_symbol] + 3)
-                    fail("released first sample not offered three cycles after the pulse");
+            if (eg_valid && eg_first) begin
+                symbol = find_symbol(eg_data, output_symbol);
+                if (symbol >= 0 && !first_offered[symbol]) begin
+                    first_offered[symbol] = 1'b1;
+                    if (release_count <= symbol)
+                        fail("first sample offered before its release");
+                    else if (cycle < pulse_cycle[symbol] + 3)
+                        fail("first sample offered too soon after its release");
+                    else if (ready_mode == 0 && period == 0 && !early[symbol] && cycle != pulse_cycle[symbol] + 3)
+                        fail("released first sample not offered three cycles after the pulse");
+                    if (late[symbol])
+                        fail("late symbol offered");
+                end
             end
 
             if (in_replay_window) begin
@@ -328,9 +383,19 @@ module tb_egress;
 
             if (eg_valid && eg_ready) begin
                 idle_cycles = 0;
-                if (output_symbol >= symbol_count) begin
-                    fail("sample after the last symbol");
-                end else begin
+                if (eg_first) begin
+                    symbol = find_symbol(eg_data, (output_position > 0) ? output_symbol + 1 : output_symbol);
+                    if (symbol < 0) begin
+                        fail("first sample of no expected symbol");
+                    end else begin
+                        output_symbol = symbol;
+                        output_position = 0;
+                        status[symbol] = CUT;
+                    end
+                end else if (output_position == 0) begin
+                    fail("sample outside a symbol");
+                end
+                if (output_symbol < symbol_count && (eg_first || output_position > 0)) begin
                     n = size[output_symbol];
                     ncp = prefix[output_symbol];
                     axc = output_position % 2;
@@ -342,12 +407,10 @@ module tb_egress;
                         fail("sample AxC");
                     if (eg_first !== (output_position == 0))
                         fail("first flag");
-                    if (output_position < 2 * n)
-                        fifo_sent = fifo_sent + 1;
-                    in_replay_window = (ready_mode == 0) && (output_position >= 2 * n - 1) && (output_position < 2 * (n + ncp) - 1);
+                    in_replay_window = (ready_mode == 0) && (period == 0) && (output_position >= 2 * n - 1) && (output_position < 2 * (n + ncp) - 1);
                     output_position = output_position + 1;
                     if (output_position == 2 * (n + ncp)) begin
-                        symbol_done[output_symbol] = 1'b1;
+                        status[output_symbol] = COMPLETE;
                         output_symbol = output_symbol + 1;
                         output_position = 0;
                     end
@@ -357,24 +420,20 @@ module tb_egress;
     endtask
 
     // STRUCTURAL CHECKS
-    // The FIFO level is bounded from the ports: samples written and not yet
-    // sent sit in the FIFO or in the two output registers.
+    // The bench counts the FIFO's writes and reads, and the level must
+    // follow them without passing the depth.
     task automatic check_structure;
-        integer level;
         begin
             if (enable_read !== enable_expected[0] || enable_rotate !== enable_expected[0]
                     || enable_ifft_flops !== enable_expected[0] || enable_ifft_rams !== enable_expected[0]
                     || enable_egress_in !== enable_expected[0])
                 fail("zone enable");
-            level = fifo_writes - fifo_sent;
-            if (level > max_level)
-                max_level = level;
-            if (level > FIFO_DEPTH + 2)
-                fail("FIFO write lost");
+            if (u_egress.u_fifo.level != fifo_writes - fifo_pops)
+                fail("FIFO level against its writes and reads");
             if (u_egress.u_fifo.level > max_fifo_level)
                 max_fifo_level = u_egress.u_fifo.level;
-            if (u_egress.u_fifo.level > FIFO_DEPTH)
-                fail("FIFO level above depth");
+            if (fifo_writes - fifo_pops > FIFO_DEPTH)
+                fail("FIFO write lost");
             if (u_egress.prefix_write && u_egress.read_issue)
                 fail("prefix write meets a replay read");
             if (u_egress.prefix_write && u_egress.read_pending)
@@ -390,6 +449,15 @@ module tb_egress;
             end
             if (enable_late && in_valid && in_first && u_egress.read_pending)
                 early_firsts = early_firsts + 1;
+
+            // Pushes and FIFO reads once the port has stopped long enough to
+            // fill the FIFO
+            if (in_stall(cycle) && cycle >= stall_start + 100) begin
+                if (enable_late)
+                    stall_pushes = stall_pushes + 1;
+                if (u_egress.u_fifo.read)
+                    stall_reads = stall_reads + 1;
+            end
         end
     endtask
 
@@ -429,8 +497,19 @@ module tb_egress;
             check_output;
             if (enable_late && in_valid) begin
                 fifo_writes = fifo_writes + 1;
-                if (in_first)
+                idle_cycles = 0;
+                if (in_first) begin
                     first_written[presented_symbol] = 1'b1;
+                    first_cycle[presented_symbol] = cycle;
+                    late[presented_symbol] = (release_count > presented_symbol) && (cycle >= pulse_cycle[presented_symbol] + 2);
+                    if (period == 0 && late[presented_symbol] !== early[presented_symbol]
+                            && !(early[presented_symbol] && hold[presented_symbol] < 2))
+                        fail("bench schedule: early symbol not late");
+                end
+            end
+            if (u_egress.u_fifo.read === 1'b1) begin
+                fifo_pops = fifo_pops + 1;
+                idle_cycles = 0;
             end
             if (enable_late)
                 produce_next;
@@ -439,29 +518,92 @@ module tb_egress;
             drive_ready;
             drive_release;
             idle_cycles = idle_cycles + 1;
-            if (idle_cycles > 20000) begin
+            if (idle_cycles > 20000 + 2 * period) begin
                 fail("no progress");
                 finish_run;
             end
-            if (output_symbol == symbol_count)
+
+            // The run ends once every symbol is presented and released and
+            // the egress has drained.
+            if (produce_symbol == symbol_count && !in_valid && release_next == symbol_count
+                    && u_egress.u_fifo.level == 0 && !eg_valid && !u_egress.replay_mode && !u_egress.read_pending)
+                drain_cycles = drain_cycles + 1;
+            else
+                drain_cycles = 0;
+            if (drain_cycles == 50)
                 finish_run;
         end
     end
 
+    // FINAL CHECKS
+    // Every late symbol must be absent and every symbol that is not late
+    // complete, except around a long stall. There a symbol whose whole
+    // release window falls in the stall must be cut or absent, and the
+    // first symbol released after it that is not late must be complete.
     task automatic finish_run;
         integer s;
+        integer complete_count;
+        integer cut_count;
+        integer absent_count;
+        integer late_count;
+        integer window_end;
+        integer after_stall;
+        integer stall_releases;
         begin
-            $write("tb_egress: symbols (N/Ncp)");
-            for (s = 0; s < symbol_count; s = s + 1)
-                $write(" %0d/%0d%0s", size[s], prefix[s], early[s] ? "e" : "");
+            complete_count = 0;
+            cut_count = 0;
+            absent_count = 0;
+            late_count = 0;
+            after_stall = -1;
+            stall_releases = 0;
+            $write("tb_egress: symbols (N/Ncp, e early, l late, result)");
+            for (s = 0; s < symbol_count; s = s + 1) begin
+                $write(" %0d/%0d%0s%0s:%0s", size[s], prefix[s], early[s] ? "e" : "", late[s] ? "l" : "",
+                       status[s] == COMPLETE ? "c" : status[s] == CUT ? "x" : "-");
+                if (status[s] == COMPLETE)
+                    complete_count = complete_count + 1;
+                else if (status[s] == CUT)
+                    cut_count = cut_count + 1;
+                else
+                    absent_count = absent_count + 1;
+                if (late[s])
+                    late_count = late_count + 1;
+                if (s < release_count && in_stall(pulse_cycle[s]) && pulse_cycle[s] >= stall_start + 100)
+                    stall_releases = stall_releases + 1;
+
+                window_end = (s + 1 < symbol_count) ? pulse_cycle[s+1] : cycle;
+                if (!first_written[s])
+                    fail("symbol never written");
+                if (late[s] && status[s] != ABSENT)
+                    fail("late symbol not absent");
+                if (stall_length > 0 && pulse_cycle[s] >= stall_start && window_end + 5 < stall_start + stall_length
+                        && status[s] == COMPLETE)
+                    fail("symbol released and abandoned in the stall is complete");
+                if (stall_length > 0 && after_stall < 0 && pulse_cycle[s] > stall_start + stall_length && !late[s])
+                    after_stall = s;
+                if (!late[s] && status[s] != COMPLETE
+                        && !(stall_length > 0 && window_end >= stall_start && pulse_cycle[s] <= stall_start + stall_length))
+                    fail("symbol not late and away from the stall is not complete");
+            end
             $write("\n");
             repeat (4) @(posedge clk);
-            if (count_symbols !== symbol_count)
+            if (count_symbols !== complete_count)
                 fail("SYMBOLS count");
-            if (count_underruns !== expected_underruns)
+            if (count_underruns !== cut_count + absent_count)
                 fail("UNDERRUNS count");
-            $display("tb_egress: delay %0d ready %0d seed %0d: %0d symbols, %0d underruns, peak FIFO level %0d, peak unsent %0d, %0d replay cycles without a gap, %0d cycles",
-                     stop_delay, ready_mode, seed, count_symbols, count_underruns, max_fifo_level, max_level, replay_checked, cycle);
+            if (stall_length > 0) begin
+                if (after_stall < 0)
+                    fail("no symbol released after the stall");
+                else if (status[after_stall] != COMPLETE)
+                    fail("first symbol after the stall not complete");
+                if (stall_releases >= 3 && stall_pushes < 2 * FIFO_DEPTH)
+                    fail("datapath stopped during the stall");
+                $display("tb_egress: stall of %0d cycles from cycle %0d with %0d releases: %0d pushes and %0d FIFO reads in it, first symbol after it %0d",
+                         stall_length, stall_start, stall_releases, stall_pushes, stall_reads, after_stall);
+            end
+            $display("tb_egress: delay %0d ready %0d seed %0d period %0d: %0d complete, %0d cut, %0d absent (%0d late), %0d symbols and %0d underruns counted, peak FIFO level %0d, %0d replay cycles without a gap, %0d cycles",
+                     stop_delay, ready_mode, seed, period, complete_count, cut_count, absent_count, late_count,
+                     count_symbols, count_underruns, max_fifo_level, replay_checked, cycle);
             $display("tb_egress: %0d cycles held by a replay, %0d first samples taken before the replay was read",
                      hold_cycles, early_firsts);
             if (errors == 0)
@@ -478,9 +620,16 @@ module tb_egress;
         void'($value$plusargs("ready=%d", ready_mode));
         void'($value$plusargs("symbols=%d", symbol_count));
         void'($value$plusargs("reset=%d", reset_cycle));
+        void'($value$plusargs("late=%d", late_symbols));
+        void'($value$plusargs("period=%d", period));
+        void'($value$plusargs("stall=%d", stall_length));
+        void'($value$plusargs("size=%d", fixed_size));
+        void'($value$plusargs("prefix=%d", fixed_prefix));
         void'($urandom(seed));
         if (symbol_count > MAX_SYMBOLS)
             symbol_count = MAX_SYMBOLS;
+        stall_start = SCHEDULE_START + period + period / 2;
+        void'($value$plusargs("stall_start=%d", stall_start));
         cycle = 0;
         errors = 0;
         stage = 0;
