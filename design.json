@@ -50,7 +50,10 @@
       "+case=ordering",
       "+case=core_reset",
       "+case=axil_reset",
-      "+case=holdoff +ready=4"
+      "+case=holdoff +ready=4",
+      "+case=framer_stall +ready=18 +stop=127000:80000",
+      "+case=sustained_512 +ready=36",
+      "+case=sustained_256 +ready=72"
     ]
   },
   "spec": "doc/plan.rst",

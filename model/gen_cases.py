@@ -11,9 +11,15 @@ from dlc_model import ADDRESS, Event, band_value
 
 RELEASE = 6000
 RESET_RELEASE = 28000   # the interface's reset value of RELEASE
+SYMBOL_PERIOD = 39456   # 30 kHz symbol with its prefix
 QUIET = model.STROBE_QUIET
 PIPELINE = 5500         # pipeline and release margin added to each strobe period
 RESET_BANDS = (106, 106)
+
+# Words of the expected output beyond the model's samples and reset marks.
+SYMBOL_WORD = 0x2       # ahead of each symbol: release cycle, cut allowed
+OPTIONS_WORD = 0x3      # first word of the file: case options
+OPTION_HOLDOFFS = 0x1   # HOLDOFFS may be nonzero at the end
 
 
 def output_cycles(size, prefix, cycles_per_sample=1):
@@ -28,6 +34,9 @@ class Case:
         self.sections = []
         self.stray = []
         self.estimate = 0
+        self.may_cut = set()      # closed symbols, counted from 0, that may be cut or dropped
+        self.holdoffs = False
+        self.stop = None          # framer stop, (first cycle, length)
 
     # REGISTERS
 
@@ -323,6 +332,8 @@ def ordering(case):
         "SCALING": 0x0FF,
         "BAND0": band_value(nprb, k0),
         "BAND1": band_value(nprb, k0),
+        "PHASE_STEP0": 0x4000,
+        "PHASE_STEP1": 0x0C35,
     })
     period = max(6000, output_cycles(1 << n, prefix) + PIPELINE)
     base = 0x73
@@ -381,6 +392,8 @@ def ordering(case):
     cycle = case.section(cycle, base + 2, 1, 12, words(8)) + 4
     cycle = case.section(cycle, base + 3, 0, 0, words(5)) + 6
     cycle = case.section(cycle, base + 2, 0, 0, words(5)) + 6
+    cycle = case.section(cycle, base + 3, 1, 4, words(6)) + 6
+    cycle = case.section(cycle, base + 2, 1, 0, words(3)) + 6
 
     # filling 0x77
     cycle = strobes[3] + QUIET
@@ -511,6 +524,11 @@ def holdoff(case):
         "BAND1": band_value(40, 272),
     })
     output = output_cycles(1 << n, prefix, slow)
+
+    # The second close releases symbol 9 at once, long before it can reach the
+    # egress, so it is dropped.
+    case.holdoffs = True
+    case.may_cut = {0}
     numbers = [9, 10, 11, 12, 13]
     strobes = [800, 6800]
     strobes.append(strobes[1] + 700)
@@ -536,6 +554,54 @@ def holdoff(case):
     case.finish(done)
 
 
+def sustained_like(case, n, prefix, nprb, closed=6):
+    size = 1 << n
+    k0 = size - 6 * nprb
+    case.configure(0, {
+        "SIZE": n,
+        "PREFIX": prefix,
+        "SCALING": size - 1,
+        "BAND0": band_value(nprb, k0),
+        "BAND1": band_value(nprb, k0),
+        "PHASE_STEP0": 0x0B00,
+        "PHASE_STEP1": 0xF3A1,
+    })
+    numbers = [(160 + index) % 256 for index in range(closed + 1)]
+    strobes = [600 + index * SYMBOL_PERIOD for index in range(closed + 1)]
+    for cycle, number in zip(strobes, numbers):
+        case.strobe(cycle, number)
+    plans = [plan_symbol(case, number, (nprb, nprb), max_length=8) for number in numbers[:closed]]
+    stream_traffic(case, strobes, numbers, plans)
+    return strobes, SYMBOL_PERIOD // (2 * (size + prefix))
+
+
+def sustained_512(case):
+    strobes, cycles_per_sample = sustained_like(case, 9, 36, 24)
+    done = strobes[-1] + RESET_RELEASE + output_cycles(512, 36, cycles_per_sample) + 1000
+    case.read_all(done, ["SYMBOLS", "UNDERRUNS", "READ_PUSHES", "LATE"])
+    case.finish(done)
+
+
+def sustained_256(case):
+    strobes, cycles_per_sample = sustained_like(case, 8, 18, 11)
+    done = strobes[-1] + RESET_RELEASE + output_cycles(256, 18, cycles_per_sample) + 1000
+    case.read_all(done, ["SYMBOLS", "UNDERRUNS", "READ_PUSHES", "LATE"])
+    case.finish(done)
+
+
+# The framer stops in the middle of the second symbol's output. The same stop
+# must be given to the bench as +stop=FIRST:LENGTH.
+FRAMER_STOP = (127000, 80000)
+
+
+def framer_stall(case):
+    strobes, cycles_per_sample = sustained_like(case, 10, 72, 51, closed=8)
+    case.stop = FRAMER_STOP
+    done = strobes[-1] + RESET_RELEASE + output_cycles(1024, 72, cycles_per_sample) + 1000
+    case.read_all(done, ["READ_PUSHES", "LATE", "AHEAD"])
+    case.finish(done)
+
+
 CASES = {
     "workload": workload,
     "stalls": stalls,
@@ -546,6 +612,9 @@ CASES = {
     "core_reset": core_reset,
     "axil_reset": axil_reset,
     "holdoff": holdoff,
+    "framer_stall": framer_stall,
+    "sustained_512": sustained_512,
+    "sustained_256": sustained_256,
 }
 
 
@@ -570,9 +639,75 @@ def build(name, twiddle_multipliers):
         raise RuntimeError("%s: %d results overflow 16 bits" % (name, model.wrap_count[0]))
     if result.hazards:
         raise RuntimeError("%s breaks the schedule rules:\n  %s" % (name, "\n  ".join(result.hazards)))
+    cycles = release_cycles(case, result)
+    may_cut = set(case.may_cut)
+    if case.stop is not None:
+        may_cut |= stopped_symbols(cycles, case.stop)
+
+    # SYMBOLS counts whole symbols only, so a symbol that may be lost lowers it
     for index, value in result.reads.items():
-        events[index].value = value
+        event = events[index]
+        lost = sum(1 for symbol in may_cut if result.closed[symbol].cycle < event.cycle)
+        if model.NAME.get(event.address & 0xFFC) == "SYMBOLS" and lost:
+            event.kind = model.READ_AT_LEAST
+            value -= lost
+        event.value = value
+    result.expect = annotate(case, result, cycles, may_cut)
     return case, events, result
+
+
+# RELEASE SCHEDULE
+
+def release_cycles(case, result):
+    """Release cycle of every closed symbol, from its closing strobe and the
+    RELEASE loaded for it. A close while the timer runs releases the pending
+    symbol at once, and a core reset stops the timer."""
+    epochs = []
+    marks = 0
+    for word in result.expect:
+        if word >> 36 == model.RESET_MARK:
+            marks += 1
+        elif word >> 33 & 1:
+            epochs.append(marks)
+    if len(epochs) != len(result.closed):
+        raise RuntimeError("%s: %d first samples for %d closed symbols" % (
+            case.name, len(epochs), len(result.closed)))
+
+    cycles = []
+    for index, symbol in enumerate(result.closed):
+        release = symbol.release if symbol.release is not None else RESET_RELEASE
+        cycle = symbol.cycle + release
+        if index + 1 < len(result.closed) and epochs[index + 1] == epochs[index]:
+            cycle = min(cycle, result.closed[index + 1].cycle)
+        cycles.append(cycle)
+    return cycles
+
+
+def stopped_symbols(cycles, stop):
+    """Symbols whose slot between two releases meets the framer stop, and the
+    first symbol released after it."""
+    first, length = stop
+    end = first + length
+    chosen = set()
+    for index, cycle in enumerate(cycles):
+        following = cycles[index + 1] if index + 1 < len(cycles) else cycle + SYMBOL_PERIOD
+        if cycle < end and following > first:
+            chosen.add(index)
+    after = [index for index, cycle in enumerate(cycles) if cycle >= end]
+    if after:
+        chosen.add(after[0])
+    return chosen
+
+
+def annotate(case, result, cycles, may_cut):
+    words = [OPTIONS_WORD << 36 | (OPTION_HOLDOFFS if case.holdoffs else 0)]
+    index = 0
+    for word in result.expect:
+        if word >> 36 == model.SAMPLE and word >> 33 & 1:
+            words.append(SYMBOL_WORD << 36 | int(index in may_cut) << 32 | cycles[index])
+            index += 1
+        words.append(word)
+    return words
 
 
 def main(argv=None):
@@ -589,8 +724,9 @@ def main(argv=None):
         model.write_stim(os.path.join(args.out, name + ".stim"), events)
         model.write_expect(os.path.join(args.out, name + ".expect"), result.expect)
         samples = sum(1 for word in result.expect if word >> 36 == model.SAMPLE)
-        print("%-11s %5d events %6d samples %2d symbols, about %d cycles" % (
-            name, len(events), samples, len(result.closed), case.estimate))
+        cut = sum(1 for word in result.expect if word >> 36 == SYMBOL_WORD and word >> 32 & 1)
+        print("%-13s %5d events %6d samples %2d symbols (%d may be cut), about %d cycles" % (
+            name, len(events), samples, len(result.closed), cut, case.estimate))
     return 0
 
 
