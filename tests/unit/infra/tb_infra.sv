@@ -254,11 +254,41 @@ module tb_infra;
         end
     endtask
 
-    // Strobe and wait until its symbol_close would have been seen.
-    task strobe_and_settle(input [7:0] number);
+    // Drives a strobe that is sampled on the clk_cfg edge completing a register write.
+    // write_go is high for both clk cycles of a clk_cfg cycle, so the second one is taken.
+    task strobe_on_write(input [7:0] number);
         begin
+            @(negedge clk);
+            while (u_regs.write_go !== 1'b1 || cfg_phase !== 1'b0)
+                @(negedge clk);
+            sym_strobe = 1'b1;
+            sym_number = number;
+            strobe_edge = cycle + 1;
+            @(negedge clk);
+            sym_strobe = 1'b0;
+        end
+    endtask
+
+    // CLOSE TIMING
+    // The registered strobe is seen one edge after strobe_edge, and symbol_close
+    // CLOSE_DELAY edges after that.
+    localparam integer CLOSE_DELAY = 4;
+
+    task wait_for_close;
+        begin
+            while (cycle < strobe_edge + 1 + CLOSE_DELAY)
+                @(negedge clk);
+        end
+    endtask
+
+    task strobe_and_settle(input [7:0] number);
+        integer closes_seen;
+        begin
+            closes_seen = close_total;
             send_strobe(number);
-            wait_cycles(3);
+            wait_for_close;
+            if (close_total != closes_seen)
+                expect_value(last_close_edge - strobe_edge, 1 + CLOSE_DELAY, "close four cycles after strobe");
         end
     endtask
 
@@ -272,6 +302,7 @@ module tb_infra;
     reg [95:0] expected_control;
 
     localparam [19:0] BAND_RESET = {1'b0, 11'd1412, 8'd106};
+    localparam [16:0] RELEASE_RESET = 17'd28000;
 
     initial begin
         // Release of both resets, with a master that holds its valids high during the reset
@@ -306,7 +337,7 @@ module tb_infra;
         check_register(12'h010, 32'd11, "SIZE reset");
         check_register(12'h014, 32'd144, "PREFIX reset");
         check_register(12'h018, 32'h7FF, "SCALING reset");
-        check_register(12'h01C, 32'd38000, "RELEASE reset");
+        check_register(12'h01C, {15'd0, RELEASE_RESET}, "RELEASE reset");
         check_register(12'h020, 32'h0005846A, "BAND0 reset");
         check_register(12'h024, 32'h0005846A, "BAND1 reset");
         check_register(12'h028, 32'd0, "PHASE_STEP0 reset");
@@ -323,16 +354,16 @@ module tb_infra;
         check_register(12'h030, 32'd0, "unlisted 0x030");
         check_register(12'hFFC, 32'd0, "unlisted 0xFFC");
         check_register(12'h017, 32'd144, "address bits 1:0 ignored");
-        if (bank !== {16'd0, 16'd0, BAND_RESET, BAND_RESET, 17'd38000, 11'h7FF, 9'd144, 4'd11}) begin
+        if (bank !== {16'd0, 16'd0, BAND_RESET, BAND_RESET, RELEASE_RESET, 11'h7FF, 9'd144, 4'd11}) begin
             $display("FAIL bank packing: %h", bank);
             errors = errors + 1;
         end
 
         // BYTE STROBES
         axi_write(12'h01C, 32'h0001_2345, 4'b0001);
-        check_register(12'h01C, 32'h0000_9445, "RELEASE byte 0");
+        check_register(12'h01C, 32'h0000_6D45, "RELEASE byte 0");
         axi_write(12'h01C, 32'hFFFF_FFFF, 4'b0100);
-        check_register(12'h01C, 32'h0001_9445, "RELEASE byte 2");
+        check_register(12'h01C, 32'h0001_6D45, "RELEASE byte 2");
         axi_write(12'h01C, 32'hFFFF_AB00, 4'b0010);
         check_register(12'h01C, 32'h0001_AB45, "RELEASE byte 1");
         axi_write(12'h020, 32'hFFFF_FFFF, 4'b1000);
@@ -379,6 +410,7 @@ module tb_infra;
         expect_value(last_control[95:64], expected_control[95:64], "committed word high");
 
         // PHASE ACCUMULATION
+        // Symbols 10 and 11 closed with no step, so symbol 12 starts from 0.
         axi_write(12'h028, 32'h0000_4000, 4'b1111);
         axi_write(12'h02C, 32'h0000_C001, 4'b1111);
         axi_write(12'h004, 32'h0000_0001, 4'b1111);
@@ -393,9 +425,13 @@ module tb_infra;
         // SKIPS
         check_register(12'h04C, 32'd0, "no skips yet");
         strobe_and_settle(8'd18);
+        expect_value(last_control[55:24], {16'hC005, 16'h4000}, "phase of 16 after 15");
         strobe_and_settle(8'd18);
+        expect_value(last_control[55:24], {16'h4007, 16'hC000}, "phase of 18 after 16");
         strobe_and_settle(8'd19);
+        expect_value(last_control[55:24], {16'h4007, 16'hC000}, "phase of 18 after 18");
         strobe_and_settle(8'd0);
+        expect_value(last_control[55:24], {16'h0008, 16'h0000}, "phase of 19 after 18");
         expect_value(count_skips, 32'd3, "skips counted");
         check_register(12'h04C, 32'd3, "SKIPS read");
 
@@ -407,13 +443,16 @@ module tb_infra;
         wait_cycles(60);
         expect_value(pulse_total - pulses_before, 1, "one pulse per symbol");
         expect_value(last_pulse_edge - strobe_edge, 40, "release after RELEASE cycles");
+        // Symbol 0 is 237 numbers after symbol 19, modulo 256.
+        expect_value(last_control[55:24], {16'hC0F5, 16'h4000}, "phase of 0 after 19");
         pulses_before = pulse_total;
         send_strobe(8'd2);
         wait_cycles(8);
         send_strobe(8'd3);
         wait_cycles(2);
         expect_value(pulse_total - pulses_before, 1, "pulse at once on early close");
-        expect_value(last_pulse_edge, last_close_edge, "early pulse beside close");
+        wait_for_close;
+        expect_value(last_close_edge - last_pulse_edge, 3, "early pulse 3 before close");
         wait_cycles(60);
         expect_value(pulse_total - pulses_before, 2, "restarted timer expires");
         expect_value(last_pulse_edge - strobe_edge, 40, "restarted timer length");
@@ -436,18 +475,9 @@ module tb_infra;
         axi_write(12'h004, 32'd1, 4'b0001);
         fork
             axi_write(12'h014, 32'd100, 4'b1111);
-            begin
-                @(negedge clk);
-                while (u_regs.write_go !== 1'b1)
-                    @(negedge clk);
-                sym_strobe = 1'b1;
-                sym_number = 8'd6;
-                strobe_edge = cycle + 1;
-                @(negedge clk);
-                sym_strobe = 1'b0;
-            end
+            strobe_on_write(8'd6);
         join
-        wait_cycles(3);
+        wait_for_close;
         expect_value(last_control[23:13], 11'h155, "committed SCALING loaded");
         expect_value(last_control[12:4], 9'd72, "PREFIX on strobe edge not loaded");
         check_register(12'h004, 32'd0, "commit consumed");
@@ -458,17 +488,9 @@ module tb_infra;
         // COMMIT WRITE ON THE STROBE EDGE
         fork
             axi_write(12'h004, 32'd1, 4'b0001);
-            begin
-                @(negedge clk);
-                while (u_regs.write_go !== 1'b1)
-                    @(negedge clk);
-                sym_strobe = 1'b1;
-                sym_number = 8'd8;
-                @(negedge clk);
-                sym_strobe = 1'b0;
-            end
+            strobe_on_write(8'd8);
         join
-        wait_cycles(3);
+        wait_for_close;
         check_register(12'h004, 32'd1, "commit on strobe edge waits");
         strobe_and_settle(8'd9);
         check_register(12'h004, 32'd0, "commit taken at next strobe");
@@ -565,6 +587,7 @@ module tb_infra;
         check_register(12'h010, 32'd11, "SIZE back to reset");
         check_register(12'h014, 32'd144, "PREFIX back to reset");
         strobe_and_settle(8'd63);
+        expect_value(last_control[55:24], {16'h8002, 16'h8000}, "phase of 62 after 60");
         expect_value(last_control[3:0], 4'd9, "active bank kept");
         expect_value(last_control[95:76], 20'h30405, "active band kept");
 
