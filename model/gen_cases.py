@@ -554,13 +554,14 @@ def holdoff(case):
     case.finish(done)
 
 
-def sustained_like(case, n, prefix, nprb, closed=6):
+def sustained_like(case, n, prefix, nprb, closed=6, release=RESET_RELEASE):
     size = 1 << n
     k0 = size - 6 * nprb
     case.configure(0, {
         "SIZE": n,
         "PREFIX": prefix,
         "SCALING": size - 1,
+        "RELEASE": release,
         "BAND0": band_value(nprb, k0),
         "BAND1": band_value(nprb, k0),
         "PHASE_STEP0": 0x0B00,
@@ -575,9 +576,14 @@ def sustained_like(case, n, prefix, nprb, closed=6):
     return strobes, SYMBOL_PERIOD // (2 * (size + prefix))
 
 
+# 512 points need RELEASE of at least 30,500 at 30 kHz; the specification
+# gives 33,000 for every 30 kHz carrier.
+CARRIER_RELEASE = 33000
+
+
 def sustained_512(case):
-    strobes, cycles_per_sample = sustained_like(case, 9, 36, 24)
-    done = strobes[-1] + RESET_RELEASE + output_cycles(512, 36, cycles_per_sample) + 1000
+    strobes, cycles_per_sample = sustained_like(case, 9, 36, 24, release=CARRIER_RELEASE)
+    done = strobes[-1] + CARRIER_RELEASE + output_cycles(512, 36, cycles_per_sample) + 1000
     case.read_all(done, ["SYMBOLS", "UNDERRUNS", "READ_PUSHES", "LATE"])
     case.finish(done)
 
