@@ -18,20 +18,21 @@ We size the core from the synthesized netlist at the starting utilization of
 ==========================================  ==================
 item                                        value
 ==========================================  ==================
-standard cells after synthesis              8,321 um2
-growth of 14,881 flops to SDFH scan flops   1,085 um2
+standard cells after synthesis              9,135 um2
+growth of the flops to SDFH scan flops      1,448 um2
 memories                                    15,278 um2
-core area at 54%                            45,712 um2
-3:1 outline of that area                    370.32 x 123.44 um
-core as set                                 370.386 x 123.66 um
-die                                         374.49 x 127.98 um
+core area at 54%                            47,891 um2
+3:1 outline of that area                    379.04 x 126.35 um
+core as set                                 379.08 x 126.36 um
+die                                         383.184 x 130.68 um
 ==========================================  ==================
 
 * The memories are four 256x256, three 256x64, one 256x128, one 128x64 and
   one 64x64 register file, at their LEF sizes.
-* The core is 458 rows of 0.27 um and 6,859 sites of 0.054 um, whole numbers
-  at or just above the outline. The site count was set from an earlier
-  synthesis, one site (54 nm) wider than the present one needs.
+* The core is 468 rows of 0.27 um and 7,020 sites of 0.054 um, whole numbers
+  at or just above the outline. The outline grew from 370.4 x 123.7 um when
+  the 32-entry egress FIFO and the phase multiplier added about 4,500 cells,
+  to keep the starting utilization at 54%.
 * The core's lower left corner is at (2.052, 2.160), on the site and row
   grid, so the margin is 2.05 um at the sides and 2.16 um at the top and
   bottom.

@@ -18,8 +18,8 @@ export ADDITIONAL_LIBS = $(foreach macro,$(DLC_MACROS),$(PLATFORM_DIR)/lib/NLDM/
 
 # FLOORPLAN
 # Outline and zones as derived in the floorplan notes.
-export DIE_AREA = 0 0 374.49 127.98
-export CORE_AREA = 2.052 2.16 372.438 125.82
+export DIE_AREA = 0 0 383.184 130.68
+export CORE_AREA = 2.052 2.16 381.132 128.52
 export WEST_BLOCK_WIDTH = 48
 export EGRESS_BLOCK_WIDTH = 16
 export POST_FLOORPLAN_TCL = $(DLC_ROOT)/flow/scan_swap.tcl
@@ -53,7 +53,7 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(DLC_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(DLC_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export DLC_MEMORY_CLOCK_LEVELS = 4
+export DLC_MEMORY_CLOCK_LEVELS = 2
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # GDS

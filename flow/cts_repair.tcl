@@ -1,8 +1,10 @@
 # MEMORY CLOCK PINS
 # Each memory clock pin (25 fF) gets a buffer of its own beside it, fed from
 # the tree net $levels levels above the leaf net of the nearest flop on the
-# same clock. At four levels the memories are clocked about 60 ps (SS) before
-# their flops, which covers the 50 ps of hold that their inputs need.
+# same clock. Four levels clocked the memories about 60 ps early and broke
+# the 80 ps skew limit over registers and memory clock pins. At two levels the
+# trial run read 44 ps at SS, and hold repair covers the 50 ps that the memory
+# inputs need with about 630 more buffers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set levels $::env(DLC_MEMORY_CLOCK_LEVELS)
