@@ -27,18 +27,21 @@ Power
 
 The block has no supply pins of its own on the edges. The chip's bumps feed
 its M9 mesh from above. Each rail's bumps are 50 um apart in both
-directions:
+directions, in shared columns, with the VSS rows 25 um from the VDD rows:
 
 ========  =====================================  ==================
 rail      bump sites, x (um)                     y (um)
 ========  =====================================  ==================
-VDD       25, 75, 125, 175, 225, 275, 325        14, 64, 114
-VSS       50, 100, 150, 200, 250, 300, 350       14, 64, 114
+VDD       43, 93, 143, 193, 243, 293, 343        37.7, 87.7
+VSS       43, 93, 143, 193, 243, 293, 343        12.7, 62.7, 112.7
 ========  =====================================  ==================
 
-The sign-off's drop analysis feeds each bump at one point on the M9 strap of
-its rail nearest the bump centre (``[power]`` in ``signoff/dlc.toml``), which
-is more pessimistic than a pad that covers several straps. The
+The rows put a VDD bump over the stage 7 delay memory and a VSS bump over the
+stage 8 memory below it, since the drop of both rails peaks there. Each bump's pad is
+taken as 20 um across and must land on the M9 strap of its rail nearest the
+bump centre, which lies at most 10 um from it. The sign-off's drop analysis
+feeds that strap at points every 2 um along the pad's length (``[power]`` in
+``signoff/dlc.toml``, written by ``scripts/power_sources.py``). The
 specification's limit is 3% static drop per rail for the chip's whole path
 from bump to cell. The chip's own grid from the bumps down to M9 takes its
 share on top of what this block reports, so the block must be closed with the
