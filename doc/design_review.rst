@@ -212,3 +212,64 @@ only the requirements and the plan. The findings and what was done:
        the text's "at most two".
      - The text says so; the four-entry queue covers it.
      - transform unit bench (four control words queued)
+
+Second reading
+--------------
+
+A second reading of the plan after the first layout worked six more cases
+through it. Three of them held and are below. The other three were already
+covered by the plan: a staged PRB of a skipped symbol is dropped as late and
+never moved into the next symbol's grid, ``RELEASE`` (28,000 cycles) was
+derived from a cycle model that includes the transform's latency, and the
+divider's gate is not forced on by either reset (R17). Each of those three got
+a test as well: the ``ordering`` run loses a strobe with PRBs of the skipped
+symbol staged, every fixed-rate run checks each first sample against its
+release time from the first symbol on, and every run checks that the
+AXI4-Lite outputs change only at ``clk_cfg`` edges, during both resets too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R22
+     - high
+     - At 30 kHz spacing and 512 or 256 points the framer starves at every
+       symbol boundary. About 4,130 - 2N empty pushes lie between two
+       symbols and pass only after the last body sample has entered the FIFO.
+       With the FIFO almost full at four entries they get (4 + 2 Ncp) R
+       cycles, about 500 (N = 512) and 1,000 (N = 256) cycles too few.
+     - The FIFO holds 32 samples and is almost full at 28, which covers every
+       size from 128 to 2048 at 15 and 30 kHz spacing with ``RELEASE`` at
+       its reset value.
+     - bench runs ``sustained_512`` and ``sustained_256`` (no missed pull);
+       ``model/release_model.py --table``; release model tests
+   * - R23
+     - high
+     - After a framer stall of two symbol periods, every later symbol is sent
+       late, the datapath waits behind the full FIFO at each strobe, and the
+       grids reopen late until ``rst_n``. A symbol that reached the output
+       after its release was sent at once, so the lateness never ended.
+     - A symbol whose first sample reaches the FIFO after its release is
+       dropped whole, and a symbol that has not started or is still being
+       sent at the next symbol's release is cut. Drops read the FIFO at one
+       entry per cycle whatever ``eg_ready`` does, so the datapath never
+       waits on the port past the next release. ``UNDERRUNS`` counts each
+       dropped or cut symbol.
+     - bench run ``framer_stall`` (80,000-cycle stop, output back on
+       schedule, ``HOLDOFFS`` 0); egress unit bench (stalls of several
+       symbol periods, late symbols)
+   * - R24
+     - high
+     - With a lost strobe the accumulated upconversion phase advanced one
+       step instead of two, so every later symbol was rotated wrongly. A
+       model written from the plan made the same mistake.
+     - The phase advances by the step times the difference of the symbol
+       numbers (modulo 256), in three registered stages after the strobe;
+       the model does the same.
+     - bench run ``ordering`` (lost strobe, quarter-turn step); control unit
+       bench; model tests

@@ -13,48 +13,48 @@ Every port is registered at the block edge: one flop between a pin and any
 logic. The valid/ready pairs use a skid register, so that the ready path is one
 gate level. ``scan_en`` and ``test_mode`` are buffered only.
 
-=====================  ===  =====  ======  ========================================================
-port                   dir  width  clock   description
-=====================  ===  =====  ======  ========================================================
-clk                    in   1              core clock, 1105.92 MHz
-rst_n                  in   1      clk     core reset, active low, synchronous
-cfg_phase              out  1      clk     high in each cycle that begins with a ``clk_cfg`` edge
-s_axis_tvalid          in   1      clk     ingress beat valid
-s_axis_tready          out  1      clk     ingress beat accepted
-s_axis_tdata           in   128    clk     beat data, byte b in bits [8b+7:8b]
-s_axis_tkeep           in   16     clk     byte b present; all ones but on a last beat
-s_axis_tuser           in   1      clk     first beat of a section (its header)
-s_axis_tlast           in   1      clk     last beat of a section
-eg_valid               out  1      clk     egress sample valid
-eg_ready               in   1      clk     framer takes the sample
-eg_data                out  32     clk     I in [31:16], Q in [15:0]
-eg_axc                 out  1      clk     antenna-carrier of the sample
-eg_first               out  1      clk     first sample of a symbol (AxC 0, first prefix sample)
-sym_strobe             in   1      clk     symbol strobe from the timing unit, one cycle
-sym_number             in   8      clk     number of the symbol that starts filling
-s_axil_aresetn         in   1      clk_cfg AXI4-Lite reset, active low, synchronous
-s_axil_awvalid         in   1      clk_cfg write address valid
+=====================  ===  =====  =======  ========================================================
+port                   dir  width  clock    description
+=====================  ===  =====  =======  ========================================================
+clk                    in   1               core clock, 1105.92 MHz
+rst_n                  in   1      clk      core reset, active low, synchronous
+cfg_phase              out  1      clk      high in each cycle that begins with a ``clk_cfg`` edge
+s_axis_tvalid          in   1      clk      ingress beat valid
+s_axis_tready          out  1      clk      ingress beat accepted
+s_axis_tdata           in   128    clk      beat data, byte b in bits [8b+7:8b]
+s_axis_tkeep           in   16     clk      byte b present; all ones but on a last beat
+s_axis_tuser           in   1      clk      first beat of a section (its header)
+s_axis_tlast           in   1      clk      last beat of a section
+eg_valid               out  1      clk      egress sample valid
+eg_ready               in   1      clk      framer takes the sample
+eg_data                out  32     clk      I in [31:16], Q in [15:0]
+eg_axc                 out  1      clk      antenna-carrier of the sample
+eg_first               out  1      clk      first sample of a symbol (AxC 0, first prefix sample)
+sym_strobe             in   1      clk      symbol strobe from the timing unit, one cycle
+sym_number             in   8      clk      number of the symbol that starts filling
+s_axil_aresetn         in   1      clk_cfg  AXI4-Lite reset, active low, synchronous
+s_axil_awvalid         in   1      clk_cfg  write address valid
 s_axil_awready         out  1      clk_cfg
-s_axil_awaddr          in   12     clk_cfg byte address, bits [1:0] ignored
+s_axil_awaddr          in   12     clk_cfg  byte address, bits [1:0] ignored
 s_axil_wvalid          in   1      clk_cfg
 s_axil_wready          out  1      clk_cfg
 s_axil_wdata           in   32     clk_cfg
-s_axil_wstrb           in   4      clk_cfg byte enables
+s_axil_wstrb           in   4      clk_cfg  byte enables
 s_axil_bvalid          out  1      clk_cfg
 s_axil_bready          in   1      clk_cfg
-s_axil_bresp           out  2      clk_cfg OKAY (0) always
+s_axil_bresp           out  2      clk_cfg  OKAY (0) always
 s_axil_arvalid         in   1      clk_cfg
 s_axil_arready         out  1      clk_cfg
 s_axil_araddr          in   12     clk_cfg
 s_axil_rvalid          out  1      clk_cfg
 s_axil_rready          in   1      clk_cfg
 s_axil_rdata           out  32     clk_cfg
-s_axil_rresp           out  2      clk_cfg OKAY (0) always
-scan_en                in   1      clk     scan shift enable
-test_mode              in   1      clk     test mode, opens every clock gate
-scan_in                in   16     clk     scan chain inputs
-scan_out               out  16     clk     scan chain outputs (low in the RTL)
-=====================  ===  =====  ======  ========================================================
+s_axil_rresp           out  2      clk_cfg  OKAY (0) always
+scan_en                in   1      clk      scan shift enable
+test_mode              in   1      clk      test mode, opens every clock gate
+scan_in                in   16     clk      scan chain inputs
+scan_out               out  16     clk      scan chain outputs (low in the RTL)
+=====================  ===  =====  =======  ========================================================
 
 The AXI4-Lite master runs on ``clk_cfg``, which it can rebuild from ``clk`` and
 ``cfg_phase``.
@@ -140,8 +140,14 @@ replayed from the prefix buffer. ``eg_first`` is high on the first
 sample. The values follow the arithmetic in the specification.
 
 A symbol's first sample is offered no earlier than ``RELEASE`` cycles after the
-strobe that closed its grid. If it is not there by then it is offered as soon as
-it is, and ``UNDERRUNS`` counts the event.
+strobe that closed its grid. A symbol that is not ready by then is dropped
+whole. A symbol that has not started, or is still being sent, when the next
+symbol's release time comes is cut: the rest of it is never offered, although a
+sample already offered stays on the port until it is taken. Either way the
+symbol is counted once in ``UNDERRUNS``, and the next symbol keeps its own
+release time. A framer stall therefore costs the symbols whose release falls
+in it, and the output is on schedule again from the first symbol that was
+ready at its release.
 
 Registers
 ---------
@@ -165,14 +171,15 @@ addr    name             type  reset         fields
 0x020   BAND0            RW    0x0005846A    bits 7:0 nprb (0 to 128), bits 18:8 k0, bit 24
                                              dc_gap, for AxC 0
 0x024   BAND1            RW    0x0005846A    the same for AxC 1
-0x028   PHASE_STEP0      RW    0             bits 15:0: phase step of AxC 0, 2 pi / 65536
-0x02C   PHASE_STEP1      RW    0             bits 15:0: phase step of AxC 1
+0x028   PHASE_STEP0      RW    0             bits 15:0: phase step of AxC 0 per symbol number,
+                                             2 pi / 65536
+0x02C   PHASE_STEP1      RW    0             bits 15:0: the same for AxC 1
 0x040   LATE             RO    0             PRBs dropped as late
 0x044   AHEAD            RO    0             PRBs dropped as too far ahead or before a strobe
 0x048   MALFORMED        RO    0             sections dropped as malformed
 0x04C   SKIPS            RO    0             strobes whose number was not the previous plus one
 0x050   HOLDOFFS         RO    0             grid reopenings delayed by a read
-0x054   UNDERRUNS        RO    0             symbols offered after their release time
+0x054   UNDERRUNS        RO    0             symbols dropped or cut for missing their release
 0x058   READ_PUSHES      RO    0             pushes taken by the last completed grid read
 0x05C   SYMBOLS          RO    0             symbols sent
 ======  ===============  ====  ============  =====================================================

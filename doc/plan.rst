@@ -68,7 +68,8 @@ clock      period   source                                 serves
 =========  =======  =====================================  =====================================
 clk        904 ps   port ``clk``                           everything except the AXI4-Lite slave
 clk_cfg    1808 ps  clock gate in ``dlc_clock``, enabled   AXI4-Lite slave and register bank
-                    every second cycle by a toggle register
+                    every second cycle by a toggle
+                    register
 =========  =======  =====================================  =====================================
 
 ``clk_cfg`` is synchronous to ``clk`` and is defined as a generated clock on the
@@ -153,10 +154,19 @@ band0         20     AxC 0 band: nprb (8), k0 (11), dc_gap (1)
 band1         20     AxC 1 band
 ============  =====  ==========================================================
 
-The phase of AxC a is 0 for the first symbol closed after ``rst_n`` and grows by
-the AxC's phase step (modulo 65536) at each later closing strobe. At a strobe
-that loads a commit, the new values apply to that symbol: its phase grows by
+The phase of AxC a follows the symbol numbers, so that a lost strobe costs no
+phase. It is 0 for the first symbol closed after ``rst_n``. For a later closed
+symbol s, with p the symbol closed before it,
+
+  theta_a(s) = (theta_a(p) + step_a ((s - p) mod 256)) mod 65536,
+
+where step_a is the AxC's phase step in force for s. At a strobe that loads a
+commit, the new values apply to the symbol that it closes: its phase grows by
 the new step, and its release timer runs for the new ``RELEASE``.
+
+The product takes three registered stages after the closing strobe, so the
+control word and ``symbol_close`` follow the strobe by four cycles. The read
+unit waits for the word, since it starts a grid only with a word in its queue.
 
 Inside the transform the control word travels in a queue of four entries beside
 the stages, since the delay words are full and nothing rides with the samples.
@@ -307,18 +317,36 @@ current symbol pass meanwhile. Holding the datapath for the whole replay
 instead would leave the pipeline stopped with empty samples ahead of the next
 symbol, and the framer would miss pulls at every symbol boundary.
 
-Samples leave through a FIFO in flops. Its almost-full flag stops the datapath
-with four entries to spare. The FIFO's read side, the output register, the
-replay counter and the prefix reads run on their own enable, never on the
-datapath enable.
+Samples leave through a FIFO of 32 entries in flops. Its almost-full flag is
+set at 28 entries and stops the datapath with four entries to spare. The depth
+is set by the smallest sizes (see Throughput and latency). The FIFO's read
+side, the output register, the replay counter and the prefix reads run on
+their own enable, never on the datapath enable.
 
 Each symbol's output is released a programmable delay after the strobe that
 closed its grid (register ``RELEASE``), so that the block's latency is fixed.
 The first sample of a symbol leaves no earlier than the strobe's cycle plus the
 delay. A strobe that closes a grid starts the release timer. A strobe that
 arrives while the timer is still running releases the pending symbol at once
-and restarts the timer. A symbol that reaches the output after its release time
-is sent at once and counted as an underrun.
+and restarts the timer.
+
+A symbol that misses its release time is not sent late, because a late symbol
+would make every later one late too. The egress counts the release pulses and
+numbers the symbols in order of arrival, both modulo 16:
+
+* A symbol whose first sample enters the FIFO after its release is dropped
+  whole.
+* A symbol that has not started, or is still being sent, when the next
+  symbol's release comes is cut. What is left of it in the FIFO and its
+  replay are dropped. Samples already in the output register still leave.
+* Dropping reads the FIFO at one entry per cycle without offering it, whatever
+  ``eg_ready`` does. The datapath therefore never waits on the framer past the
+  next release, and the output is back on schedule with the first symbol that
+  was in the FIFO before its release.
+* ``UNDERRUNS`` counts each dropped or cut symbol once.
+
+The replay reads of the next symbol wait until the current symbol's replay has
+ended, so that cancelling a replay never touches the next symbol's reads.
 
 Throughput and latency
 ----------------------
@@ -331,28 +359,64 @@ The transform holds about 4,130 pushes of samples (4,094 in its delays and the
 rest in registers), about one symbol. With the framer taking a sample every
 nine cycles, the pipeline moves only as fast as the output drains it. A
 symbol's first sample therefore reaches the egress long after its strobe, and
-the release delay must cover that. We checked the range with a cycle model of
-the pipeline, the FIFO (almost full at four entries), the replay hold and the
-release (``model/release_model.py``, sustained workload, pipelines of 4,140 and
-4,300 pushes):
+the release delay must cover that.
 
-==================  ====================================================
-RELEASE (cycles)    result
-==================  ====================================================
-up to 17,000        a pull is missed at some symbol boundaries with one of
-                    the two pipeline lengths (9.005 to 9.02 cycles per
-                    sample)
-18,000 to 39,000    nine cycles per sample, no hold-off
-above 39,456        not allowed: the timer must end before the next strobe
-==================  ====================================================
+Between two symbols the pipeline holds about 4,130 - 2N empty pushes. They
+pass only after the last body sample of the earlier symbol has entered the
+FIFO, and must have passed by the next release. They get the prefix replay
+and the FIFO's content to do it, (MARK + 2 Ncp) R cycles for a framer period of
+R cycles and an almost-full mark of MARK entries. At 30 kHz spacing with 512
+or 256 points a mark of four falls 500 to 1,000 cycles short, so the FIFO
+holds 32 entries with the mark at 28.
 
-The reset value is 28,000, near the middle of that range. In the cycle model
-the read of a grid then ends about 12,800 cycles before the grid must reopen.
-The testbench's sustained run measures 9.000 cycles per sample with this
-value.
-Other sizes, prefixes and framer rates need their own ``RELEASE``: it must
-exceed the time from the strobe to the symbol's first sample at the egress
-and stay below the strobe period.
+The carriers are those of 15 and 30 kHz spacing with the normal prefix: a
+symbol period T of 78,912 or 39,456 cycles, Ncp = 9N/128, and R = 36864/N or
+18432/N cycles per output sample. We checked each with a cycle model of the
+pipeline, the FIFO, the replay hold, the release and the drop rules
+(``model/release_model.py --table``, six symbols, pipelines of 4,140 and 4,300
+pushes). A RELEASE is good when every sample leaves exactly R cycles after the
+one before from the first sample on, with no hold-off, drop or cut, for both
+pipeline lengths:
+
+==============  ======  =======  =====================  ====================
+carrier         Ncp     R        good RELEASE, mark 28  good RELEASE, mark 4
+==============  ======  =======  =====================  ====================
+30 kHz, N 2048  144     9        16,000 to 39,000       18,000 to 39,000
+30 kHz, N 1024  72      18       25,000 to 39,000       32,500 to 39,000
+30 kHz, N 512   36      36       30,500 to 39,000       none
+30 kHz, N 256   18      72       4,500 to 39,000        none
+30 kHz, N 128   9       144      4,500 to 39,000        none
+15 kHz, any N   9N/128  36864/N  4,500 to 78,500        4,500 to 78,500
+==============  ======  =======  =====================  ====================
+
+The ranges were searched in steps of 500 cycles. Below 4,500 the first symbol
+after reset cannot cross the empty pipeline in time. RELEASE must stay below
+the strobe period, since the timer must end before the next strobe.
+
+A framer stop also bounds RELEASE from above. During a stop the FIFO holds a
+released symbol and the pipeline stands, so the read of the next grid waits
+from its strobe until the next release drops what blocks it. Its 2N reads must
+then end before that grid reopens, T - RELEASE cycles later. In the cycle
+model the largest RELEASE with no hold-off after a stop of any length is
+T - 2N - 1 (35,359 at 2048 points and 37,407 at 1024, 30 kHz). The register
+depth of the RTL adds a few tens of cycles to the one cycle of the model.
+
+The reset value of RELEASE, 28,000, serves the reset carrier (2048 points,
+Ncp 144, 30 kHz). We give 33,000 for every carrier at 30 kHz spacing, and 4,500
+to 78,500 serve at 15 kHz. In the cycle model the read of a grid at 2048
+points and 28,000 ends about 13,000 cycles before the grid must reopen. After
+an 80,000-cycle framer stop in the middle of a symbol, at 2048 or 1024 points
+and 28,000, two symbols are cut and two dropped, and the output is back on
+schedule from the fifth symbol. Under the earlier rule, which sent a late
+symbol at once, every later symbol stayed late and each strobe from the fourth
+on waited for a grid. The testbench runs the sustained workload at 2048, 512
+and 256 points and the stop at 1024 points, and checks in each that no pull is
+missed outside the stop and that every whole symbol starts within R + 3
+cycles of its release.
+
+The model leaves out the output and skid registers, the release pulse's
+registers, the strobe latency of the ordering unit, the grid memory's read
+latency and the control queue, and it holds the pipeline at a fixed length.
 
 Datapath enable
 ---------------
@@ -418,47 +482,47 @@ Unit boundaries
 
 The top (``rtl/dlc.v``) fixes every unit's ports. What crosses between units:
 
-==========================  ============  ===================================================
-signal                      from, to      meaning
-==========================  ============  ===================================================
-reset_n, cfg_reset_n        clock, all    registered resets of ``clk`` and ``clk_cfg``
-gate_test                   clock, all    ``scan_en`` or ``test_mode``: opens every clock gate
-bank[112:0]                 regs, control register bank on ``clk_cfg``: [3:0] log2 N, [12:4]
-                                          Ncp, [23:13] scaling, [40:24] release, [60:41]
-                                          band0, [80:61] band1, [96:81] phase step 0,
-                                          [112:97] phase step 1; a band is {dc_gap, k0,
-                                          nprb}
-commit_request, commit_ack  regs, control toggles; a commit is pending while they differ
-strobe, strobe_number       control       registered ``sym_strobe`` and ``sym_number``, high
-                                          in the cycle after the edge that sampled the strobe
-filling_valid,              control       F and whether it exists, updated one edge after
-filling_symbol                            ``strobe``
-symbol_close,               control, grid one pulse for every strobe but the first after
-symbol_control[95:0]                      ``rst_n``, with the control word of the closed
-                                          symbol
-release_pulse               control,      the release time of the oldest unreleased symbol
+==========================  ==============  ===================================================
+signal                      from, to        meaning
+==========================  ==============  ===================================================
+reset_n, cfg_reset_n        clock, all      registered resets of ``clk`` and ``clk_cfg``
+gate_test                   clock, all      ``scan_en`` or ``test_mode``: opens every clock gate
+bank[112:0]                 regs, control   register bank on ``clk_cfg``: [3:0] log2 N, [12:4]
+                                            Ncp, [23:13] scaling, [40:24] release, [60:41]
+                                            band0, [80:61] band1, [96:81] phase step 0,
+                                            [112:97] phase step 1; a band is {dc_gap, k0,
+                                            nprb}
+commit_request, commit_ack  regs, control   toggles; a commit is pending while they differ
+strobe, strobe_number       control         registered ``sym_strobe`` and ``sym_number``, high
+                                            in the cycle after the edge that sampled the strobe
+filling_valid,              control         F and whether it exists, updated one edge after
+filling_symbol                              ``strobe``
+symbol_close,               control, grid   one pulse for every strobe but the first after
+symbol_control[95:0]                        ``rst_n``, four cycles after ``strobe``, with the
+                                            control word of the closed symbol
+release_pulse               control,        the release time of the oldest unreleased symbol
                             egress
-prb_*                       ingress,      one classified PRB per handshake; class 0 filling,
-                            order         1 staged, 2 late, 3 ahead; slot {AxC, PRB};
-                                          data [219:216] exponent, mantissa m in
-                                          [9m+8:9m]
-ingress_hold                order,        hold ``s_axis_tready`` low (move or hold-off)
+prb_*                       ingress,        one classified PRB per handshake; class 0 filling,
+                            order           1 staged, 2 late, 3 ahead; slot {AxC, PRB};
+                                            data [219:216] exponent, mantissa m in
+                                            [9m+8:9m]
+ingress_hold                order,          hold ``s_axis_tready`` low (move or hold-off)
                             ingress
-grid_write*                 order, grid   write of one PRB word into grid 0 or 1
-valid_map0, valid_map1      order, grid   PRB valid bits of grid 0 and 1, bit {AxC, PRB}
-grid_ready,                 order, grid   a closed grid waits to be read; exactly one for
-grid_ready_index                          each ``symbol_close``, in the same order
-read_start, read_done       grid, order   the read of the ready grid began; it ended, and
-                                          the grid may be written from the next cycle
-run_next                    grid, enable  next value of the run flag: a grid to read or a
-                                          symbol to drain
-almost_full_next,           egress,       next values of the almost-full and replay flags
+grid_write*                 order, grid     write of one PRB word into grid 0 or 1
+valid_map0, valid_map1      order, grid     PRB valid bits of grid 0 and 1, bit {AxC, PRB}
+grid_ready,                 order, grid     a closed grid waits to be read; exactly one for
+grid_ready_index                            each ``symbol_close``, in the same order
+read_start, read_done       grid, order     the read of the ready grid began; it ended, and
+                                            the grid may be written from the next cycle
+run_next                    grid, enable    next value of the run flag: a grid to read or a
+                                            symbol to drain
+almost_full_next,           egress,         next values of the almost-full and replay flags
 replay_next                 enable
-enable_*                    enable, units the zone's datapath enable: high on a push
-read_*, rotate_*, ifft_*    datapath      the stream of the datapath; control fields are
-                                          symbol_control[55:0], [23:0] and [12:0]
-count_*                     units, regs   counters on ``clk``, read by the register bank
-==========================  ============  ===================================================
+enable_*                    enable, units   the zone's datapath enable: high on a push
+read_*, rotate_*, ifft_*    datapath        the stream of the datapath; control fields are
+                                            symbol_control[55:0], [23:0] and [12:0]
+count_*                     units, regs     counters on ``clk``, read by the register bank
+==========================  ==============  ===================================================
 
 The memory wrappers take a ``chip_enable`` that the user has already combined
 with its zone enable by gates only, and an ``advance`` that is the enable of
