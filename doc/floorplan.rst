@@ -142,11 +142,15 @@ M2     rails        0.018       0.54      follows the rows
 M5     straps       0.12        5.4       takes the memories' M4 rails
 M6     straps       0.288       5.4
 M7     straps       0.544       10.8
-M8     mesh         1.6         21.6
-M9     mesh         1.6         21.6      block supply pins
+M8     mesh         1.6         10.8
+M9     mesh         1.6         10.8      block supply pins
 =====  ===========  ==========  ========  ==============
 
-* Signals use M1 to M7 only. M8 and M9 carry the supply alone.
+* Signals use M1 to M7 only. M8 and M9 carry the supply alone, so their
+  pitch costs no routing. At a pitch of 21.6 um the drop at the stage 7
+  memory was 3.35% (VDD); at 10.8 um, which spreads a bump's current over
+  twice the M7 to M8 vias and puts a strap of each rail within 5.4 um of any
+  point, it is 2.53%.
 * The via arrays from M6 to M7 use a cut pitch of 0.078 um, and those from
   M8 to M9 0.114 um, because the default arrays break the deck's cut spacing.
 * The platform gives M8 and M9 no resistance. We set 8.4e-3 and 8.9e-3

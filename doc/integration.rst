@@ -32,14 +32,14 @@ directions, in shared columns, with the VSS rows 25 um from the VDD rows:
 ========  =====================================  ==================
 rail      bump sites, x (um)                     y (um)
 ========  =====================================  ==================
-VDD       43, 93, 143, 193, 243, 293, 343        37.7, 87.7
-VSS       43, 93, 143, 193, 243, 293, 343        12.7, 62.7, 112.7
+VDD       51.5 + 50k, k = 0 to 6                 37.7, 87.7
+VSS       51.5 + 50k, k = 0 to 6                 12.7, 62.7, 112.7
 ========  =====================================  ==================
 
-The rows put a VDD bump over the stage 7 delay memory and a VSS bump over the
-stage 8 memory below it, since the drop of both rails peaks there. Each bump's pad is
-taken as 20 um across and must land on the M9 strap of its rail nearest the
-bump centre, which lies at most 10 um from it. The sign-off's drop analysis
+The columns and rows put a VDD bump over the stage 7 delay memory and a VSS
+bump over the stage 8 memory below it, since the drop of both rails peaks
+there. Each bump's pad is taken as 20 um across and must land on the M9 strap of its rail nearest the
+bump centre, which lies at most 5.4 um from it. The sign-off's drop analysis
 feeds that strap at points every 2 um along the pad's length (``[power]`` in
 ``signoff/dlc.toml``, written by ``scripts/power_sources.py``). The
 specification's limit is 3% static drop per rail for the chip's whole path

@@ -16,8 +16,8 @@ STEP = 2.0
 
 # Bump columns and rows of each rail, as the integration notes give them
 SITES = {
-    "VDD": {"x": 43.0, "rows": [37.7, 87.7]},
-    "VSS": {"x": 43.0, "rows": [12.7, 62.7, 112.7]},
+    "VDD": {"x": 51.5, "rows": [37.7, 87.7]},
+    "VSS": {"x": 51.5, "rows": [12.7, 62.7, 112.7]},
 }
 
 

@@ -74,25 +74,25 @@ reason = "a PRB ends at byte 3, 7, 11 or 15 of a beat and the set bits of tkeep 
 sources.VDD = [["M9", 50.452, 27.7], ["M9", 50.452, 29.7], ["M9", 50.452, 31.7], ["M9", 50.452, 33.7], ["M9", 50.452, 35.7], ["M9", 50.452, 37.7],
                ["M9", 50.452, 39.7], ["M9", 50.452, 41.7], ["M9", 50.452, 43.7], ["M9", 50.452, 45.7], ["M9", 50.452, 47.7], ["M9", 50.452, 77.7],
                ["M9", 50.452, 79.7], ["M9", 50.452, 81.7], ["M9", 50.452, 83.7], ["M9", 50.452, 85.7], ["M9", 50.452, 87.7], ["M9", 50.452, 89.7],
-               ["M9", 50.452, 91.7], ["M9", 50.452, 93.7], ["M9", 50.452, 95.7], ["M9", 50.452, 97.7], ["M9", 93.652, 27.7], ["M9", 93.652, 29.7],
-               ["M9", 93.652, 31.7], ["M9", 93.652, 33.7], ["M9", 93.652, 35.7], ["M9", 93.652, 37.7], ["M9", 93.652, 39.7], ["M9", 93.652, 41.7],
-               ["M9", 93.652, 43.7], ["M9", 93.652, 45.7], ["M9", 93.652, 47.7], ["M9", 93.652, 77.7], ["M9", 93.652, 79.7], ["M9", 93.652, 81.7],
-               ["M9", 93.652, 83.7], ["M9", 93.652, 85.7], ["M9", 93.652, 87.7], ["M9", 93.652, 89.7], ["M9", 93.652, 91.7], ["M9", 93.652, 93.7],
-               ["M9", 93.652, 95.7], ["M9", 93.652, 97.7], ["M9", 136.852, 27.7], ["M9", 136.852, 29.7], ["M9", 136.852, 31.7], ["M9", 136.852, 33.7],
-               ["M9", 136.852, 35.7], ["M9", 136.852, 37.7], ["M9", 136.852, 39.7], ["M9", 136.852, 41.7], ["M9", 136.852, 43.7], ["M9", 136.852, 45.7],
-               ["M9", 136.852, 47.7], ["M9", 136.852, 77.7], ["M9", 136.852, 79.7], ["M9", 136.852, 81.7], ["M9", 136.852, 83.7], ["M9", 136.852, 85.7],
-               ["M9", 136.852, 87.7], ["M9", 136.852, 89.7], ["M9", 136.852, 91.7], ["M9", 136.852, 93.7], ["M9", 136.852, 95.7], ["M9", 136.852, 97.7],
+               ["M9", 50.452, 91.7], ["M9", 50.452, 93.7], ["M9", 50.452, 95.7], ["M9", 50.452, 97.7], ["M9", 104.452, 27.7], ["M9", 104.452, 29.7],
+               ["M9", 104.452, 31.7], ["M9", 104.452, 33.7], ["M9", 104.452, 35.7], ["M9", 104.452, 37.7], ["M9", 104.452, 39.7], ["M9", 104.452, 41.7],
+               ["M9", 104.452, 43.7], ["M9", 104.452, 45.7], ["M9", 104.452, 47.7], ["M9", 104.452, 77.7], ["M9", 104.452, 79.7], ["M9", 104.452, 81.7],
+               ["M9", 104.452, 83.7], ["M9", 104.452, 85.7], ["M9", 104.452, 87.7], ["M9", 104.452, 89.7], ["M9", 104.452, 91.7], ["M9", 104.452, 93.7],
+               ["M9", 104.452, 95.7], ["M9", 104.452, 97.7], ["M9", 147.652, 27.7], ["M9", 147.652, 29.7], ["M9", 147.652, 31.7], ["M9", 147.652, 33.7],
+               ["M9", 147.652, 35.7], ["M9", 147.652, 37.7], ["M9", 147.652, 39.7], ["M9", 147.652, 41.7], ["M9", 147.652, 43.7], ["M9", 147.652, 45.7],
+               ["M9", 147.652, 47.7], ["M9", 147.652, 77.7], ["M9", 147.652, 79.7], ["M9", 147.652, 81.7], ["M9", 147.652, 83.7], ["M9", 147.652, 85.7],
+               ["M9", 147.652, 87.7], ["M9", 147.652, 89.7], ["M9", 147.652, 91.7], ["M9", 147.652, 93.7], ["M9", 147.652, 95.7], ["M9", 147.652, 97.7],
                ["M9", 201.652, 27.7], ["M9", 201.652, 29.7], ["M9", 201.652, 31.7], ["M9", 201.652, 33.7], ["M9", 201.652, 35.7], ["M9", 201.652, 37.7],
                ["M9", 201.652, 39.7], ["M9", 201.652, 41.7], ["M9", 201.652, 43.7], ["M9", 201.652, 45.7], ["M9", 201.652, 47.7], ["M9", 201.652, 77.7],
                ["M9", 201.652, 79.7], ["M9", 201.652, 81.7], ["M9", 201.652, 83.7], ["M9", 201.652, 85.7], ["M9", 201.652, 87.7], ["M9", 201.652, 89.7],
-               ["M9", 201.652, 91.7], ["M9", 201.652, 93.7], ["M9", 201.652, 95.7], ["M9", 201.652, 97.7], ["M9", 244.852, 27.7], ["M9", 244.852, 29.7],
-               ["M9", 244.852, 31.7], ["M9", 244.852, 33.7], ["M9", 244.852, 35.7], ["M9", 244.852, 37.7], ["M9", 244.852, 39.7], ["M9", 244.852, 41.7],
-               ["M9", 244.852, 43.7], ["M9", 244.852, 45.7], ["M9", 244.852, 47.7], ["M9", 244.852, 77.7], ["M9", 244.852, 79.7], ["M9", 244.852, 81.7],
-               ["M9", 244.852, 83.7], ["M9", 244.852, 85.7], ["M9", 244.852, 87.7], ["M9", 244.852, 89.7], ["M9", 244.852, 91.7], ["M9", 244.852, 93.7],
-               ["M9", 244.852, 95.7], ["M9", 244.852, 97.7], ["M9", 288.052, 27.7], ["M9", 288.052, 29.7], ["M9", 288.052, 31.7], ["M9", 288.052, 33.7],
-               ["M9", 288.052, 35.7], ["M9", 288.052, 37.7], ["M9", 288.052, 39.7], ["M9", 288.052, 41.7], ["M9", 288.052, 43.7], ["M9", 288.052, 45.7],
-               ["M9", 288.052, 47.7], ["M9", 288.052, 77.7], ["M9", 288.052, 79.7], ["M9", 288.052, 81.7], ["M9", 288.052, 83.7], ["M9", 288.052, 85.7],
-               ["M9", 288.052, 87.7], ["M9", 288.052, 89.7], ["M9", 288.052, 91.7], ["M9", 288.052, 93.7], ["M9", 288.052, 95.7], ["M9", 288.052, 97.7],
+               ["M9", 201.652, 91.7], ["M9", 201.652, 93.7], ["M9", 201.652, 95.7], ["M9", 201.652, 97.7], ["M9", 255.652, 27.7], ["M9", 255.652, 29.7],
+               ["M9", 255.652, 31.7], ["M9", 255.652, 33.7], ["M9", 255.652, 35.7], ["M9", 255.652, 37.7], ["M9", 255.652, 39.7], ["M9", 255.652, 41.7],
+               ["M9", 255.652, 43.7], ["M9", 255.652, 45.7], ["M9", 255.652, 47.7], ["M9", 255.652, 77.7], ["M9", 255.652, 79.7], ["M9", 255.652, 81.7],
+               ["M9", 255.652, 83.7], ["M9", 255.652, 85.7], ["M9", 255.652, 87.7], ["M9", 255.652, 89.7], ["M9", 255.652, 91.7], ["M9", 255.652, 93.7],
+               ["M9", 255.652, 95.7], ["M9", 255.652, 97.7], ["M9", 298.852, 27.7], ["M9", 298.852, 29.7], ["M9", 298.852, 31.7], ["M9", 298.852, 33.7],
+               ["M9", 298.852, 35.7], ["M9", 298.852, 37.7], ["M9", 298.852, 39.7], ["M9", 298.852, 41.7], ["M9", 298.852, 43.7], ["M9", 298.852, 45.7],
+               ["M9", 298.852, 47.7], ["M9", 298.852, 77.7], ["M9", 298.852, 79.7], ["M9", 298.852, 81.7], ["M9", 298.852, 83.7], ["M9", 298.852, 85.7],
+               ["M9", 298.852, 87.7], ["M9", 298.852, 89.7], ["M9", 298.852, 91.7], ["M9", 298.852, 93.7], ["M9", 298.852, 95.7], ["M9", 298.852, 97.7],
                ["M9", 352.852, 27.7], ["M9", 352.852, 29.7], ["M9", 352.852, 31.7], ["M9", 352.852, 33.7], ["M9", 352.852, 35.7], ["M9", 352.852, 37.7],
                ["M9", 352.852, 39.7], ["M9", 352.852, 41.7], ["M9", 352.852, 43.7], ["M9", 352.852, 45.7], ["M9", 352.852, 47.7], ["M9", 352.852, 77.7],
                ["M9", 352.852, 79.7], ["M9", 352.852, 81.7], ["M9", 352.852, 83.7], ["M9", 352.852, 85.7], ["M9", 352.852, 87.7], ["M9", 352.852, 89.7],
@@ -102,33 +102,33 @@ sources.VSS = [["M9", 47.252, 4.7], ["M9", 47.252, 6.7], ["M9", 47.252, 8.7], ["
                ["M9", 47.252, 56.7], ["M9", 47.252, 58.7], ["M9", 47.252, 60.7], ["M9", 47.252, 62.7], ["M9", 47.252, 64.7], ["M9", 47.252, 66.7],
                ["M9", 47.252, 68.7], ["M9", 47.252, 70.7], ["M9", 47.252, 72.7], ["M9", 47.252, 102.7], ["M9", 47.252, 104.7], ["M9", 47.252, 106.7],
                ["M9", 47.252, 108.7], ["M9", 47.252, 110.7], ["M9", 47.252, 112.7], ["M9", 47.252, 114.7], ["M9", 47.252, 116.7], ["M9", 47.252, 118.7],
-               ["M9", 47.252, 120.7], ["M9", 47.252, 122.7], ["M9", 90.452, 4.7], ["M9", 90.452, 6.7], ["M9", 90.452, 8.7], ["M9", 90.452, 10.7],
-               ["M9", 90.452, 12.7], ["M9", 90.452, 14.7], ["M9", 90.452, 16.7], ["M9", 90.452, 18.7], ["M9", 90.452, 20.7], ["M9", 90.452, 22.7],
-               ["M9", 90.452, 52.7], ["M9", 90.452, 54.7], ["M9", 90.452, 56.7], ["M9", 90.452, 58.7], ["M9", 90.452, 60.7], ["M9", 90.452, 62.7],
-               ["M9", 90.452, 64.7], ["M9", 90.452, 66.7], ["M9", 90.452, 68.7], ["M9", 90.452, 70.7], ["M9", 90.452, 72.7], ["M9", 90.452, 102.7],
-               ["M9", 90.452, 104.7], ["M9", 90.452, 106.7], ["M9", 90.452, 108.7], ["M9", 90.452, 110.7], ["M9", 90.452, 112.7], ["M9", 90.452, 114.7],
-               ["M9", 90.452, 116.7], ["M9", 90.452, 118.7], ["M9", 90.452, 120.7], ["M9", 90.452, 122.7], ["M9", 133.652, 4.7], ["M9", 133.652, 6.7],
-               ["M9", 133.652, 8.7], ["M9", 133.652, 10.7], ["M9", 133.652, 12.7], ["M9", 133.652, 14.7], ["M9", 133.652, 16.7], ["M9", 133.652, 18.7],
-               ["M9", 133.652, 20.7], ["M9", 133.652, 22.7], ["M9", 133.652, 52.7], ["M9", 133.652, 54.7], ["M9", 133.652, 56.7], ["M9", 133.652, 58.7],
-               ["M9", 133.652, 60.7], ["M9", 133.652, 62.7], ["M9", 133.652, 64.7], ["M9", 133.652, 66.7], ["M9", 133.652, 68.7], ["M9", 133.652, 70.7],
-               ["M9", 133.652, 72.7], ["M9", 133.652, 102.7], ["M9", 133.652, 104.7], ["M9", 133.652, 106.7], ["M9", 133.652, 108.7], ["M9", 133.652, 110.7],
-               ["M9", 133.652, 112.7], ["M9", 133.652, 114.7], ["M9", 133.652, 116.7], ["M9", 133.652, 118.7], ["M9", 133.652, 120.7], ["M9", 133.652, 122.7],
+               ["M9", 47.252, 120.7], ["M9", 47.252, 122.7], ["M9", 101.252, 4.7], ["M9", 101.252, 6.7], ["M9", 101.252, 8.7], ["M9", 101.252, 10.7],
+               ["M9", 101.252, 12.7], ["M9", 101.252, 14.7], ["M9", 101.252, 16.7], ["M9", 101.252, 18.7], ["M9", 101.252, 20.7], ["M9", 101.252, 22.7],
+               ["M9", 101.252, 52.7], ["M9", 101.252, 54.7], ["M9", 101.252, 56.7], ["M9", 101.252, 58.7], ["M9", 101.252, 60.7], ["M9", 101.252, 62.7],
+               ["M9", 101.252, 64.7], ["M9", 101.252, 66.7], ["M9", 101.252, 68.7], ["M9", 101.252, 70.7], ["M9", 101.252, 72.7], ["M9", 101.252, 102.7],
+               ["M9", 101.252, 104.7], ["M9", 101.252, 106.7], ["M9", 101.252, 108.7], ["M9", 101.252, 110.7], ["M9", 101.252, 112.7], ["M9", 101.252, 114.7],
+               ["M9", 101.252, 116.7], ["M9", 101.252, 118.7], ["M9", 101.252, 120.7], ["M9", 101.252, 122.7], ["M9", 155.252, 4.7], ["M9", 155.252, 6.7],
+               ["M9", 155.252, 8.7], ["M9", 155.252, 10.7], ["M9", 155.252, 12.7], ["M9", 155.252, 14.7], ["M9", 155.252, 16.7], ["M9", 155.252, 18.7],
+               ["M9", 155.252, 20.7], ["M9", 155.252, 22.7], ["M9", 155.252, 52.7], ["M9", 155.252, 54.7], ["M9", 155.252, 56.7], ["M9", 155.252, 58.7],
+               ["M9", 155.252, 60.7], ["M9", 155.252, 62.7], ["M9", 155.252, 64.7], ["M9", 155.252, 66.7], ["M9", 155.252, 68.7], ["M9", 155.252, 70.7],
+               ["M9", 155.252, 72.7], ["M9", 155.252, 102.7], ["M9", 155.252, 104.7], ["M9", 155.252, 106.7], ["M9", 155.252, 108.7], ["M9", 155.252, 110.7],
+               ["M9", 155.252, 112.7], ["M9", 155.252, 114.7], ["M9", 155.252, 116.7], ["M9", 155.252, 118.7], ["M9", 155.252, 120.7], ["M9", 155.252, 122.7],
                ["M9", 198.452, 4.7], ["M9", 198.452, 6.7], ["M9", 198.452, 8.7], ["M9", 198.452, 10.7], ["M9", 198.452, 12.7], ["M9", 198.452, 14.7],
                ["M9", 198.452, 16.7], ["M9", 198.452, 18.7], ["M9", 198.452, 20.7], ["M9", 198.452, 22.7], ["M9", 198.452, 52.7], ["M9", 198.452, 54.7],
                ["M9", 198.452, 56.7], ["M9", 198.452, 58.7], ["M9", 198.452, 60.7], ["M9", 198.452, 62.7], ["M9", 198.452, 64.7], ["M9", 198.452, 66.7],
                ["M9", 198.452, 68.7], ["M9", 198.452, 70.7], ["M9", 198.452, 72.7], ["M9", 198.452, 102.7], ["M9", 198.452, 104.7], ["M9", 198.452, 106.7],
                ["M9", 198.452, 108.7], ["M9", 198.452, 110.7], ["M9", 198.452, 112.7], ["M9", 198.452, 114.7], ["M9", 198.452, 116.7], ["M9", 198.452, 118.7],
-               ["M9", 198.452, 120.7], ["M9", 198.452, 122.7], ["M9", 241.652, 4.7], ["M9", 241.652, 6.7], ["M9", 241.652, 8.7], ["M9", 241.652, 10.7],
-               ["M9", 241.652, 12.7], ["M9", 241.652, 14.7], ["M9", 241.652, 16.7], ["M9", 241.652, 18.7], ["M9", 241.652, 20.7], ["M9", 241.652, 22.7],
-               ["M9", 241.652, 52.7], ["M9", 241.652, 54.7], ["M9", 241.652, 56.7], ["M9", 241.652, 58.7], ["M9", 241.652, 60.7], ["M9", 241.652, 62.7],
-               ["M9", 241.652, 64.7], ["M9", 241.652, 66.7], ["M9", 241.652, 68.7], ["M9", 241.652, 70.7], ["M9", 241.652, 72.7], ["M9", 241.652, 102.7],
-               ["M9", 241.652, 104.7], ["M9", 241.652, 106.7], ["M9", 241.652, 108.7], ["M9", 241.652, 110.7], ["M9", 241.652, 112.7], ["M9", 241.652, 114.7],
-               ["M9", 241.652, 116.7], ["M9", 241.652, 118.7], ["M9", 241.652, 120.7], ["M9", 241.652, 122.7], ["M9", 284.852, 4.7], ["M9", 284.852, 6.7],
-               ["M9", 284.852, 8.7], ["M9", 284.852, 10.7], ["M9", 284.852, 12.7], ["M9", 284.852, 14.7], ["M9", 284.852, 16.7], ["M9", 284.852, 18.7],
-               ["M9", 284.852, 20.7], ["M9", 284.852, 22.7], ["M9", 284.852, 52.7], ["M9", 284.852, 54.7], ["M9", 284.852, 56.7], ["M9", 284.852, 58.7],
-               ["M9", 284.852, 60.7], ["M9", 284.852, 62.7], ["M9", 284.852, 64.7], ["M9", 284.852, 66.7], ["M9", 284.852, 68.7], ["M9", 284.852, 70.7],
-               ["M9", 284.852, 72.7], ["M9", 284.852, 102.7], ["M9", 284.852, 104.7], ["M9", 284.852, 106.7], ["M9", 284.852, 108.7], ["M9", 284.852, 110.7],
-               ["M9", 284.852, 112.7], ["M9", 284.852, 114.7], ["M9", 284.852, 116.7], ["M9", 284.852, 118.7], ["M9", 284.852, 120.7], ["M9", 284.852, 122.7],
+               ["M9", 198.452, 120.7], ["M9", 198.452, 122.7], ["M9", 252.452, 4.7], ["M9", 252.452, 6.7], ["M9", 252.452, 8.7], ["M9", 252.452, 10.7],
+               ["M9", 252.452, 12.7], ["M9", 252.452, 14.7], ["M9", 252.452, 16.7], ["M9", 252.452, 18.7], ["M9", 252.452, 20.7], ["M9", 252.452, 22.7],
+               ["M9", 252.452, 52.7], ["M9", 252.452, 54.7], ["M9", 252.452, 56.7], ["M9", 252.452, 58.7], ["M9", 252.452, 60.7], ["M9", 252.452, 62.7],
+               ["M9", 252.452, 64.7], ["M9", 252.452, 66.7], ["M9", 252.452, 68.7], ["M9", 252.452, 70.7], ["M9", 252.452, 72.7], ["M9", 252.452, 102.7],
+               ["M9", 252.452, 104.7], ["M9", 252.452, 106.7], ["M9", 252.452, 108.7], ["M9", 252.452, 110.7], ["M9", 252.452, 112.7], ["M9", 252.452, 114.7],
+               ["M9", 252.452, 116.7], ["M9", 252.452, 118.7], ["M9", 252.452, 120.7], ["M9", 252.452, 122.7], ["M9", 306.452, 4.7], ["M9", 306.452, 6.7],
+               ["M9", 306.452, 8.7], ["M9", 306.452, 10.7], ["M9", 306.452, 12.7], ["M9", 306.452, 14.7], ["M9", 306.452, 16.7], ["M9", 306.452, 18.7],
+               ["M9", 306.452, 20.7], ["M9", 306.452, 22.7], ["M9", 306.452, 52.7], ["M9", 306.452, 54.7], ["M9", 306.452, 56.7], ["M9", 306.452, 58.7],
+               ["M9", 306.452, 60.7], ["M9", 306.452, 62.7], ["M9", 306.452, 64.7], ["M9", 306.452, 66.7], ["M9", 306.452, 68.7], ["M9", 306.452, 70.7],
+               ["M9", 306.452, 72.7], ["M9", 306.452, 102.7], ["M9", 306.452, 104.7], ["M9", 306.452, 106.7], ["M9", 306.452, 108.7], ["M9", 306.452, 110.7],
+               ["M9", 306.452, 112.7], ["M9", 306.452, 114.7], ["M9", 306.452, 116.7], ["M9", 306.452, 118.7], ["M9", 306.452, 120.7], ["M9", 306.452, 122.7],
                ["M9", 349.652, 4.7], ["M9", 349.652, 6.7], ["M9", 349.652, 8.7], ["M9", 349.652, 10.7], ["M9", 349.652, 12.7], ["M9", 349.652, 14.7],
                ["M9", 349.652, 16.7], ["M9", 349.652, 18.7], ["M9", 349.652, 20.7], ["M9", 349.652, 22.7], ["M9", 349.652, 52.7], ["M9", 349.652, 54.7],
                ["M9", 349.652, 56.7], ["M9", 349.652, 58.7], ["M9", 349.652, 60.7], ["M9", 349.652, 62.7], ["M9", 349.652, 64.7], ["M9", 349.652, 66.7],
