@@ -47,7 +47,7 @@ export PRE_FINAL_REPORT_TCL = $(DLC_ROOT)/flow/layer_rc.tcl
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DLC_FUNC_SDC = $(DLC_ROOT)/constraints/dlc_func.sdc
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(DLC_ROOT)/flow/cts_setup.tcl
