@@ -24,3 +24,7 @@ ir-node-sites,b01a856 (RTL ed87066e349b); IR drop with the handed-over bump site
 signoff-first,copies of first-route (RTL f549579); whole sign-off; failed structure ir record,signoff,64.9,0,7.7,0,0,25851
 signoff-record,31d2b92 views (RTL f549579); whole sign-off with --record; failed ir only (5.31% VDD),signoff,65.0,0,7.7,0,0,25828
 ir-skew-trial,clone of a1504b7; memory straps of their own and memory clocks two levels up (not committed),signoff --only power ir slack clocks,73.2,0,5.9,0,0,25915
+ir-pads,layout of 31d2b92; sources along each bump's 16 um pad (solver and --only power ir),signoff --only power ir,not run,not run,not run,0,0,25828
+ir-rows,layout of 31d2b92; bump rows over the stage 7 and 8 memories (solver alone; best VDD 2.81% VSS 2.76%),solver,not run,not run,not run,0,0,25828
+review2-first,3691cf2 (RTL b0686065e622); new egress and control on the old outline; floorplan at 56.5% against 54%; WNS from the flow's final report,views,73.2,0,not run,0,0,26557
+review2-outline,21bf5bc; core 379.08 x 126.36 um; whole sign-off with --record; open ir only (3.35% VDD 3.26% VSS),signoff,77.3,0,0.8,0,0,26571
