@@ -244,8 +244,8 @@ AXI4-Lite outputs change only at ``clk_cfg`` edges, during both resets too.
        With the FIFO almost full at four entries they get (4 + 2 Ncp) R
        cycles, about 500 (N = 512) and 1,000 (N = 256) cycles too few.
      - The FIFO holds 32 samples and is almost full at 28, which covers every
-       size from 128 to 2048 at 15 and 30 kHz spacing with ``RELEASE`` at
-       its reset value.
+       size from 128 to 2048 at 15 and 30 kHz spacing. At 30 kHz, 512 points
+       need ``RELEASE`` of at least 30,500, and 33,000 serves every size.
      - bench runs ``sustained_512`` and ``sustained_256`` (no missed pull);
        ``model/release_model.py --table``; release model tests
    * - R23
