@@ -78,11 +78,19 @@ clocks and slack in both modes at SS, TT and FF. The own checks (scan shift
 through 16 chains, four-state run, cell mix at 54.0% starting utilization,
 skew, enable slack) passed on both layouts.
 
+With the stale row removed, ``make signoff`` on ``4e4fb7d`` ran the sign-off
+command and the own checks on the same views::
+
+    PASS  ir           2 of 2 items passed, 1914 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dlc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run or not judged
 ---------------------
 
 Timing and power through the memories rest on their typical-only models and
 the specification's assumed memory power, so those figures are estimates.
-The hold figures are the block's alone; a flat analysis at the top may read
+The views were built in the same build folder; ``make signoff`` from a clean
+checkout was not run. The hold figures are the block's alone; a flat analysis at the top may read
 a few ps less. The release model checks RELEASE ranges at 128 points and at
 15 kHz spacing, which the bench does not run.
