@@ -536,3 +536,7 @@ gives ``ed87066e349b``), after the first whole layout and sign-off run. From
 here on, every change to ``rtl/`` needs a reason from a report, a review
 finding or a failing test, named in its commit message and in the run record
 that follows it.
+
+The egress FIFO, the drop and cut rules and the phase rule changed after the
+freeze, for the review findings R22 to R24 (hash ``b0686065e622``, run record
+``runs/second-review.rst``).
