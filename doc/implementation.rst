@@ -44,19 +44,20 @@ arrival of ``clk``.
   estimate of 51 ohm/um.
 
 The memories are taken off the clock net while the tree is built. Each
-memory clock pin (25 fF) then gets a BUFx4 of its own beside it, fed four
-levels above the leaf net of the nearest flop of the same clock. This clocks
-the memories about 60 ps before their flops at SS and 30 ps at FF, which
-covers the 50 ps of hold that their inputs need in the memories' model. The
-inputs had 229 ps of setup to spare after placement. The memories are no
+memory clock pin (25 fF) then gets a BUFx4 of its own beside it, fed two
+levels above the leaf net of the nearest flop of the same clock. Fed four
+levels up, the memories were clocked about 60 ps before their flops at SS,
+which covered the 50 ps of hold that their inputs need but put the skew over
+registers and memory clock pins at 96 ps against 80. At two levels it is
+34.8 ps at SS, and hold repair covers the memory inputs. The memories are no
 registers for the skew and the port budgets.
 
 After the tree the functional constraints are read again with the tree
 marked as built, so that the port delays count from the mean clock arrival
 of the registers. Setup and hold are then repaired at SS and FF. The hold
-margin is 10 ps: flat timing of a block in its top reads hold 4 to 6 ps
+margin is 20 ps: flat timing of a block in its top reads hold 4 to 6 ps
 worse than the block alone, and the estimates of the tree stage differ from
-extraction by a few picoseconds more.
+extraction by more. A margin of 10 ps left +0.8 ps at FF at sign-off.
 
 From the tree on, the list of barred cells leaves out the delay cells
 ``HB1xp67`` to ``HB4xp67``, which the kit's ``*xp*`` pattern bars in
@@ -118,15 +119,14 @@ Power feed
 ----------
 
 The grid is fed at the bumps over the block, and each rail's bumps stand
-50 um apart. VDD has seven columns (x = 43 to 343 um) in two rows
-(y = 28.96 and 78.96 um), which puts a bump over the stage 7 and 8 delay
-memories, where the drop is worst. VSS has seven columns 25 um to the west
-of them (x = 18 to 318 um) in three rows (y = 19, 69 and 119 um). Each bump
-feeds the grid at one point, the via node of its own rail's M8 and M9
-straps under its pad or the nearest one, because the drop analysis feeds a
-strap only at its nodes.
+50 um apart. Both rails have seven columns (x = 51.5 to 351.5 um). VDD has
+two rows (y = 37.7 and 87.7 um) and VSS three (y = 12.7, 62.7 and 112.7 um),
+which puts a VDD bump over the stage 7 delay memory and a VSS bump over the
+stage 8 memory, where the drop is worst. Each bump's 20 um pad feeds the M9
+strap of its rail under it at points every 2 um along the pad, because the
+drop analysis feeds a strap only at its nodes.
 
-The grid itself drops 2.2% at the stage 7 memory when it is fed along every
-M9 strap, against the specification's 3% per rail. The rest of the die stays
-under 1% in that case, so the margin for the bumps is set by the stage 7
-and 8 memories.
+The M8 and M9 mesh stands at 10.8 um. At 21.6 um the stage 7 memory dropped
+3.35% (VDD) even with the bumps placed over it, and on the earlier outline
+the grid alone, fed along every M9 strap, had dropped 2.2% there. The finer mesh brings it to 2.53% (VDD) and 2.42% (VSS)
+at the sign-off's workload power, against the specification's 3% per rail.
