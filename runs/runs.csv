@@ -30,3 +30,4 @@ review2-first,3691cf2 (RTL b0686065e622); new egress and control on the old outl
 review2-outline,21bf5bc; core 379.08 x 126.36 um; whole sign-off with --record; open ir only (3.35% VDD 3.26% VSS),signoff,77.3,0,0.8,0,0,26571
 review2-mesh,d9dca8c; M8 and M9 at 10.8 um; bump columns from 51.5 um; hold margin 20 ps; whole sign-off with --record; only the stale ir pending row failed,signoff,74.9,0,12.0,0,0,27207
 make-signoff,4e4fb7d; make signoff on the built views; SIGNOFF PASS; own checks pass,signoff,74.9,0,12.0,0,0,27207
+clean-signoff,ef9a9df clean checkout; make signoff from synthesis; SIGNOFF PASS (lock N/A beside the clone); same recorded figures; own checks pass,signoff,74.9,0,12.0,0,0,27207

@@ -90,7 +90,10 @@ Not run or not judged
 
 Timing and power through the memories rest on their typical-only models and
 the specification's assumed memory power, so those figures are estimates.
-The views were built in the same build folder; ``make signoff`` from a clean
-checkout was not run. The hold figures are the block's alone; a flat analysis at the top may read
+``make signoff`` from a clean checkout of ``ef9a9df`` rebuilt every stage
+from synthesis and gave ``SIGNOFF PASS`` (28 passed; ``lock`` not applicable,
+since no lock folder stood beside the clone), with ``record`` matching
+``runs/signoff.csv``, and the own checks passed. The hold figures are the
+block's alone; a flat analysis at the top may read
 a few ps less. The release model checks RELEASE ranges at 128 points and at
 15 kHz spacing, which the bench does not run.

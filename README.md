@@ -11,8 +11,11 @@ up to 2048 points. The block is one flat hard macro, `dlc`, on ASAP7 at
 
 The design is **signed off**: `make signoff` on commit `4e4fb7d` gave
 `SIGNOFF PASS` (29 checks passed, five not applicable) on the views that the
-same commit's flow had built, and the project's own checks passed. A run from
-a clean checkout was not made. `signoff/pending` is empty. The RTL was
+same commit's flow had built, and the project's own checks passed. From a
+clean checkout of `ef9a9df` (same RTL, flow and sign-off files), `make
+signoff` rebuilt every stage and gave `SIGNOFF PASS` again with the same
+recorded figures and passing own checks; its `lock` check had no lock folder
+beside the clone and was not applicable there. `signoff/pending` is empty. The RTL was
 changed after its freeze only for the findings R22 to R24 of a second
 reading of the plan (`runs/second-review.rst`).
 
