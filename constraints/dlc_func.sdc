@@ -5,8 +5,9 @@ create_clock -name clk -period 904 [get_ports clk]
 
 # clk_cfg is the output of the clock gate that the divider's toggle register
 # opens every second cycle. It is defined on the gate's output pin, because
-# the tree builder fails on a clock created at the register.
-create_generated_clock -name clk_cfg -source [get_ports clk] -divide_by 2 \
+# the tree builder fails on a clock created at the register. The gate passes
+# one whole pulse of clk in two, so the clock is high for 452 ps of 1808.
+create_generated_clock -name clk_cfg -source [get_ports clk] -edges {1 2 5} \
     [get_pins u_clock/u_cfg_gate/u_cell/GCLK]
 
 set_clock_uncertainty -setup 27 [all_clocks]
