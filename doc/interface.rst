@@ -32,6 +32,7 @@ eg_axc                 out  1      clk      antenna-carrier of the sample
 eg_first               out  1      clk      first sample of a symbol (AxC 0, first prefix sample)
 sym_strobe             in   1      clk      symbol strobe from the timing unit, one cycle
 sym_number             in   8      clk      number of the symbol that starts filling
+sym_long_prefix        in   1      clk      the symbol that starts filling has the long prefix
 s_axil_aresetn         in   1      clk_cfg  AXI4-Lite reset, active low, synchronous
 s_axil_awvalid         in   1      clk_cfg  write address valid
 s_axil_awready         out  1      clk_cfg
@@ -116,6 +117,11 @@ symbol are dropped and counted in ``LATE``. A strobe number that is not the
 previous one plus one is counted in ``SKIPS``. The first strobe after ``rst_n``
 closes nothing.
 
+``sym_long_prefix`` is sampled only in the cycle that samples ``sym_strobe``
+high. When it is high, symbol F has the long prefix, and the control word built
+at its close carries ``PREFIX_LONG`` in place of ``PREFIX``. A symbol keeps the
+flag of the strobe that opened its grid, even when the next strobe is lost.
+
 Where requests meet on one address or resource, the outcome is fixed:
 
 * A staged and a direct write of one PRB: the move is done before any direct
@@ -140,14 +146,28 @@ replayed from the prefix buffer. ``eg_first`` is high on the first
 sample. The values follow the arithmetic in the specification.
 
 A symbol's first sample is offered no earlier than ``RELEASE`` cycles after the
-strobe that closed its grid. A symbol that is not ready by then is dropped
-whole. A symbol that has not started, or is still being sent, when the next
-symbol's release time comes is cut: the rest of it is never offered, although a
-sample already offered stays on the port until it is taken. Either way the
-symbol is counted once in ``UNDERRUNS``, and the next symbol keeps its own
-release time. A framer stall therefore costs the symbols whose release falls
-in it, and the output is on schedule again from the first symbol that was
-ready at its release.
+strobe that opened its grid, the strobe whose ``sym_number`` is that symbol.
+With S(s) the strobe that opens symbol s, the period S(s+1) - S(s) is the
+length of symbol s, and the symbol is sent from S(s) + ``RELEASE`` to
+S(s+1) + ``RELEASE``. Symbols with the long prefix and symbols with the normal
+one thus leave back to back, with no cut and no gap, when the framer takes
+samples at the carrier's rate. ``RELEASE`` must be less than the length of a
+symbol plus that of the next one. A symbol whose release would fall later is
+released at the strobe that closes the next symbol.
+
+A symbol that is not ready by its release time is dropped whole. A symbol that
+has not started, or is still being sent, when the next symbol's release time
+comes is cut: the rest of it is never offered, although a sample already
+offered stays on the port until it is taken. Either way the symbol is counted
+once in ``UNDERRUNS``, and the next symbol keeps its own release time. A framer
+stall therefore costs the symbols whose release falls in it, and the output is
+on schedule again from the first symbol that was ready at its release.
+
+A lost strobe leaves a grid open for two strobe periods. The symbol in it has
+the prefix that its own opening strobe gave, and its release has normally
+passed by the time the grid closes. It is then dropped and counted in
+``UNDERRUNS``, and the next symbol keeps its own release time. A strobe whose
+number is not the previous one plus one changes nothing in this timing.
 
 Registers
 ---------
@@ -161,19 +181,22 @@ are cleared by ``rst_n`` only.
 ======  ===============  ====  ============  =====================================================
 addr    name             type  reset         fields
 ======  ===============  ====  ============  =====================================================
-0x000   ID               RO    0x444C4301    block identifier and version
+0x000   ID               RO    0x444C4302    block identifier and version
 0x004   COMMIT           RW    0             bit 0: write 1 to request a commit; reads 1 while
                                              it is pending
 0x010   SIZE             RW    11            bits 3:0: log2 N, 7 to 11
 0x014   PREFIX           RW    144           bits 8:0: Ncp, 0 to 256, less than N
 0x018   SCALING          RW    0x7FF         bits 10:0: stage s scales by one half if bit s-1
-0x01C   RELEASE          RW    28000         bits 16:0: release delay in cycles
+0x01C   RELEASE          RW    67456         bits 17:0: release delay in cycles, from the
+                                             strobe that opens a symbol
 0x020   BAND0            RW    0x0005846A    bits 7:0 nprb (0 to 128), bits 18:8 k0, bit 24
                                              dc_gap, for AxC 0
 0x024   BAND1            RW    0x0005846A    the same for AxC 1
 0x028   PHASE_STEP0      RW    0             bits 15:0: phase step of AxC 0 per symbol number,
                                              2 pi / 65536
 0x02C   PHASE_STEP1      RW    0             bits 15:0: the same for AxC 1
+0x030   PREFIX_LONG      RW    176           bits 8:0: Ncp of a long-prefix symbol, 0 to
+                                             256, less than N
 0x040   LATE             RO    0             PRBs dropped as late
 0x044   AHEAD            RO    0             PRBs dropped as too far ahead or before a strobe
 0x048   MALFORMED        RO    0             sections dropped as malformed
@@ -194,6 +217,8 @@ Commit
 Writing 1 to ``COMMIT`` bit 0 makes a commit pending. At the next strobe that
 closes a grid, the active bank is loaded from the register bank, and the
 control word of the symbol closed by that strobe is built from the new values.
+Its release time is also taken from the new ``RELEASE``, counted from its own
+opening strobe.
 The pending bit then clears. A register write takes effect at the ``clk_cfg``
 edge that updates the register bank. One that takes effect at the edge that
 samples the strobe, or later, is not in that load. A commit written during

@@ -24,6 +24,7 @@ module dlc #(
     // SYMBOL STROBE
     input  wire         sym_strobe,
     input  wire [7:0]   sym_number,
+    input  wire         sym_long_prefix,
 
     // AXI4-LITE
     input  wire         s_axil_aresetn,
@@ -72,7 +73,7 @@ module dlc #(
     );
 
     // REGISTER BANK
-    wire [112:0] bank;
+    wire [122:0] bank;
     wire         commit_request;
     wire         commit_ack;
     wire [31:0]  count_late;
@@ -132,6 +133,7 @@ module dlc #(
         .gate_test       (gate_test),
         .sym_strobe      (sym_strobe),
         .sym_number      (sym_number),
+        .sym_long_prefix (sym_long_prefix),
         .bank            (bank),
         .commit_request  (commit_request),
         .commit_ack      (commit_ack),

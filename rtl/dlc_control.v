@@ -5,7 +5,8 @@ module dlc_control (
     input  wire          gate_test,
     input  wire          sym_strobe,
     input  wire [7:0]    sym_number,
-    input  wire [112:0]  bank,
+    input  wire          sym_long_prefix,
+    input  wire [122:0]  bank,
     input  wire          commit_request,
     output reg           commit_ack,
     output reg           strobe,
@@ -18,9 +19,9 @@ module dlc_control (
     output reg  [31:0]   count_skips
 );
 
-    // The timer is loaded one edge after the port register, and the pulse is
-    // registered once more, so three cycles are taken off the programmed delay.
-    localparam [16:0] RELEASE_LATENCY = 17'd3;
+    // The count of cycles since a strobe starts at 5, which takes the port register,
+    // the load stage and the pulse register off the programmed delay.
+    localparam [17:0] ELAPSED_START = 18'd5;
 
     // STROBE PORT
     always @(posedge clk) begin
@@ -30,13 +31,17 @@ module dlc_control (
             strobe <= sym_strobe;
     end
 
-    always @(posedge clk)
+    reg strobe_long_prefix;
+
+    always @(posedge clk) begin
         strobe_number <= sym_number;
+        strobe_long_prefix <= sym_long_prefix;
+    end
 
     // BANK SNAPSHOT
     // The bank and request are sampled at the strobe's port edge, so a write that
     // completes on that edge is left for the next commit.
-    reg [112:0] bank_sampled;
+    reg [122:0] bank_sampled;
     reg         request_sampled;
 
     always @(posedge clk) begin
@@ -48,6 +53,7 @@ module dlc_control (
     reg seen_strobe;
     reg closed_before;
     reg loaded;
+    reg filling_long_prefix;
 
     wire close = strobe & seen_strobe;
     wire commit_pending = (request_sampled ^ commit_ack) & ~(request_sampled ^ commit_request);
@@ -60,6 +66,7 @@ module dlc_control (
             loaded <= 1'b0;
             filling_valid <= 1'b0;
             filling_symbol <= 8'd0;
+            filling_long_prefix <= 1'b0;
         end else begin
             loaded <= 1'b1;
             if (close)
@@ -68,6 +75,7 @@ module dlc_control (
                 seen_strobe <= 1'b1;
                 filling_valid <= 1'b1;
                 filling_symbol <= strobe_number;
+                filling_long_prefix <= strobe_long_prefix;
             end
         end
     end
@@ -82,7 +90,7 @@ module dlc_control (
 
     // ACTIVE BANK
     wire         bank_clk;
-    reg  [112:0] active;
+    reg  [122:0] active;
 
     dlc_clock_gate u_bank_gate (
         .clk         (clk),
@@ -94,21 +102,23 @@ module dlc_control (
     always @(posedge bank_clk)
         active <= bank_sampled;
 
-    wire [112:0] in_force = load ? bank_sampled : active;
+    wire [122:0] in_force = load ? bank_sampled : active;
 
     wire [3:0]  log2_size      = in_force[3:0];
     wire [8:0]  prefix         = in_force[12:4];
     wire [10:0] scaling        = in_force[23:13];
-    wire [16:0] release_cycles = in_force[40:24];
-    wire [19:0] band0          = in_force[60:41];
-    wire [19:0] band1          = in_force[80:61];
-    wire [15:0] phase_step0    = in_force[96:81];
-    wire [15:0] phase_step1    = in_force[112:97];
+    wire [17:0] release_cycles = in_force[41:24];
+    wire [19:0] band0          = in_force[61:42];
+    wire [19:0] band1          = in_force[81:62];
+    wire [15:0] phase_step0    = in_force[97:82];
+    wire [15:0] phase_step1    = in_force[113:98];
+    wire [8:0]  prefix_long    = in_force[122:114];
 
     // CONTROL WORD
     // The phase of the closed symbol s is theta(p) + step * (s - p) for the symbol p
     // closed before it, so a lost strobe still turns every later symbol by the right amount.
-    wire [63:0] word_fields = {band1, band0, scaling, prefix, log2_size};
+    wire [8:0]  symbol_prefix = filling_long_prefix ? prefix_long : prefix;
+    wire [63:0] word_fields = {band1, band0, scaling, symbol_prefix, log2_size};
 
     reg  [7:0]  closed_number;
 
@@ -250,20 +260,48 @@ module dlc_control (
     end
 
     // RELEASE TIMER
-    // Delays below the timer's own latency act as that latency.
+    // The timer runs from the close for RELEASE less the closed symbol's own strobe
+    // period, or not at all once that is past, and so ends RELEASE cycles after the
+    // strobe that opened the grid. The subtraction has a cycle of its own after the
+    // close to keep it away from the commit multiplexer.
+    reg        timer_load;
     reg        timer_running;
-    reg [16:0] timer_count;
+    reg [17:0] timer_count;
+    reg [17:0] elapsed;             // cycles since the last strobe, saturating
+    reg [17:0] elapsed_closed;      // strobe period of the closed symbol
+    reg [17:0] release_closed;
 
-    wire [16:0] timer_start = (release_cycles > RELEASE_LATENCY) ? release_cycles - RELEASE_LATENCY : 17'd0;
-    wire        timer_expire = timer_running & (timer_count == 17'd0);
+    wire [18:0] timer_remainder = {1'b0, release_closed} - {1'b0, elapsed_closed};
+    wire [17:0] timer_start = timer_remainder[18] ? 18'd0 : timer_remainder[17:0];
+    wire        timer_expire = timer_running & (timer_count == 18'd0);
 
     always @(posedge clk) begin
+        if (strobe)
+            elapsed <= ELAPSED_START;
+        else if (elapsed != 18'h3FFFF)
+            elapsed <= elapsed + 18'd1;
+    end
+
+    always @(posedge clk) begin
+        if (close) begin
+            elapsed_closed <= elapsed;
+            release_closed <= release_cycles;
+        end
+    end
+
+    // A close releases the symbol still waiting for its release, whether its timer
+    // runs or is about to be loaded.
+    always @(posedge clk) begin
         if (!reset_n) begin
+            timer_load <= 1'b0;
             timer_running <= 1'b0;
             release_pulse <= 1'b0;
         end else begin
-            release_pulse <= close ? timer_running : timer_expire;
+            timer_load <= close;
+            release_pulse <= close ? (timer_running | timer_load) : timer_expire;
             if (close)
+                timer_running <= 1'b0;
+            else if (timer_load)
                 timer_running <= 1'b1;
             else if (timer_expire)
                 timer_running <= 1'b0;
@@ -271,10 +309,10 @@ module dlc_control (
     end
 
     always @(posedge clk) begin
-        if (close)
+        if (timer_load)
             timer_count <= timer_start;
         else if (timer_running)
-            timer_count <= timer_count - 17'd1;
+            timer_count <= timer_count - 18'd1;
     end
 
 endmodule

@@ -19,7 +19,7 @@ module dlc_regs (
     input  wire          s_axil_rready,
     output reg  [31:0]   s_axil_rdata,
     output wire [1:0]    s_axil_rresp,
-    output wire [112:0]  bank,
+    output wire [122:0]  bank,
     output reg           commit_request,
     input  wire          commit_ack,
     input  wire [31:0]   count_late,
@@ -43,6 +43,7 @@ module dlc_regs (
     localparam [9:0] ADDRESS_BAND1       = 10'h009;
     localparam [9:0] ADDRESS_PHASE_STEP0 = 10'h00A;
     localparam [9:0] ADDRESS_PHASE_STEP1 = 10'h00B;
+    localparam [9:0] ADDRESS_PREFIX_LONG = 10'h00C;
     localparam [9:0] ADDRESS_LATE        = 10'h010;
     localparam [9:0] ADDRESS_AHEAD       = 10'h011;
     localparam [9:0] ADDRESS_MALFORMED   = 10'h012;
@@ -53,35 +54,38 @@ module dlc_regs (
     localparam [9:0] ADDRESS_SYMBOLS     = 10'h017;
 
     // RESET VALUES
-    localparam [31:0] IDENTIFIER       = 32'h444C4301;
-    localparam [3:0]  RESET_SIZE       = 4'd11;
-    localparam [8:0]  RESET_PREFIX     = 9'd144;
-    localparam [10:0] RESET_SCALING    = 11'h7FF;
-    localparam [16:0] RESET_RELEASE    = 17'd28000;   // fits 2048 points, Ncp 144 and one sample in nine cycles
-    localparam [19:0] RESET_BAND       = {1'b0, 11'd1412, 8'd106};
-    localparam [15:0] RESET_PHASE_STEP = 16'd0;
+    localparam [31:0] IDENTIFIER        = 32'h444C4302;
+    localparam [3:0]  RESET_SIZE        = 4'd11;
+    localparam [8:0]  RESET_PREFIX      = 9'd144;
+    localparam [10:0] RESET_SCALING     = 11'h7FF;
+    localparam [17:0] RESET_RELEASE     = 18'd67456;   // fits 2048 points, Ncp 144 and one sample in nine cycles
+    localparam [19:0] RESET_BAND        = {1'b0, 11'd1412, 8'd106};
+    localparam [15:0] RESET_PHASE_STEP  = 16'd0;
+    localparam [8:0]  RESET_PREFIX_LONG = 9'd176;
 
     // CONFIGURATION REGISTERS
     reg  [3:0]  size;
     reg  [8:0]  prefix;
     reg  [10:0] scaling;
-    reg  [16:0] release_cycles;
+    reg  [17:0] release_cycles;
     reg  [19:0] band0;
     reg  [19:0] band1;
     reg  [15:0] phase_step0;
     reg  [15:0] phase_step1;
+    reg  [8:0]  prefix_long;
 
-    assign bank = {phase_step1, phase_step0, band1, band0, release_cycles, scaling, prefix, size};
+    assign bank = {prefix_long, phase_step1, phase_step0, band1, band0, release_cycles, scaling, prefix, size};
 
     // BUS VIEWS
     wire [31:0] size_word        = {28'd0, size};
     wire [31:0] prefix_word      = {23'd0, prefix};
     wire [31:0] scaling_word     = {21'd0, scaling};
-    wire [31:0] release_word     = {15'd0, release_cycles};
+    wire [31:0] release_word     = {14'd0, release_cycles};
     wire [31:0] band0_word       = {7'd0, band0[19], 5'd0, band0[18:0]};
     wire [31:0] band1_word       = {7'd0, band1[19], 5'd0, band1[18:0]};
     wire [31:0] phase_step0_word = {16'd0, phase_step0};
     wire [31:0] phase_step1_word = {16'd0, phase_step1};
+    wire [31:0] prefix_long_word = {23'd0, prefix_long};
     wire        commit_pending   = commit_request ^ commit_ack;
 
     assign s_axil_bresp = 2'b00;
@@ -152,6 +156,7 @@ module dlc_regs (
             ADDRESS_BAND1:       write_old = band1_word;
             ADDRESS_PHASE_STEP0: write_old = phase_step0_word;
             ADDRESS_PHASE_STEP1: write_old = phase_step1_word;
+            ADDRESS_PREFIX_LONG: write_old = prefix_long_word;
             default:             write_old = 32'd0;
         endcase
     end
@@ -167,16 +172,18 @@ module dlc_regs (
             band1 <= RESET_BAND;
             phase_step0 <= RESET_PHASE_STEP;
             phase_step1 <= RESET_PHASE_STEP;
+            prefix_long <= RESET_PREFIX_LONG;
         end else if (write_go) begin
             case (write_address)
                 ADDRESS_SIZE:        size <= write_merged[3:0];
                 ADDRESS_PREFIX:      prefix <= write_merged[8:0];
                 ADDRESS_SCALING:     scaling <= write_merged[10:0];
-                ADDRESS_RELEASE:     release_cycles <= write_merged[16:0];
+                ADDRESS_RELEASE:     release_cycles <= write_merged[17:0];
                 ADDRESS_BAND0:       band0 <= {write_merged[24], write_merged[18:0]};
                 ADDRESS_BAND1:       band1 <= {write_merged[24], write_merged[18:0]};
                 ADDRESS_PHASE_STEP0: phase_step0 <= write_merged[15:0];
                 ADDRESS_PHASE_STEP1: phase_step1 <= write_merged[15:0];
+                ADDRESS_PREFIX_LONG: prefix_long <= write_merged[8:0];
                 default:             ;
             endcase
         end
@@ -236,6 +243,7 @@ module dlc_regs (
             ADDRESS_BAND1:       read_value = band1_word;
             ADDRESS_PHASE_STEP0: read_value = phase_step0_word;
             ADDRESS_PHASE_STEP1: read_value = phase_step1_word;
+            ADDRESS_PREFIX_LONG: read_value = prefix_long_word;
             ADDRESS_LATE:        read_value = count_late;
             ADDRESS_AHEAD:       read_value = count_ahead;
             ADDRESS_MALFORMED:   read_value = count_malformed;

@@ -11,6 +11,7 @@ CONTROL_SEEDS := 1 2 3 4 5 6 7 8
 .PHONY: unit-control
 
 $(CONTROL_BUILD)/verilator/tb_control: $(CONTROL_SOURCES)
+	@mkdir -p $(dir $@)
 	verilator --binary --timing -j 2 --top-module tb_control -Mdir $(CONTROL_BUILD)/verilator -o tb_control \
 		-Wno-fatal -Wno-lint -Wno-style $(CONTROL_SOURCES)
 

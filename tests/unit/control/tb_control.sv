@@ -13,7 +13,8 @@ module tb_control;
     reg          reset_n = 1'b0;
     reg          sym_strobe = 1'b0;
     reg  [7:0]   sym_number = 8'd0;
-    reg  [112:0] bank = 113'd0;
+    reg          sym_long_prefix = 1'b0;
+    reg  [122:0] bank = 123'd0;
     reg          commit_request = 1'b0;
 
     wire         commit_ack;
@@ -35,6 +36,7 @@ module tb_control;
         .gate_test       (1'b0),
         .sym_strobe      (sym_strobe),
         .sym_number      (sym_number),
+        .sym_long_prefix (sym_long_prefix),
         .bank            (bank),
         .commit_request  (commit_request),
         .commit_ack      (commit_ack),
@@ -55,14 +57,17 @@ module tb_control;
 
     reg          model_strobe = 1'b0;
     reg  [7:0]   model_number = 8'd0;
-    reg  [112:0] model_bank_sampled = 113'd0;
+    reg          model_long = 1'b0;
+    reg  [122:0] model_bank_sampled = 123'd0;
     reg          model_request_sampled = 1'b0;
     reg          model_ack = 1'b0;
-    reg  [112:0] model_active = 113'd0;
+    reg  [122:0] model_active = 123'd0;
     reg          model_loaded = 1'b0;
     reg          model_seen = 1'b0;
     reg          model_closed_before = 1'b0;
     reg  [7:0]   model_filling = 8'd0;
+    reg          model_filling_long = 1'b0;
+    integer      model_open_edge = 0;
     reg  [7:0]   model_closed_number = 8'd0;
     reg  [7:0]   model_previous = 8'd0;
     reg  [15:0]  model_phase0 = 16'd0;
@@ -72,6 +77,8 @@ module tb_control;
     reg          expected_release = 1'b0;
     reg          timer_running = 1'b0;
     integer      release_edge = 0;
+    integer      elapsed;
+    integer      remainder;
 
     reg  [95:0]  expected_word [0:QUEUE_DEPTH-1];
     integer      expected_edge [0:QUEUE_DEPTH-1];
@@ -85,7 +92,22 @@ module tb_control;
     integer      lost_numbers = 0;
     integer      commits_applied = 0;
     integer      pulses_seen = 0;
+    integer      releases_past = 0;
+    integer      releases_forced = 0;
+    integer      long_closes = 0;
     integer      latency = -1;
+
+    // RELEASE RECORD
+    // Edges that sampled a strobe and edges that saw a release pulse, since the
+    // last clear, for the directed release checks.
+    localparam RECORD_DEPTH = 16;
+
+    integer      strobe_edges [0:RECORD_DEPTH-1];
+    integer      pulse_edges [0:RECORD_DEPTH-1];
+    reg  [8:0]   prefixes [0:RECORD_DEPTH-1];
+    integer      strobes_recorded = 0;
+    integer      pulses_recorded = 0;
+    integer      closes_recorded = 0;
 
     task automatic fail(input [8*64-1:0] message);
         begin
@@ -105,7 +127,8 @@ module tb_control;
 
     // CYCLE MODEL AND CHECKS
     reg  [95:0]  word;
-    reg  [16:0]  release_cycles;
+    reg  [8:0]   word_prefix;
+    reg  [17:0]  release_cycles;
 
     always @(posedge clk) begin
         edge_count = edge_count + 1;
@@ -127,6 +150,9 @@ module tb_control;
                     latency = edge_count - 1 - expected_edge[queue_head];
                 else if (edge_count - 1 - expected_edge[queue_head] != latency)
                     fail("symbol_close latency changed");
+                if (closes_recorded < RECORD_DEPTH)
+                    prefixes[closes_recorded] = symbol_control[12:4];
+                closes_recorded = closes_recorded + 1;
                 queue_head = (queue_head + 1) % QUEUE_DEPTH;
                 queue_count = queue_count - 1;
                 closes_checked = closes_checked + 1;
@@ -138,8 +164,12 @@ module tb_control;
             fail("symbol_close missing");
         if (release_pulse !== expected_release)
             fail("release pulse");
-        if (release_pulse === 1'b1)
+        if (release_pulse === 1'b1) begin
             pulses_seen = pulses_seen + 1;
+            if (pulses_recorded < RECORD_DEPTH)
+                pulse_edges[pulses_recorded] = edge_count;
+            pulses_recorded = pulses_recorded + 1;
+        end
         if (count_skips !== expected_skips)
             fail("SKIPS count");
         if (commit_ack !== model_ack)
@@ -153,6 +183,7 @@ module tb_control;
             model_ack = 1'b0;
             model_seen = 1'b0;
             model_closed_before = 1'b0;
+            model_filling_long = 1'b0;
             model_skip = 1'b0;
             expected_skips = 32'd0;
             expected_release = 1'b0;
@@ -174,8 +205,8 @@ module tb_control;
                     commits_applied = commits_applied + 1;
                 end
                 if (model_closed_before) begin
-                    model_phase0 = advance(model_phase0, model_active[96:81], model_filling, model_closed_number);
-                    model_phase1 = advance(model_phase1, model_active[112:97], model_filling, model_closed_number);
+                    model_phase0 = advance(model_phase0, model_active[97:82], model_filling, model_closed_number);
+                    model_phase1 = advance(model_phase1, model_active[113:98], model_filling, model_closed_number);
                     if (model_filling != model_closed_number + 8'd1)
                         lost_numbers = lost_numbers + 1;
                 end else begin
@@ -184,17 +215,32 @@ module tb_control;
                 end
                 model_closed_before = 1'b1;
                 model_closed_number = model_filling;
-                word = {model_active[80:41], model_phase1, model_phase0, model_active[23:0]};
+                word_prefix = model_filling_long ? model_active[122:114] : model_active[12:4];
+                word = {model_active[81:42], model_phase1, model_phase0, model_active[23:13], word_prefix, model_active[3:0]};
+                if (model_filling_long)
+                    long_closes = long_closes + 1;
                 expected_word[(queue_head + queue_count) % QUEUE_DEPTH] = word;
                 expected_edge[(queue_head + queue_count) % QUEUE_DEPTH] = edge_count;
                 queue_count = queue_count + 1;
                 closes_pushed = closes_pushed + 1;
                 model_skip = model_number != model_previous + 8'd1;
 
-                release_cycles = model_active[40:24];
+                // The release is due RELEASE cycles after the opening strobe. The count
+                // of elapsed cycles saturates, and a release already past comes at once.
+                release_cycles = model_active[41:24];
+                elapsed = edge_count - model_open_edge + 4;
+                if (elapsed > 262143)
+                    elapsed = 262143;
+                remainder = release_cycles - elapsed;
+                if (remainder < 0) begin
+                    remainder = 0;
+                    releases_past = releases_past + 1;
+                end
+                if (timer_running)
+                    releases_forced = releases_forced + 1;
                 expected_release = timer_running;
                 timer_running = 1'b1;
-                release_edge = edge_count + ((release_cycles > 17'd3) ? release_cycles : 17'd3) - 2;
+                release_edge = edge_count + remainder + 2;
             end else if (timer_running && edge_count == release_edge) begin
                 expected_release = 1'b1;
                 timer_running = 1'b0;
@@ -202,6 +248,8 @@ module tb_control;
             if (model_strobe) begin
                 model_seen = 1'b1;
                 model_filling = model_number;
+                model_filling_long = model_long;
+                model_open_edge = edge_count;
                 model_previous = model_number;
             end
         end
@@ -209,6 +257,12 @@ module tb_control;
         // Port registers
         model_strobe = reset_n & sym_strobe;
         model_number = sym_number;
+        model_long = sym_long_prefix;
+        if (model_strobe) begin
+            if (strobes_recorded < RECORD_DEPTH)
+                strobe_edges[strobes_recorded] = edge_count;
+            strobes_recorded = strobes_recorded + 1;
+        end
         model_bank_sampled = bank;
         model_request_sampled = commit_request;
     end
@@ -228,26 +282,30 @@ module tb_control;
         end
     endtask
 
-    task automatic send_strobe(input [7:0] number, input integer gap);
+    // The flag and number are random between strobes, since only a strobe samples them.
+    task automatic send_strobe(input [7:0] number, input long, input integer gap);
         begin
             sym_strobe = 1'b1;
             sym_number = number;
+            sym_long_prefix = long;
             @(negedge clk);
             sym_strobe = 1'b0;
             sym_number = $urandom;
+            sym_long_prefix = $urandom;
             wait_cycles(gap);
         end
     endtask
 
     // A commit written while one is pending leaves the request as it is.
-    task automatic load_bank(input [15:0] step0, input [15:0] step1, input [16:0] release_value, input commit);
+    task automatic load_bank(input [15:0] step0, input [15:0] step1, input [17:0] release_value, input commit);
         begin
             bank[23:0] = $urandom;
-            bank[40:24] = release_value;
-            bank[72:41] = $urandom;
-            bank[80:73] = $urandom;
-            bank[96:81] = step0;
-            bank[112:97] = step1;
+            bank[41:24] = release_value;
+            bank[73:42] = $urandom;
+            bank[81:74] = $urandom;
+            bank[97:82] = step0;
+            bank[113:98] = step1;
+            bank[122:114] = $urandom;
             if (commit)
                 commit_request = ~commit_ack;
             wait_cycles(4);
@@ -281,10 +339,64 @@ module tb_control;
         end
     endtask
 
+    task automatic set_timing(input [8:0] prefix, input [8:0] prefix_long, input [17:0] release_value, input commit);
+        begin
+            bank[12:4] = prefix;
+            bank[41:24] = release_value;
+            bank[122:114] = prefix_long;
+            if (commit)
+                commit_request = ~commit_ack;
+            wait_cycles(4);
+        end
+    endtask
+
+    task automatic clear_record;
+        begin
+            strobes_recorded = 0;
+            pulses_recorded = 0;
+            closes_recorded = 0;
+        end
+    endtask
+
+    // Pulse k of the record is compared with recorded strobe k for an on-time release
+    // and with strobe k + 1, its close, for one already past.
+    task automatic expect_release(input integer pulse, input integer strobe, input integer delay, input [8*48-1:0] message);
+        begin
+            if (pulse >= pulses_recorded || strobe >= strobes_recorded) begin
+                fail(message);
+                $display("  pulse %0d or strobe %0d missing, %0d pulses and %0d strobes recorded",
+                         pulse, strobe, pulses_recorded, strobes_recorded);
+            end else if (pulse_edges[pulse] != strobe_edges[strobe] + delay) begin
+                fail(message);
+                $display("  pulse %0d at edge %0d, expected at %0d, strobe %0d plus %0d",
+                         pulse, pulse_edges[pulse], strobe_edges[strobe] + delay, strobe, delay);
+            end
+        end
+    endtask
+
+    task automatic expect_pulses(input integer count, input [8*48-1:0] message);
+        begin
+            if (pulses_recorded != count) begin
+                fail(message);
+                $display("  %0d release pulses, expected %0d", pulses_recorded, count);
+            end
+        end
+    endtask
+
+    task automatic expect_prefix(input integer close, input [8:0] value, input [8*48-1:0] message);
+        begin
+            if (close >= closes_recorded || prefixes[close] !== value) begin
+                fail(message);
+                $display("  prefix of close %0d is %0d, expected %0d", close, prefixes[close], value);
+            end
+        end
+    endtask
+
     // TEST SEQUENCE
     integer index;
     integer choice;
     reg [7:0] number;
+    reg       long;
 
     initial begin
         void'($value$plusargs("seed=%d", seed));
@@ -293,35 +405,95 @@ module tb_control;
 
         // Directed cases
         wait_cycles(4);
-        load_bank(16'h4000, 16'h0123, 17'd40, 1'b0);
+        load_bank(16'h4000, 16'h0123, 18'd40, 1'b0);
         core_reset(1);
-        send_strobe(8'd9, 6);
-        send_strobe(8'd10, 6);
+        send_strobe(8'd9, 1'b0, 6);
+        send_strobe(8'd10, 1'b0, 6);
         expect_phases(16'h0000, 16'h0000, "first symbol after reset");
-        send_strobe(8'd12, 6);
+        send_strobe(8'd12, 1'b0, 6);
         expect_phases(16'h4000, 16'h0123, "one step");
-        send_strobe(8'd13, 6);
+        send_strobe(8'd13, 1'b0, 6);
         expect_phases(16'hC000, 16'h0369, "lost strobe, two steps");
 
-        send_strobe(8'd254, 6);
+        send_strobe(8'd254, 1'b0, 6);
         expect_phases(16'h0000, 16'h048C, "step to symbol 13");
-        send_strobe(8'd1, 6);
+        send_strobe(8'd1, 1'b0, 6);
         expect_phases(16'h4000, 16'h167F, "241 steps to symbol 254");
-        send_strobe(8'd2, 6);
+        send_strobe(8'd2, 1'b0, 6);
         expect_phases(16'h0000, 16'h19E8, "wrap from 254 to 1");
 
-        load_bank(16'h1000, 16'hF000, 17'd40, 1'b1);
-        send_strobe(8'd4, 6);
+        load_bank(16'h1000, 16'hF000, 18'd40, 1'b1);
+        send_strobe(8'd4, 1'b0, 6);
         expect_phases(16'h1000, 16'h09E8, "new step at its commit");
-        send_strobe(8'd5, 6);
+        send_strobe(8'd5, 1'b0, 6);
         expect_phases(16'h3000, 16'hE9E8, "new step over two numbers");
 
         core_reset(3);
-        send_strobe(8'd40, 6);
-        send_strobe(8'd45, 6);
+        send_strobe(8'd40, 1'b0, 6);
+        send_strobe(8'd45, 1'b0, 6);
         expect_phases(16'h0000, 16'h0000, "first symbol after second reset");
-        send_strobe(8'd46, 6);
+        send_strobe(8'd46, 1'b0, 6);
         expect_phases(16'h5000, 16'hB000, "five steps after reset");
+
+        // Releases from the opening strobe, one long symbol among normal ones
+        set_timing(9'd144, 9'd176, 18'd150, 1'b0);
+        core_reset(2);
+        clear_record;
+        send_strobe(8'd20, 1'b0, 99);
+        send_strobe(8'd21, 1'b1, 105);
+        send_strobe(8'd22, 1'b0, 99);
+        send_strobe(8'd23, 1'b0, 99);
+        send_strobe(8'd24, 1'b0, 99);
+        wait_cycles(100);
+        expect_release(0, 0, 150, "release of a normal symbol");
+        expect_release(1, 1, 150, "release of a long symbol");
+        expect_release(2, 2, 150, "release after a long symbol");
+        expect_release(3, 3, 150, "release of the next normal symbol");
+        expect_pulses(4, "pulses of four closes");
+        expect_prefix(0, 9'd144, "prefix of a normal symbol");
+        expect_prefix(1, 9'd176, "prefix of a long symbol");
+        expect_prefix(2, 9'd144, "prefix after a long symbol");
+
+        // A lost strobe and a skipped number
+        core_reset(2);
+        clear_record;
+        send_strobe(8'd30, 1'b1, 99);
+        send_strobe(8'd31, 1'b0, 199);
+        send_strobe(8'd33, 1'b0, 99);
+        send_strobe(8'd40, 1'b1, 99);
+        send_strobe(8'd41, 1'b0, 99);
+        wait_cycles(100);
+        expect_release(0, 0, 150, "release before a lost strobe");
+        expect_release(1, 2, 4, "release past at the close after a lost strobe");
+        expect_release(2, 2, 150, "release after a lost strobe");
+        expect_release(3, 3, 150, "release after a skipped number");
+        expect_pulses(4, "pulses around a lost strobe");
+        expect_prefix(0, 9'd176, "long prefix of the first symbol after reset");
+        expect_prefix(1, 9'd144, "prefix of a symbol open across a lost strobe");
+        expect_prefix(3, 9'd176, "long prefix after a skipped number");
+
+        // RELEASE of 18 bits and PREFIX_LONG through a commit; the strobe period of
+        // 270,000 cycles saturates the count of elapsed cycles.
+        core_reset(2);
+        clear_record;
+        send_strobe(8'd50, 1'b1, 999);
+        set_timing(9'd144, 9'd200, 18'd200000, 1'b1);
+        wait_cycles(98995);
+        send_strobe(8'd51, 1'b1, 109999);
+        send_strobe(8'd52, 1'b0, 110999);
+        send_strobe(8'd53, 1'b1, 269999);
+        send_strobe(8'd54, 1'b0, 99);
+        send_strobe(8'd55, 1'b0, 200099);
+        expect_release(0, 0, 200000, "RELEASE of its commit, from the opening strobe");
+        expect_release(1, 1, 200000, "18-bit RELEASE");
+        expect_release(2, 2, 200000, "18-bit RELEASE after a longer period");
+        expect_release(3, 4, 4, "release past after a saturated count");
+        expect_release(4, 4, 200000, "release after a saturated count");
+        expect_pulses(5, "pulses with an 18-bit RELEASE");
+        expect_prefix(0, 9'd200, "PREFIX_LONG of its commit");
+        expect_prefix(1, 9'd200, "committed PREFIX_LONG");
+        expect_prefix(2, 9'd144, "PREFIX after a commit");
+        expect_prefix(3, 9'd200, "PREFIX_LONG over a long period");
         if (errors == 0)
             $display("tb_control: directed cases pass");
 
@@ -342,17 +514,18 @@ module tb_control;
 
             choice = $urandom_range(0, 99);
             if (choice < 8)
-                load_bank($urandom, $urandom, $urandom_range(0, 60), 1'b1);
+                load_bank($urandom, $urandom, $urandom_range(0, 120), 1'b1);
             else if (choice < 10)
-                load_bank($urandom, $urandom, $urandom_range(0, 60), 1'b0);
+                load_bank($urandom, $urandom, $urandom_range(0, 120), 1'b0);
 
+            long = ($urandom_range(0, 3) == 0);
             choice = $urandom_range(0, 99);
             if (choice < 20)
-                send_strobe(number, 0);
+                send_strobe(number, long, 0);
             else if (choice < 40)
-                send_strobe(number, $urandom_range(1, 4));
+                send_strobe(number, long, $urandom_range(1, 4));
             else
-                send_strobe(number, $urandom_range(5, 80));
+                send_strobe(number, long, $urandom_range(5, 80));
 
             choice = $urandom_range(0, 99);
             if (choice < 2)
@@ -364,8 +537,9 @@ module tb_control;
         end
         drain;
 
-        $display("tb_control: seed %0d: %0d closes checked, %0d dropped by reset, %0d with lost numbers, %0d commits, %0d release pulses, close %0d cycles after the closing edge",
-                 seed, closes_checked, closes_dropped, lost_numbers, commits_applied, pulses_seen, latency);
+        $display("tb_control: seed %0d: %0d closes checked (%0d long), %0d dropped by reset, %0d with lost numbers, %0d commits, %0d release pulses (%0d past at the close, %0d forced by the next close), close %0d cycles after the closing edge",
+                 seed, closes_checked, long_closes, closes_dropped, lost_numbers, commits_applied, pulses_seen,
+                 releases_past, releases_forced, latency);
         if (closes_checked + closes_dropped != closes_pushed)
             fail("close count");
         if (errors == 0)

@@ -14,7 +14,9 @@ EGRESS_SOURCES := \
 # symbols, the same patterns without them, scheduled releases with and without
 # one long port stall (with a one-word prefix, the next symbol's replay read
 # is pending when a symbol is dropped, and at 2048 points a sample every nine
-# cycles fills the period), and resets in mid-traffic
+# cycles fills the period), releases spaced by each symbol's own length at
+# one sample in nine cycles (long-prefix symbols among normal ones, and
+# random sizes and prefixes), and resets in mid-traffic
 EGRESS_RUNS := \
 	$(foreach delay,0 1 2 3,$(foreach ready,0 1 2 3,+delay=$(delay)+ready=$(ready)+seed=1$(delay)$(ready))) \
 	$(foreach ready,0 1 2 3,+delay=3+ready=$(ready)+late=0+seed=4$(ready)) \
@@ -25,12 +27,16 @@ EGRESS_RUNS := \
 	$(foreach seed,60 61 62,+ready=2+period=12000+stall=40000+prefix=1+seed=$(seed)) \
 	+ready=0+period=6000+stall=4020+stall_start=10180+prefix=1+seed=1420 \
 	+size=2048+prefix=144+ready=1+period=40000+stall=120000+seed=70 \
+	+size=2048+prefix=144+ready=1+pace=9+long=7+seed=71 \
+	+size=128+prefix=9+ready=1+pace=9+long=3+long_prefix=11+seed=77 \
+	+ready=1+pace=9+seed=74 \
 	+delay=1+ready=2+seed=7+reset=20000 \
 	+ready=0+period=6000+stall=20000+seed=58+reset=14000
 
 .PHONY: unit-egress
 
 $(EGRESS_BUILD)/verilator/tb_egress: $(EGRESS_SOURCES)
+	@mkdir -p $(dir $@)
 	verilator --binary --timing -j 4 --top-module tb_egress -Mdir $(EGRESS_BUILD)/verilator -o tb_egress \
 		-Wno-fatal -Wno-lint -Wno-style $(EGRESS_SOURCES)
 

@@ -17,6 +17,9 @@ module tb_egress;
     integer stall_start = 0;
     integer fixed_size = 0;         // one size for every symbol, 0 for a random choice
     integer fixed_prefix = -1;      // one prefix for every symbol, -1 for a random choice
+    integer pace = 0;               // cycles per sample of releases that follow each symbol's length, 0 for none
+    integer long_every = 0;         // every this many symbols, from symbol 1, has the long prefix
+    integer long_prefix = 176;
 
     // CLOCK AND RESET
     reg clk = 1'b0;
@@ -145,7 +148,7 @@ module tb_egress;
                 if (prefix[s] >= size[s])
                     prefix[s] = 16;
                 gap[s] = ($urandom % 3 == 0) ? 0 : $urandom % 40;
-                early[s] = (late_symbols != 0) && (period == 0) && ($urandom % 4 == 0);
+                early[s] = (late_symbols != 0) && (period == 0) && (pace == 0) && ($urandom % 4 == 0);
                 hold[s] = $urandom % 4;
             end
         end
@@ -190,6 +193,8 @@ module tb_egress;
     integer stall_left;
     integer stall_pushes;
     integer stall_reads;
+    integer release_time;
+    integer missed_pulls;
 
     task automatic clear_state;
         integer s;
@@ -217,6 +222,8 @@ module tb_egress;
             stall_left = 0;
             stall_pushes = 0;
             stall_reads = 0;
+            release_time = SCHEDULE_START;
+            missed_pulls = 0;
             for (s = 0; s < MAX_SYMBOLS; s = s + 1) begin
                 status[s] = ABSENT;
                 first_written[s] = 1'b0;
@@ -307,7 +314,9 @@ module tb_egress;
     // written and the previous symbol has left the port or is late, so
     // that nothing is cut. An early symbol is released before its first
     // sample is presented. With a period, the releases follow a fixed
-    // schedule like the control unit's.
+    // schedule like the control unit's. With a pace, each release follows
+    // the one before by the previous symbol's own length, as the strobes
+    // of symbols with different prefixes do.
     task automatic drive_release;
         reg ready_to_release;
         reg previous_done;
@@ -316,19 +325,22 @@ module tb_egress;
             if (release_next < symbol_count) begin
                 previous_done = (release_next == 0) || status[release_next-1] == COMPLETE
                                 || (first_written[release_next-1] && late[release_next-1]);
-                if (period > 0)
+                if (pace > 0)
+                    ready_to_release = (cycle + 1 == release_time);
+                else if (period > 0)
                     ready_to_release = (cycle + 1 == SCHEDULE_START + release_next * period);
                 else if (early[release_next])
                     ready_to_release = previous_done;
                 else
                     ready_to_release = first_written[release_next] && previous_done;
-                if (period > 0)
+                if (period > 0 || pace > 0)
                     release_wait = ready_to_release ? 0 : -1;
                 else if (ready_to_release && release_wait < 0)
                     release_wait = (release_next == 0 && early[0]) ? 0 : $urandom % (early[release_next] ? 60 : 200);
                 if (release_wait == 0) begin
                     release_pulse <= 1'b1;
                     pulse_cycle[release_next] = cycle + 1;
+                    release_time = release_time + 2 * (size[release_next] + prefix[release_next]) * pace;
                     release_next = release_next + 1;
                     release_count = release_count + 1;
                     release_wait = -1;
@@ -374,6 +386,11 @@ module tb_egress;
                         fail("late symbol offered");
                 end
             end
+
+            // With a pace the framer must find a sample at every pull from the
+            // first sample to the last.
+            if (pace > 0 && eg_ready && !eg_valid && (output_symbol > 0 || output_position > 0) && output_symbol < symbol_count)
+                missed_pulls = missed_pulls + 1;
 
             if (in_replay_window) begin
                 replay_checked = replay_checked + 1;
@@ -466,6 +483,7 @@ module tb_egress;
     // and stage 2 runs the checked traffic to its end.
     integer stage;
     integer reset_cycles;
+    integer long_index;
     reg     reset_pending;
 
     always @(posedge clk) begin
@@ -591,6 +609,12 @@ module tb_egress;
                 fail("SYMBOLS count");
             if (count_underruns !== cut_count + absent_count)
                 fail("UNDERRUNS count");
+            if (pace > 0) begin
+                if (missed_pulls != 0)
+                    fail("pull missed between symbols");
+                $display("tb_egress: pace %0d, long prefix %0d every %0d symbols: %0d pulls missed",
+                         pace, long_prefix, long_every, missed_pulls);
+            end
             if (stall_length > 0) begin
                 if (after_stall < 0)
                     fail("no symbol released after the stall");
@@ -625,6 +649,9 @@ module tb_egress;
         void'($value$plusargs("stall=%d", stall_length));
         void'($value$plusargs("size=%d", fixed_size));
         void'($value$plusargs("prefix=%d", fixed_prefix));
+        void'($value$plusargs("pace=%d", pace));
+        void'($value$plusargs("long=%d", long_every));
+        void'($value$plusargs("long_prefix=%d", long_prefix));
         void'($urandom(seed));
         if (symbol_count > MAX_SYMBOLS)
             symbol_count = MAX_SYMBOLS;
@@ -636,6 +663,9 @@ module tb_egress;
         reset_cycles = 0;
         reset_pending = (reset_cycle > 0);
         plan_symbols;
+        if (long_every > 0)
+            for (long_index = 1; long_index < MAX_SYMBOLS; long_index = long_index + long_every)
+                prefix[long_index] = long_prefix;
         clear_state;
     end
 

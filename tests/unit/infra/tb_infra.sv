@@ -8,6 +8,7 @@ module tb_infra;
     reg          test_mode = 1'b0;
     reg          sym_strobe = 1'b0;
     reg  [7:0]   sym_number = 8'd0;
+    reg          sym_long_prefix = 1'b0;
     reg          s_axil_awvalid = 1'b0;
     reg  [11:0]  s_axil_awaddr = 12'd0;
     reg          s_axil_wvalid = 1'b0;
@@ -31,7 +32,7 @@ module tb_infra;
     wire         s_axil_rvalid;
     wire [31:0]  s_axil_rdata;
     wire [1:0]   s_axil_rresp;
-    wire [112:0] bank;
+    wire [122:0] bank;
     wire         commit_request;
     wire         commit_ack;
     wire         strobe;
@@ -98,6 +99,7 @@ module tb_infra;
         .gate_test       (gate_test),
         .sym_strobe      (sym_strobe),
         .sym_number      (sym_number),
+        .sym_long_prefix (sym_long_prefix),
         .bank            (bank),
         .commit_request  (commit_request),
         .commit_ack      (commit_ack),
@@ -297,12 +299,13 @@ module tb_infra;
     reg [31:0] data_early;
     integer    closes_before;
     integer    pulses_before;
+    integer    open_edge;
     integer    first_ready_edge;
     integer    i;
     reg [95:0] expected_control;
 
     localparam [19:0] BAND_RESET = {1'b0, 11'd1412, 8'd106};
-    localparam [16:0] RELEASE_RESET = 17'd28000;
+    localparam [17:0] RELEASE_RESET = 18'd67456;
 
     initial begin
         // Release of both resets, with a master that holds its valids high during the reset
@@ -332,16 +335,17 @@ module tb_infra;
         s_axil_rready = 1'b0;
 
         // RESET VALUES
-        check_register(12'h000, 32'h444C4301, "ID");
+        check_register(12'h000, 32'h444C4302, "ID");
         check_register(12'h004, 32'd0, "COMMIT reset");
         check_register(12'h010, 32'd11, "SIZE reset");
         check_register(12'h014, 32'd144, "PREFIX reset");
         check_register(12'h018, 32'h7FF, "SCALING reset");
-        check_register(12'h01C, {15'd0, RELEASE_RESET}, "RELEASE reset");
+        check_register(12'h01C, {14'd0, RELEASE_RESET}, "RELEASE reset");
         check_register(12'h020, 32'h0005846A, "BAND0 reset");
         check_register(12'h024, 32'h0005846A, "BAND1 reset");
         check_register(12'h028, 32'd0, "PHASE_STEP0 reset");
         check_register(12'h02C, 32'd0, "PHASE_STEP1 reset");
+        check_register(12'h030, 32'd176, "PREFIX_LONG reset");
         check_register(12'h040, 32'h1000_0040, "LATE");
         check_register(12'h044, 32'h1000_0044, "AHEAD");
         check_register(12'h048, 32'h1000_0048, "MALFORMED");
@@ -351,21 +355,29 @@ module tb_infra;
         check_register(12'h058, 32'h1000_0058, "READ_PUSHES");
         check_register(12'h05C, 32'h1000_005C, "SYMBOLS");
         check_register(12'h00C, 32'd0, "unlisted 0x00C");
-        check_register(12'h030, 32'd0, "unlisted 0x030");
+        check_register(12'h034, 32'd0, "unlisted 0x034");
         check_register(12'hFFC, 32'd0, "unlisted 0xFFC");
         check_register(12'h017, 32'd144, "address bits 1:0 ignored");
-        if (bank !== {16'd0, 16'd0, BAND_RESET, BAND_RESET, RELEASE_RESET, 11'h7FF, 9'd144, 4'd11}) begin
+        if (bank !== {9'd176, 16'd0, 16'd0, BAND_RESET, BAND_RESET, RELEASE_RESET, 11'h7FF, 9'd144, 4'd11}) begin
             $display("FAIL bank packing: %h", bank);
             errors = errors + 1;
         end
 
         // BYTE STROBES
         axi_write(12'h01C, 32'h0001_2345, 4'b0001);
-        check_register(12'h01C, 32'h0000_6D45, "RELEASE byte 0");
+        check_register(12'h01C, 32'h0001_0745, "RELEASE byte 0");
         axi_write(12'h01C, 32'hFFFF_FFFF, 4'b0100);
-        check_register(12'h01C, 32'h0001_6D45, "RELEASE byte 2");
+        check_register(12'h01C, 32'h0003_0745, "RELEASE byte 2");
         axi_write(12'h01C, 32'hFFFF_AB00, 4'b0010);
-        check_register(12'h01C, 32'h0001_AB45, "RELEASE byte 1");
+        check_register(12'h01C, 32'h0003_AB45, "RELEASE byte 1");
+        expect_value(bank[41:24], 18'h3AB45, "RELEASE bit 17 in the bank");
+        axi_write(12'h030, 32'hFFFF_FFFF, 4'b1111);
+        check_register(12'h030, 32'h0000_01FF, "PREFIX_LONG bits 8:0");
+        expect_value(bank[122:114], 9'h1FF, "PREFIX_LONG in the bank");
+        axi_write(12'h030, 32'h0000_0000, 4'b0010);
+        check_register(12'h030, 32'h0000_00FF, "PREFIX_LONG byte 1");
+        axi_write(12'h030, 32'd176, 4'b0001);
+        check_register(12'h030, 32'd176, "PREFIX_LONG byte 0");
         axi_write(12'h020, 32'hFFFF_FFFF, 4'b1000);
         check_register(12'h020, 32'h0105_846A, "BAND0 dc_gap byte");
         axi_write(12'h020, 32'h0000_0000, 4'b0000);
@@ -373,10 +385,10 @@ module tb_infra;
         axi_write(12'h024, 32'hFFFF_FFFF, 4'b1111);
         check_register(12'h024, 32'h0107_FFFF, "BAND1 fields only");
         axi_write(12'h024, 32'h0005_846A, 4'b1111);
-        axi_write(12'h030, 32'hFFFF_FFFF, 4'b1111);
-        check_register(12'h030, 32'd0, "unlisted write ignored");
+        axi_write(12'h034, 32'hFFFF_FFFF, 4'b1111);
+        check_register(12'h034, 32'd0, "unlisted write ignored");
         axi_write(12'h000, 32'hFFFF_FFFF, 4'b1111);
-        check_register(12'h000, 32'h444C4301, "ID write ignored");
+        check_register(12'h000, 32'h444C4302, "ID write ignored");
         axi_write(12'h004, 32'h0000_0001, 4'b0010);
         check_register(12'h004, 32'd0, "COMMIT needs byte 0");
 
@@ -436,36 +448,43 @@ module tb_infra;
         check_register(12'h04C, 32'd3, "SKIPS read");
 
         // RELEASE TIMER
-        // RELEASE is 40 since the commit above; let every running timer expire first.
+        // RELEASE is 40 since the commit above, counted from the strobe that opens a
+        // symbol. Symbol 0 was opened long before its close, so it is released at once.
         wait_cycles(60);
         pulses_before = pulse_total;
         send_strobe(8'd1);
-        wait_cycles(60);
+        open_edge = strobe_edge;
+        wait_cycles(10);
         expect_value(pulse_total - pulses_before, 1, "one pulse per symbol");
-        expect_value(last_pulse_edge - strobe_edge, 40, "release after RELEASE cycles");
+        expect_value(last_pulse_edge - strobe_edge, 4, "past release 4 after the close");
         // Symbol 0 is 237 numbers after symbol 19, modulo 256.
         expect_value(last_control[55:24], {16'hC0F5, 16'h4000}, "phase of 0 after 19");
-        pulses_before = pulse_total;
+        wait_cycles(10);
         send_strobe(8'd2);
-        wait_cycles(8);
+        wait_cycles(60);
+        expect_value(pulse_total - pulses_before, 2, "release before the next close");
+        expect_value(last_pulse_edge - open_edge, 40, "release after RELEASE cycles");
+
+        // Symbol 3 is still waiting for its release when symbol 4 closes.
         send_strobe(8'd3);
+        wait_cycles(8);
+        send_strobe(8'd4);
+        open_edge = strobe_edge;
+        wait_cycles(8);
+        pulses_before = pulse_total;
+        send_strobe(8'd5);
         wait_cycles(2);
         expect_value(pulse_total - pulses_before, 1, "pulse at once on early close");
         wait_for_close;
         expect_value(last_close_edge - last_pulse_edge, 3, "early pulse 3 before close");
         wait_cycles(60);
         expect_value(pulse_total - pulses_before, 2, "restarted timer expires");
-        expect_value(last_pulse_edge - strobe_edge, 40, "restarted timer length");
+        expect_value(last_pulse_edge - open_edge, 40, "restarted timer length");
         axi_write(12'h01C, 32'd1, 4'b1111);
         axi_write(12'h004, 32'd1, 4'b0001);
-        send_strobe(8'd4);
+        send_strobe(8'd6);
         wait_cycles(10);
-        expect_value(last_pulse_edge - strobe_edge, 3, "short delay clamps to 3");
-        axi_write(12'h01C, 32'd3, 4'b1111);
-        axi_write(12'h004, 32'd1, 4'b0001);
-        send_strobe(8'd5);
-        wait_cycles(10);
-        expect_value(last_pulse_edge - strobe_edge, 3, "delay of 3");
+        expect_value(last_pulse_edge - strobe_edge, 4, "short delay clamps to 4");
         axi_write(12'h01C, 32'd200, 4'b1111);
         axi_write(12'h004, 32'd1, 4'b0001);
 
@@ -475,24 +494,43 @@ module tb_infra;
         axi_write(12'h004, 32'd1, 4'b0001);
         fork
             axi_write(12'h014, 32'd100, 4'b1111);
-            strobe_on_write(8'd6);
+            strobe_on_write(8'd7);
         join
         wait_for_close;
         expect_value(last_control[23:13], 11'h155, "committed SCALING loaded");
         expect_value(last_control[12:4], 9'd72, "PREFIX on strobe edge not loaded");
         check_register(12'h004, 32'd0, "commit consumed");
         axi_write(12'h004, 32'd1, 4'b0001);
-        strobe_and_settle(8'd7);
+        strobe_and_settle(8'd8);
         expect_value(last_control[12:4], 9'd100, "PREFIX loaded at next commit");
+
+        // LONG PREFIX
+        // The flag is taken with the strobe that opens a symbol, and PREFIX_LONG is
+        // loaded by a commit like the other registers.
+        axi_write(12'h030, 32'd250, 4'b1111);
+        sym_long_prefix = 1'b1;
+        strobe_and_settle(8'd9);
+        sym_long_prefix = 1'b0;
+        expect_value(last_control[12:4], 9'd100, "PREFIX of a normal symbol");
+        strobe_and_settle(8'd10);
+        expect_value(last_control[12:4], 9'd176, "PREFIX_LONG in force");
+        axi_write(12'h004, 32'd1, 4'b0001);
+        sym_long_prefix = 1'b1;
+        strobe_and_settle(8'd11);
+        sym_long_prefix = 1'b0;
+        expect_value(last_control[12:4], 9'd100, "PREFIX after the commit");
+        strobe_and_settle(8'd12);
+        expect_value(last_control[12:4], 9'd250, "committed PREFIX_LONG");
+        check_register(12'h030, 32'd250, "PREFIX_LONG read");
 
         // COMMIT WRITE ON THE STROBE EDGE
         fork
             axi_write(12'h004, 32'd1, 4'b0001);
-            strobe_on_write(8'd8);
+            strobe_on_write(8'd13);
         join
         wait_for_close;
         check_register(12'h004, 32'd1, "commit on strobe edge waits");
-        strobe_and_settle(8'd9);
+        strobe_and_settle(8'd14);
         check_register(12'h004, 32'd0, "commit taken at next strobe");
 
         // WRITE AND READ TOGETHER
