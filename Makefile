@@ -142,7 +142,11 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.sha256
 # ECO
 # The ECO works on the final database with extracted wires and writes the
 # fill stage of its own flow variant, whose report and GDS the stock flow
-# then makes. With nothing to mend it copies the database unchanged.
+# then makes. With nothing to mend it copies the database unchanged. It mends
+# only the ends whose hold slack routing took below the flow's own margin of
+# 8 ps, which a flat analysis at the top may read a few ps lower.
+ECO_HOLD_MARGIN = 8
+
 eco: $(FLOW_DIR)/eco.def
 
 $(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/final.def FORCE
@@ -151,7 +155,7 @@ $(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/final.def FORCE
 $(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.sha256
 	@mkdir -p $(ECO_RESULTS)
 	ECO_FROM=$(RESULTS)/6_final.odb ECO_TO=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(FUNC_SDC) ECO_DONT_USE="$(LATE_DONT_USE)" \
-	    ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
+	    ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_SPEF=$(CURDIR)/$(FLOW_DIR)/final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(ECO_COMMAND) > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc

@@ -47,7 +47,12 @@ export PRE_FINAL_REPORT_TCL = $(DLC_ROOT)/flow/layer_rc.tcl
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DLC_FUNC_SDC = $(DLC_ROOT)/constraints/dlc_func.sdc
-export HOLD_SLACK_MARGIN = 20
+
+# Hold repair keeps 8 ps at every end and 12 ps more at the memory inputs.
+# A margin of 20 ps everywhere took about 15,900 hold cells, where 5,100
+# serve with the margin where it is needed (runs/hold-margin.rst).
+export HOLD_SLACK_MARGIN = 8
+export DLC_MEMORY_HOLD_MARGIN = 12
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(DLC_ROOT)/flow/cts_setup.tcl

@@ -60,6 +60,30 @@ source $::env(DLC_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# HOLD MARGIN AT THE MEMORIES
+# The repair keeps HOLD_SLACK_MARGIN at every end. The memory inputs get
+# DLC_MEMORY_HOLD_MARGIN more, as hold uncertainty on the memory clock pins on
+# top of the constraints' own 8 ps, because the memories' models are typical
+# only. The later stages read it back from this stage's constraints.
+set memory_clock_pins {}
+foreach {key flops} $::memory_clocks {
+    lappend memory_clock_pins [get_pins [join $key /]]
+}
+set_clock_uncertainty -hold [expr {8 + $::env(DLC_MEMORY_HOLD_MARGIN)}] $memory_clock_pins
+
+puts "Hold slack before repair, fast corner"
+set hold_ends [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -slack_max 50]
+set histogram {}
+foreach end $hold_ends {
+    set pin [get_property $end endpoint]
+    set kind [expr {[string match fake* [get_property [$pin instance] ref_name]] ? "memory" : "register"}]
+    set bin [expr {int(floor([get_property $end slack] / 5.0)) * 5}]
+    dict incr histogram "$kind $bin"
+}
+foreach key [lsort -dictionary [dict keys $histogram]] {
+    puts [format "hold %-8s from %4d ps: %6d ends" {*}$key [dict get $histogram $key]]
+}
+
 puts "Clock skew before repair"
 report_clock_skew
 report_tns

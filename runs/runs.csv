@@ -31,3 +31,5 @@ review2-outline,21bf5bc; core 379.08 x 126.36 um; whole sign-off with --record; 
 review2-mesh,d9dca8c; M8 and M9 at 10.8 um; bump columns from 51.5 um; hold margin 20 ps; whole sign-off with --record; only the stale ir pending row failed,signoff,74.9,0,12.0,0,0,27207
 make-signoff,4e4fb7d; make signoff on the built views; SIGNOFF PASS; own checks pass,signoff,74.9,0,12.0,0,0,27207
 clean-signoff,ef9a9df clean checkout; make signoff from synthesis; SIGNOFF PASS (lock N/A beside the clone); same recorded figures; own checks pass,signoff,74.9,0,12.0,0,0,27207
+hold-8-12,18f4c0f; hold margin 8 ps and 12 ps more at the memory inputs; ECO floor 8 ps; 5095 hold cells; 70394 placed; slack clocks routing checks,eco,66.5,0,7.1,0,0,not run
+hold-4-16,18f4c0f; hold margin 4 ps and 16 ps more at the memory inputs; 5278 hold cells; flow report only,final,63.5,0,5.3,0,not run,not run
