@@ -39,7 +39,7 @@
     "files": ["tb/dlc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 6,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload +ready=9",
@@ -53,7 +53,7 @@
       "+case=holdoff +ready=4",
       "+case=framer_stall +ready=18 +stop=127000:80000",
       "+case=sustained_512 +ready=36",
-      "+case=sustained_256 +ready=72"
+      "+case=sustained_256 +ready=144"
     ]
   },
   "spec": "doc/plan.rst",

@@ -146,7 +146,8 @@ the active bank. It enters the datapath with the symbol's first sample.
 field         bits   meaning
 ============  =====  ==========================================================
 log2_size     4      n = log2 N, 7 to 11
-prefix        9      Ncp, 0 to 256, and less than N
+prefix        9      Ncp, 0 to 256, and less than N: ``PREFIX_LONG`` if the strobe
+                     that opened the grid had ``sym_long_prefix`` high, else ``PREFIX``
 scaling       11     bit s-1 set: stage s scales by one half
 phase0        16     theta of AxC 0 for this symbol, in units of 2 pi / 65536
 phase1        16     theta of AxC 1
@@ -162,7 +163,8 @@ symbol s, with p the symbol closed before it,
 
 where step_a is the AxC's phase step in force for s. At a strobe that loads a
 commit, the new values apply to the symbol that it closes: its phase grows by
-the new step, and its release timer runs for the new ``RELEASE``.
+the new step, and its release time is the new ``RELEASE`` after its opening
+strobe.
 
 The product takes three registered stages after the closing strobe, so the
 control word and ``symbol_close`` follow the strobe by four cycles. The read
@@ -324,11 +326,14 @@ side, the output register, the replay counter and the prefix reads run on
 their own enable, never on the datapath enable.
 
 Each symbol's output is released a programmable delay after the strobe that
-closed its grid (register ``RELEASE``), so that the block's latency is fixed.
-The first sample of a symbol leaves no earlier than the strobe's cycle plus the
-delay. A strobe that closes a grid starts the release timer. A strobe that
-arrives while the timer is still running releases the pending symbol at once
-and restarts the timer.
+opened its grid (register ``RELEASE``), so that the block's latency is fixed.
+The first sample of a symbol leaves no earlier than that strobe's cycle plus
+the delay. Since the strobe period is the length of the symbol that fills in
+it, a long-prefix symbol and a normal one leave back to back. The control unit
+counts the cycles since the last strobe, and at a strobe that closes a grid it
+starts the release timer for the delay less that count, or releases at once
+if the count has passed it. A strobe that arrives while the timer is still
+running releases the pending symbol at once and restarts the timer.
 
 A symbol that misses its release time is not sent late, because a late symbol
 would make every later one late too. The egress counts the release pulses and
@@ -355,6 +360,18 @@ One subcarrier enters per push, so a symbol of N points takes 2N pushes, and
 4,096 for 2048 points. At 61.44 Msps with Ncp = 144 a symbol lasts 39,456
 cycles and carries 2 x 2,192 = 4,384 output samples, one every nine cycles.
 
+The first symbol of each half subframe has a longer prefix, 176 samples at
+2048 points and 30 kHz, so it lasts 40,032 cycles. The timing unit marks it
+with ``sym_long_prefix`` at the strobe that opens it, and its control word
+carries ``PREFIX_LONG``. Each symbol is released ``RELEASE`` cycles after the
+strobe that opened its grid. The strobe period that follows is the symbol's
+own length, so with S_s the strobe that opens symbol s, the symbol leaves in
+[S_s + RELEASE, S_{s+1} + RELEASE), and symbols of both lengths leave back to
+back. Counted from the closing strobe, the next release came 576 cycles
+(at either spacing) before a long symbol was out. Its tail was cut in every
+half subframe, and in the cycle model the symbol after it was dropped as
+well, because its first sample had waited behind the cancelled replay.
+
 The transform holds about 4,130 pushes of samples (4,094 in its delays and the
 rest in registers), about one symbol. With the framer taking a sample every
 nine cycles, the pipeline moves only as fast as the output drains it. A
@@ -369,50 +386,65 @@ R cycles and an almost-full mark of MARK entries. At 30 kHz spacing with 512
 or 256 points a mark of four falls 500 to 1,000 cycles short, so the FIFO
 holds 32 entries with the mark at 28.
 
-The carriers are those of 15 and 30 kHz spacing with the normal prefix: a
-symbol period T of 78,912 or 39,456 cycles, Ncp = 9N/128, and R = 36864/N or
-18432/N cycles per output sample. We checked each with a cycle model of the
-pipeline, the FIFO, the replay hold, the release and the drop rules
-(``model/release_model.py --table``, six symbols, pipelines of 4,140 and 4,300
-pushes). A RELEASE is good when every sample leaves exactly R cycles after the
-one before from the first sample on, with no hold-off, drop or cut, for both
-pipeline lengths:
+The carriers are those of 15 and 30 kHz spacing: a normal symbol period T of
+78,912 or 39,456 cycles, Ncp = 9N/128, a long prefix of Ncp + N/128 or
+Ncp + N/64 on every 7th or 14th symbol, and R = 36864/N or 18432/N cycles per
+output sample. We checked each with a cycle model of the pipeline, the FIFO,
+the replay hold, the release and the drop rules (``model/release_model.py
+--table``, pipelines of 4,140 and 4,300 pushes). Each run covers one half
+subframe and one more symbol, once from the long symbol and once from the
+middle of a half subframe. A RELEASE is good when every sample leaves exactly
+R cycles after the one before from the first sample on, with no hold-off, drop
+or cut, in all four runs:
 
-==============  ======  =======  =====================  ====================
-carrier         Ncp     R        good RELEASE, mark 28  good RELEASE, mark 4
-==============  ======  =======  =====================  ====================
-30 kHz, N 2048  144     9        16,000 to 39,000       18,000 to 39,000
-30 kHz, N 1024  72      18       25,000 to 39,000       32,500 to 39,000
-30 kHz, N 512   36      36       30,500 to 39,000       none
-30 kHz, N 256   18      72       4,500 to 39,000        none
-30 kHz, N 128   9       144      4,500 to 39,000        none
-15 kHz, any N   9N/128  36864/N  4,500 to 78,500        4,500 to 78,500
-==============  ======  =======  =====================  ====================
+==============  ======  ==============  =======  =====================  ====================
+carrier         Ncp     long Ncp        R        good RELEASE, mark 28  good RELEASE, mark 4
+==============  ======  ==============  =======  =====================  ====================
+30 kHz, N 2048  144     176             9        56,500 to 78,500       58,000 to 78,500
+30 kHz, N 1024  72      88              18       65,000 to 78,500       72,500 to 78,500
+30 kHz, N 512   36      44              36       70,000 to 78,500       none
+30 kHz, N 256   18      22              72       44,500 to 78,500       none
+30 kHz, N 128   9       11              144      44,500 to 78,500       none
+15 kHz, any N   9N/128  9N/128 + N/128  36864/N  84,000 to 157,500      84,000 to 157,500
+==============  ======  ==============  =======  =====================  ====================
 
-The ranges were searched in steps of 500 cycles. Below 4,500 the first symbol
-after reset cannot cross the empty pipeline in time. RELEASE must stay below
-the strobe period, since the timer must end before the next strobe.
+The ranges were searched in steps of 500 cycles up to two normal symbol
+periods. The timer runs from the close for RELEASE less the closed symbol's
+period, and it must end before the next close, so RELEASE must stay below
+78,912 at 30 kHz and 157,824 at 15 kHz. The lowest values are set by the long
+symbol, which has the least time from its close to its release. At 15 kHz it
+needs 4,302 cycles to cross the 4,300-push pipeline, after reset and in steady
+state alike, so the range starts at 83,790, or 84,000 in steps of 500. The
+old range moved by one normal period would start at 83,412, and there the
+long symbols are dropped.
 
 A framer stop also bounds RELEASE from above. During a stop the FIFO holds a
 released symbol and the pipeline stands, so the read of the next grid waits
 from its strobe until the next release drops what blocks it. Its 2N reads must
-then end before that grid reopens, T - RELEASE cycles later. In the cycle
-model the largest RELEASE with no hold-off after a stop of any length is
-T - 2N - 1 (35,359 at 2048 points and 37,407 at 1024, 30 kHz). The register
-depth of the RTL adds a few tens of cycles to the one cycle of the model.
+then end before that grid reopens, two symbol periods less RELEASE later. In
+the cycle model the largest RELEASE with no hold-off after a stop of any
+length is 2T - 2N - 1 (74,815 at 2048 points and 76,863 at 1024, 30 kHz, and
+153,727 at 2048 points, 15 kHz). The register depth of the RTL adds a few tens
+of cycles to the one cycle of the model.
 
-The reset value of RELEASE, 28,000, serves the reset carrier (2048 points,
-Ncp 144, 30 kHz). We give 33,000 for every carrier at 30 kHz spacing, and 4,500
-to 78,500 serve at 15 kHz. In the cycle model the read of a grid at 2048
-points and 28,000 ends about 13,000 cycles before the grid must reopen. After
-an 80,000-cycle framer stop in the middle of a symbol, at 2048 or 1024 points
-and 28,000, two symbols are cut and two dropped, and the output is back on
-schedule from the fifth symbol. Under the earlier rule, which sent a late
-symbol at once, every later symbol stayed late and each strobe from the fourth
-on waited for a grid. The testbench runs the sustained workload at 2048, 512
-and 256 points and the stop at 1024 points, and checks in each that no pull is
-missed outside the stop and that every whole symbol starts within R + 3
-cycles of its release.
+The reset value of RELEASE, 67,456, serves the reset carrier (2048 points,
+Ncp 144 and 176, 30 kHz). We give 72,456 for every carrier at 30 kHz spacing,
+and 84,000 to 157,500 serve at 15 kHz, up to 153,727 if a stop must cause no
+hold-off. In the cycle model the read of a grid at 2048 points and 67,456 ends
+12,992 cycles before the grid must reopen. After an 80,000-cycle framer stop
+in the middle of a symbol, at 2048 or 1024 points and 67,456, two symbols are
+cut and two dropped, and the output is back on schedule from the sixth
+symbol. Under the earlier rule, which sent a late symbol at once, every later
+symbol stayed late and each strobe from the fourth on waited for a grid.
+
+The testbench runs the sustained workload at the reset values (2048 points,
+30 kHz, 15 symbols with the long prefix on the first and the last), 512 points
+at 30 kHz and 72,456 (15 symbols from the middle of a half subframe), 256
+points at 15 kHz and 90,000 (8 symbols with the long prefix on the first and
+the last), and the stop at 1024 points. Each run checks that no pull is missed
+outside the stop and that every whole symbol starts within R + 3 cycles of its
+release. The three sustained runs also check that every sample leaves exactly
+R cycles after the one before and that ``UNDERRUNS`` reads 0.
 
 The model leaves out the output and skid registers, the release pulse's
 registers, the strobe latency of the ordering unit, the grid memory's read
@@ -487,14 +519,15 @@ signal                      from, to        meaning
 ==========================  ==============  ===================================================
 reset_n, cfg_reset_n        clock, all      registered resets of ``clk`` and ``clk_cfg``
 gate_test                   clock, all      ``scan_en`` or ``test_mode``: opens every clock gate
-bank[112:0]                 regs, control   register bank on ``clk_cfg``: [3:0] log2 N, [12:4]
-                                            Ncp, [23:13] scaling, [40:24] release, [60:41]
-                                            band0, [80:61] band1, [96:81] phase step 0,
-                                            [112:97] phase step 1; a band is {dc_gap, k0,
-                                            nprb}
+bank[122:0]                 regs, control   register bank on ``clk_cfg``: [3:0] log2 N, [12:4]
+                                            Ncp, [23:13] scaling, [41:24] release, [61:42]
+                                            band0, [81:62] band1, [97:82] phase step 0,
+                                            [113:98] phase step 1, [122:114] long Ncp; a
+                                            band is {dc_gap, k0, nprb}
 commit_request, commit_ack  regs, control   toggles; a commit is pending while they differ
 strobe, strobe_number       control         registered ``sym_strobe`` and ``sym_number``, high
-                                            in the cycle after the edge that sampled the strobe
+                                            in the cycle after the edge that sampled the strobe;
+                                            ``sym_long_prefix`` is registered beside them
 filling_valid,              control         F and whether it exists, updated one edge after
 filling_symbol                              ``strobe``
 symbol_close,               control, grid   one pulse for every strobe but the first after

@@ -171,7 +171,7 @@ def ifft(x_stream, n, scaling, twiddle_multipliers):
 
 # REGISTERS
 
-ID_VALUE = 0x444C4301
+ID_VALUE = 0x444C4302
 
 ADDRESS = {
     "ID": 0x000,
@@ -184,6 +184,7 @@ ADDRESS = {
     "BAND1": 0x024,
     "PHASE_STEP0": 0x028,
     "PHASE_STEP1": 0x02C,
+    "PREFIX_LONG": 0x030,
     "LATE": 0x040,
     "AHEAD": 0x044,
     "MALFORMED": 0x048,
@@ -199,24 +200,24 @@ FIELD_MASK = {
     "SIZE": 0xF,
     "PREFIX": 0x1FF,
     "SCALING": 0x7FF,
-    "RELEASE": 0x1FFFF,
+    "RELEASE": 0x3FFFF,
     "BAND0": 0x017FFFFF,
     "BAND1": 0x017FFFFF,
     "PHASE_STEP0": 0xFFFF,
     "PHASE_STEP1": 0xFFFF,
+    "PREFIX_LONG": 0x1FF,
 }
 
-# The reset value of RELEASE is not given by the specification. It is kept as
-# None, so that a read of it or a timing check that needs it fails loudly.
 CONFIG_RESET = {
     "SIZE": 11,
     "PREFIX": 144,
     "SCALING": 0x7FF,
-    "RELEASE": None,
+    "RELEASE": 67456,
     "BAND0": 0x0005846A,
     "BAND1": 0x0005846A,
     "PHASE_STEP0": 0,
     "PHASE_STEP1": 0,
+    "PREFIX_LONG": 176,
 }
 
 COUNTERS = ("LATE", "AHEAD", "MALFORMED", "SKIPS", "HOLDOFFS", "UNDERRUNS",
@@ -256,10 +257,10 @@ class UnspecifiedStimulus(ValueError):
 
 class Event:
     __slots__ = ("cycle", "kind", "data", "keep", "user", "last", "number",
-                 "address", "value", "length")
+                 "long_prefix", "address", "value", "length")
 
     def __init__(self, cycle, kind, data=0, keep=0xFFFF, user=0, last=0,
-                 number=0, address=0, value=None, length=0):
+                 number=0, long_prefix=0, address=0, value=None, length=0):
         self.cycle = cycle
         self.kind = kind
         self.data = data
@@ -267,6 +268,7 @@ class Event:
         self.user = user
         self.last = last
         self.number = number
+        self.long_prefix = long_prefix
         self.address = address
         self.value = value
         self.length = length
@@ -276,7 +278,7 @@ class Event:
         if self.kind == BEAT:
             word |= (self.last << 145) | (self.user << 144) | (self.keep << 128) | self.data
         elif self.kind == STROBE:
-            word |= self.number & 0xFF
+            word |= (self.long_prefix & 1) << 8 | self.number & 0xFF
         elif self.kind in (WRITE, READ, READ_AT_LEAST):
             word |= (self.address << 32) | (self.value & 0xFFFFFFFF)
         elif self.kind in (CORE_RESET, AXIL_RESET, END):
@@ -293,7 +295,7 @@ class Event:
                        keep=(word >> 128) & 0xFFFF, user=(word >> 144) & 1,
                        last=(word >> 145) & 1)
         if kind == STROBE:
-            return cls(cycle, kind, number=word & 0xFF)
+            return cls(cycle, kind, number=word & 0xFF, long_prefix=(word >> 8) & 1)
         if kind in (WRITE, READ, READ_AT_LEAST):
             return cls(cycle, kind, address=(word >> 32) & 0xFFF,
                        value=word & 0xFFFFFFFF)
@@ -304,7 +306,7 @@ class Event:
             return "Event(%d, beat user=%d last=%d keep=%04x)" % (
                 self.cycle, self.user, self.last, self.keep)
         if self.kind == STROBE:
-            return "Event(%d, strobe %d)" % (self.cycle, self.number)
+            return "Event(%d, strobe %d%s)" % (self.cycle, self.number, " long" if self.long_prefix else "")
         if self.kind in (WRITE, READ, READ_AT_LEAST):
             return "Event(%d, kind %d %s %r)" % (
                 self.cycle, self.kind, NAME.get(self.address & 0xFFC, hex(self.address)),
@@ -373,14 +375,15 @@ class SymbolControl:
         self.bands = bands
 
     @classmethod
-    def from_bank(cls, bank, phases):
+    def from_bank(cls, bank, phases, long_prefix=False):
         n = bank["SIZE"]
-        prefix = bank["PREFIX"]
+        prefix = bank["PREFIX_LONG" if long_prefix else "PREFIX"]
         bands = (band_fields(bank["BAND0"]), band_fields(bank["BAND1"]))
         if not 7 <= n <= 11:
             raise UnspecifiedStimulus("SIZE %d is out of range" % n)
         if prefix > 256 or prefix >= 1 << n:
-            raise UnspecifiedStimulus("PREFIX %d is out of range for N = %d" % (prefix, 1 << n))
+            raise UnspecifiedStimulus("%s %d is out of range for N = %d" % (
+                "PREFIX_LONG" if long_prefix else "PREFIX", prefix, 1 << n))
         if any(nprb > 128 for nprb, _, _ in bands):
             raise UnspecifiedStimulus("nprb above 128")
         return cls(n, prefix, bank["SCALING"], phases, bands)
@@ -435,7 +438,8 @@ _PRIORITY = {"load": 0, CORE_RESET: 1, AXIL_RESET: 1, STROBE: 2, BEAT: 3,
 
 
 class ClosedSymbol:
-    def __init__(self, cycle, control, release, read_end, grid):
+    def __init__(self, opened, cycle, control, release, read_end, grid):
+        self.opened = opened
         self.cycle = cycle
         self.grid = grid
         self.control = control
@@ -445,7 +449,7 @@ class ClosedSymbol:
     @property
     def earliest_done(self):
         size = 1 << self.control.n
-        return (self.cycle + max(self.release or 0, PIPELINE_CYCLES)
+        return (max(self.opened + self.release, self.cycle + PIPELINE_CYCLES)
                 + 2 * (size + self.control.prefix))
 
 
@@ -473,6 +477,8 @@ class Block:
     def _reset_core(self):
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.filling_symbol = None
+        self.filling_long = False
+        self.opened = None
         self.previous_number = None
         self.filling = {}
         self.staged = []
@@ -543,11 +549,13 @@ class Block:
 
     # CONTROL AND ORDERING
 
-    def strobe(self, number, cycle):
+    def strobe(self, number, cycle, long_prefix=False):
         if self.reopen is not None and cycle < self.reopen + STROBE_QUIET:
             self.hazard(cycle, "strobe before the previous grid opening is done")
         if self.filling_symbol is None:
             self.filling_symbol = number
+            self.filling_long = bool(long_prefix)
+            self.opened = cycle
             self.previous_number = number
             self.filling = {}
             self.staged = []
@@ -572,6 +580,8 @@ class Block:
         self.filling = opened
         self.staged = []
         self.filling_symbol = number
+        self.filling_long = bool(long_prefix)
+        self.opened = cycle
 
     def _close(self, cycle):
         symbol = self.filling_symbol
@@ -582,7 +592,7 @@ class Block:
             self.phases = tuple(advance_phase(theta, step, symbol, self.closed_number)
                                 for theta, step in zip(self.phases, steps))
         self.closed_number = symbol
-        control = SymbolControl.from_bank(self.active, self.phases)
+        control = SymbolControl.from_bank(self.active, self.phases, self.filling_long)
         self.expect.extend(symbol_samples(self.filling, control, self.twiddle_multipliers))
 
         # Reads take at least 2N cycles each, one after another. A grid whose
@@ -595,7 +605,7 @@ class Block:
                 self.counters["HOLDOFFS"] += 1
                 self.reopen = previous_end
             read_start = max(cycle, previous_end)
-        closed = ClosedSymbol(cycle, control, self.active["RELEASE"],
+        closed = ClosedSymbol(self.opened, cycle, control, self.active["RELEASE"],
                               read_start + 2 * (1 << control.n), self.filling)
         self.closed.append(closed)
         self.closed_total.append(closed)
@@ -631,8 +641,6 @@ class Block:
         if name == "COMMIT":
             return int(self.pending)
         if name in FIELD_MASK:
-            if self.bank[name] is None:
-                raise UnspecifiedStimulus("the reset value of %s is not specified" % name)
             return self.bank[name]
         if name == "HOLDOFFS" and not at_least:
             self.hazard(cycle, "HOLDOFFS depends on timing and is read only as a minimum")
@@ -695,7 +703,7 @@ class Block:
                 if event.kind == STROBE:
                     if any(start <= cycle <= end for start, end in reset_windows):
                         self.hazard(cycle, "strobe during a core reset")
-                    self.strobe(event.number, cycle)
+                    self.strobe(event.number, cycle, event.long_prefix)
                 elif event.kind == CORE_RESET:
                     self.core_reset()
                     ready_from = max(ready_from, cycle + event.length + 1)

@@ -7,11 +7,13 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import dlc_model as model
+import release_model
 from dlc_model import ADDRESS, Event, band_value
+from release_model import carrier
 
-RELEASE = 6000
-RESET_RELEASE = 28000   # the interface's reset value of RELEASE
-SYMBOL_PERIOD = 39456   # 30 kHz symbol with its prefix
+CLOSE_TO_RELEASE = 6000     # closing strobe to release in the cases with short strobe periods
+RESET_RELEASE = model.CONFIG_RESET["RELEASE"]
+CARRIER_RELEASE = release_model.CARRIER_RELEASE
 QUIET = model.STROBE_QUIET
 PIPELINE = 5500         # pipeline and release margin added to each strobe period
 RESET_BANDS = (106, 106)
@@ -20,6 +22,7 @@ RESET_BANDS = (106, 106)
 SYMBOL_WORD = 0x2       # ahead of each symbol: release cycle, cut allowed
 OPTIONS_WORD = 0x3      # first word of the file: case options
 OPTION_HOLDOFFS = 0x1   # HOLDOFFS may be nonzero at the end
+OPTION_STEADY = 0x2     # every sample is taken one framer period after the one before
 
 
 def output_cycles(size, prefix, cycles_per_sample=1):
@@ -34,8 +37,8 @@ class Case:
         self.sections = []
         self.stray = []
         self.estimate = 0
-        self.may_cut = set()      # closed symbols, counted from 0, that may be cut or dropped
         self.holdoffs = False
+        self.steady = False
         self.stop = None          # framer stop, (first cycle, length)
 
     # REGISTERS
@@ -63,8 +66,8 @@ class Case:
 
     # CONTROL
 
-    def strobe(self, cycle, number):
-        self.events.append(Event(cycle, model.STROBE, number=number & 0xFF))
+    def strobe(self, cycle, number, long_prefix=False):
+        self.events.append(Event(cycle, model.STROBE, number=number & 0xFF, long_prefix=int(long_prefix)))
 
     def core_reset(self, cycle, length):
         self.events.append(Event(cycle, model.CORE_RESET, length=length))
@@ -197,32 +200,41 @@ def stream_traffic(case, strobes, numbers, plans, early_share=0.25, in_flight=Tr
 
 # CASES
 
+def carrier_strobes(case, chosen, numbers, position=0, first=600):
+    """Strobes of a carrier, each period the length of the symbol it opens,
+    with the long prefix on the first symbol of each half subframe."""
+    flags = release_model.long_symbols(chosen, len(numbers), position)
+    strobes = release_model.strobe_cycles(chosen, flags[:-1], first)
+    for cycle, number, long_prefix in zip(strobes, numbers, flags):
+        case.strobe(cycle, number, long_prefix)
+    return strobes
+
+
 def workload(case):
-    period = 39456
-    numbers = [(254 + index) % 256 for index in range(6)]
-    strobes = [600 + index * period for index in range(6)]
-    for cycle, number in zip(strobes, numbers):
-        case.strobe(cycle, number)
-    plans = [plan_symbol(case, number, RESET_BANDS) for number in numbers[:5]]
+    chosen = carrier(30, 2048)
+    numbers = [(254 + index) % 256 for index in range(chosen.half_subframe + 2)]
+    strobes = carrier_strobes(case, chosen, numbers)
+    plans = [plan_symbol(case, number, RESET_BANDS) for number in numbers[:-1]]
     stream_traffic(case, strobes, numbers, plans)
 
-    done = strobes[-1] + RESET_RELEASE + output_cycles(2048, 144, 9) + 1000
+    case.steady = True
+    done = strobes[-1] + RESET_RELEASE + 1000
     case.read_all(done, ["SYMBOLS", "UNDERRUNS", "READ_PUSHES", "LATE"])
     case.finish(done)
 
 
-def stalls_like(case, closed, cycles_per_sample, stop_cycles):
+def stalls_like(case, closed, cycles_per_sample, stop_cycles, long_symbol):
+    period = output_cycles(2048, 176, cycles_per_sample) + stop_cycles + PIPELINE + 1000
     case.configure(0, {
-        "RELEASE": RELEASE,
+        "RELEASE": period + CLOSE_TO_RELEASE,
         "PHASE_STEP0": 0x1234,
         "PHASE_STEP1": 0xE01F,
         "BAND1": band_value(100, 1448, 1),
     })
-    period = output_cycles(2048, 144, cycles_per_sample) + stop_cycles + PIPELINE + 1000
     numbers = [(17 + index) % 256 for index in range(closed + 1)]
     strobes = [800 + index * period for index in range(closed + 1)]
-    for strobe_cycle, number in zip(strobes, numbers):
-        case.strobe(strobe_cycle, number)
+    for index, (strobe_cycle, number) in enumerate(zip(strobes, numbers)):
+        case.strobe(strobe_cycle, number, index == long_symbol)
     plans = [plan_symbol(case, number, (106, 100)) for number in numbers[:closed]]
     stream_traffic(case, strobes, numbers, plans)
 
@@ -233,69 +245,85 @@ def stalls_like(case, closed, cycles_per_sample, stop_cycles):
 
 
 def stalls(case):
-    stalls_like(case, 3, 2, 0)
+    stalls_like(case, 3, 2, 0, long_symbol=1)
 
 
 def long_stall(case):
-    stalls_like(case, 2, 2, 6000)
+    stalls_like(case, 2, 2, 6000, long_symbol=0)
 
 
 SIZES = [
-    # n, prefix, scaling, nprb pair, k0 pair, dc_gap pair, largest exponent
-    (11, 144, 0x7FF, (106, 106), (1412, 1412), (0, 0), 15),
-    (7, 9, 0x07E, (10, 10), (68, 68), (0, 0), 4),
-    (10, 72, 0x3F8, (80, 85), (544, 514), (0, 1), 2),
-    (8, 18, 0x0FF, (20, 21), (136, 130), (0, 1), 15),
-    (9, 36, 0x1FE, (40, 42), (272, 260), (0, 0), 5),
-    (11, 161, 0x7F0, (106, 106), (1412, 1412), (0, 0), 1),
+    # n, prefix, long prefix and its flag, scaling, nprb pair, k0 pair, dc_gap pair, largest exponent
+    (11, 144, 176, 0, 0x7FF, (106, 106), (1412, 1412), (0, 0), 15),
+    (7, 9, 10, 1, 0x07E, (10, 10), (68, 68), (0, 0), 4),
+    (10, 72, 88, 0, 0x3F8, (80, 85), (544, 514), (0, 1), 2),
+    (8, 18, 20, 1, 0x0FF, (20, 21), (136, 130), (0, 1), 15),
+    (9, 36, 40, 0, 0x1FE, (40, 42), (272, 260), (0, 0), 5),
+    (11, 161, 256, 1, 0x7F0, (106, 106), (1412, 1412), (0, 0), 1),
 ]
 
 
 def size_settings(entry):
-    n, prefix, scaling, nprbs, k0s, gaps, _ = entry
+    n, prefix, prefix_long, _, scaling, nprbs, k0s, gaps, _ = entry
     return {
         "SIZE": n,
         "PREFIX": prefix,
+        "PREFIX_LONG": prefix_long,
         "SCALING": scaling,
         "BAND0": band_value(nprbs[0], k0s[0], gaps[0]),
         "BAND1": band_value(nprbs[1], k0s[1], gaps[1]),
     }
 
 
+def symbol_output(entry):
+    n, prefix, prefix_long, long_prefix = entry[:4]
+    return output_cycles(1 << n, prefix_long if long_prefix else prefix)
+
+
 def sizes(case):
-    settings = dict(size_settings(SIZES[0]), RELEASE=RELEASE, PHASE_STEP0=0x0400, PHASE_STEP1=0x7FE1)
+    period = max(symbol_output(entry) for entry in SIZES) + PIPELINE
+    release = period + CLOSE_TO_RELEASE
+    settings = dict(size_settings(SIZES[0]), RELEASE=release, PHASE_STEP0=0x0400, PHASE_STEP1=0x7FE1)
     case.configure(0, settings)
 
     numbers = [(90 + index) % 256 for index in range(len(SIZES) + 1)]
-    strobes = [800]
-    previous = 0
-    for entry in SIZES:
-        strobes.append(strobes[-1] + max(6000, previous + PIPELINE))
-        previous = output_cycles(1 << entry[0], entry[1])
-    for strobe_cycle, number in zip(strobes, numbers):
-        case.strobe(strobe_cycle, number)
+    strobes = [800 + index * period for index in range(len(SIZES) + 1)]
+    flags = [entry[3] for entry in SIZES] + [0]
+    for strobe_cycle, number, long_prefix in zip(strobes, numbers, flags):
+        case.strobe(strobe_cycle, number, long_prefix)
 
     # each commit lands at the strobe that closes the symbol it is for
     for index, entry in enumerate(SIZES[1:], start=1):
         case.configure(strobes[index] + 200, size_settings(entry))
 
-    plans = [plan_symbol(case, number, entry[3], max_exponent=entry[6])
+    plans = [plan_symbol(case, number, entry[5], max_exponent=entry[8])
              for number, entry in zip(numbers, SIZES)]
     stream_traffic(case, strobes, numbers, plans)
 
-    done = strobes[-1] + RELEASE + previous + 1000
+    done = strobes[-2] + release + symbol_output(SIZES[-1]) + 1000
     case.read_all(done, ["SYMBOLS", "READ_PUSHES", "LATE"])
     case.finish(done)
 
 
-SMALL_PREFIXES = [9, 32, 0, 127, 16]
+SMALL_PREFIXES = [
+    # prefix, long prefix and its flag
+    (9, 10, 0),
+    (32, 0, 1),
+    (0, 127, 1),
+    (127, 5, 0),
+    (16, 17, 1),
+]
 
 
 def small(case):
+    period = max(6000, output_cycles(128, 127) + PIPELINE)
+    release = period + CLOSE_TO_RELEASE
+    prefix, prefix_long, _ = SMALL_PREFIXES[0]
     settings = {
-        "RELEASE": RELEASE,
+        "RELEASE": release,
         "SIZE": 7,
-        "PREFIX": SMALL_PREFIXES[0],
+        "PREFIX": prefix,
+        "PREFIX_LONG": prefix_long,
         "SCALING": 0x07F,
         "BAND0": band_value(10, 68),
         "BAND1": band_value(9, 74, 1),
@@ -305,42 +333,45 @@ def small(case):
     case.configure(0, settings)
 
     numbers = [(250 + index) % 256 for index in range(len(SMALL_PREFIXES) + 1)]
-    strobes = [800]
-    previous = 0
-    for prefix in SMALL_PREFIXES:
-        strobes.append(strobes[-1] + max(6000, previous + PIPELINE))
-        previous = output_cycles(128, prefix)
-    for strobe_cycle, number in zip(strobes, numbers):
-        case.strobe(strobe_cycle, number)
-    for index, prefix in enumerate(SMALL_PREFIXES[1:], start=1):
-        case.configure(strobes[index] + 200, {"PREFIX": prefix})
+    strobes = [800 + index * period for index in range(len(SMALL_PREFIXES) + 1)]
+    flags = [long_prefix for _, _, long_prefix in SMALL_PREFIXES] + [0]
+    for strobe_cycle, number, long_prefix in zip(strobes, numbers, flags):
+        case.strobe(strobe_cycle, number, long_prefix)
+    for index, (prefix, prefix_long, _) in enumerate(SMALL_PREFIXES[1:], start=1):
+        case.configure(strobes[index] + 200, {"PREFIX": prefix, "PREFIX_LONG": prefix_long})
 
     plans = [plan_symbol(case, number, (10, 9), max_length=4) for number in numbers[:-1]]
     stream_traffic(case, strobes, numbers, plans)
 
-    done = strobes[-1] + RELEASE + previous + 1000
+    done = strobes[-2] + release + output_cycles(128, 17) + 1000
     case.read_all(done, ["SYMBOLS", "READ_PUSHES", "LATE"])
     case.finish(done)
 
 
 def ordering(case):
-    n, prefix, nprb, k0 = 8, 18, 20, 136
+    n, prefix, prefix_long, nprb, k0 = 8, 18, 24, 20, 136
+    period = max(6000, output_cycles(1 << n, prefix_long) + PIPELINE)
+    release = period + CLOSE_TO_RELEASE
     case.configure(0, {
-        "RELEASE": RELEASE,
+        "RELEASE": release,
         "SIZE": n,
         "PREFIX": prefix,
+        "PREFIX_LONG": prefix_long,
         "SCALING": 0x0FF,
         "BAND0": band_value(nprb, k0),
         "BAND1": band_value(nprb, k0),
         "PHASE_STEP0": 0x4000,
         "PHASE_STEP1": 0x0C35,
     })
-    period = max(6000, output_cycles(1 << n, prefix) + PIPELINE)
+
+    # The strobe of base + 3 is lost, so the grid of base + 2 stays open for two
+    # periods, is released at its close and dropped. The next strobe has the
+    # long prefix.
     base = 0x73
-    strobes = [1200 + index * period for index in range(5)]
+    strobes = [1200 + index * period for index in (0, 1, 2, 4, 5)]
     numbers = [base, base + 1, base + 2, base + 4, base + 5]
     for strobe_cycle, number in zip(strobes, numbers):
-        case.strobe(strobe_cycle, number)
+        case.strobe(strobe_cycle, number, number == base + 4)
 
     def words(count, max_exponent=15):
         return [case.word(max_exponent) for _ in range(count)]
@@ -401,15 +432,16 @@ def ordering(case):
     cycle = case.section(cycle, base + 4, 0, 2, words(14)) + 5
     cycle = case.section(cycle, base + 4, 1, 0, words(9)) + 5
 
-    done = strobes[-1] + RELEASE + output_cycles(1 << n, prefix) + 1000
+    done = strobes[-2] + release + output_cycles(1 << n, prefix_long) + 1000
     case.read_all(done, ["LATE", "AHEAD", "MALFORMED", "SKIPS", "SYMBOLS", "READ_PUSHES"])
     case.finish(done)
 
 
 def core_reset(case):
     n, prefix = 9, 36
+    period = output_cycles(1 << n, 64) + PIPELINE + 500
     case.configure(0, {
-        "RELEASE": RELEASE,
+        "RELEASE": period + CLOSE_TO_RELEASE,
         "SIZE": n,
         "PREFIX": prefix,
         "SCALING": 0x1FF,
@@ -418,18 +450,17 @@ def core_reset(case):
         "PHASE_STEP0": 0x0100,
         "PHASE_STEP1": 0x0203,
     })
-    period = output_cycles(1 << n, 64) + PIPELINE + 500
     nprbs = (40, 40)
 
     # traffic, then a reset in mid-section while a symbol is sent
     strobes = [800, 800 + period, 800 + 2 * period]
     numbers = [40, 41, 42]
     for strobe_cycle, number in zip(strobes, numbers):
-        case.strobe(strobe_cycle, number)
+        case.strobe(strobe_cycle, number, number == 42)
     plans = [plan_symbol(case, number, nprbs) for number in numbers[:2]]
     stream_traffic(case, strobes, numbers, plans)
 
-    reset = strobes[2] + RELEASE + 400
+    reset = strobes[2] + CLOSE_TO_RELEASE + 400
     spread(case, strobes[2] + QUIET, reset - 300, plan_symbol(case, 42, (20, 0)))
     cut = {"symbol": 42, "axc": 1, "first": 3, "words": [case.word() for _ in range(12)]}
     send(case, cut, reset - 12, gaps=False)
@@ -437,6 +468,7 @@ def core_reset(case):
     case.core_reset(reset, length)
     case.configure(reset + 20, {
         "PREFIX": 20,
+        "PREFIX_LONG": 24,
         "PHASE_STEP0": 0x0777,
         "BAND1": band_value(40, 268, 1),
         "SCALING": 0x1FE,
@@ -449,7 +481,7 @@ def core_reset(case):
     strobes = [after + 800 + index * period for index in range(3)]
     numbers = [100, 101, 102]
     for strobe_cycle, number in zip(strobes, numbers):
-        case.strobe(strobe_cycle, number)
+        case.strobe(strobe_cycle, number, number == 100)
     plans = [plan_symbol(case, number, nprbs, max_exponent=5) for number in numbers[:2]]
     stream_traffic(case, strobes, numbers, plans)
 
@@ -458,82 +490,88 @@ def core_reset(case):
     spread(case, strobes[2] + QUIET, strobes[2] + 3000,
            plan_symbol(case, 102, (8, 8), max_exponent=5) + staged)
     case.read_all(strobes[2] + 3500, ["LATE", "AHEAD", "SKIPS"])
-    reset = strobes[2] + RELEASE + 300
+    reset = strobes[2] + CLOSE_TO_RELEASE + 300
     case.core_reset(reset, 50)
     after = reset + 50
     case.read(after, "AHEAD")
 
     strobes = [after + 800, after + 800 + period]
-    case.strobe(strobes[0], 103)
+    case.strobe(strobes[0], 103, True)
     case.strobe(strobes[1], 104)
     spread(case, strobes[0] + QUIET, strobes[1] - 200, plan_symbol(case, 103, (5, 40), max_exponent=5))
     spread(case, after + 100, after + 400, plan_symbol(case, 103, (3, 0), max_exponent=5))
 
-    done = strobes[-1] + RELEASE + output_cycles(1 << n, 20) + 1000
+    done = strobes[-1] + CLOSE_TO_RELEASE + output_cycles(1 << n, 24) + 1000
     case.read_all(done, ["LATE", "AHEAD", "MALFORMED", "SKIPS", "SYMBOLS", "READ_PUSHES"])
     case.finish(done)
 
 
 def axil_reset(case):
     n, prefix = 8, 18
+    period = 9000
+    release = period + CLOSE_TO_RELEASE
     case.configure(0, {
-        "RELEASE": RELEASE,
+        "RELEASE": release,
         "SIZE": n,
         "PREFIX": prefix,
+        "PREFIX_LONG": 30,
         "SCALING": 0x0FF,
         "BAND0": band_value(20, 136),
         "BAND1": band_value(21, 130, 1),
     })
     numbers = [200, 201, 202, 203]
-    strobes = [800, 6800, 15800, 21800]
+    strobes = [800 + index * period for index in range(4)]
     for strobe_cycle, number in zip(strobes, numbers):
-        case.strobe(strobe_cycle, number)
+        case.strobe(strobe_cycle, number, number in (201, 202))
 
     spread(case, strobes[0] + QUIET, strobes[1] - 200, plan_symbol(case, 200, (20, 21)))
 
     # a pending commit lost to the reset while traffic runs
     plan = plan_symbol(case, 201, (20, 21), max_length=3)
     spread(case, strobes[1] + QUIET, strobes[1] + 5800, plan[:len(plan) // 2])
-    case.configure(strobes[1] + 1500, {"PREFIX": 40})
-    reset = strobes[1] + RELEASE + 200
+    case.configure(strobes[1] + 1500, {"PREFIX": 40, "PREFIX_LONG": 44})
+    reset = strobes[1] + CLOSE_TO_RELEASE + 200
     length = 50
     case.axil_reset(reset, length)
     spread(case, reset - 100, strobes[2] - 200, plan[len(plan) // 2:])
     cycle = reset + 2 * length + 2
-    cycle = case.read_all(cycle, ["COMMIT", "SIZE", "PREFIX", "SCALING", "BAND0", "BAND1",
-                                  "PHASE_STEP0", "PHASE_STEP1", "ID"])
+    cycle = case.read_all(cycle, ["COMMIT", "SIZE", "PREFIX", "SCALING", "RELEASE", "BAND0", "BAND1",
+                                  "PHASE_STEP0", "PHASE_STEP1", "PREFIX_LONG", "ID"])
 
     # a later commit loads the reset values, with the release written again
-    case.configure(strobes[2] + 300, {"RELEASE": RELEASE})
+    case.configure(strobes[2] + 300, {"RELEASE": release})
     spread(case, strobes[2] + QUIET, strobes[3] - 200, plan_symbol(case, 202, RESET_BANDS))
 
-    done = strobes[-1] + RELEASE + output_cycles(2048, 144) + 1000
-    case.read_all(done, ["SYMBOLS", "READ_PUSHES", "LATE", "COMMIT", "PREFIX"])
+    done = strobes[-1] + CLOSE_TO_RELEASE + output_cycles(2048, 176) + 1000
+    case.read_all(done, ["SYMBOLS", "READ_PUSHES", "LATE", "COMMIT", "PREFIX", "PREFIX_LONG"])
     case.finish(done)
 
 
 def holdoff(case):
     n, prefix = 9, 36
     slow = 4
+    output = output_cycles(1 << n, prefix, slow)
+    period = 10000
+    release = 19000         # 10 due after the close of 11, 11 before the close of 12
     case.configure(0, {
-        "RELEASE": RELEASE,
+        "RELEASE": release,
         "SIZE": n,
         "PREFIX": prefix,
         "SCALING": 0x1FF,
         "BAND0": band_value(40, 272),
         "BAND1": band_value(40, 272),
     })
-    output = output_cycles(1 << n, prefix, slow)
 
-    # The second close releases symbol 9 at once, long before it can reach the
-    # egress, so it is dropped.
+    # Symbol 9 is released at once by the close of symbol 10, long before it
+    # can reach the egress, so it is dropped. Symbol 10 closes 700 cycles after
+    # it opened, while the grid of 9 is still read, so that grid reopens late.
+    # The close of 11 comes before the release of 10 and sends it at once.
     case.holdoffs = True
-    case.may_cut = {0}
     numbers = [9, 10, 11, 12, 13]
     strobes = [800, 6800]
     strobes.append(strobes[1] + 700)
-    strobes.append(strobes[2] + 2 * output + PIPELINE)
-    strobes.append(strobes[3] + output + PIPELINE)
+    strobes.append(strobes[2] + period)
+    strobes.append(strobes[3] + period)
     for strobe_cycle, number in zip(strobes, numbers):
         case.strobe(strobe_cycle, number)
 
@@ -549,17 +587,21 @@ def holdoff(case):
     plan = plan_symbol(case, 12, (40, 40))
     window(case, strobes[3] + QUIET, strobes[4], plan, take_in_flight(plan))
 
-    done = strobes[-1] + RELEASE + output + 1000
+    done = strobes[3] + release + output + 1000
     case.read_all(done, ["HOLDOFFS", "LATE", "SYMBOLS", "READ_PUSHES"], at_least=("HOLDOFFS",))
     case.finish(done)
 
 
-def sustained_like(case, n, prefix, nprb, closed=6, release=RESET_RELEASE):
-    size = 1 << n
+def sustained_like(case, chosen, nprb, release, closed=None, position=0):
+    if closed is None:
+        closed = chosen.half_subframe + 1
+    size = chosen.size
+    n = size.bit_length() - 1
     k0 = size - 6 * nprb
     case.configure(0, {
         "SIZE": n,
-        "PREFIX": prefix,
+        "PREFIX": chosen.prefix,
+        "PREFIX_LONG": chosen.long_prefix,
         "SCALING": size - 1,
         "RELEASE": release,
         "BAND0": band_value(nprb, k0),
@@ -568,29 +610,32 @@ def sustained_like(case, n, prefix, nprb, closed=6, release=RESET_RELEASE):
         "PHASE_STEP1": 0xF3A1,
     })
     numbers = [(160 + index) % 256 for index in range(closed + 1)]
-    strobes = [600 + index * SYMBOL_PERIOD for index in range(closed + 1)]
-    for cycle, number in zip(strobes, numbers):
-        case.strobe(cycle, number)
+    strobes = carrier_strobes(case, chosen, numbers, position)
     plans = [plan_symbol(case, number, (nprb, nprb), max_length=8) for number in numbers[:closed]]
     stream_traffic(case, strobes, numbers, plans)
-    return strobes, SYMBOL_PERIOD // (2 * (size + prefix))
+    return strobes
 
 
-# 512 points need RELEASE of at least 30,500 at 30 kHz; the specification
-# gives 33,000 for every 30 kHz carrier.
-CARRIER_RELEASE = 33000
-
-
+# At 30 kHz, 512 points set the lowest RELEASE, so this run takes the value
+# given for every 30 kHz carrier. It starts in the middle of a half subframe,
+# so that its long-prefix symbol comes in steady state.
 def sustained_512(case):
-    strobes, cycles_per_sample = sustained_like(case, 9, 36, 24, release=CARRIER_RELEASE)
-    done = strobes[-1] + CARRIER_RELEASE + output_cycles(512, 36, cycles_per_sample) + 1000
+    strobes = sustained_like(case, carrier(30, 512), 24, CARRIER_RELEASE, position=7)
+    case.steady = True
+    done = strobes[-1] + CARRIER_RELEASE + 1000
     case.read_all(done, ["SYMBOLS", "UNDERRUNS", "READ_PUSHES", "LATE"])
     case.finish(done)
 
 
+# At 15 kHz the run covers a half subframe of seven symbols and one more, at a
+# RELEASE inside the range given for that spacing.
+SLOW_CARRIER_RELEASE = 90000
+
+
 def sustained_256(case):
-    strobes, cycles_per_sample = sustained_like(case, 8, 18, 11)
-    done = strobes[-1] + RESET_RELEASE + output_cycles(256, 18, cycles_per_sample) + 1000
+    strobes = sustained_like(case, carrier(15, 256), 11, SLOW_CARRIER_RELEASE)
+    case.steady = True
+    done = strobes[-1] + SLOW_CARRIER_RELEASE + 1000
     case.read_all(done, ["SYMBOLS", "UNDERRUNS", "READ_PUSHES", "LATE"])
     case.finish(done)
 
@@ -601,9 +646,9 @@ FRAMER_STOP = (127000, 80000)
 
 
 def framer_stall(case):
-    strobes, cycles_per_sample = sustained_like(case, 10, 72, 51, closed=8)
+    strobes = sustained_like(case, carrier(30, 1024), 51, RESET_RELEASE, closed=8)
     case.stop = FRAMER_STOP
-    done = strobes[-1] + RESET_RELEASE + output_cycles(1024, 72, cycles_per_sample) + 1000
+    done = strobes[-1] + RESET_RELEASE + 1000
     case.read_all(done, ["READ_PUSHES", "LATE", "AHEAD"])
     case.finish(done)
 
@@ -646,7 +691,7 @@ def build(name, twiddle_multipliers):
     if result.hazards:
         raise RuntimeError("%s breaks the schedule rules:\n  %s" % (name, "\n  ".join(result.hazards)))
     cycles = release_cycles(case, result)
-    may_cut = set(case.may_cut)
+    may_cut = early_releases(result, cycles)
     if case.stop is not None:
         may_cut |= stopped_symbols(cycles, case.stop)
 
@@ -665,9 +710,10 @@ def build(name, twiddle_multipliers):
 # RELEASE SCHEDULE
 
 def release_cycles(case, result):
-    """Release cycle of every closed symbol, from its closing strobe and the
-    RELEASE loaded for it. A close while the timer runs releases the pending
-    symbol at once, and a core reset stops the timer."""
+    """Release cycle of every closed symbol, from its opening strobe and the
+    RELEASE loaded for it at its close. A release already past at the close
+    comes at the close, a close that finds the previous symbol still waiting
+    releases it at once, and a core reset stops the timer."""
     epochs = []
     marks = 0
     for word in result.expect:
@@ -681,12 +727,18 @@ def release_cycles(case, result):
 
     cycles = []
     for index, symbol in enumerate(result.closed):
-        release = symbol.release if symbol.release is not None else RESET_RELEASE
-        cycle = symbol.cycle + release
+        cycle = max(symbol.opened + symbol.release, symbol.cycle)
         if index + 1 < len(result.closed) and epochs[index + 1] == epochs[index]:
             cycle = min(cycle, result.closed[index + 1].cycle)
         cycles.append(cycle)
     return cycles
+
+
+def early_releases(result, cycles):
+    """Symbols released too soon after their close to cross the pipeline, which
+    are dropped."""
+    return {index for index, (symbol, cycle) in enumerate(zip(result.closed, cycles))
+            if cycle < symbol.cycle + model.PIPELINE_CYCLES}
 
 
 def stopped_symbols(cycles, stop):
@@ -696,8 +748,8 @@ def stopped_symbols(cycles, stop):
     end = first + length
     chosen = set()
     for index, cycle in enumerate(cycles):
-        following = cycles[index + 1] if index + 1 < len(cycles) else cycle + SYMBOL_PERIOD
-        if cycle < end and following > first:
+        following = cycles[index + 1] if index + 1 < len(cycles) else None
+        if cycle < end and (following is None or following > first):
             chosen.add(index)
     after = [index for index, cycle in enumerate(cycles) if cycle >= end]
     if after:
@@ -706,7 +758,8 @@ def stopped_symbols(cycles, stop):
 
 
 def annotate(case, result, cycles, may_cut):
-    words = [OPTIONS_WORD << 36 | (OPTION_HOLDOFFS if case.holdoffs else 0)]
+    options = (OPTION_HOLDOFFS if case.holdoffs else 0) | (OPTION_STEADY if case.steady else 0)
+    words = [OPTIONS_WORD << 36 | options]
     index = 0
     for word in result.expect:
         if word >> 36 == model.SAMPLE and word >> 33 & 1:

@@ -9,7 +9,8 @@ FIFO_DEPTH = 32
 MARK = 28
 OLD_MARK = 4
 PIPELINES = (4140, 4300)
-RESET_RELEASE = 28000
+RESET_RELEASE = 67456
+CARRIER_RELEASE = 72456     # every carrier at 30 kHz spacing
 RELEASE_STEP = 500
 
 
@@ -18,22 +19,62 @@ class Carrier:
     spacing: int            # kHz
     size: int               # N
     prefix: int             # Ncp
+    long_prefix: int        # Ncp of the first symbol of each half subframe
+    half_subframe: int      # symbols per half subframe
     framer_period: int      # cycles per output sample
-    symbol_period: int      # cycles between strobes
 
     @property
     def name(self):
         return f"{self.spacing} kHz, N {self.size}"
 
+    @property
+    def symbol_period(self):
+        return self.period(False)
+
+    @property
+    def long_period(self):
+        return self.period(True)
+
+    def period(self, long):
+        return 2 * (self.size + (self.long_prefix if long else self.prefix)) * self.framer_period
+
 
 def carrier(spacing, size):
+    prefix = 9 * size // 128
     if spacing == 30:
-        return Carrier(30, size, 9 * size // 128, 18432 // size, 39456)
-    return Carrier(15, size, 9 * size // 128, 36864 // size, 78912)
+        return Carrier(30, size, prefix, prefix + size // 64, 14, 18432 // size)
+    return Carrier(15, size, prefix, prefix + size // 128, 7, 36864 // size)
 
 
 CARRIERS = ([carrier(30, size) for size in (256, 512, 1024, 2048)] + [carrier(30, 128)]
             + [carrier(15, size) for size in (128, 256, 512, 1024, 2048)])
+
+
+def long_symbols(carrier, count, position=0):
+    """Long-prefix flags of count symbols, the first at the given position of its
+    half subframe."""
+    return [(position + symbol) % carrier.half_subframe == 0 for symbol in range(count)]
+
+
+def strobe_cycles(carrier, flags, first=FIRST_STROBE):
+    strobes = [first]
+    for long in flags:
+        strobes.append(strobes[-1] + carrier.period(long))
+    return strobes
+
+
+def release_cycles(strobes, release, from_close=False):
+    """Release of each closed symbol. A release that falls before the close comes
+    at the close, and a close that finds the previous symbol still waiting
+    releases it at once."""
+    cycles = []
+    for symbol in range(len(strobes) - 1):
+        cycle = strobes[symbol + 1 if from_close else symbol] + release
+        cycle = max(cycle, strobes[symbol + 1])
+        if symbol + 2 < len(strobes):
+            cycle = min(cycle, strobes[symbol + 2])
+        cycles.append(cycle)
+    return cycles
 
 
 @dataclasses.dataclass
@@ -71,9 +112,11 @@ class Result:
 
 
 class Model:
-    def __init__(self, carrier, release, pipeline=PIPELINES[0], mark=MARK, symbols=6,
-                 stall_start=None, stall_length=0, old_rules=False, stop_on_fault=False,
+    def __init__(self, carrier, release, pipeline=PIPELINES[0], mark=MARK, symbols=None, position=0,
+                 stall_start=None, stall_length=0, old_rules=False, from_close=False, stop_on_fault=False,
                  stop_on_holdoff=False, horizon=None, coasting=True):
+        if symbols is None:
+            symbols = carrier.half_subframe + 1
         self.carrier = carrier
         self.release = release
         self.pipeline = pipeline
@@ -84,18 +127,23 @@ class Model:
         self.stop_on_holdoff = stop_on_holdoff
         self.coasting = coasting
         self.samples = 2 * carrier.size
-        self.replay_samples = 2 * carrier.prefix
-        self.symbol_samples = self.samples + self.replay_samples
+
+        # The strobe that opens a symbol carries its prefix, and the strobe
+        # period that follows is the symbol's own length.
+        self.long = long_symbols(carrier, symbols + 1, position)
+        self.replay_samples = [2 * (carrier.long_prefix if long else carrier.prefix) for long in self.long]
+        self.symbol_samples = [self.samples + replay for replay in self.replay_samples]
+        self.uniform_from = max([symbol + 1 for symbol in range(symbols) if self.long[symbol]], default=0)
 
         self.stall_start = 0 if stall_start is None else stall_start
         self.stall_end = self.stall_start + (0 if stall_start is None else stall_length)
-        self.strobes = [FIRST_STROBE + index * carrier.symbol_period for index in range(symbols + 1)]
-        self.release_at = [strobe + release for strobe in self.strobes[1:]]
+        self.strobes = strobe_cycles(carrier, self.long[:symbols])
+        self.release_at = release_cycles(self.strobes, release, from_close)
         self.slots = [-(-moment // carrier.framer_period) * carrier.framer_period for moment in self.release_at]
         if horizon is None:
-            horizon = self.release_at[-1] + carrier.symbol_period + 4 * carrier.framer_period
+            horizon = self.release_at[-1] + carrier.long_period + 4 * carrier.framer_period
         self.horizon = horizon
-        self.result = Result(expected=symbols * self.symbol_samples)
+        self.result = Result(expected=sum(self.symbol_samples[:symbols]))
 
         # order unit and read
         self.grid_symbol = [None, None]
@@ -167,7 +215,7 @@ class Model:
     def release_symbol(self, symbol):
         if not self.old_rules:
             for earlier in range(symbol):
-                if self.released[earlier] and not self.dropped[earlier] and self.sent[earlier] < self.symbol_samples:
+                if self.released[earlier] and not self.dropped[earlier] and self.sent[earlier] < self.symbol_samples[earlier]:
                     self.drop(earlier)
                     self.result.cut.append(earlier)
             if not self.entered[symbol]:
@@ -196,8 +244,9 @@ class Model:
         if self.sent[symbol] == 0:
             self.first_sent[symbol] = cycle
         self.sent[symbol] += 1
-        if self.sent[symbol] == self.symbol_samples and self.first_sent[symbol] == self.slots[symbol] \
-                and cycle == self.slots[symbol] + (self.symbol_samples - 1) * self.carrier.framer_period:
+        total = self.symbol_samples[symbol]
+        if self.sent[symbol] == total and self.first_sent[symbol] == self.slots[symbol] \
+                and cycle == self.slots[symbol] + (total - 1) * self.carrier.framer_period:
             result.on_schedule.append(symbol)
         if result.first_output is None:
             result.first_output = cycle
@@ -215,9 +264,9 @@ class Model:
             return
         symbol, index = self.fifo.popleft()
         self.send(symbol, cycle)
-        if index == self.samples - 1 and self.replay_samples:
+        if index == self.samples - 1 and self.replay_samples[symbol]:
             self.replay_symbol = symbol
-            self.replay_left = self.replay_samples
+            self.replay_left = self.replay_samples[symbol]
             if self.replay_left <= 2:
                 self.replay_open.discard(symbol)
 
@@ -422,10 +471,12 @@ class Model:
         result = self.result
         previous = None
         while cycle < self.horizon:
-            # Once the framer runs freely the inputs repeat every symbol period,
-            # so a state that repeats from one strobe to the next repeats for good.
+            # Once the framer runs freely and the last long-prefix symbol is
+            # behind, the inputs repeat every symbol period, so a state that
+            # repeats from one strobe to the next repeats for good.
             if (self.stop_on_fault or self.stop_on_holdoff) and cycle >= self.stall_end \
-                    and self.next_strobe < len(self.strobes) and cycle == self.strobes[self.next_strobe]:
+                    and self.uniform_from < self.next_strobe < len(self.strobes) \
+                    and cycle == self.strobes[self.next_strobe]:
                 current = self.snapshot()
                 if current == previous:
                     result.steady_from = self.next_strobe - 1
@@ -447,13 +498,25 @@ def simulate(carrier, release, **options):
 
 
 # SUSTAINED SWEEP
+# Each carrier runs one half subframe and one more symbol twice, once from its
+# long-prefix symbol and once from the middle of a half subframe, so that a
+# long symbol is met both right after reset and in steady state.
+def positions(carrier):
+    return 0, carrier.half_subframe // 2
+
+
 def releases(carrier, step=RELEASE_STEP):
-    return range(1000, carrier.symbol_period, step)
+    return range(-(-carrier.symbol_period // step) * step, 2 * carrier.symbol_period, step)
 
 
-def good_releases(carrier, mark, pipeline, step=RELEASE_STEP, symbols=6):
-    return [release for release in releases(carrier, step)
-            if simulate(carrier, release, pipeline=pipeline, mark=mark, symbols=symbols, stop_on_fault=True).good]
+def sustained_good(carrier, release, mark, pipeline, symbols=None):
+    return all(simulate(carrier, release, pipeline=pipeline, mark=mark, symbols=symbols, position=position,
+                        stop_on_fault=True).good
+               for position in positions(carrier))
+
+
+def good_releases(carrier, mark, pipeline, step=RELEASE_STEP, symbols=None):
+    return [release for release in releases(carrier, step) if sustained_good(carrier, release, mark, pipeline, symbols)]
 
 
 def describe(good, step):
@@ -475,10 +538,11 @@ def number(value):
 
 
 def table(step, symbols):
-    print(f"sustained run: exactly R cycles per sample, no hold-off, drop or cut; RELEASE from 1,000 "
-          f"in steps of {step:,}; good for both pipelines unless a lowest value is given per pipeline")
-    header = (f"{'carrier':16} {'Ncp':>4} {'R':>4} {'MARK':>4}  {'lowest':>7} {'at 4,140':>8} {'at 4,300':>8} "
-              f"{'highest':>7}  {'28,000':>6}  good RELEASE")
+    print(f"sustained run: exactly R cycles per sample, no hold-off, drop or cut, over a half subframe and "
+          f"one symbol from two positions; RELEASE from T in steps of {step:,}; good for both pipelines "
+          f"unless a lowest value is given per pipeline")
+    header = (f"{'carrier':16} {'Ncp':>4} {'long':>4} {'R':>4} {'MARK':>4}  {'lowest':>7} {'at 4,140':>8} "
+              f"{'at 4,300':>8} {'highest':>7}  {'67,456':>6} {'72,456':>6}  good RELEASE")
     print(header)
     print("-" * len(header))
     for carrier in CARRIERS:
@@ -486,20 +550,26 @@ def table(step, symbols):
             each = [good_releases(carrier, mark, pipeline, step, symbols) for pipeline in PIPELINES]
             good = sorted(set(each[0]) & set(each[1]))
             lowest = [number(runs[0] if runs else None) for runs in each]
-            inside = ("yes" if RESET_RELEASE in good else "no") if carrier.spacing == 30 else "-"
-            print(f"{carrier.name:16} {carrier.prefix:4d} {carrier.framer_period:4d} {mark:4d}  "
-                  f"{number(good[0] if good else None):>7} {lowest[0]:>8} {lowest[1]:>8} "
-                  f"{number(good[-1] if good else None):>7}  {inside:>6}  {describe(good, step)}", flush=True)
+            inside = ["-", "-"]
+            if carrier.spacing == 30:
+                inside = ["yes" if all(sustained_good(carrier, release, mark, pipeline, symbols)
+                                       for pipeline in PIPELINES) else "no"
+                          for release in (RESET_RELEASE, CARRIER_RELEASE)]
+            print(f"{carrier.name:16} {carrier.prefix:4d} {carrier.long_prefix:4d} {carrier.framer_period:4d} "
+                  f"{mark:4d}  {number(good[0] if good else None):>7} {lowest[0]:>8} {lowest[1]:>8} "
+                  f"{number(good[-1] if good else None):>7}  {inside[0]:>6} {inside[1]:>6}  "
+                  f"{describe(good, step)}", flush=True)
 
 
 # FRAMER STALL
 STALL_CARRIERS = (carrier(30, 1024), carrier(30, 2048))
+BOUND_CARRIERS = STALL_CARRIERS + (carrier(15, 2048),)
 STALL_LENGTH = 80000
 STALL_SYMBOLS = 12
 
 
 def stall_start(carrier, release):
-    return FIRST_STROBE + 2 * carrier.symbol_period + release + carrier.symbol_period // 2
+    return FIRST_STROBE + carrier.long_period + release + carrier.symbol_period // 2
 
 
 def stall_run(carrier, release=RESET_RELEASE, length=STALL_LENGTH, start=None, old_rules=False,
@@ -567,7 +637,7 @@ def first_holdoff(carrier, release, phases, pipeline=PIPELINES[0]):
 
 
 def holdoff_bound(carrier, phases, low=RESET_RELEASE):
-    high = carrier.symbol_period - 1
+    high = 2 * carrier.symbol_period - 1
     if first_holdoff(carrier, high, phases) is None:
         return high, None
     while high - low > 1:
@@ -591,34 +661,37 @@ def bound_table(phases):
     count = phases * len(list(stall_cases(STALL_CARRIERS[0], 1)))
     print(f"largest RELEASE with no hold-off after a framer stop; {count} stops per RELEASE "
           f"({phases} start phases, lengths 1,000 cycles to 8 symbols), MARK {MARK}")
-    header = f"{'carrier':16} {'T - 2N':>7} {'bound':>7} {'T-2N-bound':>10} {'at 4,300':>8}  bounding case at bound + 1"
+    header = f"{'carrier':16} {'2T - 2N':>7} {'bound':>7} {'2T-2N-bound':>11} {'at 4,300':>8}  bounding case at bound + 1"
     print(header)
     print("-" * len(header))
-    for carrier in STALL_CARRIERS:
+    for carrier in BOUND_CARRIERS:
         bound, case = holdoff_bound(carrier, phases)
-        limit = carrier.symbol_period - 2 * carrier.size
+        limit = 2 * carrier.symbol_period - 2 * carrier.size
         other = "pass" if first_holdoff(carrier, bound, phases, PIPELINES[1]) is None else "FAIL"
-        text = "none up to T - 1"
+        text = "none up to 2T - 1"
         if case is not None:
             start, length = case
             lateness = read_lateness(carrier, bound + 1, start, length)
             strobe, late = next(iter(lateness.items()))
             text = (f"stop from {start:,} for {length:,}: read ends {late:+d} after strobe {strobe}, "
                     f"{len(lateness)} hold-offs")
-        print(f"{carrier.name:16} {limit:7,} {bound:7,} {limit - bound:10d} {other:>8}  {text}")
+        print(f"{carrier.name:16} {limit:7,} {bound:7,} {limit - bound:11d} {other:>8}  {text}")
 
 
 # SINGLE RUNS
 def single(arguments):
     chosen = carrier(arguments.spacing, arguments.size)
-    print(f"{chosen.name}, Ncp {chosen.prefix}, R {chosen.framer_period}, MARK {arguments.mark}, "
-          f"pipeline {arguments.pipeline:,}")
+    origin = "closing" if arguments.from_close else "opening"
+    print(f"{chosen.name}, Ncp {chosen.prefix}, long {chosen.long_prefix}, R {chosen.framer_period}, "
+          f"MARK {arguments.mark}, pipeline {arguments.pipeline:,}, first symbol at position {arguments.position}, "
+          f"release from the {origin} strobe")
     print("release  cycles/sample  missed  hold-offs  dropped  cut  read margin")
     for release in arguments.release:
         result = simulate(chosen, release, pipeline=arguments.pipeline, mark=arguments.mark,
-                          symbols=arguments.symbols)
+                          symbols=arguments.symbols, position=arguments.position,
+                          from_close=arguments.from_close)
         print(f"{release:7d}  {result.per_sample:13.4f}  {result.missed:6d}  {len(result.holdoffs):9d}  "
-              f"{len(result.dropped):7d}  {len(result.cut):3d}  {result.read_margin!s:>11}")
+              f"{symbols_text(result.dropped):>7}  {symbols_text(result.cut):>3}  {result.read_margin!s:>11}")
 
 
 def main():
@@ -628,7 +701,9 @@ def main():
     parser.add_argument("--stall", action="store_true")
     parser.add_argument("--bound", action="store_true")
     parser.add_argument("--step", type=int, default=RELEASE_STEP)
-    parser.add_argument("--symbols", type=int, default=6)
+    parser.add_argument("--symbols", type=int)
+    parser.add_argument("--position", type=int, default=0)
+    parser.add_argument("--from-close", action="store_true")
     parser.add_argument("--phases", type=int, default=8)
     parser.add_argument("--spacing", type=int, choices=(15, 30), default=30)
     parser.add_argument("--size", type=int, default=2048)

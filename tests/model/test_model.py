@@ -304,6 +304,7 @@ def test_event_round_trip():
     events = [
         Event(12, model.BEAT, data=(1 << 127) | 5, keep=0x0FFF, user=1, last=1),
         Event(3, model.STROBE, number=0xAB),
+        Event(5, model.STROBE, number=0x12, long_prefix=1),
         Event(40, model.WRITE, address=0x01C, value=6000),
         Event(41, model.READ_AT_LEAST, address=0x050, value=1),
         Event(99, model.CORE_RESET, length=200),
@@ -314,6 +315,7 @@ def test_event_round_trip():
         again = Event.decode(text)
         assert again.encode() == text
     assert events[1].encode() == "%08x02" % 3 + "0" * 36 + "ab"
+    assert events[2].encode() == "%08x02" % 5 + "0" * 35 + "112"
 
 
 # BLOCK
@@ -436,6 +438,70 @@ def test_core_reset_clears_ordering_and_loads_bank():
     assert set(first.grid) == {(0, 1)}
     assert first.control.prefix == 9
     assert first.control.phases == (0, 0) and second.control.phases == (0x4000, 0)
+
+
+# LONG PREFIX
+
+def test_register_reset_values_and_widths():
+    block = model.Block()
+    assert block.read(model.ADDRESS["ID"], 0, False) == 0x444C4302
+    assert block.read(model.ADDRESS["RELEASE"], 0, False) == 67456
+    assert block.read(model.ADDRESS["PREFIX_LONG"], 0, False) == 176
+    block.write(model.ADDRESS["RELEASE"], 0xFFFFFFFF)
+    block.write(model.ADDRESS["PREFIX_LONG"], 0xFFFFFFFF)
+    assert block.read(model.ADDRESS["RELEASE"], 0, False) == 0x3FFFF
+    assert block.read(model.ADDRESS["PREFIX_LONG"], 0, False) == 0x1FF
+    block.axil_reset()
+    assert block.read(model.ADDRESS["PREFIX_LONG"], 0, False) == 176
+
+
+def test_long_prefix_follows_the_opening_strobe():
+    case = small_case("test long prefix")
+    case.configure(100, {"PREFIX": 9, "PREFIX_LONG": 17})
+    case.strobe(1000, 10, long_prefix=True)
+    case.strobe(8000, 11)
+    case.strobe(15000, 12, long_prefix=True)
+    case.strobe(22000, 13)
+    result, _ = read_values(case)
+    assert [closed.control.prefix for closed in result.closed] == [17, 9, 17]
+    assert [closed.opened for closed in result.closed] == [1000, 8000, 15000]
+    assert len(result.expect) == 2 * (128 + 17) + 2 * (128 + 9) + 2 * (128 + 17)
+
+
+def test_commit_at_the_close_loads_prefix_long():
+    case = small_case("test long commit")
+    case.strobe(1000, 10, long_prefix=True)
+    case.configure(3000, {"PREFIX_LONG": 33})
+    case.strobe(8000, 11, long_prefix=True)
+    case.configure(10000, {"PREFIX_LONG": 44}, commit=False)
+    case.strobe(15000, 12)
+    result, _ = read_values(case)
+    assert [closed.control.prefix for closed in result.closed] == [33, 33]
+
+
+def test_lost_strobe_keeps_the_opening_flag_and_release():
+    case = small_case("test lost long strobe")
+    case.configure(100, {"PREFIX_LONG": 5, "RELEASE": 13000})
+    case.strobe(1000, 10, long_prefix=True)
+    case.strobe(15000, 12)
+    case.strobe(22000, 13, long_prefix=True)
+    case.strobe(29000, 14)
+    result, _ = read_values(case)
+    assert [closed.control.prefix for closed in result.closed] == [5, 0, 5]
+
+    # the grid open across the lost strobe is released at its close and lost
+    cycles = gen_cases.release_cycles(case, result)
+    assert cycles == [15000, 28000, 35000]
+    assert gen_cases.early_releases(result, cycles) == {0}
+
+
+def test_prefix_long_out_of_range():
+    case = small_case("test long range")
+    case.configure(100, {"PREFIX_LONG": 128})
+    case.strobe(1000, 10, long_prefix=True)
+    case.strobe(8000, 11)
+    with pytest.raises(model.UnspecifiedStimulus):
+        model.run(build_events(case))
 
 
 # PHASE BY SYMBOL NUMBER
