@@ -135,3 +135,50 @@ sources.VSS = [["M9", 47.252, 4.7], ["M9", 47.252, 6.7], ["M9", 47.252, 8.7], ["
                ["M9", 349.652, 68.7], ["M9", 349.652, 70.7], ["M9", 349.652, 72.7], ["M9", 349.652, 102.7], ["M9", 349.652, 104.7], ["M9", 349.652, 106.7],
                ["M9", 349.652, 108.7], ["M9", 349.652, 110.7], ["M9", 349.652, 112.7], ["M9", 349.652, 114.7], ["M9", 349.652, 116.7], ["M9", 349.652, 118.7],
                ["M9", 349.652, 120.7], ["M9", 349.652, 122.7]]
+
+# FAULTS
+[[fault]]
+name = "scan_flop_skipped"
+build = "python3 tests/faults/skip_scan_flop.py build/views/dlc.v build/views/dlc.v"
+command = "make scan-shift SCAN_NETLIST=build/views/dlc.v"
+says = "SCAN FAIL: 1 of 16 chains"
+needs = ["build/views/dlc.v"]
+
+[[fault]]
+name = "slvt_buffers"
+build = "python3 tests/faults/swap_to_slvt.py build/views/dlc.def build/views/dlc.def"
+command = "make check-cells CHECK_FLOORPLAN_DEF=build/flow/floorplan.def CHECK_LAYOUT_DEF=build/views/dlc.def"
+says = "FAIL SLVT is"
+needs = ["build/flow/floorplan.def", "build/views/dlc.def"]
+
+[[fault]]
+name = "memory_clock_loaded"
+build = "python3 tests/faults/load_net.py build/views/dlc.spef build/views/dlc.spef u_ifft/u_delay11/u_macro clk 0.15"
+command = "make skew CHECK_LAYOUT_DEF=build/views/dlc.def CHECK_SPEF=build/views/dlc.spef"
+says = "FAIL skew"
+needs = ["build/views/dlc.def", "build/views/dlc.spef"]
+release = true
+
+[[fault]]
+name = "enable_flag_loaded"
+build = "python3 tests/faults/load_net.py build/views/dlc.spef build/views/dlc.spef 'u_enable/run_ifft_rams$_SDFF_PP0_' QN 0.08"
+command = "make enable-slack CHECK_LAYOUT_DEF=build/views/dlc.def CHECK_SPEF=build/views/dlc.spef"
+says = "misses by"
+needs = ["build/views/dlc.def", "build/views/dlc.spef"]
+release = true
+
+# The placed DEF has a rule of its own that would rebuild the layout from the
+# RTL, so make is told to take it as it stands (-o).
+[[fault]]
+name = "memory_off_edge"
+build = "python3 tests/faults/lift_macro.py build/flow/place.def build/flow/place.def u_egress/u_prefix/u_macro 5.4"
+command = "make -o build/flow/place.def check-floorplan PLACED_DEF=build/flow/place.def"
+says = "is not flush with the north or south core edge"
+needs = ["build/flow/place.def"]
+
+[[fault]]
+name = "memory_unpowered"
+build = "python3 tests/faults/drop_supply.py build/flow/place.def build/flow/place.def u_ifft/u_delay9/u_macro VDD"
+command = "make -o build/flow/place.def check-place PLACED_DEF=build/flow/place.def"
+says = "VDD is not connected"
+needs = ["build/flow/place.def"]
