@@ -151,23 +151,62 @@ With S(s) the strobe that opens symbol s, the period S(s+1) - S(s) is the
 length of symbol s, and the symbol is sent from S(s) + ``RELEASE`` to
 S(s+1) + ``RELEASE``. Symbols with the long prefix and symbols with the normal
 one thus leave back to back, with no cut and no gap, when the framer takes
-samples at the carrier's rate. ``RELEASE`` must be less than the length of a
-symbol plus that of the next one. A symbol whose release would fall later is
-released at the strobe that closes the next symbol.
+samples at the carrier's rate and ``RELEASE`` lies in the good range of the
+carrier given in the specification (Frangipani-DLC specification, Throughput
+and latency). Below that range symbols are dropped. ``RELEASE`` must be less
+than the length of a symbol plus that of the next one. A symbol whose release
+would fall later is released at the strobe that closes the next symbol.
 
 A symbol that is not ready by its release time is dropped whole. A symbol that
 has not started, or is still being sent, when the next symbol's release time
-comes is cut: the rest of it is never offered, although a sample already
-offered stays on the port until it is taken. Either way the symbol is counted
-once in ``UNDERRUNS``, and the next symbol keeps its own release time. A framer
-stall therefore costs the symbols whose release falls in it, and the output is
-on schedule again from the first symbol that was ready at its release.
+comes is cut, and the rest of it is never offered. Either way the symbol is
+counted once in ``UNDERRUNS``, and the next symbol keeps its own release time.
+A framer stall therefore costs the symbols whose release falls in it, and the
+output is on schedule again from the first symbol that was ready at its
+release.
+
+The cut is decided exactly as follows. With T the cycle of the next symbol's
+release (S(s+1) + ``RELEASE`` in normal operation), that symbol's first sample
+can be offered from cycle T + 3. Symbol s is whole if its last sample has been
+offered on the port by cycle T + 2, or is held then in the skid register
+behind the offered sample, which happens only while the framer holds
+``eg_ready`` low. Otherwise it is cut. A sample that has reached the output or
+skid register is always offered and stays on the port until it is taken, so a
+symbol whose last sample is taken after T is whole and is not counted.
 
 A lost strobe leaves a grid open for two strobe periods. The symbol in it has
 the prefix that its own opening strobe gave, and its release has normally
 passed by the time the grid closes. It is then dropped and counted in
 ``UNDERRUNS``, and the next symbol keeps its own release time. A strobe whose
 number is not the previous one plus one changes nothing in this timing.
+
+The block counts the cycles since the last strobe in 18 bits and holds the
+count at 2\ :sup:`18` - 1 (262,143) once it gets there, so the count never
+wraps. A symbol that closes after a longer pause in the strobes has therefore
+passed its release at its close, and it is always dropped.
+
+Symbol phase
+------------
+
+Each symbol of AxC a is turned by a phase theta_a, in units of 2 pi / 65536,
+as given by the rotation in the specification (Frangipani-DLC specification,
+Arithmetic). theta_a is 0 for the first symbol closed after ``rst_n``. For a
+later symbol s, with p the symbol closed before it,
+
+  theta_a(s) = (theta_a(p) + step_a ((s - p) mod 256) + (long(s) ? long_a - step_a : 0)) mod 65536,
+
+where step_a is ``PHASE_STEP0`` or ``PHASE_STEP1`` and long_a is
+``PHASE_LONG0`` or ``PHASE_LONG1``, as in force for s (see Commit), and
+long(s) is the ``sym_long_prefix`` that came with the strobe that opened s.
+The step is the advance into a symbol with the normal prefix, f0 (N + Ncp) Ts
+for a carrier at f0 and a sample period Ts, and long_a is the advance into a
+long-prefix symbol, with the Ncp of ``PREFIX_LONG``. For example, with 2048
+points at 30 kHz and f0 = 3,450 MHz, the step is 61,440 and the long advance
+53,248. A long-prefix symbol s = p + 1 thus gets theta_a(p) + long_a.
+
+The step counts the symbol numbers, so a lost strobe costs no phase on the
+normal symbols that it hides. If a lost strobe hides a long-prefix symbol
+between p and s, the extra advance of that symbol, long_a - step_a, is lost.
 
 Registers
 ---------
@@ -197,6 +236,9 @@ addr    name             type  reset         fields
 0x02C   PHASE_STEP1      RW    0             bits 15:0: the same for AxC 1
 0x030   PREFIX_LONG      RW    176           bits 8:0: Ncp of a long-prefix symbol, 0 to
                                              256, less than N
+0x034   PHASE_LONG0      RW    0             bits 15:0: phase advance of AxC 0 into a
+                                             long-prefix symbol, 2 pi / 65536
+0x038   PHASE_LONG1      RW    0             bits 15:0: the same for AxC 1
 0x040   LATE             RO    0             PRBs dropped as late
 0x044   AHEAD            RO    0             PRBs dropped as too far ahead or before a strobe
 0x048   MALFORMED        RO    0             sections dropped as malformed

@@ -73,7 +73,7 @@ module dlc #(
     );
 
     // REGISTER BANK
-    wire [122:0] bank;
+    wire [154:0] bank;
     wire         commit_request;
     wire         commit_ack;
     wire [31:0]  count_late;

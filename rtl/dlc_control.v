@@ -6,7 +6,7 @@ module dlc_control (
     input  wire          sym_strobe,
     input  wire [7:0]    sym_number,
     input  wire          sym_long_prefix,
-    input  wire [122:0]  bank,
+    input  wire [154:0]  bank,
     input  wire          commit_request,
     output reg           commit_ack,
     output reg           strobe,
@@ -41,7 +41,7 @@ module dlc_control (
     // BANK SNAPSHOT
     // The bank and request are sampled at the strobe's port edge, so a write that
     // completes on that edge is left for the next commit.
-    reg [122:0] bank_sampled;
+    reg [154:0] bank_sampled;
     reg         request_sampled;
 
     always @(posedge clk) begin
@@ -90,7 +90,7 @@ module dlc_control (
 
     // ACTIVE BANK
     wire         bank_clk;
-    reg  [122:0] active;
+    reg  [154:0] active;
 
     dlc_clock_gate u_bank_gate (
         .clk         (clk),
@@ -102,7 +102,7 @@ module dlc_control (
     always @(posedge bank_clk)
         active <= bank_sampled;
 
-    wire [122:0] in_force = load ? bank_sampled : active;
+    wire [154:0] in_force = load ? bank_sampled : active;
 
     wire [3:0]  log2_size      = in_force[3:0];
     wire [8:0]  prefix         = in_force[12:4];
@@ -113,10 +113,13 @@ module dlc_control (
     wire [15:0] phase_step0    = in_force[97:82];
     wire [15:0] phase_step1    = in_force[113:98];
     wire [8:0]  prefix_long    = in_force[122:114];
+    wire [15:0] phase_long0    = in_force[138:123];
+    wire [15:0] phase_long1    = in_force[154:139];
 
     // CONTROL WORD
     // The phase of the closed symbol s is theta(p) + step * (s - p) for the symbol p
     // closed before it, so a lost strobe still turns every later symbol by the right amount.
+    // A long-prefix symbol adds its own advance less one step on top.
     wire [8:0]  symbol_prefix = filling_long_prefix ? prefix_long : prefix;
     wire [63:0] word_fields = {band1, band0, scaling, symbol_prefix, log2_size};
 
@@ -134,6 +137,9 @@ module dlc_control (
     reg  [7:0]  operand_distance;
     reg  [15:0] operand_step0;
     reg  [15:0] operand_step1;
+    reg         operand_long_prefix;
+    reg  [15:0] operand_long0;
+    reg  [15:0] operand_long1;
     reg  [63:0] operand_fields;
 
     dlc_clock_gate u_operand_gate (
@@ -148,12 +154,17 @@ module dlc_control (
         operand_distance <= filling_symbol - closed_number;
         operand_step0 <= phase_step0;
         operand_step1 <= phase_step1;
+        operand_long_prefix <= filling_long_prefix;
+        operand_long0 <= phase_long0;
+        operand_long1 <= phase_long1;
         operand_fields <= word_fields;
     end
 
-    // Partial products
+    // Partial products and long-prefix correction
     // The distance is split into nibbles, and the high product keeps only the
-    // 12 bits that survive the shift by four.
+    // 12 bits that survive the shift by four. The correction is taken from
+    // registers here rather than at the close, to keep it away from the
+    // commit multiplexer.
     wire        partial_clk;
     reg         partial_valid;
     reg         partial_first;
@@ -161,12 +172,16 @@ module dlc_control (
     reg  [15:0] partial_low1;
     reg  [11:0] partial_high0;
     reg  [11:0] partial_high1;
+    reg  [15:0] partial_extra0;
+    reg  [15:0] partial_extra1;
     reg  [63:0] partial_fields;
 
     wire [15:0] low_product0 = operand_step0 * operand_distance[3:0];
     wire [15:0] low_product1 = operand_step1 * operand_distance[3:0];
     wire [11:0] high_product0 = operand_step0[11:0] * operand_distance[7:4];
     wire [11:0] high_product1 = operand_step1[11:0] * operand_distance[7:4];
+    wire [15:0] long_extra0 = operand_long_prefix ? operand_long0 - operand_step0 : 16'd0;
+    wire [15:0] long_extra1 = operand_long_prefix ? operand_long1 - operand_step1 : 16'd0;
 
     dlc_clock_gate u_partial_gate (
         .clk         (clk),
@@ -181,6 +196,8 @@ module dlc_control (
         partial_low1 <= low_product1;
         partial_high0 <= high_product0;
         partial_high1 <= high_product1;
+        partial_extra0 <= long_extra0;
+        partial_extra1 <= long_extra1;
         partial_fields <= operand_fields;
     end
 
@@ -201,8 +218,8 @@ module dlc_control (
 
     always @(posedge product_clk) begin
         product_first <= partial_first;
-        product0 <= partial_low0 + {partial_high0, 4'd0};
-        product1 <= partial_low1 + {partial_high1, 4'd0};
+        product0 <= partial_low0 + {partial_high0, 4'd0} + partial_extra0;
+        product1 <= partial_low1 + {partial_high1, 4'd0} + partial_extra1;
         product_fields <= partial_fields;
     end
 

@@ -19,7 +19,7 @@ module dlc_regs (
     input  wire          s_axil_rready,
     output reg  [31:0]   s_axil_rdata,
     output wire [1:0]    s_axil_rresp,
-    output wire [122:0]  bank,
+    output wire [154:0]  bank,
     output reg           commit_request,
     input  wire          commit_ack,
     input  wire [31:0]   count_late,
@@ -44,6 +44,8 @@ module dlc_regs (
     localparam [9:0] ADDRESS_PHASE_STEP0 = 10'h00A;
     localparam [9:0] ADDRESS_PHASE_STEP1 = 10'h00B;
     localparam [9:0] ADDRESS_PREFIX_LONG = 10'h00C;
+    localparam [9:0] ADDRESS_PHASE_LONG0 = 10'h00D;
+    localparam [9:0] ADDRESS_PHASE_LONG1 = 10'h00E;
     localparam [9:0] ADDRESS_LATE        = 10'h010;
     localparam [9:0] ADDRESS_AHEAD       = 10'h011;
     localparam [9:0] ADDRESS_MALFORMED   = 10'h012;
@@ -62,6 +64,7 @@ module dlc_regs (
     localparam [19:0] RESET_BAND        = {1'b0, 11'd1412, 8'd106};
     localparam [15:0] RESET_PHASE_STEP  = 16'd0;
     localparam [8:0]  RESET_PREFIX_LONG = 9'd176;
+    localparam [15:0] RESET_PHASE_LONG  = 16'd0;
 
     // CONFIGURATION REGISTERS
     reg  [3:0]  size;
@@ -73,8 +76,11 @@ module dlc_regs (
     reg  [15:0] phase_step0;
     reg  [15:0] phase_step1;
     reg  [8:0]  prefix_long;
+    reg  [15:0] phase_long0;
+    reg  [15:0] phase_long1;
 
-    assign bank = {prefix_long, phase_step1, phase_step0, band1, band0, release_cycles, scaling, prefix, size};
+    assign bank = {phase_long1, phase_long0, prefix_long, phase_step1, phase_step0, band1, band0,
+                   release_cycles, scaling, prefix, size};
 
     // BUS VIEWS
     wire [31:0] size_word        = {28'd0, size};
@@ -86,6 +92,8 @@ module dlc_regs (
     wire [31:0] phase_step0_word = {16'd0, phase_step0};
     wire [31:0] phase_step1_word = {16'd0, phase_step1};
     wire [31:0] prefix_long_word = {23'd0, prefix_long};
+    wire [31:0] phase_long0_word = {16'd0, phase_long0};
+    wire [31:0] phase_long1_word = {16'd0, phase_long1};
     wire        commit_pending   = commit_request ^ commit_ack;
 
     assign s_axil_bresp = 2'b00;
@@ -157,6 +165,8 @@ module dlc_regs (
             ADDRESS_PHASE_STEP0: write_old = phase_step0_word;
             ADDRESS_PHASE_STEP1: write_old = phase_step1_word;
             ADDRESS_PREFIX_LONG: write_old = prefix_long_word;
+            ADDRESS_PHASE_LONG0: write_old = phase_long0_word;
+            ADDRESS_PHASE_LONG1: write_old = phase_long1_word;
             default:             write_old = 32'd0;
         endcase
     end
@@ -173,6 +183,8 @@ module dlc_regs (
             phase_step0 <= RESET_PHASE_STEP;
             phase_step1 <= RESET_PHASE_STEP;
             prefix_long <= RESET_PREFIX_LONG;
+            phase_long0 <= RESET_PHASE_LONG;
+            phase_long1 <= RESET_PHASE_LONG;
         end else if (write_go) begin
             case (write_address)
                 ADDRESS_SIZE:        size <= write_merged[3:0];
@@ -184,6 +196,8 @@ module dlc_regs (
                 ADDRESS_PHASE_STEP0: phase_step0 <= write_merged[15:0];
                 ADDRESS_PHASE_STEP1: phase_step1 <= write_merged[15:0];
                 ADDRESS_PREFIX_LONG: prefix_long <= write_merged[8:0];
+                ADDRESS_PHASE_LONG0: phase_long0 <= write_merged[15:0];
+                ADDRESS_PHASE_LONG1: phase_long1 <= write_merged[15:0];
                 default:             ;
             endcase
         end
@@ -244,6 +258,8 @@ module dlc_regs (
             ADDRESS_PHASE_STEP0: read_value = phase_step0_word;
             ADDRESS_PHASE_STEP1: read_value = phase_step1_word;
             ADDRESS_PREFIX_LONG: read_value = prefix_long_word;
+            ADDRESS_PHASE_LONG0: read_value = phase_long0_word;
+            ADDRESS_PHASE_LONG1: read_value = phase_long1_word;
             ADDRESS_LATE:        read_value = count_late;
             ADDRESS_AHEAD:       read_value = count_ahead;
             ADDRESS_MALFORMED:   read_value = count_malformed;

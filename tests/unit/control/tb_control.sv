@@ -14,7 +14,7 @@ module tb_control;
     reg          sym_strobe = 1'b0;
     reg  [7:0]   sym_number = 8'd0;
     reg          sym_long_prefix = 1'b0;
-    reg  [122:0] bank = 123'd0;
+    reg  [154:0] bank = 155'd0;
     reg          commit_request = 1'b0;
 
     wire         commit_ack;
@@ -58,10 +58,10 @@ module tb_control;
     reg          model_strobe = 1'b0;
     reg  [7:0]   model_number = 8'd0;
     reg          model_long = 1'b0;
-    reg  [122:0] model_bank_sampled = 123'd0;
+    reg  [154:0] model_bank_sampled = 155'd0;
     reg          model_request_sampled = 1'b0;
     reg          model_ack = 1'b0;
-    reg  [122:0] model_active = 123'd0;
+    reg  [154:0] model_active = 155'd0;
     reg          model_loaded = 1'b0;
     reg          model_seen = 1'b0;
     reg          model_closed_before = 1'b0;
@@ -117,11 +117,13 @@ module tb_control;
         end
     endtask
 
-    function automatic [15:0] advance(input [15:0] phase, input [15:0] step, input [7:0] symbol, input [7:0] previous);
+    // A long-prefix symbol takes its own advance in place of the last step.
+    function automatic [15:0] advance(input [15:0] phase, input [15:0] step, input [7:0] symbol, input [7:0] previous,
+                                      input long, input [15:0] long_advance);
         reg [7:0] distance;
         begin
             distance = symbol - previous;
-            advance = phase + step * distance;
+            advance = phase + step * distance + (long ? long_advance - step : 16'd0);
         end
     endfunction
 
@@ -205,8 +207,10 @@ module tb_control;
                     commits_applied = commits_applied + 1;
                 end
                 if (model_closed_before) begin
-                    model_phase0 = advance(model_phase0, model_active[97:82], model_filling, model_closed_number);
-                    model_phase1 = advance(model_phase1, model_active[113:98], model_filling, model_closed_number);
+                    model_phase0 = advance(model_phase0, model_active[97:82], model_filling, model_closed_number,
+                                           model_filling_long, model_active[138:123]);
+                    model_phase1 = advance(model_phase1, model_active[113:98], model_filling, model_closed_number,
+                                           model_filling_long, model_active[154:139]);
                     if (model_filling != model_closed_number + 8'd1)
                         lost_numbers = lost_numbers + 1;
                 end else begin
@@ -306,6 +310,17 @@ module tb_control;
             bank[97:82] = step0;
             bank[113:98] = step1;
             bank[122:114] = $urandom;
+            bank[154:123] = $urandom;
+            if (commit)
+                commit_request = ~commit_ack;
+            wait_cycles(4);
+        end
+    endtask
+
+    task automatic set_phase_long(input [15:0] long0, input [15:0] long1, input commit);
+        begin
+            bank[138:123] = long0;
+            bank[154:139] = long1;
             if (commit)
                 commit_request = ~commit_ack;
             wait_cycles(4);
@@ -434,6 +449,40 @@ module tb_control;
         expect_phases(16'h0000, 16'h0000, "first symbol after second reset");
         send_strobe(8'd46, 1'b0, 6);
         expect_phases(16'h5000, 16'hB000, "five steps after reset");
+
+        // Long-prefix advance, as for 30 kHz, 2048 points and 3,450 MHz on AxC 0
+        load_bank(16'd61440, 16'h0123, 18'd40, 1'b0);
+        set_phase_long(16'd53248, 16'h0800, 1'b0);
+        core_reset(2);
+        send_strobe(8'd70, 1'b0, 6);
+        send_strobe(8'd71, 1'b0, 6);
+        expect_phases(16'h0000, 16'h0000, "first symbol before a long one");
+        send_strobe(8'd72, 1'b1, 6);
+        expect_phases(16'hF000, 16'h0123, "step before a long symbol");
+        send_strobe(8'd73, 1'b0, 6);
+        expect_phases(16'hC000, 16'h0923, "advance into a long symbol");
+        send_strobe(8'd74, 1'b0, 6);
+        expect_phases(16'hB000, 16'h0A46, "step after a long symbol");
+        send_strobe(8'd76, 1'b1, 6);
+        send_strobe(8'd77, 1'b0, 6);
+        expect_phases(16'h6000, 16'h148C, "long symbol after a lost strobe");
+
+        // The strobe that would have opened long symbol 78 is lost, and its
+        // extra advance with it.
+        send_strobe(8'd79, 1'b0, 6);
+        send_strobe(8'd80, 1'b0, 6);
+        expect_phases(16'h3000, 16'h17F5, "long symbol hidden by a lost strobe");
+
+        send_strobe(8'd81, 1'b1, 6);
+        set_phase_long(16'h1000, 16'hFFFF, 1'b1);
+        send_strobe(8'd82, 1'b0, 6);
+        expect_phases(16'h3000, 16'h1917, "PHASE_LONG committed at a long close");
+        set_phase_long(16'h7777, 16'h7777, 1'b0);
+        send_strobe(8'd83, 1'b1, 6);
+        send_strobe(8'd83, 1'b1, 6);
+        expect_phases(16'h3000, 16'h1A39, "PHASE_LONG written without a commit");
+        send_strobe(8'd84, 1'b0, 6);
+        expect_phases(16'h5000, 16'h1915, "long symbol of a repeated number");
 
         // Releases from the opening strobe, one long symbol among normal ones
         set_timing(9'd144, 9'd176, 18'd150, 1'b0);

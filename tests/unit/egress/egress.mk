@@ -33,6 +33,18 @@ EGRESS_RUNS := \
 	+delay=1+ready=2+seed=7+reset=20000 \
 	+ready=0+period=6000+stall=20000+seed=58+reset=14000
 
+# Releases spaced by each symbol's own length with the framer pulling once
+# per pace at every phase after the release (2048 points with long prefixes
+# at one sample in nine cycles, 1024 points at one in 18, random sizes at one
+# in nine and one in two, and prefixes of 0 and 1 at one in four). From phase 0
+# to 2 the last sample of a symbol leaves after the next release.
+EGRESS_RUNS += \
+	$(foreach phase,0 1 2 3 4 5 6 7 8,+size=2048+prefix=144+ready=4+pace=9+phase=$(phase)+long=7+seed=8$(phase)) \
+	$(foreach phase,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17,+size=1024+prefix=72+ready=4+pace=18+phase=$(phase)+long=7+long_prefix=88+seed=9$(phase)) \
+	$(foreach phase,0 1 2 3 4 5 6 7 8,+ready=4+pace=9+phase=$(phase)+seed=10$(phase)) \
+	$(foreach phase,0 1,+ready=4+pace=2+phase=$(phase)+seed=11$(phase)) \
+	$(foreach prefix,0 1,$(foreach phase,0 1 2 3,+ready=4+pace=4+prefix=$(prefix)+phase=$(phase)+seed=12$(prefix)$(phase)))
+
 .PHONY: unit-egress
 
 $(EGRESS_BUILD)/verilator/tb_egress: $(EGRESS_SOURCES)

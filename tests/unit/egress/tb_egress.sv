@@ -8,7 +8,7 @@ module tb_egress;
     // SETTINGS
     integer seed = 1;
     integer stop_delay = 0;         // cycles by which the almost-full stop is late
-    integer ready_mode = 0;         // 0 always, 1 one in nine, 2 random, 3 long stalls
+    integer ready_mode = 0;         // 0 always, 1 one in nine, 2 random, 3 long stalls, 4 one in pace
     integer symbol_count = 8;
     integer reset_cycle = 0;        // reset in mid-traffic at this cycle, 0 for none
     integer late_symbols = 1;       // some symbols are written after their release
@@ -20,6 +20,7 @@ module tb_egress;
     integer pace = 0;               // cycles per sample of releases that follow each symbol's length, 0 for none
     integer long_every = 0;         // every this many symbols, from symbol 1, has the long prefix
     integer long_prefix = 176;
+    integer pull_phase = 0;         // framer pull in cycles after each release, ready mode 4
 
     // CLOCK AND RESET
     reg clk = 1'b0;
@@ -195,6 +196,8 @@ module tb_egress;
     integer stall_reads;
     integer release_time;
     integer missed_pulls;
+    integer late_tails;             // symbols whose last sample is taken after the next release
+    integer tail_lag;               // most cycles from that release to the last sample's transfer
 
     task automatic clear_state;
         integer s;
@@ -224,6 +227,8 @@ module tb_egress;
             stall_reads = 0;
             release_time = SCHEDULE_START;
             missed_pulls = 0;
+            late_tails = 0;
+            tail_lag = 0;
             for (s = 0; s < MAX_SYMBOLS; s = s + 1) begin
                 status[s] = ABSENT;
                 first_written[s] = 1'b0;
@@ -293,6 +298,7 @@ module tb_egress;
                 0: ready = 1'b1;
                 1: ready = (cycle % 9 == 0);
                 2: ready = $urandom % 2;
+                4: ready = ((cycle + 1 - SCHEDULE_START) % pace == pull_phase);
                 default: begin
                     if (stall_left > 0) begin
                         stall_left = stall_left - 1;
@@ -427,6 +433,11 @@ module tb_egress;
                     in_replay_window = (ready_mode == 0) && (period == 0) && (output_position >= 2 * n - 1) && (output_position < 2 * (n + ncp) - 1);
                     output_position = output_position + 1;
                     if (output_position == 2 * (n + ncp)) begin
+                        if (output_symbol + 1 < release_next && cycle >= pulse_cycle[output_symbol+1]) begin
+                            late_tails = late_tails + 1;
+                            if (cycle - pulse_cycle[output_symbol+1] > tail_lag)
+                                tail_lag = cycle - pulse_cycle[output_symbol+1];
+                        end
                         status[output_symbol] = COMPLETE;
                         output_symbol = output_symbol + 1;
                         output_position = 0;
@@ -612,8 +623,21 @@ module tb_egress;
             if (pace > 0) begin
                 if (missed_pulls != 0)
                     fail("pull missed between symbols");
+
+                // A framer that pulls less than three cycles after a release takes
+                // the last sample of each symbol after the next release, and that
+                // symbol must still count as whole.
+                if (ready_mode == 4) begin
+                    if (late_count != 0 || count_underruns != 0)
+                        fail("symbol lost at the framer's pace");
+                    if ((pull_phase < 3) != (late_tails > 0))
+                        fail("last samples against the next release");
+                end
                 $display("tb_egress: pace %0d, long prefix %0d every %0d symbols: %0d pulls missed",
                          pace, long_prefix, long_every, missed_pulls);
+                if (ready_mode == 4)
+                    $display("tb_egress: pull %0d cycles after each release: %0d last samples taken after the next release, up to %0d cycles after it",
+                             pull_phase, late_tails, tail_lag);
             end
             if (stall_length > 0) begin
                 if (after_stall < 0)
@@ -652,6 +676,7 @@ module tb_egress;
         void'($value$plusargs("pace=%d", pace));
         void'($value$plusargs("long=%d", long_every));
         void'($value$plusargs("long_prefix=%d", long_prefix));
+        void'($value$plusargs("phase=%d", pull_phase));
         void'($urandom(seed));
         if (symbol_count > MAX_SYMBOLS)
             symbol_count = MAX_SYMBOLS;

@@ -32,7 +32,7 @@ module tb_infra;
     wire         s_axil_rvalid;
     wire [31:0]  s_axil_rdata;
     wire [1:0]   s_axil_rresp;
-    wire [122:0] bank;
+    wire [154:0] bank;
     wire         commit_request;
     wire         commit_ack;
     wire         strobe;
@@ -303,6 +303,9 @@ module tb_infra;
     integer    first_ready_edge;
     integer    i;
     reg [95:0] expected_control;
+    reg [31:0] phase_before;
+    reg [15:0] phase0_expected;
+    reg [15:0] phase1_expected;
 
     localparam [19:0] BAND_RESET = {1'b0, 11'd1412, 8'd106};
     localparam [17:0] RELEASE_RESET = 18'd67456;
@@ -346,6 +349,8 @@ module tb_infra;
         check_register(12'h028, 32'd0, "PHASE_STEP0 reset");
         check_register(12'h02C, 32'd0, "PHASE_STEP1 reset");
         check_register(12'h030, 32'd176, "PREFIX_LONG reset");
+        check_register(12'h034, 32'd0, "PHASE_LONG0 reset");
+        check_register(12'h038, 32'd0, "PHASE_LONG1 reset");
         check_register(12'h040, 32'h1000_0040, "LATE");
         check_register(12'h044, 32'h1000_0044, "AHEAD");
         check_register(12'h048, 32'h1000_0048, "MALFORMED");
@@ -355,10 +360,10 @@ module tb_infra;
         check_register(12'h058, 32'h1000_0058, "READ_PUSHES");
         check_register(12'h05C, 32'h1000_005C, "SYMBOLS");
         check_register(12'h00C, 32'd0, "unlisted 0x00C");
-        check_register(12'h034, 32'd0, "unlisted 0x034");
+        check_register(12'h03C, 32'd0, "unlisted 0x03C");
         check_register(12'hFFC, 32'd0, "unlisted 0xFFC");
         check_register(12'h017, 32'd144, "address bits 1:0 ignored");
-        if (bank !== {9'd176, 16'd0, 16'd0, BAND_RESET, BAND_RESET, RELEASE_RESET, 11'h7FF, 9'd144, 4'd11}) begin
+        if (bank !== {16'd0, 16'd0, 9'd176, 16'd0, 16'd0, BAND_RESET, BAND_RESET, RELEASE_RESET, 11'h7FF, 9'd144, 4'd11}) begin
             $display("FAIL bank packing: %h", bank);
             errors = errors + 1;
         end
@@ -378,6 +383,16 @@ module tb_infra;
         check_register(12'h030, 32'h0000_00FF, "PREFIX_LONG byte 1");
         axi_write(12'h030, 32'd176, 4'b0001);
         check_register(12'h030, 32'd176, "PREFIX_LONG byte 0");
+        axi_write(12'h034, 32'hFFFF_FFFF, 4'b1111);
+        check_register(12'h034, 32'h0000_FFFF, "PHASE_LONG0 bits 15:0");
+        expect_value(bank[138:123], 16'hFFFF, "PHASE_LONG0 in the bank");
+        axi_write(12'h034, 32'h0000_0000, 4'b0001);
+        check_register(12'h034, 32'h0000_FF00, "PHASE_LONG0 byte 0");
+        axi_write(12'h038, 32'h1234_5678, 4'b0010);
+        check_register(12'h038, 32'h0000_5600, "PHASE_LONG1 byte 1");
+        expect_value(bank[154:139], 16'h5600, "PHASE_LONG1 in the bank");
+        axi_write(12'h034, 32'd0, 4'b1111);
+        axi_write(12'h038, 32'd0, 4'b1111);
         axi_write(12'h020, 32'hFFFF_FFFF, 4'b1000);
         check_register(12'h020, 32'h0105_846A, "BAND0 dc_gap byte");
         axi_write(12'h020, 32'h0000_0000, 4'b0000);
@@ -385,8 +400,8 @@ module tb_infra;
         axi_write(12'h024, 32'hFFFF_FFFF, 4'b1111);
         check_register(12'h024, 32'h0107_FFFF, "BAND1 fields only");
         axi_write(12'h024, 32'h0005_846A, 4'b1111);
-        axi_write(12'h034, 32'hFFFF_FFFF, 4'b1111);
-        check_register(12'h034, 32'd0, "unlisted write ignored");
+        axi_write(12'h03C, 32'hFFFF_FFFF, 4'b1111);
+        check_register(12'h03C, 32'd0, "unlisted write ignored");
         axi_write(12'h000, 32'hFFFF_FFFF, 4'b1111);
         check_register(12'h000, 32'h444C4302, "ID write ignored");
         axi_write(12'h004, 32'h0000_0001, 4'b0010);
@@ -505,23 +520,33 @@ module tb_infra;
         expect_value(last_control[12:4], 9'd100, "PREFIX loaded at next commit");
 
         // LONG PREFIX
-        // The flag is taken with the strobe that opens a symbol, and PREFIX_LONG is
-        // loaded by a commit like the other registers.
+        // The flag is taken with the strobe that opens a symbol, and PREFIX_LONG and
+        // PHASE_LONG are loaded by a commit like the other registers. Symbol 9 still
+        // has an advance of 0, and symbol 11 the committed one.
         axi_write(12'h030, 32'd250, 4'b1111);
+        axi_write(12'h034, 32'h0000_2000, 4'b1111);
+        axi_write(12'h038, 32'h0000_1234, 4'b1111);
         sym_long_prefix = 1'b1;
         strobe_and_settle(8'd9);
         sym_long_prefix = 1'b0;
         expect_value(last_control[12:4], 9'd100, "PREFIX of a normal symbol");
+        phase_before = last_control[55:24];
         strobe_and_settle(8'd10);
         expect_value(last_control[12:4], 9'd176, "PREFIX_LONG in force");
+        expect_value(last_control[55:24], phase_before, "PHASE_LONG in force");
         axi_write(12'h004, 32'd1, 4'b0001);
         sym_long_prefix = 1'b1;
         strobe_and_settle(8'd11);
         sym_long_prefix = 1'b0;
         expect_value(last_control[12:4], 9'd100, "PREFIX after the commit");
+        phase0_expected = last_control[39:24] + 16'h2000;
+        phase1_expected = last_control[55:40] + 16'h1234;
         strobe_and_settle(8'd12);
         expect_value(last_control[12:4], 9'd250, "committed PREFIX_LONG");
+        expect_value(last_control[55:24], {phase1_expected, phase0_expected}, "committed PHASE_LONG");
         check_register(12'h030, 32'd250, "PREFIX_LONG read");
+        check_register(12'h034, 32'h0000_2000, "PHASE_LONG0 read");
+        check_register(12'h038, 32'h0000_1234, "PHASE_LONG1 read");
 
         // COMMIT WRITE ON THE STROBE EDGE
         fork
