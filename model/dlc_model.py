@@ -118,8 +118,11 @@ def rotate(x, k, n, ncp, theta):
     return cmul(x, rotation_index(k, n, ncp, theta))
 
 
-def advance_phase(theta, step, symbol, previous):
-    return (theta + step * ((symbol - previous) % 256)) % 65536
+def advance_phase(theta, step, symbol, previous, long_step=None):
+    theta += step * ((symbol - previous) % 256)
+    if long_step is not None:
+        theta += long_step - step
+    return theta % 65536
 
 
 def _butterfly(top, bottom, scale):
@@ -185,6 +188,8 @@ ADDRESS = {
     "PHASE_STEP0": 0x028,
     "PHASE_STEP1": 0x02C,
     "PREFIX_LONG": 0x030,
+    "PHASE_LONG0": 0x034,
+    "PHASE_LONG1": 0x038,
     "LATE": 0x040,
     "AHEAD": 0x044,
     "MALFORMED": 0x048,
@@ -206,6 +211,8 @@ FIELD_MASK = {
     "PHASE_STEP0": 0xFFFF,
     "PHASE_STEP1": 0xFFFF,
     "PREFIX_LONG": 0x1FF,
+    "PHASE_LONG0": 0xFFFF,
+    "PHASE_LONG1": 0xFFFF,
 }
 
 CONFIG_RESET = {
@@ -218,6 +225,8 @@ CONFIG_RESET = {
     "PHASE_STEP0": 0,
     "PHASE_STEP1": 0,
     "PREFIX_LONG": 176,
+    "PHASE_LONG0": 0,
+    "PHASE_LONG1": 0,
 }
 
 COUNTERS = ("LATE", "AHEAD", "MALFORMED", "SKIPS", "HOLDOFFS", "UNDERRUNS",
@@ -589,8 +598,11 @@ class Block:
             self.phases = (0, 0)
         else:
             steps = (self.active["PHASE_STEP0"], self.active["PHASE_STEP1"])
-            self.phases = tuple(advance_phase(theta, step, symbol, self.closed_number)
-                                for theta, step in zip(self.phases, steps))
+            longs = (self.active["PHASE_LONG0"], self.active["PHASE_LONG1"])
+            if not self.filling_long:
+                longs = (None, None)
+            self.phases = tuple(advance_phase(theta, step, symbol, self.closed_number, long_step)
+                                for theta, step, long_step in zip(self.phases, steps, longs))
         self.closed_number = symbol
         control = SymbolControl.from_bank(self.active, self.phases, self.filling_long)
         self.expect.extend(symbol_samples(self.filling, control, self.twiddle_multipliers))

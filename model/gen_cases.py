@@ -3,6 +3,7 @@ import argparse
 import os
 import random
 import sys
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -200,6 +201,24 @@ def stream_traffic(case, strobes, numbers, plans, early_share=0.25, in_flight=Tr
 
 # CASES
 
+# The sustained cases take carrier frequencies in Hz on the NR raster, one per
+# AxC, and set both phase registers of each AxC from them.
+def phase_advance(frequency, chosen, long_prefix=False):
+    """Upconversion phase gained by a carrier at frequency (Hz) over one symbol
+    period, the prefix included, in units of 2 pi / 65536."""
+    prefix = chosen.long_prefix if long_prefix else chosen.prefix
+    turns = Fraction(frequency) * (chosen.size + prefix) / (chosen.size * chosen.spacing * 1000)
+    return round(65536 * (turns % 1)) % 65536
+
+
+def phase_settings(chosen, frequencies):
+    settings = {}
+    for axc, frequency in enumerate(frequencies):
+        settings["PHASE_STEP%d" % axc] = phase_advance(frequency, chosen)
+        settings["PHASE_LONG%d" % axc] = phase_advance(frequency, chosen, True)
+    return settings
+
+
 def carrier_strobes(case, chosen, numbers, position=0, first=600):
     """Strobes of a carrier, each period the length of the symbol it opens,
     with the long prefix on the first symbol of each half subframe."""
@@ -212,6 +231,7 @@ def carrier_strobes(case, chosen, numbers, position=0, first=600):
 
 def workload(case):
     chosen = carrier(30, 2048)
+    case.configure(0, phase_settings(chosen, (3450000000, 3619635000)))
     numbers = [(254 + index) % 256 for index in range(chosen.half_subframe + 2)]
     strobes = carrier_strobes(case, chosen, numbers)
     plans = [plan_symbol(case, number, RESET_BANDS) for number in numbers[:-1]]
@@ -362,16 +382,20 @@ def ordering(case):
         "BAND1": band_value(nprb, k0),
         "PHASE_STEP0": 0x4000,
         "PHASE_STEP1": 0x0C35,
+        "PHASE_LONG0": 0x2A80,
+        "PHASE_LONG1": 0xF3C1,
     })
 
     # The strobe of base + 3 is lost, so the grid of base + 2 stays open for two
-    # periods, is released at its close and dropped. The next strobe has the
-    # long prefix.
+    # periods, is released at its close and dropped. That grid and the next
+    # one have the long prefix, and the long advance changes at the close of
+    # the second.
     base = 0x73
     strobes = [1200 + index * period for index in (0, 1, 2, 4, 5)]
     numbers = [base, base + 1, base + 2, base + 4, base + 5]
     for strobe_cycle, number in zip(strobes, numbers):
-        case.strobe(strobe_cycle, number, number == base + 4)
+        case.strobe(strobe_cycle, number, number in (base + 2, base + 4))
+    case.configure(strobes[3] + 2000, {"PHASE_LONG0": 0x8D00, "PHASE_LONG1": 0x0457})
 
     def words(count, max_exponent=15):
         return [case.word(max_exponent) for _ in range(count)]
@@ -529,14 +553,15 @@ def axil_reset(case):
     # a pending commit lost to the reset while traffic runs
     plan = plan_symbol(case, 201, (20, 21), max_length=3)
     spread(case, strobes[1] + QUIET, strobes[1] + 5800, plan[:len(plan) // 2])
-    case.configure(strobes[1] + 1500, {"PREFIX": 40, "PREFIX_LONG": 44})
+    case.configure(strobes[1] + 1500, {"PREFIX": 40, "PREFIX_LONG": 44, "PHASE_LONG1": 0x1357})
     reset = strobes[1] + CLOSE_TO_RELEASE + 200
     length = 50
     case.axil_reset(reset, length)
     spread(case, reset - 100, strobes[2] - 200, plan[len(plan) // 2:])
     cycle = reset + 2 * length + 2
     cycle = case.read_all(cycle, ["COMMIT", "SIZE", "PREFIX", "SCALING", "RELEASE", "BAND0", "BAND1",
-                                  "PHASE_STEP0", "PHASE_STEP1", "PREFIX_LONG", "ID"])
+                                  "PHASE_STEP0", "PHASE_STEP1", "PREFIX_LONG", "PHASE_LONG0",
+                                  "PHASE_LONG1", "ID"])
 
     # a later commit loads the reset values, with the release written again
     case.configure(strobes[2] + 300, {"RELEASE": release})
@@ -592,7 +617,7 @@ def holdoff(case):
     case.finish(done)
 
 
-def sustained_like(case, chosen, nprb, release, closed=None, position=0):
+def sustained_like(case, chosen, nprb, release, frequencies, closed=None, position=0):
     if closed is None:
         closed = chosen.half_subframe + 1
     size = chosen.size
@@ -606,8 +631,7 @@ def sustained_like(case, chosen, nprb, release, closed=None, position=0):
         "RELEASE": release,
         "BAND0": band_value(nprb, k0),
         "BAND1": band_value(nprb, k0),
-        "PHASE_STEP0": 0x0B00,
-        "PHASE_STEP1": 0xF3A1,
+        **phase_settings(chosen, frequencies),
     })
     numbers = [(160 + index) % 256 for index in range(closed + 1)]
     strobes = carrier_strobes(case, chosen, numbers, position)
@@ -620,7 +644,7 @@ def sustained_like(case, chosen, nprb, release, closed=None, position=0):
 # given for every 30 kHz carrier. It starts in the middle of a half subframe,
 # so that its long-prefix symbol comes in steady state.
 def sustained_512(case):
-    strobes = sustained_like(case, carrier(30, 512), 24, CARRIER_RELEASE, position=7)
+    strobes = sustained_like(case, carrier(30, 512), 24, CARRIER_RELEASE, (3549990000, 3300030000), position=7)
     case.steady = True
     done = strobes[-1] + CARRIER_RELEASE + 1000
     case.read_all(done, ["SYMBOLS", "UNDERRUNS", "READ_PUSHES", "LATE"])
@@ -633,7 +657,7 @@ SLOW_CARRIER_RELEASE = 90000
 
 
 def sustained_256(case):
-    strobes = sustained_like(case, carrier(15, 256), 11, SLOW_CARRIER_RELEASE)
+    strobes = sustained_like(case, carrier(15, 256), 11, SLOW_CARRIER_RELEASE, (2140000000, 2167300000))
     case.steady = True
     done = strobes[-1] + SLOW_CARRIER_RELEASE + 1000
     case.read_all(done, ["SYMBOLS", "UNDERRUNS", "READ_PUSHES", "LATE"])
@@ -646,7 +670,7 @@ FRAMER_STOP = (127000, 80000)
 
 
 def framer_stall(case):
-    strobes = sustained_like(case, carrier(30, 1024), 51, RESET_RELEASE, closed=8)
+    strobes = sustained_like(case, carrier(30, 1024), 51, RESET_RELEASE, (3450000000, 3710010000), closed=8)
     case.stop = FRAMER_STOP
     done = strobes[-1] + RESET_RELEASE + 1000
     case.read_all(done, ["READ_PUSHES", "LATE", "AHEAD"])

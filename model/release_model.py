@@ -164,6 +164,7 @@ class Model:
         count = symbols + 2
         self.fifo = collections.deque()
         self.entered = [False] * count
+        self.entered_at = [None] * count
         self.released = [False] * count
         self.dropped = [False] * count
         self.sent = [0] * count
@@ -212,10 +213,15 @@ class Model:
             self.take_waiting(cycle)
 
     # EGRESS
-    def release_symbol(self, symbol):
+    # Samples that already stand in the output and skid registers are never
+    # cut. Both hold one while the framer waits, but the skid register is
+    # still empty in the cycle after a pull.
+    def release_symbol(self, symbol, cycle):
+        held = 1 if self.result.last_output == cycle - 1 else 2
         if not self.old_rules:
             for earlier in range(symbol):
-                if self.released[earlier] and not self.dropped[earlier] and self.sent[earlier] < self.symbol_samples[earlier]:
+                left = self.symbol_samples[earlier] - self.sent[earlier]
+                if self.released[earlier] and not self.dropped[earlier] and left > held:
                     self.drop(earlier)
                     self.result.cut.append(earlier)
             if not self.entered[symbol]:
@@ -298,6 +304,7 @@ class Model:
         # comes up, so the replay is counted as open from the first sample on.
         if index == 0:
             self.entered[symbol] = True
+            self.entered_at[symbol] = cycle
             if not self.dropped[symbol]:
                 self.replay_open.add(symbol)
         return 1
@@ -308,7 +315,7 @@ class Model:
         level = len(self.fifo)
 
         while self.next_release < self.symbols and cycle == self.release_at[self.next_release]:
-            self.release_symbol(self.next_release)
+            self.release_symbol(self.next_release, cycle)
             self.next_release += 1
 
         # read side, one FIFO read per cycle, framer every R cycles
@@ -678,6 +685,40 @@ def bound_table(phases):
         print(f"{carrier.name:16} {limit:7,} {bound:7,} {limit - bound:11d} {other:>8}  {text}")
 
 
+# FIFO DEPTH
+# The empty pushes between two symbols pass after the last body sample of the
+# first has entered the FIFO, in the time that the FIFO's content and the
+# prefix replay take to leave, (MARK + 2 Ncp) R cycles.
+def count_shortfall(carrier, pipeline, mark):
+    return pipeline - 2 * carrier.size - (mark + 2 * carrier.prefix) * carrier.framer_period
+
+
+def first_sample_lateness(carrier, release, pipeline, mark):
+    """Cycles from the release of a normal symbol that follows a normal one to
+    the entry of its first sample into the FIFO."""
+    model = Model(carrier, release, pipeline=pipeline, mark=mark, symbols=3,
+                  position=carrier.half_subframe // 2)
+    model.run()
+    return model.entered_at[1] - model.release_at[1]
+
+
+def fifo_table(release):
+    print(f"a normal symbol after a normal one at RELEASE {release:,}: cycles by which the empty pushes overrun "
+          f"the next release, by the count (pipeline - 2N - (MARK + 2 Ncp) R) and in the cycle model (first "
+          f"sample into the FIFO less release), pipelines {PIPELINES[0]:,} and {PIPELINES[1]:,}")
+    header = f"{'carrier':16} {'Ncp':>4} {'R':>4} {'MARK':>4}  {'count':>11}  {'cycle model':>11}"
+    print(header)
+    print("-" * len(header))
+    for carrier in CARRIERS:
+        if carrier.spacing != 30:
+            continue
+        for mark in (OLD_MARK, MARK):
+            count = [count_shortfall(carrier, pipeline, mark) for pipeline in PIPELINES]
+            late = [first_sample_lateness(carrier, release, pipeline, mark) for pipeline in PIPELINES]
+            print(f"{carrier.name:16} {carrier.prefix:4d} {carrier.framer_period:4d} {mark:4d}  "
+                  f"{count[0]:5d} {count[1]:5d}  {late[0]:5d} {late[1]:5d}")
+
+
 # SINGLE RUNS
 def single(arguments):
     chosen = carrier(arguments.spacing, arguments.size)
@@ -700,6 +741,7 @@ def main():
     parser.add_argument("--table", action="store_true")
     parser.add_argument("--stall", action="store_true")
     parser.add_argument("--bound", action="store_true")
+    parser.add_argument("--fifo", type=int, nargs="?", const=CARRIER_RELEASE, metavar="RELEASE")
     parser.add_argument("--step", type=int, default=RELEASE_STEP)
     parser.add_argument("--symbols", type=int)
     parser.add_argument("--position", type=int, default=0)
@@ -720,9 +762,11 @@ def main():
         stall_table(arguments.stall_release, arguments.stall_length, arguments.pipeline)
     if arguments.bound:
         bound_table(arguments.phases)
+    if arguments.fifo:
+        fifo_table(arguments.fifo)
     if arguments.release:
         single(arguments)
-    if not (arguments.table or arguments.stall or arguments.bound or arguments.release):
+    if not (arguments.table or arguments.stall or arguments.bound or arguments.fifo or arguments.release):
         parser.print_usage()
         return 2
     print(f"({time.time() - began:.0f} s)", file=sys.stderr)

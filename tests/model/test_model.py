@@ -455,6 +455,18 @@ def test_register_reset_values_and_widths():
     assert block.read(model.ADDRESS["PREFIX_LONG"], 0, False) == 176
 
 
+def test_phase_long_registers():
+    assert (model.ADDRESS["PHASE_LONG0"], model.ADDRESS["PHASE_LONG1"]) == (0x034, 0x038)
+    block = model.Block()
+    for name in ("PHASE_LONG0", "PHASE_LONG1"):
+        assert block.read(model.ADDRESS[name], 0, False) == 0
+        block.write(model.ADDRESS[name], 0xFFFFFFFF)
+        assert block.read(model.ADDRESS[name], 0, False) == 0xFFFF
+    assert block.read(0x03C, 0, False) == 0
+    block.axil_reset()
+    assert block.read(model.ADDRESS["PHASE_LONG1"], 0, False) == 0
+
+
 def test_long_prefix_follows_the_opening_strobe():
     case = small_case("test long prefix")
     case.configure(100, {"PREFIX": 9, "PREFIX_LONG": 17})
@@ -520,6 +532,63 @@ def test_advance_phase_by_number():
     assert model.advance_phase(0, 0xFFFF, 9, 10) == (255 * 0xFFFF) % 65536
 
 
+def test_advance_into_a_long_symbol():
+    # NR at 3,450 MHz, 30 kHz and 2048 points
+    assert model.advance_phase(0, 61440, 11, 10, 53248) == 53248
+    assert model.advance_phase(0x1000, 61440, 11, 10) == (0x1000 + 61440) % 65536
+    assert model.advance_phase(0x1000, 0x4000, 13, 10, 0x0100) == 0x9100
+    assert model.advance_phase(0x1000, 0x4000, 10, 10, 0x0100) == 0xD100
+
+
+def test_long_symbols_take_their_own_advance():
+    case = small_case("test long phase")
+    case.configure(100, {"PHASE_STEP0": 61440, "PHASE_STEP1": 0x0123,
+                         "PHASE_LONG0": 53248, "PHASE_LONG1": 0x0F00, "PREFIX_LONG": 9})
+    case.strobe(1000, 9, long_prefix=True)
+    case.strobe(8000, 10)
+    case.strobe(15000, 11, long_prefix=True)
+    case.strobe(22000, 12)
+    case.strobe(29000, 13)
+    phases = closed_phases(case)
+    assert phases[0] == (0, 0)
+    assert phases[1] == (61440, 0x0123)
+    assert phases[2] == ((61440 + 53248) % 65536, 0x1023)
+    assert phases[3] == ((2 * 61440 + 53248) % 65536, 0x1146)
+
+
+def test_lost_strobe_and_long_symbols():
+    case = small_case("test long lost strobe")
+    case.configure(100, {"PHASE_STEP0": 0x4000, "PHASE_STEP1": 0x0123,
+                         "PHASE_LONG0": 0x0100, "PHASE_LONG1": 0x0200, "PREFIX_LONG": 9})
+    case.strobe(1000, 9)
+    case.strobe(8000, 10)
+    # 11 is lost, so a long flag on it could never count
+    case.strobe(15000, 12)
+    # 13 is lost ahead of a long symbol
+    case.strobe(29000, 14, long_prefix=True)
+    case.strobe(36000, 15)
+    phases = closed_phases(case)
+    assert phases[1] == (0x4000, 0x0123)
+    assert phases[2] == (0xC000, 0x0369)
+    assert phases[3] == ((0xC000 + 0x4000 + 0x0100) % 65536, 0x0369 + 0x0123 + 0x0200)
+
+
+def test_commit_at_a_long_close_uses_new_long_advance():
+    case = small_case("test long commit phase")
+    case.configure(100, {"PHASE_STEP0": 0x0100, "PHASE_STEP1": 0x0200,
+                         "PHASE_LONG0": 0x0010, "PHASE_LONG1": 0x0020, "PREFIX_LONG": 9})
+    case.strobe(1000, 9)
+    case.strobe(8000, 10, long_prefix=True)
+    case.configure(11000, {"PHASE_LONG0": 0x3000, "PHASE_LONG1": 0x4000})
+    case.strobe(15000, 11)
+    case.strobe(22000, 12, long_prefix=True)
+    case.strobe(29000, 13)
+    phases = closed_phases(case)
+    assert phases[1] == (0x3000, 0x4000)
+    assert phases[2] == (0x3100, 0x4200)
+    assert phases[3] == (0x6100, 0x8200)
+
+
 def test_lost_strobe_turns_by_two_steps():
     case = small_case("test lost strobe")
     case.configure(100, {"PHASE_STEP0": 0x4000, "PHASE_STEP1": 0x0123})
@@ -570,6 +639,15 @@ def test_first_symbol_after_reset_has_zero_phase():
     phases = closed_phases(case)
     assert phases[:2] == [(0, 0), (0x4000, 1)]
     assert phases[2:] == [(0, 0), (0x4000, 5)]
+
+
+def test_long_symbol_first_after_reset_has_zero_phase():
+    case = small_case("test long phase reset")
+    case.configure(100, {"PHASE_STEP0": 0x4000, "PHASE_LONG0": 0x0500, "PREFIX_LONG": 9})
+    case.strobe(1000, 10, long_prefix=True)
+    case.strobe(8000, 11, long_prefix=True)
+    case.strobe(15000, 12)
+    assert closed_phases(case) == [(0, 0), (0x0500, 0)]
 
 
 def test_beats_after_core_reset_wait_for_a_header():

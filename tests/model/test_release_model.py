@@ -41,6 +41,33 @@ def test_each_symbol_fills_its_own_period():
     assert slots == [chosen.long_period] + [chosen.symbol_period] * 13
 
 
+# CUT AT THE NEXT RELEASE
+@pytest.mark.parametrize("left, last_pull, cut", [
+    (0, 90, False), (1, 99, False), (2, 95, False), (2, 99, True), (3, 95, True),
+])
+def test_cut_spares_the_output_and_skid_registers(left, last_pull, cut):
+    run = model.Model(carrier(30, 2048), RESET_RELEASE, symbols=3)
+    run.released[0] = run.entered[0] = run.entered[1] = True
+    run.sent[0] = run.symbol_samples[0] - left
+    run.result.first_output = 0
+    run.result.last_output = last_pull
+    run.release_symbol(1, 100)
+    assert run.result.cut == ([0] if cut else [])
+    assert run.dropped[0] == cut
+
+
+# FIFO DEPTH
+def test_mark_of_four_falls_short_at_small_sizes():
+    short = {size: [model.count_shortfall(carrier(30, size), pipeline, OLD_MARK) for pipeline in PIPELINES]
+             for size in (512, 256, 128)}
+    assert short == {512: [380, 540], 256: [748, 908], 128: [716, 876]}
+    for size in (512, 256, 128):
+        chosen = carrier(30, size)
+        for pipeline, counted in zip(PIPELINES, short[size]):
+            assert model.first_sample_lateness(chosen, CARRIER_RELEASE, pipeline, OLD_MARK) > counted
+            assert model.first_sample_lateness(chosen, CARRIER_RELEASE, pipeline, MARK) < 0
+
+
 # SKIPPED CYCLES
 @pytest.mark.parametrize("chosen, release, options", [
     (carrier(30, 2048), RESET_RELEASE, {}),
