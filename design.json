@@ -46,7 +46,7 @@
       "+case=stalls +ready=random +seed=2",
       "+case=long_stall +ready=random +seed=3 +stop=30000:6000",
       "+case=sizes",
-      "+case=small",
+      "+case=small +own_symbols",
       "+case=ordering",
       "+case=core_reset",
       "+case=axil_reset",

@@ -1,0 +1,289 @@
+Verification
+============
+
+The block is verified at the top level by one testbench, ``tb/dlc_tb.sv``,
+which drives every port of ``dlc`` and checks its outputs cycle by cycle. Its
+stimulus and expected output come from the reference model as cases in
+``tests/cases`` (see Testbench cases). Each unit also has a bench of its own,
+run with ``make unit-NAME``. The sign-off command runs the top-level bench for
+the ``bench``, ``coverage``, ``gatesim`` and ``mutants`` checks, so everything
+that must count for sign-off lives in that bench and its runs in
+``design.json``.
+
+Top-level bench
+---------------
+
+A run loads one case, holds ``rst_n`` low while it checks the registers, and
+then plays the case's beats, strobes, register accesses and resets at their
+cycles. The framer pulls at the rate given by ``+ready``. Every sample taken is
+compared with the expected output, and whole and cut symbols are told apart by
+the release cycles in the expected file. A run passes when its last line is
+``BENCH PASS``.
+
+These checks hold in every run:
+
+* The AXI4-Lite outputs change only at a ``clk`` edge that begins a
+  ``clk_cfg`` cycle, and every access gets exactly one response. Read data must
+  hold while ``rvalid`` waits for ``rready``. Every second read holds
+  ``rready`` low for two edges.
+* ``s_axis_tready`` and ``eg_valid`` are low through each core reset, with the
+  lag given in Frangipani-DLC interface, section Resets.
+* An offered sample holds until it is taken, and no first sample is offered
+  before its release cycle plus two.
+* With a fixed framer rate, no pull inside a whole symbol finds ``eg_valid``
+  low, and each whole symbol is on offer by its release plus four.
+* In the three sustained runs every sample is taken exactly R cycles after
+  the one before, from the first sample on and across the long-prefix
+  symbols, and ``UNDERRUNS`` must read 0. ``+phase`` sets the framer's pull
+  phase after the first release; phase 2 takes each symbol's last sample two
+  cycles after the next release.
+* At the end ``UNDERRUNS`` must equal the cut and dropped symbols that the
+  bench saw, and ``HOLDOFFS`` must be 0 unless the case allows hold-offs.
+
+Register checks at setup
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is still low, every run reads the reset value of each
+register, writes the read-only and unlisted addresses, checks byte enables and
+field widths, and restores the reset values. The last setup access reads
+``ID`` with ``test_mode`` high over the ``clk`` edge between two ``clk_cfg``
+edges. ``test_mode`` opens every clock gate, so the slave must take the address
+at that edge and answer one ``clk_cfg`` edge early. The edge check above is
+waived for that one edge.
+
+Runs
+~~~~
+
+============================================================  ========================================
+run                                                           checks
+============================================================  ========================================
+``+case=workload +ready=9 +phase=2``                          2048 points at 30 kHz, reset values,
+                                                              15 symbols with two long-prefix
+                                                              ones, NR phase steps, the cycle
+                                                              figures
+``+case=stalls +ready=random +seed=2``                        phase steps under random stalls
+``+case=long_stall +ready=random +seed=3 +stop=30000:6000``   a framer stop of up to 6,000 cycles
+``+case=sizes``                                               every size from 2048 to 128, a commit
+                                                              at each strobe
+``+case=small +own_symbols``                                  128 points with changing prefixes,
+                                                              then the bench's own symbols (below)
+``+case=ordering``                                            the ordering rules, malformed and cut
+                                                              sections, stray beats, a lost strobe
+``+case=core_reset``                                          core resets in mid-section and
+                                                              mid-output
+``+case=axil_reset``                                          AXI4-Lite resets in mid-traffic and a
+                                                              lost commit
+``+case=holdoff +ready=4``                                    a grid that reopens late, a dropped
+                                                              symbol
+``+case=framer_stall +ready=18 +stop=127000:80000``           a stop of 80,000 cycles at 1024 points
+``+case=sustained_512 +ready=36 +phase=2``                    steady output at 512 points, 30 kHz,
+                                                              from mid half subframe
+``+case=sustained_256 +ready=144 +phase=2``                   steady output at 256 points, 15 kHz,
+                                                              long-prefix first and last symbols
+============================================================  ========================================
+
+The twelve runs take about 8 s together on the RTL. The runs of nine cases, all
+but ``framer_stall`` and the two sustained ones, also run under the other
+twiddle settings with ``make twiddle-settings``.
+
+Own symbols
+~~~~~~~~~~~
+
+Some timing corners cannot be reached from the generated cases without a new
+run, so the ``small`` run goes on after its case with symbols that the bench
+builds itself (``+own_symbols``). The bench writes the configuration, pulses
+``rst_n`` to load it, and sends two groups. Every symbol of a group carries the
+same PRBs and the phase steps are 0, so each symbol that leaves whole must
+equal the first one of its group sample for sample. At the end of each group
+the bench reads ``UNDERRUNS`` and ``SYMBOLS``, which pins down how many symbols
+were dropped or cut.
+
+=====  =====================  ===============================================================
+group  setting                sequence
+=====  =====================  ===============================================================
+hold   2048/144, reset band,  symbol 17 is staged whole with one PRB wrong, and the right
+       RELEASE 10,000         copy waits at the port for the staging move. Symbols 18 to 20
+                              are closed less than one read apart and read back to back. 18
+                              and 19 are released before they reach the egress and dropped,
+                              and the replay hold that 19 raises stops the datapath while
+                              20's first samples are in the rotation zone. ``SYMBOLS`` is read
+                              with ``rready`` held low for 60 edges while symbol 16 ends.
+cut    128/1, 10 PRBs per     the framer stops 18 samples before the end of symbol 49. 50's
+       AxC, RELEASE 10,000    prefix reaches the egress during the stop, and 50's release
+                              cuts 49 and cancels its replay while 50's replay read waits.
+=====  =====================  ===============================================================
+
+The expected outcome of the hold group is three whole symbols with
+``UNDERRUNS`` 2, and that of the cut group two whole symbols and one cut with
+``UNDERRUNS`` 1. The strobe times give these outcomes whether ``RELEASE``
+counts from the strobe that opens a symbol or from the one that closes it. Each
+whole symbol reaches the egress at least 840 cycles before its release, and
+each dropped one at least 250 cycles after its release. We checked with
+internal probes, outside the bench, that the hold falls on valid samples in the
+rotation zone, that the cancel meets a pending read of the next symbol, and
+that beats wait at the port during the move and the hold-off. Both hold under
+every twiddle setting.
+
+Unit benches
+------------
+
+===========================  ===========================================================
+target                       bench
+===========================  ===========================================================
+``make unit-control``        control unit against a cycle model of its strobe, commit,
+                             control word, skip and release outputs, eight seeds
+``make unit-egress``         egress and datapath enable against a transform stand-in
+                             and a framer model, with late stops, scheduled releases,
+                             long stalls, one-word prefixes and resets
+``make unit-grid``           grid read and rotation units against the reference model,
+                             with random stalls
+``make unit-ifft``           transform against the reference model for each twiddle
+                             setting, with stalls and empty samples
+``make unit-infra``          clock divider, clock gate, memory wrappers and register
+                             slave, also in four states
+``make unit-order``          ingress and order units against the ordering rules at the
+                             port
+===========================  ===========================================================
+
+Besides these, ``make four-state`` runs the whole block in four states, ``make
+model-test`` tests the reference model, ``make model`` explores the ordering
+state models in ``formal/``, and ``make scan-shift`` checks the scan chains of
+the placed netlist with ``tb/dlc_scan_tb.sv``.
+
+Mutants
+-------
+
+The sign-off ``mutants`` check draws 30 mutants over all modules and 20 in the
+control logic and runs the twelve top-level runs on each. Before the own
+symbols and the test-mode read were added, seven of them survived at the
+default seed:
+
+======  =======================================================  ===============================
+number  mutant                                                   answer
+======  =======================================================  ===============================
+4       ``running`` of the stage 4 tracker stuck at 1            equivalent, proof below
+15      ``replay_rotate`` in ``dlc_enable`` stuck at 0           hold group, symbol 20
+17      stage 8 delay line ``count`` loses its reset             equivalent in functional mode,
+                                                                 proof below
+90      ``test_mode`` stuck at 0 in ``gate_test``                test-mode read at setup
+93      ``reads_done`` in ``dlc_egress`` stuck at 0              cut group, symbol 50
+107     ``state_next != IDLE`` stuck at 0 in ``busy_next``       hold group, symbol 17
+110     ``read_go`` stuck at 1 as the load of ``s_axil_rdata``   slow read of ``SYMBOLS``
+======  =======================================================  ===============================
+
+Each answer fails its mutant in the run ``case=small,own_symbols``, and 90 in
+every run:
+
+======  ===============================================================================
+number  first failure
+======  ===============================================================================
+15      ``own symbols, hold group: symbol 2 sample 0 is 0x0003fff5 axc 0 first 1, the
+        first symbol's is 0x0004fff4 axc 0 first 1``
+90      ``test_mode high, but the read address was not taken at the clk edge between
+        clk_cfg edges``
+93      ``own symbols, cut group: 3 of 3 symbols begun, 256 samples of the last, at the
+        deadline``
+107     ``own symbols, hold group: symbol 1 sample 1 is 0x0017fff2 axc 1 first 0, the
+        first symbol's is 0x0018fff2 axc 1 first 0``
+110     ``own symbols, hold group: SYMBOLS with rready held while a symbol ends: rdata
+        changed while rvalid waited for rready``
+======  ===============================================================================
+
+In the mutant of 15 the rotation zone takes one push that the zones around it
+do not, which shifts symbol 20 by a sample. In 93 the cancel drops symbol 50's
+pending replay read, so 50 stops after its body. In 107 the port takes the right
+copy of the staged PRB during the move, and the staged copy then overwrites it.
+In 110 ``s_axil_rdata`` follows ``SYMBOLS`` while ``rvalid`` waits.
+
+Mutant 4: stage tracker run flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``dlc_ifft_stage`` the tracker's ``running`` is read only in ``bottom =
+running & (control[3:0] >= STAGE) & count[STAGE]``, and inside the tracker it
+feeds nothing back into ``count``, ``control`` or ``first``. The mutant
+therefore changes only ``bottom`` of stage 4, and only in pushes where the
+tracker is not running:
+
+* From reset to the first load, ``control`` is 0, so ``control[3:0] >= 4`` is
+  false and ``bottom`` is 0 in both designs.
+* After a symbol's last push, ``count`` goes on from 2N. For log2 N of 4 or
+  more, 2N is a multiple of 32, so ``count[4]`` is 0 for the next 16 pushes and
+  ``bottom`` is 0 there as well. For field values of 11 and above, ``last``
+  wraps to 4095 and ``count`` to 0, with the same result. Below 4, ``bottom``
+  is 0 anyway.
+
+The first push that differs is thus the 17th after the symbol's last push.
+Whatever the stage's place in its group, ``butterfly`` and ``halve`` follow
+``bottom`` with the same delay as the data, so the same holds at the butterfly.
+
+A single-delay-feedback stage of delay D = 2^s forms its outputs for a symbol
+from that symbol's own pushes only. In phase 1 of a block the result is the sum
+of ``x`` and ``delay_out``, which is the ``x`` of the same block D pushes
+earlier. In phase 0 of the next block, and in the D pushes after the last block,
+the result is ``delay_out``, which is the difference of the block before. Those
+D pushes after the last block are exactly the 16 pushes that the mutant leaves
+alone. Every push that the mutant changes lies outside the symbol's pushes at
+stage 4, before the next symbol's load, after which both designs run the same
+way. Its output reaches stage 5 outside every symbol's pushes there, since the
+tracker offsets move with the data, and an unchanged stage never mixes such
+pushes into a symbol's results. By induction this holds up to the output
+tracker, whose ``running`` is ``out_valid``. The egress writes its FIFO only
+with ``fifo_write = enable & in_valid``, and ``prefix_low``, ``prefix_high`` and
+``write_request`` also need ``in_valid``, so no output port changes in any
+cycle. The argument counts stage clock edges, so it holds with the clock gates'
+test pin high too.
+
+The sign-off proof stopped at its bound of eight frames. In simulation the
+mutant's port outputs match the original's in every cycle of all twelve runs.
+
+Mutant 17: delay line counter reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``dlc_ifft_delay_ram`` of stage 8 (``SAMPLES`` 2, ``COUNT_BITS`` 8),
+``count`` is read only to form ``lane``, ``write_word``, ``read_word``,
+``write_next``, ``read_next``, the capture lane and ``next_lane``. The mutant
+keeps ``count`` running through ``rst_n``, since the stage clock gate is open
+while ``reset_n`` is low. After the reset both designs add one per stage push,
+so the mutant's ``count`` equals the original's plus a constant c modulo 256
+until the next reset. The map from ``count`` to word and lane is one to one, and
+``read_request``, ``write_request``, ``assemble``, ``held`` and ``oldest``
+take their phase from ``count`` in the same way in both designs. The mutant is
+therefore the same circular buffer with its words, and for odd c its lanes,
+at other places.
+
+With ``gate_test`` low, the stage clock runs only on ``enable_rams`` or in
+reset, and ``memory_write = write_request & enable & reset_n`` writes at the
+push after every ``write_next``. No write is lost, so in both designs
+``delay_out`` at push p after the reset is ``delay_in`` from push p - 256 once
+that push falls after the reset. Earlier pushes return words from before the
+reset, which differ between the two designs. The first symbol after the reset
+starts at stage 8 no earlier than push 0, and its butterflies in phase 1 read
+``delay_out`` no earlier than 256 pushes after that start, so they see the same
+values. The stale values appear
+only in phase 0 of its first block, or before it, and leave the stage outside
+the symbol's pushes. As for mutant 4 they never reach a port.
+
+With ``gate_test`` high (``scan_en`` or ``test_mode``), the stage clock runs in
+every cycle while the memory still writes only with ``enable_rams``, so which
+writes are skipped depends on the phase of ``count``, and the mutant can change
+``eg_data``. In that state a stall no longer stops the datapath registers, so
+the output is garbled in both designs, and the sign-off rules set aside a
+mutant that shows only when a clock gate's test pin rises. In simulation the mutant's port outputs match the original's in every
+cycle of all twelve runs, including the core resets of ``core_reset`` and the
+two resets of the own symbols.
+
+Results
+~~~~~~~
+
+The ``mutants`` check at the default seed, on the RTL from before the
+long-prefix change, before and after these tests:
+
+=================  ==========  ==========
+draw               before      after
+=================  ==========  ==========
+all modules        27 of 30    28 of 30
+control logic      16 of 20    20 of 20
+=================  ==========  ==========
+
+The two survivors left are mutants 4 and 17, whose proofs are above. The own
+symbols and the test-mode read have not been run on a netlist yet.
