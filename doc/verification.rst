@@ -275,15 +275,20 @@ two resets of the own symbols.
 Results
 ~~~~~~~
 
-The ``mutants`` check at the default seed, on the RTL from before the
-long-prefix change, before and after these tests:
+The ``mutants`` check at the default seed, before and after these tests:
 
-=================  ==========  ==========
-draw               before      after
-=================  ==========  ==========
-all modules        27 of 30    28 of 30
-control logic      16 of 20    20 of 20
-=================  ==========  ==========
+=================  ======================  =====================  =====================
+draw               before, RTL before the  after, same RTL        after, RTL
+                   long-prefix change                             ``286a4233e8d8``
+=================  ======================  =====================  =====================
+all modules        27 of 30                28 of 30               28 of 30
+control logic      16 of 20                20 of 20               20 of 20
+=================  ======================  =====================  =====================
 
-The two survivors left are mutants 4 and 17, whose proofs are above. The own
-symbols and the test-mode read have not been run on a netlist yet.
+The two survivors left are mutants 4 and 17, whose proofs are above. On the
+long-prefix RTL one more mutant survived at first: bit 6 of the mask of the
+ramp's partial product for input bin bit 6 in ``dlc_rotate``, stuck at 0. It
+shows only with an odd ramp step, that is an odd prefix at 2048 points, and
+the ``sizes`` run had lost its odd prefix when its last symbol took the long
+prefix. The run now ends with one more 2048-point symbol of prefix 161, which
+kills it.
