@@ -273,3 +273,133 @@ AXI4-Lite outputs change only at ``clk_cfg`` edges, during both resets too.
        the model does the same.
      - bench run ``ordering`` (lost strobe, quarter-turn step); control unit
        bench; model tests
+
+Third reading
+-------------
+
+A third reading of the signed-off block, as an integrator would use it, found
+the five faults below (R25 to R29). The change for R25 went through the same
+review as the first plan, by a reviewer who was given only the requirements
+and the changed specification and interface; its findings are R30 to R34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R25
+     - high
+     - NR at 30 kHz and 2048 points: symbol 0 of each slot has a 176-sample
+       prefix and lasts 40,032 cycles, but the next release came 39,456
+       cycles after its own, since the release counted from the strobe that
+       closed the grid and that period is the next symbol's. Its last 576
+       cycles were cut in every slot, and the prefix change took two timed
+       commits per slot.
+     - The release counts from the strobe that opens a symbol's grid, and
+       ``RELEASE`` has 18 bits. ``sym_long_prefix`` comes with the strobe
+       and selects ``PREFIX_LONG`` for that symbol, so no register access is
+       needed per symbol. A lost strobe's flag is lost with it.
+     - bench runs ``workload``, ``sustained_512``, ``sustained_256``
+       (long-prefix pattern over a half subframe and one more symbol at 30
+       and 15 kHz, one sample every R cycles from the first, ``UNDERRUNS``
+       0; all fail on the previous RTL); control unit bench;
+       ``runs/long-prefix.rst``
+   * - R26
+     - medium
+     - ``clk_cfg`` was defined with ``-divide_by 2``, a 50% clock high for
+       904 ps, while the gate passes one ``clk`` pulse in two and the clock
+       is high for 452 ps of 1,808.
+     - The generated clock takes ``-edges {1 2 5}``. Only func mode has
+       ``clk_cfg``.
+     - sign-off ``timing`` and ``clocks``; the sign-off session's
+       ``report_clock_properties`` reads ``clk_cfg 1808.00 0.00 452.00``
+       (``runs/closure.rst``)
+   * - R27
+     - medium
+     - The hold margin of 20 ps at every end, set when the memory clocks
+       moved up the tree, took 15,912 hold cells, most of them on register
+       ends between 15 and 20 ps that no corner needs, and 83,227 placed
+       cells against the planned 52,000.
+     - 8 ps at every end and 12 ps more at the memory inputs, as hold
+       uncertainty on their clock pins; the ECO mends the ends that routing
+       takes below 8 ps. The specification's Size section gives the cells
+       by unit and what the layout adds.
+     - ``runs/hold-margin.rst`` (about 5,100 hold cells); sign-off
+       ``slack`` (hold at FF)
+   * - R28
+     - medium
+     - Seven mutants survived the bench: the replay hold's copy in the
+       rotation zone, the egress flag that holds the next symbol's replay
+       reads, the read data's load condition, ``test_mode`` into the clock
+       gates, a stage tracker's run flag, the ordering unit's busy term and
+       a delay line counter's reset.
+     - A test-mode read in every run and the bench's own symbols in the
+       ``small`` run kill five; the other two are argued equivalent in the
+       verification plan.
+     - sign-off ``mutants``; ``doc/verification.rst``
+   * - R29
+     - low
+     - The own checks that the sign-off command does not make had never been
+       seen to fail on a bad input, and sign-off read ``faults`` as not
+       applicable.
+     - Each own check has a fault entry that damages its input: a flop out of
+       its chain, cells swapped to SLVT, a loaded memory clock net and enable
+       flag, a memory off the core edge and one off VDD.
+     - sign-off ``faults`` (the two that need parasitics with
+       ``--release``)
+   * - R30
+     - high
+     - The phase rule gave every symbol the same step. The advance into a
+       symbol is f0 (N + Ncp) Ts of that symbol, so at 3,450 MHz, 30 kHz and
+       2048 points every long symbol got 8,192 units (45 degrees) too much,
+       accumulating each slot.
+     - ``PHASE_LONG0`` and ``PHASE_LONG1`` give the advance into a
+       long-prefix symbol; the extra term is added in the existing phase
+       stages.
+     - bench runs ``workload``, ``sustained_512``, ``sustained_256``,
+       ``ordering`` (NR phase steps on both AxC, a commit at a long close);
+       control unit bench (fails on the previous control unit)
+   * - R31
+     - medium
+     - With symbols back to back and the framer pulling late, a symbol's
+       last sample is taken just after the next release, and the cut rule
+       could count it as cut.
+     - Not a fault of the RTL: a symbol counts as sent once its last sample
+       is in the output or skid register. The interface now states the exact
+       cut condition.
+     - bench runs at framer phase 2 (``+phase=2``); egress unit bench (every
+       pull phase, 552 symbols, no cut); a copy of the egress with the
+       suspected rule fails four runs
+   * - R32
+     - medium
+     - The interface promised symbols back to back with no lower bound on
+       ``RELEASE``. At 45,000, 2048 points and 30 kHz every symbol is
+       dropped.
+     - The interface states that ``RELEASE`` must lie in the carrier's good
+       range of the specification, below which symbols are dropped.
+     - ``model/release_model.py --table``; release model tests
+   * - R33
+     - low
+     - The width and wrap of the count of cycles since a strobe were not
+       stated. A wrapping count would release a stale symbol after a long
+       pause in strobes.
+     - The count saturates at 2^18 - 1, so such a symbol is always dropped.
+     - control unit bench (a 270,000-cycle strobe gap)
+   * - R34
+     - low
+     - The FIFO depth text named 512 and 256 points as falling short with a
+       mark of four, but 128 points does too, and its shortfalls were not
+       the model's.
+     - The text gives the shortfalls of all three from the release model.
+     - ``model/release_model.py --fifo``
+
+The reviewer also recomputed and found sound the symbol periods and rates at
+both spacings, the 18-bit field, the limit of two symbol periods, the lower
+bounds of the good ranges, the framer stop bound, the reset values against
+the reset carrier, the bank and control word widths, and the rules for lost
+and skipped strobes, the first strobe after reset and a commit at a long
+symbol's close.

@@ -8,8 +8,9 @@ sorted into a grid per symbol. The grid is read back in bit-reversed order,
 expanded, rotated, transformed by a streaming inverse FFT, given its cyclic
 prefix and sent to the CPRI framer as 32-bit samples.
 
-The block is one flat hard macro, ``dlc``, on ASAP7 at 1105.92 MHz, with about
-52,000 placed cells and ten SRAM macros. It sits in a 3:1 strip between the
+The block is one flat hard macro, ``dlc``, on ASAP7 at 1105.92 MHz, with ten
+SRAM macros. It was planned at about 52,000 placed cells and takes about
+72,000 (see Size). It sits in a 3:1 strip between the
 fronthaul packet engine (north) and the CPRI framers (south). The ports, the
 section format, the register map and the behaviour at the ports are given in
 the interface description (``doc/interface.rst``). This document covers what
@@ -156,19 +157,26 @@ band1         20     AxC 1 band
 ============  =====  ==========================================================
 
 The phase of AxC a follows the symbol numbers, so that a lost strobe costs no
-phase. It is 0 for the first symbol closed after ``rst_n``. For a later closed
-symbol s, with p the symbol closed before it,
+phase. From one symbol to the next it advances by f0 (N + Ncp) Ts, with the
+Ncp of the new symbol, so the advance into a long-prefix symbol differs from
+the normal step. It is 0 for the first symbol closed after ``rst_n``. For a
+later closed symbol s, with p the symbol closed before it,
 
-  theta_a(s) = (theta_a(p) + step_a ((s - p) mod 256)) mod 65536,
+  theta_a(s) = (theta_a(p) + step_a ((s - p) mod 256) + (long(s) ? long_a - step_a : 0)) mod 65536,
 
-where step_a is the AxC's phase step in force for s. At a strobe that loads a
-commit, the new values apply to the symbol that it closes: its phase grows by
-the new step, and its release time is the new ``RELEASE`` after its opening
-strobe.
+where step_a and long_a are the AxC's phase step and long-prefix advance
+(``PHASE_STEP0``, ``PHASE_LONG0`` and so on) in force for s, and long(s) is the
+flag that came with the strobe that opened s. A long symbol s = p + 1 thus
+gets theta_a(p) + long_a. A long symbol hidden between p and s by a lost strobe
+loses its extra advance. At a strobe that loads a commit, the new values apply
+to the symbol that it closes: its phase grows by the new step and long
+advance, and its release time is the new ``RELEASE`` after its opening strobe.
 
 The product takes three registered stages after the closing strobe, so the
-control word and ``symbol_close`` follow the strobe by four cycles. The read
-unit waits for the word, since it starts a grid only with a word in its queue.
+control word and ``symbol_close`` follow the strobe by four cycles. The
+second stage forms long_a - step_a beside the partial products, and the third
+adds it with them. The read unit waits for the word, since it starts a grid
+only with a word in its queue.
 
 Inside the transform the control word travels in a queue of four entries beside
 the stages, since the delay words are full and nothing rides with the samples.
@@ -332,8 +340,10 @@ the delay. Since the strobe period is the length of the symbol that fills in
 it, a long-prefix symbol and a normal one leave back to back. The control unit
 counts the cycles since the last strobe, and at a strobe that closes a grid it
 starts the release timer for the delay less that count, or releases at once
-if the count has passed it. A strobe that arrives while the timer is still
-running releases the pending symbol at once and restarts the timer.
+if the count has passed it. The count saturates at 2\ :sup:`18` - 1, so a
+symbol closed after a longer pause in the strobes is released at once and
+dropped. A strobe that arrives while the timer is still running releases the
+pending symbol at once and restarts the timer.
 
 A symbol that misses its release time is not sent late, because a late symbol
 would make every later one late too. The egress counts the release pulses and
@@ -378,13 +388,31 @@ nine cycles, the pipeline moves only as fast as the output drains it. A
 symbol's first sample therefore reaches the egress long after its strobe, and
 the release delay must cover that.
 
-Between two symbols the pipeline holds about 4,130 - 2N empty pushes. They
-pass only after the last body sample of the earlier symbol has entered the
-FIFO, and must have passed by the next release. They get the prefix replay
+Between two symbols the pipeline holds at least 4,130 - 2N empty pushes, and
+more when the next grid closes after the read of the previous one has ended.
+They pass only after the last body sample of the earlier symbol has entered
+the FIFO, and must have passed by the next release. They get the prefix replay
 and the FIFO's content to do it, (MARK + 2 Ncp) R cycles for a framer period of
-R cycles and an almost-full mark of MARK entries. At 30 kHz spacing with 512
-or 256 points a mark of four falls 500 to 1,000 cycles short, so the FIFO
-holds 32 entries with the mark at 28.
+R cycles and an almost-full mark of MARK entries. By this count a mark of four
+falls short at 30 kHz spacing with 512, 256 and 128 points. The cycle model
+(``model/release_model.py --fifo``) falls shorter still, because the read of
+the next grid waits for its closing strobe and the pushes wait one framer
+period for the FIFO to fall below the mark. For a normal symbol after a normal
+one at RELEASE 72,456 and pipelines of 4,140 and 4,300 pushes, the empty
+pushes overrun the next release by:
+
+=====  ===  ===  ==========  ============
+N      Ncp  R    count       cycle model
+=====  ===  ===  ==========  ============
+512    36   36   380 to 540  585 to 745
+256    18   72   748 to 908  899 to 1,059
+128    9    144  716 to 876  894 to 1,054
+=====  ===  ===  ==========  ============
+
+The next symbol then reaches the FIFO after its release and is dropped. The
+FIFO therefore holds 32 entries with the mark at 28. At that mark and RELEASE
+the cycle model puts the first sample of each symbol into the FIFO at least
+24 cycles before its release, for every carrier at 30 kHz.
 
 The carriers are those of 15 and 30 kHz spacing: a normal symbol period T of
 78,912 or 39,456 cycles, Ncp = 9N/128, a long prefix of Ncp + N/128 or
@@ -437,18 +465,27 @@ cut and two dropped, and the output is back on schedule from the sixth
 symbol. Under the earlier rule, which sent a late symbol at once, every later
 symbol stayed late and each strobe from the fourth on waited for a grid.
 
-The testbench runs the sustained workload at the reset values (2048 points,
-30 kHz, 15 symbols with the long prefix on the first and the last), 512 points
-at 30 kHz and 72,456 (15 symbols from the middle of a half subframe), 256
-points at 15 kHz and 90,000 (8 symbols with the long prefix on the first and
-the last), and the stop at 1024 points. Each run checks that no pull is missed
-outside the stop and that every whole symbol starts within R + 3 cycles of its
-release. The three sustained runs also check that every sample leaves exactly
-R cycles after the one before and that ``UNDERRUNS`` reads 0.
+The testbench runs the sustained workload at the reset size, prefixes and
+RELEASE (2048 points, 30 kHz, 15 symbols with the long prefix on the first and
+the last), 512 points at 30 kHz and 72,456 (15 symbols from the middle of a
+half subframe), 256 points at 15 kHz and 90,000 (8 symbols with the long
+prefix on the first and the last), and the stop at 1024 points. Each run
+checks that no pull is missed outside the stop and that every whole symbol
+starts within R + 3 cycles of its release. The three sustained runs also
+check that every sample leaves exactly R cycles after the one before and that
+``UNDERRUNS`` reads 0.
 
-The model leaves out the output and skid registers, the release pulse's
-registers, the strobe latency of the ordering unit, the grid memory's read
-latency and the control queue, and it holds the pipeline at a fixed length.
+In the sustained runs the framer pulls two cycles after each release, one
+cycle before the block offers the first sample. Each symbol's first sample is
+therefore taken R + 2 cycles after its release, the latest of any pull phase,
+and its last sample two cycles after the next release. Such a symbol is sent
+whole and must not be counted in ``UNDERRUNS``.
+
+The model leaves out the release pulse's registers, the strobe latency of the
+ordering unit, the grid memory's read latency and the control queue, and it
+holds the pipeline at a fixed length. It keeps the output and skid registers
+only in the cut rule: at the next release a symbol with at most two samples
+left, or one if the framer took a sample in the cycle before, is not cut.
 
 Datapath enable
 ---------------
@@ -519,11 +556,12 @@ signal                      from, to        meaning
 ==========================  ==============  ===================================================
 reset_n, cfg_reset_n        clock, all      registered resets of ``clk`` and ``clk_cfg``
 gate_test                   clock, all      ``scan_en`` or ``test_mode``: opens every clock gate
-bank[122:0]                 regs, control   register bank on ``clk_cfg``: [3:0] log2 N, [12:4]
+bank[154:0]                 regs, control   register bank on ``clk_cfg``: [3:0] log2 N, [12:4]
                                             Ncp, [23:13] scaling, [41:24] release, [61:42]
                                             band0, [81:62] band1, [97:82] phase step 0,
-                                            [113:98] phase step 1, [122:114] long Ncp; a
-                                            band is {dc_gap, k0, nprb}
+                                            [113:98] phase step 1, [122:114] long Ncp,
+                                            [138:123] long advance 0, [154:139] long
+                                            advance 1; a band is {dc_gap, k0, nprb}
 commit_request, commit_ack  regs, control   toggles; a commit is pending while they differ
 strobe, strobe_number       control         registered ``sym_strobe`` and ``sym_number``, high
                                             in the cycle after the edge that sampled the strobe;
@@ -561,6 +599,66 @@ The memory wrappers take a ``chip_enable`` that the user has already combined
 with its zone enable by gates only, and an ``advance`` that is the enable of
 the registers that capture the read data.
 
+Size
+----
+
+The plan counted about 52,000 placed cells. The design takes about 72,000:
+62,573 from synthesis and about 9,300 that the layout adds. The figures are
+from the layout of the RTL with hash ``286a4233e8d8`` (``scripts/unit_cells.py``
+on the synthesized netlist and ``scripts/layout_cells.py`` on the routed
+database). A cell that no register of its own unit holds counts with the
+registers or memory that it feeds.
+
+==========  =========  =========  =======  ======
+unit        registers  inverters  logic    total
+==========  =========  =========  =======  ======
+u_ifft      8,690      9,460      15,956   34,106
+u_egress    1,630      1,489      2,674    5,793
+u_order     1,678      1,643      2,213    5,534
+u_grid      1,607      1,020      2,382    5,009
+u_rotate    734        1,058      3,020    4,812
+u_ingress   883        772        1,475    3,130
+u_control   947        912        1,028    2,887
+u_regs      238        143        601      982
+others      19         251        50       320
+all         16,426     16,748     29,399   62,573
+==========  =========  =========  =======  ======
+
+The logic column holds buffers and the ten memories. The layout adds, by the
+step that places them:
+
+=========================  =======
+kind                       cells
+=========================  =======
+port buffers               314
+clock tree buffers         503
+hold cells                 5,045
+repair buffers             3,274
+logic rebuilt by repair    1,091
+tie cells                  266
+synthesized cells removed  -1,231
+taps and row end cells     5,884
+=========================  =======
+
+Taps and row ends are not counted as placed cells, and neither are filler
+and decap cells. The hold cells are those of an 8 ps margin at every end and
+20 ps at the memory inputs (``runs/hold-margin.rst``). A 20 ps margin
+everywhere took about 15,900.
+
+Nearly one inverter stands beside each register. The kit's flops have only
+an inverted output (DFFHQN, and SDFH for scan), and synthesis keeps every
+register's polarity so that the equivalence check and the sign-off's
+register match can pair it with the RTL. About 5,100 inverters stand alone
+between two flops, 4,300 of them in the transform's delay lines, and 7,500
+between a flop and logic. Synthesis cannot remove them while the polarity
+is kept. A trial without the polarity rule gave the same netlist, because
+the register policy that keeps every register keeps its polarity as well.
+Registers stored inverted in alternate delay-line stages would save about
+5,000 INVx1 cells, about 220 um2 or 0.9% of the cell area, and would need
+register pairs matched with inversion in both equivalence checks. A flop
+with a true output and a scan twin would remove them all, and the kit has
+none. We keep them.
+
 RTL freeze
 ----------
 
@@ -572,4 +670,8 @@ that follows it.
 
 The egress FIFO, the drop and cut rules and the phase rule changed after the
 freeze, for the review findings R22 to R24 (hash ``b0686065e622``, run record
-``runs/second-review.rst``).
+``runs/second-review.rst``). The release now counts from the strobe that
+opens a grid, and ``sym_long_prefix`` with ``PREFIX_LONG`` gives the long
+prefix of the first symbol in each half subframe, for finding R25, and
+``PHASE_LONG0`` and ``PHASE_LONG1`` give the phase advance into such a
+symbol, for R30 (hash ``286a4233e8d8``, run record ``runs/long-prefix.rst``).
