@@ -169,11 +169,13 @@ $(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.sha256
 
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own, from the
-# constraints without their driving cells.
+# constraints without their driving cells. The hand-off constraints, the
+# markers of the LEF and the Liberty and the pin table are then added from
+# the netlist and SPEF just written (scripts/views.mk).
 views: $(VIEWS)/dlc.def
 
 $(VIEWS)/views.sha256: $(FLOW_DIR)/eco.def FORCE
-	$(call stamp,$(FLOW_DIR)/eco.def $(FUNC_SDC) $(VIEW_SCRIPTS) tools/tools.mk tools/layout.mk Makefile)
+	$(call stamp,$(FLOW_DIR)/eco.def $(FUNC_SDC) $(VIEW_SCRIPTS) $(HANDOFF_VIEW_INPUTS) tools/tools.mk tools/layout.mk Makefile)
 
 $(VIEWS)/dlc.def: $(VIEWS)/views.sha256
 	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/dlc_views.sdc
@@ -184,7 +186,8 @@ $(VIEWS)/dlc.def: $(VIEWS)/views.sha256
 	    VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) $(VIEW_TIMING_COMMAND) > $(VIEWS)/timing_$$corner.log 2>&1 \
 	    || exit 1; done
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/dlc.gds
-	cp $(FUNC_SDC) $(VIEWS)/dlc.sdc
+	rm -f $(VIEWS)/dlc.sdc
+	$(MAKE) --no-print-directory handoff-views HANDOFF_VIEWS_DIR=$(VIEWS)
 	DEF_FROM=$(ECO_RESULTS)/6_final.odb DEF_TO=$@ $(DEF_COMMAND)
 
 # PICTURE
@@ -201,3 +204,4 @@ clean-flow:
 -include tools/equiv.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include scripts/views.mk

@@ -55,9 +55,15 @@ registers for the skew and the port budgets.
 After the tree the functional constraints are read again with the tree
 marked as built, so that the port delays count from the mean clock arrival
 of the registers. Setup and hold are then repaired at SS and FF. The hold
-margin is 20 ps: flat timing of a block in its top reads hold 4 to 6 ps
-worse than the block alone, and the estimates of the tree stage differ from
-extraction by more. A margin of 10 ps left +0.8 ps at FF at sign-off.
+margin is 8 ps at every end (``HOLD_SLACK_MARGIN``), and the memory inputs
+get 12 ps more (``DLC_MEMORY_HOLD_MARGIN``) as hold uncertainty on the
+memory clock pins, since their models are typical only. The tree stage's
+constraints carry that uncertainty to the later stages. A margin of 20 ps
+everywhere took about 15,900 hold cells where this takes about 5,100
+(``runs/hold-margin.rst``). Flat timing of a block in its top reads hold 4 to
+6 ps worse than the block alone, so the ECO restores 8 ps at the ends that
+routing took below it. The tree stage prints the hold slack of every end
+before repair, by kind and in 5 ps bins.
 
 From the tree on, the list of barred cells leaves out the delay cells
 ``HB1xp67`` to ``HB4xp67``, which the kit's ``*xp*`` pattern bars in
@@ -85,8 +91,9 @@ capacitance or fanout limit is broken, it copies the database unchanged.
 Otherwise it removes the fill, repairs design limits, then setup and hold
 at the ends that miss, legalizes with all unchanged cells locked,
 removes the wires of every net whose pins or cells changed, and routes those
-nets again before filling the rows. The floors are 0 ps unless
-``ECO_SETUP_MARGIN`` or ``ECO_HOLD_MARGIN`` raise them. The result is the
+nets again before filling the rows. The setup floor is 0 ps and the hold
+floor 8 ps (``ECO_HOLD_MARGIN`` in the Makefile), the flow's own hold
+margin, which routing takes from a few ends. The result is the
 fill stage of the flow variant ``eco``, from which the stock flow writes
 the final report and GDS.
 
@@ -105,9 +112,16 @@ file                   contents
 ``dlc_ff.lib``         timing model at FF
 ``dlc.v``              netlist without taps, fill and decaps
 ``dlc.spef``           extracted parasitics
-``dlc.sdc``            functional constraints
+``dlc_func.sdc``       functional constraints with plain port delays
+``dlc_shift.sdc``      scan shift constraints with plain port delays
+``dlc_pins.rst``       pin table of the integration notes, from the LEF
 ``dlc.def``            routed design
 =====================  ==========================================================
+
+``make handoff`` checks the hand-off constraints against the sign-off ones
+(``make check-handoff-sdc``) and the Liberty against the port budgets (``make
+check-handoff-liberty``), and copies the LEF, Liberty, constraints and pin
+table with the enable report into ``views/``, where they are committed.
 
 Each timing model is written in a session of its own with only its corner
 loaded. With several corners loaded, every model would take the slow

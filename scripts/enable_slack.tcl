@@ -66,11 +66,18 @@ foreach path $paths {
 }
 
 # TABLE
-puts "enable slack at $::env(CHECK_CORNER), $::env(CHECK_SDC), parasitics $parasitics,\
+# Printed, and kept for the report file below.
+set report {}
+proc show {line} {
+    global report
+    puts $line
+    lappend report $line
+}
+show "enable slack at $::env(CHECK_CORNER), $::env(CHECK_SDC), parasitics $parasitics,\
     [expr {$clock_tree_built ? "propagated clocks" : "ideal clocks (no clock tree)"}]"
-puts "[llength $flags] flag registers, [llength $paths] ends reached, $skipped of them scan inputs or other pins"
-puts ""
-puts [format "%-10s %16s %16s %16s %10s  %s" unit "registers" "clock gates" "memory enables" "worst ps" "worst end"]
+show "[llength $flags] flag registers, [llength $paths] ends reached, $skipped of them scan inputs or other pins"
+show ""
+show [format "%-10s %16s %16s %16s %10s  %s" unit "registers" "clock gates" "memory enables" "worst ps" "worst end"]
 set units [lsort -unique [concat {u_grid u_rotate u_ifft u_egress} [lmap key [dict keys $worst] {lindex [split $key ,] 0}]]]
 foreach unit $units {
     set columns {}
@@ -82,12 +89,26 @@ foreach unit $units {
         }
     }
     if {[dict exists $worst $unit]} {
-        puts [format "%-10s %16s %16s %16s %10.1f  %s" $unit {*}$columns [dict get $worst $unit] [dict get $worst_end $unit]]
+        show [format "%-10s %16s %16s %16s %10.1f  %s" $unit {*}$columns [dict get $worst $unit] [dict get $worst_end $unit]]
     } else {
-        puts [format "%-10s %16s %16s %16s %10s" $unit {*}$columns -]
+        show [format "%-10s %16s %16s %16s %10s" $unit {*}$columns -]
     }
 }
-puts ""
+show ""
+
+# REPORT FILE
+# The table and the worst path from the flags into each unit.
+set file [open $::env(CHECK_WORK)/enable_slack.rpt w]
+puts $file "# Written by make enable-slack (scripts/enable_slack.tcl). Do not edit."
+puts $file [join $report \n]
+foreach unit $units {
+    if {![dict exists $worst_end $unit]} continue
+    with_output_to_variable path [list report_checks -from $flags -to [get_pins [dict get $worst_end $unit]] \
+        -path_delay max -format full_clock_expanded -digits 1]
+    puts $file "worst path into $unit"
+    puts $file $path
+}
+close $file
 
 # VERDICT
 foreach unit $units {

@@ -37,6 +37,28 @@ synth = "build/synth/dlc.v"
 def = "build/views/dlc.def"
 gds = "build/views/dlc.gds"
 
+# COMMITTED VIEWS
+# make handoff copies these from build/views, where make views writes them.
+[[rebuilt]]
+committed = "views/dlc.lef"
+built = "build/views/dlc.lef"
+
+[[rebuilt]]
+committed = "views/dlc_*.lib"
+built = "build/views/dlc_*.lib"
+
+[[rebuilt]]
+committed = "views/dlc_func.sdc"
+built = "build/views/dlc_func.sdc"
+
+[[rebuilt]]
+committed = "views/dlc_shift.sdc"
+built = "build/views/dlc_shift.sdc"
+
+[[rebuilt]]
+committed = "views/dlc_pins.rst"
+built = "build/views/dlc_pins.rst"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -182,3 +204,10 @@ build = "python3 tests/faults/drop_supply.py build/flow/place.def build/flow/pla
 command = "make -o build/flow/place.def check-place PLACED_DEF=build/flow/place.def"
 says = "VDD is not connected"
 needs = ["build/flow/place.def"]
+
+[[fault]]
+name = "handoff_budget_moved"
+build = "tclsh tests/faults/handoff_damage.tcl build/views/dlc_func.sdc egress_in 0.5"
+command = "make check-handoff-sdc"
+says = "differs by 0.50 ps"
+needs = ["build/views/dlc.v", "build/views/dlc.spef", "build/views/dlc_func.sdc"]
