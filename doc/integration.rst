@@ -1,78 +1,276 @@
 Integration notes
 =================
 
-``dlc`` is a flat hard macro for the strip between the fronthaul packet engine
-(north) and the CPRI framers (south). These notes give what the chip needs to
-place, feed, clock and time it. Ports and registers are in the interface
-description (``doc/interface.rst``).
+``dlc`` is a flat hard macro on ASAP7 that converts the downlink U-plane of two
+antenna-carriers from O-RAN split 7.2 to CPRI samples at 1105.92 MHz
+(``clk``, 904 ps). It sits in the strip between the fronthaul packet engine
+(north) and the CPRI framers (south). The ports, the registers, the symbol
+strobe inputs (``sym_long_prefix`` among them) and the release rule are
+specified in the interface description, and are not repeated here.
+
+Views
+-----
+
+``make views`` writes every view of the routed layout into ``build/views``,
+and ``make handoff`` checks them and copies the small ones into ``views/``,
+where they are committed. Each file in ``views/`` begins with a line that
+names its generator, and must not be edited by hand.
+
+=====================  ===========  ====================================================
+file                   where        contents
+=====================  ===========  ====================================================
+``dlc.lef``            views/       abstract: outline, pins, blockages
+``dlc_ss.lib``         views/       timing model at SS (0.63 V, 100 C)
+``dlc_tt.lib``         views/       timing model at TT
+``dlc_ff.lib``         views/       timing model at FF
+``dlc_func.sdc``       views/       functional constraints, port budgets resolved
+``dlc_shift.sdc``      views/       scan shift constraints, port budgets resolved
+``dlc_pins.rst``       views/       pin table of these notes, from the LEF
+``enable_slack.rpt``   views/       datapath enable slack at SS, worst path per unit
+``dlc.gds``            build/views  merged layout
+``dlc.v``              build/views  netlist without taps, fill and decaps
+``dlc.spef``           build/views  extracted parasitics
+``dlc.def``            build/views  routed design
+=====================  ===========  ====================================================
+
+Figures that depend on the memories rest on their typical-only Liberty and on
+the power assumed for them, and are estimates.
 
 Outline and pins
 ----------------
 
-=====================  ==============================================
-item                   value
-=====================  ==============================================
-die                    374.49 x 127.98 um
-core                   370.39 x 123.66 um, at (2.052, 2.160)
-north edge             ``s_axis_*`` over the west third
-south edge             ``eg_*`` at the east end
-west edge              ``clk``, ``rst_n``, ``cfg_phase``, ``sym_*``,
-                       ``s_axil_*``, ``scan_*``
-signal layers          M1 to M7; pins on the edge layers of the flow
-supply layers          M8 and M9 mesh, M5 to M7 straps, M1 and M2 rails
-=====================  ==============================================
+The die is 383.184 x 130.68 um, and the core runs from (2.052, 2.160) to
+(381.132, 128.52) um. Signals use M1 to M7, and M8 and M9 carry only the
+supply mesh. The ingress pins are on the north edge over the west end, the
+egress pins on the south edge at the east end, and all other pins on the west
+edge. The table below is generated from the LEF.
+
+.. include:: ../views/dlc_pins.rst
+
+Keep-outs:
+
+* The abstract blocks every layer from M1 to M9 over the whole outline, so
+  the chip routes nothing across the block. It reaches each signal pin from
+  outside the edge on the pin's layer (M4 on the west edge, M5 on the north
+  and south edges).
+* The block holds its own taps, end caps and fill. No chip cell may be placed
+  inside the outline.
+* The supply enters only from above, through the M9 straps (see Power).
 
 Power
 -----
 
-The block has no supply pins of its own on the edges. The chip's bumps feed
-its M9 mesh from above. Each rail's bumps are 50 um apart in both
-directions, in shared columns, with the VSS rows 25 um from the VDD rows:
+The block has no supply pins on its edges. The chip's bumps feed the M9 mesh
+from above. Each rail's bumps stand 50 um apart in both directions, in common
+columns, with the VSS rows 25 um from the VDD rows:
 
-========  =====================================  ==================
-rail      bump sites, x (um)                     y (um)
-========  =====================================  ==================
-VDD       51.5 + 50k, k = 0 to 6                 37.7, 87.7
-VSS       51.5 + 50k, k = 0 to 6                 12.7, 62.7, 112.7
-========  =====================================  ==================
+========  ==================================  ==================
+rail      bump sites, x (um)                  y (um)
+========  ==================================  ==================
+VDD       51.5 + 50k, k = 0 to 6              37.7, 87.7
+VSS       51.5 + 50k, k = 0 to 6              12.7, 62.7, 112.7
+========  ==================================  ==================
 
 The columns and rows put a VDD bump over the stage 7 delay memory and a VSS
-bump over the stage 8 memory below it, since the drop of both rails peaks
-there. Each bump's pad is taken as 20 um across and must land on the M9 strap of its rail nearest the
-bump centre, which lies at most 5.4 um from it. The sign-off's drop analysis
-feeds that strap at points every 2 um along the pad's length (``[power]`` in
-``signoff/dlc.toml``, written by ``scripts/power_sources.py``). The
-specification's limit is 3% static drop per rail for the chip's whole path
-from bump to cell. The chip's own grid from the bumps down to M9 takes its
-share on top of what this block reports, so the block must be closed with the
-share that the chip assigns to it.
+bump over the stage 8 memory, where the drop of each rail is worst. Each
+bump's pad is taken as 20 um long and lands on the M9 strap of its rail
+nearest the bump centre, which lies at most 5.4 um from it. The drop analysis
+of the sign-off feeds that strap at points every 2 um along the pad
+(``scripts/power_sources.py`` writes them into ``signoff/dlc.toml``).
 
-Clocks and resets
------------------
+The specification allows 3% of static drop per rail for the chip's whole
+path from bump to cell. The chip's own grid from the bumps down to M9 comes
+on top of the block's figure, so the chip must leave the block the share
+that it reports. The figure holds only for these sites and pad sizes,
+because M9 is thin and the drop depends on where each bump lands and over
+what length it feeds its strap. If the chip's bump map differs, the new
+sites must go into ``scripts/power_sources.py`` and the sign-off drop
+analysis must be run again before the block's share is agreed.
 
-* ``clk`` is the only clock input, 904 ps. ``clk_cfg`` is made inside from a
-  clock gate opened every second cycle; the AXI4-Lite master must run on
-  ``clk_cfg``, which it can rebuild from ``clk`` and ``cfg_phase``.
-* Port budgets count from the mean clock arrival at the block's registers.
-  The chip's clock tree must deliver ``clk`` at the pin early enough for the
-  block's insertion delay, which the timing views give.
-* Both resets are synchronous and active low. ``rst_n`` is timed on ``clk``,
-  ``s_axil_aresetn`` on ``clk_cfg``.
+Every memory is taken at the power that the specification assumes, which
+is not measured:
+
+==============================  ==========  ============================
+memory                          instances   assumed power each (mW)
+==============================  ==========  ============================
+``fakeram7_256x256``            4           3.0
+``fakeram_256x128``             1           2.0
+``fakeram_256x64``              3           1.2
+``fakeram7_128x64``             1           1.2
+``fakeregfile_64x64``           1           1.2
+==============================  ==========  ============================
+
+The supply figures of the release run, from the sign-off command's power
+check on the workload run (2048 points, 30 kHz) at TT, and from the same
+check with its corner set to SS and to FF. The drop is computed at TT only.
+
+=======  ================  ================================  =====================
+corner   total power (mW)  of it the memories (mW, assumed)  static drop VDD / VSS
+=======  ================  ================================  =====================
+SS       65.7              54.1                              not computed
+TT       67.1              54.1                              2.53% / 2.42%
+FF       71.1              54.1                              not computed
+=======  ================  ================================  =====================
+
+Four fifths of the power is the memories' assumed figure, so every power
+and drop figure here is an estimate. The cells alone take 11.6 mW at SS,
+13.0 mW at TT and 17.0 mW at FF, of which leakage is 2.3, 1.4 and 1.4 mW.
+
+Clocks
+------
+
+``clk`` is the only clock input. Inside, a clock gate that is opened every
+second cycle makes ``clk_cfg``, which is high for 452 ps of 1808 and clocks
+the AXI4-Lite slave. The chip must run its AXI4-Lite master on the same
+edges. It rebuilds ``clk_cfg`` with a clock gate on ``clk`` whose enable is
+the inverse of ``cfg_phase``, because ``cfg_phase`` is high in each ``clk``
+cycle that begins with a ``clk_cfg`` edge and the gate takes its enable in
+the cycle before. ``clk_cfg`` is synchronous to ``clk``, and paths between
+the two need no synchronizer.
+
+The Liberty gives the latency from the ``clk`` pin to the block's registers
+as a minimum and a maximum clock tree path. ``make check-handoff-liberty``
+prints them at the slew that the pin sees in its top (``register latency``):
+
+=======  ===================  ===================  =========================
+corner   early latency (ps)   late latency (ps)    mean register arrival,
+                                                   early / late (ps)
+=======  ===================  ===================  =========================
+SS       241.2                296.4                272.6 / 317.1
+TT       175.3                221.7                201.7 / 235.4
+FF       139.2                179.9                160.9 / 186.6
+=======  ===================  ===================  =========================
+
+The first two columns are the Liberty's earliest and latest register. The
+port budgets count from the mean register arrival, measured on the netlist
+from the ``clk`` pin (``make check-handoff-liberty``); ``clk_cfg``'s
+registers arrive up to 9 ps earlier.
+
+The port budgets count from the mean clock arrival at the block's
+registers, so the chip's tree must clock the registers that face the block
+about this latency later than the ``clk`` pin. With ideal clocks a timer
+does this by itself: it takes the Liberty's clock tree path off the ``clk``
+pin (``macro clock tree delay`` in OpenSTA's reports), which places the
+block's registers at the ideal edge. With propagated clocks the Liberty's
+arcs count from the pin as the chip's tree reaches it. The block's tree was
+built with a skew bound of 40 ps, and the specification allows 80 ps.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is registered once at
+the block's edge. ``clk`` must run while either is asserted. The divider
+that makes ``clk_cfg`` has no reset, so ``clk_cfg`` and ``cfg_phase`` run
+through both resets.
+
+==================  =========  ================================================
+reset               clock      clears
+==================  =========  ================================================
+``rst_n``           clk        datapath, ordering state, counters, active bank
+``s_axil_aresetn``  clk_cfg    AXI4-Lite slave, register bank, pending commit
+==================  =========  ================================================
+
+At power-up we release ``s_axil_aresetn`` first, write the registers, and
+then release ``rst_n``. The active bank is loaded from the register bank in
+the first cycle after ``rst_n`` ends, so the datapath starts with the
+written values and needs no commit. Either reset can later be asserted
+alone. What each does at the ports is given in the interface description.
 
 Scan
 ----
 
-16 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 200 MHz with
-``scan_en`` and ``test_mode`` high. Every flop is a scan flop with an inverted
-output, so a chain inverts the data an odd or even number of times according
-to its length; the scan shift check (``make scan-shift``) gives each chain's
-length and polarity.
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted
+at 200 MHz (5 ns) with ``scan_en`` and ``test_mode`` high. ``test_mode`` opens
+every clock gate, so in shift every flop takes ``clk``. In functional mode
+both must be held low. Every flop is an ``SDFH`` scan flop, which has only an
+inverted output, so a chain inverts the data once for each flop.
 
-Release delay
--------------
+==================================  =====  ======================
+chains                              flops  data at ``scan_out``
+==================================  =====  ======================
+0, 2, 5, 8, 10, 13                  1,026  as shifted in
+1, 3, 4, 6, 7, 9, 11, 12, 14, 15    1,027  inverted
+==================================  =====  ======================
 
-``RELEASE`` sets the block's latency from the closing strobe to the symbol's
-first output sample. Its reset value (28,000 cycles) suits 2048 points,
-Ncp = 144 and a framer taking a sample every nine cycles. Other symbol sizes,
-prefixes and framer rates need their own value; the specification's
-throughput section gives the rule.
+``make scan-shift`` gives each chain's length and polarity (16,426 flops on
+the layout of the release). A chain of even length gives the data back as
+shifted in, since each flop inverts it.
+
+Timing at the top
+-----------------
+
+The block can be timed at the top in either of two ways.
+
+* From the Liberty and the LEF. Each corner's Liberty was written in a
+  session of its own with only that corner loaded, and from the constraints
+  without ``set_driving_cell``. Its arcs therefore count from the block's
+  ``clk`` pin, and the chip times its own clock driver. The chip must also
+  read one corner per session, because several corners in one session mix
+  their clock latencies and give the fast corner the slow clock-to-output.
+* From the netlist and SPEF, flat with the chip, with ``dlc_func.sdc`` or
+  ``dlc_shift.sdc`` for the block alone. Each port delay there combines the
+  budget with the latency of the register that the budgets count from,
+  which differs by corner, so ``dlc_corner`` must be set to ``ss``, ``tt``
+  or ``ff`` before the file is read. The constraints name the clock gate of
+  ``clk_cfg`` by its pin inside the block.
+
+The port budgets of the specification count from the mean clock arrival at
+the block's registers. An input budget is how late after it the block
+accepts data, and an output budget how early before the next one its output
+is valid. The least delay of every port is 0 ps: an input may change right
+at the mean clock arrival, and an output changes no earlier than it.
+
+=============  ======  =======  ==========  ===========
+ports          edge    clock    input (ps)  output (ps)
+=============  ======  =======  ==========  ===========
+``s_axis_*``   north   clk      360         360
+``eg_*``       south   clk      410         410
+``sym_*``      west    clk      500
+``s_axil_*``   west    clk_cfg  900         900
+others         west    clk      452         452
+=============  ======  =======  ==========  ===========
+
+In scan shift every port has 2500 ps, half the shift period.
+
+The Liberty relates the AXI4-Lite ports to ``clk``, its only clock pin,
+although they are launched and captured only on ``clk_cfg`` edges. With the
+Liberty, a timer would give the paths between them and the chip's
+``clk_cfg`` registers one cycle of ``clk`` (904 ps). The chip must give them
+one cycle of ``clk_cfg`` instead (instance ``u_dlc``)::
+
+    set axil_in [get_pins -filter "direction == input" u_dlc/s_axil_*]
+    set axil_out [get_pins -filter "direction == output" u_dlc/s_axil_*]
+    set_multicycle_path 2 -setup -end -to $axil_in
+    set_multicycle_path 1 -hold -end -to $axil_in
+    set_multicycle_path 2 -setup -start -through $axil_out
+    set_multicycle_path 1 -hold -start -through $axil_out
+
+In OpenSTA these give 1808 ps for setup and keep hold on the same edge, in
+both directions. The netlist needs none of them, since it holds the clock
+gate of ``clk_cfg``.
+
+A flat analysis of a block in its top has read hold inside the block 4 to
+6 ps worse than the block alone on this kit. The block was repaired with a
+hold margin of 8 ps at every end and 20 ps at the memory inputs for that
+reason, and its worst hold slack at FF is +7.4 ps in functional mode and
++5.2 ps in scan shift, where the AXI4-Lite inputs have the least input delay
+of 0 ps on ``clk``.
+
+Two checks show that the views can be trusted:
+
+* ``make check-handoff-sdc`` times the hand-off netlist and SPEF once with
+  the sign-off constraints and once with the hand-off ones, in a session of
+  its own for each mode and corner. Every end and every port must have the
+  same setup and hold slack within 0.1 ps.
+* ``make check-handoff-liberty`` builds a top of kit registers around the
+  Liberty and the LEF at each corner. It prints, for each group of ports,
+  the setup and hold that the Liberty demands at the inputs and the clock to
+  output delays, and sets them against the port budgets. The netlist columns
+  give the same ports timed on the netlist with the sign-off constraints.
+  Where the two differ, the netlist is the reference, because the Liberty
+  has one clock latency for all registers. A figure whose path passes
+  through a memory is marked as an estimate.
+
+The enable report (``enable_slack.rpt``) gives the datapath enable's worst
+slack at SS from its flag registers to each unit, with the worst path of
+each. It must be non-negative in every unit.

@@ -33,3 +33,5 @@ make-signoff,4e4fb7d; make signoff on the built views; SIGNOFF PASS; own checks 
 clean-signoff,ef9a9df clean checkout; make signoff from synthesis; SIGNOFF PASS (lock N/A beside the clone); same recorded figures; own checks pass,signoff,74.9,0,12.0,0,0,27207
 hold-8-12,18f4c0f; hold margin 8 ps and 12 ps more at the memory inputs; ECO floor 8 ps; 5095 hold cells; 70394 placed; slack clocks routing checks,eco,66.5,0,7.1,0,0,not run
 hold-4-16,18f4c0f; hold margin 4 ps and 16 ps more at the memory inputs; 5278 hold cells; flow report only,final,63.5,0,5.3,0,not run,not run
+longprefix-first,a911fe4 RTL 0161669c47f8; flow 7f4bf49; whole sign-off; only record failed (synth_cells and cell_area moved),signoff,79.1,0,7.8,0,0,26590
+closure,bbf6802 RTL 286a4233e8d8; whole sign-off with --record; SIGNOFF PASS; 71826 placed cells; 5045 hold cells,signoff,69.2,0,5.2,0,0,26602
