@@ -29,7 +29,7 @@ endef
 
 .PHONY: own-checks scan-shift scan-shift-broken check-cells skew enable-slack
 
-own-checks: scan-shift check-cells skew enable-slack
+own-checks: scan-shift check-cells skew enable-slack check-handoff-sdc check-handoff-liberty
 
 # SCAN SHIFT
 # Cell models come from the Liberty functions of every Vt at SS. That leaves

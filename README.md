@@ -9,84 +9,84 @@ up to 2048 points. The block is one flat hard macro, `dlc`, on ASAP7 at
 
 ![Routed layout](doc/layout.png)
 
-The design is **signed off**: `make signoff` on commit `4e4fb7d` gave
-`SIGNOFF PASS` (29 checks passed, five not applicable) on the views that the
-same commit's flow had built, and the project's own checks passed. From a
-clean checkout of `ef9a9df` (same RTL, flow and sign-off files), `make
-signoff` rebuilt every stage and gave `SIGNOFF PASS` again with the same
-recorded figures and passing own checks; its `lock` check had no lock folder
-beside the clone and was not applicable there. `signoff/pending` is empty. The RTL was
-changed after its freeze only for the findings R22 to R24 of a second
-reading of the plan (`runs/second-review.rst`).
+Release 1.0 is tagged `v1.0` (release notes in `doc/release.rst`). The
+design is **signed off**: the whole sign-off run with `--record` on commit
+`bbf6802` gave `SIGNOFF PASS` (29 checks passed, five not applicable) on the
+layout of the RTL with hash `286a4233e8d8` (`runs/closure.rst`), and the
+project's own checks passed. The RTL was changed after its freeze for the
+findings R22 to R24 and R25 to R34 (`runs/second-review.rst`,
+`runs/long-prefix.rst`). `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from that run of `make signoff` on commit `4e4fb7d` (RTL
-`b0686065e622`), whose record check matched `runs/signoff.csv`; bench,
-coverage and mutant figures are from the same run. Timing is the sign-off command's, on extracted parasitics with 5% OCV.
-All figures that pass through the memories rest on their typical-only models
-and assumed power, so they are estimates.
+Figures are from that run on `bbf6802`, whose figures are recorded in
+`runs/signoff.csv`; own checks ran on the same layout. Timing is the
+sign-off command's, on extracted parasitics with 5% OCV. All figures that
+pass through the memories rest on their typical-only models and assumed
+power, so they are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, setup | 1105.92 MHz (904 ps) at SS with 5% OCV | +74.9 ps at SS, +213.3 at TT, +255.3 at FF, TNS 0, both modes | sign-off `slack` |
-| hold | non-negative at SS and FF | +31.3 ps at SS, +12.0 ps at FF | sign-off `slack` |
-| skew | at most 80 ps | 31.5 ps over registers, port skew 14.3 ps, clock slew 41.2 ps at TT; 34.8 ps at SS with memory clock pins (own check) | sign-off `clocks`, `make skew` |
-| enable slack from its flags | non-negative at SS with OCV | +245.1 ps (u_egress), +305.2 (u_grid), +240.7 (u_ifft), +484.3 (u_rotate), +410.9 (u_enable) | `make enable-slack` |
-| sustained output | one sample every 9 cycles | 9.000 cycles per sample (2048 points); no missed pull at 512 and 256 points | bench runs `workload`, `sustained_512`, `sustained_256` |
+| clock, setup | 1105.92 MHz (904 ps) at SS with 5% OCV | +69.2 ps at SS, +190.6 at TT, +238.4 at FF, TNS 0, both modes | sign-off `slack` |
+| hold | non-negative at SS and FF | +14.0 ps at SS, +7.4 ps at FF (func), +5.2 ps at FF (shift) | sign-off `slack` |
+| skew | at most 80 ps | 39.4 ps over registers, port skew 15.2 ps, clock slew 39.4 ps; 47.3 ps at SS with memory clock pins (own check) | sign-off `clocks`, `make skew` |
+| enable slack from its flags | non-negative at SS with OCV | +196.9 ps (u_egress), +197.0 (u_grid), +309.8 (u_ifft), +450.5 (u_rotate), +322.2 (u_enable) | `make enable-slack` |
+| sustained output | one sample every 9 cycles | 9.000 cycles per sample; every sample R cycles after the one before across long-prefix symbols at 30 and 15 kHz | bench runs `workload`, `sustained_512`, `sustained_256` |
 | enabled cycles per 2048-point symbol | 4,096 | 4,096 | bench run `workload` |
 | bit-exact against the model | every run, RTL and netlists | 12 of 12 runs on RTL; gate-level from random and all-ones starts | sign-off `bench`, `gatesim` |
-| cells | about 52,000 placed (bar 104,000) | 64,107 synthesized, 83,227 placed | sign-off `size`, `placement` |
-| twiddle multipliers | 2 to 5, planned 3 | 2, nearest the planned count | `runs/twiddle-settings.rst` |
-| utilization | 54% at the start | 54.0% at the floorplan, 57.2% routed | `make check-cells`, sign-off `placement` |
-| outline | 3:1 strip | die 383.2 x 130.7 um, core 379.1 x 126.4 um | sign-off `placement` |
-| SLVT share | at most 25% of cells | 6.0% of routed cells | `make check-cells` |
+| cells | about 52,000 placed (bar 104,000) | 62,563 synthesized, 71,826 placed (planned size corrected in the specification, section Size) | sign-off `size`, `placement` |
+| outline | 3:1 strip, die at most 50,100 um2 | die 383.2 x 130.7 um (50,074 um2), core 379.1 x 126.4 um | sign-off `goals`, `placement` |
+| utilization | 54% at the start | 53.9% at the floorplan, 55.9% routed | `make check-cells`, sign-off `placement` |
+| SLVT share | at most 25% of cells | 6.6% of routed cells | `make check-cells` |
 | IR drop | 3% per rail | 2.53% VDD, 2.42% VSS, at the stage 7 memory | sign-off `ir` |
-| power | (reported) | 66.5 mW, 54.1 mW of it the memories' assumed power | sign-off `power` |
+| power | (reported) | 67.1 mW at TT, 54.1 mW of it the memories' assumed power | sign-off `power` |
 | DRC, LVS | no class of error beyond a stock block's | pass, 0 router violations | sign-off `drc`, `lvs`, `routing` |
-| scan | 16 chains, full scan | 16 chains, shift simulation passes | `make scan-shift` |
+| scan | 16 chains, full scan | 16 chains of 1,026 and 1,027 flops, shift simulation passes | `make scan-shift` |
 | equivalence | netlist equal to RTL | proved at placement and by sign-off on the routed netlist | `make equiv`, sign-off `equiv`, `rtl` |
-| coverage | 90% of lines and branches | 99.8% and 99.9% | sign-off `coverage` |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches | 99.9% and 99.8% | sign-off `coverage` |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | sign-off `mutants` |
+| hand-off views | stand alone, rebuilt from committed files | hand-off constraints time every end as sign-off's (0.00 ps apart); Liberty meets every port budget at SS, TT, FF | `make check-handoff-sdc`, `make check-handoff-liberty`, sign-off `rebuilt` |
 
 ## Status
 
 Closed:
 - specification (`doc/plan.rst`, `doc/interface.rst`, `doc/ordering.rst`,
-  `doc/floorplan.rst`, `doc/implementation.rst`), integration notes
-  (`doc/integration.rst`) and the design review table
-  (`doc/design_review.rst`, findings R1 to R24);
-- the ordering model check (`make model`, outside CI);
-- the bit-exact reference model and the release cycle model (`model/`), and
-  the generated cases;
-- the whole RTL at full size, frozen at `f549579` and changed since only for
-  the findings R22 to R24 (`runs/second-review.rst`); unit benches
-  (`make unit-*`) and the top-level testbench, which passes every run;
-- constraints for `func` and `shift`, synthesis, floorplan, placement, scan,
-  clock tree, routing, GDS, ECO stage and hand-off views (`make views`:
-  GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC);
-- static IR drop (bump sites and the finer M8 and M9 mesh,
-  `runs/bump-rows.rst`) and skew with the memory clock pins (memory clocks
-  two tree levels up); `signoff/pending` is empty;
+  `doc/floorplan.rst`, `doc/implementation.rst`), test plan
+  (`doc/verification.rst`), integration notes (`doc/integration.rst`), the
+  design review table (`doc/design_review.rst`, findings R1 to R34) and the
+  release notes (`doc/release.rst`);
+- long-prefix symbols: the release counts from the opening strobe,
+  `sym_long_prefix` selects `PREFIX_LONG` per symbol, and `PHASE_LONG0/1`
+  give the phase advance into such a symbol (R25, R30 to R34);
+- `clk_cfg` defined on its true edges (R26); hold repaired with a margin
+  where it is needed, about 5,000 hold cells against 15,900 (R27,
+  `runs/hold-margin.rst`);
+- the mutant survivors answered by tests or by written proofs (R28), and a
+  planted fault for each own check (R29);
+- the whole RTL, unit benches and top-level testbench; constraints,
+  synthesis, layout through ECO; hand-off views with stand-alone
+  constraints, checked Liberty and committed small views (`views/`);
 - the whole sign-off run in both modes and every corner, and the own checks:
   scan shift, four-state run, cell mix, enable slack, skew.
 
-Open:
-- mutant survivors that still want a sharper test: the replay hold's copy in
-  the rotation zone, the egress flag that makes the next symbol's replay
-  reads wait for a cancel (the egress unit bench catches it, with a one-word
-  prefix), the AXI4-Lite read data's load condition, `test_mode` into the
-  clock gates (scan only), one stage tracker's run flag and the ordering
-  unit's busy term; one more (a delay line counter's reset) only moves a
-  circular buffer's starting offset;
-- the release is counted from the strobe that closes a symbol, so a symbol
-  with a longer prefix than the next one overlaps the next release by the
-  difference (288 cycles for 160 against 144 at nine cycles a sample) and
-  loses its last samples to the cut; per-symbol prefixes need a commit at
-  every strobe today, and a release counted from the opening strobe would
-  remove the overlap;
-- the release cycle model, not the bench, covers 128 points and 15 kHz
-  spacing.
+Open, each with its reason:
+- mutants 4 (a stage tracker's run flag) and 17 (a delay line counter's
+  reset) survive; the verification plan argues both equivalent, 17 only
+  with the clock gates' test pin low;
+- 128 points at either spacing, and 15 kHz at sizes other than 256 points,
+  are covered by the release cycle model, not the bench, which is limited to
+  twelve runs;
+- hold at FF is +7.4 ps in the block (+5.2 ps on the AXI4-Lite inputs in
+  scan shift), and a flat analysis at the top has read 4 to 6 ps less on
+  this kit;
+- the drop figure holds only for the bump sites and 20 um pads of the
+  integration notes;
+- the DRC run reports markers in 14 rules that stock blocks also break,
+  which are not judged;
+- 60 kHz carriers cannot stream, since the transform's latency is two of
+  their symbols; the specification names 15 and 30 kHz;
+- power at SS and FF comes from the sign-off power check run with its corner
+  changed in a scratch copy of the configuration, not from the recorded run.
 
 ## Building and testing
 
@@ -100,7 +100,8 @@ the placement and floorplan checks, the early sign-off check on the placed
 DEF, and the equivalence of the placed netlist with the RTL (about 25
 minutes on a clean clone). `make signoff` rebuilds the layout to the hand-off
 views and runs the whole sign-off and the own checks (about 45 minutes once
-the views are built). Other targets: `make bench`,
+the views are built), and `make handoff` checks the views and copies the
+small ones into `views/`. Other targets: `make bench`,
 `make unit-ifft` (and the other `unit-*`), `make model` (the Murphi models,
 needs `rumur`), `make twiddle-settings`, `make four-state`, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
@@ -132,6 +133,7 @@ runs are in `tools/README.rst`; everything that names them is in `tools/`.
 | `flow/` | flow settings and hook scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
+| `views/` | committed hand-off views (generated by `make views` and `make handoff`) |
 | `doc/` | specification, interface, review, floorplan, ordering |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tools/` | everything that names the team's tools |
