@@ -35,3 +35,5 @@ hold-8-12,18f4c0f; hold margin 8 ps and 12 ps more at the memory inputs; ECO flo
 hold-4-16,18f4c0f; hold margin 4 ps and 16 ps more at the memory inputs; 5278 hold cells; flow report only,final,63.5,0,5.3,0,not run,not run
 longprefix-first,a911fe4 RTL 0161669c47f8; flow 7f4bf49; whole sign-off; only record failed (synth_cells and cell_area moved),signoff,79.1,0,7.8,0,0,26590
 closure,bbf6802 RTL 286a4233e8d8; whole sign-off with --record; SIGNOFF PASS; 71826 placed cells; 5045 hold cells,signoff,69.2,0,5.2,0,0,26602
+release,dfbad99 clean tree; signoff --release; SIGNOFF PASS 31 passed; faults 7 of 7; record 16 of 16; rebuilt 7 of 7,signoff,69.2,0,5.2,0,0,26602
+ci-clean,dfbad99 clean clone with empty HOME; .ci/run passed in 8 min 39 s,place,,,,,not run,not run

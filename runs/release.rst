@@ -1,0 +1,46 @@
+Release run
+===========
+
+``signoff run signoff/dlc.toml --release`` on a clean tree of ``dfbad99``,
+with the views that ``make views`` had built from the committed files (the
+layout of ``runs/closure.rst``). Nothing was open: ``signoff/pending`` is
+empty. The run took about 17 minutes.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 54 s
+    PASS  slack        36 of 36 items passed, 166 s
+    PASS  lvs          7 of 7 items passed, 286 s
+    PASS  routing      6 of 6 items passed, 385 s
+    PASS  clocks       13 of 13 items passed, 447 s
+    PASS  mutants      2 of 2 items passed, 615 s
+    PASS  drc          3 of 3 items passed, 652 s
+    PASS  gatesim      24 of 24 items passed, 664 s
+    PASS  ir           2 of 2 items passed, 705 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 193 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_cycles_per_sample=9 bench_enabled_cycles_per_symbol=4096 synth_cells=62563
+    die_area_um2=50074 core_area_um2=47901 cell_area_um2=11324 wire_length_um=3.6709e+05
+    power_mw=67.13 period_ns=0.904 setup_slack_ns=0.069152 hold_slack_ns=0.005191
+    timed_endpoints=68704 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS dlc: 31 passed; not applicable: frozen, antenna, levels
+
+At a release the ``faults`` check also plants the two faults that need
+parasitics (a memory clock net and an enable flag's net loaded), so it
+caught seven here against five in the normal run. ``record`` matched all
+16 figures of ``runs/signoff.csv``, and ``rebuilt`` found the committed
+views equal to the ones just built. The two mutant survivors are those that
+the verification plan argues equivalent (4 and 17).
+
+Notes that the run printed and that hold for the release:
+
+* paths that touch the memories, and power and drop, are estimates, since
+  the memory models are typical only and their power is assumed;
+* the DRC deck ran on 110 of the die's 546 windows and found markers in 14
+  rules that stock blocks also break, which are not judged;
+* the ``rtl`` check compared 981 of 51,006 points by 20,000 random cycles
+  rather than by proof; its ``equiv`` check passed on the routed netlist,
+  and ``make equiv`` proves the placed netlist equal to the RTL.
