@@ -35,14 +35,30 @@ proc through_memory {port side} {
     return $memory
 }
 
+# The slack property of a port that no timed path crosses (an unread input,
+# or one held by case analysis) reads a finite number, so ports take their
+# worst path's slack and are left out where they have none.
+proc port_slack {port side} {
+    set ends [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set path_end [lindex [find_timing_paths $ends $port -path_delay $side] 0]
+    expr {$path_end eq "" ? "" : [format %.3f [get_property $path_end slack]]}
+}
+
 foreach port [get_ports *] {
     set pin [sta::get_port_pin $port]
+    if {[sta::is_clock $pin]} {
+        continue
+    }
+    set setup [port_slack $port max]
+    set hold [port_slack $port min]
+    if {$setup eq "" || $hold eq ""} {
+        continue
+    }
     set memory {- -}
-    if {[info exists ::env(HANDOFF_MEMORY)] && ![sta::is_clock $pin]} {
+    if {[info exists ::env(HANDOFF_MEMORY)]} {
         set memory [list [through_memory $port max] [through_memory $port min]]
     }
-    puts $out [list port [get_full_name $port] - [format %.3f [get_property $pin slack_max]] \
-        [format %.3f [get_property $pin slack_min]] {*}$memory]
+    puts $out [list port [get_full_name $port] - $setup $hold {*}$memory]
 }
 close $out
 puts "slacks at $corner from $::env(HANDOFF_SDC) written to $::env(HANDOFF_SLACKS)"

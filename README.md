@@ -97,7 +97,7 @@ The test command, which CI runs (`.ci/run`), is:
 It runs the model's tests, the sign-off command's `lock`, `design`, `bench`,
 `coverage` and `mutants` checks, synthesis and the flow through placement,
 the placement and floorplan checks, the early sign-off check on the placed
-DEF, and the equivalence of the placed netlist with the RTL (about 25
+DEF, and the equivalence of the placed netlist with the RTL (about 10
 minutes on a clean clone). `make signoff` rebuilds the layout to the hand-off
 views and runs the whole sign-off and the own checks (about 45 minutes once
 the views are built), and `make handoff` checks the views and copies the
