@@ -2,7 +2,7 @@ Hand-off views
 ==============
 
 The hand-off views of the layout of ``runs/closure.rst`` were checked by
-``make handoff`` on ``dfbad99`` and again after the two fixes below. The
+``make handoff``, and the two checks again after the fixes below. The
 hand-off constraints resolve each port budget to plain numbers per corner,
 and the Liberty was written one corner per session from constraints
 without ``set_driving_cell``.
