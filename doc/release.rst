@@ -24,6 +24,12 @@ file               bytes        SHA-256
 ``dlc.def``        83,309,216   f11e3beb8ab9c97c9cbcf81cbedd5cef2d13ca25ff92e74a8d2303ef90426131
 =================  ===========  ================================================================
 
+The GDS carries the date it was written in its header, so its checksum
+differs from build to build; a second build from a clean checkout gave the
+same netlist, SPEF and DEF checksums and a GDS of identical geometry
+(compared cell by cell in KLayout), whose own checksum was
+911d21fd8793d1b2312f8f009a315018b78fbbe75244998bb26296dfbe9ec4d4.
+
 The committed views (``views/dlc.lef``, ``dlc_ss.lib``, ``dlc_tt.lib``,
 ``dlc_ff.lib``, ``dlc_func.sdc``, ``dlc_shift.sdc``, ``dlc_pins.rst`` and
 ``enable_slack.rpt``) are compared with the ones just built by the sign-off
@@ -42,7 +48,7 @@ skew                       39.4 ps over registers, 15.2 ps port skew,      sign-
                            39.4 ps clock slew
 skew with memory pins      47.3 / 41.0 / 36.9 ps at SS / TT / FF           ``make skew``
 enable slack at SS         u_egress +196.9, u_enable +322.2, u_grid        ``make enable-slack``
-                           +197.0, u_ifft +309.8, u_rotate +450.5 ps
+                           +197.0, u_ifft +309.8, u_rotate +450.5 ps       on the views
 IR drop (estimate)         2.53% VDD, 2.42% VSS                            sign-off ``ir``
 power (estimate)           67.1 mW at TT, 54.1 mW of it the memories       sign-off ``power``
                            (65.7 at SS, 71.1 at FF)
@@ -63,6 +69,20 @@ Every figure above comes from the recorded run of ``runs/closure.rst``,
 apart from power at SS and FF, which the sign-off command's power check gave
 with its corner set to each. Figures that pass through a memory rest on the
 memories' typical-only models and on their assumed power, and are estimates.
+
+Release checks
+--------------
+
+* ``signoff run signoff/dlc.toml --release`` on a clean tree of ``dfbad99``
+  gave ``SIGNOFF PASS dlc: 31 passed; not applicable: frozen, antenna,
+  levels``, with all seven faults caught and all 16 recorded figures matched
+  (``runs/release.rst``).
+* ``make signoff`` from a clean checkout of ``dfbad99`` beside the lock
+  folder rebuilt every stage from synthesis in 21.6 minutes and gave the
+  same verdict, with every recorded figure matched, the committed views
+  equal to the rebuilt ones, and every own check passing (scan shift,
+  four-state run, cell mix, skew, enable slack and both hand-off checks).
+* ``.ci/run`` passed on a clean clone with an empty ``HOME``.
 
 Open items
 ----------

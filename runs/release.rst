@@ -44,3 +44,26 @@ Notes that the run printed and that hold for the release:
 * the ``rtl`` check compared 981 of 51,006 points by 20,000 random cycles
   rather than by proof; its ``equiv`` check passed on the routed netlist,
   and ``make equiv`` proves the placed netlist equal to the RTL.
+
+Clean checkout
+--------------
+
+``make signoff`` from a clean checkout of ``dfbad99`` beside the lock folder
+rebuilt synthesis, layout, ECO and views in its own build folder and ran the
+whole sign-off and the own checks, in 21.6 minutes::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 258 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dlc: 31 passed; not applicable: frozen, antenna, levels
+    SCAN PASS: 16 chains
+    skew: within 80 ps at SS TT FF
+    enable slack: non-negative in every unit
+    check-handoff-sdc: every end and port is timed alike
+    check-handoff-liberty at ff: every port group meets its budget
+
+The rebuilt netlist, SPEF and DEF had the checksums of the release notes.
+The GDS differed only in its header's date; KLayout found its geometry
+identical. The own enable slack check of ``make signoff`` reads the flow's
+final DEF with estimated wires and gave +208.7 ps for u_egress, against
++196.9 ps on the hand-off DEF and SPEF.

@@ -13,7 +13,11 @@ Release 1.0 is tagged `v1.0` (release notes in `doc/release.rst`). The
 design is **signed off**: the whole sign-off run with `--record` on commit
 `bbf6802` gave `SIGNOFF PASS` (29 checks passed, five not applicable) on the
 layout of the RTL with hash `286a4233e8d8` (`runs/closure.rst`), and the
-project's own checks passed. The RTL was changed after its freeze for the
+project's own checks passed. `signoff run --release` on a clean tree of
+`dfbad99` gave `SIGNOFF PASS` with nothing open (`runs/release.rst`), and
+`make signoff` from a clean checkout of `dfbad99` rebuilt every stage and
+passed again with the recorded figures and every own check. The RTL was
+changed after its freeze for the
 findings R22 to R24 and R25 to R34 (`runs/second-review.rst`,
 `runs/long-prefix.rst`). `signoff/pending` is empty.
 
@@ -30,7 +34,7 @@ power, so they are estimates.
 | clock, setup | 1105.92 MHz (904 ps) at SS with 5% OCV | +69.2 ps at SS, +190.6 at TT, +238.4 at FF, TNS 0, both modes | sign-off `slack` |
 | hold | non-negative at SS and FF | +14.0 ps at SS, +7.4 ps at FF (func), +5.2 ps at FF (shift) | sign-off `slack` |
 | skew | at most 80 ps | 39.4 ps over registers, port skew 15.2 ps, clock slew 39.4 ps; 47.3 ps at SS with memory clock pins (own check) | sign-off `clocks`, `make skew` |
-| enable slack from its flags | non-negative at SS with OCV | +196.9 ps (u_egress), +197.0 (u_grid), +309.8 (u_ifft), +450.5 (u_rotate), +322.2 (u_enable) | `make enable-slack` |
+| enable slack from its flags | non-negative at SS with OCV | +196.9 ps (u_egress), +197.0 (u_grid), +309.8 (u_ifft), +450.5 (u_rotate), +322.2 (u_enable) | `make enable-slack` on the hand-off DEF and SPEF (`views/enable_slack.rpt`) |
 | sustained output | one sample every 9 cycles | 9.000 cycles per sample; every sample R cycles after the one before across long-prefix symbols at 30 and 15 kHz | bench runs `workload`, `sustained_512`, `sustained_256` |
 | enabled cycles per 2048-point symbol | 4,096 | 4,096 | bench run `workload` |
 | bit-exact against the model | every run, RTL and netlists | 12 of 12 runs on RTL; gate-level from random and all-ones starts | sign-off `bench`, `gatesim` |
