@@ -64,6 +64,7 @@ whole sign-off and the own checks, in 21.6 minutes::
 
 The rebuilt netlist, SPEF and DEF had the checksums of the release notes.
 The GDS differed only in its header's date; KLayout found its geometry
-identical. The own enable slack check of ``make signoff`` reads the flow's
-final DEF with estimated wires and gave +208.7 ps for u_egress, against
-+196.9 ps on the hand-off DEF and SPEF.
+identical. The enable slack check of ``make signoff`` reads the flow's
+final DEF from before the ECO and extracts its wires in its own session; it
+gave +208.7 ps for u_egress, against +196.9 ps on the hand-off DEF and
+SPEF.
