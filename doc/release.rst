@@ -5,8 +5,8 @@ Release 1.0 of ``dlc`` is the tree tagged ``v1.0``. Its layout is that of
 the RTL with hash ``286a4233e8d8``, built by the flow and constraints of
 commit ``bbf6802`` and signed off there by a whole run with ``--record``
 (``runs/closure.rst``). Commits after ``bbf6802`` up to the tag change the
-hand-off scripts, the committed views, the documents and the run records,
-and no input of the layout.
+hand-off scripts and checks, the committed views, two fault entries, the
+documents and the run records, and no input of the layout.
 
 Views
 -----

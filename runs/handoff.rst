@@ -88,6 +88,10 @@ u_ifft +309.8, u_rotate +450.5 ps, with the worst path into each unit.
 Not run
 -------
 
-No chip-level run has read the views yet. The Liberty check
-has no fault entry; it was seen to fail on the earlier reference and on the
-raised budget above.
+No chip-level run has read the views yet.
+
+The Liberty check has a fault entry of its own since: the hold tables of the
+``sym_*`` inputs in the FF Liberty raised by 60 ps
+(``tests/faults/raise_hold.py``) make it fail with "the Liberty breaks the
+budget by 5.9 ps in hold" at FF. The faults check then caught 6 of 6 in a
+normal run.

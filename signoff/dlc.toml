@@ -211,3 +211,11 @@ build = "tclsh tests/faults/handoff_damage.tcl build/views/dlc_func.sdc egress_i
 command = "make check-handoff-sdc"
 says = "differs by 0.50 ps"
 needs = ["build/views/dlc.v", "build/views/dlc.spef", "build/views/dlc_func.sdc"]
+
+[[fault]]
+name = "liberty_hold_raised"
+build = "python3 tests/faults/raise_hold.py build/views/dlc_ff.lib build/views/dlc_ff.lib sym_ 60"
+command = "make check-handoff-liberty"
+says = "breaks the budget"
+needs = ["build/views/dlc.v", "build/views/dlc.spef", "build/views/dlc.lef", "build/views/dlc_ss.lib",
+         "build/views/dlc_tt.lib", "build/views/dlc_ff.lib"]
