@@ -39,3 +39,4 @@ release,dfbad99 clean tree; signoff --release; SIGNOFF PASS 31 passed; faults 7 
 ci-clean,dfbad99 clean clone with empty HOME; .ci/run passed in 8 min 39 s,place,,,,,not run,not run
 clean-signoff,dfbad99 clean checkout beside the lock; make signoff from synthesis in 21.6 min; SIGNOFF PASS 31 passed; record 16 of 16; rebuilt 7 of 7; own checks pass,signoff,69.2,0,5.2,0,0,26602
 ci-clean-2,e26cf6a clean clone with HOME empty; .ci/run passed in 5 min 25 s,place,,,,,not run,not run
+ci-clean-3,9d68f87 clean clone with HOME empty; .ci/run passed in 5 min 8 s,place,,,,,not run,not run
