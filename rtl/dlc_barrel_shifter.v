@@ -2,6 +2,7 @@
 module dlc_barrel_shifter (
     input  wire         clk,
     input  wire         reset_n,
+    input  wire         gate_test,
     input  wire         advance,
     input  wire         in_valid,       // data beat of a section
     input  wire [127:0] in_data,
@@ -30,17 +31,24 @@ module dlc_barrel_shifter (
         end
     end
 
-    always @(posedge clk) begin
-        if (advance & in_valid) begin
-            shift_high <= in_offset[2];
-            shift_offset <= in_offset;
-            case (in_offset[1:0])
-                2'd0: shift_data <= beat_wide;
-                2'd1: shift_data <= {beat_wide[191:0], 32'd0};
-                2'd2: shift_data <= {beat_wide[159:0], 64'd0};
-                default: shift_data <= {beat_wide[127:0], 96'd0};
-            endcase
-        end
+    wire        shift_clk;
+
+    dlc_clock_gate u_shift_gate (
+        .clk         (clk),
+        .enable      (advance & in_valid),
+        .test_enable (gate_test),
+        .gated_clk   (shift_clk)
+    );
+
+    always @(posedge shift_clk) begin
+        shift_high <= in_offset[2];
+        shift_offset <= in_offset;
+        case (in_offset[1:0])
+            2'd0: shift_data <= beat_wide;
+            2'd1: shift_data <= {beat_wide[191:0], 32'd0};
+            2'd2: shift_data <= {beat_wide[159:0], 64'd0};
+            default: shift_data <= {beat_wide[127:0], 96'd0};
+        endcase
     end
 
     // STAGE 2: SHIFT BY 4 WORDS AND MERGE
@@ -62,15 +70,29 @@ module dlc_barrel_shifter (
 
     assign merged = {32'd0, residual & residual_mask} | placed[223:0];
 
-    always @(posedge clk) begin
-        if (advance & shift_valid) begin
-            if (shift_complete) begin
-                out_word <= merged;
-                residual <= {96'd0, placed[319:224]};
-            end else begin
-                residual <= merged[191:0];
-            end
-        end
+    wire         merge_clk;
+    wire         word_clk;
+
+    dlc_clock_gate u_merge_gate (
+        .clk         (clk),
+        .enable      (advance & shift_valid),
+        .test_enable (gate_test),
+        .gated_clk   (merge_clk)
+    );
+
+    dlc_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (advance & shift_valid & shift_complete),
+        .test_enable (gate_test),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge merge_clk) begin
+        residual <= shift_complete ? {96'd0, placed[319:224]} : merged[191:0];
+    end
+
+    always @(posedge word_clk) begin
+        out_word <= merged;
     end
 
 endmodule

@@ -123,12 +123,21 @@ module dlc_control (
     wire [8:0]  symbol_prefix = filling_long_prefix ? prefix_long : prefix;
     wire [63:0] word_fields = {band1, band0, scaling, symbol_prefix, log2_size};
 
+    // Registers loaded at the close
+    // The gate opens on the close alone. None of these registers resets, and
+    // a reset term would load them during reset.
+    wire        close_clk;
     reg  [7:0]  closed_number;
 
-    always @(posedge clk) begin
-        if (close)
-            closed_number <= filling_symbol;
-    end
+    dlc_clock_gate u_close_gate (
+        .clk         (clk),
+        .enable      (close),
+        .test_enable (gate_test),
+        .gated_clk   (close_clk)
+    );
+
+    always @(posedge close_clk)
+        closed_number <= filling_symbol;
 
     // Operands
     wire        operand_clk;
@@ -292,18 +301,25 @@ module dlc_control (
     wire [17:0] timer_start = timer_remainder[18] ? 18'd0 : timer_remainder[17:0];
     wire        timer_expire = timer_running & (timer_count == 18'd0);
 
-    always @(posedge clk) begin
+    wire elapsed_clk;
+
+    dlc_clock_gate u_elapsed_gate (
+        .clk         (clk),
+        .enable      (strobe | (elapsed != 18'h3FFFF)),
+        .test_enable (gate_test),
+        .gated_clk   (elapsed_clk)
+    );
+
+    always @(posedge elapsed_clk) begin
         if (strobe)
             elapsed <= ELAPSED_START;
-        else if (elapsed != 18'h3FFFF)
+        else
             elapsed <= elapsed + 18'd1;
     end
 
-    always @(posedge clk) begin
-        if (close) begin
-            elapsed_closed <= elapsed;
-            release_closed <= release_cycles;
-        end
+    always @(posedge close_clk) begin
+        elapsed_closed <= elapsed;
+        release_closed <= release_cycles;
     end
 
     // A close releases the symbol still waiting for its release, whether its timer
@@ -325,10 +341,19 @@ module dlc_control (
         end
     end
 
-    always @(posedge clk) begin
+    wire timer_clk;
+
+    dlc_clock_gate u_timer_gate (
+        .clk         (clk),
+        .enable      (timer_load | timer_running),
+        .test_enable (gate_test),
+        .gated_clk   (timer_clk)
+    );
+
+    always @(posedge timer_clk) begin
         if (timer_load)
             timer_count <= timer_start;
-        else if (timer_running)
+        else
             timer_count <= timer_count - 18'd1;
     end
 

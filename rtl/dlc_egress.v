@@ -65,22 +65,38 @@ module dlc_egress (
             pair_index <= 11'd0;
             pair_prefix <= 1'b0;
             pair_last <= 1'b0;
-            has_prefix <= 1'b0;
-            prefix_last <= 8'd0;
-            size_penultimate <= 11'd0;
         end else if (in_valid) begin
             if (in_first) begin
                 pair_index <= 11'd0;
                 pair_prefix <= in_has_prefix;
                 pair_last <= 1'b0;
-                has_prefix <= in_has_prefix;
-                prefix_last <= in_prefix[7:0] - 8'd1;
-                size_penultimate <= (11'd1 << in_log2_size) - 11'd2;
             end else if (in_axc) begin
                 pair_index <= pair_index + 11'd1;
                 pair_prefix <= pair_prefix & (pair_index[7:0] != prefix_last);
                 pair_last <= (pair_index == size_penultimate);
             end
+        end
+    end
+
+    // Symbol settings
+    wire symbol_clk;
+
+    dlc_clock_gate u_symbol_gate (
+        .clk         (clk),
+        .enable      ((enable & in_valid & in_first) | ~reset_n),
+        .test_enable (gate_test),
+        .gated_clk   (symbol_clk)
+    );
+
+    always @(posedge symbol_clk) begin
+        if (!reset_n) begin
+            has_prefix <= 1'b0;
+            prefix_last <= 8'd0;
+            size_penultimate <= 11'd0;
+        end else begin
+            has_prefix <= in_has_prefix;
+            prefix_last <= in_prefix[7:0] - 8'd1;
+            size_penultimate <= (11'd1 << in_log2_size) - 11'd2;
         end
     end
 
@@ -107,11 +123,33 @@ module dlc_egress (
             write_address <= pair_index[7:0];
             write_last <= (pair_index[7:0] == prefix_last);
         end
-        if (in_valid && sample_prefix && !in_axc)
-            prefix_low <= in_data;
-        if (in_valid && sample_prefix && in_axc)
-            prefix_high <= in_data;
     end
+
+    // Prefix samples
+    // The enables keep the input gate's reset term, so these registers load
+    // during reset as the rest of the input side does.
+    wire prefix_low_clk;
+    wire prefix_high_clk;
+
+    dlc_clock_gate u_prefix_low_gate (
+        .clk         (clk),
+        .enable      ((enable | ~reset_n) & in_valid & sample_prefix & ~in_axc),
+        .test_enable (gate_test),
+        .gated_clk   (prefix_low_clk)
+    );
+
+    dlc_clock_gate u_prefix_high_gate (
+        .clk         (clk),
+        .enable      ((enable | ~reset_n) & in_valid & sample_prefix & in_axc),
+        .test_enable (gate_test),
+        .gated_clk   (prefix_high_clk)
+    );
+
+    always @(posedge prefix_low_clk)
+        prefix_low <= in_data;
+
+    always @(posedge prefix_high_clk)
+        prefix_high <= in_data;
 
     assign prefix_write = write_request & enable;
     assign prefix_done = prefix_write & write_last;
@@ -165,6 +203,7 @@ module dlc_egress (
         .write_clk        (input_clk),
         .read_clk         (fifo_read_clk),
         .reset_n          (reset_n),
+        .gate_test        (gate_test),
         .write            (fifo_write),
         .write_data       (in_data),
         .write_tag        ({sample_last & has_prefix, sample_last & ~has_prefix, in_first, in_axc, in_first & input_late}),
@@ -271,16 +310,27 @@ module dlc_egress (
     // UNDERRUNS
     reg         underrun;
     reg  [31:0] underruns;
+    wire        underruns_clk;
 
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_n)
             underrun <= 1'b0;
-            underruns <= 32'd0;
-        end else begin
+        else
             underrun <= drop_first | cut;
-            if (underrun)
-                underruns <= underruns + 32'd1;
-        end
+    end
+
+    dlc_clock_gate u_underruns_gate (
+        .clk         (clk),
+        .enable      (underrun | ~reset_n),
+        .test_enable (gate_test),
+        .gated_clk   (underruns_clk)
+    );
+
+    always @(posedge underruns_clk) begin
+        if (!reset_n)
+            underruns <= 32'd0;
+        else
+            underruns <= underruns + 32'd1;
     end
 
     assign count_underruns = underruns;
@@ -384,10 +434,18 @@ module dlc_egress (
         end
     end
 
-    always @(posedge output_clk) begin
-        if (read_inflight)
-            word_data <= prefix_read_data;
-    end
+    // Replay word, with the output gate's reset term
+    wire word_clk;
+
+    dlc_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      ((advance | ~reset_n) & read_inflight),
+        .test_enable (gate_test),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge word_clk)
+        word_data <= prefix_read_data;
 
     // REPLAY FLAG
     // While replay words remain to be read, the next symbol's first sample
@@ -407,6 +465,7 @@ module dlc_egress (
     dlc_ram_256x64 u_prefix (
         .clk          (clk),
         .reset_n      (reset_n),
+        .gate_test    (gate_test),
         .chip_enable  (reset_n & (prefix_write | read_issue)),
         .write_enable (prefix_write),
         .address      (read_pending ? read_address : write_address),
@@ -491,16 +550,27 @@ module dlc_egress (
     // SYMBOL COUNT
     reg         symbol_sent;
     reg  [31:0] symbols;
+    wire        symbols_clk;
 
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_n)
             symbol_sent <= 1'b0;
-            symbols <= 32'd0;
-        end else begin
+        else
             symbol_sent <= out_valid & eg_ready & out_end;
-            if (symbol_sent)
-                symbols <= symbols + 32'd1;
-        end
+    end
+
+    dlc_clock_gate u_symbols_gate (
+        .clk         (clk),
+        .enable      (symbol_sent | ~reset_n),
+        .test_enable (gate_test),
+        .gated_clk   (symbols_clk)
+    );
+
+    always @(posedge symbols_clk) begin
+        if (!reset_n)
+            symbols <= 32'd0;
+        else
+            symbols <= symbols + 32'd1;
     end
 
     assign count_symbols = symbols;

@@ -4,6 +4,7 @@ module dlc_egress_fifo (
     input  wire        write_clk,
     input  wire        read_clk,
     input  wire        reset_n,
+    input  wire        gate_test,
     input  wire        write,
     input  wire [31:0] write_data,
     input  wire [4:0]  write_tag,
@@ -78,6 +79,9 @@ module dlc_egress_fifo (
     assign almost_full_next = level_high | (level_near & write);
 
     // STORAGE
+    // Each slot has a clock gate of its own on the free-running clock. The
+    // write already carries the datapath enable, so the slot needs no
+    // second gate behind write_clk.
     wire [DEPTH*32-1:0] data_slots;
     wire [DEPTH*5-1:0]  tag_slots;
 
@@ -86,12 +90,18 @@ module dlc_egress_fifo (
         for (i = 0; i < DEPTH; i = i + 1) begin : slot
             reg [31:0] data;
             reg [4:0]  tag;
+            wire       slot_clk;
 
-            always @(posedge write_clk) begin
-                if (write && write_pointer == i) begin
-                    data <= write_data;
-                    tag <= write_tag;
-                end
+            dlc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write & (write_pointer == i)),
+                .test_enable (gate_test),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                data <= write_data;
+                tag <= write_tag;
             end
 
             assign data_slots[i*32 +: 32] = data;

@@ -140,15 +140,11 @@ module dlc_grid (
     always @(posedge clk_read) begin
         if (!reset_n) begin
             reading <= 1'b0;
-            sample_index <= 11'd0;
-            sample_bin <= 11'd0;
             sample_axc <= 1'b0;
             sample_first <= 1'b0;
             sample_last <= 1'b0;
         end else if (start) begin
             reading <= 1'b1;
-            sample_index <= 11'd0;
-            sample_bin <= 11'd0;
             sample_axc <= 1'b0;
             sample_first <= 1'b1;
             sample_last <= 1'b0;
@@ -156,12 +152,28 @@ module dlc_grid (
             sample_first <= 1'b0;
             sample_last <= ~sample_axc & (sample_index == symbol_mask);
             sample_axc <= ~sample_axc;
-            if (sample_axc) begin
-                sample_index <= next_index;
-                sample_bin <= next_bin;
-            end
             if (sample_last)
                 reading <= 1'b0;
+        end
+    end
+
+    // Index and bin step once per pair
+    wire clk_index;
+
+    dlc_clock_gate u_gate_index (
+        .clk         (clk),
+        .enable      ((enable & (start | (reading & sample_axc))) | ~reset_n),
+        .test_enable (gate_test),
+        .gated_clk   (clk_index)
+    );
+
+    always @(posedge clk_index) begin
+        if (!reset_n || start) begin
+            sample_index <= 11'd0;
+            sample_bin <= 11'd0;
+        end else begin
+            sample_index <= next_index;
+            sample_bin <= next_bin;
         end
     end
 
@@ -446,6 +458,7 @@ module dlc_grid (
     dlc_ram_256x256 u_grid0 (
         .clk          (clk),
         .reset_n      (reset_n),
+        .gate_test    (gate_test),
         .chip_enable  (reset_n & (write0 | (request0 & enable))),
         .write_enable (write0),
         .address      (write0 ? grid_write_address : request_address),
@@ -457,6 +470,7 @@ module dlc_grid (
     dlc_ram_256x256 u_grid1 (
         .clk          (clk),
         .reset_n      (reset_n),
+        .gate_test    (gate_test),
         .chip_enable  (reset_n & (write1 | (request1 & enable))),
         .write_enable (write1),
         .address      (write1 ? grid_write_address : request_address),

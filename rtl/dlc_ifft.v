@@ -112,10 +112,12 @@ module dlc_ifft #(
     );
 
     // INPUT REGISTER
+    // The register holds the complement. in_data comes from a register, whose QN then
+    // loads it with no inverter, and its own QN is the true sample.
     reg  [31:0] input_data;
 
     always @(posedge flops_clk) begin
-        input_data <= in_data;
+        input_data <= ~in_data;
     end
 
     wire start = in_valid & in_first;
@@ -129,6 +131,9 @@ module dlc_ifft #(
         .RETIRE_AGE (OUTPUT_POSITION - 1)
     ) u_queue (
         .clk            (flops_clk),
+        .root_clk       (clk),
+        .gate_test      (gate_test),
+        .enable         (enable_flops),
         .reset_n        (reset_n),
         .write          (start),
         .write_control  (in_control),
@@ -150,7 +155,7 @@ module dlc_ifft #(
     wire [255:0] memory_write_data [7:11];
     wire [255:0] memory_read_data [7:11];
 
-    assign chain[0] = input_data;
+    assign chain[0] = ~input_data;
 
     genvar s;
     generate
@@ -224,6 +229,8 @@ module dlc_ifft #(
                     .ADDRESS_BITS  (s - LANE_BITS)
                 ) u_line (
                     .clk                   (stage_clk),
+                    .root_clk              (clk),
+                    .gate_test             (gate_test),
                     .reset_n               (reset_n),
                     .enable                (enable_rams),
                     .delay_in              (delay_in[s]),
@@ -245,6 +252,7 @@ module dlc_ifft #(
     dlc_rf_64x64 u_delay7 (
         .clk            (clk),
         .reset_n        (reset_n),
+        .gate_test      (gate_test),
         .read_enable    (memory_read[7]),
         .read_address   (memory_read_address[7][5:0]),
         .advance        (enable_rams),
@@ -257,6 +265,7 @@ module dlc_ifft #(
     dlc_ram_128x64 u_delay8 (
         .clk           (clk),
         .reset_n       (reset_n),
+        .gate_test     (gate_test),
         .chip_enable   (memory_read[8] | memory_write[8]),
         .write_enable  (memory_write_request[8]),
         .address       (memory_address[8][6:0]),
@@ -268,6 +277,7 @@ module dlc_ifft #(
     dlc_ram_256x64 u_delay9 (
         .clk           (clk),
         .reset_n       (reset_n),
+        .gate_test     (gate_test),
         .chip_enable   (memory_read[9] | memory_write[9]),
         .write_enable  (memory_write_request[9]),
         .address       (memory_address[9]),
@@ -279,6 +289,7 @@ module dlc_ifft #(
     dlc_ram_256x128 u_delay10 (
         .clk           (clk),
         .reset_n       (reset_n),
+        .gate_test     (gate_test),
         .chip_enable   (memory_read[10] | memory_write[10]),
         .write_enable  (memory_write_request[10]),
         .address       (memory_address[10]),
@@ -290,6 +301,7 @@ module dlc_ifft #(
     dlc_ram_256x256 u_delay11 (
         .clk           (clk),
         .reset_n       (reset_n),
+        .gate_test     (gate_test),
         .chip_enable   (memory_read[11] | memory_write[11]),
         .write_enable  (memory_write_request[11]),
         .address       (memory_address[11]),

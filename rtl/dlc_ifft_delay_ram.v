@@ -6,6 +6,8 @@ module dlc_ifft_delay_ram #(
     parameter ADDRESS_BITS = 8     // COUNT_BITS - LANE_BITS
 ) (
     input  wire                     clk,
+    input  wire                     root_clk,          // ungated, for the capture gate
+    input  wire                     gate_test,
     input  wire                     reset_n,
     input  wire                     enable,
     input  wire [31:0]              delay_in,
@@ -64,14 +66,40 @@ module dlc_ifft_delay_ram #(
     end
 
     // WORD ASSEMBLY
+    // Words hold the true value and its complement in turn, from the true word that takes
+    // delay_in, so each word loads the QN of the word above with no inverter between them.
+    function [32*SAMPLES-1:0] complement_words(input integer samples);
+        integer w;
+        begin
+            for (w = 0; w < samples; w = w + 1)
+                complement_words[32*w +: 32] = ((samples - 1 - w) % 2 == 1) ? {32{1'b1}} : 32'd0;
+        end
+    endfunction
+
+    localparam [32*SAMPLES-1:0] COMPLEMENT = complement_words(SAMPLES);
+
     always @(posedge clk) begin
-        assemble <= {delay_in, assemble[32*SAMPLES-1:32]};
+        assemble <= {delay_in, ~assemble[32*SAMPLES-1:32]};
     end
 
-    // CAPTURE AND OUTPUT
+    // CAPTURE
+    // The gate opens in the capture lane whenever the stage clock runs, reset included.
+    wire capture = lane == CAPTURE_LANE;
+    wire held_clk;
+
+    dlc_clock_gate u_gate_held (
+        .clk          (root_clk),
+        .enable       ((enable | ~reset_n) & capture),
+        .test_enable  (gate_test),
+        .gated_clk    (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held <= memory_read_data;
+    end
+
+    // OUTPUT
     always @(posedge clk) begin
-        if (lane == CAPTURE_LANE)
-            held <= memory_read_data;
         oldest <= held[32*next_lane +: 32];
     end
 
@@ -82,7 +110,7 @@ module dlc_ifft_delay_ram #(
     assign memory_address = address;
     assign memory_read_address = read_address;
     assign memory_write_address = write_address;
-    assign memory_write_data = assemble;
+    assign memory_write_data = assemble ^ COMPLEMENT;
     assign delay_out = oldest;
 
 endmodule

@@ -3,6 +3,9 @@ module dlc_ifft_queue #(
     parameter RETIRE_AGE = 4127   // age at which the output takes the word
 ) (
     input  wire        clk,
+    input  wire        root_clk,      // ungated, for the entry gates
+    input  wire        gate_test,
+    input  wire        enable,        // datapath enable behind clk
     input  wire        reset_n,
     input  wire        write,
     input  wire [23:0] write_control,
@@ -32,11 +35,9 @@ module dlc_ifft_queue #(
             if (!reset_n) begin
                 valid[k] <= 1'b0;
                 age[k] <= 13'd0;
-                control[k] <= 24'd0;
             end else if (write && write_pointer == k) begin
                 valid[k] <= 1'b1;
                 age[k] <= 13'd0;
-                control[k] <= write_control;
             end else begin
                 if (age[k] == RETIRE_AGE)
                     valid[k] <= 1'b0;
@@ -46,8 +47,25 @@ module dlc_ifft_queue #(
         end
     end
 
+    // CONTROL WORDS
+    // Each word has its own gate, open in reset and at the write that loads it.
     genvar e;
     generate
+        for (e = 0; e < 4; e = e + 1) begin : entry
+            wire entry_clk;
+
+            dlc_clock_gate u_gate (
+                .clk          (root_clk),
+                .enable       (~reset_n | (enable & write & (write_pointer == e))),
+                .test_enable  (gate_test),
+                .gated_clk    (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                control[e] <= reset_n ? write_control : 24'd0;
+            end
+        end
+
         for (e = 0; e < 4; e = e + 1) begin : flatten
             assign entry_valid[e] = valid[e];
             assign entry_age[13*e +: 13] = age[e];

@@ -89,12 +89,12 @@ module dlc_ifft_rotator #(
     // SUMS
     reg  [29:0] sum_real;
     reg  [29:0] sum_imag;
-    reg         negate_real_sum;
+    reg         negate_real_sum;   // complement
 
     always @(posedge clk) begin
         sum_real <= subtract ? real_c - imag_s : real_c + imag_s;
         sum_imag <= subtract ? real_s + imag_c : real_s - imag_c;
-        negate_real_sum <= negate_real;
+        negate_real_sum <= ~negate_real;
     end
 
     // ROUNDING
@@ -106,7 +106,7 @@ module dlc_ifft_rotator #(
     reg  [31:0] result;
 
     always @(posedge clk) begin
-        result <= {negate_real_sum ? 16'd0 - round_real : round_real, round_imag};
+        result <= {negate_real_sum ? round_real : 16'd0 - round_real, round_imag};
     end
 
     assign out_data = result;

@@ -58,7 +58,7 @@ module dlc_ifft_stage #(
         end else if (POSITION == 2) begin : trivial
             reg  [31:0] turned;
             reg         bottom_delayed;
-            reg         scale_delayed;
+            reg         scale_delayed;   // complement, a copy of a control register
 
             always @(posedge clk) begin
                 if (bottom && count[GROUP_START + 1])
@@ -66,12 +66,12 @@ module dlc_ifft_stage #(
                 else
                     turned <= in_data;
                 bottom_delayed <= bottom;
-                scale_delayed <= scale;
+                scale_delayed <= ~scale;
             end
 
             assign x = turned;
             assign butterfly = bottom_delayed;
-            assign halve = scale_delayed;
+            assign halve = ~scale_delayed;
         end else begin : constant
             wire [2:0] code;
             reg  [2:0] bottom_delayed;
@@ -92,13 +92,15 @@ module dlc_ifft_stage #(
                 .out_data  (x)
             );
 
+            // Bits 0 and 2 hold the complement, so bit 1 and bit 2 load the QN of the bit
+            // before and the butterfly reads the true value at the QN of bit 2.
             always @(posedge clk) begin
-                bottom_delayed <= {bottom_delayed[1:0], bottom};
-                scale_delayed <= {scale_delayed[1:0], scale};
+                bottom_delayed <= {~bottom_delayed[1:0], ~bottom};
+                scale_delayed <= {~scale_delayed[1:0], ~scale};
             end
 
-            assign butterfly = bottom_delayed[2];
-            assign halve = scale_delayed[2];
+            assign butterfly = ~bottom_delayed[2];
+            assign halve = ~scale_delayed[2];
         end
     endgenerate
 

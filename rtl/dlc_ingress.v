@@ -111,16 +111,12 @@ module dlc_ingress (
             section_good <= 1'b0;
             offset <= 3'd0;
             prb_index <= 8'd0;
-            count_malformed <= 32'd0;
         end else if (port_valid) begin
             if (port_user) begin
                 in_section <= ~port_last;
                 section_good <= ~header_bad;
                 offset <= 3'd0;
                 prb_index <= 8'd0;
-                if (header_bad) begin
-                    count_malformed <= count_malformed + 32'd1;
-                end
             end else if (in_section) begin
                 if (port_last) begin
                     in_section <= 1'b0;
@@ -137,16 +133,42 @@ module dlc_ingress (
         end
     end
 
-    always @(posedge clk) begin
-        if (port_valid & port_user) begin
-            section_symbol <= header_symbol;
-            section_axc <= header_axc;
-            section_first <= header_first[6:0];
-            section_count <= header_count;
-        end
+    // Header fields and the malformed count
+    wire header_clk;
+    wire malformed_clk;
+
+    dlc_clock_gate u_header_gate (
+        .clk         (clk),
+        .enable      (port_valid & port_user),
+        .test_enable (gate_test),
+        .gated_clk   (header_clk)
+    );
+
+    always @(posedge header_clk) begin
+        section_symbol <= header_symbol;
+        section_axc <= header_axc;
+        section_first <= header_first[6:0];
+        section_count <= header_count;
+    end
+
+    dlc_clock_gate u_malformed_gate (
+        .clk         (clk),
+        .enable      ((port_valid & port_user & header_bad) | ~reset_n),
+        .test_enable (gate_test),
+        .gated_clk   (malformed_clk)
+    );
+
+    always @(posedge malformed_clk) begin
+        if (!reset_n)
+            count_malformed <= 32'd0;
+        else
+            count_malformed <= count_malformed + 32'd1;
     end
 
     // STAGE 1
+    // Stage 1 and the output registers share one gate on advance, apart from
+    // their valid flags, which reset.
+    wire      advance_clk;
     reg       stage_valid;
     reg       stage_fresh;
     reg [7:0] stage_symbol;
@@ -165,11 +187,16 @@ module dlc_ingress (
         end
     end
 
-    always @(posedge clk) begin
-        if (advance) begin
-            stage_symbol <= section_symbol;
-            stage_slot <= {section_axc, section_first + prb_index[6:0]};
-        end
+    dlc_clock_gate u_advance_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (gate_test),
+        .gated_clk   (advance_clk)
+    );
+
+    always @(posedge advance_clk) begin
+        stage_symbol <= section_symbol;
+        stage_slot <= {section_axc, section_first + prb_index[6:0]};
     end
 
     // CLASSIFICATION
@@ -211,6 +238,7 @@ module dlc_ingress (
     dlc_barrel_shifter u_shifter (
         .clk          (clk),
         .reset_n      (reset_n),
+        .gate_test    (gate_test),
         .advance      (advance),
         .in_valid     (data_beat),
         .in_data      (port_data),
@@ -228,11 +256,9 @@ module dlc_ingress (
         end
     end
 
-    always @(posedge clk) begin
-        if (advance) begin
-            prb_class <= class_now;
-            prb_slot <= stage_slot;
-        end
+    always @(posedge advance_clk) begin
+        prb_class <= class_now;
+        prb_slot <= stage_slot;
     end
 
     // Exponent from byte 0, then the mantissas as one bit string from bit 7

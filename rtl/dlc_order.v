@@ -265,6 +265,7 @@ module dlc_order (
     dlc_ram_256x256 u_staging (
         .clk           (clk),
         .reset_n       (reset_n),
+        .gate_test     (gate_test),
         .chip_enable   (staging_enable & reset_n),
         .write_enable  (staging_write),
         .address       (staging_address),
@@ -276,6 +277,7 @@ module dlc_order (
     dlc_ram_256x64 u_list (
         .clk           (clk),
         .reset_n       (reset_n),
+        .gate_test     (gate_test),
         .chip_enable   (list_enable & reset_n),
         .write_enable  (list_write),
         .address       (list_address),
@@ -306,10 +308,21 @@ module dlc_order (
         end
     end
 
+    wire staging_clk;
+
+    dlc_clock_gate u_staging_gate (
+        .clk         (clk),
+        .enable      (stage_prb),
+        .test_enable (gate_test),
+        .gated_clk   (staging_clk)
+    );
+
+    always @(posedge staging_clk)
+        staging_data <= prb_data;
+
     always @(posedge clk) begin
         if (stage_prb) begin
             staging_address <= prb_slot;
-            staging_data <= prb_data;
         end else if (list_arrived) begin
             staging_address <= list_read_data[7:0];
         end
@@ -353,12 +366,21 @@ module dlc_order (
         end
     end
 
-    always @(posedge clk) begin
+    wire grid_write_clk;
+
+    dlc_clock_gate u_grid_write_gate (
+        .clk         (clk),
+        .enable      (direct | moved),
+        .test_enable (gate_test),
+        .gated_clk   (grid_write_clk)
+    );
+
+    always @(posedge grid_write_clk) begin
         if (direct) begin
             grid_write_index <= fill;
             grid_write_address <= prb_slot;
             grid_write_data <= prb_data;
-        end else if (moved) begin
+        end else begin
             grid_write_index <= fill;
             grid_write_address <= staging_slot_arrived;
             grid_write_data <= staging_read_data[219:0];
@@ -389,22 +411,48 @@ module dlc_order (
 
     // COUNTERS
     wire [8:0] dropped;
+    wire       ahead;
+    wire       holdoff;
+    wire       ahead_clk;
+    wire       holdoff_clk;
+
     assign dropped = (move_end & ~move_accept) ? list_count : 9'd0;
+    assign ahead = handshake & (prb_class == 2'd3);
+    assign holdoff = strobe_taken & ~(order_valid ? ((fill ? grid_state0 : grid_state1) == FREE) | (read_done & (reading_grid != fill)) : 1'b1);
 
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_n)
             count_late <= 32'd0;
-            count_ahead <= 32'd0;
-            count_holdoffs <= 32'd0;
-        end else begin
+        else
             count_late <= count_late + {23'd0, dropped} + {31'd0, handshake & (prb_class == 2'd2)};
-            if (handshake & (prb_class == 2'd3)) begin
-                count_ahead <= count_ahead + 32'd1;
-            end
-            if (strobe_taken & ~(order_valid ? ((fill ? grid_state0 : grid_state1) == FREE) | (read_done & (reading_grid != fill)) : 1'b1)) begin
-                count_holdoffs <= count_holdoffs + 32'd1;
-            end
-        end
+    end
+
+    dlc_clock_gate u_ahead_gate (
+        .clk         (clk),
+        .enable      (ahead | ~reset_n),
+        .test_enable (gate_test),
+        .gated_clk   (ahead_clk)
+    );
+
+    always @(posedge ahead_clk) begin
+        if (!reset_n)
+            count_ahead <= 32'd0;
+        else
+            count_ahead <= count_ahead + 32'd1;
+    end
+
+    dlc_clock_gate u_holdoff_gate (
+        .clk         (clk),
+        .enable      (holdoff | ~reset_n),
+        .test_enable (gate_test),
+        .gated_clk   (holdoff_clk)
+    );
+
+    always @(posedge holdoff_clk) begin
+        if (!reset_n)
+            count_holdoffs <= 32'd0;
+        else
+            count_holdoffs <= count_holdoffs + 32'd1;
     end
 
 endmodule

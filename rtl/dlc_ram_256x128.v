@@ -2,6 +2,7 @@
 module dlc_ram_256x128 (
     input  wire           clk,
     input  wire           reset_n,
+    input  wire           gate_test,
     input  wire           chip_enable,
     input  wire           write_enable,
     input  wire [7:0]     address,
@@ -39,9 +40,17 @@ module dlc_ram_256x128 (
     end
 
     // HOLD DATA
-    always @(posedge clk) begin
-        if (!advance && read_pending)
-            hold_data <= macro_data;
+    wire           hold_clk;
+
+    dlc_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (~advance & read_pending),
+        .test_enable (gate_test),
+        .gated_clk   (hold_clk)
+    );
+
+    always @(posedge hold_clk) begin
+        hold_data <= macro_data;
     end
 
     assign read_data = hold_valid ? hold_data : macro_data;

@@ -20,9 +20,9 @@ IFFT_LATENCY_5 = 4126
 
 IFFT_RUNS = $(addprefix unit-ifft-,$(IFFT_SETTINGS))
 
-.PHONY: unit-ifft unit-ifft-four-state $(IFFT_RUNS)
+.PHONY: unit-ifft unit-ifft-delay unit-ifft-four-state $(IFFT_RUNS)
 
-unit-ifft: $(IFFT_RUNS)
+unit-ifft: unit-ifft-delay $(IFFT_RUNS)
 
 # VECTORS
 $(IFFT_BUILD)/t%/expected.hex: tests/unit/ifft/make_vectors.py model/dlc_model.py
@@ -36,6 +36,13 @@ $(IFFT_RUNS): unit-ifft-%: $(IFFT_BUILD)/t%/expected.hex
 	    --Mdir $(IFFT_BUILD)/t$*/obj -o tb_ifft tests/unit/ifft/tb_ifft.sv $(IFFT_RTL)
 	$(IFFT_BUILD)/t$*/obj/tb_ifft +stimulus=$(IFFT_BUILD)/t$*/stimulus.hex \
 	    +expected=$(IFFT_BUILD)/t$*/expected.hex +seed=$* +stall=$(IFFT_STALL)
+
+# DELAY LINES
+unit-ifft-delay:
+	@mkdir -p $(IFFT_BUILD)/delay
+	$(IFFT_VERILATOR) --top-module tb_ifft_delay --Mdir $(IFFT_BUILD)/delay/obj -o tb_ifft_delay \
+	    tests/unit/ifft/tb_ifft_delay.sv rtl/dlc_ifft_delay_flops.v
+	$(IFFT_BUILD)/delay/obj/tb_ifft_delay
 
 # FOUR-STATE RUN
 # FOUR_STATE_SIM is the four-state simulator's compile-and-run command, set in tools/.

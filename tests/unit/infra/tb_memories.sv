@@ -24,15 +24,15 @@ module tb_memories;
     always #452 clk = ~clk;
 
     // DEVICES
-    dlc_ram_256x256 u_256x256 (.clk(clk), .reset_n(reset_n), .chip_enable(chip_enable), .write_enable(write_enable),
+    dlc_ram_256x256 u_256x256 (.clk(clk), .reset_n(reset_n), .gate_test(1'b0), .chip_enable(chip_enable), .write_enable(write_enable),
                                .address(address), .write_data(write_data), .advance(advance), .read_data(data_256x256));
-    dlc_ram_256x128 u_256x128 (.clk(clk), .reset_n(reset_n), .chip_enable(chip_enable), .write_enable(write_enable),
+    dlc_ram_256x128 u_256x128 (.clk(clk), .reset_n(reset_n), .gate_test(1'b0), .chip_enable(chip_enable), .write_enable(write_enable),
                                .address(address), .write_data(write_data[127:0]), .advance(advance), .read_data(data_256x128));
-    dlc_ram_256x64 u_256x64 (.clk(clk), .reset_n(reset_n), .chip_enable(chip_enable), .write_enable(write_enable),
+    dlc_ram_256x64 u_256x64 (.clk(clk), .reset_n(reset_n), .gate_test(1'b0), .chip_enable(chip_enable), .write_enable(write_enable),
                              .address(address), .write_data(write_data[63:0]), .advance(advance), .read_data(data_256x64));
-    dlc_ram_128x64 u_128x64 (.clk(clk), .reset_n(reset_n), .chip_enable(chip_enable), .write_enable(write_enable),
+    dlc_ram_128x64 u_128x64 (.clk(clk), .reset_n(reset_n), .gate_test(1'b0), .chip_enable(chip_enable), .write_enable(write_enable),
                              .address(address[6:0]), .write_data(write_data[63:0]), .advance(advance), .read_data(data_128x64));
-    dlc_rf_64x64 u_rf (.clk(clk), .reset_n(reset_n), .read_enable(rf_read_enable), .read_address(rf_read_address),
+    dlc_rf_64x64 u_rf (.clk(clk), .reset_n(reset_n), .gate_test(1'b0), .read_enable(rf_read_enable), .read_address(rf_read_address),
                        .advance(advance), .read_data(data_rf), .write_enable(rf_write_enable),
                        .write_address(rf_write_address), .write_data(rf_write_data));
 

@@ -1,6 +1,6 @@
 ORDER_BUILD ?= build/order
-ORDER_SOURCES := tests/unit/order/tb_order.sv rtl/dlc_ingress.v rtl/dlc_order.v rtl/dlc_barrel_shifter.v \
-    rtl/dlc_ram_256x256.v rtl/dlc_ram_256x64.v sim/fakeram7_256x256.v sim/fakeram_256x64.v
+ORDER_SOURCES := tests/unit/order/tb_order.sv rtl/dlc_ingress.v rtl/dlc_order.v rtl/dlc_barrel_shifter.v rtl/dlc_clock_gate.v \
+    rtl/dlc_ram_256x256.v rtl/dlc_ram_256x64.v sim/fakeram7_256x256.v sim/fakeram_256x64.v sim/ICGx2_ASAP7_75t_R.v
 
 .PHONY: unit-order unit-order-build
 
