@@ -40,11 +40,13 @@ four-state:
 
 # WHOLE SIGN-OFF
 # Rebuilds the layout through the ECO to the hand-off views, runs the sign-off
-# command on them, then the project's own checks. Every part runs even when
-# an earlier one fails, and the target fails if any did.
+# command on them, then the project's own checks on the same views (DEF,
+# SPEF and netlist). Every part runs even when an earlier one fails, and the
+# target fails if any did.
 .PHONY: signoff
 signoff: views
 	@status=0; \
 	signoff run signoff/dlc.toml --out build/signoff/dlc || status=1; \
-	$(MAKE) -k --no-print-directory four-state own-checks || status=1; \
+	$(MAKE) -k --no-print-directory four-state own-checks CHECK_LAYOUT_DEF=$(VIEWS)/dlc.def \
+	    CHECK_SPEF=$(VIEWS)/dlc.spef SCAN_NETLIST=$(VIEWS)/dlc.v || status=1; \
 	exit $$status

@@ -7,12 +7,15 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_WORK=$(CHECKS_DIR)
 CHECK_TIMEOUT = 1800
 
 # LATEST LAYOUT
-# The checks take the last stage that the flow has written and never start
-# the flow themselves. Either can be named on the command line.
-CHECK_LAYOUT_DEF ?= $(lastword $(wildcard $(addprefix $(FLOW_DIR)/,place.def cts.def grt.def route.def final.def)))
-CHECK_LAYOUT_DB ?= $(lastword $(wildcard $(addprefix $(RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb)))
+# The checks take the hand-off views where they exist, which are the layout
+# and wires that sign-off judges, else the last stage that the flow has
+# written. They never start the flow themselves. Each can be named on the
+# command line.
+CHECK_VIEW_DEF = $(wildcard $(VIEWS)/dlc.def)
+CHECK_LAYOUT_DEF ?= $(or $(CHECK_VIEW_DEF),$(lastword $(wildcard $(addprefix $(FLOW_DIR)/,place.def cts.def grt.def route.def final.def eco.def))))
+CHECK_LAYOUT_DB ?= $(lastword $(wildcard $(addprefix $(RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb) $(ECO_RESULTS)/6_final.odb))
 CHECK_FLOORPLAN_DEF ?= $(FLOW_DIR)/floorplan.def
-CHECK_SPEF ?=
+CHECK_SPEF ?= $(if $(CHECK_VIEW_DEF),$(wildcard $(VIEWS)/dlc.spef))
 
 define require_layout
 	@test -n "$(1)" -a -f "$(1)" || { echo "FAIL no layout to check ($(2) is '$(1)')"; exit 1; }
@@ -39,7 +42,7 @@ SCAN_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 SCAN_LIBS = $(foreach vt,LVT RVT SLVT,$(SCAN_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(foreach group,SIMPLE AO OA,$(SCAN_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
     $(SCAN_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-SCAN_NETLIST ?= $(SCAN_DIR)/dlc.v
+SCAN_NETLIST ?= $(or $(wildcard $(VIEWS)/dlc.v),$(SCAN_DIR)/dlc.v)
 
 $(SCAN_DIR)/cells.v: scripts/handoff.mk
 	@mkdir -p $(SCAN_DIR)
@@ -62,7 +65,7 @@ define scan_run
 endef
 
 scan-shift: $(SCAN_DIR)/cells.v $(SCAN_NETLIST) tb/dlc_scan_tb.sv
-	@echo "scan shift on $(SCAN_NETLIST), written from $(CHECK_LAYOUT_DB)"
+	@echo "scan shift on $(SCAN_NETLIST)"
 	@$(call scan_run,$(SCAN_NETLIST),$(SCAN_DIR)/run.log)
 
 # One flop of a copy of the netlist is taken out of its chain. The target
