@@ -9,8 +9,8 @@ FUNC_SDC = constraints/dlc_func.sdc
 FLOW_CONFIG = flow/config.mk
 FLOOR_SCRIPTS = flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/pins.tcl flow/place_settings.tcl flow/scan_chains.tcl flow/port_buffers.tcl flow/report_place.tcl
-CTS_SCRIPTS = flow/cts_setup.tcl flow/cts_repair.tcl
-ECO_SCRIPTS = flow/eco.tcl flow/libraries.tcl
+CTS_SCRIPTS = flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/shift_ports.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/libraries.tcl flow/shift_ports.tcl
 VIEW_SCRIPTS = flow/views.tcl flow/view_timing.tcl flow/libraries.tcl
 LOGS = $(FLOW_DIR)/logs/asap7/dlc/base
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/dlc/eco
@@ -98,7 +98,7 @@ $(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.sha256
 grt: $(FLOW_DIR)/grt.def
 
 $(FLOW_DIR)/grt.sha256: $(FLOW_DIR)/cts.def FORCE
-	$(call stamp,$(FLOW_DIR)/cts.def $(FLOW_CONFIG) tools/tools.mk tools/layout.mk Makefile)
+	$(call stamp,$(FLOW_DIR)/cts.def $(FLOW_CONFIG) flow/grt_setup.tcl tools/tools.mk tools/layout.mk Makefile)
 
 $(FLOW_DIR)/grt.def: $(FLOW_DIR)/grt.sha256
 	$(CORNER_FLOW) do-5_1_grt

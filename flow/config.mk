@@ -48,11 +48,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DLC_FUNC_SDC = $(DLC_ROOT)/constraints/dlc_func.sdc
 
-# Hold repair keeps 8 ps at every end and 12 ps more at the memory inputs.
-# A margin of 20 ps everywhere took about 15,900 hold cells, where 5,100
-# serve with the margin where it is needed (runs/hold-margin.rst).
+# Hold repair keeps 8 ps at every end. The memory inputs get nothing more:
+# their models' fixed 50 ps of hold is a typical figure, and the kit's flops
+# need less hold at FF, where hold binds, than at TT (runs/hold-cells.rst).
 export HOLD_SLACK_MARGIN = 8
-export DLC_MEMORY_HOLD_MARGIN = 12
+export DLC_MEMORY_HOLD_MARGIN = 0
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(DLC_ROOT)/flow/cts_setup.tcl
@@ -60,6 +60,9 @@ export POST_CTS_TCL = $(DLC_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export DLC_MEMORY_CLOCK_LEVELS = 2
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(DLC_ROOT)/flow/grt_setup.tcl
 
 # GDS
 # The register file's view in the kit holds no layout.

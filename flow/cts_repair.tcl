@@ -52,6 +52,8 @@ foreach {key flops} $::memory_clocks {
     incr index
 }
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the registers' mean clock arrival, which exists
 # only now.
@@ -61,27 +63,47 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # HOLD MARGIN AT THE MEMORIES
-# The repair keeps HOLD_SLACK_MARGIN at every end. The memory inputs get
-# DLC_MEMORY_HOLD_MARGIN more, as hold uncertainty on the memory clock pins on
-# top of the constraints' own 8 ps, because the memories' models are typical
-# only. The later stages read it back from this stage's constraints.
+# The repair keeps HOLD_SLACK_MARGIN at every end. DLC_MEMORY_HOLD_MARGIN can
+# give the memory inputs more, as hold uncertainty on the memory clock pins on
+# top of the constraints' own 8 ps. The later stages read it back from this
+# stage's constraints.
 set memory_clock_pins {}
 foreach {key flops} $::memory_clocks {
     lappend memory_clock_pins [get_pins [join $key /]]
 }
 set_clock_uncertainty -hold [expr {8 + $::env(DLC_MEMORY_HOLD_MARGIN)}] $memory_clock_pins
+source [file join [file dirname [info script]] shift_ports.tcl]
 
-puts "Hold slack before repair, fast corner"
-set hold_ends [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -slack_max 50]
-set histogram {}
-foreach end $hold_ends {
-    set pin [get_property $end endpoint]
-    set kind [expr {[string match fake* [get_property [$pin instance] ref_name]] ? "memory" : "register"}]
-    set bin [expr {int(floor([get_property $end slack] / 5.0)) * 5}]
-    dict incr histogram "$kind $bin"
+# HOLD BEFORE REPAIR
+# Ends are split by kind, so that the hold cells can be traced to a cause.
+proc hold_end_kind {pin} {
+    set master [get_property [$pin instance] ref_name]
+    set name [get_property $pin lib_pin_name]
+    if {[string match fake* $master]} {
+        return memory
+    }
+    if {[string match ICG* $master]} {
+        return gate
+    }
+    if {$name eq "SI"} {
+        return scan
+    }
+    if {[string match *u_line* [get_full_name $pin]]} {
+        return line
+    }
+    return register
 }
-foreach key [lsort -dictionary [dict keys $histogram]] {
-    puts [format "hold %-8s from %4d ps: %6d ends" {*}$key [dict get $histogram $key]]
+
+foreach corner {fast slow} {
+    puts "Hold slack before repair, $corner corner"
+    set histogram {}
+    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 -slack_max 30] {
+        set bin [expr {int(floor([get_property $end slack] / 5.0)) * 5}]
+        dict incr histogram "[hold_end_kind [get_property $end endpoint]] $bin"
+    }
+    foreach key [lsort -dictionary [dict keys $histogram]] {
+        puts [format "hold %-4s %-8s from %4d ps: %6d ends" $corner {*}$key [dict get $histogram $key]]
+    }
 }
 
 puts "Clock skew before repair"
@@ -92,7 +114,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-repair_timing_helper
+repair_timing_helper {*}$::env(DLC_HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+source [file dirname [info script]]/shift_ports.tcl
 
 # An end fails below its own margin: 0 ps unless ECO_SETUP_MARGIN or
 # ECO_HOLD_MARGIN raise it.
