@@ -6,7 +6,10 @@
 # asks for, so that is turned off.
 LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 40 -max_slew 60
-LAYOUT_LATE_ARGS = PNR_AIM_PARTS="-noise_cures 0" CTS_ARGS="$(LAYOUT_CTS_ARGS)"
+# Hold repair at the tree and after global routing mends the ends that miss
+# the margin and pads no others, as the ECO does.
+LAYOUT_HOLD_ARGS = -hold_missed_only
+LAYOUT_LATE_ARGS = PNR_AIM_PARTS="-noise_cures 0" CTS_ARGS="$(LAYOUT_CTS_ARGS)" DLC_HOLD_REPAIR_ARGS="$(LAYOUT_HOLD_ARGS)"
 
 # Timing reports, the ECO and the hand-off views are laypnr sessions of their
 # own on the stage databases.
