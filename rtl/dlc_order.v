@@ -262,7 +262,7 @@ module dlc_order (
     assign stage_prb = handshake & (prb_class == 2'd1);
     assign new_slot = stage_prb & ~staged[prb_slot];
 
-    dlc_ram_256x256 u_staging (
+    dlc_ram_256x256 #(.HOLD(0)) u_staging (
         .clk           (clk),
         .reset_n       (reset_n),
         .gate_test     (gate_test),
@@ -274,7 +274,7 @@ module dlc_order (
         .read_data     (staging_read_data)
     );
 
-    dlc_ram_256x64 u_list (
+    dlc_ram_256x64 #(.HOLD(0)) u_list (
         .clk           (clk),
         .reset_n       (reset_n),
         .gate_test     (gate_test),

@@ -1,5 +1,7 @@
 // Single-port SRAM wrapper that holds read data through stalls.
-module dlc_ram_256x64 (
+module dlc_ram_256x64 #(
+    parameter HOLD = 1          // 0 where advance is tied high
+) (
     input  wire           clk,
     input  wire           reset_n,
     input  wire           gate_test,
@@ -40,19 +42,28 @@ module dlc_ram_256x64 (
     end
 
     // HOLD DATA
-    wire           hold_clk;
+    // A reader that never stalls ties advance high and sets HOLD to 0. The
+    // read data then passes straight through, and the hold registers, which
+    // nothing reads, are left to synthesis to remove.
+    generate
+        if (HOLD) begin : held
+            wire           hold_clk;
 
-    dlc_clock_gate u_hold_gate (
-        .clk         (clk),
-        .enable      (~advance & read_pending),
-        .test_enable (gate_test),
-        .gated_clk   (hold_clk)
-    );
+            dlc_clock_gate u_hold_gate (
+                .clk         (clk),
+                .enable      (~advance & read_pending),
+                .test_enable (gate_test),
+                .gated_clk   (hold_clk)
+            );
 
-    always @(posedge hold_clk) begin
-        hold_data <= macro_data;
-    end
+            always @(posedge hold_clk) begin
+                hold_data <= macro_data;
+            end
 
-    assign read_data = hold_valid ? hold_data : macro_data;
+            assign read_data = hold_valid ? hold_data : macro_data;
+        end else begin : direct
+            assign read_data = macro_data;
+        end
+    endgenerate
 
 endmodule
