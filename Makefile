@@ -9,8 +9,8 @@ FUNC_SDC = constraints/dlc_func.sdc
 FLOW_CONFIG = flow/config.mk
 FLOOR_SCRIPTS = flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/pins.tcl flow/place_settings.tcl flow/scan_chains.tcl flow/port_buffers.tcl flow/report_place.tcl
-CTS_SCRIPTS = flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/shift_ports.tcl
-ECO_SCRIPTS = flow/eco.tcl flow/libraries.tcl flow/shift_ports.tcl
+CTS_SCRIPTS = flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/port_hold.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/libraries.tcl flow/port_hold.tcl flow/eco_hold_ends.txt
 VIEW_SCRIPTS = flow/views.tcl flow/view_timing.tcl flow/libraries.tcl
 LOGS = $(FLOW_DIR)/logs/asap7/dlc/base
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/dlc/eco
@@ -33,7 +33,14 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # that needs hold. The list bars every other *xp* cell as before.
 LATE_DONT_USE = $(filter-out *xp*_ASAP7*,$(DONT_USE)) *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* \
     *xp75_ASAP7* AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7*
-CORNER_FLOW = $(FLOW) CORNERS="slow fast" DONT_USE_CELLS="$(LATE_DONT_USE)" $(LAYOUT_LATE_ARGS)
+CORNER_FLOW = $(FLOW) CORNERS="slow fast" DONT_USE_CELLS="$(LATE_DONT_USE)" $(LAYOUT_LATE_ARGS) \
+    DLC_MEMORY_HOLD_MARGIN=$(MEMORY_HOLD_MARGIN) DLC_PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN)
+
+# Hold margins on top of every end's 8 ps, in the tree's repairs and in the
+# ECO: at the memory inputs (flow/config.mk gives the reason) and on paths
+# from and to ports (flow/port_hold.tcl).
+MEMORY_HOLD_MARGIN = 6
+PORT_HOLD_MARGIN = 8
 
 .PHONY: all synth floorplan place cts grt route final eco views layout-picture clean-flow FORCE
 all: place
@@ -143,9 +150,14 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.sha256
 # The ECO works on the final database with extracted wires and writes the
 # fill stage of its own flow variant, whose report and GDS the stock flow
 # then makes. With nothing to mend it copies the database unchanged. It mends
-# only the ends whose hold slack routing took below the flow's own margin of
-# 8 ps, which a flat analysis at the top may read a few ps lower.
+# the ends whose hold slack routing took below the flow's own margin of
+# 8 ps, and the ends that sign-off read under 8.5 ps on the last layout
+# (flow/eco_hold_ends.txt, written by scripts/hold_ends.py), whose registers
+# get ECO_END_MARGIN ps more: on the same layout and SPEF sign-off's timer
+# read a scan path's hold 4.8 ps below the flow's.
 ECO_HOLD_MARGIN = 8
+ECO_HOLD_ENDS = flow/eco_hold_ends.txt
+ECO_END_MARGIN = 5
 
 eco: $(FLOW_DIR)/eco.def
 
@@ -155,7 +167,8 @@ $(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/final.def FORCE
 $(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.sha256
 	@mkdir -p $(ECO_RESULTS)
 	ECO_FROM=$(RESULTS)/6_final.odb ECO_TO=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(FUNC_SDC) ECO_DONT_USE="$(LATE_DONT_USE)" \
-	    ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MEMORY_HOLD_MARGIN=$(MEMORY_HOLD_MARGIN) \
+	    DLC_PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) ECO_HOLD_ENDS=$(CURDIR)/$(ECO_HOLD_ENDS) ECO_END_MARGIN=$(ECO_END_MARGIN) \
 	    ECO_SPEF=$(CURDIR)/$(FLOW_DIR)/final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(ECO_COMMAND) > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -205,3 +218,4 @@ clean-flow:
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include scripts/views.mk
+-include scripts/power.mk

@@ -30,6 +30,12 @@ export PDN_TCL = $(DLC_ROOT)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# REPAIR
+# The repairs aim 30 ps past zero setup slack. The transform's gated branches
+# of the tree leave up to 40 ps between launch and capture, and sign-off
+# must keep 45 ps (5% of the period) at SS.
+export SETUP_SLACK_MARGIN = 30
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
@@ -48,17 +54,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DLC_FUNC_SDC = $(DLC_ROOT)/constraints/dlc_func.sdc
 
-# Hold repair keeps 8 ps at every end. The memory inputs get nothing more:
-# their models' fixed 50 ps of hold is a typical figure, and the kit's flops
-# need less hold at FF, where hold binds, than at TT (runs/hold-cells.rst).
+# Hold repair keeps 8 ps at every end. The memory inputs get 6 ps more
+# (DLC_MEMORY_HOLD_MARGIN, set in the Makefile for the ECO too), because
+# sign-off's extraction read them up to 6 ps tighter than the flow's on the
+# same layout (runs/hold-cells.rst).
 export HOLD_SLACK_MARGIN = 8
-export DLC_MEMORY_HOLD_MARGIN = 0
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(DLC_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(DLC_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export DLC_MEMORY_CLOCK_LEVELS = 2
+export DLC_MEMORY_CLOCK_LEAD = 40
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # GLOBAL ROUTE

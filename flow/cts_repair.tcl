@@ -1,19 +1,20 @@
 # MEMORY CLOCK PINS
-# Each memory clock pin (25 fF) gets a buffer of its own beside it, fed from
-# the tree net $levels levels above the leaf net of the nearest flop on the
-# same clock. Four levels clocked the memories about 60 ps early and broke
-# the 80 ps skew limit over registers and memory clock pins. At two levels the
-# trial run read 44 ps at SS, and hold repair covers the 50 ps that the memory
-# inputs need with about 630 more buffers.
+# Each memory clock pin (25 fF) gets a buffer of its own beside it, first fed
+# from the leaf net of the nearest flop on the same clock. Once the tree is
+# timed, the buffer's input moves to the net up to four levels above that
+# leaf, and the buffer takes the size, at which the memory clock arrives
+# nearest DLC_MEMORY_CLOCK_LEAD ps at SS before that flop's, so that the
+# memory inputs meet the memories' 50 ps of hold with few hold cells. A fixed count of levels served one tree and
+# not the next, whose depth differed by one.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set levels $::env(DLC_MEMORY_CLOCK_LEVELS)
 
 proc pin_center {pin} {
     set box [$pin getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+set memory_taps {}
 set index 0
 foreach {key flops} $::memory_clocks {
     lassign $key name pin_name
@@ -32,14 +33,16 @@ foreach {key flops} $::memory_clocks {
     }
 
     set net [$nearest getNet]
-    for {set level 0} {$level < $levels} {incr level} {
+    set nets [list $net]
+    while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             break
         }
         set net [[[$driver getInst] findITerm A] getNet]
+        lappend nets $net
     }
-    $pin connect $net
+    $pin connect [lindex $nets 0]
 
     # The buffer stands west of a pin on a west edge and east of one on an east edge.
     set side [expr {[[$block findInst $name] getOrient] eq "MY" ? 1.5 : -1.5}]
@@ -47,8 +50,11 @@ foreach {key flops} $::memory_clocks {
     insert_buffer -load_pins [get_pins $name/$pin_name] \
         -buffer_cell BUFx4_ASAP7_75t_L -location $location \
         -buffer_name memory_clock_buffer_$index -net_name memory_clock_$index
-    utl::report [format "Hung %s/%s on %s (%d levels above the leaf of %s, %.1f um away)" \
-        $name $pin_name [$net getName] $level [[$nearest getInst] getName] [expr {$best / double($dbu)}]]
+    # The tool appends a number to the names given, so the buffer is found
+    # as the driver of the memory pin.
+    set buffer [[[$pin getNet] getFirstOutput] getInst]
+    lappend memory_taps [list $name/$pin_name [$buffer getName] \
+        "[[$nearest getInst] getName]/CLK" [lmap net $nets { $net getName }] [expr {$best / double($dbu)}]]
     incr index
 }
 
@@ -62,6 +68,41 @@ source $::env(DLC_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# MEMORY CLOCK TAPS
+# A step up the tree moves a memory clock by 30 to 90 ps, and the size of its
+# buffer by 5 to 20 ps, so each pair of level and size is timed and the one
+# whose arrival comes nearest the aim is kept.
+set lead $::env(DLC_MEMORY_CLOCK_LEAD)
+set db [ord::get_db]
+foreach tap $memory_taps {
+    lassign $tap memory_pin buffer flop_pin nets distance
+    set instance [$block findInst $buffer]
+    set input [$instance findITerm A]
+    set flop_arrival [get_property [get_pins $flop_pin] arrival_max_rise]
+    set target [expr {$flop_arrival - $lead}]
+    set best {}
+    foreach net [lrange $nets 0 4] {
+        $input disconnect
+        $input connect [$block findNet $net]
+        foreach cell {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+            $instance swapMaster [$db findMaster $cell]
+            estimate_parasitics -placement
+            set arrival [get_property [get_pins $memory_pin] arrival_max_rise]
+            if {![llength $best] || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
+                set best [list $net $cell $arrival]
+            }
+        }
+    }
+    lassign $best net cell arrival
+    $input disconnect
+    $input connect [$block findNet $net]
+    $instance swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    utl::report [format "Hung %s on %s, %d levels above the leaf of %s (%.1f um away), by %s: %.1f ps at SS, flop %.1f ps" \
+        $memory_pin $net [lsearch -exact $nets $net] $flop_pin $distance $cell \
+        [get_property [get_pins $memory_pin] arrival_max_rise] $flop_arrival]
+}
+
 # HOLD MARGIN AT THE MEMORIES
 # The repair keeps HOLD_SLACK_MARGIN at every end. DLC_MEMORY_HOLD_MARGIN can
 # give the memory inputs more, as hold uncertainty on the memory clock pins on
@@ -72,7 +113,7 @@ foreach {key flops} $::memory_clocks {
     lappend memory_clock_pins [get_pins [join $key /]]
 }
 set_clock_uncertainty -hold [expr {8 + $::env(DLC_MEMORY_HOLD_MARGIN)}] $memory_clock_pins
-source [file join [file dirname [info script]] shift_ports.tcl]
+source [file join [file dirname [info script]] port_hold.tcl]
 
 # HOLD BEFORE REPAIR
 # Ends are split by kind, so that the hold cells can be traced to a cause.

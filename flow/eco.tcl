@@ -10,7 +10,39 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-source [file dirname [info script]]/shift_ports.tcl
+source [file dirname [info script]]/port_hold.tcl
+
+# The memory inputs keep ECO_MEMORY_HOLD_MARGIN more, as in the tree's repairs.
+set memory_clock_pins {}
+foreach memory [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+    foreach name {clk rclk wclk} {
+        lappend memory_clock_pins {*}[get_pins -quiet [get_full_name $memory]/$name]
+    }
+}
+if {[llength $memory_clock_pins] != 11} {
+    error "expected 11 memory clock pins, found [llength $memory_clock_pins]"
+}
+set_clock_uncertainty -hold [expr {8 + $::env(ECO_MEMORY_HOLD_MARGIN)}] $memory_clock_pins
+
+# ENDS THAT SIGN-OFF READ LOW
+# The registers of the ends that sign-off read under its margin on the last
+# layout get ECO_END_MARGIN ps more hold uncertainty on their clock pins.
+set end_registers {}
+foreach line [split [read [open $::env(ECO_HOLD_ENDS)]] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    set pin [get_pins -quiet [lindex [split $line "\t"] 0]]
+    if {$pin eq ""} {
+        utl::warn FLW 30 "No pin [lindex [split $line "\t"] 0] in this layout."
+        continue
+    }
+    lappend end_registers {*}[get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+}
+if {[llength $end_registers]} {
+    set_clock_uncertainty -hold [expr {8 + $::env(ECO_END_MARGIN)}] $end_registers
+}
+utl::report "Ends read low by sign-off: [llength $end_registers] clock pins with $::env(ECO_END_MARGIN) ps more"
 
 # An end fails below its own margin: 0 ps unless ECO_SETUP_MARGIN or
 # ECO_HOLD_MARGIN raise it.

@@ -7,3 +7,9 @@ if {[llength [info commands ::stock_repair_timing_helper]] == 0} {
         ::stock_repair_timing_helper {*}$args {*}$::env(DLC_HOLD_REPAIR_ARGS)
     }
 }
+
+# ROUTING RESOURCES
+# The platform holds back 25% of every layer. The first route of the RTL of
+# release 1.1 left one M6 edge over the staging memory a track short, with
+# M6 at 13% of its tracks overall, so M6 holds back 20%.
+set_global_routing_layer_adjustment M6 0.20
