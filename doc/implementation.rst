@@ -30,40 +30,64 @@ Clock tree
 ----------
 
 The tree is built on ``clk``. The clock gate in ``u_clock`` that makes
-``clk_cfg``, and the 28 gates of the datapath, are balanced into it, so the
+``clk_cfg``, and the gates of the datapath, are balanced into it, so the
 ``clk_cfg`` registers are clocked within a few picoseconds of the mean
-arrival of ``clk``.
+arrival of ``clk``. The RTL places 102 clock gates, against 33 in release 1.0.
 
 * The tree uses LVT buffers (x4, x8 and x12f) and aims at 60 ps of slew at
   the registers at SS.
 * Its skew is bounded at 40 ps, half the specification's 80 ps, to leave
-  room for routing, which added about 10 ps in the first runs.
+  room for routing, which added about 10 ps in the first runs. A bound of
+  25 ps cost 420 more hold cells (``runs/hold-cells.rst``).
 * The root nets get a non-default rule (double spacing), the leaves none.
 * Clock wires are estimated as M5 (19 ohm/um). The routed tree spreads over
   M2 to M7 at about 26 ohm/um on average, against the platform's clock
   estimate of 51 ohm/um.
 
 The memories are taken off the clock net while the tree is built. Each
-memory clock pin (25 fF) then gets a BUFx4 of its own beside it, fed two
-levels above the leaf net of the nearest flop of the same clock. Fed four
-levels up, the memories were clocked about 60 ps before their flops at SS,
-which covered the 50 ps of hold that their inputs need but put the skew over
-registers and memory clock pins at 96 ps against 80. At two levels it is
-34.8 ps at SS, and hold repair covers the memory inputs. The memories are no
-registers for the skew and the port budgets.
+memory clock pin (25 fF) then gets a buffer of its own beside it. Once the
+tree is timed, the buffer is tried on each net up to four levels above the
+leaf of the nearest flop of the same clock, at three sizes (x2, x4, x8), and
+keeps the place whose arrival at SS comes nearest 40 ps before that flop's
+(``DLC_MEMORY_CLOCK_LEAD``). The lead covers most of the 50 ps of hold that
+the memory inputs need. A lead of about 60 ps put the skew over registers
+and memory clock pins at 80.9 ps at SS, against the limit of 80 ps. A fixed
+count of levels, as in release 1.0, clocked the memories 40 ps after their
+input flops once the RTL of release 1.1 made the tree a level deeper. The
+memories are no registers for the skew and the port budgets.
+
+Once the tree stands, the scan chains are stitched again by leaf net
+(``flow/scan_order.tcl``). Each chain keeps its flops, runs east and back
+west through its band as before, and visits the flops of one leaf together,
+so that few scan paths cross from one leaf to another.
 
 After the tree the functional constraints are read again with the tree
 marked as built, so that the port delays count from the mean clock arrival
-of the registers. Setup and hold are then repaired at SS and FF. The hold
-margin is 8 ps at every end (``HOLD_SLACK_MARGIN``), and the memory inputs
-get 12 ps more (``DLC_MEMORY_HOLD_MARGIN``) as hold uncertainty on the
-memory clock pins, since their models are typical only. The tree stage's
-constraints carry that uncertainty to the later stages. A margin of 20 ps
-everywhere took about 15,900 hold cells where this takes about 5,100
-(``runs/hold-margin.rst``). Flat timing of a block in its top reads hold 4 to
-6 ps worse than the block alone, so the ECO restores 8 ps at the ends that
-routing took below it. The tree stage prints the hold slack of every end
-before repair, by kind and in 5 ps bins.
+of the registers. Setup and hold are then repaired at SS and FF. The repairs
+aim 30 ps past zero setup slack (``SETUP_SLACK_MARGIN``), since the gated
+branches of the tree leave up to 40 ps between launch and capture in the
+transform and sign-off must keep 45 ps. The hold margins are these:
+
+* 8 ps at every end (``HOLD_SLACK_MARGIN``);
+* 6 ps more at the memory inputs (``MEMORY_HOLD_MARGIN``), as hold
+  uncertainty on the memory clock pins, since sign-off's extraction read
+  these ends up to 6 ps below the flow's;
+* 8 ps more on paths from and to ports (``PORT_HOLD_MARGIN``,
+  ``flow/port_hold.tcl``), since sign-off picks its own register near the
+  mean arrival as the budgets' reference. The same file adds scan shift's
+  reference for the AXI4-Lite ports.
+
+The repairs at the tree and after global routing mend only the ends that
+miss these margins and pad none that meet them. The tree stage's
+constraints carry the extra margins to the later stages, and the ECO sets
+them again. The ECO also gives 5 ps more to the registers of the ends that
+sign-off read under 8.5 ps on an earlier layout (``flow/eco_hold_ends.txt``,
+written by ``scripts/hold_ends.py``), because on the same SPEF sign-off's
+timer read such an end up to 4.8 ps below the flow's. Flat timing of a
+block in its top reads hold 4 to 6 ps worse than the block alone, which the
+integration notes state. The tree stage prints the hold slack of every end
+before repair, by kind and in 5 ps bins, at both corners, and
+``scripts/hold_cells.py`` sorts a layout's hold cells by the end they serve.
 
 From the tree on, the list of barred cells leaves out the delay cells
 ``HB1xp67`` to ``HB4xp67``, which the kit's ``*xp*`` pattern bars in
