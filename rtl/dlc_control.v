@@ -207,7 +207,7 @@ module dlc_control (
         partial_high1 <= high_product1;
         partial_extra0 <= long_extra0;
         partial_extra1 <= long_extra1;
-        partial_fields <= ~operand_fields;    // held inverted
+        partial_fields <= operand_fields;
     end
 
     // Products
@@ -229,7 +229,7 @@ module dlc_control (
         product_first <= partial_first;
         product0 <= partial_low0 + {partial_high0, 4'd0} + partial_extra0;
         product1 <= partial_low1 + {partial_high1, 4'd0} + partial_extra1;
-        product_fields <= ~partial_fields;
+        product_fields <= partial_fields;
     end
 
     // Accumulated phase and word

@@ -322,7 +322,7 @@ module dlc_grid (
 
     always @(posedge clk_read) begin
         band_grid <= bin_grid;
-        band_number <= ~bin_number;          // held inverted
+        band_number <= bin_number;
         band_offset <= (bin_gap & offset_above_centre) ? bin_offset_less : bin_offset;
     end
 
@@ -359,7 +359,7 @@ module dlc_grid (
 
     always @(posedge clk_read) begin
         divide_grid <= band_grid;
-        divide_number <= ~band_number;
+        divide_number <= band_number;
         divide_high <= {1'b0, quarter, 7'd0} + {3'd0, quarter, 5'd0};
         divide_low <= {1'b0, quarter, 3'd0} + {3'd0, quarter, 1'b0} + {4'd0, quarter};
         divide_remainder <= band_offset[3:0];
@@ -395,7 +395,7 @@ module dlc_grid (
 
     always @(posedge clk_read) begin
         quotient_grid <= divide_grid;
-        quotient_number <= ~divide_number;      // held inverted
+        quotient_number <= divide_number;
         quotient_prb <= divide_product[16:9];
         quotient_remainder <= divide_remainder;
     end
@@ -436,7 +436,7 @@ module dlc_grid (
     end
 
     always @(posedge clk_read) begin
-        request_number <= ~quotient_number;
+        request_number <= quotient_number;
         request_address <= map_index;
         request_element <= {third_remainder, quotient_remainder[1:0]};
     end
@@ -505,7 +505,7 @@ module dlc_grid (
     end
 
     always @(posedge clk_read) begin
-        fetch_number <= ~request_number;        // held inverted
+        fetch_number <= request_number;
         fetch_element <= request_element;
     end
 
@@ -562,7 +562,7 @@ module dlc_grid (
 
     always @(posedge clk_read) begin
         capture_grid <= fetch1;
-        capture_number <= ~fetch_number;
+        capture_number <= fetch_number;
         capture_element <= fetch_element;
     end
 
@@ -598,7 +598,7 @@ module dlc_grid (
     end
 
     always @(posedge clk_read) begin
-        select_number <= ~capture_number;      // held inverted
+        select_number <= capture_number;
         select_real <= element[8:0];
         select_imag <= element[17:9];
         select_shift <= (exponent > 4'd6) ? 3'd6 : exponent[2:0];
@@ -621,7 +621,7 @@ module dlc_grid (
     end
 
     always @(posedge clk_read) begin
-        read_bin <= ~select_number;
+        read_bin <= select_number;
         read_data <= select_present ? {expanded_real, expanded_imag} : 32'd0;
     end
 

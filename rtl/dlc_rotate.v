@@ -91,13 +91,11 @@ module dlc_rotate (
         end
     end
 
-    // Even stages of the pipe hold the complement, so each stage loads the QN
-    // of the one before with no inverter, and the last one's QN is the data.
     always @(posedge clk_rotate) begin
         input_bin <= in_bin;
         data_pipe[1] <= in_data;
         for (stage = 2; stage <= 6; stage = stage + 1)
-            data_pipe[stage] <= ~data_pipe[stage - 1];
+            data_pipe[stage] <= data_pipe[stage - 1];
     end
 
     // RAMP PRODUCT
@@ -145,8 +143,8 @@ module dlc_rotate (
 
     dlc_complex_multiplier u_multiplier (
         .clk      (clk_rotate),
-        .a_real   (~data_pipe[6][31:16]),
-        .a_imag   (~data_pipe[6][15:0]),
+        .a_real   (data_pipe[6][31:16]),
+        .a_imag   (data_pipe[6][15:0]),
         .w_cosine (twiddle_cosine),
         .w_sine   (twiddle_sine),
         .y_real   (product_real),
