@@ -403,3 +403,74 @@ bounds of the good ranges, the framer stop bound, the reset values against
 the reset carrier, the bank and control word widths, and the rules for lost
 and skipped strobes, the first strobe after reset and a commit at a long
 symbol's close.
+
+Release 1.1
+-----------
+
+Release 1.1 recovers area and power on the outline and pins of release 1.0,
+with the function unchanged. Its cases are R35 to R40, each with the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R35
+     - low
+     - No baseline of release 1.0 by kind and group was on record, so the
+       gains of release 1.1 could not be measured.
+     - Cells by kind and by unit, and power at TT by group from a run of
+       the routed netlist through one symbol pair of the workload case.
+     - ``runs/baseline-1.0.rst``; ``make power-activity``,
+       ``make power-groups``
+   * - R36
+     - medium
+     - 5,045 hold cells: scan paths across leaves of the tree, padding of
+       ends that met their margin, memories clocked after their input flops
+       and a fixed extra margin at the memory inputs.
+     - Scan chains ordered by leaf after the tree, no padding, memory clock
+       taps chosen by arrival, margins at memories and ports set from
+       measured differences to sign-off, and an ECO list of the ends that
+       sign-off read low.
+     - ``runs/hold-cells.rst``; ``scripts/hold_cells.py``; sign-off
+       ``slack``
+   * - R37
+     - medium
+     - About 12,600 inverters only restored the polarity of flops that have
+       an inverted output alone, 4,693 of them between two flops.
+     - The transform's flop delay lines store every other stage inverted.
+       The same in three pipes outside the transform saved 859 more
+       inverters, but its layouts carried over 2,800 hold cells and it was
+       taken back. Registers that
+       feed a unit's port keep their polarity.
+     - ``scripts/inverter_kinds.py``; unit benches; top-level bench;
+       ``make equiv``
+   * - R38
+     - medium
+     - 2,239 registers took the datapath enable at D through a hold
+       multiplexer and were clocked every cycle, in a design whose datapath
+       is enabled for 4,096 of about 39,500 cycles of a symbol pair.
+     - Banks of 16 bits and more behind an enable or a valid sit behind
+       clock gates of their own (102 gates against 33).
+     - ``views/enable_slack.rpt``; ``make power-groups``; sign-off
+       ``clocks``
+   * - R39
+     - low
+     - The repository carries no tags, so "tagged v1.0" could not be
+       checked by an integrator who clones it.
+     - Releases are named by commit in a table of the release notes, with
+       the way to rebuild release 1.0.
+     - ``doc/release.rst``
+   * - R40
+     - low
+     - ``make signoff`` ran the skew, cell-mix and enable-slack checks on
+       the layout before the ECO with wires extracted in their own session,
+       so one run gave two sets of figures.
+     - Every own check reads the hand-off DEF, SPEF and netlist that sign-off
+       judges.
+     - ``make signoff``; ``scripts/handoff.mk``

@@ -50,11 +50,13 @@ tree is timed, the buffer is tried on each net up to four levels above the
 leaf of the nearest flop of the same clock, at three sizes (x2, x4, x8), and
 keeps the place whose arrival at SS comes nearest 40 ps before that flop's
 (``DLC_MEMORY_CLOCK_LEAD``). The lead covers most of the 50 ps of hold that
-the memory inputs need. A lead of about 60 ps put the skew over registers
-and memory clock pins at 80.9 ps at SS, against the limit of 80 ps. A fixed
-count of levels, as in release 1.0, clocked the memories 40 ps after their
-input flops once the RTL of release 1.1 made the tree a level deeper. The
-memories are no registers for the skew and the port budgets.
+the memory inputs need. A fixed count of levels, as in release 1.0, clocked
+the memories 40 ps after their input flops once the RTL of release 1.1 made
+the tree a level deeper. Leads of about 60 ps put the skew over registers and
+memory clock pins at 80.9 ps at SS, against the limit of 80 ps, and an aim
+taken from the median flop that feeds each memory, bounded by that limit,
+gave more hold cells (``runs/hold-cells.rst``). The memories are no registers
+for the skew and the port budgets.
 
 Once the tree stands, the scan chains are stitched again by leaf net
 (``flow/scan_order.tcl``). Each chain keeps its flops, runs east and back

@@ -675,3 +675,26 @@ opens a grid, and ``sym_long_prefix`` with ``PREFIX_LONG`` gives the long
 prefix of the first symbol in each half subframe, for finding R25, and
 ``PHASE_LONG0`` and ``PHASE_LONG1`` give the phase advance into such a
 symbol, for R30 (hash ``286a4233e8d8``, run record ``runs/long-prefix.rst``).
+
+Release 1.1 changed how registers are stored, for R37 and R38, with the
+function and every register's name unchanged:
+
+* The transform's flop delay lines, and a few of its single registers that
+  only copy another, store every other stage inverted, so that each stage
+  loads the inverted output of the one before with no inverter. The kit's
+  flops have an inverted output alone, and synthesis keeps each register's
+  stored polarity.
+* Banks of 16 bits and more that an enable or a valid holds sit behind
+  clock gates of their own, in place of a multiplexer at D and a clock
+  every cycle.
+* The order unit's two memory wrappers, whose reader never stalls, have no
+  hold registers.
+
+The release 1.1 RTL has hash ``49fdb5304830``. The same storage in the
+rotator's data pipe, the control unit's field pipe and the grid's bin number
+pipe was built and passed every bench (hash ``b83f31f81a97``). Its netlist
+had 1,048 fewer cells, 859 of them inverters, but its layouts carried 2,836
+to 2,941 hold cells against the 2,500 that this release allows, and it was
+taken back (``runs/hold-cells.rst``). Each change was run through the unit
+benches and the top-level bench, and the verification plan describes the
+proof against the RTL of release 1.0.

@@ -64,8 +64,7 @@ export HOLD_SLACK_MARGIN = 8
 export PRE_CTS_TCL = $(DLC_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(DLC_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export DLC_MEMORY_CLOCK_LEAD = 20
-export DLC_MEMORY_CLOCK_SPREAD = 80
+export DLC_MEMORY_CLOCK_LEAD = 40
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # GLOBAL ROUTE

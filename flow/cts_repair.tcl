@@ -3,11 +3,8 @@
 # from the leaf net of the nearest flop on the same clock. Once the tree is
 # timed, the buffer's input moves to the net up to four levels above that
 # leaf, and the buffer takes the size, at which the memory clock arrives
-# nearest DLC_MEMORY_CLOCK_LEAD ps at FF before the median flop that feeds
-# the memory, so that the memory inputs meet the memories' 50 ps of hold
-# with few hold cells, but no more than DLC_MEMORY_CLOCK_SPREAD ps at SS
-# before the latest register, which keeps the skew over registers and memory
-# clock pins inside its limit of 80 ps. A fixed count of levels served one tree and
+# nearest DLC_MEMORY_CLOCK_LEAD ps at SS before that flop's, so that the
+# memory inputs meet the memories' 50 ps of hold with few hold cells. A fixed count of levels served one tree and
 # not the next, whose depth differed by one.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -74,35 +71,15 @@ estimate_parasitics -placement
 # MEMORY CLOCK TAPS
 # A step up the tree moves a memory clock by 30 to 90 ps, and the size of its
 # buffer by 5 to 20 ps, so each pair of level and size is timed and the one
-# whose earliest arrival (FF, where hold binds) comes nearest the aim is kept,
-# among those no earlier than the limit allows.
+# whose arrival comes nearest the aim is kept.
 set lead $::env(DLC_MEMORY_CLOCK_LEAD)
 set db [ord::get_db]
-set latest 0.0
-foreach clock_pin [get_pins -hierarchical */CLK] {
-    set latest [expr {max($latest, [get_property $clock_pin arrival_max_rise])}]
-}
-set earliest_allowed [expr {$latest - $::env(DLC_MEMORY_CLOCK_SPREAD)}]
-utl::report [format "Latest register clock %.1f ps at SS; memory clocks no earlier than %.1f ps" $latest $earliest_allowed]
 foreach tap $memory_taps {
     lassign $tap memory_pin buffer flop_pin nets distance
     set instance [$block findInst $buffer]
     set input [$instance findITerm A]
-    set flop_arrival [get_property [get_pins $flop_pin] arrival_min_rise]
-
-    # The aim counts from the median arrival of the flops that launch into
-    # the memory. The earliest is no guide, since the reset flop reaches
-    # every memory's enable through logic.
-    set memory [get_cells -of_objects [get_pins $memory_pin]]
-    set launches {}
-    foreach start [get_fanin -to [get_pins -of_objects $memory -filter "direction == input"] -startpoints_only -flat] {
-        set clock_pin [get_pins -quiet [get_full_name [get_cells -quiet -of_objects $start]]/CLK]
-        if {$clock_pin ne ""} {
-            lappend launches [get_property $clock_pin arrival_min_rise]
-        }
-    }
-    set launch_arrival [expr {[llength $launches] ? [lindex [lsort -real $launches] [expr {[llength $launches] / 2}]] : $flop_arrival}]
-    set target [expr {$launch_arrival - $lead}]
+    set flop_arrival [get_property [get_pins $flop_pin] arrival_max_rise]
+    set target [expr {$flop_arrival - $lead}]
     set best {}
     foreach net [lrange $nets 0 4] {
         $input disconnect
@@ -110,22 +87,20 @@ foreach tap $memory_taps {
         foreach cell {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
             $instance swapMaster [$db findMaster $cell]
             estimate_parasitics -placement
-            set arrival [get_property [get_pins $memory_pin] arrival_min_rise]
-            set early [expr {[get_property [get_pins $memory_pin] arrival_max_rise] < $earliest_allowed}]
-            if {![llength $best] || $early < [lindex $best 3]
-                || ($early == [lindex $best 3] && abs($arrival - $target) < abs([lindex $best 2] - $target))} {
-                set best [list $net $cell $arrival $early]
+            set arrival [get_property [get_pins $memory_pin] arrival_max_rise]
+            if {![llength $best] || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
+                set best [list $net $cell $arrival]
             }
         }
     }
-    lassign $best net cell arrival early
+    lassign $best net cell arrival
     $input disconnect
     $input connect [$block findNet $net]
     $instance swapMaster [$db findMaster $cell]
     estimate_parasitics -placement
-    utl::report [format "Hung %s on %s, %d levels above the leaf of %s (%.1f um away), by %s: %.1f ps at FF, nearest flop %.1f ps, median launch %.1f ps" \
+    utl::report [format "Hung %s on %s, %d levels above the leaf of %s (%.1f um away), by %s: %.1f ps at SS, flop %.1f ps" \
         $memory_pin $net [lsearch -exact $nets $net] $flop_pin $distance $cell \
-        [get_property [get_pins $memory_pin] arrival_min_rise] $flop_arrival $launch_arrival]
+        [get_property [get_pins $memory_pin] arrival_max_rise] $flop_arrival]
 }
 
 # HOLD MARGIN AT THE MEMORIES
