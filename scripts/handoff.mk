@@ -30,9 +30,16 @@ define run_check
 	test $$status -eq 0
 endef
 
-.PHONY: own-checks scan-shift scan-shift-broken check-cells skew enable-slack
+.PHONY: own-checks scan-shift scan-shift-broken check-cells skew enable-slack check-abstract
 
-own-checks: scan-shift check-cells skew enable-slack check-handoff-sdc check-handoff-liberty
+# ABSTRACT
+# The die and every signal pin of the abstract stay as in release 1.0, which
+# chip integration has placed; only obstructions may change.
+CHECK_ABSTRACT_LEF ?= $(VIEWS)/dlc.lef
+check-abstract:
+	@python3 scripts/pin_locations.py check $(CHECK_ABSTRACT_LEF) flow/pin_locations.tcl --size "383.184 130.68"
+
+own-checks: scan-shift check-cells skew enable-slack check-handoff-sdc check-handoff-liberty check-abstract
 
 # SCAN SHIFT
 # Cell models come from the Liberty functions of every Vt at SS. That leaves

@@ -219,3 +219,10 @@ command = "make check-handoff-liberty"
 says = "breaks the budget"
 needs = ["build/views/dlc.v", "build/views/dlc.spef", "build/views/dlc.lef", "build/views/dlc_ss.lib",
          "build/views/dlc_tt.lib", "build/views/dlc_ff.lib"]
+
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/move_pin.py build/views/dlc.lef build/views/dlc.lef clk 0.216"
+command = "make check-abstract"
+says = "FAIL pin moved or missing"
+needs = ["build/views/dlc.lef"]
