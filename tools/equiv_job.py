@@ -15,6 +15,11 @@ parser.add_argument("--lib", action="append", default=[])
 parser.add_argument("--clock", action="append", default=[])
 parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
 parser.add_argument("--hints")
+parser.add_argument("--mode", default="replace", help="'none' leaves the key out")
+parser.add_argument("--registers", choices=["paired", "free"])
+parser.add_argument("--polarity", choices=["same", "either"])
+parser.add_argument("--clock-gates", choices=["as_cells", "as_enables"])
+parser.add_argument("--controls", choices=["any", "plain"])
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--wall", type=int, required=True)
 parser.add_argument("--report", required=True)
@@ -30,11 +35,22 @@ lines = [
     f"verilog_design1_top: '{args.top}'",
     f"verilog_design2_top: '{args.top}'",
     f"liberty_files: {quoted(args.lib)}",
-    "mode: replace",
+]
+if args.mode != "none":
+    lines.append(f"mode: {args.mode}")
+lines += [
     "golden_x: free",
     "coarse_cells: true",
     f"clock: {quoted(args.clock)}",
 ]
+if args.registers:
+    lines.append(f"registers: {args.registers}")
+if args.polarity:
+    lines.append(f"polarity: {args.polarity}")
+if args.clock_gates:
+    lines.append(f"clock_gates: {args.clock_gates}")
+if args.controls:
+    lines.append(f"controls: {args.controls}")
 if args.constant:
     pairs = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.constant))
     lines.append(f"constants: {{{pairs}}}")
