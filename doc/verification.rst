@@ -150,6 +150,26 @@ model-test`` tests the reference model, ``make model`` explores the ordering
 state models in ``formal/``, and ``make scan-shift`` checks the scan chains of
 the placed netlist with ``tb/dlc_scan_tb.sv``.
 
+Release equivalence
+-------------------
+
+Release 1.1 changed how registers are stored but not what the block does,
+and ``make equiv-release`` checks that against the RTL of release 1.0
+(commit ``812aa14``, taken from the repository's history). The files that
+no unit proof covers (``dlc.v`` and the units ``u_clock``, ``u_regs``,
+``u_enable`` and ``u_rotate`` with their modules) must be identical. Each of
+the six changed units is synthesized on its own and proved twice by the
+equivalence checker: against its current RTL, and against release 1.0 with
+its test enable held low and its clock gates taken as enables. The control
+and ingress units pair register by register, a register being allowed to
+hold the complement of its partner. In the other four the pairing could not
+follow a new gate that replaces an enable behind another gate, or the
+removed hold registers of the order unit, and those proofs leave the
+registers free. All twelve proofs pass, and ``make equiv-release-mutant``
+finds an inverter planted in front of one control register. The proof
+covers functional mode only, not scan shift or test mode, and neither
+glitches nor clock crossings. The tools/ notes give the settings.
+
 Mutants
 -------
 
