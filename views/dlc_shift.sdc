@@ -40,7 +40,7 @@ if {![info exists dlc_corner] || $dlc_corner ni {ss tt ff}} {
 set_propagated_clock [all_clocks]
 
 # 2500 ps in and out, the specification's limits (ports in scan shift)
-set_input_delay -clock clk -max [dict get {ss 2800.782 tt 2723.718 ff 2680.347} $dlc_corner] [all_inputs -no_clocks]
-set_input_delay -clock clk -min [dict get {ss 258.465 tt 192.548 ff 155.910} $dlc_corner] [all_inputs -no_clocks]
-set_output_delay -clock clk -max [dict get {ss 2199.218 tt 2276.282 ff 2319.653} $dlc_corner] [all_outputs]
-set_output_delay -clock clk -min [dict get {ss -258.465 tt -192.548 ff -155.910} $dlc_corner] [all_outputs]
+set_input_delay -clock clk -max [dict get {ss 2861.060 tt 2770.647 ff 2720.996} $dlc_corner] [all_inputs -no_clocks]
+set_input_delay -clock clk -min [dict get {ss 314.372 tt 236.519 ff 193.196} $dlc_corner] [all_inputs -no_clocks]
+set_output_delay -clock clk -max [dict get {ss 2138.940 tt 2229.353 ff 2279.004} $dlc_corner] [all_outputs]
+set_output_delay -clock clk -min [dict get {ss -314.372 tt -236.519 ff -193.196} $dlc_corner] [all_outputs]
