@@ -79,6 +79,13 @@ if {$slvt_share > $slvt_limit} {
 # The starting utilization is judged on the floorplan, where the core holds
 # the synthesized cells alone. Later stages add buffers, so their figure is
 # reported only.
+if {[info exists ::env(UTIL_MAX)]} {
+    if {$utilization > $::env(UTIL_MAX)} {
+        fail [format "utilization %.1f%% is over %.1f%%" $utilization $::env(UTIL_MAX)]
+    } else {
+        puts [format "ok   utilization %.1f%%, at most %.1f%%" $utilization $::env(UTIL_MAX)]
+    }
+}
 if {[info exists ::env(UTIL_TARGET)]} {
     set target $::env(UTIL_TARGET)
     set tolerance [expr {[info exists ::env(UTIL_TOLERANCE)] ? $::env(UTIL_TOLERANCE) : 1.0}]

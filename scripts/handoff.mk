@@ -85,7 +85,11 @@ scan-shift-broken: $(SCAN_DIR)/cells.v $(SCAN_NETLIST) tb/dlc_scan_tb.sv scripts
 
 # CELLS AND UTILIZATION
 # The floorplan gives the starting utilization, the latest stage the Vt mix.
-UTIL_TARGET = 54
+# The outline was sized for 54% at the floorplan with the RTL of release 1.0
+# (53.9%), and chip integration holds it. A release with fewer cells starts
+# lower on it, so the check bars only a start over 55%, where the room that
+# the plan keeps for the tree, repairs and hold cells would run short.
+UTIL_MAX = 55
 SLVT_LIMIT = 25
 
 check-cells:
@@ -93,7 +97,7 @@ check-cells:
 	$(call require_layout,$(CHECK_LAYOUT_DEF),CHECK_LAYOUT_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
-	( $(call run_check,CHECK_DEF=$(CHECK_FLOORPLAN_DEF) UTIL_TARGET=$(UTIL_TARGET) SLVT_LIMIT=$(SLVT_LIMIT),scripts/check_cells.tcl,cells_floorplan,cells of) ) || failed=1; \
+	( $(call run_check,CHECK_DEF=$(CHECK_FLOORPLAN_DEF) UTIL_MAX=$(UTIL_MAX) SLVT_LIMIT=$(SLVT_LIMIT),scripts/check_cells.tcl,cells_floorplan,cells of) ) || failed=1; \
 	( $(call run_check,CHECK_DEF=$(CHECK_LAYOUT_DEF) SLVT_LIMIT=$(SLVT_LIMIT),scripts/check_cells.tcl,cells_layout,cells of) ) || failed=1; \
 	exit $$failed
 

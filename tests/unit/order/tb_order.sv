@@ -256,6 +256,7 @@ module tb_order;
     integer     read_delay = 4;         // cycles from grid_ready to read_start
     integer     read_length = 20;       // cycles from read_start to read_done
     integer     read_timer = 0;
+    reg         read_hold = 1'b0;       // no read starts while set
 
     task automatic check_grid(input integer index);
         integer s;
@@ -302,7 +303,7 @@ module tb_order;
                 end else begin
                     read_timer = read_timer - 1;
                 end
-            end else if (grid_ready && !read_start) begin
+            end else if (grid_ready && !read_start && !read_hold) begin
                 if (read_timer == 0) begin
                     reading = grid_ready_index;
                     read_start <= 1'b1;
@@ -327,6 +328,44 @@ module tb_order;
         if (reset_n && $past(reset_n) && !prb_ready && !$past(ingress_hold)) begin
             $display("ERROR: prb_ready low without ingress_hold the cycle before, cycle %0d", cycle);
             errors = errors + 1;
+        end
+    end
+
+    // HAND-OVER CHECK
+    // When a read starts while the other grid is READY, grid_ready must stay
+    // high for that grid on the next cycle. A one-cycle gap would delay the
+    // hand-over and is not allowed.
+    reg     next_read = 1'b0;           // grid the next read_start takes
+    reg     handover_due = 1'b0;
+    reg     handover_grid = 1'b0;
+    integer handover_started = 0;
+    integer handovers [0:1];
+
+    initial begin
+        handovers[0] = 0;
+        handovers[1] = 0;
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            next_read <= 1'b0;
+            handover_due <= 1'b0;
+        end else begin
+            if (handover_due && (grid_ready !== 1'b1 || grid_ready_index !== handover_grid)) begin
+                $display("ERROR: grid %0d READY at the read start of grid %0d (cycle %0d), next cycle grid_ready %0b index %0b",
+                         handover_grid, ~handover_grid, handover_started, grid_ready, grid_ready_index);
+                errors = errors + 1;
+            end
+            handover_due <= 1'b0;
+            if (read_start) begin
+                next_read <= ~next_read;
+                if ((next_read ? u_order.grid_state0 : u_order.grid_state1) == 2'd2) begin
+                    handover_due <= 1'b1;
+                    handover_grid <= ~next_read;
+                    handover_started = cycle;
+                    handovers[~next_read] = handovers[~next_read] + 1;
+                end
+            end
         end
     end
 
@@ -461,6 +500,22 @@ module tb_order;
                 c = c + 1;
             end
             idle(8);
+        end
+    endtask
+
+    task automatic wait_both_ready;
+        integer c;
+        begin
+            c = 0;
+            while (!(u_order.grid_state0 == 2'd2 && u_order.grid_state1 == 2'd2) && c < 2000) begin
+                tick();
+                c = c + 1;
+            end
+            if (c == 2000) begin
+                $display("ERROR: grids not both READY with reads held");
+                errors = errors + 1;
+            end
+            idle(4);
         end
     endtask
 
@@ -643,6 +698,36 @@ module tb_order;
         drain();
         expect_counters("pipeline counterexample");
 
+        // back-to-back hand-over: reads held until both grids are READY,
+        // first with grid 0 read first, then with grid 1 read first
+        do_reset();
+        read_hold = 1'b1;
+        strobe_now(8'd60);
+        section(8'd60, 1'b0, 8'd4, 8'd3);
+        strobe_now(8'd61);
+        section(8'd61, 1'b1, 8'd8, 8'd2);
+        strobe_now(8'd62);
+        wait_both_ready();
+        read_hold = 1'b0;
+        drain();
+        section(8'd62, 1'b0, 8'd12, 8'd2);
+        strobe_now(8'd63);
+        drain();
+        read_hold = 1'b1;
+        section(8'd63, 1'b1, 8'd16, 8'd2);
+        strobe_now(8'd64);
+        section(8'd64, 1'b0, 8'd20, 8'd2);
+        strobe_now(8'd65);
+        wait_both_ready();
+        read_hold = 1'b0;
+        drain();
+        expect_counters("back-to-back hand-over");
+        if (handovers[0] == 0 || handovers[1] == 0) begin
+            $display("ERROR: hand-over with the other grid READY not reached, to grid 0 %0d, to grid 1 %0d",
+                     handovers[0], handovers[1]);
+            errors = errors + 1;
+        end
+
         // random traffic
         for (t = 0; t < 30; t = t + 1) begin
             first = $urandom % 100;
@@ -668,12 +753,13 @@ module tb_order;
         end
         $display("grids read %0d, LATE %0d, AHEAD %0d, MALFORMED %0d, HOLDOFFS %0d",
                  grids_read, count_late, count_ahead, count_malformed, count_holdoffs);
+        $display("hand-overs with the other grid READY: to grid 0 %0d, to grid 1 %0d", handovers[0], handovers[1]);
         if (errors == 0) begin
             $display("PASS tb_order");
             $display("1 passed, 0 failed");
         end else begin
-            $display("FAIL tb_order: %0d errors", errors);
             $display("0 passed, 1 failed");
+            $fatal(1, "FAIL tb_order: %0d errors", errors);
         end
         $finish;
     end
