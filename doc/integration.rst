@@ -188,13 +188,18 @@ inverted output, so a chain inverts the data once for each flop.
 ==================================  =====  ======================
 chains                              flops  data at ``scan_out``
 ==================================  =====  ======================
-0, 2, 5, 8, 10, 13                  1,026  as shifted in
-1, 3, 4, 6, 7, 9, 11, 12, 14, 15    1,027  inverted
+0, 1, 2, 4, 5, 6, 8, 9, 10, 12,     1,012  as shifted in
+13, 14
+3, 7, 11, 15                        1,013  inverted
 ==================================  =====  ======================
 
-``make scan-shift`` gives each chain's length and polarity (16,426 flops on
-the layout of the release). A chain of even length gives the data back as
-shifted in, since each flop inverts it.
+``make scan-shift`` gives each chain's length and polarity (16,196 flops on
+the layout of release 1.1). A chain of even length gives the data back as
+shifted in, since each flop inverts it. Registers that the RTL stores
+inverted (in the transform's delay lines) shift like any other flop; the
+data of a scan pattern is what each flop holds, whatever its register
+means. The chains are stitched by place and then ordered by leaf of the
+clock tree, so their order differs from release 1.0.
 
 Timing at the top
 -----------------
@@ -250,11 +255,11 @@ both directions. The netlist needs none of them, since it holds the clock
 gate of ``clk_cfg``.
 
 A flat analysis of a block in its top has read hold inside the block 4 to
-6 ps worse than the block alone on this kit. The block was repaired with a
-hold margin of 8 ps at every end and 20 ps at the memory inputs for that
-reason, and its worst hold slack at FF is +7.4 ps in functional mode and
-+5.2 ps in scan shift, where the AXI4-Lite inputs have the least input delay
-of 0 ps on ``clk``.
+6 ps worse than the block alone on this kit. The block's worst hold slack at
+FF is +8.5 ps in both functional mode and scan shift, against +7.4 ps and
++5.2 ps in release 1.0; the flow keeps 8 ps at every end, 6 ps more at the
+memory inputs and 8 ps more on port paths, and mends the ends that sign-off
+read low.
 
 Two checks show that the views can be trusted:
 

@@ -602,62 +602,58 @@ the registers that capture the read data.
 Size
 ----
 
-The plan counted about 52,000 placed cells. The design takes about 72,000:
-62,573 from synthesis and about 9,300 that the layout adds. The figures are
-from the layout of the RTL with hash ``286a4233e8d8`` (``scripts/unit_cells.py``
+The plan counted about 52,000 placed cells. Release 1.1 takes 58,005:
+52,856 from synthesis and about 5,100 that the layout adds. The figures are
+from the layout of the RTL with hash ``49fdb5304830`` (``scripts/unit_cells.py``
 on the synthesized netlist and ``scripts/layout_cells.py`` on the routed
 database). A cell that no register of its own unit holds counts with the
 registers or memory that it feeds.
 
-==========  =========  =========  =======  ======
-unit        registers  inverters  logic    total
-==========  =========  =========  =======  ======
-u_ifft      8,690      9,460      15,956   34,106
-u_egress    1,630      1,489      2,674    5,793
-u_order     1,678      1,643      2,213    5,534
-u_grid      1,607      1,020      2,382    5,009
-u_rotate    734        1,058      3,020    4,812
-u_ingress   883        772        1,475    3,130
-u_control   947        912        1,028    2,887
-u_regs      238        143        601      982
-others      19         251        50       320
-all         16,426     16,748     29,399   62,573
-==========  =========  =========  =======  ======
+==========  =========  =========  =======  =======  ======
+unit        registers  inverters  buffers  logic    total
+==========  =========  =========  =======  =======  ======
+u_ifft      8,690      5,264      58       14,582   28,594
+u_rotate    734        1,110      43       3,050    4,937
+u_grid      1,607      1,071      10       1,923    4,611
+u_order     1,448      1,213      4        1,775    4,440
+u_egress    1,630      358        3        1,268    3,259
+u_control   947        960        1        952      2,860
+u_ingress   883        352        9        976      2,220
+u_regs      238        152        0        602      992
+others      19         875        0        49       943
+all         16,196     11,355     128      25,177   52,856
+==========  =========  =========  =======  =======  ======
 
-The logic column holds buffers and the ten memories. The layout adds, by the
-step that places them:
+The logic column holds the ten memories. The layout adds, by the step that
+places them:
 
 =========================  =======
 kind                       cells
 =========================  =======
-port buffers               314
-clock tree buffers         503
-hold cells                 5,045
-repair buffers             3,274
-logic rebuilt by repair    1,091
-tie cells                  266
-synthesized cells removed  -1,231
+port buffers               313
+clock tree buffers         767
+hold cells                 2,070
+repair buffers             2,471
+logic rebuilt by repair    204
+tie cells                  264
+synthesized cells removed  -931
 taps and row end cells     5,884
 =========================  =======
 
 Taps and row ends are not counted as placed cells, and neither are filler
-and decap cells. The hold cells are those of an 8 ps margin at every end and
-20 ps at the memory inputs (``runs/hold-margin.rst``). A 20 ps margin
-everywhere took about 15,900.
+and decap cells. ``runs/hold-cells.rst`` gives the hold cells by the end
+they serve, and ``runs/baseline-1.0.rst`` the same tables for release 1.0
+(62,573 synthesized, 71,826 placed, 5,045 hold cells).
 
-Nearly one inverter stands beside each register. The kit's flops have only
-an inverted output (DFFHQN, and SDFH for scan), and synthesis keeps every
-register's polarity so that the equivalence check and the sign-off's
-register match can pair it with the RTL. About 5,100 inverters stand alone
-between two flops, 4,300 of them in the transform's delay lines, and 7,500
-between a flop and logic. Synthesis cannot remove them while the polarity
-is kept. A trial without the polarity rule gave the same netlist, because
-the register policy that keeps every register keeps its polarity as well.
-Registers stored inverted in alternate delay-line stages would save about
-5,000 INVx1 cells, about 220 um2 or 0.9% of the cell area, and would need
-register pairs matched with inversion in both equivalence checks. A flop
-with a true output and a scan twin would remove them all, and the kit has
-none. We keep them.
+The kit's flops have only an inverted output (DFFHQN, and SDFH for scan),
+and synthesis keeps every register's stored polarity so that the
+equivalence check and the sign-off's register match can pair it with the
+RTL. In release 1.0 nearly one inverter stood beside each register, 4,693
+of them alone between two flops. In release 1.1 the transform's delay lines
+store every other stage inverted, which leaves 772 between two flops, and
+clock gates took the hold multiplexers, and the inverters that fed them, off
+the enable-held banks. ``scripts/inverter_kinds.py`` sorts the inverters by
+what drives and reads them (``runs/release-1.1.rst``).
 
 RTL freeze
 ----------

@@ -1,15 +1,128 @@
+Releases
+========
+
+Releases of ``dlc`` are named by commit, since the repository that reaches
+chip integration carries no tags. The layout inputs of a release are the
+RTL, constraints, flow scripts and settings that ``make views`` builds the
+layout from; later commits of its notes change documents, run records,
+checks and committed views only.
+
+=======  =============  ===========  ================================================
+release  layout inputs  notes        change
+=======  =============  ===========  ================================================
+1.0      ``bbf6802``    ``812aa14``  long-prefix symbols, hand-off views
+1.1      ``69f0841``    @NOTES@      area and power recovery on the outline and pins
+                                     of 1.0: clock gates, inverted storage in the
+                                     transform's delay lines, fewer hold cells
+=======  =============  ===========  ================================================
+
+A release is rebuilt from its notes commit: check it out into a clean
+folder, link ``build`` to an empty folder, and run ``make views`` (the
+layout and hand-off views, about 10 minutes) or ``make signoff`` (the same,
+then the whole sign-off run and the own checks). The flow is deterministic:
+netlist, SPEF and DEF come out byte for byte, and only the GDS header's date
+differs. Release 1.0 was rebuilt this way from ``812aa14`` on the machine of
+release 1.1, and its netlist, SPEF and DEF gave the checksums of its table
+below. Its commits stay in the history of ``main``.
+
+Release 1.1
+-----------
+
+Release 1.1 recovers area and power of release 1.0 on its outline and
+pins. Its RTL has hash ``49fdb5304830``; its layout was built by the flow of
+``be50a36`` with the ECO list of ``69f0841`` and signed off by a whole run
+with ``--record`` on the tree of ``32f0bd0`` (``runs/release-1.1.rst``):
+``SIGNOFF PASS dlc: 30 passed; not applicable: frozen, antenna, levels,
+record``. The function is unchanged: ``make equiv-release`` proves each
+changed unit equal to release 1.0 in functional mode.
+
+What changed:
+
+* The transform's flop delay lines store every other stage inverted, so
+  that no inverter stands between two of their flops.
+* Banks of 16 bits and more behind an enable or a valid sit behind clock
+  gates (102 against 33), and the order unit's memory wrappers lost their
+  hold registers, which were never loaded.
+* Hold repair works at the causes that ``runs/hold-cells.rst`` found: scan
+  chains ordered by leaf of the clock tree, no padding, memory clock taps
+  chosen by arrival, margins at memories and ports taken from measured
+  differences to sign-off, and an ECO list of the ends that sign-off read
+  low.
+* The LEF is byte for byte that of release 1.0; every signal pin is fixed at
+  its release 1.0 shape, and ``make check-abstract`` holds it there.
+
+==================================  ====================  ====================
+figure                              release 1.0           release 1.1
+==================================  ====================  ====================
+hold cells                          5,045                 2,070
+inverters between two flops         4,693                 772
+synthesized / placed cells          62,563 / 71,826       52,846 / 58,005
+cell area                           11,324 um2            10,212 um2
+power at TT (estimate)              67.7 mW               62.8 mW
+power at TT without memories        13.7 mW               8.8 mW
+setup at SS, func                   +69.2 ps              +55.8 ps
+hold at FF, func / shift            +7.4 / +5.2 ps        +8.5 / +8.5 ps
+skew with memory clock pins at SS   47.3 ps               68.6 ps
+==================================  ====================  ====================
+
+The run record gives every figure of both releases. Power is from a run of
+the routed netlist through one symbol pair of the workload case with the
+memories' assumed power, and is an estimate.
+
+The small views are committed in ``views/``. A build from the committed
+files gave these checksums (SHA-256):
+
+=================  ===========  ================================================================
+file               bytes        SHA-256
+=================  ===========  ================================================================
+``dlc.gds``        80,105,992   9d6b7c1a8983f171bf9493ba0257853bd135a45924aeecf4fd811d5b09ac4893
+``dlc.v``          7,966,876    d197c1baf6d11e6783ab45b9e2cdb7c8a84bcb30ce47b752e5a13e05ea89a2a0
+``dlc.spef``       59,310,042   b25bfb56181481a2ace52266bfd776f7e34fce2fb67c4a8c4ad42fc38602eb97
+``dlc.def``        73,957,288   11c941eef59c3b37d44256ddb2a5b784e2c2f4c032996845282f18c341a48718
+=================  ===========  ================================================================
+
+Checks of release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+@CHECKS11@
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Starting utilization is 52.2% on the outline of release 1.0, which was
+  sized for the specification's 54% with the RTL of that release. Chip
+  integration holds the outline, so the smaller design starts lower; the
+  own cell check now bars only a start over 55%.
+* Mutants 3 and 16 of the new draw are mutants 4 and 17 of release 1.0 and
+  keep their written proofs. Mutants 20 (a memory wrapper's read flag
+  without its reset) and 26 (the grid memories' hold gate open on every
+  read) are argued equivalent in the verification plan. Mutant 96 (a grid
+  hand-over a cycle late) is caught by the order unit bench, which the
+  sign-off draw does not run; the top-level bench is locked.
+* The proof against release 1.0 covers functional mode only, and four of
+  the six changed units with free registers.
+* Storing the pipes outside the transform inverted took 859 more inverters
+  off the netlist but gave layouts with over 2,800 hold cells, and was taken
+  back; 772 inverters between two flops remain.
+* Hold at FF is +8.5 ps inside the block; a flat analysis at the top has
+  read 4 to 6 ps less on this kit.
+* As in release 1.0: 128 points and 15 kHz at other sizes than 256 are
+  covered by the release cycle model only, the drop figure holds for the
+  stated bump sites only, the DRC deck's markers in 14 stock rules are not
+  judged, and 60 kHz carriers cannot stream.
+
 Release 1.0
-===========
+-----------
 
-Release 1.0 of ``dlc`` is the tree tagged ``v1.0``. Its layout is that of
-the RTL with hash ``286a4233e8d8``, built by the flow and constraints of
-commit ``bbf6802`` and signed off there by a whole run with ``--record``
-(``runs/closure.rst``). Commits after ``bbf6802`` up to the tag change the
-hand-off scripts and checks, the committed views, two fault entries, the
-documents and the run records, and no input of the layout.
+Release 1.0's layout is that of the RTL with hash ``286a4233e8d8``, built by
+the flow and constraints of commit ``bbf6802`` and signed off there by a
+whole run with ``--record`` (``runs/closure.rst``). Commits after ``bbf6802``
+up to ``812aa14`` change the hand-off scripts and checks, the committed
+views, two fault entries, the documents and the run records, and no input
+of the layout.
 
-Views
------
+Views of release 1.0
+~~~~~~~~~~~~~~~~~~~~
 
 The small views are committed in ``views/``. The large ones are built by
 ``make views`` into ``build/views``, and a build from the committed files
@@ -35,8 +148,8 @@ The committed views (``views/dlc.lef``, ``dlc_ss.lib``, ``dlc_tt.lib``,
 ``enable_slack.rpt``) are compared with the ones just built by the sign-off
 command's ``rebuilt`` check. The integration notes say how to use them.
 
-Figures
--------
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 =========================  ==============================================  ======================
 figure                     value                                           run
@@ -70,8 +183,8 @@ apart from power at SS and FF, which the sign-off command's power check gave
 with its corner set to each. Figures that pass through a memory rest on the
 memories' typical-only models and on their assumed power, and are estimates.
 
-Release checks
---------------
+Checks of release 1.0
+~~~~~~~~~~~~~~~~~~~~~
 
 * ``signoff run signoff/dlc.toml --release`` on a clean tree of ``dfbad99``
   gave ``SIGNOFF PASS dlc: 31 passed; not applicable: frozen, antenna,
@@ -84,8 +197,8 @@ Release checks
   four-state run, cell mix, skew, enable slack and both hand-off checks).
 * ``.ci/run`` passed on a clean clone with an empty ``HOME``.
 
-Open items
-----------
+Open items of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Mutants 4 and 17 survive and are argued to be equivalent in the
   verification plan. Mutant 17 is equivalent only with the clock gates'

@@ -312,3 +312,41 @@ shows only with an odd ramp step, that is an odd prefix at 2048 points, and
 the ``sizes`` run had lost its odd prefix when its last symbol took the long
 prefix. The run now ends with one more 2048-point symbol of prefix 161, which
 kills it.
+
+Release 1.1
+~~~~~~~~~~~
+
+The RTL of release 1.1 moved the draw, which catches 26 of 30 over all
+modules and 19 of 20 in control logic (bars 26 and 14). Five mutants
+survive:
+
+======  ======================================================  =====================================
+number  mutant                                                  answer
+======  ======================================================  =====================================
+3       ``running`` of the stage 4 tracker stuck at 1           mutant 4 above
+16      stage 8 delay line ``count`` loses its reset            mutant 17 above
+20      ``read_pending`` of ``u_delay10`` loses its reset       equivalent, below
+26      ``~advance`` stuck at 1 in the enable of ``u_grid0``'s  equivalent, below
+        hold gate
+96      ``read_pointer`` stuck at 1 in ``ready_next1`` of       order unit bench, hand-over check
+        ``u_order``
+======  ======================================================  =====================================
+
+* Mutant 20: ``read_pending`` loads ``chip_enable & ~write_enable`` in
+  every cycle, and the transform drives ``chip_enable`` from
+  ``memory_read`` and ``memory_write``, both of which carry ``& reset_n``.
+  While ``reset_n`` is low the flag therefore loads 0 with or without its
+  reset.
+* Mutant 26: the mutant loads ``hold_data`` on every read, also when
+  ``advance`` is high. ``hold_data`` is read only while ``hold_valid`` is
+  set, and ``advance`` clears ``hold_valid`` at the same edge. The flag is
+  set again only by a read with ``advance`` low, which loads ``hold_data``
+  in both designs, so the extra loads are never read.
+* Mutant 96 hands grid 1 over a cycle late when a read of grid 0 starts
+  while grid 1 is ready. The twelve top-level runs never start a read with
+  both grids full. The order unit bench now fills both grids before it
+  lets the read side go, in both orders, and checks that ``grid_ready``
+  points at the other grid on the next cycle; on the mutant it fails with
+  ``grid 1 READY at the read start of grid 0 (cycle 2771), next cycle
+  grid_ready 0 index 1``. The sign-off draw runs only the top-level bench,
+  which is locked, so the survivor stays in its count.

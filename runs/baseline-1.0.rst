@@ -41,22 +41,22 @@ Cells by unit
 outside every register's name counts with the unit that it feeds, and cells
 that feed only ports count as ports.
 
-==========  =========  =========  =======  =====  ========  ======
-unit        registers  inverters  buffers  logic  memories  total
-==========  =========  =========  =======  =====  ========  ======
-u_ifft      8,690      9,460      48       15,903 5         34,106
-u_egress    1,630      1,489      7        2,666  1         5,793
-u_order     1,678      1,643      9        2,202  2         5,534
-u_grid      1,607      1,020      7        2,373  2         5,009
-u_rotate    734        1,058      42       2,978  0         4,812
-u_ingress   883        772        13       1,462  0         3,130
-u_control   947        912        2        1,026  0         2,887
-u_regs      238        143        0        601    0         982
-ports       0          246        0        44     0         290
-u_enable    15         4          0        4      0         23
-u_clock     4          1          0        2      0         7
-all         16,426     16,748     128      29,261 10        62,573
-==========  =========  =========  =======  =====  ========  ======
+==========  =========  =========  =======  ======  ========  ======
+unit        registers  inverters  buffers  logic   memories  total
+==========  =========  =========  =======  ======  ========  ======
+u_ifft      8,690      9,460      48       15,903  5         34,106
+u_egress    1,630      1,489      7        2,666   1         5,793
+u_order     1,678      1,643      9        2,202   2         5,534
+u_grid      1,607      1,020      7        2,373   2         5,009
+u_rotate    734        1,058      42       2,978   0         4,812
+u_ingress   883        772        13       1,462   0         3,130
+u_control   947        912        2        1,026   0         2,887
+u_regs      238        143        0        601     0         982
+ports       0          246        0        44      0         290
+u_enable    15         4          0        4       0         23
+u_clock     4          1          0        2       0         7
+all         16,426     16,748     128      29,261  10        62,573
+==========  =========  =========  =======  ======  ========  ======
 
 Activity
 --------

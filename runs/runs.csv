@@ -40,3 +40,11 @@ ci-clean,dfbad99 clean clone with empty HOME; .ci/run passed in 8 min 39 s,place
 clean-signoff,dfbad99 clean checkout beside the lock; make signoff from synthesis in 21.6 min; SIGNOFF PASS 31 passed; record 16 of 16; rebuilt 7 of 7; own checks pass,signoff,69.2,0,5.2,0,0,26602
 ci-clean-2,e26cf6a clean clone with HOME empty; .ci/run passed in 5 min 25 s,place,,,,,not run,not run
 ci-clean-3,9d68f87 clean clone with HOME empty; .ci/run passed in 5 min 8 s,place,,,,,not run,not run
+r11-taps-levels,5939520 RTL with 1.0 flow order/margins; memory taps two levels up; 2978 hold cells at the tree,eco,37.1,0,8.1,0,not run,
+r11-taps-arrival,memory taps by arrival; setup margin 30; 1974 hold cells; sign-off hold 2.1 ps at a memory input,signoff slack,52.4,0,2.1,0,not run,
+r11-margins,memory margin 6 and sizes; 2379 hold cells; sign-off hold 1.0 ps at a scan input from a port,signoff slack,67.2,0,1.0,0,not run,
+r11-eco10,port margin 8 and ECO margin 10; 2685 hold cells,signoff slack,67.9,0,7.9,0,not run,
+r11-list,2e40489+33f4f83 ECO list of sign-off's low ends (47); 2490 hold cells,signoff slack,67.9,0,8.5,0,not run,
+r11-pipes,b83f31f81a97 pipes outside the transform inverted; 2836 to 2941 hold cells; taken back,signoff slack,81.1,0,6.1,0,not run,
+r11-pins,be50a36 pins fixed at release 1.0; 2007 hold cells,signoff slack,55.8,0,6.2,0,not run,
+r11-final,32f0bd0 with ECO list of 69f0841; SIGNOFF PASS 30 passed; 2070 hold cells; 58005 placed,signoff,55.8,0,8.5,0,0,25490

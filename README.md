@@ -9,47 +9,46 @@ up to 2048 points. The block is one flat hard macro, `dlc`, on ASAP7 at
 
 ![Routed layout](doc/layout.png)
 
-Release 1.0 is tagged `v1.0` (release notes in `doc/release.rst`). The
-design is **signed off**: the whole sign-off run with `--record` on commit
-`bbf6802` gave `SIGNOFF PASS` (29 checks passed, five not applicable) on the
-layout of the RTL with hash `286a4233e8d8` (`runs/closure.rst`), and the
-project's own checks passed. `signoff run --release` on a clean tree of
-`dfbad99` gave `SIGNOFF PASS` with nothing open (`runs/release.rst`), and
-`make signoff` from a clean checkout of `dfbad99` rebuilt every stage and
-passed again with the recorded figures and every own check. The RTL was
-changed after its freeze for the
-findings R22 to R24 and R25 to R34 (`runs/second-review.rst`,
-`runs/long-prefix.rst`). `signoff/pending` is empty.
+Releases are named by commit in `doc/release.rst`. Release 1.1 (RTL hash
+`49fdb5304830`, layout inputs `69f0841`) is **signed off**: the whole
+sign-off run with `--record` on the tree of `32f0bd0` gave `SIGNOFF PASS`
+(30 checks passed, four not applicable), and the project's own checks
+passed on the same hand-off views (`runs/release-1.1.rst`). It recovers area
+and power of release 1.0 on the same outline and pins: clock gates on the
+enable-held banks, inverted storage in the transform's delay lines, and hold
+repair at its causes (`runs/hold-cells.rst`). `make equiv-release` proves
+each changed unit equal to release 1.0 in functional mode. `signoff/pending`
+is empty.
 
 ## Targets and results
 
-Figures are from that run on `bbf6802`, whose figures are recorded in
-`runs/signoff.csv`; own checks ran on the same layout. Timing is the
+Figures are from the recorded run on `32f0bd0` (`runs/signoff.csv`); own
+checks ran on the same hand-off DEF, SPEF and netlist. Timing is the
 sign-off command's, on extracted parasitics with 5% OCV. All figures that
 pass through the memories rest on their typical-only models and assumed
 power, so they are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, setup | 1105.92 MHz (904 ps) at SS with 5% OCV | +69.2 ps at SS, +190.6 at TT, +238.4 at FF, TNS 0, both modes | sign-off `slack` |
-| hold | non-negative at SS and FF | +14.0 ps at SS, +7.4 ps at FF (func), +5.2 ps at FF (shift) | sign-off `slack` |
-| skew | at most 80 ps | 39.4 ps over registers, port skew 15.2 ps, clock slew 39.4 ps; 47.3 ps at SS with memory clock pins (own check) | sign-off `clocks`, `make skew` |
-| enable slack from its flags | non-negative at SS with OCV | +196.9 ps (u_egress), +197.0 (u_grid), +309.8 (u_ifft), +450.5 (u_rotate), +322.2 (u_enable) | `make enable-slack` on the hand-off DEF and SPEF (`views/enable_slack.rpt`) |
+| clock, setup | 1105.92 MHz (904 ps) at SS with 5% OCV | +55.8 ps at SS, +208.5 at TT, +252.4 at FF, TNS 0, both modes | sign-off `slack` |
+| hold | non-negative at SS and FF | +14.9 ps at SS, +8.5 ps at FF, both modes | sign-off `slack` |
+| skew | at most 80 ps | 39.2 ps over registers, port skew 17.3 ps, clock slew 40.4 ps; 68.6 ps at SS with memory clock pins (own check) | sign-off `clocks`, `make skew` |
+| enable slack from its flags | non-negative at SS with OCV | +166.2 ps (u_egress), +331.9 (u_grid), +267.5 (u_ifft), +470.8 (u_rotate), +389.8 (u_enable) | `make enable-slack` (`views/enable_slack.rpt`) |
 | sustained output | one sample every 9 cycles | 9.000 cycles per sample; every sample R cycles after the one before across long-prefix symbols at 30 and 15 kHz | bench runs `workload`, `sustained_512`, `sustained_256` |
 | enabled cycles per 2048-point symbol | 4,096 | 4,096 | bench run `workload` |
 | bit-exact against the model | every run, RTL and netlists | 12 of 12 runs on RTL; gate-level from random and all-ones starts | sign-off `bench`, `gatesim` |
-| cells | about 52,000 placed (bar 104,000) | 62,563 synthesized, 71,826 placed (planned size corrected in the specification, section Size) | sign-off `size`, `placement` |
-| outline | 3:1 strip, die at most 50,100 um2 | die 383.2 x 130.7 um (50,074 um2), core 379.1 x 126.4 um | sign-off `goals`, `placement` |
-| utilization | 54% at the start | 53.9% at the floorplan, 55.9% routed | `make check-cells`, sign-off `placement` |
-| SLVT share | at most 25% of cells | 6.6% of routed cells | `make check-cells` |
-| IR drop | 3% per rail | 2.53% VDD, 2.42% VSS, at the stage 7 memory | sign-off `ir` |
-| power | (reported) | 67.1 mW at TT, 54.1 mW of it the memories' assumed power | sign-off `power` |
+| cells | about 52,000 placed (bar 104,000) | 52,846 synthesized, 58,005 placed, 2,070 of them hold cells | sign-off `size`, `placement` |
+| outline | 3:1 strip, die at most 50,100 um2; pins as placed by chip integration | die 383.2 x 130.7 um (50,074 um2), LEF identical to release 1.0 | sign-off `goals`, `make check-abstract` |
+| utilization | 54% at the start | 52.2% at the floorplan, 53.6% routed (open item below) | `make check-cells`, sign-off `placement` |
+| SLVT share | at most 25% of cells | 8.5% of routed cells | `make check-cells` |
+| IR drop | 3% per rail | 2.52% VDD, 2.41% VSS, at the stage 7 memory | sign-off `ir` |
+| power | (reported) | 62.4 mW at TT, 54.1 mW of it the memories' assumed power; clock network 2.6 mW, registers 5.0 mW, logic 1.3 mW | sign-off `power`, `make power-groups` |
 | DRC, LVS | no class of error beyond a stock block's | pass, 0 router violations | sign-off `drc`, `lvs`, `routing` |
-| scan | 16 chains, full scan | 16 chains of 1,026 and 1,027 flops, shift simulation passes | `make scan-shift` |
-| equivalence | netlist equal to RTL | proved at placement and by sign-off on the routed netlist | `make equiv`, sign-off `equiv`, `rtl` |
-| coverage | 90% of lines and branches | 99.9% and 99.8% | sign-off `coverage` |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | sign-off `mutants` |
-| hand-off views | stand alone, rebuilt from committed files | hand-off constraints time every end as sign-off's (0.00 ps apart); Liberty meets every port budget at SS, TT, FF | `make check-handoff-sdc`, `make check-handoff-liberty`, sign-off `rebuilt` |
+| scan | 16 chains, full scan | 16 chains of 1,012 and 1,013 flops, shift simulation passes | `make scan-shift` |
+| equivalence | netlist equal to RTL | proved at placement and by sign-off on the routed netlist; each changed unit equal to release 1.0 | `make equiv`, sign-off `equiv`, `rtl`, `make equiv-release` |
+| coverage | 90% of lines and branches | 99.9% and 99.9% | sign-off `coverage` |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | sign-off `mutants` |
+| hand-off views | stand alone, rebuilt from committed files | hand-off constraints time every end as sign-off's; Liberty meets every port budget at SS, TT, FF | `make check-handoff-sdc`, `make check-handoff-liberty`, sign-off `rebuilt` |
 
 ## Status
 
@@ -57,40 +56,44 @@ Closed:
 - specification (`doc/plan.rst`, `doc/interface.rst`, `doc/ordering.rst`,
   `doc/floorplan.rst`, `doc/implementation.rst`), test plan
   (`doc/verification.rst`), integration notes (`doc/integration.rst`), the
-  design review table (`doc/design_review.rst`, findings R1 to R34) and the
+  design review table (`doc/design_review.rst`, findings R1 to R40) and the
   release notes (`doc/release.rst`);
-- long-prefix symbols: the release counts from the opening strobe,
-  `sym_long_prefix` selects `PREFIX_LONG` per symbol, and `PHASE_LONG0/1`
-  give the phase advance into such a symbol (R25, R30 to R34);
-- `clk_cfg` defined on its true edges (R26); hold repaired with a margin
-  where it is needed, about 5,000 hold cells against 15,900 (R27,
-  `runs/hold-margin.rst`);
-- the mutant survivors answered by tests or by written proofs (R28), and a
-  planted fault for each own check (R29);
+- release 1.1: baseline of release 1.0 by kind and group (R35,
+  `runs/baseline-1.0.rst`); 2,070 hold cells against 5,045 (R36); 772
+  inverters between two flops against 4,693 (R37); 102 clock gates against
+  33, with the clock network at 2.6 mW against 3.5 mW (R38); releases named
+  by commit (R39); own checks on the views that sign-off judges (R40);
 - the whole RTL, unit benches and top-level testbench; constraints,
   synthesis, layout through ECO; hand-off views with stand-alone
   constraints, checked Liberty and committed small views (`views/`);
 - the whole sign-off run in both modes and every corner, and the own checks:
-  scan shift, four-state run, cell mix, enable slack, skew.
+  scan shift, four-state run, cell mix, enable slack, skew, hand-off
+  constraints and Liberty, abstract.
 
 Open, each with its reason:
-- mutants 4 (a stage tracker's run flag) and 17 (a delay line counter's
-  reset) survive; the verification plan argues both equivalent, 17 only
-  with the clock gates' test pin low;
+- starting utilization is 52.2%, not the specification's 54%: the outline
+  of release 1.0, which chip integration holds, was sized for 54% with that
+  release's larger netlist; the cell check now bars only a start over 55%;
+- mutants 3 and 16 (proved equivalent as 4 and 17 of release 1.0), 20 and 26
+  (argued equivalent) and 96 (caught by the order unit bench, which the
+  sign-off draw does not run) survive in the sign-off draw;
+- the proof against release 1.0 covers functional mode only, and four of
+  the six changed units with free registers;
+- storing the pipes outside the transform inverted was taken back: it gave
+  layouts with over 2,800 hold cells against the bar of 2,500, so 772
+  inverters between two flops remain;
 - 128 points at either spacing, and 15 kHz at sizes other than 256 points,
   are covered by the release cycle model, not the bench, which is limited to
   twelve runs;
-- hold at FF is +7.4 ps in the block (+5.2 ps on the AXI4-Lite inputs in
-  scan shift), and a flat analysis at the top has read 4 to 6 ps less on
-  this kit;
+- hold at FF is +8.5 ps in the block, and a flat analysis at the top has
+  read 4 to 6 ps less on this kit;
 - the drop figure holds only for the bump sites and 20 um pads of the
   integration notes;
 - the DRC run reports markers in 14 rules that stock blocks also break,
   which are not judged;
 - 60 kHz carriers cannot stream, since the transform's latency is two of
   their symbols; the specification names 15 and 30 kHz;
-- power at SS and FF comes from the sign-off power check run with its corner
-  changed in a scratch copy of the configuration, not from the recorded run.
+- power at SS and FF was not measured for release 1.1.
 
 ## Building and testing
 
@@ -109,7 +112,8 @@ small ones into `views/`. Other targets: `make bench`,
 `make unit-ifft` (and the other `unit-*`), `make model` (the Murphi models,
 needs `rumur`), `make twiddle-settings`, `make four-state`, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
-`make eco`, `make views`, `make own-checks`, `make layout-picture`.
+`make eco`, `make views`, `make own-checks`, `make layout-picture`,
+`make equiv-release`, `make power-activity`, `make power-groups`.
 
 `build/` holds every result and may be a link to a scratch disk; every result
 is rebuilt from the committed files, and each stage reruns when the content of
