@@ -449,7 +449,7 @@ that covers it.
        taken back. Registers that
        feed a unit's port keep their polarity.
      - ``scripts/inverter_kinds.py``; unit benches; top-level bench;
-       ``make equiv``
+       ``make equiv-release``; ``make scan-shift``
    * - R38
      - medium
      - 2,239 registers took the datapath enable at D through a hold
@@ -458,7 +458,7 @@ that covers it.
      - Banks of 16 bits and more behind an enable or a valid sit behind
        clock gates of their own (102 gates against 33).
      - ``views/enable_slack.rpt``; ``make power-groups``; sign-off
-       ``clocks``
+       ``clocks``; ``make equiv-release``
    * - R39
      - low
      - The repository carries no tags, so "tagged v1.0" could not be
@@ -473,4 +473,4 @@ that covers it.
        so one run gave two sets of figures.
      - Every own check reads the hand-off DEF, SPEF and netlist that sign-off
        judges.
-     - ``make signoff``; ``scripts/handoff.mk``
+     - ``make signoff``; ``scripts/handoff.mk``; ``make check-abstract``

@@ -1,5 +1,45 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1
+-----------
+
+``signoff run signoff/dlc.toml --release`` on a clean tree of ``ae1fda7``,
+with the views that ``make views`` had built from the committed files (the
+layout of ``runs/release-1.1.rst``). Nothing was open: ``signoff/pending``
+is empty. The run took 17.3 minutes.
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 69 s
+    PASS  slack        36 of 36 items passed, 112 s
+    PASS  mutants      2 of 2 items passed, 237 s
+    PASS  clocks       13 of 13 items passed, 315 s
+    PASS  drc          3 of 3 items passed, 533 s
+    PASS  power        3 of 3 items passed, 538 s
+    PASS  gatesim      24 of 24 items passed, 567 s
+    PASS  ir           2 of 2 items passed, 611 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 414 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_cycles_per_sample=9 bench_enabled_cycles_per_symbol=4096 synth_cells=52846
+    die_area_um2=50074 core_area_um2=47901 cell_area_um2=10212 wire_length_um=3.4435e+05
+    power_mw=62.416 period_ns=0.904 setup_slack_ns=0.055762 hold_slack_ns=0.008508
+    timed_endpoints=67926 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS dlc: 31 passed; not applicable: frozen, antenna, levels
+
+``faults`` planted nine faults, the new one moving ``clk`` by 0.216 um in
+the LEF for ``make check-abstract``, and each was caught. ``record``
+matched the 16 figures that the recorded run of ``32f0bd0`` wrote. The
+survivors of the mutant draw are those of the verification plan (3, 16, 20,
+26 and 96).
+
+@CLEAN11@
+
+Release 1.0
+-----------
 
 ``signoff run signoff/dlc.toml --release`` on a clean tree of ``dfbad99``,
 with the views that ``make views`` had built from the committed files (the
@@ -45,8 +85,8 @@ Notes that the run printed and that hold for the release:
   rather than by proof; its ``equiv`` check passed on the routed netlist,
   and ``make equiv`` proves the placed netlist equal to the RTL.
 
-Clean checkout
---------------
+Clean checkout of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` from a clean checkout of ``dfbad99`` beside the lock folder
 rebuilt synthesis, layout, ECO and views in its own build folder and ran the

@@ -48,3 +48,5 @@ r11-list,2e40489+33f4f83 ECO list of sign-off's low ends (47); 2490 hold cells,s
 r11-pipes,b83f31f81a97 pipes outside the transform inverted; 2836 to 2941 hold cells; taken back,signoff slack,81.1,0,6.1,0,not run,
 r11-pins,be50a36 pins fixed at release 1.0; 2007 hold cells,signoff slack,55.8,0,6.2,0,not run,
 r11-final,32f0bd0 with ECO list of 69f0841; SIGNOFF PASS 30 passed; 2070 hold cells; 58005 placed,signoff,55.8,0,8.5,0,0,25490
+release-1.1,ae1fda7 signoff --release; SIGNOFF PASS 31 passed; faults 9 of 9; record 16 of 16,signoff,55.8,0,8.5,0,0,25490
+ci-clean-4,ae1fda7 clean clone with HOME empty; .ci/run passed in 6.0 min,place,,,,,not run,not run
