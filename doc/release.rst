@@ -84,7 +84,20 @@ file               bytes        SHA-256
 Checks of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
-@CHECKS11@
+* ``signoff run signoff/dlc.toml --release`` on a clean tree of ``ae1fda7``
+  gave ``SIGNOFF PASS dlc: 31 passed; not applicable: frozen, antenna,
+  levels``, with all nine faults caught and all 16 recorded figures matched
+  (``runs/release.rst``).
+* ``make signoff`` from a clean checkout of ``72660c1`` beside the lock
+  folder rebuilt every stage from synthesis in 23.3 minutes and gave the
+  same verdict, with every recorded figure matched, the committed views
+  equal to the rebuilt ones, the netlist, SPEF and DEF checksums above, and
+  every own check passing (scan shift, four-state run, cell mix, skew,
+  enable slack, both hand-off checks and the abstract).
+* ``make equiv-release`` proved the six changed units equal to release 1.0,
+  and ``make equiv-release-mutant`` found its planted fault.
+* ``.ci/run`` passed on a clean clone of ``ae1fda7`` with an empty
+  ``HOME``.
 
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -36,7 +36,23 @@ matched the 16 figures that the recorded run of ``32f0bd0`` wrote. The
 survivors of the mutant draw are those of the verification plan (3, 16, 20,
 26 and 96).
 
-@CLEAN11@
+``make signoff`` from a clean checkout of ``72660c1`` beside the lock folder
+rebuilt synthesis, layout, ECO and views in its own build folder and ran the
+whole sign-off and the own checks, in 23.3 minutes, with exit 0::
+
+    PASS  faults       7 of 7 items passed, 425 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dlc: 31 passed; not applicable: frozen, antenna, levels
+    SCAN PASS: 16 chains
+    ok   utilization 52.2%, at most 55.0%
+    skew: within 80 ps at SS TT FF
+    enable slack: non-negative in every unit
+    check-handoff-sdc: every end and port is timed alike
+    check-handoff-liberty at ff: every port group meets its budget
+    ok   abstract 383.184 x 130.68 um, 338 signal pins as in release 1.0
+
+The rebuilt netlist, SPEF and DEF had the checksums of the release notes,
+and the own checks now read the same hand-off views as sign-off.
 
 Release 1.0
 -----------

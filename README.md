@@ -17,8 +17,11 @@ passed on the same hand-off views (`runs/release-1.1.rst`). It recovers area
 and power of release 1.0 on the same outline and pins: clock gates on the
 enable-held banks, inverted storage in the transform's delay lines, and hold
 repair at its causes (`runs/hold-cells.rst`). `make equiv-release` proves
-each changed unit equal to release 1.0 in functional mode. `signoff/pending`
-is empty.
+each changed unit equal to release 1.0 in functional mode. `signoff run
+--release` on a clean tree of `ae1fda7` gave `SIGNOFF PASS` with nothing
+open, and `make signoff` from a clean checkout of `72660c1` rebuilt every
+stage and passed again with the recorded figures and every own check
+(`runs/release.rst`). `signoff/pending` is empty.
 
 ## Targets and results
 
