@@ -177,7 +177,7 @@ output written outside it::
     make power-activity POWER_DIR=OUT
     make power-groups POWER_DIR=OUT
 
-``OUT`` was ``/var/cache/wt-base-out/power``. The two tables take under
+``OUT`` was a scratch folder beside the build. The two tables take under
 10 s together. ``make power-activity`` builds the netlist run in under a
 minute (cell models from the Liberty functions, then the simulator's
 Verilator interface, ``POWER_SIM`` in ``tools/power.mk``) and runs it on
