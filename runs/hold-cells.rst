@@ -94,17 +94,31 @@ order by leaf, east and back west (kept)               1,640  129
 same with the tree's skew limited to 25 ps             2,063  49
 =====================================================  =====  ======
 
-With the RTL of release 1.1:
+With the RTL of release 1.1 (hash ``49fdb5304830`` unless named), hold
+cells by stage and the worst hold at FF that sign-off read:
 
-================================================  =====  ======  ===  =====
-flow                                              tree   global  ECO  total
-================================================  =====  ======  ===  =====
-memory buffer two levels above the leaf           2,978  146     n/a  n/a
-memory buffer by arrival, nearest level           1,800  109     65   1,974
-by arrival, level and size, memory margin 6 ps    2,092  206     81   2,379
-================================================  =====  ======  ===  =====
+==================================================  =====  ======  ===  =====  =========
+flow                                                tree   global  ECO  total  sign-off
+==================================================  =====  ======  ===  =====  =========
+memory buffer two levels above the leaf             2,978  146     n/a  n/a    not run
+memory buffer by arrival, nearest level             1,800  109     65   1,974  +2.1 ps
+by arrival, level and size, memory margin 6 ps      2,092  206     81   2,379  +1.0 ps
+port margin 8 ps, ECO margin 10 ps                  2,126  215     345  2,685  +7.9 ps
+ECO margin 8 ps, ECO list of 47 ends                2,126  214     150  2,490  +8.5 ps
+pipes inverted, RTL b83f31f81a97                   3,024  133     n/a  n/a    not run
+same, taps from the median launching flop           2,743  112     86   2,941  +6.1 ps
+same, and a looser skew bound                       2,619  140     77   2,836  not run
+pins fixed at release 1.0, list of 47 ends          1,781  129     97   2,007  +6.2 ps
+same, list of 112 ends (final)                      1,781  129     160  2,070  +8.5 ps
+==================================================  =====  ======  ===  =====  =========
 
-The second of these read +2.1 ps at FF at sign-off on a memory input that
-the flow read at +8.2 ps, and the third +1.0 ps on a scan input from a
-port that the flow read at +9.1 ps. Both led to the margins above. The
-final run is in ``runs/release-1.1.rst``.
+The second row read +2.1 ps at FF at sign-off on a memory input that the
+flow read at +8.2 ps, and the third +1.0 ps on a scan input from a port that
+the flow read at +9.1 ps; both led to the margins above. An ECO margin of
+10 ps still left +7.9 ps at sign-off on a scan path that the flow read at
++12.7 ps, so the ECO list took the place of a wider margin. With the pipes
+outside the transform inverted the tree's repair needed about 900 more hold
+cells (and that route left one track of overflow), and no aim of the memory
+taps brought the total under 2,500, so that RTL was taken back. Fixing the pins at their release 1.0 shapes moved the
+placement and took about 300 cells off the tree's repair. The final run is
+in ``runs/release-1.1.rst``.
