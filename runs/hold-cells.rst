@@ -105,7 +105,7 @@ memory buffer by arrival, nearest level             1,800  109     65   1,974  +
 by arrival, level and size, memory margin 6 ps      2,092  206     81   2,379  +1.0 ps
 port margin 8 ps, ECO margin 10 ps                  2,126  215     345  2,685  +7.9 ps
 ECO margin 8 ps, ECO list of 47 ends                2,126  214     150  2,490  +8.5 ps
-pipes inverted, RTL b83f31f81a97                   3,024  133     n/a  n/a    not run
+pipes inverted, RTL b83f31f81a97                    3,024  133     n/a  n/a    not run
 same, taps from the median launching flop           2,743  112     86   2,941  +6.1 ps
 same, and a looser skew bound                       2,619  140     77   2,836  not run
 pins fixed at release 1.0, list of 47 ends          1,781  129     97   2,007  +6.2 ps
