@@ -121,7 +121,12 @@ ports                                          edge    place
 =============================================  ======  ================================
 
 Pins on the north and south edges are on M5, those on the west edge on M4.
-The placer orders the pins inside each region after a first placement.
+For release 1.0 the placer ordered the pins inside each region after a
+first placement. Chip integration has placed that abstract, so from release
+1.1 every signal pin is fixed at its release 1.0 shape
+(``flow/pin_locations.tcl``, written by ``scripts/pin_locations.py`` from
+that release's LEF), and ``make check-abstract`` compares the hand-off LEF
+with it.
 
 Rows and taps
 -------------
