@@ -59,6 +59,7 @@ inverters between two flops         4,693                 772
 synthesized / placed cells          62,563 / 71,826       52,846 / 58,005
 cell area                           11,324 um2            10,212 um2
 power at TT (estimate)              67.7 mW               62.8 mW
+power at SS / FF, sign-off check    65.7 / 71.1 mW        61.8 / 64.9 mW
 power at TT without memories        13.7 mW               8.8 mW
 setup at SS, func                   +69.2 ps              +55.8 ps
 hold at FF, func / shift            +7.4 / +5.2 ps        +8.5 / +8.5 ps

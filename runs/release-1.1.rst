@@ -154,4 +154,7 @@ Not run or open
   the six changed units with free registers.
 * Five mutants survive the sign-off draw (verification plan); mutant 96 is
   caught by the order unit bench only.
-* Power at SS and FF was not measured for this release.
+* Power at SS and FF comes from the sign-off power check, run with its
+  corner set in a scratch copy of the configuration (``--only power``):
+  61.8 mW at SS and 64.9 mW at FF, against 65.7 and 71.1 mW for release
+  1.0. These are estimates, like the TT figure.

@@ -45,7 +45,7 @@ power, so they are estimates.
 | utilization | 54% at the start | 52.2% at the floorplan, 53.6% routed (open item below) | `make check-cells`, sign-off `placement` |
 | SLVT share | at most 25% of cells | 8.5% of routed cells | `make check-cells` |
 | IR drop | 3% per rail | 2.52% VDD, 2.41% VSS, at the stage 7 memory | sign-off `ir` |
-| power | (reported) | 62.4 mW at TT, 54.1 mW of it the memories' assumed power; clock network 2.6 mW, registers 5.0 mW, logic 1.3 mW | sign-off `power`, `make power-groups` |
+| power | (reported) | 62.4 mW at TT (61.8 at SS, 64.9 at FF), 54.1 mW of it the memories' assumed power; clock network 2.6 mW, registers 5.0 mW, logic 1.3 mW | sign-off `power`, `make power-groups` |
 | DRC, LVS | no class of error beyond a stock block's | pass, 0 router violations | sign-off `drc`, `lvs`, `routing` |
 | scan | 16 chains, full scan | 16 chains of 1,012 and 1,013 flops, shift simulation passes | `make scan-shift` |
 | equivalence | netlist equal to RTL | proved at placement and by sign-off on the routed netlist; each changed unit equal to release 1.0 | `make equiv`, sign-off `equiv`, `rtl`, `make equiv-release` |
@@ -96,7 +96,9 @@ Open, each with its reason:
   which are not judged;
 - 60 kHz carriers cannot stream, since the transform's latency is two of
   their symbols; the specification names 15 and 30 kHz;
-- power at SS and FF was not measured for release 1.1.
+- power at SS (61.8 mW) and FF (64.9 mW) comes from the sign-off power
+  check run with its corner changed in a scratch copy of the configuration,
+  not from the recorded run.
 
 ## Building and testing
 
