@@ -11,7 +11,7 @@ checks and committed views only.
 release  layout inputs  notes        change
 =======  =============  ===========  ================================================
 1.0      ``bbf6802``    ``812aa14``  long-prefix symbols, hand-off views
-1.1      ``69f0841``    ``90e8271``  area and power recovery on the outline and pins
+1.1      ``69f0841``    ``127fcce``  area and power recovery on the outline and pins
                                      of 1.0: clock gates, inverted storage in the
                                      transform's delay lines, fewer hold cells
 =======  =============  ===========  ================================================
