@@ -52,3 +52,4 @@ release-1.1,ae1fda7 signoff --release; SIGNOFF PASS 31 passed; faults 9 of 9; re
 ci-clean-4,ae1fda7 clean clone with HOME empty; .ci/run passed in 6.0 min,place,,,,,not run,not run
 clean-signoff-1.1,72660c1 clean checkout beside the lock; make signoff from synthesis in 23.3 min; SIGNOFF PASS 31 passed; record 16 of 16; rebuilt 7 of 7; own checks pass,signoff,55.8,0,8.5,0,0,25490
 ci-clean-5,6f6b0a8 clean clone with HOME empty; .ci/run passed in 4.6 min,place,,,,,not run,not run
+ci-clean-6,3d6bbb0 clean clone with HOME empty; .ci/run passed in 4.6 min,place,,,,,not run,not run
