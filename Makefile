@@ -7,8 +7,8 @@ RESULTS = $(FLOW_DIR)/results/asap7/dlc/base
 RTL = $(sort $(wildcard rtl/*.v))
 FUNC_SDC = constraints/dlc_func.sdc
 FLOW_CONFIG = flow/config.mk
-FLOOR_SCRIPTS = flow/scan_swap.tcl flow/pins.tcl flow/pin_locations.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/pins.tcl flow/pin_locations.tcl flow/place_settings.tcl flow/scan_chains.tcl flow/port_buffers.tcl flow/report_place.tcl
+FLOOR_SCRIPTS = flow/scan_swap.tcl flow/pins.tcl flow/pin_plan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/pins.tcl flow/pin_plan.tcl flow/place_settings.tcl flow/scan_chains.tcl flow/port_buffers.tcl flow/report_place.tcl
 CTS_SCRIPTS = flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/port_hold.tcl
 ECO_SCRIPTS = flow/eco.tcl flow/libraries.tcl flow/port_hold.tcl flow/eco_hold_ends.txt
 VIEW_SCRIPTS = flow/views.tcl flow/view_timing.tcl flow/libraries.tcl
@@ -42,7 +42,7 @@ CORNER_FLOW = $(FLOW) CORNERS="slow fast" DONT_USE_CELLS="$(LATE_DONT_USE)" $(LA
 MEMORY_HOLD_MARGIN = 6
 PORT_HOLD_MARGIN = 8
 
-.PHONY: all synth floorplan place cts grt route final eco views layout-picture clean-flow FORCE
+.PHONY: all synth outline check-outline floorplan place cts grt route final eco views layout-picture clean-flow FORCE
 all: place
 
 # STAMPS
@@ -64,11 +64,21 @@ $(SYNTH_DIR)/dlc.v: $(SYNTH_DIR)/synth.sha256
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_COMMAND)
 
+# OUTLINE
+# The outline and zones in flow/outline.mk are derived from the synthesized
+# netlist. make outline writes them again, and check-outline fails when the
+# committed file differs from what the netlist gives.
+outline: $(SYNTH_DIR)/dlc.v
+	python3 scripts/outline.py $< --write flow/outline.mk
+
+check-outline: $(SYNTH_DIR)/dlc.v
+	@python3 scripts/outline.py $< --check flow/outline.mk
+
 # FLOORPLAN
 floorplan: $(FLOW_DIR)/floorplan.def
 
 $(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/dlc.v FORCE
-	$(call stamp,$(SYNTH_DIR)/dlc.v $(FUNC_SDC) $(FLOW_CONFIG) $(FLOOR_SCRIPTS) tools/tools.mk Makefile)
+	$(call stamp,$(SYNTH_DIR)/dlc.v $(FUNC_SDC) $(FLOW_CONFIG) flow/outline.mk $(FLOOR_SCRIPTS) tools/tools.mk Makefile)
 
 $(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.sha256
 	@mkdir -p $(RESULTS)
@@ -81,7 +91,7 @@ $(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.sha256
 place: $(FLOW_DIR)/place.def
 
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/floorplan.def FORCE
-	$(call stamp,$(FLOW_DIR)/floorplan.def $(FLOW_CONFIG) $(PLACE_SCRIPTS) tools/tools.mk Makefile)
+	$(call stamp,$(FLOW_DIR)/floorplan.def $(FLOW_CONFIG) flow/outline.mk $(PLACE_SCRIPTS) tools/tools.mk Makefile)
 
 $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.sha256
 	$(FLOW) do-place

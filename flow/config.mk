@@ -17,11 +17,9 @@ export ADDITIONAL_LEFS = $(foreach macro,$(DLC_MACROS),$(PLATFORM_DIR)/lef/$(mac
 export ADDITIONAL_LIBS = $(foreach macro,$(DLC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # FLOORPLAN
-# Outline and zones as derived in the floorplan notes.
-export DIE_AREA = 0 0 383.184 130.68
-export CORE_AREA = 2.052 2.16 381.132 128.52
-export WEST_BLOCK_WIDTH = 48
-export EGRESS_BLOCK_WIDTH = 16
+# Outline and zones as derived in the floorplan notes, from the synthesized
+# netlist by scripts/outline.py.
+include $(DLC_ROOT)/flow/outline.mk
 export POST_FLOORPLAN_TCL = $(DLC_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(DLC_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DLC_ROOT)/flow/macros.tcl
@@ -31,9 +29,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # REPAIR
-# The repairs aim 30 ps past zero setup slack. The transform's gated branches
-# of the tree leave up to 40 ps between launch and capture, and sign-off
-# must keep 45 ps (5% of the period) at SS.
+# The repairs aim 30 ps past zero setup slack. The gated branches of the
+# tree leave up to 20 ps between launch and capture in the transform, and
+# sign-off must keep 45 ps (5% of the period) at SS. The branches evened out
+# by slack kept setup at a zero aim but spent the skew that the memory clocks
+# need (runs/release-2.0.rst).
 export SETUP_SLACK_MARGIN = 30
 
 # PLACEMENT
@@ -64,7 +64,15 @@ export HOLD_SLACK_MARGIN = 8
 export PRE_CTS_TCL = $(DLC_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(DLC_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export DLC_MEMORY_CLOCK_LEAD = 40
+
+# Memory clocks aim 50 ps at SS ahead of the earliest register that launches
+# into them, since the memories' 50 ps of hold needs about 30 ps of lead at
+# FF, and at most 60 ps ahead of the latest register. The flow's estimate put
+# the memory clocks 14 ps later against the registers than sign-off's
+# extraction did, so 60 ps here reads about 74 ps against the limit of 80 ps.
+export DLC_MEMORY_CLOCK_LEAD = 50
+export DLC_MEMORY_SKEW_AIM = 60
+
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # GLOBAL ROUTE

@@ -3,9 +3,7 @@
 # from the leaf net of the nearest flop on the same clock. Once the tree is
 # timed, the buffer's input moves to the net up to four levels above that
 # leaf, and the buffer takes the size, at which the memory clock arrives
-# nearest DLC_MEMORY_CLOCK_LEAD ps at SS before that flop's, so that the
-# memory inputs meet the memories' 50 ps of hold with few hold cells. A fixed count of levels served one tree and
-# not the next, whose depth differed by one.
+# nearest its aim (MEMORY CLOCK TAPS below).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -69,17 +67,50 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # MEMORY CLOCK TAPS
-# A step up the tree moves a memory clock by 30 to 90 ps, and the size of its
+# A memory's inputs miss hold when its clock comes late against the registers
+# that launch into them, so each memory clock aims DLC_MEMORY_CLOCK_LEAD ps at
+# SS ahead of the earliest of those registers. It may not come more than
+# DLC_MEMORY_SKEW_AIM ps ahead of the latest register of the design, which
+# keeps the skew over registers and memory clock pins under the limit. A
+# step up the tree moves a memory clock by 30 to 90 ps, and the size of its
 # buffer by 5 to 20 ps, so each pair of level and size is timed and the one
 # whose arrival comes nearest the aim is kept.
 set lead $::env(DLC_MEMORY_CLOCK_LEAD)
+set skew_aim $::env(DLC_MEMORY_SKEW_AIM)
 set db [ord::get_db]
+set latest 0.0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] \
+        -filter "lib_pin_name == CLK"] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
 foreach tap $memory_taps {
     lassign $tap memory_pin buffer flop_pin nets distance
+    set memory [file dirname $memory_pin]
+    set clock_name [file tail $memory_pin]
+
+    # The register file's read and write ports have clocks of their own.
+    set inputs {}
+    foreach pin [get_pins -of_objects [get_cells $memory] -filter "direction == input"] {
+        set name [get_property $pin lib_pin_name]
+        if {[regexp {clk$} $name] || ($clock_name in {rclk wclk} && [string index $name 0] ne [string index $clock_name 0])} {
+            continue
+        }
+        lappend inputs $pin
+    }
+    set launches {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {![catch {get_property $start lib_pin_name} name] && $name eq "CLK"} {
+            lappend launches [get_property $start arrival_max_rise]
+        }
+    }
+    if {![llength $launches]} {
+        utl::error FLW 21 "No register launches into $memory."
+    }
+    set earliest [tcl::mathfunc::min {*}$launches]
+    set target [expr {max($earliest - $lead, $latest - $skew_aim)}]
+
     set instance [$block findInst $buffer]
     set input [$instance findITerm A]
-    set flop_arrival [get_property [get_pins $flop_pin] arrival_max_rise]
-    set target [expr {$flop_arrival - $lead}]
     set best {}
     foreach net [lrange $nets 0 4] {
         $input disconnect
@@ -98,9 +129,9 @@ foreach tap $memory_taps {
     $input connect [$block findNet $net]
     $instance swapMaster [$db findMaster $cell]
     estimate_parasitics -placement
-    utl::report [format "Hung %s on %s, %d levels above the leaf of %s (%.1f um away), by %s: %.1f ps at SS, flop %.1f ps" \
+    utl::report [format "Hung %s on %s, %d levels above the leaf of %s (%.1f um away), by %s: %.1f ps at SS, aim %.1f, earliest of %d launching registers %.1f, latest register %.1f" \
         $memory_pin $net [lsearch -exact $nets $net] $flop_pin $distance $cell \
-        [get_property [get_pins $memory_pin] arrival_max_rise] $flop_arrival]
+        [get_property [get_pins $memory_pin] arrival_max_rise] $target [llength $launches] $earliest $latest]
 }
 
 # HOLD MARGIN AT THE MEMORIES

@@ -12,10 +12,10 @@ set core_top [expr {[$core yMax] / double($::dbu)}]
 # and address registers of the memories that face them.
 set west_block $::env(WEST_BLOCK_WIDTH)
 set egress_block $::env(EGRESS_BLOCK_WIDTH)
-set channel_list 10.0
-set channel_grid 14.0
-set channel_delay 12.0
-set channel_prefix 14.0
+set channel_list $::env(CHANNEL_LIST)
+set channel_grid $::env(CHANNEL_GRID)
+set channel_delay $::env(CHANNEL_DELAY)
+set channel_prefix $::env(CHANNEL_PREFIX)
 
 # MACROS BY NAME
 set expected {

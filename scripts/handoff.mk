@@ -33,13 +33,14 @@ endef
 .PHONY: own-checks scan-shift scan-shift-broken check-cells skew enable-slack check-abstract
 
 # ABSTRACT
-# The die and every signal pin of the abstract stay as in release 1.0, which
-# chip integration has placed; only obstructions may change.
+# The die and every signal pin of the built abstract equal those of the
+# committed abstract of the release, and the pins keep the plan's names,
+# edges, layers, shapes and order. Only obstructions may differ.
 CHECK_ABSTRACT_LEF ?= $(VIEWS)/dlc.lef
 check-abstract:
-	@python3 scripts/pin_locations.py check $(CHECK_ABSTRACT_LEF) flow/pin_locations.tcl --size "383.184 130.68"
+	@python3 scripts/pin_locations.py check $(CHECK_ABSTRACT_LEF) views/dlc.lef flow/pin_plan.tcl
 
-own-checks: scan-shift check-cells skew enable-slack check-handoff-sdc check-handoff-liberty check-abstract
+own-checks: check-outline scan-shift check-cells skew enable-slack check-handoff-sdc check-handoff-liberty check-abstract
 
 # SCAN SHIFT
 # Cell models come from the Liberty functions of every Vt at SS. That leaves
@@ -85,11 +86,8 @@ scan-shift-broken: $(SCAN_DIR)/cells.v $(SCAN_NETLIST) tb/dlc_scan_tb.sv scripts
 
 # CELLS AND UTILIZATION
 # The floorplan gives the starting utilization, the latest stage the Vt mix.
-# The outline was sized for 54% at the floorplan with the RTL of release 1.0
-# (53.9%), and chip integration holds it. A release with fewer cells starts
-# lower on it, so the check bars only a start over 55%, where the room that
-# the plan keeps for the tree, repairs and hold cells would run short.
-UTIL_MAX = 55
+UTIL_TARGET = 54
+UTIL_TOLERANCE = 1
 SLVT_LIMIT = 25
 
 check-cells:
@@ -97,7 +95,7 @@ check-cells:
 	$(call require_layout,$(CHECK_LAYOUT_DEF),CHECK_LAYOUT_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
-	( $(call run_check,CHECK_DEF=$(CHECK_FLOORPLAN_DEF) UTIL_MAX=$(UTIL_MAX) SLVT_LIMIT=$(SLVT_LIMIT),scripts/check_cells.tcl,cells_floorplan,cells of) ) || failed=1; \
+	( $(call run_check,CHECK_DEF=$(CHECK_FLOORPLAN_DEF) UTIL_TARGET=$(UTIL_TARGET) UTIL_TOLERANCE=$(UTIL_TOLERANCE) SLVT_LIMIT=$(SLVT_LIMIT),scripts/check_cells.tcl,cells_floorplan,cells of) ) || failed=1; \
 	( $(call run_check,CHECK_DEF=$(CHECK_LAYOUT_DEF) SLVT_LIMIT=$(SLVT_LIMIT),scripts/check_cells.tcl,cells_layout,cells of) ) || failed=1; \
 	exit $$failed
 

@@ -1,12 +1,17 @@
 #!/usr/bin/env python3
 """Print the [power] sources of signoff/dlc.toml from the bump sites.
 
-Each bump lands on the M9 strap of its rail nearest its centre through a pad
-of 20 um, so the strap is fed at points every 2 um along the pad's length.
-The straps are read from the routed DEF.
+The bumps of each rail stand 50 um apart in both directions. A VDD bump sits
+over the centre of the stage 7 delay memory and a VSS bump over that of the
+stage 8 memory, where each rail's drop is worst. Each bump lands on the M9
+strap of its rail nearest its centre through a pad of 20 um, so the strap is
+fed at points every 2 um along the pad's length. Memories and straps are
+read from the routed DEF.
 
     python3 scripts/power_sources.py build/views/dlc.def
 """
+import glob
+import os
 import re
 import sys
 
@@ -14,11 +19,7 @@ PITCH = 50.0
 PAD = 20.0
 STEP = 2.0
 
-# Bump columns and rows of each rail, as the integration notes give them
-SITES = {
-    "VDD": {"x": 51.5, "rows": [37.7, 87.7]},
-    "VSS": {"x": 51.5, "rows": [12.7, 62.7, 112.7]},
-}
+ANCHORS = {"VDD": "u_ifft/u_delay7/u_macro", "VSS": "u_ifft/u_delay8/u_macro"}
 
 
 def read_straps(path):
@@ -37,12 +38,46 @@ def read_straps(path):
     return straps, bottom, top
 
 
+def memory_centres(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    sizes = {}
+    for lef in glob.glob(os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"), "lef", "fake*.lef")):
+        for name, width, height in re.findall(r"\nMACRO (\S+)\n.*?\n\s*SIZE ([\d.]+) BY ([\d.]+)", open(lef).read(), re.S):
+            sizes[name] = (float(width), float(height))
+    centres = {}
+    for name, master, x, y in re.findall(r"\n\s*- (\S+) (fake\S+) .*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text):
+        width, height = sizes[master]
+        centres[name.replace("\\", "")] = (float(x) / units + width / 2, float(y) / units + height / 2)
+    return centres
+
+
+def bump_sites(path, width, height):
+    centres = memory_centres(path)
+    column = centres[ANCHORS["VDD"]][0] % PITCH
+    sites = {}
+    for net, anchor in ANCHORS.items():
+        row = centres[anchor][1] % PITCH
+        rows = []
+        while row < height:
+            rows.append(round(row, 3))
+            row += PITCH
+        sites[net] = {"x": round(column, 3), "rows": rows}
+    return sites
+
+
 def main():
     straps, bottom, top = read_straps(sys.argv[1])
     width = max(max(xs) for xs in straps.values())
-    for net, site in SITES.items():
+    sites = bump_sites(sys.argv[1], width, top)
+    for net, site in sites.items():
+        print(f"# {net} bumps: x = {site['x']:.3f} + {PITCH:g}k, y = {', '.join(f'{row:.3f}' for row in site['rows'])}")
+    for net, site in sites.items():
         points = []
+        # A bump whose pad would reach past the block edge is left to the chip.
         column = site["x"]
+        while column < PAD / 2:
+            column += PITCH
         while column < width:
             strap = min(straps[net], key=lambda x: abs(x - column))
             if abs(strap - column) > PAD / 2:

@@ -92,71 +92,73 @@ reason = "a PRB ends at byte 3, 7, 11 or 15 of a beat and the set bits of tkeep 
 # The chip's bumps, each rail's 50 um apart (integration notes), each fed at
 # one point on the nearest M9 strap of its rail.
 [power]
-# Written by scripts/power_sources.py from the bump sites of the integration notes
-sources.VDD = [["M9", 50.452, 27.7], ["M9", 50.452, 29.7], ["M9", 50.452, 31.7], ["M9", 50.452, 33.7], ["M9", 50.452, 35.7], ["M9", 50.452, 37.7],
-               ["M9", 50.452, 39.7], ["M9", 50.452, 41.7], ["M9", 50.452, 43.7], ["M9", 50.452, 45.7], ["M9", 50.452, 47.7], ["M9", 50.452, 77.7],
-               ["M9", 50.452, 79.7], ["M9", 50.452, 81.7], ["M9", 50.452, 83.7], ["M9", 50.452, 85.7], ["M9", 50.452, 87.7], ["M9", 50.452, 89.7],
-               ["M9", 50.452, 91.7], ["M9", 50.452, 93.7], ["M9", 50.452, 95.7], ["M9", 50.452, 97.7], ["M9", 104.452, 27.7], ["M9", 104.452, 29.7],
-               ["M9", 104.452, 31.7], ["M9", 104.452, 33.7], ["M9", 104.452, 35.7], ["M9", 104.452, 37.7], ["M9", 104.452, 39.7], ["M9", 104.452, 41.7],
-               ["M9", 104.452, 43.7], ["M9", 104.452, 45.7], ["M9", 104.452, 47.7], ["M9", 104.452, 77.7], ["M9", 104.452, 79.7], ["M9", 104.452, 81.7],
-               ["M9", 104.452, 83.7], ["M9", 104.452, 85.7], ["M9", 104.452, 87.7], ["M9", 104.452, 89.7], ["M9", 104.452, 91.7], ["M9", 104.452, 93.7],
-               ["M9", 104.452, 95.7], ["M9", 104.452, 97.7], ["M9", 147.652, 27.7], ["M9", 147.652, 29.7], ["M9", 147.652, 31.7], ["M9", 147.652, 33.7],
-               ["M9", 147.652, 35.7], ["M9", 147.652, 37.7], ["M9", 147.652, 39.7], ["M9", 147.652, 41.7], ["M9", 147.652, 43.7], ["M9", 147.652, 45.7],
-               ["M9", 147.652, 47.7], ["M9", 147.652, 77.7], ["M9", 147.652, 79.7], ["M9", 147.652, 81.7], ["M9", 147.652, 83.7], ["M9", 147.652, 85.7],
-               ["M9", 147.652, 87.7], ["M9", 147.652, 89.7], ["M9", 147.652, 91.7], ["M9", 147.652, 93.7], ["M9", 147.652, 95.7], ["M9", 147.652, 97.7],
-               ["M9", 201.652, 27.7], ["M9", 201.652, 29.7], ["M9", 201.652, 31.7], ["M9", 201.652, 33.7], ["M9", 201.652, 35.7], ["M9", 201.652, 37.7],
-               ["M9", 201.652, 39.7], ["M9", 201.652, 41.7], ["M9", 201.652, 43.7], ["M9", 201.652, 45.7], ["M9", 201.652, 47.7], ["M9", 201.652, 77.7],
-               ["M9", 201.652, 79.7], ["M9", 201.652, 81.7], ["M9", 201.652, 83.7], ["M9", 201.652, 85.7], ["M9", 201.652, 87.7], ["M9", 201.652, 89.7],
-               ["M9", 201.652, 91.7], ["M9", 201.652, 93.7], ["M9", 201.652, 95.7], ["M9", 201.652, 97.7], ["M9", 255.652, 27.7], ["M9", 255.652, 29.7],
-               ["M9", 255.652, 31.7], ["M9", 255.652, 33.7], ["M9", 255.652, 35.7], ["M9", 255.652, 37.7], ["M9", 255.652, 39.7], ["M9", 255.652, 41.7],
-               ["M9", 255.652, 43.7], ["M9", 255.652, 45.7], ["M9", 255.652, 47.7], ["M9", 255.652, 77.7], ["M9", 255.652, 79.7], ["M9", 255.652, 81.7],
-               ["M9", 255.652, 83.7], ["M9", 255.652, 85.7], ["M9", 255.652, 87.7], ["M9", 255.652, 89.7], ["M9", 255.652, 91.7], ["M9", 255.652, 93.7],
-               ["M9", 255.652, 95.7], ["M9", 255.652, 97.7], ["M9", 298.852, 27.7], ["M9", 298.852, 29.7], ["M9", 298.852, 31.7], ["M9", 298.852, 33.7],
-               ["M9", 298.852, 35.7], ["M9", 298.852, 37.7], ["M9", 298.852, 39.7], ["M9", 298.852, 41.7], ["M9", 298.852, 43.7], ["M9", 298.852, 45.7],
-               ["M9", 298.852, 47.7], ["M9", 298.852, 77.7], ["M9", 298.852, 79.7], ["M9", 298.852, 81.7], ["M9", 298.852, 83.7], ["M9", 298.852, 85.7],
-               ["M9", 298.852, 87.7], ["M9", 298.852, 89.7], ["M9", 298.852, 91.7], ["M9", 298.852, 93.7], ["M9", 298.852, 95.7], ["M9", 298.852, 97.7],
-               ["M9", 352.852, 27.7], ["M9", 352.852, 29.7], ["M9", 352.852, 31.7], ["M9", 352.852, 33.7], ["M9", 352.852, 35.7], ["M9", 352.852, 37.7],
-               ["M9", 352.852, 39.7], ["M9", 352.852, 41.7], ["M9", 352.852, 43.7], ["M9", 352.852, 45.7], ["M9", 352.852, 47.7], ["M9", 352.852, 77.7],
-               ["M9", 352.852, 79.7], ["M9", 352.852, 81.7], ["M9", 352.852, 83.7], ["M9", 352.852, 85.7], ["M9", 352.852, 87.7], ["M9", 352.852, 89.7],
-               ["M9", 352.852, 91.7], ["M9", 352.852, 93.7], ["M9", 352.852, 95.7], ["M9", 352.852, 97.7]]
-sources.VSS = [["M9", 47.252, 4.7], ["M9", 47.252, 6.7], ["M9", 47.252, 8.7], ["M9", 47.252, 10.7], ["M9", 47.252, 12.7], ["M9", 47.252, 14.7],
-               ["M9", 47.252, 16.7], ["M9", 47.252, 18.7], ["M9", 47.252, 20.7], ["M9", 47.252, 22.7], ["M9", 47.252, 52.7], ["M9", 47.252, 54.7],
-               ["M9", 47.252, 56.7], ["M9", 47.252, 58.7], ["M9", 47.252, 60.7], ["M9", 47.252, 62.7], ["M9", 47.252, 64.7], ["M9", 47.252, 66.7],
-               ["M9", 47.252, 68.7], ["M9", 47.252, 70.7], ["M9", 47.252, 72.7], ["M9", 47.252, 102.7], ["M9", 47.252, 104.7], ["M9", 47.252, 106.7],
-               ["M9", 47.252, 108.7], ["M9", 47.252, 110.7], ["M9", 47.252, 112.7], ["M9", 47.252, 114.7], ["M9", 47.252, 116.7], ["M9", 47.252, 118.7],
-               ["M9", 47.252, 120.7], ["M9", 47.252, 122.7], ["M9", 101.252, 4.7], ["M9", 101.252, 6.7], ["M9", 101.252, 8.7], ["M9", 101.252, 10.7],
-               ["M9", 101.252, 12.7], ["M9", 101.252, 14.7], ["M9", 101.252, 16.7], ["M9", 101.252, 18.7], ["M9", 101.252, 20.7], ["M9", 101.252, 22.7],
-               ["M9", 101.252, 52.7], ["M9", 101.252, 54.7], ["M9", 101.252, 56.7], ["M9", 101.252, 58.7], ["M9", 101.252, 60.7], ["M9", 101.252, 62.7],
-               ["M9", 101.252, 64.7], ["M9", 101.252, 66.7], ["M9", 101.252, 68.7], ["M9", 101.252, 70.7], ["M9", 101.252, 72.7], ["M9", 101.252, 102.7],
-               ["M9", 101.252, 104.7], ["M9", 101.252, 106.7], ["M9", 101.252, 108.7], ["M9", 101.252, 110.7], ["M9", 101.252, 112.7], ["M9", 101.252, 114.7],
-               ["M9", 101.252, 116.7], ["M9", 101.252, 118.7], ["M9", 101.252, 120.7], ["M9", 101.252, 122.7], ["M9", 155.252, 4.7], ["M9", 155.252, 6.7],
-               ["M9", 155.252, 8.7], ["M9", 155.252, 10.7], ["M9", 155.252, 12.7], ["M9", 155.252, 14.7], ["M9", 155.252, 16.7], ["M9", 155.252, 18.7],
-               ["M9", 155.252, 20.7], ["M9", 155.252, 22.7], ["M9", 155.252, 52.7], ["M9", 155.252, 54.7], ["M9", 155.252, 56.7], ["M9", 155.252, 58.7],
-               ["M9", 155.252, 60.7], ["M9", 155.252, 62.7], ["M9", 155.252, 64.7], ["M9", 155.252, 66.7], ["M9", 155.252, 68.7], ["M9", 155.252, 70.7],
-               ["M9", 155.252, 72.7], ["M9", 155.252, 102.7], ["M9", 155.252, 104.7], ["M9", 155.252, 106.7], ["M9", 155.252, 108.7], ["M9", 155.252, 110.7],
-               ["M9", 155.252, 112.7], ["M9", 155.252, 114.7], ["M9", 155.252, 116.7], ["M9", 155.252, 118.7], ["M9", 155.252, 120.7], ["M9", 155.252, 122.7],
-               ["M9", 198.452, 4.7], ["M9", 198.452, 6.7], ["M9", 198.452, 8.7], ["M9", 198.452, 10.7], ["M9", 198.452, 12.7], ["M9", 198.452, 14.7],
-               ["M9", 198.452, 16.7], ["M9", 198.452, 18.7], ["M9", 198.452, 20.7], ["M9", 198.452, 22.7], ["M9", 198.452, 52.7], ["M9", 198.452, 54.7],
-               ["M9", 198.452, 56.7], ["M9", 198.452, 58.7], ["M9", 198.452, 60.7], ["M9", 198.452, 62.7], ["M9", 198.452, 64.7], ["M9", 198.452, 66.7],
-               ["M9", 198.452, 68.7], ["M9", 198.452, 70.7], ["M9", 198.452, 72.7], ["M9", 198.452, 102.7], ["M9", 198.452, 104.7], ["M9", 198.452, 106.7],
-               ["M9", 198.452, 108.7], ["M9", 198.452, 110.7], ["M9", 198.452, 112.7], ["M9", 198.452, 114.7], ["M9", 198.452, 116.7], ["M9", 198.452, 118.7],
-               ["M9", 198.452, 120.7], ["M9", 198.452, 122.7], ["M9", 252.452, 4.7], ["M9", 252.452, 6.7], ["M9", 252.452, 8.7], ["M9", 252.452, 10.7],
-               ["M9", 252.452, 12.7], ["M9", 252.452, 14.7], ["M9", 252.452, 16.7], ["M9", 252.452, 18.7], ["M9", 252.452, 20.7], ["M9", 252.452, 22.7],
-               ["M9", 252.452, 52.7], ["M9", 252.452, 54.7], ["M9", 252.452, 56.7], ["M9", 252.452, 58.7], ["M9", 252.452, 60.7], ["M9", 252.452, 62.7],
-               ["M9", 252.452, 64.7], ["M9", 252.452, 66.7], ["M9", 252.452, 68.7], ["M9", 252.452, 70.7], ["M9", 252.452, 72.7], ["M9", 252.452, 102.7],
-               ["M9", 252.452, 104.7], ["M9", 252.452, 106.7], ["M9", 252.452, 108.7], ["M9", 252.452, 110.7], ["M9", 252.452, 112.7], ["M9", 252.452, 114.7],
-               ["M9", 252.452, 116.7], ["M9", 252.452, 118.7], ["M9", 252.452, 120.7], ["M9", 252.452, 122.7], ["M9", 306.452, 4.7], ["M9", 306.452, 6.7],
-               ["M9", 306.452, 8.7], ["M9", 306.452, 10.7], ["M9", 306.452, 12.7], ["M9", 306.452, 14.7], ["M9", 306.452, 16.7], ["M9", 306.452, 18.7],
-               ["M9", 306.452, 20.7], ["M9", 306.452, 22.7], ["M9", 306.452, 52.7], ["M9", 306.452, 54.7], ["M9", 306.452, 56.7], ["M9", 306.452, 58.7],
-               ["M9", 306.452, 60.7], ["M9", 306.452, 62.7], ["M9", 306.452, 64.7], ["M9", 306.452, 66.7], ["M9", 306.452, 68.7], ["M9", 306.452, 70.7],
-               ["M9", 306.452, 72.7], ["M9", 306.452, 102.7], ["M9", 306.452, 104.7], ["M9", 306.452, 106.7], ["M9", 306.452, 108.7], ["M9", 306.452, 110.7],
-               ["M9", 306.452, 112.7], ["M9", 306.452, 114.7], ["M9", 306.452, 116.7], ["M9", 306.452, 118.7], ["M9", 306.452, 120.7], ["M9", 306.452, 122.7],
-               ["M9", 349.652, 4.7], ["M9", 349.652, 6.7], ["M9", 349.652, 8.7], ["M9", 349.652, 10.7], ["M9", 349.652, 12.7], ["M9", 349.652, 14.7],
-               ["M9", 349.652, 16.7], ["M9", 349.652, 18.7], ["M9", 349.652, 20.7], ["M9", 349.652, 22.7], ["M9", 349.652, 52.7], ["M9", 349.652, 54.7],
-               ["M9", 349.652, 56.7], ["M9", 349.652, 58.7], ["M9", 349.652, 60.7], ["M9", 349.652, 62.7], ["M9", 349.652, 64.7], ["M9", 349.652, 66.7],
-               ["M9", 349.652, 68.7], ["M9", 349.652, 70.7], ["M9", 349.652, 72.7], ["M9", 349.652, 102.7], ["M9", 349.652, 104.7], ["M9", 349.652, 106.7],
-               ["M9", 349.652, 108.7], ["M9", 349.652, 110.7], ["M9", 349.652, 112.7], ["M9", 349.652, 114.7], ["M9", 349.652, 116.7], ["M9", 349.652, 118.7],
-               ["M9", 349.652, 120.7], ["M9", 349.652, 122.7]]
+# Written by scripts/power_sources.py from the bump sites over the stage 7 and 8 delay memories
+# VDD bumps: x = 48.886 + 50k, y = 37.760, 87.760
+# VSS bumps: x = 48.886 + 50k, y = 12.960, 62.960, 112.960
+sources.VDD = [["M9", 50.452, 27.8], ["M9", 50.452, 29.8], ["M9", 50.452, 31.8], ["M9", 50.452, 33.8], ["M9", 50.452, 35.8], ["M9", 50.452, 37.8],
+               ["M9", 50.452, 39.8], ["M9", 50.452, 41.8], ["M9", 50.452, 43.8], ["M9", 50.452, 45.8], ["M9", 50.452, 47.8], ["M9", 50.452, 77.8],
+               ["M9", 50.452, 79.8], ["M9", 50.452, 81.8], ["M9", 50.452, 83.8], ["M9", 50.452, 85.8], ["M9", 50.452, 87.8], ["M9", 50.452, 89.8],
+               ["M9", 50.452, 91.8], ["M9", 50.452, 93.8], ["M9", 50.452, 95.8], ["M9", 50.452, 97.8], ["M9", 93.652, 27.8], ["M9", 93.652, 29.8],
+               ["M9", 93.652, 31.8], ["M9", 93.652, 33.8], ["M9", 93.652, 35.8], ["M9", 93.652, 37.8], ["M9", 93.652, 39.8], ["M9", 93.652, 41.8],
+               ["M9", 93.652, 43.8], ["M9", 93.652, 45.8], ["M9", 93.652, 47.8], ["M9", 93.652, 77.8], ["M9", 93.652, 79.8], ["M9", 93.652, 81.8],
+               ["M9", 93.652, 83.8], ["M9", 93.652, 85.8], ["M9", 93.652, 87.8], ["M9", 93.652, 89.8], ["M9", 93.652, 91.8], ["M9", 93.652, 93.8],
+               ["M9", 93.652, 95.8], ["M9", 93.652, 97.8], ["M9", 147.652, 27.8], ["M9", 147.652, 29.8], ["M9", 147.652, 31.8], ["M9", 147.652, 33.8],
+               ["M9", 147.652, 35.8], ["M9", 147.652, 37.8], ["M9", 147.652, 39.8], ["M9", 147.652, 41.8], ["M9", 147.652, 43.8], ["M9", 147.652, 45.8],
+               ["M9", 147.652, 47.8], ["M9", 147.652, 77.8], ["M9", 147.652, 79.8], ["M9", 147.652, 81.8], ["M9", 147.652, 83.8], ["M9", 147.652, 85.8],
+               ["M9", 147.652, 87.8], ["M9", 147.652, 89.8], ["M9", 147.652, 91.8], ["M9", 147.652, 93.8], ["M9", 147.652, 95.8], ["M9", 147.652, 97.8],
+               ["M9", 201.652, 27.8], ["M9", 201.652, 29.8], ["M9", 201.652, 31.8], ["M9", 201.652, 33.8], ["M9", 201.652, 35.8], ["M9", 201.652, 37.8],
+               ["M9", 201.652, 39.8], ["M9", 201.652, 41.8], ["M9", 201.652, 43.8], ["M9", 201.652, 45.8], ["M9", 201.652, 47.8], ["M9", 201.652, 77.8],
+               ["M9", 201.652, 79.8], ["M9", 201.652, 81.8], ["M9", 201.652, 83.8], ["M9", 201.652, 85.8], ["M9", 201.652, 87.8], ["M9", 201.652, 89.8],
+               ["M9", 201.652, 91.8], ["M9", 201.652, 93.8], ["M9", 201.652, 95.8], ["M9", 201.652, 97.8], ["M9", 244.852, 27.8], ["M9", 244.852, 29.8],
+               ["M9", 244.852, 31.8], ["M9", 244.852, 33.8], ["M9", 244.852, 35.8], ["M9", 244.852, 37.8], ["M9", 244.852, 39.8], ["M9", 244.852, 41.8],
+               ["M9", 244.852, 43.8], ["M9", 244.852, 45.8], ["M9", 244.852, 47.8], ["M9", 244.852, 77.8], ["M9", 244.852, 79.8], ["M9", 244.852, 81.8],
+               ["M9", 244.852, 83.8], ["M9", 244.852, 85.8], ["M9", 244.852, 87.8], ["M9", 244.852, 89.8], ["M9", 244.852, 91.8], ["M9", 244.852, 93.8],
+               ["M9", 244.852, 95.8], ["M9", 244.852, 97.8], ["M9", 298.852, 27.8], ["M9", 298.852, 29.8], ["M9", 298.852, 31.8], ["M9", 298.852, 33.8],
+               ["M9", 298.852, 35.8], ["M9", 298.852, 37.8], ["M9", 298.852, 39.8], ["M9", 298.852, 41.8], ["M9", 298.852, 43.8], ["M9", 298.852, 45.8],
+               ["M9", 298.852, 47.8], ["M9", 298.852, 77.8], ["M9", 298.852, 79.8], ["M9", 298.852, 81.8], ["M9", 298.852, 83.8], ["M9", 298.852, 85.8],
+               ["M9", 298.852, 87.8], ["M9", 298.852, 89.8], ["M9", 298.852, 91.8], ["M9", 298.852, 93.8], ["M9", 298.852, 95.8], ["M9", 298.852, 97.8],
+               ["M9", 352.852, 27.8], ["M9", 352.852, 29.8], ["M9", 352.852, 31.8], ["M9", 352.852, 33.8], ["M9", 352.852, 35.8], ["M9", 352.852, 37.8],
+               ["M9", 352.852, 39.8], ["M9", 352.852, 41.8], ["M9", 352.852, 43.8], ["M9", 352.852, 45.8], ["M9", 352.852, 47.8], ["M9", 352.852, 77.8],
+               ["M9", 352.852, 79.8], ["M9", 352.852, 81.8], ["M9", 352.852, 83.8], ["M9", 352.852, 85.8], ["M9", 352.852, 87.8], ["M9", 352.852, 89.8],
+               ["M9", 352.852, 91.8], ["M9", 352.852, 93.8], ["M9", 352.852, 95.8], ["M9", 352.852, 97.8]]
+sources.VSS = [["M9", 47.252, 5.0], ["M9", 47.252, 7.0], ["M9", 47.252, 9.0], ["M9", 47.252, 11.0], ["M9", 47.252, 13.0], ["M9", 47.252, 15.0],
+               ["M9", 47.252, 17.0], ["M9", 47.252, 19.0], ["M9", 47.252, 21.0], ["M9", 47.252, 23.0], ["M9", 47.252, 53.0], ["M9", 47.252, 55.0],
+               ["M9", 47.252, 57.0], ["M9", 47.252, 59.0], ["M9", 47.252, 61.0], ["M9", 47.252, 63.0], ["M9", 47.252, 65.0], ["M9", 47.252, 67.0],
+               ["M9", 47.252, 69.0], ["M9", 47.252, 71.0], ["M9", 47.252, 73.0], ["M9", 47.252, 103.0], ["M9", 47.252, 105.0], ["M9", 47.252, 107.0],
+               ["M9", 47.252, 109.0], ["M9", 47.252, 111.0], ["M9", 47.252, 113.0], ["M9", 47.252, 115.0], ["M9", 47.252, 117.0], ["M9", 47.252, 119.0],
+               ["M9", 47.252, 121.0], ["M9", 47.252, 123.0], ["M9", 101.252, 5.0], ["M9", 101.252, 7.0], ["M9", 101.252, 9.0], ["M9", 101.252, 11.0],
+               ["M9", 101.252, 13.0], ["M9", 101.252, 15.0], ["M9", 101.252, 17.0], ["M9", 101.252, 19.0], ["M9", 101.252, 21.0], ["M9", 101.252, 23.0],
+               ["M9", 101.252, 53.0], ["M9", 101.252, 55.0], ["M9", 101.252, 57.0], ["M9", 101.252, 59.0], ["M9", 101.252, 61.0], ["M9", 101.252, 63.0],
+               ["M9", 101.252, 65.0], ["M9", 101.252, 67.0], ["M9", 101.252, 69.0], ["M9", 101.252, 71.0], ["M9", 101.252, 73.0], ["M9", 101.252, 103.0],
+               ["M9", 101.252, 105.0], ["M9", 101.252, 107.0], ["M9", 101.252, 109.0], ["M9", 101.252, 111.0], ["M9", 101.252, 113.0], ["M9", 101.252, 115.0],
+               ["M9", 101.252, 117.0], ["M9", 101.252, 119.0], ["M9", 101.252, 121.0], ["M9", 101.252, 123.0], ["M9", 144.452, 5.0], ["M9", 144.452, 7.0],
+               ["M9", 144.452, 9.0], ["M9", 144.452, 11.0], ["M9", 144.452, 13.0], ["M9", 144.452, 15.0], ["M9", 144.452, 17.0], ["M9", 144.452, 19.0],
+               ["M9", 144.452, 21.0], ["M9", 144.452, 23.0], ["M9", 144.452, 53.0], ["M9", 144.452, 55.0], ["M9", 144.452, 57.0], ["M9", 144.452, 59.0],
+               ["M9", 144.452, 61.0], ["M9", 144.452, 63.0], ["M9", 144.452, 65.0], ["M9", 144.452, 67.0], ["M9", 144.452, 69.0], ["M9", 144.452, 71.0],
+               ["M9", 144.452, 73.0], ["M9", 144.452, 103.0], ["M9", 144.452, 105.0], ["M9", 144.452, 107.0], ["M9", 144.452, 109.0], ["M9", 144.452, 111.0],
+               ["M9", 144.452, 113.0], ["M9", 144.452, 115.0], ["M9", 144.452, 117.0], ["M9", 144.452, 119.0], ["M9", 144.452, 121.0], ["M9", 144.452, 123.0],
+               ["M9", 198.452, 5.0], ["M9", 198.452, 7.0], ["M9", 198.452, 9.0], ["M9", 198.452, 11.0], ["M9", 198.452, 13.0], ["M9", 198.452, 15.0],
+               ["M9", 198.452, 17.0], ["M9", 198.452, 19.0], ["M9", 198.452, 21.0], ["M9", 198.452, 23.0], ["M9", 198.452, 53.0], ["M9", 198.452, 55.0],
+               ["M9", 198.452, 57.0], ["M9", 198.452, 59.0], ["M9", 198.452, 61.0], ["M9", 198.452, 63.0], ["M9", 198.452, 65.0], ["M9", 198.452, 67.0],
+               ["M9", 198.452, 69.0], ["M9", 198.452, 71.0], ["M9", 198.452, 73.0], ["M9", 198.452, 103.0], ["M9", 198.452, 105.0], ["M9", 198.452, 107.0],
+               ["M9", 198.452, 109.0], ["M9", 198.452, 111.0], ["M9", 198.452, 113.0], ["M9", 198.452, 115.0], ["M9", 198.452, 117.0], ["M9", 198.452, 119.0],
+               ["M9", 198.452, 121.0], ["M9", 198.452, 123.0], ["M9", 252.452, 5.0], ["M9", 252.452, 7.0], ["M9", 252.452, 9.0], ["M9", 252.452, 11.0],
+               ["M9", 252.452, 13.0], ["M9", 252.452, 15.0], ["M9", 252.452, 17.0], ["M9", 252.452, 19.0], ["M9", 252.452, 21.0], ["M9", 252.452, 23.0],
+               ["M9", 252.452, 53.0], ["M9", 252.452, 55.0], ["M9", 252.452, 57.0], ["M9", 252.452, 59.0], ["M9", 252.452, 61.0], ["M9", 252.452, 63.0],
+               ["M9", 252.452, 65.0], ["M9", 252.452, 67.0], ["M9", 252.452, 69.0], ["M9", 252.452, 71.0], ["M9", 252.452, 73.0], ["M9", 252.452, 103.0],
+               ["M9", 252.452, 105.0], ["M9", 252.452, 107.0], ["M9", 252.452, 109.0], ["M9", 252.452, 111.0], ["M9", 252.452, 113.0], ["M9", 252.452, 115.0],
+               ["M9", 252.452, 117.0], ["M9", 252.452, 119.0], ["M9", 252.452, 121.0], ["M9", 252.452, 123.0], ["M9", 295.652, 5.0], ["M9", 295.652, 7.0],
+               ["M9", 295.652, 9.0], ["M9", 295.652, 11.0], ["M9", 295.652, 13.0], ["M9", 295.652, 15.0], ["M9", 295.652, 17.0], ["M9", 295.652, 19.0],
+               ["M9", 295.652, 21.0], ["M9", 295.652, 23.0], ["M9", 295.652, 53.0], ["M9", 295.652, 55.0], ["M9", 295.652, 57.0], ["M9", 295.652, 59.0],
+               ["M9", 295.652, 61.0], ["M9", 295.652, 63.0], ["M9", 295.652, 65.0], ["M9", 295.652, 67.0], ["M9", 295.652, 69.0], ["M9", 295.652, 71.0],
+               ["M9", 295.652, 73.0], ["M9", 295.652, 103.0], ["M9", 295.652, 105.0], ["M9", 295.652, 107.0], ["M9", 295.652, 109.0], ["M9", 295.652, 111.0],
+               ["M9", 295.652, 113.0], ["M9", 295.652, 115.0], ["M9", 295.652, 117.0], ["M9", 295.652, 119.0], ["M9", 295.652, 121.0], ["M9", 295.652, 123.0],
+               ["M9", 349.652, 5.0], ["M9", 349.652, 7.0], ["M9", 349.652, 9.0], ["M9", 349.652, 11.0], ["M9", 349.652, 13.0], ["M9", 349.652, 15.0],
+               ["M9", 349.652, 17.0], ["M9", 349.652, 19.0], ["M9", 349.652, 21.0], ["M9", 349.652, 23.0], ["M9", 349.652, 53.0], ["M9", 349.652, 55.0],
+               ["M9", 349.652, 57.0], ["M9", 349.652, 59.0], ["M9", 349.652, 61.0], ["M9", 349.652, 63.0], ["M9", 349.652, 65.0], ["M9", 349.652, 67.0],
+               ["M9", 349.652, 69.0], ["M9", 349.652, 71.0], ["M9", 349.652, 73.0], ["M9", 349.652, 103.0], ["M9", 349.652, 105.0], ["M9", 349.652, 107.0],
+               ["M9", 349.652, 109.0], ["M9", 349.652, 111.0], ["M9", 349.652, 113.0], ["M9", 349.652, 115.0], ["M9", 349.652, 117.0], ["M9", 349.652, 119.0],
+               ["M9", 349.652, 121.0], ["M9", 349.652, 123.0]]
 
 # FAULTS
 [[fault]]
