@@ -42,7 +42,7 @@ CORNER_FLOW = $(FLOW) CORNERS="slow fast" DONT_USE_CELLS="$(LATE_DONT_USE)" $(LA
 MEMORY_HOLD_MARGIN = 6
 PORT_HOLD_MARGIN = 8
 
-.PHONY: all synth outline check-outline floorplan place cts grt route final eco views layout-picture clean-flow FORCE
+.PHONY: all synth outline check-outline pin-moves floorplan place cts grt route final eco views layout-picture clean-flow FORCE
 all: place
 
 # STAMPS
@@ -212,6 +212,17 @@ $(VIEWS)/dlc.def: $(VIEWS)/views.sha256
 	rm -f $(VIEWS)/dlc.sdc
 	$(MAKE) --no-print-directory handoff-views HANDOFF_VIEWS_DIR=$(VIEWS)
 	DEF_FROM=$(ECO_RESULTS)/6_final.odb DEF_TO=$@ $(DEF_COMMAND)
+
+# PIN MOVES
+# The integration notes' table of every pin's place in release 1.1 and in
+# the committed abstract.
+PIN_MOVES_FROM = 69f0841
+
+pin-moves:
+	@mkdir -p $(BUILD)
+	git show $(PIN_MOVES_FROM):views/dlc.lef > $(BUILD)/dlc_release_1.1.lef
+	python3 scripts/pin_locations.py table $(BUILD)/dlc_release_1.1.lef views/dlc.lef doc/pin_moves.rst \
+	    --old-release 1.1 --new-release 2.0
 
 # PICTURE
 layout-picture: doc/layout.png

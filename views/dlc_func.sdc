@@ -49,40 +49,40 @@ set_propagated_clock [all_clocks]
 set axis_in [get_ports -filter "direction == input" s_axis_*]
 set axis_out [get_ports -filter "direction == output" s_axis_*]
 # 360 ps in and out, the specification's limits (ports in functional mode)
-set_input_delay -clock clk -max [dict get {ss 715.869 tt 615.384 ff 570.017} $dlc_corner] $axis_in
-set_input_delay -clock clk -min [dict get {ss 307.297 tt 221.421 ff 182.421} $dlc_corner] $axis_in
-set_output_delay -clock clk -max [dict get {ss 4.131 tt 104.616 ff 149.983} $dlc_corner] $axis_out
-set_output_delay -clock clk -min [dict get {ss -307.297 tt -221.421 ff -182.421} $dlc_corner] $axis_out
+set_input_delay -clock clk -max [dict get {ss 666.669 tt 592.635 ff 536.423} $dlc_corner] $axis_in
+set_input_delay -clock clk -min [dict get {ss 262.336 tt 201.752 ff 153.022} $dlc_corner] $axis_in
+set_output_delay -clock clk -max [dict get {ss 53.331 tt 127.365 ff 183.577} $dlc_corner] $axis_out
+set_output_delay -clock clk -min [dict get {ss -262.336 tt -201.752 ff -153.022} $dlc_corner] $axis_out
 
 # egress, south edge
 set egress_in [get_ports -filter "direction == input" eg_*]
 set egress_out [get_ports -filter "direction == output" eg_*]
 # 410 ps in and out, the specification's limits (ports in functional mode)
-set_input_delay -clock clk -max [dict get {ss 765.869 tt 665.384 ff 620.017} $dlc_corner] $egress_in
-set_input_delay -clock clk -min [dict get {ss 307.297 tt 221.421 ff 182.421} $dlc_corner] $egress_in
-set_output_delay -clock clk -max [dict get {ss 54.131 tt 154.616 ff 199.983} $dlc_corner] $egress_out
-set_output_delay -clock clk -min [dict get {ss -307.297 tt -221.421 ff -182.421} $dlc_corner] $egress_out
+set_input_delay -clock clk -max [dict get {ss 716.669 tt 642.635 ff 586.423} $dlc_corner] $egress_in
+set_input_delay -clock clk -min [dict get {ss 262.336 tt 201.752 ff 153.022} $dlc_corner] $egress_in
+set_output_delay -clock clk -max [dict get {ss 103.331 tt 177.365 ff 233.577} $dlc_corner] $egress_out
+set_output_delay -clock clk -min [dict get {ss -262.336 tt -201.752 ff -153.022} $dlc_corner] $egress_out
 
 # symbol strobe
 set strobe_in [get_ports sym_*]
 # 500 ps in, the specification's limits (ports in functional mode)
-set_input_delay -clock clk -max [dict get {ss 855.869 tt 755.384 ff 710.017} $dlc_corner] $strobe_in
-set_input_delay -clock clk -min [dict get {ss 307.297 tt 221.421 ff 182.421} $dlc_corner] $strobe_in
+set_input_delay -clock clk -max [dict get {ss 806.669 tt 732.635 ff 676.423} $dlc_corner] $strobe_in
+set_input_delay -clock clk -min [dict get {ss 262.336 tt 201.752 ff 153.022} $dlc_corner] $strobe_in
 
 # AXI4-Lite on clk_cfg
 set axil_in [get_ports -filter "direction == input" s_axil_*]
 set axil_out [get_ports -filter "direction == output" s_axil_*]
 # 900 ps in and out, the specification's limits (ports in functional mode)
-set_input_delay -clock clk_cfg -max [dict get {ss 977.137 tt 955.643 ff 943.525} $dlc_corner] $axil_in
-set_input_delay -clock clk_cfg -min [dict get {ss 64.180 tt 46.815 ff 37.061} $dlc_corner] $axil_in
-set_output_delay -clock clk_cfg -max [dict get {ss 822.863 tt 844.357 ff 856.475} $dlc_corner] $axil_out
-set_output_delay -clock clk_cfg -min [dict get {ss -64.180 tt -46.815 ff -37.061} $dlc_corner] $axil_out
+set_input_delay -clock clk_cfg -max [dict get {ss 971.037 tt 951.969 ff 941.298} $dlc_corner] $axil_in
+set_input_delay -clock clk_cfg -min [dict get {ss 59.228 tt 43.690 ff 35.114} $dlc_corner] $axil_in
+set_output_delay -clock clk_cfg -max [dict get {ss 828.963 tt 848.031 ff 858.702} $dlc_corner] $axil_out
+set_output_delay -clock clk_cfg -min [dict get {ss -59.228 tt -43.690 ff -35.114} $dlc_corner] $axil_out
 
 # reset, divider phase and scan, half the period
 set misc_in [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set misc_out [get_ports {cfg_phase scan_out[*]}]
 # 452 ps in and out, the specification's limits (ports in functional mode)
-set_input_delay -clock clk -max [dict get {ss 807.869 tt 707.384 ff 662.017} $dlc_corner] $misc_in
-set_input_delay -clock clk -min [dict get {ss 307.297 tt 221.421 ff 182.421} $dlc_corner] $misc_in
-set_output_delay -clock clk -max [dict get {ss 96.131 tt 196.616 ff 241.983} $dlc_corner] $misc_out
-set_output_delay -clock clk -min [dict get {ss -307.297 tt -221.421 ff -182.421} $dlc_corner] $misc_out
+set_input_delay -clock clk -max [dict get {ss 758.669 tt 684.635 ff 628.423} $dlc_corner] $misc_in
+set_input_delay -clock clk -min [dict get {ss 262.336 tt 201.752 ff 153.022} $dlc_corner] $misc_in
+set_output_delay -clock clk -max [dict get {ss 145.331 tt 219.365 ff 275.577} $dlc_corner] $misc_out
+set_output_delay -clock clk -min [dict get {ss -262.336 tt -201.752 ff -153.022} $dlc_corner] $misc_out
