@@ -130,7 +130,7 @@ foreach inst $macros {
     }
 
     # keep-out in front of the pin edge
-    set channel [expr {10.0 * $dbu}]
+    set channel [expr {round($::env(CHECK_CHANNEL) * $dbu)}]
     if {$orientation eq "R0"} {
         set free_left [expr {[$box xMin] - $channel}]
         set free_right [$box xMin]
@@ -146,7 +146,7 @@ foreach inst $macros {
         set overlap_x [expr {[$other_box xMax] > $free_left && [$other_box xMin] < $free_right}]
         set overlap_y [expr {[$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]}]
         if {$overlap_x && $overlap_y} {
-            fail "[$other getName] lies in the 10 um channel at the pins of $name"
+            fail "[$other getName] lies in the $::env(CHECK_CHANNEL) um channel at the pins of $name"
         }
     }
 }

@@ -22,8 +22,12 @@ check-place: $(PLACED_DEF)
 	    || { grep 'FAIL\|check:' $(FLOW_DIR)/check_place_shift.log; exit 1; }
 	@grep -h '^ok\|^note\|check:' $(FLOW_DIR)/check_place_func.log $(FLOW_DIR)/check_place_shift.log
 
+# Every memory's pin edge must face at least the narrowest pin channel of
+# the outline's zones.
+CHECK_CHANNEL = $(shell awk '/^export CHANNEL_/ { print $$4 }' flow/outline.mk | sort -n | head -1)
+
 check-floorplan: $(PLACED_DEF)
-	CHECK_DEF=$(PLACED_DEF) CHECK_STITCHED=1 $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
+	CHECK_DEF=$(PLACED_DEF) CHECK_STITCHED=1 CHECK_CHANNEL=$(CHECK_CHANNEL) $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
 	    || { grep 'FAIL\|check:' $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@grep '^ok\|^note\|check:' $(FLOW_DIR)/check_floorplan.log
 
