@@ -30,7 +30,7 @@ define run_check
 	test $$status -eq 0
 endef
 
-.PHONY: own-checks scan-shift scan-shift-broken check-cells skew enable-slack check-abstract
+.PHONY: own-checks scan-shift scan-shift-broken check-cells skew enable-slack check-abstract gated-paths
 
 # ABSTRACT
 # The die and every signal pin of the built abstract equal those of the
@@ -129,3 +129,13 @@ enable-slack:
 	$(call require_layout,$(CHECK_LAYOUT_DEF),CHECK_LAYOUT_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	@$(call run_check,CHECK_DEF=$(CHECK_LAYOUT_DEF) CHECK_CORNER=SS CHECK_SDC=$(ENABLE_SDC) CHECK_SPEF=$(CHECK_SPEF),scripts/enable_slack.tcl,enable_slack,enable slack at)
+
+# GATED PATHS
+# Launch and capture clock latency of the worst setup paths inside the
+# transform at SS, with the clock gate that each register hangs from. A
+# report for the release notes, not a check.
+GATED_PATHS_COUNT = 20
+gated-paths:
+	$(call require_layout,$(CHECK_LAYOUT_DEF),CHECK_LAYOUT_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call run_check,CHECK_DEF=$(CHECK_LAYOUT_DEF) CHECK_CORNER=SS CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CHECK_SPEF) PATH_COUNT=$(GATED_PATHS_COUNT),scripts/gated_paths.tcl,gated_paths,worst )
