@@ -474,3 +474,48 @@ that covers it.
      - Every own check reads the hand-off DEF, SPEF and netlist that sign-off
        judges.
      - ``make signoff``; ``scripts/handoff.mk``; ``make check-abstract``
+   * - R41
+     - medium
+     - Release 1.1 started at 52.2% on the outline of release 1.0, against
+       the specification's 54%, and its zones were set by hand. In its
+       picture the north-east corner was nearly empty while the transform
+       packed into a round cluster west of it.
+     - The outline and every zone width are derived from the synthesized
+       netlist by a script: a 3:1 core at 54.0%, zones at the block's mean
+       cell density. Two other arrangements were judged at placement and
+       gave longer wires. The north-east corner stays nearly empty (open).
+     - ``make check-outline``; ``make check-cells``; sign-off ``goals``;
+       ``runs/release-2.0.rst``
+   * - R42
+     - medium
+     - The repairs aimed 30 ps past zero setup slack because gated branches
+       of the tree left up to 18 ps between launch and capture in the
+       transform.
+     - Three ways of evening out the gated branches were laid out. The one
+       that met setup at a zero aim spread the registers over 57 ps and
+       left no room for the memory clocks under the skew limit, so the 30 ps
+       aim stays (open), at a measured cost of 599 cells.
+     - ``scripts/gated_paths.tcl``; ``runs/release-2.0.rst``
+   * - R43
+     - medium
+     - The ECO's list of ends that sign-off read low named ends of release
+       1.1's placement.
+     - The list is written again from sign-off's reads on the new layout: 35
+       ends, then 37.
+     - ``scripts/hold_ends.py``; ``flow/eco_hold_ends.txt``; sign-off
+       ``slack``
+   * - R44
+     - medium
+     - Memory clocks aimed 40 ps ahead of the nearest flop on their net.
+       On the new outline that flop was for four memories another memory's
+       register, and 1,663 hold cells went to memory inputs.
+     - Each memory clock aims ahead of the earliest register that launches
+       into it, within 60 ps of the latest register.
+     - ``make skew``; ``scripts/memory_taps.tcl``; ``scripts/hold_cells.py``
+   * - R45
+     - low
+     - The bump sites of the drop analysis were typed in for the outline of
+       release 1.0.
+     - The sites are read from the placed stage 7 and 8 memories, and the
+       straps and memory grids follow the core.
+     - sign-off ``ir``; ``scripts/power_sources.py``

@@ -13,55 +13,95 @@ Outline
 -------
 
 We size the core from the synthesized netlist at the starting utilization of
-54%, counting cells and macros over the core area.
+54%, counting cells and memories over the core area. ``scripts/outline.py``
+derives the outline and the zones below and writes them into
+``flow/outline.mk``. ``make outline`` writes the file again after a new
+synthesis, and ``make check-outline`` fails while the committed file differs
+from what the netlist gives. The figures are those of release 2.0 (RTL hash
+``49fdb5304830``).
 
-==========================================  ==================
+==========================================  ==================================
 item                                        value
-==========================================  ==================
-standard cells after synthesis              9,135 um2
-growth of the flops to SDFH scan flops      1,448 um2
+==========================================  ==================================
+standard cells, flops counted as SDFH       9,730 um2
 memories                                    15,278 um2
-core area at 54%                            47,891 um2
-3:1 outline of that area                    379.04 x 126.35 um
-core as set                                 379.08 x 126.36 um
-die                                         383.184 x 130.68 um
-==========================================  ==================
+core area at 54%                            46,312 um2
+core as set (460 rows, 6,906 sites)         372.924 x 124.200 um (3.00:1)
+starting utilization                        54.0%
+die                                         377.028 x 128.520 um (48,456 um2)
+==========================================  ==================================
 
 * The memories are four 256x256, three 256x64, one 256x128, one 128x64 and
   one 64x64 register file, at their LEF sizes.
-* The core is 468 rows of 0.27 um and 7,020 sites of 0.054 um, whole numbers
-  at or just above the outline. The outline grew from 370.4 x 123.7 um when
-  the 32-entry egress FIFO and the phase multiplier added about 4,500 cells,
-  to keep the starting utilization at 54%.
+* The core height is the whole number of rows nearest a 3:1 strip of that
+  area, and the width the number of sites that reaches the area.
 * The core's lower left corner is at (2.052, 2.160), on the site and row
   grid, so the margin is 2.05 um at the sides and 2.16 um at the top and
   bottom.
-* Taps, end caps, port buffers and the scan enable tree bring the placed
-  utilization to 55.5%.
+* Release 1.0 and 1.1 used a die of 383.184 x 130.68 um, sized for 54% with
+  release 1.0's larger netlist. On the netlist of release 1.1 it started at
+  52.2%, which ``make check-cells`` fails.
 
 Zones
 -----
 
 .. code-block:: text
 
-    +---------+---------------------------------+--------+------------------------------+-------+
-    | clock   | staging | list | grid0 | grid1  |        |                              |       |
-    | regs    | (R0)    | (R0) | (MY)  | (R0)   | middle |  stage 7-11 logic            |       |
-    | control |                                 | rotate |                              |egress |
-    | enable  |  order logic, grid read and     | IFFT   | st7 |     |      |      |     |       |
-    | ingress |  expansion below the memories   | 1-6    | st8 | st9 | st10 | st11 | pre |       |
-    +---------+---------------------------------+--------+------------------------------+-------+
+    +-------+---------------------------------+--------+------------------------------+-------+
+    | clock | staging | list | grid0 | grid1  |        |                              |       |
+    | regs  | (R0)    | (R0) | (MY)  | (R0)   | middle |  stage 7-11 logic            |       |
+    | ctrl  |                                 | rotate |                              |egress |
+    | enable|  order logic, grid read and     | IFFT   | st7 |     |      |      |     |       |
+    | ingr. |  expansion below the memories   | 1-6    | st8 | st9 | st10 | st11 | pre |       |
+    +-------+---------------------------------+--------+------------------------------+-------+
 
-* The west block is 48 um wide. It holds the clock unit, the register bank,
-  the symbol control, the enable flags and the ingress, whose pins sit above
-  it on the north edge.
+Every zone gets room for the cells that it holds at the block's mean density
+of cells over the rows that the memories leave, 31.3%. The script assigns
+each cell to a unit by its name, or by the unit of the registers that it
+feeds. A pin channel holds the cells within two logic levels of the pins of
+the memories that face it. Rows stop 2 um short of a memory, so each memory
+side adds 2 um.
+
+=====================  =================================================  ========
+zone                   cells it holds                                     width
+=====================  =================================================  ========
+west block             clock, register bank, control, enable, ingress,    34.0 um
+                       and the staging memory's pins (1,243 um2)
+list channel           the list memory's pins (7 um2)                      5.0 um
+grid channel           both grids' pins (100 um2)                          8.0 um
+delay channel          stage 9 and 10 memory pins (82 um2)                 7.5 um
+prefix channel         stage 11 and prefix memory pins (132 um2)           9.5 um
+egress block           egress, less the prefix memory's pins (751 um2)    21.5 um
+middle zone            what is left, full height                          70.8 um
+=====================  =================================================  ========
+
+* The west block holds the clock unit, the register bank, the symbol
+  control, the enable flags and the ingress, whose pins sit above it on the
+  north edge.
 * The north row starts at the end of the west block and runs east.
-* The south row ends 16 um short of the east edge, which leaves the egress
-  and its pins at the east end.
+* The south row ends at the egress block, which leaves the egress and its
+  pins at the east end.
 * The middle zone between the two rows has the full height for the
-  rotation and the flop stages of the transform. It is 39.8 um wide. The
-  two rows cannot overlap in x, because an 84 um memory on each edge needs
-  168 um of height.
+  rotation and the flop stages of the transform. The two rows cannot
+  overlap in x, because an 84 um memory on each edge needs 168 um of height.
+* Release 1.1's zones (west block 48 um, channels 10 to 14 um, middle zone
+  48.5 um) were set by hand. Its channels held cells at 24% to 46% density
+  after placement, its west block at 26%.
+
+We judged the zones at placement (``runs/release-2.0.rst``). Two other
+arrangements were placed on the same outline: every delay memory pinned on
+its west side, so that each stage's logic sits in a channel between its
+memory and the one before, and a lower placement density of 0.45, which
+spreads the transform into the north-east corner. Both gave longer wires and
+less setup slack, so the arrangement above stands.
+
+In the picture of release 2.0 the transform's logic fills the middle zone
+and the rows above the stage 7 to 10 memories up to about x = 305 um, in a
+ring round the stage 5 and 6 flop lines. The north-east corner above the
+stage 10 and 11 delays and the prefix buffer is still nearly empty. The
+cells that would use it are those of stages 10 and 11 and of the egress,
+which the placer keeps at their memories' pins, and the lower density that
+moved stage 6 there lengthened the wires by 12%.
 
 Memories
 --------
@@ -76,15 +116,15 @@ two memories face each other across one channel where they can.
 instance               macro               size (um)       orient  pin edge  channel
 =====================  ==================  ==============  ======  ========  ======================
 u_order/u_staging      fakeram7_256x256    33.25 x 84.0    R0      west      west block
-u_order/u_list         fakeram_256x64      16.72 x 42.0    R0      west      10 um, from staging
-u_grid/u_grid0         fakeram7_256x256    33.25 x 84.0    MY      east      14 um, with grid1
-u_grid/u_grid1         fakeram7_256x256    33.25 x 84.0    R0      west      14 um, with grid0
+u_order/u_list         fakeram_256x64      16.72 x 42.0    R0      west      5.0 um, from staging
+u_grid/u_grid0         fakeram7_256x256    33.25 x 84.0    MY      east      8.0 um, with grid1
+u_grid/u_grid1         fakeram7_256x256    33.25 x 84.0    R0      west      8.0 um, with grid0
 u_ifft/u_delay8        fakeram7_128x64     16.72 x 21.6    R0      west      middle zone
 u_ifft/u_delay7        fakeregfile_64x64   8.36 x 28.0     R0      west      middle zone, notch
-u_ifft/u_delay9        fakeram_256x64      16.72 x 42.0    MY      east      12 um, with st10
-u_ifft/u_delay10       fakeram_256x128     16.72 x 84.0    R0      west      12 um, with st9
-u_ifft/u_delay11       fakeram7_256x256    33.25 x 84.0    MY      east      14 um, with prefix
-u_egress/u_prefix      fakeram_256x64      16.72 x 42.0    R0      west      14 um, with st11
+u_ifft/u_delay9        fakeram_256x64      16.72 x 42.0    MY      east      7.5 um, with st10
+u_ifft/u_delay10       fakeram_256x128     16.72 x 84.0    R0      west      7.5 um, with st9
+u_ifft/u_delay11       fakeram7_256x256    33.25 x 84.0    MY      east      9.5 um, with prefix
+u_egress/u_prefix      fakeram_256x64      16.72 x 42.0    R0      west      9.5 um, with st11
 =====================  ==================  ==============  ======  ========  ======================
 
 Notes on the choices:
@@ -99,9 +139,9 @@ Notes on the choices:
   above the 128x64 opens to the middle zone rather than closing into a
   pocket of short rows.
 * Stages 9 and 10 face each other across one channel, and so do stage 11
-  and the prefix buffer. The channel next to the prefix buffer is 14 um, as
-  it takes the stage 11 capture registers (256 bits) as well as the prefix
-  writes.
+  and the prefix buffer. The channel next to the prefix buffer is the widest
+  of the south row, as it takes the stage 11 capture registers (256 bits) as
+  well as the prefix writes.
 * Rows stop 2 um short of every memory (the tap halo), and the power grid
   keeps a 2 um halo round each memory as well.
 * The placer puts each memory's pins on their M4 tracks, so the north row
@@ -115,18 +155,31 @@ ports                                          edge    place
 =============================================  ======  ================================
 ``s_axis_*``                                   north   over the west block, west of
                                                        the staging memory
-``eg_*``                                       south   the last 16 um at the east end
+``eg_*``                                       south   under the egress block at the
+                                                       east end
 ``clk``, ``rst_n``, ``cfg_phase``, ``sym_*``,  west    whole edge
 ``s_axil_*``, ``scan_*``, ``test_mode``
 =============================================  ======  ================================
 
 Pins on the north and south edges are on M5, those on the west edge on M4.
 For release 1.0 the placer ordered the pins inside each region after a
-first placement. Chip integration has placed that abstract, so from release
-1.1 every signal pin is fixed at its release 1.0 shape
-(``flow/pin_locations.tcl``, written by ``scripts/pin_locations.py`` from
-that release's LEF), and ``make check-abstract`` compares the hand-off LEF
-with it.
+first placement, and release 1.1 kept them where they were. From release 2.0
+the pins follow a plan (``flow/pin_plan.tcl``, written by
+``scripts/pin_locations.py`` from release 1.1's abstract). Each pin keeps its
+name, edge, layer, shape and order, and its place is the same fraction of its
+edge's span as in release 1.1:
+
+* west edge: the whole edge, from the bottom;
+* north edge: from the west end of the die to the east side of the west
+  block;
+* south edge: from the west side of the egress block to the east end of the
+  die.
+
+``flow/pins.tcl`` reads the die, the core and the zone widths from the
+design, puts each pin on the nearest track of its layer, and keeps pins two
+tracks apart. ``make check-abstract`` compares the hand-off LEF with the
+committed abstract of the release and with the plan's order. The integration
+notes list every pin's old and new position.
 
 Rows and taps
 -------------
@@ -134,7 +187,7 @@ Rows and taps
 The rows are 0.27 um high on the ``asap7sc7p5t`` site. Taps stand every
 25 um in every row, with a tap cell as end cap, which keeps every cell within
 the kit's 30 um of a tap. The strips above and below the 84 um memories are
-39.7 um high, well above the 14 um under which a row gets no taps.
+38 um high, well above the 14 um under which a row gets no taps.
 
 Power grid
 ----------
@@ -163,6 +216,10 @@ M9     mesh         1.6         10.8      block supply pins
   drop analysis stops.
 * Each memory has a grid of its own that only connects its M4 rails to the
   M5 straps crossing it.
+* The straps start at fixed offsets from the core's corner and the memory
+  grids are made for each memory instance, so the grid follows the outline.
+  The bumps are set over the stage 7 and 8 memories by
+  ``scripts/power_sources.py`` from the routed DEF (integration notes).
 
 Scan
 ----

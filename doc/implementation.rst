@@ -48,15 +48,20 @@ The memories are taken off the clock net while the tree is built. Each
 memory clock pin (25 fF) then gets a buffer of its own beside it. Once the
 tree is timed, the buffer is tried on each net up to four levels above the
 leaf of the nearest flop of the same clock, at three sizes (x2, x4, x8), and
-keeps the place whose arrival at SS comes nearest 40 ps before that flop's
-(``DLC_MEMORY_CLOCK_LEAD``). The lead covers most of the 50 ps of hold that
-the memory inputs need. A fixed count of levels, as in release 1.0, clocked
-the memories 40 ps after their input flops once the RTL of release 1.1 made
-the tree a level deeper. Leads of about 60 ps put the skew over registers and
-memory clock pins at 80.9 ps at SS, against the limit of 80 ps, and an aim
-taken from the median flop that feeds each memory, bounded by that limit,
-gave more hold cells (``runs/hold-cells.rst``). The memories are no registers
-for the skew and the port budgets.
+keeps the place whose arrival at SS comes nearest its aim. The aim is 50 ps
+before the earliest register that launches into the memory's inputs
+(``DLC_MEMORY_CLOCK_LEAD``), since the memories' 50 ps of hold needs about
+30 ps of lead at FF, but no earlier than 60 ps before the latest register of
+the design (``DLC_MEMORY_SKEW_AIM``). The flow's estimate placed the memory
+clocks 14 ps later against the registers than sign-off's extraction did, so
+the 60 ps read 73.7 ps against the specification's 80 ps in release 2.0. The
+second bound decides every memory there. Release 1.1 aimed 40 ps ahead of
+the nearest flop on the memory's clock net. On the outline of release 2.0
+that flop was for four memories another memory's control register up to
+80 um away, the memories were clocked up to 13 ps after the registers that
+feed them, and 1,663 hold cells went to memory inputs
+(``runs/release-2.0.rst``). The memories are no registers for the skew and
+the port budgets.
 
 Once the tree stands, the scan chains are stitched again by leaf net
 (``flow/scan_order.tcl``). Each chain keeps its flops, runs east and back
@@ -67,8 +72,12 @@ After the tree the functional constraints are read again with the tree
 marked as built, so that the port delays count from the mean clock arrival
 of the registers. Setup and hold are then repaired at SS and FF. The repairs
 aim 30 ps past zero setup slack (``SETUP_SLACK_MARGIN``), since the gated
-branches of the tree leave up to 40 ps between launch and capture in the
-transform and sign-off must keep 45 ps. The hold margins are these:
+branches of the tree leave up to 24 ps between launch and capture in the
+transform and sign-off must keep 45 ps. Evening out the gated branches and
+aiming at zero was tried for release 2.0 and not kept: the tree, evened out
+by slack, met setup at a zero aim but its registers spread over 57 ps at SS
+against 43 ps, which left the memory clocks too little room under the skew
+limit (``runs/release-2.0.rst``). The hold margins are these:
 
 * 8 ps at every end (``HOLD_SLACK_MARGIN``);
 * 6 ps more at the memory inputs (``MEMORY_HOLD_MARGIN``), as hold

@@ -39,8 +39,8 @@ the power assumed for them, and are estimates.
 Outline and pins
 ----------------
 
-The die is 383.184 x 130.68 um, and the core runs from (2.052, 2.160) to
-(381.132, 128.52) um. Signals use M1 to M7, and M8 and M9 carry only the
+The die is 377.028 x 128.52 um, and the core runs from (2.052, 2.160) to
+(374.976, 126.36) um. Signals use M1 to M7, and M8 and M9 carry only the
 supply mesh. The ingress pins are on the north edge over the west end, the
 egress pins on the south edge at the east end, and all other pins on the west
 edge. The table below is generated from the LEF.
@@ -57,6 +57,24 @@ Keep-outs:
   inside the outline.
 * The supply enters only from above, through the M9 straps (see Power).
 
+Changes from release 1.1
+------------------------
+
+Release 2.0 has the same ports, on the same edges and layers, with the same
+shapes and in the same order along each edge. Chip integration must change
+three things where it placed the abstract of release 1.1:
+
+* **Size.** The die shrinks from 383.184 x 130.68 um (50,074 um2) to
+  377.028 x 128.52 um (48,456 um2).
+* **Pin positions.** Every pin keeps the same fraction of its edge's span as
+  in release 1.1 (the floorplan notes give the spans), so most pins moved.
+  The table below gives each pin's centre along its edge in both releases.
+* **Obstructions.** The abstract still blocks M1 to M9 over the whole
+  outline, which is now the smaller die. The supply bumps move with the
+  memories (see Power).
+
+.. include:: pin_moves.rst
+
 Power
 -----
 
@@ -64,15 +82,17 @@ The block has no supply pins on its edges. The chip's bumps feed the M9 mesh
 from above. Each rail's bumps stand 50 um apart in both directions, in common
 columns, with the VSS rows 25 um from the VDD rows:
 
-========  ==================================  ==================
+========  ==================================  =======================
 rail      bump sites, x (um)                  y (um)
-========  ==================================  ==================
-VDD       51.5 + 50k, k = 0 to 6              37.7, 87.7
-VSS       51.5 + 50k, k = 0 to 6              12.7, 62.7, 112.7
-========  ==================================  ==================
+========  ==================================  =======================
+VDD       48.886 + 50k, k = 0 to 6            37.76, 87.76
+VSS       48.886 + 50k, k = 0 to 6            12.96, 62.96, 112.96
+========  ==================================  =======================
 
-The columns and rows put a VDD bump over the stage 7 delay memory and a VSS
-bump over the stage 8 memory, where the drop of each rail is worst. Each
+The columns and rows put a VDD bump over the centre of the stage 7 delay
+memory and a VSS bump over the centre of the stage 8 memory, where the drop
+of each rail is worst. ``scripts/power_sources.py`` reads both centres from
+the routed DEF, so the sites follow the memories when the floorplan moves. Each
 bump's pad is taken as 20 um long and lands on the M9 strap of its rail
 nearest the bump centre, which lies at most 5.4 um from it. The drop analysis
 of the sign-off feeds that strap at points every 2 um along the pad
@@ -136,15 +156,15 @@ prints them at the slew that the pin sees in its top (``register latency``):
 corner   early latency (ps)   late latency (ps)    mean register arrival,
                                                    early / late (ps)
 =======  ===================  ===================  =========================
-SS       241.2                296.4                272.6 / 317.1
-TT       175.3                221.7                201.7 / 235.4
-FF       139.2                179.9                160.9 / 186.6
+SS       233.1                314.0                262.3 / 306.7
+TT       171.0                237.4                201.8 / 232.6
+FF       135.7                194.6                153.0 / 176.4
 =======  ===================  ===================  =========================
 
 The first two columns are the Liberty's earliest and latest register. The
 port budgets count from the mean register arrival, measured on the netlist
 from the ``clk`` pin (``make check-handoff-liberty``); ``clk_cfg``'s
-registers arrive up to 9 ps earlier.
+registers arrive 9 to 23 ps later.
 
 The port budgets count from the mean clock arrival at the block's
 registers, so the chip's tree must clock the registers that face the block
@@ -194,7 +214,7 @@ chains                              flops  data at ``scan_out``
 ==================================  =====  ======================
 
 ``make scan-shift`` gives each chain's length and polarity (16,196 flops on
-the layout of release 1.1). A chain of even length gives the data back as
+the layout of release 2.0). A chain of even length gives the data back as
 shifted in, since each flop inverts it. Registers that the RTL stores
 inverted (in the transform's delay lines) shift like any other flop; the
 data of a scan pattern is what each flop holds, whatever its register
@@ -256,10 +276,10 @@ gate of ``clk_cfg``.
 
 A flat analysis of a block in its top has read hold inside the block 4 to
 6 ps worse than the block alone on this kit. The block's worst hold slack at
-FF is +8.5 ps in both functional mode and scan shift, against +7.4 ps and
-+5.2 ps in release 1.0; the flow keeps 8 ps at every end, 6 ps more at the
-memory inputs and 8 ps more on port paths, and mends the ends that sign-off
-read low.
+FF is +8.5 ps in both functional mode and scan shift in release 2.0, as in
+release 1.1; the flow keeps 8 ps at every end, 6 ps more at the memory
+inputs and 8 ps more on port paths, and mends the ends that sign-off read
+low.
 
 Two checks show that the views can be trusted:
 
