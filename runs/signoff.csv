@@ -1,15 +1,15 @@
 name,figure,value
 dlc,bench_cycles_per_sample,9
 dlc,bench_enabled_cycles_per_symbol,4096
-dlc,cell_area_um2,10211.6
-dlc,core_area_um2,47900.5
-dlc,die_area_um2,50074.5
+dlc,cell_area_um2,10216
+dlc,core_area_um2,46317.2
+dlc,die_area_um2,48455.6
 dlc,excepted_endpoints,0
 dlc,exceptions,4
-dlc,hold_slack_ns,0.008508
+dlc,hold_slack_ns,0.008501
 dlc,period_ns,0.904
-dlc,power_mw,62.4157
-dlc,setup_slack_ns,0.055762
+dlc,power_mw,62.3629
+dlc,setup_slack_ns,0.064382
 dlc,synth_cells,52846
 dlc,timed_endpoints,67926
-dlc,wire_length_um,344350
+dlc,wire_length_um,354177
