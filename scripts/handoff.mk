@@ -30,7 +30,7 @@ define run_check
 	test $$status -eq 0
 endef
 
-.PHONY: own-checks scan-shift scan-shift-broken check-cells skew enable-slack check-abstract gated-paths
+.PHONY: own-checks scan-shift scan-shift-broken check-cells skew enable-slack check-abstract gated-paths memory-taps
 
 # ABSTRACT
 # The die and every signal pin of the built abstract equal those of the
@@ -139,3 +139,15 @@ gated-paths:
 	$(call require_layout,$(CHECK_LAYOUT_DEF),CHECK_LAYOUT_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	@$(call run_check,CHECK_DEF=$(CHECK_LAYOUT_DEF) CHECK_CORNER=SS CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CHECK_SPEF) PATH_COUNT=$(GATED_PATHS_COUNT),scripts/gated_paths.tcl,gated_paths,worst )
+
+# MEMORY TAPS
+# For each memory clock pin: its arrival, and the arrivals of the registers
+# that launch into its inputs, with the worst hold and setup slack there, at
+# each corner. A report for the release notes, not a check.
+MEMORY_TAPS_CORNERS = SS TT FF
+memory-taps:
+	$(call require_layout,$(CHECK_LAYOUT_DEF),CHECK_LAYOUT_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in $(MEMORY_TAPS_CORNERS); do \
+	    $(call run_check,CHECK_DEF=$(CHECK_LAYOUT_DEF) CHECK_CORNER=$$corner CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CHECK_SPEF),scripts/memory_taps.tcl,memory_taps_$$corner,memory clock taps) || exit 1; \
+	done
