@@ -489,13 +489,17 @@ that covers it.
    * - R42
      - medium
      - The repairs aimed 30 ps past zero setup slack because gated branches
-       of the tree left up to 18 ps between launch and capture in the
-       transform.
-     - Three ways of evening out the gated branches were laid out. The one
-       that met setup at a zero aim spread the registers over 57 ps and
-       left no room for the memory clocks under the skew limit, so the 30 ps
-       aim stays (open), at a measured cost of 599 cells.
-     - ``scripts/gated_paths.tcl``; ``runs/release-2.0.rst``
+       of the tree leave time between launch and capture in the transform:
+       up to 18.3 ps on its 20 worst paths in release 1.1, whose notes gave
+       40 ps.
+     - Five ways of balancing the gated branches at a zero aim were laid
+       out, and each missed on skew with memory clock pins, hold cells or
+       setup. The best met setup but spread the registers over 57 ps and
+       left no room for the memory clocks under the skew limit, so the
+       30 ps aim stays (open), at a measured cost of 599 cells. On release
+       2.0 the 20 worst transform paths have 8.3 ps between launch and
+       capture on average (12.3 ps in release 1.1), 23.6 ps at most.
+     - ``make gated-paths``; ``runs/release-2.0.rst``
    * - R43
      - medium
      - The ECO's list of ends that sign-off read low named ends of release
@@ -511,7 +515,7 @@ that covers it.
        register, and 1,663 hold cells went to memory inputs.
      - Each memory clock aims ahead of the earliest register that launches
        into it, within 60 ps of the latest register.
-     - ``make skew``; ``scripts/memory_taps.tcl``; ``scripts/hold_cells.py``
+     - ``make skew``; ``make memory-taps``; ``scripts/hold_cells.py``
    * - R45
      - low
      - The bump sites of the drop analysis were typed in for the outline of

@@ -120,21 +120,23 @@ memory                          instances   assumed power each (mW)
 ``fakeregfile_64x64``           1           1.2
 ==============================  ==========  ============================
 
-The supply figures of the release run, from the sign-off command's power
-check on the workload run (2048 points, 30 kHz) at TT, and from the same
-check with its corner set to SS and to FF. The drop is computed at TT only.
+The supply figures of release 2.0, from the sign-off command's power check
+on the workload run (2048 points, 30 kHz) at TT in the recorded run, and
+from the same check with its corner set to SS and to FF. The drop is
+computed at TT only.
 
 =======  ================  ================================  =====================
 corner   total power (mW)  of it the memories (mW, assumed)  static drop VDD / VSS
 =======  ================  ================================  =====================
-SS       65.7              54.1                              not computed
-TT       67.1              54.1                              2.53% / 2.42%
-FF       71.1              54.1                              not computed
+SS       61.8              54.1                              not computed
+TT       62.4              54.1                              2.31% / 2.06%
+FF       64.9              54.1                              not computed
 =======  ================  ================================  =====================
 
-Four fifths of the power is the memories' assumed figure, so every power
-and drop figure here is an estimate. The cells alone take 11.6 mW at SS,
-13.0 mW at TT and 17.0 mW at FF, of which leakage is 2.3, 1.4 and 1.4 mW.
+Some 87% of the power is the memories' assumed figure, so every power
+and drop figure here is an estimate. The cells alone take 7.7 mW at SS,
+8.3 mW at TT and 10.8 mW at FF; the leakage of the whole block is
+2.3, 1.4 and 1.4 mW.
 
 Clocks
 ------

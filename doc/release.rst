@@ -14,6 +14,9 @@ release  layout inputs  notes        change
 1.1      ``69f0841``    ``127fcce``  area and power recovery on the outline and pins
                                      of 1.0: clock gates, inverted storage in the
                                      transform's delay lines, fewer hold cells
+2.0      ``9ce7ba8``    open         the netlist of 1.1 on the outline that 54% gives
+                                     it (48,456 um2 against 50,074); same pins, edges
+                                     and order, new positions and abstract
 =======  =============  ===========  ================================================
 
 A release is rebuilt from its notes commit: check it out into a clean
@@ -23,7 +26,119 @@ then the whole sign-off run and the own checks). The flow is deterministic:
 netlist, SPEF and DEF come out byte for byte, and only the GDS header's date
 differs. Release 1.0 was rebuilt this way from ``812aa14`` on the machine of
 release 1.1, and its netlist, SPEF and DEF gave the checksums of its table
-below. Its commits stay in the history of ``main``.
+below. Its commits stay in the history of ``main``. Release 1.1 was rebuilt
+in the same way from ``127fcce`` on the machine of release 2.0 and gave the
+checksums of its table.
+
+Each release is signed off against the limits of its time. Beside the
+limits of release 2.0, which add a die-area goal of at most 48,600 um2, the
+sign-off of release 1.1 would miss that goal (50,074 um2), and the cell
+check of release 2.0, which holds the starting utilization at 54% within one
+point, fails on it (52.2%). A chip that holds the abstract of release 1.1
+builds it from its own commits, with its own limits.
+
+Release 2.0
+-----------
+
+Release 2.0 is the netlist of release 1.1 (RTL hash ``49fdb5304830``,
+unchanged) on the outline that the specification's 54% gives it. Its layout
+was built by the flow of ``5818406`` with the ECO list of ``9ce7ba8`` and
+signed off by a whole run with ``--record`` on the tree of ``31b8ecb``
+(``runs/release-2.0.rst``): ``SIGNOFF PASS dlc: 30 passed; not applicable:
+frozen, antenna, levels, record``, with the die-area goal of 48,600 um2 met.
+
+What changed:
+
+* **Outline.** ``scripts/outline.py`` derives the core, the die and every
+  zone width from the synthesized netlist and the memories' sizes and writes
+  them into ``flow/outline.mk``: a core of 372.924 x 124.2 um (3.00:1) that
+  starts at 54.0%, and a die of 377.028 x 128.52 um. ``make check-outline``
+  fails when the committed settings differ from what the netlist gives, and
+  ``make check-cells`` again holds 54% within one point.
+* **Pins.** Each pin keeps its name, edge, layer, shape and order, at the
+  same fraction of its edge's span as in release 1.1 (``flow/pin_plan.tcl``).
+  ``make check-abstract`` compares the built abstract with the committed one
+  of this release, and the integration notes list every pin's move.
+* **Memory clocks.** Each memory clock aims 50 ps before the earliest
+  register that launches into it, no earlier than 60 ps before the latest
+  register, instead of 40 ps before the nearest flop on its net.
+* **Hold.** The ECO list holds the 37 ends that sign-off read low on this
+  layout; the list of release 1.1 named ends of another placement.
+* **Bumps.** The bump sites of the drop analysis are read from the placed
+  stage 7 and 8 memories (``scripts/power_sources.py``).
+
+==================================  ====================  ====================
+figure                              release 1.1           release 2.0
+==================================  ====================  ====================
+die                                 50,074 um2            48,456 um2
+core                                47,901 um2            46,317 um2
+utilization, floorplan / routed     52.2% / 53.6%         54.0% / 55.4%
+synthesized / placed cells          52,846 / 58,005       52,846 / 57,672
+hold cells                          2,070                 2,187
+cell area                           10,212 um2            10,216 um2
+wire length                         344,350 um            354,177 um
+setup at SS, func / shift           +55.8 / +2,086 ps     +64.4 / +2,026 ps
+hold at FF, func / shift            +8.5 / +8.5 ps        +8.5 / +8.5 ps
+skew with memory clock pins at SS   68.6 ps               73.7 ps
+IR drop, VDD / VSS                  2.52 / 2.41%          2.31 / 2.06%
+SLVT share of routed cells          8.5%                  8.5%
+power at TT (estimate)              62.85 mW              62.79 mW
+==================================  ====================  ====================
+
+The run record gives every figure of both releases, by corner and mode, with
+enable slack per unit and power by group. The small views are committed in
+``views/``. A build from the committed files gave these checksums
+(SHA-256); the GDS checksum changes with the date in its header:
+
+=================  ===========  ================================================================
+file               bytes        SHA-256
+=================  ===========  ================================================================
+``dlc.gds``        80,297,162   f5fa1bd2fce63ce956518db8604dd750d502117a3b814334c6f6cee287db41fb
+``dlc.v``          7,928,670    b30018cfc8071c963d2af76e5dbcc5458727d845cbd8355908602d05a9723bc0
+``dlc.spef``       60,491,757   5faa548f194878275639f3e00e754cfe694e29df55f745d332548f703e3f2ea4
+``dlc.def``        73,746,905   2df1eaccf1b3f3ef7a0a583f121cc4fc98f1a5f7425331bb768b6c16e947a140
+=================  ===========  ================================================================
+
+Checks of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+* The whole sign-off run with ``--record`` on the tree of ``31b8ecb`` gave
+  ``SIGNOFF PASS`` with the die-area goal met (48,456 of at most 48,600
+  um2), and ``make four-state own-checks`` passed on the same hand-off
+  views: outline, scan shift, cell mix (54.0% at the floorplan), skew with
+  memory clock pins, enable slack, both hand-off checks and the abstract.
+* ``make check-cells`` fails on the floorplan of release 1.1 (52.2%), and
+  ``make check-outline`` fails on an outline that the netlist does not
+  give.
+* ``.ci/run`` passed on a clean clone of ``badfb67`` with an empty
+  ``HOME``.
+* The release run (``--release``) and ``make signoff`` from a clean
+  checkout follow in ``runs/release.rst``.
+
+Open items of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The repairs still aim 30 ps past zero setup slack. Five ways of balancing
+  the gated subtrees of the tree were laid out at a zero aim; each missed on
+  the skew with memory clock pins, on hold cells or on setup. The best, a
+  tree evened out by slack, gave +52.4 ps of setup at sign-off and 1,713
+  hold cells, but 95.0 ps of skew with memory clock pins against the limit
+  of 80 ps. The over-aim costs about 600 cells and 0.7% of cell area.
+* The north-east corner of the core, above the stage 10 and 11 delays and
+  the prefix buffer, stays nearly empty: the cells that could use it are
+  held at their memories' pins on the south row.
+* 458 hold cells serve registers fed from ports (315 in release 1.1), 441
+  of them in the ingress unit; the rise was not analysed further.
+* Power at SS and FF comes from the sign-off power check run with its corner
+  set in a scratch copy of the configuration.
+* Carried from release 1.1: mutants 3, 16, 20, 26 and 96 survive the
+  sign-off draw; the proof against release 1.0 covers functional mode only;
+  772 inverters between two flops remain; hold at FF is +8.5 ps in the
+  block, and a flat analysis at the top has read 4 to 6 ps less on this
+  kit; 128 points and 15 kHz at other sizes than 256 are covered by the
+  release cycle model only; the drop figure holds for the stated bump sites
+  only; the DRC deck's markers in 14 stock rules are not judged; 60 kHz
+  carriers cannot stream.
 
 Release 1.1
 -----------

@@ -53,3 +53,20 @@ ci-clean-4,ae1fda7 clean clone with HOME empty; .ci/run passed in 6.0 min,place,
 clean-signoff-1.1,72660c1 clean checkout beside the lock; make signoff from synthesis in 23.3 min; SIGNOFF PASS 31 passed; record 16 of 16; rebuilt 7 of 7; own checks pass,signoff,55.8,0,8.5,0,0,25490
 ci-clean-5,6f6b0a8 clean clone with HOME empty; .ci/run passed in 4.6 min,place,,,,,not run,not run
 ci-clean-6,3d6bbb0 clean clone with HOME empty; .ci/run passed in 4.6 min,place,,,,,not run,not run
+r20-place-A,working tree ahead of 5818406; zones from scripts/outline.py; density 0.55; HPWL 276578 um; kept,place,56.7,,,,not run,
+r20-place-B,as r20-place-A with placement density 0.45; stage 6 in the NE corner; HPWL 310022 um,place,45.5,,,,not run,
+r20-place-C,as r20-place-A with every south delay memory R0 and pins west; HPWL 284554 um,place,55.2,,,,not run,
+r20-tree-f0,tree and memory taps of 1.1; setup aim 30; 2774 hold cells (1663 at memory inputs); skew with memories 59.2 ps,final,56.6,,,,not run,
+r20-tree-f1,tree evened by slack; aim 30; skew with memories 79.1 ps,final,56.5,,,,not run,
+r20-tree-f2,tree evened by slack; aim 0; 2614 hold cells,final,47.7,,,,not run,
+r20-tree-g,tree evened by slack; aim 0; taps aimed at 70 ps; 1713 hold cells; skew with memories 95.0 ps (over 80),signoff slack,52.4,,,,not run,
+r20-tree-m30,as r20-tree-g with aim 30; 1675 hold cells; 57800 placed cells against 57201; whether the flow or sign-off read its setup was not kept,eco,89.8,,,,not run,
+r20-tree-h2,tree of 1.1 without the tree's repair; aim 0; 2040 hold cells,final,36.4,,,,not run,
+r20-tree-j1,tree evened by slack; aim 0; taps aimed at 50 ps; 2612 hold cells; skew with memories 79.4 ps,final,56.4,,,,not run,
+r20-tree-l1,own balancing of gated subtrees; aim 0; taps aimed at 70 ps; 3276 hold cells,final,50.1,,,,not run,
+r20-tree-l2,as r20-tree-l1 with taps aimed at 60 ps; 3237 hold cells,final,42.2,,,,not run,
+r20-tree-k1,tree of 1.1; aim 30; taps aimed at 50 ps; 2766 hold cells,final,57.3,,,,not run,
+r20-first,5818406 sign-off; taps aimed at 60 ps; 2173 hold cells; hold under 8.5 at 35 ends,signoff slack,64.4,0,7.5,0,not run,
+r20-eco35,c83d66f ECO list of 35 ends from r20-first; 2185 hold cells,signoff slack,64.4,0,8.1,0,not run,
+r20-final,9ce7ba8 ECO list of 37 ends; 2187 hold cells; whole sign-off with --record on the tree of 31b8ecb; SIGNOFF PASS 30 passed; 57672 placed,signoff,64.4,0,8.5,0,0,25494
+ci-clean-7,badfb67 clean clone with HOME empty; .ci/run passed in 13.0 min,place,,,,,not run,not run

@@ -9,43 +9,46 @@ up to 2048 points. The block is one flat hard macro, `dlc`, on ASAP7 at
 
 ![Routed layout](doc/layout.png)
 
-Releases are named by commit in `doc/release.rst`. Release 1.1 (RTL hash
-`49fdb5304830`, layout inputs `69f0841`) is **signed off**: the whole
-sign-off run with `--record` on the tree of `32f0bd0` gave `SIGNOFF PASS`
+Releases are named by commit in `doc/release.rst`. Release 2.0 (RTL hash
+`49fdb5304830`, layout inputs `9ce7ba8`) is **signed off**: the whole
+sign-off run with `--record` on the tree of `31b8ecb` gave `SIGNOFF PASS`
 (30 checks passed, four not applicable), and the project's own checks
-passed on the same hand-off views (`runs/release-1.1.rst`). It recovers area
-and power of release 1.0 on the same outline and pins: clock gates on the
-enable-held banks, inverted storage in the transform's delay lines, and hold
-repair at its causes (`runs/hold-cells.rst`). `make equiv-release` proves
-each changed unit equal to release 1.0 in functional mode. `signoff run
---release` on a clean tree of `ae1fda7` gave `SIGNOFF PASS` with nothing
-open, and `make signoff` from a clean checkout of `72660c1` rebuilt every
-stage and passed again with the recorded figures and every own check
-(`runs/release.rst`). `signoff/pending` is empty.
+passed on the same hand-off views (`runs/release-2.0.rst`). It puts the
+netlist of release 1.1 on the outline that the specification's starting
+utilization of 54% gives it: a die of 377.028 x 128.52 um (48,456 um2,
+against 50,074 um2), with the same pins on the same edges in the same order,
+at new positions (`doc/integration.rst` lists them).
+`.ci/run` passed on a clean clone of `badfb67`; the release run and the
+clean-checkout `make signoff` of release 2.0 are in `runs/release.rst` once
+they have run.
+Release 1.1 (layout inputs `69f0841`, notes `127fcce`) stays signed off on
+the outline of release 1.0 and is rebuilt from its own commits.
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from the recorded run on `32f0bd0` (`runs/signoff.csv`); own
-checks ran on the same hand-off DEF, SPEF and netlist. Timing is the
+Figures are from the recorded run of release 2.0 on the tree of `31b8ecb`
+(`runs/signoff.csv`, `runs/release-2.0.rst`); own checks ran on the same
+hand-off DEF, SPEF and netlist. Timing is the
 sign-off command's, on extracted parasitics with 5% OCV. All figures that
 pass through the memories rest on their typical-only models and assumed
 power, so they are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, setup | 1105.92 MHz (904 ps) at SS with 5% OCV | +55.8 ps at SS, +208.5 at TT, +252.4 at FF, TNS 0, both modes | sign-off `slack` |
-| hold | non-negative at SS and FF | +14.9 ps at SS, +8.5 ps at FF, both modes | sign-off `slack` |
-| skew | at most 80 ps | 39.2 ps over registers, port skew 17.3 ps, clock slew 40.4 ps; 68.6 ps at SS with memory clock pins (own check) | sign-off `clocks`, `make skew` |
-| enable slack from its flags | non-negative at SS with OCV | +166.2 ps (u_egress), +331.9 (u_grid), +267.5 (u_ifft), +470.8 (u_rotate), +389.8 (u_enable) | `make enable-slack` (`views/enable_slack.rpt`) |
+| clock, setup | 1105.92 MHz (904 ps) at SS with 5% OCV; the release keeps +45 ps at SS | +64.4 ps at SS, +213.4 at TT, +257.5 at FF in func (+2,026, +2,166, +2,239 in shift), TNS 0 | sign-off `slack` |
+| hold | non-negative at SS and FF; the release keeps +8 ps at FF in both modes | +13.7 ps at SS, +11.6 at TT, +8.5 at FF, both modes | sign-off `slack` |
+| skew | at most 80 ps | 41.7 ps over registers, port skew 25.3 ps, clock slew 40.8 ps; with memory clock pins 73.7 / 62.1 / 55.3 ps at SS / TT / FF, of which the memories' intended lead 32.0 / 26.2 / 22.2 ps (own check) | sign-off `clocks`, `make skew` |
+| enable slack from its flags | non-negative at SS with OCV | +200.4 ps (u_egress), +336.8 (u_grid), +194.9 (u_ifft), +525.9 (u_rotate), +430.4 (u_enable) | `make enable-slack` (`views/enable_slack.rpt`) |
 | sustained output | one sample every 9 cycles | 9.000 cycles per sample; every sample R cycles after the one before across long-prefix symbols at 30 and 15 kHz | bench runs `workload`, `sustained_512`, `sustained_256` |
 | enabled cycles per 2048-point symbol | 4,096 | 4,096 | bench run `workload` |
 | bit-exact against the model | every run, RTL and netlists | 12 of 12 runs on RTL; gate-level from random and all-ones starts | sign-off `bench`, `gatesim` |
-| cells | about 52,000 placed (bar 104,000) | 52,846 synthesized, 58,005 placed, 2,070 of them hold cells | sign-off `size`, `placement` |
-| outline | 3:1 strip, die at most 50,100 um2; pins as placed by chip integration | die 383.2 x 130.7 um (50,074 um2), LEF identical to release 1.0 | sign-off `goals`, `make check-abstract` |
-| utilization | 54% at the start | 52.2% at the floorplan, 53.6% routed (open item below) | `make check-cells`, sign-off `placement` |
+| cells | about 52,000 placed (bar 104,000); at most 2,500 hold cells | 52,846 synthesized, 57,672 placed, 2,187 of them hold cells | sign-off `size`, `placement` |
+| outline | 3:1 strip at 54%, die at most 48,600 um2; pins on the edges chip integration placed them | die 377.028 x 128.52 um (48,456 um2), core 3.00:1; pins of release 1.1 in name, edge, order, layer and shape, at the plan's positions | sign-off `goals`, `make check-abstract` |
+| utilization | 54% at the start | 54.0% at the floorplan, 55.4% routed | `make check-cells`, sign-off `placement` |
 | SLVT share | at most 25% of cells | 8.5% of routed cells | `make check-cells` |
-| IR drop | 3% per rail | 2.52% VDD, 2.41% VSS, at the stage 7 memory | sign-off `ir` |
-| power | (reported) | 62.4 mW at TT (61.8 at SS, 64.9 at FF), 54.1 mW of it the memories' assumed power; clock network 2.6 mW, registers 5.0 mW, logic 1.3 mW | sign-off `power`, `make power-groups` |
+| IR drop | 3% per rail | 2.31% VDD, 2.06% VSS, at the stage 7 memory | sign-off `ir` |
+| power | (reported) | 62.4 mW at TT (61.8 mW at SS, 64.9 at FF), 54.1 mW of it the memories' assumed power; clock network 2.5 mW, registers 5.0 mW, logic 1.2 mW | sign-off `power`, `make power-groups` |
 | DRC, LVS | no class of error beyond a stock block's | pass, 0 router violations | sign-off `drc`, `lvs`, `routing` |
 | scan | 16 chains, full scan | 16 chains of 1,012 and 1,013 flops, shift simulation passes | `make scan-shift` |
 | equivalence | netlist equal to RTL | proved at placement and by sign-off on the routed netlist; each changed unit equal to release 1.0 | `make equiv`, sign-off `equiv`, `rtl`, `make equiv-release` |
@@ -59,8 +62,15 @@ Closed:
 - specification (`doc/plan.rst`, `doc/interface.rst`, `doc/ordering.rst`,
   `doc/floorplan.rst`, `doc/implementation.rst`), test plan
   (`doc/verification.rst`), integration notes (`doc/integration.rst`), the
-  design review table (`doc/design_review.rst`, findings R1 to R40) and the
+  design review table (`doc/design_review.rst`, findings R1 to R45) and the
   release notes (`doc/release.rst`);
+- release 2.0: outline and zones derived from the netlist at 54.0% (R41,
+  `make check-outline`, `make check-cells`, which fails on release 1.1's
+  52.2%); pins by the plan, checked against the committed abstract; an ECO
+  list of 37 ends read low on this layout (R43); memory clocks aimed from
+  their launching registers, 73.7 ps of skew with them at SS, 32.0 ps of it
+  their intended lead (R44); bump sites read from the routed memories, IR
+  drop 2.31% (R45);
 - release 1.1: baseline of release 1.0 by kind and group (R35,
   `runs/baseline-1.0.rst`); 2,070 hold cells against 5,045 (R36); 772
   inverters between two flops against 4,693 (R37); 102 clock gates against
@@ -74,9 +84,19 @@ Closed:
   constraints and Liberty, abstract.
 
 Open, each with its reason:
-- starting utilization is 52.2%, not the specification's 54%: the outline
-  of release 1.0, which chip integration holds, was sized for 54% with that
-  release's larger netlist; the cell check now bars only a start over 55%;
+- the repairs still aim 30 ps past zero setup slack (R42): five ways of
+  balancing the gated subtrees at a zero aim each missed, on skew with
+  memory clock pins, hold cells or setup; the best, a tree evened out by
+  slack, gave +52.4 ps of setup and 1,713 hold cells but 95.0 ps of skew
+  with memory clock pins (limit 80); the over-aim costs about 600 cells
+  (`runs/release-2.0.rst`);
+- the north-east corner of the core, above the stage 10 and 11 delays and
+  the prefix buffer, stays nearly empty (R41);
+- 458 hold cells serve registers fed from ports (315 in release 1.1), 441
+  of them in the ingress unit; the rise was not analysed further;
+- release 1.1 starts at 52.2% on the outline of release 1.0 and keeps that
+  miss in its record; it is superseded by release 2.0 for a chip that can
+  take the new abstract;
 - mutants 3 and 16 (proved equivalent as 4 and 17 of release 1.0), 20 and 26
   (argued equivalent) and 96 (caught by the order unit bench, which the
   sign-off draw does not run) survive in the sign-off draw;
@@ -96,9 +116,9 @@ Open, each with its reason:
   which are not judged;
 - 60 kHz carriers cannot stream, since the transform's latency is two of
   their symbols; the specification names 15 and 30 kHz;
-- power at SS (61.8 mW) and FF (64.9 mW) comes from the sign-off power
-  check run with its corner changed in a scratch copy of the configuration,
-  not from the recorded run.
+- power at SS and FF (61.8 mW at SS, 64.9 at FF) comes from the sign-off power check run
+  with its corner changed in a scratch copy of the configuration, not from
+  the recorded run.
 
 ## Building and testing
 
@@ -118,7 +138,9 @@ small ones into `views/`. Other targets: `make bench`,
 needs `rumur`), `make twiddle-settings`, `make four-state`, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make eco`, `make views`, `make own-checks`, `make layout-picture`,
-`make equiv-release`, `make power-activity`, `make power-groups`.
+`make equiv-release`, `make power-activity`, `make power-groups`, `make outline`
+and `make check-outline` (the outline from the netlist), `make pin-moves`,
+`make gated-paths` and `make memory-taps` (reports of the release notes).
 
 `build/` holds every result and may be a link to a scratch disk; every result
 is rebuilt from the committed files, and each stage reruns when the content of
