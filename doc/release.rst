@@ -112,8 +112,15 @@ Checks of release 2.0
   give.
 * ``.ci/run`` passed on a clean clone of ``badfb67`` with an empty
   ``HOME``.
-* The release run (``--release``) and ``make signoff`` from a clean
-  checkout follow in ``runs/release.rst``.
+* ``signoff run signoff/dlc.toml --release`` on a clean tree of
+  ``945507c`` gave ``SIGNOFF PASS dlc: 31 passed; not applicable: frozen,
+  antenna, levels``, with all nine faults caught and all 16 recorded
+  figures matched (``runs/release.rst``).
+* ``make signoff`` from a clean checkout of ``945507c`` beside the lock
+  folder rebuilt every stage from synthesis in 91.3 minutes and gave the
+  same verdict, with every recorded figure matched, the committed views
+  equal to the rebuilt ones, the netlist, SPEF and DEF checksums above, and
+  every own check passing.
 
 Open items of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,7 +135,9 @@ Open items of release 2.0
   the prefix buffer, stays nearly empty: the cells that could use it are
   held at their memories' pins on the south row.
 * 458 hold cells serve registers fed from ports (315 in release 1.1), 441
-  of them in the ingress unit; the rise was not analysed further.
+  of them in the ingress unit. The likely cause is the wider spread of the
+  port registers' clocks (port skew 25.3 ps at SS against 17.3), to which
+  the input budgets are referred; it was not tested by a layout.
 * Power at SS and FF comes from the sign-off power check run with its corner
   set in a scratch copy of the configuration.
 * Carried from release 1.1: mutants 3, 16, 20, 26 and 96 survive the

@@ -258,8 +258,12 @@ Of the 143 more cells at registers fed from ports, 145 are the ingress
 unit's (296 in release 1.1, 441 in release 2.0). In release 2.0 the ingress
 unit's shifter registers are the latest sinks of the tree (328.3 ps at SS,
 200.8 ps at FF); in release 1.1 the latest sink at FF was an order unit
-register.
-The cause of the rise was not analysed further (open).
+register. The input budgets count from the mean clock arrival at the port
+registers with a minimum input delay of zero, so a port register that is
+clocked later than that mean needs as much more delay on its input path.
+Sign-off's port skew, the latest port register's arrival after that mean,
+rose from 17.3 to 25.3 ps at SS. That is the likely cause; no layout was
+made to test it, and balancing the ingress registers' clocks is left open.
 
 Memory clock taps (R44, case 4)
 -------------------------------
@@ -427,7 +431,8 @@ Not run or open
 * The north-east corner above the stage 10 and 11 delays and the prefix
   buffer stays nearly empty (case 1).
 * 458 hold cells serve registers fed from ports, 441 of them in the
-  ingress unit.
+  ingress unit, against 315 and 296 in release 1.1; the likely cause, the
+  wider spread of the port registers' clocks, was not tested by a layout.
 * The experiments of cases 1 and 2 ran from working trees that were not
   kept; their figures are those recorded at the time.
 * Power at SS and FF is not from the recorded run.

@@ -70,3 +70,5 @@ r20-first,5818406 sign-off; taps aimed at 60 ps; 2173 hold cells; hold under 8.5
 r20-eco35,c83d66f ECO list of 35 ends from r20-first; 2185 hold cells,signoff slack,64.4,0,8.1,0,not run,
 r20-final,9ce7ba8 ECO list of 37 ends; 2187 hold cells; whole sign-off with --record on the tree of 31b8ecb; SIGNOFF PASS 30 passed; 57672 placed,signoff,64.4,0,8.5,0,0,25494
 ci-clean-7,badfb67 clean clone with HOME empty; .ci/run passed in 13.0 min,place,,,,,not run,not run
+release-2.0,945507c signoff --release; SIGNOFF PASS 31 passed; faults 9 of 9; record 16 of 16; 57.7 min,signoff,64.4,0,8.5,0,0,25494
+clean-signoff-2.0,945507c clean checkout beside the lock; make signoff from synthesis in 91.3 min; SIGNOFF PASS 31 passed; record 16 of 16; rebuilt 7 of 7; own checks pass,signoff,64.4,0,8.5,0,0,25494

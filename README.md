@@ -18,9 +18,11 @@ netlist of release 1.1 on the outline that the specification's starting
 utilization of 54% gives it: a die of 377.028 x 128.52 um (48,456 um2,
 against 50,074 um2), with the same pins on the same edges in the same order,
 at new positions (`doc/integration.rst` lists them).
-`.ci/run` passed on a clean clone of `badfb67`; the release run and the
-clean-checkout `make signoff` of release 2.0 are in `runs/release.rst` once
-they have run.
+`signoff run --release` on a clean tree of `945507c` gave `SIGNOFF PASS`
+with nothing open (31 passed, nine faults caught, 16 recorded figures
+matched), and `make signoff` from a clean checkout of `945507c` rebuilt
+every stage and passed again with the recorded figures and every own check
+(`runs/release.rst`).
 Release 1.1 (layout inputs `69f0841`, notes `127fcce`) stays signed off on
 the outline of release 1.0 and is rebuilt from its own commits.
 `signoff/pending` is empty.
@@ -93,7 +95,9 @@ Open, each with its reason:
 - the north-east corner of the core, above the stage 10 and 11 delays and
   the prefix buffer, stays nearly empty (R41);
 - 458 hold cells serve registers fed from ports (315 in release 1.1), 441
-  of them in the ingress unit; the rise was not analysed further;
+  of them in the ingress unit; the likely cause is the wider spread of the
+  port registers' clocks (port skew 25.3 ps against 17.3), not tested by a
+  layout;
 - release 1.1 starts at 52.2% on the outline of release 1.0 and keeps that
   miss in its record; it is superseded by release 2.0 for a chip that can
   take the new abstract;
@@ -129,11 +133,11 @@ The test command, which CI runs (`.ci/run`), is:
 It runs the model's tests, the sign-off command's `lock`, `design`, `bench`,
 `coverage` and `mutants` checks, synthesis and the flow through placement,
 the placement and floorplan checks, the early sign-off check on the placed
-DEF, and the equivalence of the placed netlist with the RTL (about 10
-minutes on a clean clone). `make signoff` rebuilds the layout to the hand-off
-views and runs the whole sign-off and the own checks (about 45 minutes once
-the views are built), and `make handoff` checks the views and copies the
-small ones into `views/`. Other targets: `make bench`,
+DEF, and the equivalence of the placed netlist with the RTL (13 minutes on
+a clean clone of `badfb67`). `make signoff` rebuilds the layout to the
+hand-off views and runs the whole sign-off and the own checks (91 minutes
+from a clean checkout of `945507c`, under ten of them for the views), and
+`make handoff` checks the views and copies the small ones into `views/`. Other targets: `make bench`,
 `make unit-ifft` (and the other `unit-*`), `make model` (the Murphi models,
 needs `rumur`), `make twiddle-settings`, `make four-state`, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
