@@ -1,6 +1,68 @@
 Release runs
 ============
 
+Release 2.0
+-----------
+
+``signoff run signoff/dlc.toml --release`` on a clean tree of ``945507c``,
+with the views that ``make views`` had built from the committed files on
+this machine (the layout of ``runs/release-2.0.rst``). Nothing was open:
+``signoff/pending`` is empty. The run took 57.7 minutes, most of it in the
+constraint checks, power, DRC and gate simulation.
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  bench        15 of 15 items passed, 160 s
+    PASS  slack        36 of 36 items passed, 351 s
+    PASS  clocks       13 of 13 items passed, 1050 s
+    PASS  routing      6 of 6 items passed, 1325 s
+    PASS  power        3 of 3 items passed, 1897 s
+    PASS  drc          3 of 3 items passed, 1936 s
+    PASS  ir           2 of 2 items passed, 2099 s
+    PASS  gatesim      24 of 24 items passed, 2218 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 1225 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_cycles_per_sample=9 bench_enabled_cycles_per_symbol=4096 synth_cells=52846
+    die_area_um2=48456 core_area_um2=46317 cell_area_um2=10216 wire_length_um=3.5418e+05
+    power_mw=62.363 period_ns=0.904 setup_slack_ns=0.064382 hold_slack_ns=0.008501
+    timed_endpoints=67926 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS dlc: 31 passed; not applicable: frozen, antenna, levels
+
+``faults`` planted its nine faults and each was caught: a pin moved in the
+LEF (``make check-abstract``), a memory off the core edge (the floorplan
+check, now with the channel of the derived zones), a scan flop left out of
+its chain, SLVT buffers, an enable flag's net loaded, a memory clock net
+loaded (``make skew``), a memory left unpowered, a Liberty hold raised and a
+hand-off budget moved. ``record`` matched the 16 figures that the recorded
+run of ``31b8ecb`` wrote. The survivors of the mutant draw are those of the
+verification plan (3, 16, 20, 26 and 96).
+
+``make signoff`` from a clean checkout of ``945507c`` beside the lock folder
+rebuilt synthesis, layout, ECO and views in its own build folder and ran the
+whole sign-off and the own checks, in 91.3 minutes, with exit 0. The views
+took under ten minutes; the sign-off run, whose ``faults`` took 27 minutes,
+took most of the rest::
+
+    PASS  faults       7 of 7 items passed, 1597 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dlc: 31 passed; not applicable: frozen, antenna, levels
+    four-state check: no unknown control output in 3000 cycles after reset
+    ok   flow/outline.mk is the outline that the netlist gives
+    SCAN PASS: 16 chains
+    ok   utilization 54.0%, within 1.0 points of 54.0%
+    ok   SLVT 8.5% of cells, within 25.0%
+    skew: within 80 ps at SS TT FF
+    enable slack: non-negative in every unit
+    check-handoff-sdc: every end and port is timed alike
+    check-handoff-liberty at ff: every port group meets its budget
+    ok   abstract 377.028 x 128.52 um, 338 signal pins as committed and in the plan's order
+
+The rebuilt netlist, SPEF and DEF had the checksums of the release notes,
+and the rebuilt small views equalled the committed ones byte for byte.
+
 Release 1.1
 -----------
 
