@@ -14,7 +14,7 @@ release  layout inputs  notes        change
 1.1      ``69f0841``    ``127fcce``  area and power recovery on the outline and pins
                                      of 1.0: clock gates, inverted storage in the
                                      transform's delay lines, fewer hold cells
-2.0      ``9ce7ba8``    open         the netlist of 1.1 on the outline that 54% gives
+2.0      ``9ce7ba8``    ``49948e5``  the netlist of 1.1 on the outline that 54% gives
                                      it (48,456 um2 against 50,074); same pins, edges
                                      and order, new positions and abstract
 =======  =============  ===========  ================================================
