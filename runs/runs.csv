@@ -72,3 +72,4 @@ r20-final,9ce7ba8 ECO list of 37 ends; 2187 hold cells; whole sign-off with --re
 ci-clean-7,badfb67 clean clone with HOME empty; .ci/run passed in 13.0 min,place,,,,,not run,not run
 release-2.0,945507c signoff --release; SIGNOFF PASS 31 passed; faults 9 of 9; record 16 of 16; 57.7 min,signoff,64.4,0,8.5,0,0,25494
 clean-signoff-2.0,945507c clean checkout beside the lock; make signoff from synthesis in 91.3 min; SIGNOFF PASS 31 passed; record 16 of 16; rebuilt 7 of 7; own checks pass,signoff,64.4,0,8.5,0,0,25494
+ci-clean-8,8071f0d clean clone with HOME empty; .ci/run passed in 12.5 min,place,,,,,not run,not run
