@@ -8,7 +8,8 @@ RTL = $(sort $(wildcard rtl/*.v))
 FUNC_SDC = constraints/dlc_func.sdc
 FLOW_CONFIG = flow/config.mk
 FLOOR_SCRIPTS = flow/scan_swap.tcl flow/pins.tcl flow/pin_plan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/pins.tcl flow/pin_plan.tcl flow/place_settings.tcl flow/scan_chains.tcl flow/port_buffers.tcl flow/report_place.tcl
+PLACE_SCRIPTS = flow/pins.tcl flow/pin_plan.tcl flow/place_settings.tcl flow/global_place_done.tcl flow/scan_chains.tcl \
+    flow/spares.tcl flow/spares.txt scripts/spare_sites.py flow/port_buffers.tcl flow/report_place.tcl
 CTS_SCRIPTS = flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/port_hold.tcl
 ECO_SCRIPTS = flow/eco.tcl flow/libraries.tcl flow/port_hold.tcl flow/eco_hold_ends.txt
 VIEW_SCRIPTS = flow/views.tcl flow/view_timing.tcl flow/libraries.tcl
@@ -42,7 +43,7 @@ CORNER_FLOW = $(FLOW) CORNERS="slow fast" DONT_USE_CELLS="$(LATE_DONT_USE)" $(LA
 MEMORY_HOLD_MARGIN = 6
 PORT_HOLD_MARGIN = 8
 
-.PHONY: all synth outline check-outline pin-moves floorplan place cts grt route final eco views layout-picture clean-flow FORCE
+.PHONY: all synth outline check-outline spare-plan check-spare-plan pin-moves floorplan place cts grt route final eco views layout-picture clean-flow FORCE
 all: place
 
 # STAMPS
@@ -73,6 +74,18 @@ outline: $(SYNTH_DIR)/dlc.v
 
 check-outline: $(SYNTH_DIR)/dlc.v
 	@python3 scripts/outline.py $< --check flow/outline.mk
+
+# SPARE PLAN
+# flow/spares.txt gives the spare cells' kinds and group count, derived from
+# the synthesized netlist and the outline. make spare-plan writes it again,
+# and check-spare-plan fails when the committed file differs.
+SPARE_PLAN_ARGS = --lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --outline flow/outline.mk
+
+spare-plan: $(SYNTH_DIR)/dlc.v
+	python3 scripts/spare_plan.py $< $(SPARE_PLAN_ARGS) --write flow/spares.txt
+
+check-spare-plan: $(SYNTH_DIR)/dlc.v
+	@python3 scripts/spare_plan.py $< $(SPARE_PLAN_ARGS) --check flow/spares.txt
 
 # FLOORPLAN
 floorplan: $(FLOW_DIR)/floorplan.def

@@ -41,7 +41,15 @@ export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export PRE_IO_PLACEMENT_TCL = $(DLC_ROOT)/flow/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(DLC_ROOT)/flow/place_settings.tcl
-export POST_GLOBAL_PLACE_TCL = $(DLC_ROOT)/flow/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(DLC_ROOT)/flow/global_place_done.tcl
+export DLC_ROOT
+
+# SPARE CELLS
+# Kinds and group count from the synthesized netlist (scripts/spare_plan.py).
+# Every standard cell must lie within DLC_SPARE_REACH um of a group, which is
+# also how far a metal-only change may reach for a spare.
+export DLC_SPARE_PLAN = $(DLC_ROOT)/flow/spares.txt
+export DLC_SPARE_REACH = 25
 export POST_RESIZE_TCL = $(DLC_ROOT)/flow/port_buffers.tcl
 
 # REPORTS

@@ -185,6 +185,11 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 
+# SPARE FLOPS
+foreach inst $::spare_flops {
+    $inst setDoNotTouch 1
+}
+
 # REPAIR
 repair_timing_helper {*}$::env(DLC_HOLD_REPAIR_ARGS)
 detailed_placement

@@ -21,7 +21,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         set flops {}
         foreach load [$net getITerms] {
             set master [[$load getInst] getMaster]
-            if {[[$load getMTerm] getSigType] eq "CLOCK" && [string match SDFH* [$master getName]]} {
+            if {[[$load getMTerm] getSigType] eq "CLOCK" && [string match SDFH* [$master getName]]
+                && ![string match spare_* [[$load getInst] getName]]} {
                 lappend flops [[$load getInst] getName]
             }
         }
@@ -33,3 +34,15 @@ foreach inst [[ord::get_db_block] getInsts] {
         utl::report "Took [$inst getName]/[[$pin getMTerm] getName] off [$net getName] ([llength $flops] flops)"
     }
 }
+
+# SPARE FLOPS
+# The tree builder stops on a sink that it may not touch, so the spare flops
+# are freed for it and fixed again once the tree stands (cts_repair.tcl).
+set ::spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend ::spare_flops $inst
+    }
+}
+utl::report "Freed [llength $::spare_flops] spare flops for the tree"

@@ -8,6 +8,30 @@ foreach macro {fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64 f
 }
 read_def $::env(PICTURE_DEF)
 
+# SPARE GROUPS
+# Each group is drawn as an obstruction on M9 over its cells, in this
+# session only, since the picture cannot highlight instances without a
+# window.
+set block [ord::get_db_block]
+set groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
+        set box [$inst getBBox]
+        if {[dict exists $groups $group]} {
+            lassign [dict get $groups $group] x0 y0 x1 y1
+            dict set groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+dict for {group box} $groups {
+    lassign $box x0 y0 x1 y1
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M9] [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+}
+
 # The supply mesh hides everything under it.
 save_image -width 1600 \
     -display_option {Nets/Power false} \

@@ -38,9 +38,53 @@ foreach inst [$block getInsts] {
 }
 set cells [expr {[tcl::mathop::+ {*}[dict values $counts]] + $other}]
 
+# SPARE CELLS
+# Spares are counted as cells. The floorplan holds none yet, since they are
+# placed after global placement, so there the plan's spares are added.
+set spare_cells 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set master [$inst getMaster]
+        incr spare_cells
+        set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu) / double($dbu)}]
+    }
+}
+set spare_source "in the layout"
+if {$spare_cells == 0 && [info exists ::env(SPARE_PLAN)]} {
+    set spare_source "planned"
+    set groups 0
+    set group_masters {}
+    set plan [open $::env(SPARE_PLAN)]
+    foreach line [split [read $plan] "\n"] {
+        set line [string trim [lindex [split $line "#"] 0]]
+        switch -- [lindex $line 0] {
+            groups { set groups [lindex $line 1] }
+            tie { lappend group_masters [lindex $line 1] }
+            spare { lappend group_masters {*}[lrepeat [lindex $line 3] [lindex $line 2]] }
+        }
+    }
+    close $plan
+    if {$groups == 0 || ![llength $group_masters]} {
+        fail "the spare plan $::env(SPARE_PLAN) gives no groups or cells"
+    }
+    foreach name $group_masters {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            fail "the spare plan names $name, which no library holds"
+            continue
+        }
+        set spare_area [expr {$spare_area + $groups * [$master getWidth] * [$master getHeight] / double($dbu) / double($dbu)}]
+    }
+    set spare_cells [expr {$groups * [llength $group_masters]}]
+    set cell_area [expr {$cell_area + $spare_area}]
+    dict incr counts L $spare_cells
+    incr cells $spare_cells
+}
+
 # UTILIZATION
-# Cells and memories over the core, as the floorplan notes size it, and with
-# taps and fill added.
+# Cells, spares and memories over the core, as the floorplan notes size it,
+# and with taps and fill added.
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
@@ -57,6 +101,8 @@ if {$other} {
     puts [format "%-28s %10d %7.1f%%" "cells of no known Vt" $other [expr {100.0 * $other / $cells}]]
 }
 puts [format "%-28s %10d" "standard cells" $cells]
+puts [format "%-28s %10d" "spare cells, $spare_source" $spare_cells]
+puts [format "%-28s %10.1f" "spare area um2" $spare_area]
 puts [format "%-28s %10.0f" "cell area um2" $cell_area]
 puts [format "%-28s %10.0f" "memory area um2" $macro_area]
 puts [format "%-28s %10.0f" "tap and fill area um2" $physical_area]

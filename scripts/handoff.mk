@@ -95,7 +95,7 @@ check-cells:
 	$(call require_layout,$(CHECK_LAYOUT_DEF),CHECK_LAYOUT_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
-	( $(call run_check,CHECK_DEF=$(CHECK_FLOORPLAN_DEF) UTIL_TARGET=$(UTIL_TARGET) UTIL_TOLERANCE=$(UTIL_TOLERANCE) SLVT_LIMIT=$(SLVT_LIMIT),scripts/check_cells.tcl,cells_floorplan,cells of) ) || failed=1; \
+	( $(call run_check,CHECK_DEF=$(CHECK_FLOORPLAN_DEF) SPARE_PLAN=flow/spares.txt UTIL_TARGET=$(UTIL_TARGET) UTIL_TOLERANCE=$(UTIL_TOLERANCE) SLVT_LIMIT=$(SLVT_LIMIT),scripts/check_cells.tcl,cells_floorplan,cells of) ) || failed=1; \
 	( $(call run_check,CHECK_DEF=$(CHECK_LAYOUT_DEF) SLVT_LIMIT=$(SLVT_LIMIT),scripts/check_cells.tcl,cells_layout,cells of) ) || failed=1; \
 	exit $$failed
 
