@@ -20,6 +20,15 @@ VIEWS = $(BUILD)/views
 include tools/tools.mk
 include tools/layout.mk
 
+# VARIANTS
+# A variant's settings stand in a committed file, flow/variants/NAME.mk,
+# chosen by VARIANT=NAME. The stages take the file into their stamps.
+VARIANT ?=
+VARIANT_FILE = $(if $(VARIANT),flow/variants/$(VARIANT).mk)
+ifneq ($(VARIANT),)
+include $(VARIANT_FILE)
+endif
+
 # The platform overwrites DONT_USE_CELLS from the design's settings, so the
 # list goes on the command line. DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* SDFL* DFFL* DFFASRHQN* DHL* DLL*
@@ -104,7 +113,7 @@ $(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.sha256
 place: $(FLOW_DIR)/place.def
 
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/floorplan.def FORCE
-	$(call stamp,$(FLOW_DIR)/floorplan.def $(FLOW_CONFIG) flow/outline.mk $(PLACE_SCRIPTS) tools/tools.mk Makefile)
+	$(call stamp,$(FLOW_DIR)/floorplan.def $(FLOW_CONFIG) flow/outline.mk $(PLACE_SCRIPTS) $(VARIANT_FILE) tools/tools.mk Makefile)
 
 $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.sha256
 	$(FLOW) do-place
@@ -253,3 +262,6 @@ clean-flow:
 -include scripts/handoff.mk
 -include scripts/views.mk
 -include scripts/power.mk
+-include scripts/port_clocks.mk
+-include scripts/spare_eco.mk
+-include scripts/spares.mk

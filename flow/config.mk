@@ -50,6 +50,10 @@ export DLC_ROOT
 # also how far a metal-only change may reach for a spare.
 export DLC_SPARE_PLAN = $(DLC_ROOT)/flow/spares.txt
 export DLC_SPARE_REACH = 25
+
+# The seed of the group sites. A variant with another seed moves every group
+# and nothing else, which measures the layout's run-to-run noise.
+export DLC_SPARE_SEED ?= 7
 export POST_RESIZE_TCL = $(DLC_ROOT)/flow/port_buffers.tcl
 
 # REPORTS

@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 close $cells_out
 close $memories_out
 puts [exec python3 $root/scripts/spare_sites.py $cells_file --memories $memories_file --groups $groups \
-    --reach $::env(DLC_SPARE_REACH) --output $sites_file]
+    --reach $::env(DLC_SPARE_REACH) --seed $::env(DLC_SPARE_SEED) --output $sites_file]
 
 set sites {}
 set in [open $sites_file]

@@ -44,9 +44,9 @@ def nearest(point, centers):
 # Weighted k-means from a seeded start, so that the sites repeat from run to
 # run. A mean can fall in a channel or over a memory between two clusters, so
 # each site then moves to the nearest bin of dense logic.
-def place_sites(points, dense, count):
+def place_sites(points, dense, count, seed):
     weights = [p[2] for p in points]
-    generator = random.Random(7)
+    generator = random.Random(seed)
     heaviest = max(range(len(points)), key=lambda k: (weights[k], -k))
     centers = [points[heaviest][:2]]
     while len(centers) < count:
@@ -95,6 +95,7 @@ def main():
     parser.add_argument("cells", help="cell centres in um, one 'x y' a line")
     parser.add_argument("--groups", type=int, required=True)
     parser.add_argument("--reach", type=float, required=True, help="largest distance from a cell to its group, um")
+    parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--memories", required=True, help="memory outlines in um, one 'x0 y0 x1 y1' a line")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -128,7 +129,7 @@ def main():
     aim = args.reach - ROOM
     dense_count = args.groups
     while True:
-        sites = place_sites(points, dense, dense_count)
+        sites = place_sites(points, dense, dense_count, args.seed)
         added = cover(points, candidates, sites, aim)
         if dense_count + len(added) <= args.groups or dense_count <= len(added):
             sites += added
