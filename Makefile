@@ -9,7 +9,7 @@ FUNC_SDC = constraints/dlc_func.sdc
 FLOW_CONFIG = flow/config.mk
 FLOOR_SCRIPTS = flow/scan_swap.tcl flow/pins.tcl flow/pin_plan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/pins.tcl flow/pin_plan.tcl flow/place_settings.tcl flow/global_place_done.tcl flow/scan_chains.tcl \
-    flow/spares.tcl flow/spares.txt scripts/spare_sites.py flow/port_buffers.tcl flow/report_place.tcl
+    flow/spares.tcl flow/spares.txt scripts/spare_sites.py flow/spares_in_place.tcl flow/port_buffers.tcl flow/report_place.tcl
 CTS_SCRIPTS = flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/port_hold.tcl
 ECO_SCRIPTS = flow/eco.tcl flow/libraries.tcl flow/port_hold.tcl flow/eco_hold_ends.txt
 VIEW_SCRIPTS = flow/views.tcl flow/view_timing.tcl flow/libraries.tcl

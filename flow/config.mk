@@ -55,6 +55,7 @@ export DLC_SPARE_REACH = 25
 # and nothing else, which measures the layout's run-to-run noise.
 export DLC_SPARE_SEED ?= 7
 export POST_RESIZE_TCL = $(DLC_ROOT)/flow/port_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(DLC_ROOT)/flow/spares_in_place.tcl
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(DLC_ROOT)/flow/layer_rc.tcl

@@ -5,7 +5,8 @@ import random
 import sys
 
 BIN = 5.0
-ROOM = 5.0                  # for the spread of a group's cells once legalized
+EDGE = 5.0                  # no site this close to the core's top or bottom edge
+ROOM = 7.0                  # for a cell's place in its bin and the group's spread once legalized
 
 
 def read_cells(path):
@@ -75,7 +76,7 @@ def place_sites(points, dense, count, seed):
     return sites
 
 
-def cover(points, candidates, sites, aim):
+def cover(points, candidates, fallback, sites, aim):
     added = []
     gaps = [min(math.hypot(p[0] - c[0], p[1] - c[1]) for c in sites) for p in points]
     while True:
@@ -84,6 +85,8 @@ def cover(points, candidates, sites, aim):
             return added
         fx, fy, _ = points[farthest]
         near = [c for c in candidates if math.hypot(c[0] - fx, c[1] - fy) <= aim]
+        if not near:
+            near = [min(fallback, key=lambda c: (math.hypot(c[0] - fx, c[1] - fy), c[0], c[1]))]
         best = max(near, key=lambda c: (sum(p[2] for p, gap in zip(points, gaps)
                                             if gap > aim and math.hypot(p[0] - c[0], p[1] - c[1]) <= aim), -c[0], -c[1]))
         added.append(best[:2])
@@ -97,6 +100,8 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="largest distance from a cell to its group, um")
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--memories", required=True, help="memory outlines in um, one 'x0 y0 x1 y1' a line")
+    parser.add_argument("--pins", required=True, help="pin centres in um, one 'x y' a line")
+    parser.add_argument("--core", required=True, type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -124,13 +129,21 @@ def main():
     # channels would then lie out of reach, so the rest of the groups go
     # where they cover most of what is still uncovered. The split between
     # the two is the first that fits the plan's group count.
-    dense = [p for p in points if p[2] >= 0.25 * mean_weight]
-    candidates = points
+    # A group needs room for its largest cells, which the rows next to the
+    # core's top and bottom edges rarely have in a pin channel, so a site
+    # stands there only for cells that nothing else reaches. The port buffers
+    # will stand beside their pins, so the pins are covered too, though no
+    # site goes on them.
+    bottom, top = args.core[1] + EDGE, args.core[3] - EDGE
+    candidates = [p for p in points if bottom <= p[1] <= top]
+    dense = [p for p in candidates if p[2] >= 0.25 * mean_weight]
+    pins = read_cells(args.pins)
+    targets = points + [(x, y, 1) for x, y in pins]
     aim = args.reach - ROOM
     dense_count = args.groups
     while True:
         sites = place_sites(points, dense, dense_count, args.seed)
-        added = cover(points, candidates, sites, aim)
+        added = cover(targets, candidates, points, sites, aim)
         if dense_count + len(added) <= args.groups or dense_count <= len(added):
             sites += added
             break
@@ -139,7 +152,7 @@ def main():
 
     # REACH
     worst = 0.0
-    for x, y in cells:
+    for x, y in cells + pins:
         k = nearest((x, y), sites)
         worst = max(worst, math.hypot(x - sites[k][0], y - sites[k][1]))
     with open(args.output, "w") as handle:
