@@ -239,3 +239,133 @@ of ``scan_en`` (573 nets, at most 64 flops a net).
 The ``SDFH`` flop has only an inverted output, so the data inverts at every
 stage of a chain. The clock gates are the ones that the RTL places, and each is
 opened by ``scan_en`` or ``test_mode``.
+
+Spare cells
+-----------
+
+The layout carries spare cells so that a later change can be made with
+metal and vias alone (implementation notes, spare-cell ECO). They are
+arranged in 75 groups, and every group holds the same cells.
+``scripts/spare_plan.py`` derives the plan in ``flow/spares.txt`` from the
+synthesized netlist and the outline, and ``make check-spare-plan`` fails
+when the committed plan differs from what the netlist gives.
+
+=========  =======================  ==========  ===============================
+kind       cell                     per group   netlist use of its family
+=========  =======================  ==========  ===============================
+inv        ``INVx1_ASAP7_75t_L``    2           11,355
+buf        ``BUFx3_ASAP7_75t_L``    1           128
+nand2      ``NAND2x1_ASAP7_75t_L``  1           743
+nor2       ``NOR2x1_ASAP7_75t_L``   1           683
+aoi        ``AOI21x1_ASAP7_75t_L``  1           138
+oai        ``OAI22x1_ASAP7_75t_L``  1           463
+xor2       ``XOR2x2_ASAP7_75t_L``   1           868
+xnor2      ``XNOR2x2_ASAP7_75t_L``  1           324
+fa         ``FAx1_ASAP7_75t_L``     1           3,739
+flop       ``SDFHx1_ASAP7_75t_L``   1           16,083 (as ``DFFHQNx1``)
+delay      ``HB1xp67_ASAP7_75t_L``  1           hold repair only
+tiehi      ``TIEHIx1_ASAP7_75t_L``  1
+tielo      ``TIELOx1_ASAP7_75t_L``  1
+=========  =======================  ==========  ===============================
+
+* Each logic kind takes the netlist's most used cell of its family, at the
+  drive and threshold that the netlist uses most and the flow allows. The
+  AND-OR and OR-AND inverting kinds take the most used AOI and OAI cell. A
+  kind used by more than a quarter of the spare kinds' cells gets a second
+  cell in each group, which gives the inverter two.
+* The flop is the scan twin of the netlist's flop. The delay cell is the
+  smallest of the four that hold repair takes, since no delay cell is in
+  the synthesized netlist.
+* Each group also has a tie-low cell of its own (``spare_gNNN_tie``), whose
+  net ties every input of the group's spares.
+* The group count follows from a spare area of 1.5% of the synthesized cell
+  area (8,549 um2): 75 groups of 1.691 um2, 126.8 um2 and 1,125 cells in all,
+  or 1.48% of the synthesized and 1.2% of the routed cell area.
+
+``make check-cells`` counts the spares as cells. The floorplan holds none
+yet, so there it adds the plan's 1,125 cells and 126.8 um2, and the starting
+utilization reads 54.3% against 54.0% without them.
+
+Group sites
+~~~~~~~~~~~
+
+The groups are placed right after global placement (``flow/spares.tcl``),
+before the tree, from the cells' places at that moment:
+
+* The cells are counted in bins of 5 um, each bin standing at the centroid
+  of its cells. Most groups go where a weighted k-means over the bins puts
+  them, so the denser logic gets more groups. A seeded start keeps the sites
+  the same from run to run.
+* The rest go where they cover most of what is still out of reach, until
+  every bin and every port pin (which its port buffer will stand beside)
+  lies within 18 um of a site. That leaves 7 um for a cell's place in its
+  bin and for the group's spread.
+* No site stands over a memory, in a bin with less than a quarter of the
+  mean density of logic (for the k-means sites), or within 5 um of the
+  core's top and bottom edges, where a pin channel's rows are full.
+* Each group then stands in a block of five rows, about as wide as the scan
+  flop, fixed on legal sites before detailed placement, so that the logic is
+  legalized around it. A block moves up or down by whole rows off a
+  memory's halo. Left to the legalizer, a group in a full pin channel lost
+  its largest cells to places up to 38 um away.
+* Row segments with less room between their end caps than the scan flop
+  (1.35 um) are blocked to placement. On this outline that is the sliver of
+  the list channel between the staging and list memories, 0.9 um wide,
+  where no group fits and whose cells lay up to 41 um from the nearest one.
+
+On the layout of ``51b3e3c`` 65 sites came from the k-means and 10 were
+added for reach. ``make spare-reach`` measures the distance from every
+standard cell of the hand-off DEF to the centroid of the nearest group:
+at most 23.0 um (a repair delay cell of the order unit at the south edge), 14.4 um
+at the 99th percentile and 6.6 um at the median. No group stands where no
+cell lies within 5 um, and no spare lies more than 0.8 um from its group's
+centroid.
+
+===================  ======  ======  ===========  ================
+unit                 cells   groups  cells/group  farthest (um)
+===================  ======  ======  ===========  ================
+``u_ingress``        2,840   7       406          13.9
+``u_order``          5,026   5       1,005        23.0
+``u_grid``           5,213   7       745          20.8
+``u_rotate``         5,028   7       718          18.0
+transform stage 3    1,884   3       628          14.9
+transform stage 4    2,768   2       1,384        16.1
+transform stage 5    5,531   8       691          17.5
+transform stage 6    2,848   6       475          17.3
+transform stage 7    2,234   2       1,117        14.9
+transform stage 8    2,774   2       1,387        12.0
+transform stage 9    5,016   8       627          15.1
+transform stage 10   1,862   3       621          16.5
+transform stage 11   3,719   3       1,240        17.5
+``u_egress``         3,711   5       742          17.3
+``u_control``        3,288   6       548          16.6
+``u_regs``           1,182   1       1,182        17.5
+others               2,259   0                    20.6
+all                  57,183  75      762          23.0
+===================  ======  ======  ===========  ================
+
+A group counts for the unit that owns most cells within 25 um of it. A cell
+without a unit in its name takes the unit of the cells it feeds. The others
+are the clock, enable and top-level cells and stages 1 and 2 of the
+transform, whose cells lie within reach of groups counted for stage 3 and
+the rotation. The layout picture marks each group with a box.
+
+Ties and the tree
+~~~~~~~~~~~~~~~~~
+
+* Every spare input is on its group's tie net, and every spare output is
+  open. The flop's clock pin is on ``clk`` when the groups are placed, so the
+  tree builder takes it as a sink and a change that uses it needs no clock
+  wire. Its data, scan-enable and scan-input pins are tied low, and the
+  ``SDFH`` flop has no reset pin. The spare flops are in no scan chain, and
+  the 16 chains keep their 1,012 and 1,013 flops.
+* The spares and the tie nets are ``dont_touch``. The flops are freed for the
+  tree builder alone, which stops on a sink it may not touch, and fixed again
+  before the tree's repair (``flow/cts_setup.tcl``, ``flow/cts_repair.tcl``).
+* After detailed placement every spare is held in place
+  (``flow/spares_in_place.tcl``), since the legalizations after the tree and
+  the repairs had shifted 42 of them by up to 0.56 um.
+* ``make check-spares`` finds every planned spare, with its cell, its tie
+  net and its place, in every stage DEF from placement to the ECO, in the
+  hand-off DEF, netlist and GDS. On the layout of ``51b3e3c`` all 1,125 are
+  there in 9 files, none moved since placement and none used.

@@ -179,3 +179,247 @@ The M8 and M9 mesh stands at 10.8 um. At 21.6 um the stage 7 memory dropped
 3.35% (VDD) even with the bumps placed over it, and on the earlier outline
 the grid alone, fed along every M9 strap, had dropped 2.2% there. The finer mesh brings it to 2.53% (VDD) and 2.42% (VSS)
 at the sign-off's workload power, against the specification's 3% per rail.
+
+Spare-cell ECO
+--------------
+
+The layout holds 75 groups of spare cells, placed right after global
+placement so that every standard cell lies within 25 um of a group
+(``DLC_SPARE_REACH`` in ``flow/config.mk``). The kinds and the count of each
+in a group come from ``flow/spares.txt``. The inputs of a group's spares hang
+on the group's tie net (``spare_gNNN_tie_lo``) and their outputs are open,
+except the spare flop, whose clock pin is a sink of the tree. A spare is
+free as long as none of its outputs drives a net with another terminal and
+its inputs still hang on the tie net (the flop's clock aside), since an
+earlier change may have left a used spare's output without a load.
+
+``make spare-eco`` makes a change with these spares using metal and vias
+alone. The change is written as a plain text file, and
+``flow/spare_eco.tcl`` makes it on the release's last database
+(``build/flow/results/asap7/dlc/eco/6_final.odb``). No cell is created,
+moved or resized.
+
+Change files
+~~~~~~~~~~~~
+
+A change file holds one command a line. Blank lines and everything after a
+``#`` are ignored. The lines are applied in the order written.
+
+==================================  ===============================================================
+line                                meaning
+==================================  ===============================================================
+``cell NAME KIND [KIND ...]``       a new cell ``NAME``, taken from a free spare of kind ``KIND``
+                                    (a kind of ``flow/spares.txt``: ``inv``, ``delay``, ``flop``
+                                    and so on). Further kinds, which must have the same pins, are
+                                    taken in order when no spare of the first is free within
+                                    reach. ``NAME`` is a plain word, used only in this file.
+``net NAME``                        a new net. The name must not exist in the layout.
+``disconnect INSTANCE/PIN``         takes a pin of the layout off its net.
+``connect PIN NET``                 puts a pin on a net. ``PIN`` is ``INSTANCE/PIN`` or
+                                    ``NAME/PIN`` of a new cell, and ``NET`` is a net of the layout
+                                    or one declared above.
+==================================  ===============================================================
+
+A spare delay cell ahead of a flop's D pin reads::
+
+    cell d0 delay
+    net  n_d0
+    disconnect u_ifft/stage[5].flops.u_line/line[69]$_DFF_P_/D
+    connect    d0/A _007146_
+    connect    d0/Y n_d0
+    connect    u_ifft/stage[5].flops.u_line/line[69]$_DFF_P_/D n_d0
+
+Instances are named as the netlist and the timer print them, with ``/``
+between the levels of hierarchy and no escapes
+(``u_ifft/stage[5].flops.u_line/line[69]$_DFF_P_``). The database stores
+such names escaped (``u_ifft\/stage\[5\]...``), and the escaped form is taken
+too. The pin is the part after the last ``/``. Pins and nets are found by
+the database's own lookup, never by matching text. A new cell's inputs that
+the file does not connect stay on the group's tie net, which holds them low.
+Ports cannot be named as pins.
+
+Stage
+~~~~~
+
+The stage reads the routed database, then reads and checks the whole
+change file before it changes anything:
+
+* Every instance pin, net and spare kind must exist, and every new cell
+  and net name must be new.
+* A pin of the layout must be taken off its net before it is put on
+  another one, and a pin of a new cell is connected at most once.
+* Every net that the change leaves with terminals has exactly one driver.
+* Each new cell takes the nearest free spare of its kind, measured from
+  the centre of the pins of the layout that will share a net with it, or of
+  the next kind that the line names when none of the first is free within
+  reach. Cells are served in the order of the file, so two cells of one
+  kind never get the same spare.
+
+It then starts an incremental global route, reconnects the pins (a used
+spare input leaves its tie net), removes the wires of every net whose
+terminals changed, the tie nets included, and ends the incremental global
+route. Detailed routing runs with the flow's settings (64 iterations at
+most). When the router stops on a pin without access on a net that the
+change left alone, the wires of the nets that its message names are removed
+too, and the router runs again, up to three times. The stage fails if the
+router leaves a violation or a touched net without wires.
+
+Last, an instance guard compares every instance's name, master, location,
+orientation and placement status with those read before the change, and
+fails on any difference. This catches a router that moves a neighbour, which
+has been seen on routed blocks. Only then is the database written.
+
+The stage stops with an error, before the database is changed, when:
+
+=========  ==============================================================================
+message    cause
+=========  ==============================================================================
+FLW-0061   a line that cannot be read, a new cell left unconnected, a net with no
+           driver or two, or a file that changes nothing
+FLW-0062   a ``size``, ``resize``, ``swap``, ``place``, ``move``, ``create``, ``insert``,
+           ``add``, ``remove``, ``delete`` or ``buffer`` line: the change would create,
+           move or resize a cell
+FLW-0063   an instance pin, net or spare kind that does not exist, or a pin still on a net
+FLW-0064   a cell or net name given twice, or a net name already in the layout
+FLW-0065   no free spare of the kind within ``DLC_SPARE_REACH`` (25 um) of where the cell
+           is wanted
+FLW-0066   the instance guard found a created, moved or resized instance (after routing)
+FLW-0067   the router left violations or an unrouted net, or stopped and named no net
+=========  ==============================================================================
+
+Outputs
+~~~~~~~
+
+The stage writes the fill stage of a flow variant of its own,
+``spare_NAME`` for the change file ``NAME.change``, beside the release and
+never over it. The stock flow then writes the final report and GDS of that
+variant, as for the hold ECO. ``build/eco/NAME/`` receives:
+
+======================  ==========================================================
+file                    content
+======================  ==========================================================
+``dlc.def``             the changed layout
+``dlc.v``               its netlist, without the cells that have no signal pins
+``dlc.spef``            extracted parasitics
+``dlc.gds``             the merged GDS of the variant
+``timing.rpt``          setup and hold at SS and FF on the extracted wires
+``spare_eco.rpt``       spares used and their distance from the point where each
+                        was wanted, nets rerouted, routing time, router violations
+                        and the instance guard's result
+======================  ==========================================================
+
+``make spare-eco`` runs ``tests/cases/eco_hold_ends.change``, and
+``make spare-eco SPARE_ECO_CHANGE=FILE`` runs another file. The stage reruns
+when the content of the database, the change file or the scripts changes.
+``make spare-eco-errors`` runs the three bad change files in
+``tests/cases`` and passes only if each stops with its own message:
+
+=========================  ==============================================================
+file                       expected stop
+=========================  ==============================================================
+``eco_bad_reach.change``   twelve delay cells on one port's net, more than the groups
+                           within reach hold (FLW-0065)
+``eco_bad_name.change``    a flop name with its last underscore missing (FLW-0063)
+``eco_bad_resize.change``  a ``size`` line (FLW-0062)
+=========================  ==============================================================
+
+Sign-off of a change uses ``signoff/dlc_eco.toml``. It shares the limits,
+modes, macros and power of the block, judges the DEF and GDS in
+``build/eco/eco_hold_ends``, and freezes against the released layout
+(``build/views/dlc.def``) the base layers, pins, pin order, outline and
+logic.
+
+Qualification change
+~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/eco_hold_ends.change`` puts a spare delay cell (HB1xp67), or
+a spare buffer where no delay cell is free within reach, ahead of each of
+the ten ends with the least hold slack at FF on the
+released layout. ``scripts/hold_change.py`` reads these ends from the FF
+timing tables of a sign-off run (func and shift, the lowest slack of each
+end, ports left out), reads the net on each end pin from the layout's
+netlist, and writes the file with a first line that names itself and the
+layout. Each end gets a cell, a new net, the end pin taken off its net, the
+cell's input on the old net, its output on the new net and the end pin on
+the new net. The function is unchanged, so sign-off's frozen ``logic`` holds.
+
+Each group holds one delay cell, and the ends with the least hold tend to
+lie together in the transform's delay lines. With the ten ends of the last
+sign-off run on the layout before spares, mapped onto a draft layout with
+spares, the eighth delay cell was refused, since the nearest free one lay
+29.6 um away. Each line of the qualification change therefore names the
+delay cell first and the buffer (BUFx3) second.
+
+Functional changes
+~~~~~~~~~~~~~~~~~~
+
+No tool computes the patch. A functional change becomes a change file by
+hand:
+
+#. The new RTL is synthesized with the release's settings. Registers keep
+   their names, so the changed cones can be found by register name.
+#. The fan-in cones of the changed registers are compared between the new
+   netlist and the released one. Gate and net names differ between the two,
+   so the cones are matched from the registers and ports at their edges.
+#. The difference is mapped onto the spare kinds of ``flow/spares.txt``
+   (inverters, buffers, NAND2, NOR2, AOI21, OAI22, XOR2, XNOR2, full adders,
+   flops, delay cells and ties), and written as ``cell``, ``net``,
+   ``disconnect`` and ``connect`` lines. Gates that the change leaves dead
+   stay in place, unconnected at their outputs.
+#. The stage is run, and the result is proved equal to the new RTL by
+   sign-off's equivalence check, with ``files.synth`` set to the new
+   netlist.
+
+The spare flop (SDFHx1) already has its clock pin on a leaf net of the
+tree, so a new register needs no clock wire and the tree is left as it
+stands. It has only an inverted output (QN), and its scan pins (SE and SI)
+are tied low, so it is outside the scan chains unless the change stitches
+it in. A change needs free spares of its kinds within 25 um of where each
+cell is wanted. Each group holds two inverters and one cell of every other
+kind, so a change that needs many cells in one place may reach for groups
+further away, or be refused.
+
+Development runs
+~~~~~~~~~~~~~~~~
+
+While it was written, the stage was run on a copy of a draft routed
+database with spares (the release's last database, 75 groups, before the
+groups were fixed in blocks), with 4 threads. A change of three
+delay cells ahead of the three lowest hold ends of the last sign-off run
+gave:
+
+====  =====================  ==========================  =============
+cell  spare                  wanted at (um)              distance (um)
+====  =====================  ==========================  =============
+d0    spare_g040_delay_0     236.42, 117.49              9.6
+d1    spare_g017_delay_0     258.09, 99.94               5.0
+d2    spare_g059_delay_0     259.06, 100.12              19.1
+====  =====================  ==========================  =============
+
+Nine nets were routed again (the three old nets, the three new ones and
+three tie nets) in 2.6 s of global and detailed routing (2.6 to 6.2 s over
+five runs of the same change), with no router violation. The instance guard passed on 167,359 instances, and the
+components of the changed DEF were identical to those of the draft's DEF.
+The whole target, with the stock flow's report and GDS, the netlist and the
+extracted timing, took 73 s. On the layout tool's extraction at FF, hold at
+the three ends rose as follows:
+
+=========================================================  ========  =======
+end                                                        before    after
+=========================================================  ========  =======
+``u_ifft/stage[5].flops.u_line/line[69]$_DFF_P_/D``        15.8 ps   37.1 ps
+``u_ifft/stage[6].flops.u_line/line[1823]$_DFF_P_/D``      10.8 ps   27.0 ps
+``u_ifft/stage[6].flops.u_line/line[1980]$_DFF_P_/D``      10.1 ps   38.9 ps
+=========================================================  ========  =======
+
+The three bad files stopped as expected (``make spare-eco-errors``), and
+the target failed when it was given a message that did not match. The
+instance guard was seen to fail once, on a run in which the router was made
+to shift one flop by a site after routing::
+
+    FLW-0066 1 instances were created, moved or resized, so the change is not metal-only:
+    u_ifft\/stage\[5\].flops.u_line\/line\[70\]$_DFF_P_ from {SDFHx1_ASAP7_75t_L {239706 115560} R0 PLACED}
+    to {SDFHx1_ASAP7_75t_L {239760 115560} R0 PLACED}
+
+The router never stopped on a pin without access in these runs, so the
+second routing pass that handles it is untested.

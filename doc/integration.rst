@@ -75,6 +75,46 @@ three things where it placed the abstract of release 1.1:
 
 .. include:: pin_moves.rst
 
+Release 2.1 keeps the outline, the pins and the abstract of release 2.0
+(``make check-abstract``), and adds the spare cells below.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 2.1 the block carries 1,125 spare cells in 75 groups, so that
+a change found after tape-out can be made in the metal and via layers of
+this block alone, with the base layers of all eight converters unchanged.
+
+* **Kinds.** Each group holds two ``INVx1`` and one each of ``BUFx3``,
+  ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI22x1``, ``XOR2x2``,
+  ``XNOR2x2``, ``FAx1``, the scan flop ``SDFHx1``, the delay cell
+  ``HB1xp67``, ``TIEHIx1`` and ``TIELOx1`` (all LVT), with a tie-low cell of
+  its own that holds the spares' inputs low. The spares take 126.8 um2,
+  1.2% of the routed cell area.
+* **Where.** The groups stand where the logic is, denser where it is denser,
+  so that every standard cell lies within 25 um of a group (23.0 um at most
+  on the released layout). The floorplan notes give the table by unit, and
+  the layout picture marks the groups.
+* **Names.** ``spare_gNNN_KIND_I`` in the netlist, DEF and SPEF, for group
+  ``NNN`` (000 to 074). Outputs are open. The spare flops' clock pins are on
+  the block's clock tree, their other inputs are tied low, and they are in
+  no scan chain. Chip-level tools must keep these cells, which are
+  ``dont_touch`` in the block's database.
+* **Making a change.** The change is written as a change file (the spares to
+  use by kind, the pins to disconnect and connect) and made by
+  ``make spare-eco``, which takes the nearest free spare of each kind within
+  25 um, rewires and reroutes only the touched nets, and refuses any change
+  that would create, move or resize a cell (implementation notes,
+  spare-cell ECO). Its sign-off configuration, ``signoff/dlc_eco.toml``,
+  holds the result to the released base layers, pins, pin order and outline.
+* **Delivery.** The stage writes a DEF, netlist, SPEF and GDS of its own in
+  ``build/eco/NAME``, beside the release. The outline, pins and cells are
+  those of the release, so the abstract stays. The stage writes no Liberty,
+  so a change that alters the port timing needs the views target run on the
+  new layout before chip integration takes it. Only the metal and via
+  layers of the GDS differ from the release, so the chip takes new masks
+  for those layers alone.
+
 Power
 -----
 
