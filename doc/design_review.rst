@@ -523,3 +523,73 @@ that covers it.
      - The sites are read from the placed stage 7 and 8 memories, and the
        straps and memory grids follow the core.
      - sign-off ``ir``; ``scripts/power_sources.py``
+
+Release 2.1
+-----------
+
+Release 2.1 adds spare cells and a metal-only ECO stage to release 2.0,
+with its function, outline, pins and abstract. Its cases are R46 to R51,
+each with the run that covers it (``runs/release-2.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - test or run
+   * - R46
+     - high
+     - The layout held no spare cells, so any change after tape-out needed
+       new base layers for all eight converters of the chip.
+     - A script derives 13 kinds and 75 groups (1,125 cells, 1.48% of the
+       synthesized cell area) from the netlist. The groups are drawn over
+       the logic by density and reach, so that every cell lies within 25 um
+       of one.
+     - ``make check-spare-plan``; ``make spare-reach``; ``make check-cells``
+   * - R47
+     - medium
+     - Left to the legalizer, a group in a full pin channel lost its flop and
+       full adder to places up to 38 um away, and the legalizations after
+       the tree moved 42 spares. Cells in the list channel's 0.9 um sliver
+       lay up to 41 um from the nearest group.
+     - Groups are fixed on legal sites before detailed placement and held
+       there, and row segments narrower than the scan flop are blocked to
+       placement.
+     - ``make check-spares`` (every spare in every stage DEF, the netlist
+       and the GDS, tied and in place); ``make spare-faults``
+   * - R48
+     - medium
+     - Spares take area, wire and clock sinks, which can cost timing, hold
+       cells and skew.
+     - The cost is measured against release 2.0, with the run-to-run noise
+       of a variant that moves only the groups (seed 8).
+     - ``runs/release-2.1.rst``; ``VARIANT=spare_seed_8``
+   * - R49
+     - high
+     - A change made with spares by hand can move or resize a cell, and so
+       need base layers after all.
+     - ``make spare-eco`` takes a change file, picks the nearest free spare
+       of each kind within 25 um, reroutes only the touched nets and stops
+       on a far spare, a missing name or a request that would create, move
+       or resize a cell, with an instance guard after routing.
+     - ``make spare-eco-errors`` (three bad change files); sign-off
+       ``frozen`` in ``signoff/dlc_eco.toml``
+   * - R50
+     - medium
+     - The ten ends with the least hold at FF lie together in the transform's
+       delay lines, more than the delay cells within reach. The eighth was
+       refused on a draft.
+     - Each line of the qualification change names the delay cell and then
+       the buffer.
+     - ``tests/cases/eco_hold_ends.change``; ``runs/release-2.1.rst``
+   * - R51
+     - medium
+     - Release 2.0 had 458 hold cells at registers fed from ports (441 in the
+       ingress unit, 315 in release 1.1), with an untested cause.
+     - On release 2.0 the ingress port registers were clocked 20 ps after
+       the budgets' reference at SS and FF, one extra hold cell each. On
+       release 2.1 the tree puts them at the reference, so no fix is made.
+     - ``make port-clocks``
