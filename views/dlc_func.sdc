@@ -49,40 +49,40 @@ set_propagated_clock [all_clocks]
 set axis_in [get_ports -filter "direction == input" s_axis_*]
 set axis_out [get_ports -filter "direction == output" s_axis_*]
 # 360 ps in and out, the specification's limits (ports in functional mode)
-set_input_delay -clock clk -max [dict get {ss 666.669 tt 592.635 ff 536.423} $dlc_corner] $axis_in
-set_input_delay -clock clk -min [dict get {ss 262.336 tt 201.752 ff 153.022} $dlc_corner] $axis_in
-set_output_delay -clock clk -max [dict get {ss 53.331 tt 127.365 ff 183.577} $dlc_corner] $axis_out
-set_output_delay -clock clk -min [dict get {ss -262.336 tt -201.752 ff -153.022} $dlc_corner] $axis_out
+set_input_delay -clock clk -max [dict get {ss 696.611 tt 606.712 ff 551.395} $dlc_corner] $axis_in
+set_input_delay -clock clk -min [dict get {ss 290.566 tt 214.581 ff 165.183} $dlc_corner] $axis_in
+set_output_delay -clock clk -max [dict get {ss 23.389 tt 113.288 ff 168.605} $dlc_corner] $axis_out
+set_output_delay -clock clk -min [dict get {ss -290.566 tt -214.581 ff -165.183} $dlc_corner] $axis_out
 
 # egress, south edge
 set egress_in [get_ports -filter "direction == input" eg_*]
 set egress_out [get_ports -filter "direction == output" eg_*]
 # 410 ps in and out, the specification's limits (ports in functional mode)
-set_input_delay -clock clk -max [dict get {ss 716.669 tt 642.635 ff 586.423} $dlc_corner] $egress_in
-set_input_delay -clock clk -min [dict get {ss 262.336 tt 201.752 ff 153.022} $dlc_corner] $egress_in
-set_output_delay -clock clk -max [dict get {ss 103.331 tt 177.365 ff 233.577} $dlc_corner] $egress_out
-set_output_delay -clock clk -min [dict get {ss -262.336 tt -201.752 ff -153.022} $dlc_corner] $egress_out
+set_input_delay -clock clk -max [dict get {ss 746.611 tt 656.712 ff 601.395} $dlc_corner] $egress_in
+set_input_delay -clock clk -min [dict get {ss 290.566 tt 214.581 ff 165.183} $dlc_corner] $egress_in
+set_output_delay -clock clk -max [dict get {ss 73.389 tt 163.288 ff 218.605} $dlc_corner] $egress_out
+set_output_delay -clock clk -min [dict get {ss -290.566 tt -214.581 ff -165.183} $dlc_corner] $egress_out
 
 # symbol strobe
 set strobe_in [get_ports sym_*]
 # 500 ps in, the specification's limits (ports in functional mode)
-set_input_delay -clock clk -max [dict get {ss 806.669 tt 732.635 ff 676.423} $dlc_corner] $strobe_in
-set_input_delay -clock clk -min [dict get {ss 262.336 tt 201.752 ff 153.022} $dlc_corner] $strobe_in
+set_input_delay -clock clk -max [dict get {ss 836.611 tt 746.712 ff 691.395} $dlc_corner] $strobe_in
+set_input_delay -clock clk -min [dict get {ss 290.566 tt 214.581 ff 165.183} $dlc_corner] $strobe_in
 
 # AXI4-Lite on clk_cfg
 set axil_in [get_ports -filter "direction == input" s_axil_*]
 set axil_out [get_ports -filter "direction == output" s_axil_*]
 # 900 ps in and out, the specification's limits (ports in functional mode)
-set_input_delay -clock clk_cfg -max [dict get {ss 971.037 tt 951.969 ff 941.298} $dlc_corner] $axil_in
-set_input_delay -clock clk_cfg -min [dict get {ss 59.228 tt 43.690 ff 35.114} $dlc_corner] $axil_in
-set_output_delay -clock clk_cfg -max [dict get {ss 828.963 tt 848.031 ff 858.702} $dlc_corner] $axil_out
-set_output_delay -clock clk_cfg -min [dict get {ss -59.228 tt -43.690 ff -35.114} $dlc_corner] $axil_out
+set_input_delay -clock clk_cfg -max [dict get {ss 963.164 tt 946.130 ff 936.473} $dlc_corner] $axil_in
+set_input_delay -clock clk_cfg -min [dict get {ss 51.757 tt 38.220 ff 30.752} $dlc_corner] $axil_in
+set_output_delay -clock clk_cfg -max [dict get {ss 836.836 tt 853.870 ff 863.527} $dlc_corner] $axil_out
+set_output_delay -clock clk_cfg -min [dict get {ss -51.757 tt -38.220 ff -30.752} $dlc_corner] $axil_out
 
 # reset, divider phase and scan, half the period
 set misc_in [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set misc_out [get_ports {cfg_phase scan_out[*]}]
 # 452 ps in and out, the specification's limits (ports in functional mode)
-set_input_delay -clock clk -max [dict get {ss 758.669 tt 684.635 ff 628.423} $dlc_corner] $misc_in
-set_input_delay -clock clk -min [dict get {ss 262.336 tt 201.752 ff 153.022} $dlc_corner] $misc_in
-set_output_delay -clock clk -max [dict get {ss 145.331 tt 219.365 ff 275.577} $dlc_corner] $misc_out
-set_output_delay -clock clk -min [dict get {ss -262.336 tt -201.752 ff -153.022} $dlc_corner] $misc_out
+set_input_delay -clock clk -max [dict get {ss 788.611 tt 698.712 ff 643.395} $dlc_corner] $misc_in
+set_input_delay -clock clk -min [dict get {ss 290.566 tt 214.581 ff 165.183} $dlc_corner] $misc_in
+set_output_delay -clock clk -max [dict get {ss 115.389 tt 205.288 ff 260.605} $dlc_corner] $misc_out
+set_output_delay -clock clk -min [dict get {ss -290.566 tt -214.581 ff -165.183} $dlc_corner] $misc_out
