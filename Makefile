@@ -125,7 +125,7 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.sha256
 cts: $(FLOW_DIR)/cts.def
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/place.def FORCE
-	$(call stamp,$(FLOW_DIR)/place.def $(FUNC_SDC) $(FLOW_CONFIG) $(CTS_SCRIPTS) tools/tools.mk tools/layout.mk Makefile)
+	$(call stamp,$(FLOW_DIR)/place.def $(FUNC_SDC) $(FLOW_CONFIG) $(CTS_SCRIPTS) $(VARIANT_FILE) tools/tools.mk tools/layout.mk Makefile)
 
 $(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.sha256
 	$(CORNER_FLOW) do-cts

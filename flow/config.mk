@@ -88,6 +88,10 @@ export DLC_MEMORY_SKEW_AIM = 60
 
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
+# The ingress leaves' move towards the mean arrival (flow/cts_repair.tcl) is
+# off in the release and on in the variant flow/variants/ingress_leaves.mk.
+export DLC_INGRESS_LEAVES ?= 0
+
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(DLC_ROOT)/flow/grt_setup.tcl
 

@@ -66,6 +66,72 @@ source $::env(DLC_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# INGRESS CLOCK LEAVES
+# The port budgets count from the register nearest the mean clock arrival.
+# Where the tree hangs the ingress unit's leaves late against it, each port
+# register needs more hold delay on its input. With DLC_INGRESS_LEAVES set,
+# every leaf buffer that drives an ingress register is tried on the nets up
+# to three levels above its input, at three sizes, and kept where its
+# sinks' mean arrival comes nearest the mean of all registers, never later
+# than it stood. The release does not take it (runs/release-2.1.rst).
+if {$::env(DLC_INGRESS_LEAVES)} {
+    set db [ord::get_db]
+    set registers_mean 0.0
+    set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == CLK"]
+    foreach pin $register_pins {
+        set registers_mean [expr {$registers_mean + [get_property $pin arrival_max_rise]}]
+    }
+    set registers_mean [expr {$registers_mean / [llength $register_pins]}]
+    set leaves {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" u_ingress/*] -filter "lib_pin_name == CLK"] {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            dict set leaves [[$driver getInst] getName] 1
+        }
+    }
+    foreach leaf [dict keys $leaves] {
+        set instance [$block findInst $leaf]
+        set input [$instance findITerm A]
+        set sinks [lmap iterm [[[$instance findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        set nets [list [$input getNet]]
+        for {set level 0} {$level < 3} {incr level} {
+            set driver [[lindex $nets end] getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            lappend nets [[[$driver getInst] findITerm A] getNet]
+        }
+        set start_net [lindex $nets 0]
+        set start_cell [[$instance getMaster] getName]
+        set best {}
+        foreach net $nets {
+            $input disconnect
+            $input connect $net
+            foreach cell {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+                $instance swapMaster [$db findMaster $cell]
+                estimate_parasitics -placement
+                set arrival [expr {[tcl::mathop::+ {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]] / [llength $sinks]}]
+                if {$net eq $start_net && $cell eq $start_cell} { set before $arrival }
+                if {![llength $best] || abs($arrival - $registers_mean) < abs([lindex $best 2] - $registers_mean)} {
+                    set best [list $net $cell $arrival]
+                }
+            }
+        }
+        lassign $best net cell arrival
+        if {[info exists before] && $arrival > $before} {
+            lassign [list $start_net $start_cell $before] net cell arrival
+        }
+        $input disconnect
+        $input connect $net
+        $instance swapMaster [$db findMaster $cell]
+        estimate_parasitics -placement
+        utl::report [format "Ingress leaf %s on %s, %d levels up, by %s: its %d sinks at %.1f ps at SS, mean of all registers %.1f" \
+            $leaf [$net getName] [lsearch -exact $nets $net] $cell [llength $sinks] $arrival $registers_mean]
+        unset -nocomplain before
+    }
+}
+
 # MEMORY CLOCK TAPS
 # A memory's inputs miss hold when its clock comes late against the registers
 # that launch into them, so each memory clock aims DLC_MEMORY_CLOCK_LEAD ps at

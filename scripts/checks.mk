@@ -46,11 +46,13 @@ four-state:
 # Rebuilds the layout through the ECO to the hand-off views, runs the sign-off
 # command on them, then the project's own checks on the same views (DEF,
 # SPEF and netlist). Every part runs even when an earlier one fails, and the
-# target fails if any did.
+# target fails if any did. SIGNOFF_ARGS=--release judges the release bars.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff: views
 	@status=0; \
-	signoff run signoff/dlc.toml --out build/signoff/dlc || status=1; \
+	signoff run signoff/dlc.toml $(SIGNOFF_ARGS) --out build/signoff/dlc || status=1; \
 	$(MAKE) -k --no-print-directory four-state own-checks CHECK_LAYOUT_DEF=$(VIEWS)/dlc.def \
 	    CHECK_SPEF=$(VIEWS)/dlc.spef SCAN_NETLIST=$(VIEWS)/dlc.v || status=1; \
 	exit $$status
