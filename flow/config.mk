@@ -80,11 +80,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Memory clocks aim 50 ps at SS ahead of the earliest register that launches
 # into them, since the memories' 50 ps of hold needs about 30 ps of lead at
-# FF, and at most 60 ps ahead of the latest register. The flow's estimate put
+# FF, and at most 52 ps ahead of the latest register. The flow's estimate put
 # the memory clocks 14 ps later against the registers than sign-off's
-# extraction did, so 60 ps here reads about 74 ps against the limit of 80 ps.
+# extraction did on release 2.0, where an aim of 60 ps read 73.7 ps against
+# the limit of 80 ps. With the spares it read 81.6 ps, 39.1 ps of it the
+# memories' lead (runs/release-2.1.rst).
 export DLC_MEMORY_CLOCK_LEAD = 50
-export DLC_MEMORY_SKEW_AIM = 60
+export DLC_MEMORY_SKEW_AIM = 52
 
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 

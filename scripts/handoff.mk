@@ -64,8 +64,9 @@ $(SCAN_DIR)/dlc.v: FORCE
 	    || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
 
 # The bench takes the flop count and derives each chain's length from it.
+# The spare flops are in no chain, so they are not counted.
 define scan_run
-	flops=$$(grep -cE '^ *SDFH' $(1)); status=0; \
+	flops=$$(grep -E '^ *SDFH' $(1) | grep -cv ' spare_'); status=0; \
 	timeout $(CHECK_TIMEOUT) $(SCAN_SIM) --top dlc_scan_tb tb/dlc_scan_tb.sv $(SCAN_DIR)/cells.v $(wildcard sim/*.v) $(1) +flops=$$flops \
 	    > $(2) 2>&1 || status=$$?; \
 	sed -n '/flops in .* chains/,$$p' $(2); \
