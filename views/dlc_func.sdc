@@ -49,40 +49,40 @@ set_propagated_clock [all_clocks]
 set axis_in [get_ports -filter "direction == input" s_axis_*]
 set axis_out [get_ports -filter "direction == output" s_axis_*]
 # 360 ps in and out, the specification's limits (ports in functional mode)
-set_input_delay -clock clk -max [dict get {ss 696.611 tt 606.712 ff 551.395} $dlc_corner] $axis_in
-set_input_delay -clock clk -min [dict get {ss 290.566 tt 214.581 ff 165.183} $dlc_corner] $axis_in
-set_output_delay -clock clk -max [dict get {ss 23.389 tt 113.288 ff 168.605} $dlc_corner] $axis_out
-set_output_delay -clock clk -min [dict get {ss -290.566 tt -214.581 ff -165.183} $dlc_corner] $axis_out
+set_input_delay -clock clk -max [dict get {ss 681.590 tt 604.241 ff 565.897} $dlc_corner] $axis_in
+set_input_delay -clock clk -min [dict get {ss 274.025 tt 211.759 ff 176.477} $dlc_corner] $axis_in
+set_output_delay -clock clk -max [dict get {ss 38.410 tt 115.759 ff 154.103} $dlc_corner] $axis_out
+set_output_delay -clock clk -min [dict get {ss -274.025 tt -211.759 ff -176.477} $dlc_corner] $axis_out
 
 # egress, south edge
 set egress_in [get_ports -filter "direction == input" eg_*]
 set egress_out [get_ports -filter "direction == output" eg_*]
 # 410 ps in and out, the specification's limits (ports in functional mode)
-set_input_delay -clock clk -max [dict get {ss 746.611 tt 656.712 ff 601.395} $dlc_corner] $egress_in
-set_input_delay -clock clk -min [dict get {ss 290.566 tt 214.581 ff 165.183} $dlc_corner] $egress_in
-set_output_delay -clock clk -max [dict get {ss 73.389 tt 163.288 ff 218.605} $dlc_corner] $egress_out
-set_output_delay -clock clk -min [dict get {ss -290.566 tt -214.581 ff -165.183} $dlc_corner] $egress_out
+set_input_delay -clock clk -max [dict get {ss 731.590 tt 654.241 ff 615.897} $dlc_corner] $egress_in
+set_input_delay -clock clk -min [dict get {ss 274.025 tt 211.759 ff 176.477} $dlc_corner] $egress_in
+set_output_delay -clock clk -max [dict get {ss 88.410 tt 165.759 ff 204.103} $dlc_corner] $egress_out
+set_output_delay -clock clk -min [dict get {ss -274.025 tt -211.759 ff -176.477} $dlc_corner] $egress_out
 
 # symbol strobe
 set strobe_in [get_ports sym_*]
 # 500 ps in, the specification's limits (ports in functional mode)
-set_input_delay -clock clk -max [dict get {ss 836.611 tt 746.712 ff 691.395} $dlc_corner] $strobe_in
-set_input_delay -clock clk -min [dict get {ss 290.566 tt 214.581 ff 165.183} $dlc_corner] $strobe_in
+set_input_delay -clock clk -max [dict get {ss 821.590 tt 744.241 ff 705.897} $dlc_corner] $strobe_in
+set_input_delay -clock clk -min [dict get {ss 274.025 tt 211.759 ff 176.477} $dlc_corner] $strobe_in
 
 # AXI4-Lite on clk_cfg
 set axil_in [get_ports -filter "direction == input" s_axil_*]
 set axil_out [get_ports -filter "direction == output" s_axil_*]
 # 900 ps in and out, the specification's limits (ports in functional mode)
-set_input_delay -clock clk_cfg -max [dict get {ss 963.164 tt 946.130 ff 936.473} $dlc_corner] $axil_in
-set_input_delay -clock clk_cfg -min [dict get {ss 51.757 tt 38.220 ff 30.752} $dlc_corner] $axil_in
-set_output_delay -clock clk_cfg -max [dict get {ss 836.836 tt 853.870 ff 863.527} $dlc_corner] $axil_out
-set_output_delay -clock clk_cfg -min [dict get {ss -51.757 tt -38.220 ff -30.752} $dlc_corner] $axil_out
+set_input_delay -clock clk_cfg -max [dict get {ss 963.124 tt 946.107 ff 936.463} $dlc_corner] $axil_in
+set_input_delay -clock clk_cfg -min [dict get {ss 51.718 tt 38.198 ff 30.740} $dlc_corner] $axil_in
+set_output_delay -clock clk_cfg -max [dict get {ss 836.876 tt 853.893 ff 863.537} $dlc_corner] $axil_out
+set_output_delay -clock clk_cfg -min [dict get {ss -51.718 tt -38.198 ff -30.740} $dlc_corner] $axil_out
 
 # reset, divider phase and scan, half the period
 set misc_in [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set misc_out [get_ports {cfg_phase scan_out[*]}]
 # 452 ps in and out, the specification's limits (ports in functional mode)
-set_input_delay -clock clk -max [dict get {ss 788.611 tt 698.712 ff 643.395} $dlc_corner] $misc_in
-set_input_delay -clock clk -min [dict get {ss 290.566 tt 214.581 ff 165.183} $dlc_corner] $misc_in
-set_output_delay -clock clk -max [dict get {ss 115.389 tt 205.288 ff 260.605} $dlc_corner] $misc_out
-set_output_delay -clock clk -min [dict get {ss -290.566 tt -214.581 ff -165.183} $dlc_corner] $misc_out
+set_input_delay -clock clk -max [dict get {ss 773.590 tt 696.241 ff 657.897} $dlc_corner] $misc_in
+set_input_delay -clock clk -min [dict get {ss 274.025 tt 211.759 ff 176.477} $dlc_corner] $misc_in
+set_output_delay -clock clk -max [dict get {ss 130.410 tt 207.759 ff 246.103} $dlc_corner] $misc_out
+set_output_delay -clock clk -min [dict get {ss -274.025 tt -211.759 ff -176.477} $dlc_corner] $misc_out

@@ -40,7 +40,7 @@ if {![info exists dlc_corner] || $dlc_corner ni {ss tt ff}} {
 set_propagated_clock [all_clocks]
 
 # 2500 ps in and out, the specification's limits (ports in scan shift)
-set_input_delay -clock clk -max [dict get {ss 2837.667 tt 2748.191 ff 2698.270} $dlc_corner] [all_inputs -no_clocks]
-set_input_delay -clock clk -min [dict get {ss 293.222 tt 216.045 ff 173.220} $dlc_corner] [all_inputs -no_clocks]
-set_output_delay -clock clk -max [dict get {ss 2162.333 tt 2251.809 ff 2301.730} $dlc_corner] [all_outputs]
-set_output_delay -clock clk -min [dict get {ss -293.222 tt -216.045 ff -173.220} $dlc_corner] [all_outputs]
+set_input_delay -clock clk -max [dict get {ss 2829.906 tt 2745.138 ff 2698.457} $dlc_corner] [all_inputs -no_clocks]
+set_input_delay -clock clk -min [dict get {ss 284.976 tt 213.547 ff 172.717} $dlc_corner] [all_inputs -no_clocks]
+set_output_delay -clock clk -max [dict get {ss 2170.094 tt 2254.862 ff 2301.543} $dlc_corner] [all_outputs]
+set_output_delay -clock clk -min [dict get {ss -284.976 tt -213.547 ff -172.717} $dlc_corner] [all_outputs]
