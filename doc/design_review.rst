@@ -563,10 +563,12 @@ each with the run that covers it (``runs/release-2.1.rst``).
    * - R48
      - medium
      - Spares take area, wire and clock sinks, which can cost timing, hold
-       cells and skew.
+       cells and skew. On the first layout with spares, skew with memory
+       clock pins read 81.6 ps at SS against the limit of 80 ps.
      - The cost is measured against release 2.0, with the run-to-run noise
-       of a variant that moves only the groups (seed 8).
-     - ``runs/release-2.1.rst``; ``VARIANT=spare_seed_8``
+       of a variant that moves only the groups (seed 8). The memory clocks
+       aim at most 52 ps ahead of the latest register (60 before): 56.3 ps.
+     - ``runs/release-2.1.rst``; ``VARIANT=spare_seed_8``; ``make skew``
    * - R49
      - high
      - A change made with spares by hand can move or resize a cell, and so
@@ -591,5 +593,7 @@ each with the run that covers it (``runs/release-2.1.rst``).
        ingress unit, 315 in release 1.1), with an untested cause.
      - On release 2.0 the ingress port registers were clocked 20 ps after
        the budgets' reference at SS and FF, one extra hold cell each. On
-       release 2.1 the tree puts them at the reference, so no fix is made.
-     - ``make port-clocks``
+       release 2.1 they are 7.6 ps late with 311 hold cells (441). The flow's
+       estimate does not see the offset, and a fix in the tree's repair,
+       tried as a variant, raised the hold cells, so it was not kept (open).
+     - ``make port-clocks``; ``VARIANT=ingress_leaves``

@@ -313,8 +313,8 @@ before the tree, from the cells' places at that moment:
   the list channel between the staging and list memories, 0.9 um wide,
   where no group fits and whose cells lay up to 41 um from the nearest one.
 
-On the layout of ``51b3e3c`` 65 sites came from the k-means and 10 were
-added for reach. ``make spare-reach`` measures the distance from every
+On the layout of release 2.1 (placement of ``51b3e3c``) 65 sites came from
+the k-means and 10 were added for reach. ``make spare-reach`` measures the distance from every
 standard cell of the hand-off DEF to the centroid of the nearest group:
 at most 23.0 um (a repair delay cell of the order unit at the south edge), 14.4 um
 at the 99th percentile and 6.6 um at the median. No group stands where no
@@ -324,24 +324,24 @@ centroid.
 ===================  ======  ======  ===========  ================
 unit                 cells   groups  cells/group  farthest (um)
 ===================  ======  ======  ===========  ================
-``u_ingress``        2,840   7       406          13.9
-``u_order``          5,026   5       1,005        23.0
-``u_grid``           5,213   7       745          20.8
-``u_rotate``         5,028   7       718          18.0
+``u_ingress``        2,833   7       405          13.9
+``u_order``          5,180   5       1,036        23.0
+``u_grid``           5,246   7       749          19.7
+``u_rotate``         5,044   7       721          18.0
 transform stage 3    1,884   3       628          14.9
 transform stage 4    2,768   2       1,384        16.1
-transform stage 5    5,531   8       691          17.5
-transform stage 6    2,848   6       475          17.3
-transform stage 7    2,234   2       1,117        14.9
-transform stage 8    2,774   2       1,387        12.0
-transform stage 9    5,016   8       627          15.1
-transform stage 10   1,862   3       621          16.5
+transform stage 5    5,545   8       693          17.5
+transform stage 6    2,866   6       478          17.3
+transform stage 7    2,255   2       1,128        14.9
+transform stage 8    2,811   2       1,406        12.0
+transform stage 9    5,059   8       632          15.1
+transform stage 10   1,861   3       620          16.5
 transform stage 11   3,719   3       1,240        17.5
-``u_egress``         3,711   5       742          17.3
-``u_control``        3,288   6       548          16.6
-``u_regs``           1,182   1       1,182        17.5
-others               2,259   0                    20.6
-all                  57,183  75      762          23.0
+``u_egress``         3,713   5       743          17.3
+``u_control``        3,291   6       548          16.6
+``u_regs``           1,187   1       1,187        17.5
+others               2,257   0                    18.0
+all                  57,519  75      767          23.0
 ===================  ======  ======  ===========  ================
 
 A group counts for the unit that owns most cells within 25 um of it. A cell
@@ -367,5 +367,5 @@ Ties and the tree
   the repairs had shifted 42 of them by up to 0.56 um.
 * ``make check-spares`` finds every planned spare, with its cell, its tie
   net and its place, in every stage DEF from placement to the ECO, in the
-  hand-off DEF, netlist and GDS. On the layout of ``51b3e3c`` all 1,125 are
+  hand-off DEF, netlist and GDS. On the views of release 2.1 all 1,125 are
   there in 9 files, none moved since placement and none used.

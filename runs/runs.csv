@@ -73,3 +73,19 @@ ci-clean-7,badfb67 clean clone with HOME empty; .ci/run passed in 13.0 min,place
 release-2.0,945507c signoff --release; SIGNOFF PASS 31 passed; faults 9 of 9; record 16 of 16; 57.7 min,signoff,64.4,0,8.5,0,0,25494
 clean-signoff-2.0,945507c clean checkout beside the lock; make signoff from synthesis in 91.3 min; SIGNOFF PASS 31 passed; record 16 of 16; rebuilt 7 of 7; own checks pass,signoff,64.4,0,8.5,0,0,25494
 ci-clean-8,8071f0d clean clone with HOME empty; .ci/run passed in 12.5 min,place,,,,,not run,not run
+r21-sites-1,working tree before bc6d44e; spare sites by k-means on cell bins; a cell 51.1 um from its group; the flow stopped at global placement,place,,,,,not run,
+r21-sites-2,bc6d44e; sites added for reach; sign-off slack 51.3 / hold 7.2 (128 ends under 8.5); 1951 hold cells,signoff slack,51.3,0,7.2,0,not run,
+r21-eco101,b8f2cc8 ECO list of 101 ends on r21-sites-2; 2017 hold cells,signoff slack,51.3,0,8.3,0,not run,
+r21-sites-3,working tree after 597cbab; blocks of five rows; 42 spares moved after placement; a group split 38 um in the list channel,signoff slack,85.7,0,6.3,0,not run,
+r21-sites-5,working tree before 51b3e3c; sites off the core's top and bottom rows; 70 cells beyond 25 um (list channel sliver),place,,,,,not run,
+r21-sites-7,51b3e3c groups fixed on legal sites; narrow rows blocked; reach 20.8 um at placement; 1866 hold cells,signoff slack,58.2,0,7.5,0,not run,
+r21-eco155,51b3e3c ECO list of 155 ends; 1920 hold cells,signoff slack,58.2,0,7.7,0,not run,
+r21-eco159,d2e56e3 ECO list of 159 ends; 1920 hold cells; layout of release 2.1,signoff slack,58.2,0,8.5,0,not run,
+r21-noise-seed8,51b3e3c VARIANT=spare_seed_8 (groups from seed 8); 1885 hold cells; port skew 32.4 ps,signoff slack,84.1,0,5.9,0,not run,
+r21-ingress-leaves,e551c1d VARIANT=ingress_leaves; ingress port registers +3.8 ps after the reference at SS (+17.8 in the release); 3398 hold cells; not kept,signoff slack,72.6,0,7.5,0,not run,
+r21-qualification,086492d make spare-eco with tests/cases/eco_hold_ends.change; 10 delay spares 4.4 to 24.2 um; 30 nets rerouted in 2.3 s; frozen equiv slack routing drc lvs pass,signoff partial,58.2,0,8.6,0,0,
+ci-clean-9,db6f127 clean clone with HOME empty; .ci/run passed in 23.0 min on a loaded machine,place,,,,,not run,not run
+r21-first-record,db6f127 whole sign-off with --record on the layout of d2e56e3; SIGNOFF FAIL 29 passed; faults: the scan check counted the spare flops; own skew check 81.6 ps at SS,signoff,58.2,0,8.5,0,0,25599
+r21-aim52,0eaceac memory clocks aim 52 ps ahead of the latest register; skew with memory pins 56.3 ps at SS; 2142 hold cells,signoff slack,63.0,0,5.7,0,not run,
+r21-final,89ff3a8 ECO list of 219 ends; 2204 hold cells; layout of release 2.1,signoff slack,63.0,0,8.5,0,not run,
+r21-qualification-2,8ed417f make spare-eco on the released database; 9 delay spares and 1 buffer 4.4 to 15.6 um; 29 nets rerouted in 2.4 s; frozen equiv slack routing drc lvs pass,signoff partial,63.0,0,8.6,0,0,
