@@ -17,6 +17,9 @@ release  layout inputs  notes        change
 2.0      ``9ce7ba8``    ``49948e5``  the netlist of 1.1 on the outline that 54% gives
                                      it (48,456 um2 against 50,074); same pins, edges
                                      and order, new positions and abstract
+2.1      ``89ff3a8``    @NOTES@      1,125 spare cells in 75 groups and a metal-only
+                                     ECO stage on the layout of 2.0; same outline,
+                                     pins and abstract
 =======  =============  ===========  ================================================
 
 A release is rebuilt from its notes commit: check it out into a clean
@@ -36,6 +39,92 @@ sign-off of release 1.1 would miss that goal (50,074 um2), and the cell
 check of release 2.0, which holds the starting utilization at 54% within one
 point, fails on it (52.2%). A chip that holds the abstract of release 1.1
 builds it from its own commits, with its own limits.
+
+Release 2.1
+-----------
+
+Release 2.1 adds spare cells and a metal-only ECO stage to release 2.0, with
+the same RTL (hash ``49fdb5304830``), outline, pins, memory places and
+abstract (``make check-abstract``). Its layout inputs are the flow of
+``89ff3a8``: the placement of ``51b3e3c``, the memory clock aim of
+``0eaceac`` and an ECO list of 219 ends. @VERDICT@
+
+What changed:
+
+* **Spare cells.** 1,125 cells in 75 groups of 15 (two inverters, a buffer,
+  NAND2, NOR2, AOI21, OAI22, XOR2, XNOR2, a full adder, a scan flop, a delay
+  cell and two tie cells, with a tie-low cell of the group's own), derived
+  from the synthesized netlist (``flow/spares.txt``, ``make
+  check-spare-plan``). They take 126.8 um2, and every standard cell lies
+  within 23.0 um of a group (``make spare-reach``). The spare flops are on
+  the clock tree and in no scan chain (floorplan notes).
+* **Metal-only ECO stage.** ``make spare-eco`` makes a change file with the
+  nearest free spares of each kind within 25 um and reroutes only the touched
+  nets. ``signoff/dlc_eco.toml`` holds the result to the released base
+  layers, pins, pin order, outline and logic (implementation notes).
+* **Memory clocks** aim at most 52 ps ahead of the latest register (60 ps in
+  release 2.0), since skew with memory clock pins read 81.6 ps at SS on the
+  first layout with spares.
+* **Narrow rows.** The 0.9 um sliver of the list channel is blocked to
+  placement, since no spare group fits there.
+
+==================================  ====================  ====================
+figure                              release 2.0           release 2.1
+==================================  ====================  ====================
+placed cells (spares)               57,672                58,908 (1,125)
+hold cells                          2,187                 2,204
+cell area                           10,216 um2            10,391 um2
+utilization, floorplan / routed     54.0% / 55.4%         54.3% / 55.8%
+wire length                         354,177 um            357,673 um
+setup at SS, func / shift           +64.4 / +2,026 ps     +63.0 / +2,009 ps
+hold at FF, func / shift            +8.5 / +8.5 ps        +8.5 / +8.5 ps
+skew over registers, SS             41.7 ps               36.9 ps
+skew with memory clock pins at SS   73.7 ps               56.3 ps
+IR drop, VDD / VSS                  2.31 / 2.06%          2.30 / 2.06%
+SLVT share of routed cells          8.5%                  8.4%
+leakage of standard cells, TT       0.116 mW              0.121 mW
+power at TT (estimate)              62.36 mW              62.65 mW
+==================================  ====================  ====================
+
+The figures of release 2.1 come from sign-off's checks run with ``--only`` on
+its hand-off views; the run record gives them by corner and mode, with the
+run-to-run noise and the cause of each figure that moved by more.
+
+The run record (``runs/release-2.1.rst``) gives the qualification of the ECO
+stage, the noise variant and the port register clocks. Release 2.0 is still
+rebuilt from its notes commit ``49948e5``.
+
+A build from the committed files gave these checksums (SHA-256); the GDS
+checksum changes with the date in its header:
+
+=================  ===========  ================================================================
+file               bytes        SHA-256
+=================  ===========  ================================================================
+``dlc.gds``        80,889,966   2417dcb4b41e610658d81ddebab7c986a2eb307155f28c7a1c4038e9fca2c91c
+``dlc.v``          8,039,467    5d87acbf7c69eadadffd061fbea5162bb8cdcaf2debdbad4590026bdb558c2d8
+``dlc.spef``       61,602,440   dde856964ea811651389bef108ac69781deba9aab2160467b148000125277da5
+``dlc.def``        74,191,907   395997b23b45ac1f2a7385aff31d9ffd691e44beb7cf962d20087deedb024f69
+=================  ===========  ================================================================
+
+Open items of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The ingress port registers are clocked 7.6 ps late at SS against the
+  register that the port budgets count from (20 ps in release 2.0), with
+  311 hold cells against 441. The flow's estimate does not see the offset,
+  and a fix in the tree's repair, tried as a variant, raised the hold cells
+  and was not kept. A fix on the extracted tree after routing is open.
+* The metal-only ECO stage writes no Liberty or abstract for its variant,
+  and its second router pass, for a pin without access, never ran.
+* The spares' plan holds one delay cell a group. The ten ends with the
+  least hold lie together, so the qualification took a buffer for one.
+* Power at SS and FF was not measured for this release.
+* Carried from release 2.0: the repairs aim 30 ps past zero setup slack;
+  the north-east corner stays nearly empty; mutants 3, 16, 20, 26 and 96
+  survive; the proof against release 1.0 covers functional mode only; 772
+  inverters between two flops; 128 points and 15 kHz at other sizes are
+  covered by the model only; the drop holds for the stated bumps; 14 stock
+  DRC rules are not judged; 60 kHz cannot stream.
 
 Release 2.0
 -----------

@@ -9,53 +9,47 @@ up to 2048 points. The block is one flat hard macro, `dlc`, on ASAP7 at
 
 ![Routed layout](doc/layout.png)
 
-Releases are named by commit in `doc/release.rst`. Release 2.0 (RTL hash
-`49fdb5304830`, layout inputs `9ce7ba8`) is **signed off**: the whole
-sign-off run with `--record` on the tree of `31b8ecb` gave `SIGNOFF PASS`
-(30 checks passed, four not applicable), and the project's own checks
-passed on the same hand-off views (`runs/release-2.0.rst`). It puts the
-netlist of release 1.1 on the outline that the specification's starting
-utilization of 54% gives it: a die of 377.028 x 128.52 um (48,456 um2,
-against 50,074 um2), with the same pins on the same edges in the same order,
-at new positions (`doc/integration.rst` lists them).
-`signoff run --release` on a clean tree of `945507c` gave `SIGNOFF PASS`
-with nothing open (31 passed, nine faults caught, 16 recorded figures
-matched), and `make signoff` from a clean checkout of `945507c` rebuilt
-every stage and passed again with the recorded figures and every own check
-(`runs/release.rst`).
-Release 1.1 (layout inputs `69f0841`, notes `127fcce`) stays signed off on
-the outline of release 1.0 and is rebuilt from its own commits.
-`signoff/pending` is empty.
+Releases are named by commit in `doc/release.rst`. Release 2.1 (RTL hash
+`49fdb5304830`, layout inputs `89ff3a8`) adds 1,125 spare cells in 75
+groups to the layout of release 2.0, placed where the logic is so that every
+cell lies within 23.0 um of a group, and a scripted metal-only ECO stage
+that uses them (`make spare-eco`, `doc/implementation.rst`). Outline, pins
+and abstract are those of release 2.0. @STATUS21@
+Release 2.0 (layout inputs `9ce7ba8`, notes `49948e5`) is signed off on the
+same outline without spares (`runs/release-2.0.rst`) and is rebuilt from
+its own commits, as is release 1.1. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from the recorded run of release 2.0 on the tree of `31b8ecb`
-(`runs/signoff.csv`, `runs/release-2.0.rst`); own checks ran on the same
-hand-off DEF, SPEF and netlist. Timing is the
-sign-off command's, on extracted parasitics with 5% OCV. All figures that
-pass through the memories rest on their typical-only models and assumed
-power, so they are estimates.
+Figures are from release 2.1's layout (inputs `89ff3a8`, views `b5c3b09`):
+sign-off's `slack` run and its `placement`, `routing`, `power`, `ir` and
+`clocks` checks with `--only` on the hand-off views, and the own checks on
+the same views. @RUNNOTE@ Timing is the sign-off command's, on extracted
+parasitics with 5% OCV. All figures that pass through the memories rest on
+their typical-only models and assumed power, so they are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, setup | 1105.92 MHz (904 ps) at SS with 5% OCV; the release keeps +45 ps at SS | +64.4 ps at SS, +213.4 at TT, +257.5 at FF in func (+2,026, +2,166, +2,239 in shift), TNS 0 | sign-off `slack` |
-| hold | non-negative at SS and FF; the release keeps +8 ps at FF in both modes | +13.7 ps at SS, +11.6 at TT, +8.5 at FF, both modes | sign-off `slack` |
-| skew | at most 80 ps | 41.7 ps over registers, port skew 25.3 ps, clock slew 40.8 ps; with memory clock pins 73.7 / 62.1 / 55.3 ps at SS / TT / FF, of which the memories' intended lead 32.0 / 26.2 / 22.2 ps (own check) | sign-off `clocks`, `make skew` |
-| enable slack from its flags | non-negative at SS with OCV | +200.4 ps (u_egress), +336.8 (u_grid), +194.9 (u_ifft), +525.9 (u_rotate), +430.4 (u_enable) | `make enable-slack` (`views/enable_slack.rpt`) |
+| clock, setup | 1105.92 MHz (904 ps) at SS with 5% OCV; the release keeps +45 ps at SS | +63.0 ps at SS, +223.2 at TT, +261.5 at FF in func (+2,009, +2,154, +2,230 in shift), TNS 0 | sign-off `slack` |
+| hold | non-negative at SS and FF; the release keeps +8 ps at FF in both modes | +16.4 ps at SS, +13.8 at TT, +8.5 at FF, both modes | sign-off `slack` |
+| skew | at most 80 ps | 36.9 ps over registers, port skew 16.2 ps, clock slew 41.1 ps; with memory clock pins 56.3 / 42.6 / 38.1 ps at SS / TT / FF (own check) | sign-off `clocks`, `make skew` |
+| enable slack from its flags | non-negative at SS with OCV | +169.4 ps (u_egress), +298.2 (u_grid), +295.0 (u_ifft), +456.3 (u_rotate), +443.8 (u_enable) | `make enable-slack` (`views/enable_slack.rpt`) |
 | sustained output | one sample every 9 cycles | 9.000 cycles per sample; every sample R cycles after the one before across long-prefix symbols at 30 and 15 kHz | bench runs `workload`, `sustained_512`, `sustained_256` |
 | enabled cycles per 2048-point symbol | 4,096 | 4,096 | bench run `workload` |
 | bit-exact against the model | every run, RTL and netlists | 12 of 12 runs on RTL; gate-level from random and all-ones starts | sign-off `bench`, `gatesim` |
-| cells | about 52,000 placed (bar 104,000); at most 2,500 hold cells | 52,846 synthesized, 57,672 placed, 2,187 of them hold cells | sign-off `size`, `placement` |
-| outline | 3:1 strip at 54%, die at most 48,600 um2; pins on the edges chip integration placed them | die 377.028 x 128.52 um (48,456 um2), core 3.00:1; pins of release 1.1 in name, edge, order, layer and shape, at the plan's positions | sign-off `goals`, `make check-abstract` |
-| utilization | 54% at the start | 54.0% at the floorplan, 55.4% routed | `make check-cells`, sign-off `placement` |
-| SLVT share | at most 25% of cells | 8.5% of routed cells | `make check-cells` |
-| IR drop | 3% per rail | 2.31% VDD, 2.06% VSS, at the stage 7 memory | sign-off `ir` |
-| power | (reported) | 62.4 mW at TT (61.8 mW at SS, 64.9 at FF), 54.1 mW of it the memories' assumed power; clock network 2.5 mW, registers 5.0 mW, logic 1.2 mW | sign-off `power`, `make power-groups` |
+| cells | about 52,000 placed (bar 104,000); at most 2,500 hold cells | 52,846 synthesized, 58,908 placed, of them 2,204 hold cells and 1,125 spares | sign-off `size`, `placement`, `scripts/hold_cells.py` |
+| spare cells | 1 to 2% of the cell area, every cell within 25 um of a group | 75 groups, 1,125 cells, 126.8 um2 (1.48% of the synthesized cell area); every cell within 23.0 um; all in every stage DEF, the netlist and the GDS | `make check-spare-plan`, `make spare-reach`, `make check-spares` |
+| outline | 3:1 strip at 54%, die at most 48,600 um2; pins on the edges chip integration placed them | die 377.028 x 128.52 um (48,456 um2), core 3.00:1; abstract of release 2.0 | sign-off `goals`, `make check-abstract` |
+| utilization | 54% at the start, spares counted | 54.3% at the floorplan with the planned spares, 55.8% routed | `make check-cells`, sign-off `placement` |
+| SLVT share | at most 25% of cells | 8.4% of routed cells | `make check-cells` |
+| IR drop | 3% per rail | 2.30% VDD, 2.06% VSS, at the stage 7 memory | sign-off `ir` |
+| power | (reported) | 62.65 mW at TT, 54.09 mW of it the memories'; clock network 2.58 mW, registers 4.86 mW, logic 1.12 mW | sign-off `power` |
 | DRC, LVS | no class of error beyond a stock block's | pass, 0 router violations | sign-off `drc`, `lvs`, `routing` |
-| scan | 16 chains, full scan | 16 chains of 1,012 and 1,013 flops, shift simulation passes | `make scan-shift` |
-| equivalence | netlist equal to RTL | proved at placement and by sign-off on the routed netlist; each changed unit equal to release 1.0 | `make equiv`, sign-off `equiv`, `rtl`, `make equiv-release` |
+| scan | 16 chains, full scan | 16 chains of 1,012 and 1,013 flops, shift simulation passes; the spare flops are in no chain | `make scan-shift` |
+| equivalence | netlist equal to RTL | proved at placement and by sign-off on the routed netlist | `make equiv`, sign-off `equiv`, `rtl` |
 | coverage | 90% of lines and branches | 99.9% and 99.9% | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | sign-off `mutants` |
+| metal-only ECO | a change with spares alone, frozen base layers | ten spares ahead of the ten lowest hold ends at FF: 29 nets rerouted in 2.4 s, `frozen` (base layers, pins, pin order, outline, logic), `equiv`, `slack`, `routing`, `drc`, `lvs` pass | `make spare-eco`, `signoff/dlc_eco.toml`, `make spare-eco-errors` |
 | hand-off views | stand alone, rebuilt from committed files | hand-off constraints time every end as sign-off's; Liberty meets every port budget at SS, TT, FF | `make check-handoff-sdc`, `make check-handoff-liberty`, sign-off `rebuilt` |
 
 ## Status
@@ -64,8 +58,18 @@ Closed:
 - specification (`doc/plan.rst`, `doc/interface.rst`, `doc/ordering.rst`,
   `doc/floorplan.rst`, `doc/implementation.rst`), test plan
   (`doc/verification.rst`), integration notes (`doc/integration.rst`), the
-  design review table (`doc/design_review.rst`, findings R1 to R45) and the
+  design review table (`doc/design_review.rst`, findings R1 to R51) and the
   release notes (`doc/release.rst`);
+- release 2.1: spare kinds and 75 groups derived from the netlist (R46,
+  `make check-spare-plan`), drawn over the logic so that every cell lies
+  within 23.0 um of a group (`make spare-reach`), fixed on legal sites and
+  found in every stage DEF, the netlist and the GDS (R47, `make
+  check-spares`); cost against release 2.0 with a noise variant (R48,
+  `runs/release-2.1.rst`); memory clocks aimed at most 52 ps ahead of the
+  latest register, 56.3 ps of skew with them at SS; the metal-only ECO stage
+  with three bad change files (R49, `make spare-eco-errors`) and its
+  qualification on the released database (R50); the port registers' clocks
+  measured on releases 1.1, 2.0 and 2.1 (R51, `make port-clocks`);
 - release 2.0: outline and zones derived from the netlist at 54.0% (R41,
   `make check-outline`, `make check-cells`, which fails on release 1.1's
   52.2%); pins by the plan, checked against the committed abstract; an ECO
@@ -94,10 +98,16 @@ Open, each with its reason:
   (`runs/release-2.0.rst`);
 - the north-east corner of the core, above the stage 10 and 11 delays and
   the prefix buffer, stays nearly empty (R41);
-- 458 hold cells serve registers fed from ports (315 in release 1.1), 441
-  of them in the ingress unit; the likely cause is the wider spread of the
-  port registers' clocks (port skew 25.3 ps against 17.3), not tested by a
-  layout;
+- the ingress port registers are clocked 7.6 ps late at SS against the
+  register that the port budgets count from (20 ps in release 2.0), with 311
+  hold cells against 441; the flow's estimate does not see the offset, and
+  a fix in the tree's repair, tried as a variant, raised the hold cells and
+  was not kept (R51);
+- the metal-only ECO stage writes no Liberty or abstract for its variant,
+  and its second router pass, for a pin without access, never ran; each
+  group holds one delay cell;
+- the own power by group (`make power-groups`) timed out on a loaded
+  machine for release 2.1, and power at SS and FF was not measured;
 - release 1.1 starts at 52.2% on the outline of release 1.0 and keeps that
   miss in its record; it is superseded by release 2.0 for a chip that can
   take the new abstract;
@@ -120,9 +130,9 @@ Open, each with its reason:
   which are not judged;
 - 60 kHz carriers cannot stream, since the transform's latency is two of
   their symbols; the specification names 15 and 30 kHz;
-- power at SS and FF (61.8 mW at SS, 64.9 at FF) comes from the sign-off power check run
-  with its corner changed in a scratch copy of the configuration, not from
-  the recorded run.
+- for release 2.0, power at SS and FF (61.8 mW at SS, 64.9 at FF) comes
+  from the sign-off power check run with its corner changed in a scratch
+  copy of the configuration, not from the recorded run.
 
 ## Building and testing
 
@@ -133,17 +143,24 @@ The test command, which CI runs (`.ci/run`), is:
 It runs the model's tests, the sign-off command's `lock`, `design`, `bench`,
 `coverage` and `mutants` checks, synthesis and the flow through placement,
 the placement and floorplan checks, the early sign-off check on the placed
-DEF, and the equivalence of the placed netlist with the RTL (13 minutes on
-a clean clone of `badfb67`). `make signoff` rebuilds the layout to the
-hand-off views and runs the whole sign-off and the own checks (91 minutes
-from a clean checkout of `945507c`, under ten of them for the views), and
-`make handoff` checks the views and copies the small ones into `views/`. Other targets: `make bench`,
+DEF, and the equivalence of the placed netlist with the RTL (23 minutes on
+a clean clone of `db6f127` on a loaded machine, 13 on an idle one). `make
+signoff` rebuilds the layout to the hand-off views and runs the whole
+sign-off and the own checks (`SIGNOFF_ARGS=--release` applies the release
+bars), and `make handoff` checks the views and copies the small ones into
+`views/`. `make spare-eco` makes a change file with the spare cells on the
+release's database (its default is `tests/cases/eco_hold_ends.change`),
+`make spare-eco-errors` runs the bad change files, `make check-spares`,
+`make spare-reach` and `make spare-faults` check the spares, and
+`VARIANT=NAME` builds a layout variant from `flow/variants/NAME.mk`. Other
+targets: `make bench`,
 `make unit-ifft` (and the other `unit-*`), `make model` (the Murphi models,
 needs `rumur`), `make twiddle-settings`, `make four-state`, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make eco`, `make views`, `make own-checks`, `make layout-picture`,
 `make equiv-release`, `make power-activity`, `make power-groups`, `make outline`
 and `make check-outline` (the outline from the netlist), `make pin-moves`,
+`make spare-plan` and `make check-spare-plan`, `make port-clocks`,
 `make gated-paths` and `make memory-taps` (reports of the release notes).
 
 `build/` holds every result and may be a link to a scratch disk; every result
