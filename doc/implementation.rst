@@ -51,11 +51,12 @@ leaf of the nearest flop of the same clock, at three sizes (x2, x4, x8), and
 keeps the place whose arrival at SS comes nearest its aim. The aim is 50 ps
 before the earliest register that launches into the memory's inputs
 (``DLC_MEMORY_CLOCK_LEAD``), since the memories' 50 ps of hold needs about
-30 ps of lead at FF, but no earlier than 60 ps before the latest register of
+30 ps of lead at FF, but no earlier than 52 ps before the latest register of
 the design (``DLC_MEMORY_SKEW_AIM``). The flow's estimate placed the memory
 clocks 14 ps later against the registers than sign-off's extraction did, so
-the 60 ps read 73.7 ps against the specification's 80 ps in release 2.0. The
-second bound decides every memory there. Release 1.1 aimed 40 ps ahead of
+an aim of 60 ps read 73.7 ps against the specification's 80 ps in release
+2.0, and 81.6 ps on the first layout with spares. At 52 ps release 2.1
+reads 56.3 ps. The second bound decides every memory. Release 1.1 aimed 40 ps ahead of
 the nearest flop on the memory's clock net. On the outline of release 2.0
 that flop was for four memories another memory's control register up to
 80 um away, the memories were clocked up to 13 ps after the registers that
