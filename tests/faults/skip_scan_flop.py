@@ -10,7 +10,8 @@ flops = []
 for match in re.finditer(r"^ (SDFH\w+) (\S+)\s+\((.*?)\);", text, re.M | re.S):
     pins = {name: net.strip() for name, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3))}
     flops.append((match, pins))
-driver = {pins["QN"]: (match, pins) for match, pins in flops}
+# The spare flops have an open output and sit in no chain.
+driver = {pins["QN"]: (match, pins) for match, pins in flops if "QN" in pins}
 
 # The first flop that feeds the next one's scan input directly drops out,
 # and the next one takes its scan input instead.
