@@ -17,7 +17,7 @@ release  layout inputs  notes        change
 2.0      ``9ce7ba8``    ``49948e5``  the netlist of 1.1 on the outline that 54% gives
                                      it (48,456 um2 against 50,074); same pins, edges
                                      and order, new positions and abstract
-2.1      ``89ff3a8``    @NOTES@      1,125 spare cells in 75 groups and a metal-only
+2.1      ``89ff3a8``    this table   1,125 spare cells in 75 groups and a metal-only
                                      ECO stage on the layout of 2.0; same outline,
                                      pins and abstract
 =======  =============  ===========  ================================================
@@ -47,7 +47,13 @@ Release 2.1 adds spare cells and a metal-only ECO stage to release 2.0, with
 the same RTL (hash ``49fdb5304830``), outline, pins, memory places and
 abstract (``make check-abstract``). Its layout inputs are the flow of
 ``89ff3a8``: the placement of ``51b3e3c``, the memory clock aim of
-``0eaceac`` and an ECO list of 219 ends. @VERDICT@
+``0eaceac`` and an ECO list of 219 ends. ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+``b5c3b09`` rebuilt every stage to the checksums below and passed 30
+checks, the 16 recorded figures and every own check, but gave ``SIGNOFF
+FAIL`` on ``faults``: the scan fault's build script stopped on the spare
+flops. The script is fixed (``aaa7872``) and ``signoff run --only faults`` then caught all seven of its faults. The release
+bars were not run again as a whole on the fixed tree, so release 2.1 is
+not signed off (``runs/release.rst``).
 
 What changed:
 

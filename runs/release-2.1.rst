@@ -5,7 +5,10 @@ Release 2.1 adds 1,125 spare cells in 75 groups and a metal-only ECO stage to
 release 2.0, with the same RTL (hash ``49fdb5304830``), outline, pins,
 memory places and abstract. Its layout inputs are the placement of
 ``51b3e3c``, the memory clock aim of ``0eaceac`` and the ECO list of
-``89ff3a8``. @RECORD@
+``89ff3a8``. The release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of ``b5c3b09``, passed 30 checks and the recorded figures and
+failed ``faults`` on the scan fault's build script, since fixed
+(``runs/release.rst``). ``signoff run --only faults`` on the fixed tree then caught all seven faults that run outside a release (7 of 7).
 
 The lock was copied again and equals the project (``signoff lock``: 0 of
 29 locked files missing or changed). Every run below that decided something
@@ -50,7 +53,7 @@ run   sites and blocks                                seen
                                                       fits: a group moved to x = 33 um and
                                                       70 cells lay beyond 25 um
 6     groups fixed on legal sites before detailed     the check of the rows failed on end
-      placement; narrow rows blocked                  caps under the blockage (DPL-0033)
+      placement; narrow rows blocked                  caps under the blockage
 7     blockage between the end caps                   PASS: 23.0 um at most, groups within
                                                       0.8 um of their centroid
 ====  ==============================================  ========================================

@@ -1,6 +1,57 @@
 Release runs
 ============
 
+Release 2.1
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of ``b5c3b09``
+beside the lock folder rebuilt synthesis, layout, ECO and views in its own
+build folder, ran the whole sign-off with the release bars, then the own
+checks. The rebuilt netlist, SPEF and DEF had the checksums of the release
+notes, and the rebuilt small views equalled the committed ones. The sign-off
+verdict was a failure on one fault's build::
+
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  slack        36 of 36 items passed, 360 s
+    PASS  clocks       13 of 13 items passed, 1093 s
+    PASS  routing      6 of 6 items passed, 1288 s
+    PASS  power        3 of 3 items passed, 1833 s
+    PASS  drc          3 of 3 items passed, 2023 s
+    PASS  rtl          7 of 7 items passed, 2036 s
+    PASS  ir           2 of 2 items passed, 2095 s
+    PASS  gatesim      24 of 24 items passed, 2189 s
+    PASS  goals        3 of 3 items passed, 0 s
+    ERROR faults       8 of 9 items passed, 1468 s
+            error scan_flop_skipped: the fault's build failed, which is no catch ...: KeyError: 'QN'
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... cell_area_um2=10391 wire_length_um=3.5767e+05 power_mw=62.652 period_ns=0.904
+    setup_slack_ns=0.062952 hold_slack_ns=0.008503 timed_endpoints=67926 exceptions=4 excepted_endpoints=0
+    SIGNOFF FAIL dlc (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+The fault's script, which leaves one flop out of its chain, read every
+``SDFH`` flop of the netlist as a chain member, and the spare flops have no
+net on their output. It now takes the flops with a connected output only
+(``aaa7872``). ``signoff run signoff/dlc.toml --only faults`` on the fixed tree then caught all seven faults that run outside a release, the scan fault among them (7 of 7, 1,478 s). The release bars were not run again as a whole
+on the fixed tree, so release 2.1 is not signed off.
+
+The own checks that ``make signoff`` runs after the sign-off passed on the
+rebuilt views::
+
+    four-state check: no unknown control output in 3000 cycles after reset
+    ok   flow/outline.mk is the outline that the netlist gives
+    SCAN PASS: 16 chains
+    ok   utilization 54.3%, within 1.0 points of 54.0%
+    ok   SLVT 8.4% of cells, within 25.0%
+    skew: within 80 ps at SS TT FF
+    enable slack: non-negative in every unit
+    check-handoff-sdc: every end and port is timed alike
+    check-handoff-liberty at ff: every port group meets its budget
+    ok   abstract 377.028 x 128.52 um, 338 signal pins as committed and in the plan's order
+
+The whole target took 93.2 minutes on a machine that was running other
+sign-off checks beside it, and exited 1 for the sign-off verdict.
+
 Release 2.0
 -----------
 

@@ -89,3 +89,6 @@ r21-first-record,db6f127 whole sign-off with --record on the layout of d2e56e3; 
 r21-aim52,0eaceac memory clocks aim 52 ps ahead of the latest register; skew with memory pins 56.3 ps at SS; 2142 hold cells,signoff slack,63.0,0,5.7,0,not run,
 r21-final,89ff3a8 ECO list of 219 ends; 2204 hold cells; layout of release 2.1,signoff slack,63.0,0,8.5,0,not run,
 r21-qualification-2,8ed417f make spare-eco on the released database; 9 delay spares and 1 buffer 4.4 to 15.6 um; 29 nets rerouted in 2.4 s; frozen equiv slack routing drc lvs pass,signoff partial,63.0,0,8.6,0,0,
+clean-signoff-2.1,b5c3b09 clean checkout beside the lock; make signoff SIGNOFF_ARGS=--release in 93.2 min; rebuilt 7 of 7; record 16 of 16; SIGNOFF FAIL 30 passed; faults: the scan fault's build stopped on the spare flops; own checks pass,signoff,63.0,0,8.5,0,0,25669
+ci-clean-10,73975ce clean clone with HOME empty; .ci/run passed in 32.4 min at low priority beside a sign-off,place,,,,,not run,not run
+faults-2.1,aaa7872 signoff --only faults on the layout of release 2.1; 7 of 7 caught,signoff partial,,,,,not run,

@@ -14,7 +14,12 @@ Releases are named by commit in `doc/release.rst`. Release 2.1 (RTL hash
 groups to the layout of release 2.0, placed where the logic is so that every
 cell lies within 23.0 um of a group, and a scripted metal-only ECO stage
 that uses them (`make spare-eco`, `doc/implementation.rst`). Outline, pins
-and abstract are those of release 2.0. @STATUS21@
+and abstract are those of release 2.0. Release 2.1 is **not signed off**: `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of `b5c3b09` rebuilt every stage byte for byte and
+passed 30 checks, the recorded figures (16 of 16) and every own check, but
+failed `faults`, whose scan fault's own build script stopped on the spare
+flops. The script is fixed (`aaa7872`) and `signoff run --only faults` then caught all seven of its faults; the release bars
+were not run again as a whole (`runs/release.rst`).
 Release 2.0 (layout inputs `9ce7ba8`, notes `49948e5`) is signed off on the
 same outline without spares (`runs/release-2.0.rst`) and is rebuilt from
 its own commits, as is release 1.1. `signoff/pending` is empty.
@@ -24,7 +29,7 @@ its own commits, as is release 1.1. `signoff/pending` is empty.
 Figures are from release 2.1's layout (inputs `89ff3a8`, views `b5c3b09`):
 sign-off's `slack` run and its `placement`, `routing`, `power`, `ir` and
 `clocks` checks with `--only` on the hand-off views, and the own checks on
-the same views. @RUNNOTE@ Timing is the sign-off command's, on extracted
+the same views. Bench, coverage, mutants and gate simulation are the same RTL's and passed in the whole runs on `db6f127` and `b5c3b09`. Timing is the sign-off command's, on extracted
 parasitics with 5% OCV. All figures that pass through the memories rest on
 their typical-only models and assumed power, so they are estimates.
 
