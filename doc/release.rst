@@ -17,7 +17,7 @@ release  layout inputs  notes        change
 2.0      ``9ce7ba8``    ``49948e5``  the netlist of 1.1 on the outline that 54% gives
                                      it (48,456 um2 against 50,074); same pins, edges
                                      and order, new positions and abstract
-2.1      ``89ff3a8``    this table   1,125 spare cells in 75 groups and a metal-only
+2.1      ``89ff3a8``    ``53d8e16``  1,125 spare cells in 75 groups and a metal-only
                                      ECO stage on the layout of 2.0; same outline,
                                      pins and abstract
 =======  =============  ===========  ================================================
