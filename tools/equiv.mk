@@ -79,3 +79,6 @@ equiv-mutant: $(EQUIV_IN)/ref.v $(EQUIV_IN)/mutant.v $(EQUIV_IN)/stages/hints.le
 
 # RELEASE EQUIVALENCE
 include tools/equiv_release.mk
+
+# MUTANTS
+include tools/equiv_mutants.mk

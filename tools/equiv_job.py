@@ -14,6 +14,8 @@ parser.add_argument("--boxes", required=True)
 parser.add_argument("--lib", action="append", default=[])
 parser.add_argument("--clock", action="append", default=[])
 parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
+parser.add_argument("--reset", action="append", default=[], help="NAME=VALUE")
+parser.add_argument("--reset-cycles", type=int)
 parser.add_argument("--hints")
 parser.add_argument("--mode", default="replace", help="'none' leaves the key out")
 parser.add_argument("--registers", choices=["paired", "free"])
@@ -54,6 +56,11 @@ if args.controls:
 if args.constant:
     pairs = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.constant))
     lines.append(f"constants: {{{pairs}}}")
+if args.reset:
+    pairs = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.reset))
+    lines.append(f"reset: {{{pairs}}}")
+if args.reset_cycles:
+    lines.append(f"reset_cycles: {args.reset_cycles}")
 if args.hints:
     lines.append(f"hints: {quoted([args.hints])}")
 lines += [
