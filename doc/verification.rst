@@ -325,9 +325,10 @@ number  mutant                                                  answer
 ======  ======================================================  =====================================
 3       ``running`` of the stage 4 tracker stuck at 1           mutant 4 above
 16      stage 8 delay line ``count`` loses its reset            mutant 17 above
-20      ``read_pending`` of ``u_delay10`` loses its reset       equivalent, below
-26      ``~advance`` stuck at 1 in the enable of ``u_grid0``'s  equivalent, below
-        hold gate
+20      ``read_pending`` of ``u_delay10`` loses its reset       proved equivalent on the
+                                                                transform, below
+26      ``~advance`` stuck at 1 in the enable of ``u_grid0``'s  proved equivalent on the
+        hold gate                                               wrapper, below
 96      ``read_pointer`` stuck at 1 in ``ready_next1`` of       order unit bench, hand-over check
         ``u_order``
 ======  ======================================================  =====================================
@@ -336,12 +337,17 @@ number  mutant                                                  answer
   every cycle, and the transform drives ``chip_enable`` from
   ``memory_read`` and ``memory_write``, both of which carry ``& reset_n``.
   While ``reset_n`` is low the flag therefore loads 0 with or without its
-  reset.
+  reset. The wrapper alone is not equivalent, because a read issued during
+  reset sets the mutant's flag, after which ``hold_valid`` is set and the
+  held word is returned. The proof is therefore made on the whole
+  transform (``dlc_ifft``).
 * Mutant 26: the mutant loads ``hold_data`` on every read, also when
   ``advance`` is high. ``hold_data`` is read only while ``hold_valid`` is
   set, and ``advance`` clears ``hold_valid`` at the same edge. The flag is
   set again only by a read with ``advance`` low, which loads ``hold_data``
-  in both designs, so the extra loads are never read.
+  in both designs, so the extra loads are never read. The argument needs
+  nothing outside ``dlc_ram_256x256``, so the proof is made on the wrapper
+  and holds for every instance with ``HOLD`` set.
 * Mutant 96 hands grid 1 over a cycle late when a read of grid 0 starts
   while grid 1 is ready. The twelve top-level runs never start a read with
   both grids full. The order unit bench now fills both grids before it
@@ -350,3 +356,30 @@ number  mutant                                                  answer
   ``grid 1 READY at the read start of grid 0 (cycle 2771), next cycle
   grid_ready 0 index 1``. The sign-off draw runs only the top-level bench,
   which is locked, so the survivor stays in its count.
+
+``make equiv-mutants`` proves mutants 20 and 26 with the equivalence checker.
+Each mutant is written as a one-line change in a copy of the RTL. For mutant
+20 that is line 31, where ``read_pending`` takes its reset value, because the
+``if (!reset_n)`` of line 30 also resets ``hold_valid``. The unit is
+synthesized from the copy and its netlist is proved equal to the mutant RTL
+(link) and to the RTL (mutant). Both designs start from one clock edge with
+``reset_n`` low and are compared from then on, with free registers and every
+other input free, including ``gate_test``. Without the reset the search found
+no relation for mutant 26, whose ``hold_data`` differs between the designs
+while ``hold_valid`` is clear.
+
+======  ====================  =======================  =======================
+mutant  unit                  link proof               mutant proof
+======  ====================  =======================  =======================
+20      ``dlc_ifft``          equivalent, 64 s         equivalent, 61 s
+26      ``dlc_ram_256x256``   equivalent, 2 s          equivalent, 6 s
+======  ====================  =======================  =======================
+
+The whole target took 2.5 minutes (3.0 in a second run, with 78 s and 9 s
+for the mutant proofs). On the wrapper ``dlc_ram_256x128`` alone, mutant 20
+ends as not equivalent in 3 s, with the read during reset described above.
+``make equiv-mutants-fault`` runs the same proofs on ``read_pending`` of
+``u_delay10`` stuck at 0 and on ``~advance`` stuck at 0 in the hold gate, and
+passes only if both end as not equivalent, which they do in 114 s and 2 s.
+The proofs do not cover the state before the first reset, glitches, clock
+crossings or timing. The tools/ notes give the settings and the verdicts.

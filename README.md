@@ -117,8 +117,9 @@ Open, each with its reason:
   miss in its record; it is superseded by release 2.0 for a chip that can
   take the new abstract;
 - mutants 3 and 16 (proved equivalent as 4 and 17 of release 1.0), 20 and 26
-  (argued equivalent) and 96 (caught by the order unit bench, which the
-  sign-off draw does not run) survive in the sign-off draw;
+  (proved equivalent on their units, `make equiv-mutants`) and 96 (caught by
+  the order unit bench, which the sign-off draw does not run) survive in the
+  sign-off draw;
 - the proof against release 1.0 covers functional mode only, and four of
   the six changed units with free registers;
 - storing the pipes outside the transform inverted was taken back: it gave
@@ -163,7 +164,7 @@ targets: `make bench`,
 needs `rumur`), `make twiddle-settings`, `make four-state`, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make eco`, `make views`, `make own-checks`, `make layout-picture`,
-`make equiv-release`, `make power-activity`, `make power-groups`, `make outline`
+`make equiv-release`, `make equiv-mutants`, `make power-activity`, `make power-groups`, `make outline`
 and `make check-outline` (the outline from the netlist), `make pin-moves`,
 `make spare-plan` and `make check-spare-plan`, `make port-clocks`,
 `make gated-paths` and `make memory-taps` (reports of the release notes).
