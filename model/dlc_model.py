@@ -257,6 +257,7 @@ END = 0xFF
 
 SAMPLE = 0x0
 RESET_MARK = 0x1
+FREE_SYMBOL = 0x4
 EXPECT_END = 0xF
 
 
@@ -376,6 +377,8 @@ def encode_prb(exponent, mantissas, spare_bits=0):
 # SYMBOL OUTPUT
 
 class SymbolControl:
+    free = False
+
     def __init__(self, n, prefix, scaling, phases, bands):
         self.n = n
         self.prefix = prefix
@@ -471,10 +474,11 @@ class Result:
 
 
 class Block:
-    def __init__(self, twiddle_multipliers=2):
+    def __init__(self, twiddle_multipliers=2, free_symbols=False):
         if twiddle_multipliers not in GROUPS:
             raise ValueError("TWIDDLE_MULTIPLIERS is 2 to 5")
         self.twiddle_multipliers = twiddle_multipliers
+        self.free_symbols = free_symbols
         self.bank = dict(CONFIG_RESET)
         self.pending = False
         self.active = dict(self.bank)
@@ -604,8 +608,7 @@ class Block:
             self.phases = tuple(advance_phase(theta, step, symbol, self.closed_number, long_step)
                                 for theta, step, long_step in zip(self.phases, steps, longs))
         self.closed_number = symbol
-        control = SymbolControl.from_bank(self.active, self.phases, self.filling_long)
-        self.expect.extend(symbol_samples(self.filling, control, self.twiddle_multipliers))
+        control = self._symbol_control()
 
         # Reads take at least 2N cycles each, one after another. A grid whose
         # read cannot have ended by the strobe that reopens it is a hold-off.
@@ -621,6 +624,22 @@ class Block:
                               read_start + 2 * (1 << control.n), self.filling)
         self.closed.append(closed)
         self.closed_total.append(closed)
+
+    # A symbol closed with a field out of range leaves one free word in place of
+    # its samples, when the case allows it. Its timing is taken as that of the
+    # longest symbol, 2048 points with 256 prefix samples.
+    def _symbol_control(self):
+        try:
+            control = SymbolControl.from_bank(self.active, self.phases, self.filling_long)
+        except UnspecifiedStimulus:
+            if not self.free_symbols:
+                raise
+            self.expect.append(FREE_SYMBOL << 36)
+            longest = SymbolControl(11, 256, self.active["SCALING"], self.phases, ((0, 0, 0), (0, 0, 0)))
+            longest.free = True
+            return longest
+        self.expect.extend(symbol_samples(self.filling, control, self.twiddle_multipliers))
+        return control
 
     def core_reset(self):
         self.expect.append(RESET_MARK << 36)
@@ -656,6 +675,8 @@ class Block:
             return self.bank[name]
         if name == "HOLDOFFS" and not at_least:
             self.hazard(cycle, "HOLDOFFS depends on timing and is read only as a minimum")
+        if name == "READ_PUSHES" and self.closed and self.closed[-1].control.free:
+            self.hazard(cycle, "READ_PUSHES read after a symbol with values out of range")
         if name in ("SYMBOLS", "READ_PUSHES") and self.closed:
             last = self.closed[-1]
             ready = last.earliest_done if name == "SYMBOLS" else last.read_end
@@ -750,8 +771,8 @@ class Block:
                     self.hazard(cycle, "register access near the strobe at %d" % strobe_cycle)
 
 
-def run(events, twiddle_multipliers=2):
-    return Block(twiddle_multipliers).run(events)
+def run(events, twiddle_multipliers=2, free_symbols=False):
+    return Block(twiddle_multipliers, free_symbols).run(events)
 
 
 # OUTPUT COMPARISON

@@ -676,6 +676,57 @@ def test_reset_mark_and_comparison():
     assert model.compare_output(expected, expected[:3]) != []
 
 
+# VALUES OUT OF RANGE
+
+def range_case(name, settings):
+    case = small_case(name)
+    case.configure(8200, settings)
+    case.strobe(1000, 10)
+    case.strobe(8000, 11)
+    case.strobe(15000, 12)
+    return case
+
+
+@pytest.mark.parametrize("settings", [{"SIZE": 0}, {"SIZE": 12}, {"PREFIX": 128}, {"PREFIX": 257},
+                                      {"BAND1": model.band_value(129, 0)}])
+def test_out_of_range_symbol_is_free(settings):
+    events = build_events(range_case("test free", settings))
+    with pytest.raises(model.UnspecifiedStimulus):
+        model.run(events)
+    result = model.run(events, free_symbols=True)
+    assert result.hazards == []
+    kinds = [word >> 36 for word in result.expect]
+    assert kinds.count(model.FREE_SYMBOL) == 1
+    assert kinds.index(model.FREE_SYMBOL) == 2 * 128
+    assert [closed.control.free for closed in result.closed] == [False, True]
+    assert gen_cases.free_symbols(result) == {1}
+
+
+def test_unused_long_prefix_out_of_range_is_not_free():
+    result = model.run(build_events(range_case("test unused long", {"PREFIX_LONG": 300})))
+    assert [word >> 36 for word in result.expect].count(model.FREE_SYMBOL) == 0
+
+
+def test_read_pushes_after_a_free_symbol_is_a_hazard():
+    case = range_case("test free pushes", {"SIZE": 0})
+    case.read(19500, "READ_PUSHES")
+    result = model.run(build_events(case), free_symbols=True)
+    assert any("READ_PUSHES" in hazard for hazard in result.hazards)
+
+
+def test_free_word_carries_the_release(monkeypatch):
+    def free_release(case):
+        case.events = range_case(case.name, {"SIZE": 13}).events
+        case.free_symbols = True
+        case.finish(20000)
+
+    monkeypatch.setitem(gen_cases.CASES, "test free release", free_release)
+    _, _, result = gen_cases.build("test free release", 2)
+    words = [word for word in result.expect if word >> 36 in (gen_cases.SYMBOL_WORD, gen_cases.FREE_WORD)]
+    assert [word >> 36 for word in words] == [gen_cases.SYMBOL_WORD, gen_cases.FREE_WORD]
+    assert words[1] & 0xFFFFFFFF == 15000
+
+
 # GENERATED CASES
 
 @pytest.mark.parametrize("name", sorted(gen_cases.CASES))
