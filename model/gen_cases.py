@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import os
 import random
 import sys
@@ -24,6 +25,8 @@ SYMBOL_WORD = 0x2       # ahead of each symbol: release cycle, cut allowed
 OPTIONS_WORD = 0x3      # first word of the file: case options
 OPTION_HOLDOFFS = 0x1   # HOLDOFFS may be nonzero at the end
 OPTION_STEADY = 0x2     # every sample is taken one framer period after the one before
+FREE_WORD = model.FREE_SYMBOL   # in place of a symbol closed with values out of range
+LIMITS_WORD = 0x5       # after the options: longest beat wait and first-sample gap
 
 
 def output_cycles(size, prefix, cycles_per_sample=1):
@@ -41,6 +44,8 @@ class Case:
         self.holdoffs = False
         self.steady = False
         self.stop = None          # framer stop, (first cycle, length)
+        self.free_symbols = False # out-of-range symbols leave free words
+        self.limits = None        # (beat wait, first-sample gap) in cycles
 
     # REGISTERS
 
@@ -678,6 +683,137 @@ def framer_stall(case):
     case.finish(done)
 
 
+# VALUES OUT OF RANGE
+# Each range case commits stretches of values out of range between in-range
+# ones, one commit at each strobe. Every strobe period and RELEASE leave room
+# for the longest symbol (2048 points and 256 prefix samples at one sample per
+# cycle), so every symbol must be released and on offer on schedule, and the
+# symbol that an in-range commit closes must be bit-exact.
+RANGE_SEEDS = (1, 2, 3, 4, 5, 6)
+RANGE_SYMBOLS = 14
+RANGE_PERIOD = 10400
+RANGE_RELEASE = RANGE_PERIOD + 5000
+RANGE_READS = 9700          # counter reads after each close
+
+# A beat waits at most for a staging move of the whole buffer, 256 PRBs at one
+# a cycle, and its pipeline. A first sample is offered from its release plus
+# two to its release plus four, or two pulls later after a cut symbol, so two
+# first samples are at most one strobe period and four cycles apart.
+RANGE_BEAT_WAIT = 300
+RANGE_FIRST_GAP = RANGE_PERIOD + 4
+
+# Settings that each case tries among its random ones
+RANGE_HAZARDS = [
+    {"SIZE": 0, "PREFIX": 1},
+    {"SIZE": 7, "PREFIX": 200},
+    {"SIZE": 7, "PREFIX": 256},
+    {"SIZE": 7, "PREFIX": 128},
+    {"SIZE": 8, "PREFIX": 300},
+    {"SIZE": 15},
+    {"SIZE": 3},
+]
+
+
+def range_settings(case, n):
+    size = 1 << n
+    settings = {
+        "SIZE": n,
+        "PREFIX": case.random.choice([0, 1, 9, min(256, size - 1), case.random.randint(0, min(256, size - 1))]),
+        "PREFIX_LONG": case.random.randint(0, min(256, size - 1)),
+        "SCALING": 0x7FF,
+    }
+    for axc in (0, 1):
+        nprb = case.random.choice([case.random.randint(1, 24), 128 if n == 7 else 11])
+        settings["BAND%d" % axc] = band_value(nprb, case.random.randint(0, 2047), case.random.randint(0, 1))
+    return settings
+
+
+def range_mutation(case, settings):
+    size = 1 << settings["SIZE"]
+    kind = case.random.randrange(5)
+    if kind == 0:
+        settings["SIZE"] = case.random.choice([0, 1, 2, 4, 6, 12, 13, 14, 15])
+    elif kind == 1:
+        settings["PREFIX"] = case.random.choice([case.random.randint(257, 511),
+                                                 case.random.randint(min(size, 256), 256)])
+    elif kind == 2:
+        settings["PREFIX_LONG"] = case.random.randint(257, 511)
+    else:
+        axc = kind - 3
+        _, k0, dc_gap = model.band_fields(settings["BAND%d" % axc])
+        settings["BAND%d" % axc] = band_value(case.random.randint(129, 255), k0, dc_gap)
+
+
+def range_sections(case, number, settings):
+    nprbs = [min(model.band_fields(settings["BAND%d" % axc])[0], 24) for axc in (0, 1)]
+    plan = plan_symbol(case, number, nprbs, max_length=12)
+    plan.append({"symbol": number + 3, "axc": 1, "first": 0, "words": [case.word(), case.word()]})
+    return plan
+
+
+def out_of_range(case, seed):
+    case.random.seed("dlc range case %d" % seed)
+    case.free_symbols = True
+    case.limits = (RANGE_BEAT_WAIT, RANGE_FIRST_GAP)
+
+    # stretches of one to three out-of-range commits, with in-range ones between
+    chosen = []
+    hazards = list(RANGE_HAZARDS)
+    case.random.shuffle(hazards)
+    while len(chosen) < RANGE_SYMBOLS - 2:
+        chosen += [False] * case.random.randint(1, 2) + [True] * case.random.randint(1, 3)
+    chosen = chosen[:RANGE_SYMBOLS - 2] + [False, False]
+
+    plans = []
+    flags = []
+    for outside in chosen:
+        n = case.random.choice([7, 7, 8, 9, 10, 11])
+        settings = range_settings(case, n)
+        long_prefix = case.random.random() < 0.25
+        if outside and hazards and case.random.random() < 0.6:
+            hazard = hazards.pop()
+            settings.update(hazard)
+            settings["PREFIX_LONG"] = settings["PREFIX"]
+        elif outside:
+            for _ in range(case.random.randint(1, 2)):
+                range_mutation(case, settings)
+            if settings["PREFIX_LONG"] > 256:
+                long_prefix = True
+        plans.append(settings)
+        flags.append(long_prefix)
+
+    numbers = [(30 * seed + index) % 256 for index in range(RANGE_SYMBOLS + 1)]
+    strobes = [800 + index * RANGE_PERIOD for index in range(RANGE_SYMBOLS + 1)]
+    for strobe_cycle, number, long_prefix in zip(strobes, numbers, flags + [False]):
+        case.strobe(strobe_cycle, number, long_prefix)
+
+    # each commit lands at the strobe that closes the symbol it is for
+    bank = dict(model.CONFIG_RESET)
+    first = dict(plans[0], RELEASE=RANGE_RELEASE,
+                 PHASE_STEP0=case.random.getrandbits(16), PHASE_STEP1=case.random.getrandbits(16),
+                 PHASE_LONG0=case.random.getrandbits(16), PHASE_LONG1=case.random.getrandbits(16))
+    for index, settings in enumerate([first] + plans[1:]):
+        changed = {name: value for name, value in settings.items() if bank[name] != value}
+        bank.update(changed)
+        case.configure(0 if index == 0 else strobes[index] + 200, changed)
+
+    sections = [range_sections(case, number, settings) for number, settings in zip(numbers, plans)]
+    stream_traffic(case, strobes, numbers, sections)
+
+    # counters after every close, READ_PUSHES only after an in-range symbol
+    for index, settings in enumerate(plans):
+        names = ["LATE", "AHEAD", "SYMBOLS"]
+        try:
+            model.SymbolControl.from_bank(settings, (0, 0), flags[index])
+            names.append("READ_PUSHES")
+        except model.UnspecifiedStimulus:
+            pass
+        case.read_all(strobes[index + 1] + RANGE_READS, names)
+
+    done = strobes[-1] + RANGE_READS + 200
+    case.finish(done)
+
+
 CASES = {
     "workload": workload,
     "stalls": stalls,
@@ -692,6 +828,9 @@ CASES = {
     "sustained_512": sustained_512,
     "sustained_256": sustained_256,
 }
+
+for range_seed in RANGE_SEEDS:
+    CASES["range_%d" % range_seed] = functools.partial(out_of_range, seed=range_seed)
 
 
 # OUTPUT
@@ -710,7 +849,7 @@ def build(name, twiddle_multipliers):
             raise RuntimeError("%s: stray beat inside a section at cycle %d" % (name, cycle))
     events = sorted(case.events, key=lambda event: event.cycle)
     model.wrap_count[0] = 0
-    result = model.run(events, twiddle_multipliers)
+    result = model.run(events, twiddle_multipliers, case.free_symbols)
     if model.wrap_count[0]:
         raise RuntimeError("%s: %d results overflow 16 bits" % (name, model.wrap_count[0]))
     if result.hazards:
@@ -719,6 +858,7 @@ def build(name, twiddle_multipliers):
     may_cut = early_releases(result, cycles)
     if case.stop is not None:
         may_cut |= stopped_symbols(cycles, case.stop)
+    may_cut |= free_symbols(result)
 
     # SYMBOLS counts whole symbols only, so a symbol that may be lost lowers it
     for index, value in result.reads.items():
@@ -744,7 +884,7 @@ def release_cycles(case, result):
     for word in result.expect:
         if word >> 36 == model.RESET_MARK:
             marks += 1
-        elif word >> 33 & 1:
+        elif word >> 36 == FREE_WORD or word >> 33 & 1:
             epochs.append(marks)
     if len(epochs) != len(result.closed):
         raise RuntimeError("%s: %d first samples for %d closed symbols" % (
@@ -782,11 +922,23 @@ def stopped_symbols(cycles, stop):
     return chosen
 
 
+def free_symbols(result):
+    """Symbols closed with values out of range, whose output is not checked."""
+    return {index for index, symbol in enumerate(result.closed) if symbol.control.free}
+
+
 def annotate(case, result, cycles, may_cut):
     options = (OPTION_HOLDOFFS if case.holdoffs else 0) | (OPTION_STEADY if case.steady else 0)
     words = [OPTIONS_WORD << 36 | options]
+    if case.limits is not None:
+        beat_wait, first_gap = case.limits
+        words.append(LIMITS_WORD << 36 | first_gap << 16 | beat_wait)
     index = 0
     for word in result.expect:
+        if word >> 36 == FREE_WORD:
+            words.append(FREE_WORD << 36 | cycles[index])
+            index += 1
+            continue
         if word >> 36 == model.SAMPLE and word >> 33 & 1:
             words.append(SYMBOL_WORD << 36 | int(index in may_cut) << 32 | cycles[index])
             index += 1
