@@ -257,6 +257,7 @@ clean-flow:
 
 -include tests/unit/*/*.mk tb/bench.mk formal/model.mk
 -include tests/twiddle/twiddle.mk
+-include tb/range.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
