@@ -249,9 +249,66 @@ addr    name             type  reset         fields
 0x05C   SYMBOLS          RO    0             symbols sent
 ======  ===============  ====  ============  =====================================================
 
-Values outside a field's range are taken as written; the block's behaviour with
-them is not specified. The band reset (nprb 106, k0 1412, dc_gap 0) centres a
-40 MHz NR carrier at 30 kHz in 2048 points.
+The band reset (nprb 106, k0 1412, dc_gap 0) centres a 40 MHz NR carrier at
+30 kHz in 2048 points.
+
+Values out of range
+~~~~~~~~~~~~~~~~~~~
+
+A field takes any value written to it, and reads return that value. A symbol
+is *out of range* when the control word built at its close holds a value
+outside the ranges above: its SIZE, the prefix it takes (``PREFIX``, or
+``PREFIX_LONG`` if the strobe that opened it had ``sym_long_prefix`` high), or
+nprb of either band. A value out of range in a register that the symbol does
+not take, such as ``PREFIX_LONG`` for a normal symbol, leaves it in range.
+``SCALING``, ``RELEASE``, the phase registers and k0 have no values out of
+range. The band mapping of the specification takes k0 modulo N, so a band may
+wrap past bin N - 1, and a band of more than N bins covers every bin.
+
+For a symbol out of range the block guarantees:
+
+* Its samples, their number and their values are not specified.
+* It is released as any symbol and then sent, cut or dropped by the rules of
+  Egress above. It is counted once, in ``SYMBOLS`` if it is sent whole, else in
+  ``UNDERRUNS``.
+* It takes no longer through the block than a symbol of 2048 points with a
+  prefix of 256. Its grid read takes at most 4,096 pushes and it offers at most
+  4,608 samples. When ``RELEASE`` and the strobe period serve such a symbol,
+  it is therefore on offer by its release, as an in-range symbol would be.
+* ``s_axis_tready`` falls only for staging moves and hold-offs, and the
+  ordering counters count by the ordering rules, as for symbols in range.
+
+The symbol that a commit of in-range values closes is bit-exact, and so is
+every later symbol until the next commit out of range. Each keeps its own
+release time. When the symbol before it did not fit the timing of a
+2048-point symbol with a prefix of 256, that symbol can still be draining
+from the transform at the release, or its grid read can hold the next grid
+off. The in-range symbol is then dropped or cut by the Egress rules, and the
+output is on schedule again from the first symbol that is ready at its
+release, as after a framer stall.
+
+====================  ==========================  ================================================
+field                 out of range                what the block does with it
+====================  ==========================  ================================================
+``SIZE``              0 to 6, 12 to 15            the grid read and the rotation take it as 11, and
+                                                  so do the transform and the egress for 12 to
+                                                  15. For 1 to 6 these two take 2\ :sup:`SIZE`
+                                                  points, and 0 is taken as 1
+``PREFIX``            257 to 511, or N to 256     the ramp takes the prefix modulo N, and the
+                                                  egress sends its value modulo 256 (256 for 256).
+                                                  A prefix that is not complete at the symbol's
+                                                  last sample is not replayed
+``PREFIX_LONG``       as ``PREFIX``               as ``PREFIX``, for long-prefix symbols only
+nprb of ``BAND0``     129 to 255                  PRBs 128 and above give zero, and the bins below
+and ``BAND1``                                     follow the band mapping
+====================  ==========================  ================================================
+
+In each case the symbol out of range is the only one affected. The RTL of
+release 2.1 does not meet these guarantees. It replays a prefix that is not
+complete, which needs N of 128 or less, and it keeps SIZE 0, whose symbol
+then has no last sample. Its egress is left with a replay that waits for
+words, and a later symbol in range can lose its replay or stop the datapath
+until a core reset (Verification, section Values out of range).
 
 Commit
 ~~~~~~
