@@ -124,6 +124,117 @@ rotation zone, that the cancel meets a pending read of the next symbol, and
 that beats wait at the port during the move and the hold-off. Both hold under
 every twiddle setting.
 
+Values out of range
+-------------------
+
+The guarantees for register values out of range (Frangipani-DLC interface,
+section Values out of range) are checked by six range cases, ``range_1`` to
+``range_6``, each from its own seed. A case closes 14 symbols, one commit at
+each strobe, in stretches of one to three commits out of range between one or
+two in range, and ends with two in range. The values out of range are drawn
+from every field that has them, and each case also tries a few settings that
+upset the egress: SIZE 0 with a prefix of 1, prefixes of 128, 200, 256 and 300
+at small sizes, SIZE 3 and SIZE 15. The settings in range include prefixes of
+0, 1 and 9, bands that wrap past bin N - 1 and bands wider than N.
+
+Each strobe period is 10,400 cycles and ``RELEASE`` 15,400, so each symbol is
+released 5,000 cycles after its close, and a symbol of 2048 points with a
+prefix of 256 fits in a period with the framer pulling in every cycle. Every
+symbol, out of range or not, must therefore be on offer at its release.
+
+The expected file marks each symbol out of range with a free word, and the
+bench skips its data but keeps the other checks. In addition it checks:
+
+* A beat waits at most 300 cycles at the port. The longest wait that the
+  rules allow is a staging move of the whole buffer, 256 PRBs at one a cycle,
+  and its pipeline, since the cases have no hold-off (``HOLDOFFS`` must read
+  0).
+* First samples are offered at most 10,404 cycles apart. A symbol is offered
+  from its release plus two to its release plus four, or two pulls later
+  after a cut symbol, so two first samples are at most one strobe period and
+  four cycles apart.
+* ``LATE``, ``AHEAD`` and ``SYMBOLS`` are read after every close, and
+  ``READ_PUSHES`` after every close of a symbol in range. A short section
+  ahead of the filling symbol in every period keeps ``AHEAD`` moving.
+* At the end ``SYMBOLS`` and ``UNDERRUNS`` must add up to the symbols closed,
+  and ``UNDERRUNS`` must lie between the cut and dropped symbols and that
+  number plus the symbols out of range that reached the port.
+* The symbol that each in-range commit closes, and every symbol in range, is
+  bit-exact and is sent whole on schedule.
+
+``make regress-range`` runs the list in ``tb/range_runs.txt`` with the
+sign-off bench program and judge, and ``make ci`` runs it. The target fails if
+a range case has no run. The range runs are not in the sign-off draw. The six
+runs take about 22 s.
+
+On the RTL of release 2.1, four of the six runs fail:
+
+=========  =========================================================================
+run        first failure
+=========  =========================================================================
+range_1    ``missed pull in symbol 2 after 4096 of 4114 samples``
+range_2    ``sample mismatch at expected index 12321 (sample 256 of symbol 12):
+           expected 0x01700246 axc 0 first 0, seen 0x00000000 axc 0 first 0``
+range_3    ``missed pull in symbol 5 after 2048 of 2066 samples``
+range_4    passes, two symbols out of range are cut (``UNDERRUNS`` 2)
+range_5    ``missed pull in symbol 7 after 512 of 530 samples``
+range_6    passes, two symbols out of range are cut (``UNDERRUNS`` 2)
+=========  =========================================================================
+
+The egress tags a symbol's last sample for a replay whenever the symbol has
+a prefix, and it reads the replay words only after the last prefix pair has
+been written. A prefix of N or more pairs never reaches its last pair, which
+happens for N of 128 or less (range_1: SIZE 1 with a long prefix of 7). The
+symbol then waits in its replay until the next release cuts it, and if the
+next symbol's prefix is short enough to be written meanwhile, its words are
+sent as the waiting symbol's replay. That symbol in turn ends with no words
+to replay, so the fault passes from symbol to symbol while prefixes stay
+short. SIZE 0 takes the transform's output for one pair but sets the last
+pair at index 2047, so its symbol has no last sample. With a prefix of 1 its
+one replay word is read and held, the next symbol replays it in place of its
+own, and the symbol after that stops the datapath with its replay flag until
+a core reset. range_2 fails on the replay. In seed 7 of the extra seeds
+below, symbol 12 stops at its first sample at cycle 141,004, and with the
+limits lifted in a throw-away run no sample leaves until the watchdog at
+cycle 254,450.
+
+The fix for a later release has two parts. The egress tags a last sample for
+the replay only if the prefix is complete at that pair, that is the prefix
+flag is down or the pair is the last prefix pair, and the control unit takes
+SIZE 0 as 1. Neither changes a symbol in range. With that RTL, all six runs
+and 30 more seeds (7 to 36) pass, every symbol out of range is sent whole
+(``UNDERRUNS`` 0), and the twelve sign-off runs pass. Without it, 12 of the 30
+extra seeds fail. As a metal-only change on the database of release 2.1 it
+takes three spares of group 3 (two inverters and an AOI21, 5.1 to 6.4 um
+from where they are wanted) and four of group 25 (two inverters, a NOR2 and
+an AOI21, 6.8 to 8.2 um), and reroutes 16 nets with no router violation.
+
+Each new check was seen to fail once on a bad input, in throw-away runs:
+
+================================  ==============================  ==========================================
+check                             bad input                       message
+================================  ==============================  ==========================================
+beat wait                         limit of 10 cycles              ``a beat waited 11 cycles at the port,
+                                                                  more than 10 (75 beats accepted)``
+first samples                     release 2.1 RTL, seed 7, no     ``no first sample offered for 10405
+                                  schedule check                  cycles, more than 10404``
+free word                         a sample after a free word      ``free word 1282 is followed by a sample``
+release of a free symbol          free word 100 cycles late       ``first sample of symbol 2 offered at
+                                                                  cycle 37003, before its release at cycle
+                                                                  37100 (+2)``
+data after an in-range commit     one bit of one sample           ``sample mismatch at expected index 1290
+                                                                  (sample 4 of symbol 5)``
+``UNDERRUNS`` bound               ``UNDERRUNS`` read 20 too high  ``UNDERRUNS reads 20, but 0 symbols were
+                                                                  cut or dropped and 7 free symbols were
+                                                                  sent``
+``SYMBOLS`` plus ``UNDERRUNS``    ``SYMBOLS`` read one too low    ``SYMBOLS 13 and UNDERRUNS 0 do not add
+                                                                  up to the 14 symbols closed``
+run list                          ``range_4`` left out            ``range_4 has no run in ..``
+================================  ==============================  ==========================================
+
+The free words of the reference model have tests of their own, which fail
+when the model writes a sample in place of the free word.
+
 Unit benches
 ------------
 
