@@ -204,7 +204,10 @@ flag is down or the pair is the last prefix pair, and the control unit takes
 SIZE 0 as 1. Neither changes a symbol in range. With that RTL, all six runs
 and 30 more seeds (7 to 36) pass, every symbol out of range is sent whole
 (``UNDERRUNS`` 0), and the twelve sign-off runs pass. Without it, 12 of the 30
-extra seeds fail. As a metal-only change on the database of release 2.1 it
+extra seeds fail. ``make unit-egress`` passes on the fixed RTL. ``make
+unit-control`` draws SIZE 0 among its random banks and fails on it with 161
+control words until its cycle model takes SIZE 0 as 1 as well, which is part
+of the fix. As a metal-only change on the database of release 2.1 it
 takes three spares of group 3 (two inverters and an AOI21, 5.1 to 6.4 um
 from where they are wanted) and four of group 25 (two inverters, a NOR2 and
 an AOI21, 6.8 to 8.2 um), and reroutes 16 nets with no router violation.
