@@ -50,7 +50,7 @@
       "+case=ordering",
       "+case=core_reset",
       "+case=axil_reset",
-      "+case=holdoff +ready=4",
+      "+case=holdoff +ready=4 +stop=63000:2500",
       "+case=framer_stall +ready=18 +stop=127000:80000",
       "+case=sustained_512 +ready=36 +phase=2",
       "+case=sustained_256 +ready=144 +phase=2"

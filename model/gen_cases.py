@@ -615,7 +615,37 @@ def holdoff(case):
 
     done = strobes[3] + release + output + 1000
     case.read_all(done, ["HOLDOFFS", "LATE", "SYMBOLS", "READ_PUSHES"], at_least=("HOLDOFFS",))
+    done = both_grids_full(case, release)
     case.finish(done)
+
+
+# The framer stops while symbol 14 is sent. The same stop must be given to the
+# bench as +stop=FIRST:LENGTH.
+HOLDOFF_STOP = (63000, 2500)
+
+
+def both_grids_full(case, release):
+    """Symbols 13 to 16 after the hold-off reads. Grid 0 closes with symbol 15
+    during the stop and cannot be read, since the FIFO is full of symbol 14 and
+    no symbol waits for release. Symbol 16 closes grid 1 900 cycles later, so
+    both grids are ready, grid 0 reopens late, and the read of grid 0 starts
+    only when the release of 15 cuts 14. Symbols 13 and 15 are released too
+    soon after their close and dropped."""
+    first = HOLDOFF_STOP[0]
+    case.stop = HOLDOFF_STOP
+    numbers = [14, 15, 16, 17]
+    strobes = [43000, 53000, first + 500, first + 1400]
+    for strobe_cycle, number in zip(strobes, numbers):
+        case.strobe(strobe_cycle, number)
+
+    # traffic of 14 and 15, and a short burst of 16 between the two closes
+    for index, nprbs in enumerate([(40, 40), (40, 40), (6, 6)]):
+        plan = plan_symbol(case, numbers[index], nprbs, max_length=4)
+        spread(case, strobes[index] + QUIET, strobes[index + 1] - 100, plan)
+
+    done = strobes[2] + release + output_cycles(512, 36, 4) + 1000
+    case.read_all(done, ["HOLDOFFS", "LATE", "SYMBOLS", "READ_PUSHES"], at_least=("HOLDOFFS",))
+    return done
 
 
 def sustained_like(case, chosen, nprb, release, frequencies, closed=None, position=0):
