@@ -695,6 +695,37 @@ def sustained_256(case):
     case.finish(done)
 
 
+# SUSTAINED CARRIERS OF THE REGRESSION
+# Sizes and spacings that the bench list leaves out, each at the RELEASE given
+# for its spacing. The long prefix falls on the first symbol or inside the run.
+def steady_carrier(case, chosen, nprb, release, frequencies, position):
+    strobes = sustained_like(case, chosen, nprb, release, frequencies, position=position)
+    case.steady = True
+    done = strobes[-1] + release + 1000
+    case.read_all(done, ["SYMBOLS", "UNDERRUNS", "READ_PUSHES", "LATE"])
+    case.finish(done)
+
+
+def sustained_128(case):
+    steady_carrier(case, carrier(30, 128), 10, CARRIER_RELEASE, (3700020000, 3410010000), 7)
+
+
+def slow_128(case):
+    steady_carrier(case, carrier(15, 128), 10, SLOW_CARRIER_RELEASE, (1842500000, 1877500000), 0)
+
+
+def slow_512(case):
+    steady_carrier(case, carrier(15, 512), 40, SLOW_CARRIER_RELEASE, (2112500000, 2152500000), 4)
+
+
+def slow_1024(case):
+    steady_carrier(case, carrier(15, 1024), 80, SLOW_CARRIER_RELEASE, (2655000000, 2680000000), 0)
+
+
+def slow_2048(case):
+    steady_carrier(case, carrier(15, 2048), 106, SLOW_CARRIER_RELEASE, (1815000000, 1962500000), 2)
+
+
 # The framer stops in the middle of the second symbol's output. The same stop
 # must be given to the bench as +stop=FIRST:LENGTH.
 FRAMER_STOP = (127000, 80000)
@@ -721,6 +752,11 @@ CASES = {
     "framer_stall": framer_stall,
     "sustained_512": sustained_512,
     "sustained_256": sustained_256,
+    "sustained_128": sustained_128,
+    "slow_128": slow_128,
+    "slow_512": slow_512,
+    "slow_1024": slow_1024,
+    "slow_2048": slow_2048,
 }
 
 
