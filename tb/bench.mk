@@ -52,3 +52,38 @@ bench-run: $(BENCH_PROGRAM)
 	@test -n "$(RUN)" || { echo "usage: make bench-run RUN='+case=NAME ...'"; exit 1; }
 	@$(BENCH_PROGRAM) $(RUN) +period_ns=$(BENCH_PERIOD) 2>&1 < /dev/null | tee $(BENCH_DIR)/run.log
 	@$(call bench_judge,$(BENCH_DIR)/run.log)
+
+# REGRESSION
+# Runs outside the sign-off list, one per line of the run list, on the same
+# bench program and judge. Up to four runs go at a time.
+REGRESS_RUNS ?= tb/regress.txt
+REGRESS_DIR = $(BENCH_DIR)/regress
+REGRESS_JOBS = 4
+
+.PHONY: regress
+
+regress: $(BENCH_PROGRAM)
+	@test -s $(REGRESS_RUNS) || { echo "regress: no runs in $(REGRESS_RUNS)"; exit 1; }
+	@rm -rf $(REGRESS_DIR) && mkdir -p $(REGRESS_DIR)
+	@start=$$(date +%s.%N); \
+	xargs -d '\n' -P $(REGRESS_JOBS) -I RUN sh -c ' \
+	    name=$$(echo "RUN" | sed "s/^+//; s/ +/,/g"); \
+	    log=$(REGRESS_DIR)/run.$$name.log; \
+	    start=$$(date +%s.%N); \
+	    timeout 900 $(BENCH_PROGRAM) RUN +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	    awk "BEGIN { printf \"%.2f\", $$(date +%s.%N) - $$start }" > $$log.seconds' < $(REGRESS_RUNS); \
+	failed=0; \
+	while IFS= read -r run; do \
+	    name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+	    log=$(REGRESS_DIR)/run.$$name.log; \
+	    seconds=$$(cat $$log.seconds 2>/dev/null || echo -); \
+	    if test -f $$log && ( $(call bench_judge,$$log) ); then \
+	        printf 'PASS  %-50s %6s s\n' "$$name" "$$seconds"; \
+	    else \
+	        printf 'FAIL  %-50s %6s s  %s\n' "$$name" "$$seconds" "$$(grep -m 1 'BENCH FAIL\|ERROR\|%Error' $$log 2>/dev/null)"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done < $(REGRESS_RUNS); \
+	total=$$(wc -l < $(REGRESS_RUNS)); \
+	echo "regress: $$((total - failed)) passed, $$failed failed, $$(awk "BEGIN { printf \"%.0f\", $$(date +%s.%N) - $$start }") s"; \
+	test $$failed -eq 0
