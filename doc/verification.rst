@@ -73,8 +73,9 @@ run                                                           checks
                                                               mid-output
 ``+case=axil_reset``                                          AXI4-Lite resets in mid-traffic and a
                                                               lost commit
-``+case=holdoff +ready=4``                                    a grid that reopens late, a dropped
-                                                              symbol
+``+case=holdoff +ready=4 +stop=63000:2500``                   a grid that reopens late, a dropped
+                                                              symbol, both grids full at a read
+                                                              start
 ``+case=framer_stall +ready=18 +stop=127000:80000``           a stop of 80,000 cycles at 1024 points
 ``+case=sustained_512 +ready=36 +phase=2``                    steady output at 512 points, 30 kHz,
                                                               from mid half subframe
@@ -82,9 +83,11 @@ run                                                           checks
                                                               long-prefix first and last symbols
 ============================================================  ========================================
 
-The twelve runs take about 8 s together on the RTL. The runs of nine cases, all
-but ``framer_stall`` and the two sustained ones, also run under the other
-twiddle settings with ``make twiddle-settings``.
+On a loaded machine the twelve runs take 65 to 73 s together on the RTL with
+``make bench``, and the sign-off bench check counted 47 s. The ``holdoff`` run
+takes 2.0 to 2.5 s of that since it got its stop, against 1.0 s before. The
+runs of nine cases, all but ``framer_stall`` and the two sustained ones, also
+run under the other twiddle settings with ``make twiddle-settings``.
 
 Own symbols
 ~~~~~~~~~~~
@@ -123,6 +126,44 @@ internal probes, outside the bench, that the hold falls on valid samples in the
 rotation zone, that the cancel meets a pending read of the next symbol, and
 that beats wait at the port during the move and the hold-off. Both hold under
 every twiddle setting.
+
+Both grids full
+~~~~~~~~~~~~~~~
+
+A read normally starts as soon as its grid closes, so both grids are ready at
+once only when the datapath stands for a whole strobe period. The ``holdoff``
+case therefore goes on after its reads with a framer stop of 2,500 cycles from
+cycle 63,000, while symbol 14 is sent. Symbol 15 closes grid 0 during the stop,
+when the FIFO is full and no symbol waits for its release, and symbol 16 closes
+grid 1 900 cycles later. The read of grid 0 starts eight cycles after that
+strobe, when the release of 15 cuts 14, with grid 1 ready, and grid 0 reopens
+late (``HOLDOFFS`` 2). Symbols 13 and 15 are released too soon after their
+close and dropped, 14 is cut, and 16 leaves whole and bit-exact. We checked the
+state of both grids at the read start with a probe outside the bench.
+
+Regression
+~~~~~~~~~~
+
+``make regress`` runs the carriers that the twelve runs leave out, at the
+specification's framer period R and RELEASE, on the bench program and with
+the judge of the bench. The list is ``tb/regress.txt``. Every run is a
+sustained case (``+phase=2``), so every sample must be taken exactly R cycles
+after the one before, from the first on, with ``UNDERRUNS`` 0.
+
+=============================================  =======  ====  ========  =======  ===========
+run                                            spacing  N     prefixes  RELEASE  long prefix
+=============================================  =======  ====  ========  =======  ===========
+``+case=sustained_128 +ready=144 +phase=2``    30 kHz   128   9, 11     72,456   8th of 15
+``+case=slow_128 +ready=288 +phase=2``         15 kHz   128   9, 10     90,000   1st and 8th
+``+case=slow_512 +ready=72 +phase=2``          15 kHz   512   36, 40    90,000   4th of 8
+``+case=slow_1024 +ready=36 +phase=2``         15 kHz   1024  72, 80    90,000   1st and 8th
+``+case=slow_2048 +ready=18 +phase=2``         15 kHz   2048  144, 160  90,000   6th of 8
+=============================================  =======  ====  ========  =======  ===========
+
+R is 18432/N cycles at 30 kHz and 36864/N at 15 kHz. The regression runs four
+at a time and takes 32 to 34 s, each run 16 to 19 s. ``make ci`` runs it
+after the sign-off checks. It fails on a wrong framer period, an unknown case,
+a blank line and a missing list.
 
 Unit benches
 ------------
@@ -328,8 +369,8 @@ number  mutant                                                  answer
 20      ``read_pending`` of ``u_delay10`` loses its reset       equivalent, below
 26      ``~advance`` stuck at 1 in the enable of ``u_grid0``'s  equivalent, below
         hold gate
-96      ``read_pointer`` stuck at 1 in ``ready_next1`` of       order unit bench, hand-over check
-        ``u_order``
+96      ``read_pointer`` stuck at 1 in ``ready_next1`` of       equivalent at the ports, below;
+        ``u_order``                                             order unit bench, hand-over check
 ======  ======================================================  =====================================
 
 * Mutant 20: ``read_pending`` loads ``chip_enable & ~write_enable`` in
@@ -343,10 +384,24 @@ number  mutant                                                  answer
   set again only by a read with ``advance`` low, which loads ``hold_data``
   in both designs, so the extra loads are never read.
 * Mutant 96 hands grid 1 over a cycle late when a read of grid 0 starts
-  while grid 1 is ready. The twelve top-level runs never start a read with
-  both grids full. The order unit bench now fills both grids before it
+  while grid 1 is ready. The order unit bench fills both grids before it
   lets the read side go, in both orders, and checks that ``grid_ready``
-  points at the other grid on the next cycle; on the mutant it fails with
+  points at the other grid on the next cycle. On the mutant it fails with
   ``grid 1 READY at the read start of grid 0 (cycle 2771), next cycle
-  grid_ready 0 index 1``. The sign-off draw runs only the top-level bench,
-  which is locked, so the survivor stays in its count.
+  grid_ready 0 index 1``.
+
+  The ``holdoff`` run now reaches the same state at the top level (see Both
+  grids full), and the mutant still passes it and the other eleven runs,
+  because the late cycle never reaches a port. ``grid_ready`` is read only
+  by the read unit, as ``ready = grid_ready & (queue_count != 0)``, which
+  feeds ``start = ready & (~reading | sample_last)`` and ``run_next =
+  reading | ready | (drain_count != 0)``. ``read_start`` is ``queue_pop``
+  registered, so the cycle that the mutant changes is the second after the
+  pop. ``reading`` has been set by then and ``sample_last`` is clear, since a
+  read takes 2N pushes (at least 256), whether or not the test pin holds the
+  read clock open. ``start`` is therefore 0 and ``run_next`` 1 in both designs,
+  and from the next cycle on ``grid_ready`` is the same again. The top-level
+  bench may not look inside the block, and the sign-off prover did not try
+  the survivors on this design, so the mutant stays in the count. The draw
+  on the RTL with the new ``holdoff`` run again catches 26 of 30 over all
+  modules and 19 of 20 in control logic, with mutant 96 a survivor.

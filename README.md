@@ -39,7 +39,7 @@ their typical-only models and assumed power, so they are estimates.
 | hold | non-negative at SS and FF; the release keeps +8 ps at FF in both modes | +16.4 ps at SS, +13.8 at TT, +8.5 at FF, both modes | sign-off `slack` |
 | skew | at most 80 ps | 36.9 ps over registers, port skew 16.2 ps, clock slew 41.1 ps; with memory clock pins 56.3 / 42.6 / 38.1 ps at SS / TT / FF (own check) | sign-off `clocks`, `make skew` |
 | enable slack from its flags | non-negative at SS with OCV | +169.4 ps (u_egress), +298.2 (u_grid), +295.0 (u_ifft), +456.3 (u_rotate), +443.8 (u_enable) | `make enable-slack` (`views/enable_slack.rpt`) |
-| sustained output | one sample every 9 cycles | 9.000 cycles per sample; every sample R cycles after the one before across long-prefix symbols at 30 and 15 kHz | bench runs `workload`, `sustained_512`, `sustained_256` |
+| sustained output | one sample every 9 cycles | 9.000 cycles per sample; every sample R cycles after the one before across long-prefix symbols at 30 and 15 kHz, for every size at 15 kHz and for 128, 512 and 2048 points at 30 kHz | bench runs `workload`, `sustained_512`, `sustained_256`, `make regress` |
 | enabled cycles per 2048-point symbol | 4,096 | 4,096 | bench run `workload` |
 | bit-exact against the model | every run, RTL and netlists | 12 of 12 runs on RTL; gate-level from random and all-ones starts | sign-off `bench`, `gatesim` |
 | cells | about 52,000 placed (bar 104,000); at most 2,500 hold cells | 52,846 synthesized, 58,908 placed, of them 2,204 hold cells and 1,125 spares | sign-off `size`, `placement`, `scripts/hold_cells.py` |
@@ -117,16 +117,16 @@ Open, each with its reason:
   miss in its record; it is superseded by release 2.0 for a chip that can
   take the new abstract;
 - mutants 3 and 16 (proved equivalent as 4 and 17 of release 1.0), 20 and 26
-  (argued equivalent) and 96 (caught by the order unit bench, which the
-  sign-off draw does not run) survive in the sign-off draw;
+  (argued equivalent) and 96 (equivalent at the ports, caught by the order
+  unit bench, which the sign-off draw does not run) survive in the sign-off
+  draw; the `holdoff` run reaches the state of 96 with both grids full;
 - the proof against release 1.0 covers functional mode only, and four of
   the six changed units with free registers;
 - storing the pipes outside the transform inverted was taken back: it gave
   layouts with over 2,800 hold cells against the bar of 2,500, so 772
   inverters between two flops remain;
-- 128 points at either spacing, and 15 kHz at sizes other than 256 points,
-  are covered by the release cycle model, not the bench, which is limited to
-  twelve runs;
+- 256 and 1024 points at 30 kHz run steady only in the release cycle
+  model; the bench runs 1024 points with a framer stop (`framer_stall`);
 - hold at FF is +8.5 ps in the block, and a flat analysis at the top has
   read 4 to 6 ps less on this kit;
 - the drop figure holds only for the bump sites and 20 um pads of the
@@ -146,7 +146,8 @@ The test command, which CI runs (`.ci/run`), is:
     make ci
 
 It runs the model's tests, the sign-off command's `lock`, `design`, `bench`,
-`coverage` and `mutants` checks, synthesis and the flow through placement,
+`coverage` and `mutants` checks, the regression (`make regress`, the
+sustained carriers outside the bench list), synthesis and the flow through placement,
 the placement and floorplan checks, the early sign-off check on the placed
 DEF, and the equivalence of the placed netlist with the RTL (23 minutes on
 a clean clone of `db6f127` on a loaded machine, 13 on an idle one). `make
@@ -158,7 +159,7 @@ release's database (its default is `tests/cases/eco_hold_ends.change`),
 `make spare-eco-errors` runs the bad change files, `make check-spares`,
 `make spare-reach` and `make spare-faults` check the spares, and
 `VARIANT=NAME` builds a layout variant from `flow/variants/NAME.mk`. Other
-targets: `make bench`,
+targets: `make bench`, `make regress`,
 `make unit-ifft` (and the other `unit-*`), `make model` (the Murphi models,
 needs `rumur`), `make twiddle-settings`, `make four-state`, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
