@@ -620,7 +620,37 @@ def holdoff(case):
 
     done = strobes[3] + release + output + 1000
     case.read_all(done, ["HOLDOFFS", "LATE", "SYMBOLS", "READ_PUSHES"], at_least=("HOLDOFFS",))
+    done = both_grids_full(case, release)
     case.finish(done)
+
+
+# The framer stops while symbol 14 is sent. The same stop must be given to the
+# bench as +stop=FIRST:LENGTH.
+HOLDOFF_STOP = (63000, 2500)
+
+
+def both_grids_full(case, release):
+    """Symbols 13 to 16 after the hold-off reads. Grid 0 closes with symbol 15
+    during the stop and cannot be read, since the FIFO is full of symbol 14 and
+    no symbol waits for release. Symbol 16 closes grid 1 900 cycles later, so
+    both grids are ready, grid 0 reopens late, and the read of grid 0 starts
+    only when the release of 15 cuts 14. Symbols 13 and 15 are released too
+    soon after their close and dropped."""
+    first = HOLDOFF_STOP[0]
+    case.stop = HOLDOFF_STOP
+    numbers = [14, 15, 16, 17]
+    strobes = [43000, 53000, first + 500, first + 1400]
+    for strobe_cycle, number in zip(strobes, numbers):
+        case.strobe(strobe_cycle, number)
+
+    # traffic of 14 and 15, and a short burst of 16 between the two closes
+    for index, nprbs in enumerate([(40, 40), (40, 40), (6, 6)]):
+        plan = plan_symbol(case, numbers[index], nprbs, max_length=4)
+        spread(case, strobes[index] + QUIET, strobes[index + 1] - 100, plan)
+
+    done = strobes[2] + release + output_cycles(512, 36, 4) + 1000
+    case.read_all(done, ["HOLDOFFS", "LATE", "SYMBOLS", "READ_PUSHES"], at_least=("HOLDOFFS",))
+    return done
 
 
 def sustained_like(case, chosen, nprb, release, frequencies, closed=None, position=0):
@@ -668,6 +698,37 @@ def sustained_256(case):
     done = strobes[-1] + SLOW_CARRIER_RELEASE + 1000
     case.read_all(done, ["SYMBOLS", "UNDERRUNS", "READ_PUSHES", "LATE"])
     case.finish(done)
+
+
+# SUSTAINED CARRIERS OF THE REGRESSION
+# Sizes and spacings that the bench list leaves out, each at the RELEASE given
+# for its spacing. The long prefix falls on the first symbol or inside the run.
+def steady_carrier(case, chosen, nprb, release, frequencies, position):
+    strobes = sustained_like(case, chosen, nprb, release, frequencies, position=position)
+    case.steady = True
+    done = strobes[-1] + release + 1000
+    case.read_all(done, ["SYMBOLS", "UNDERRUNS", "READ_PUSHES", "LATE"])
+    case.finish(done)
+
+
+def sustained_128(case):
+    steady_carrier(case, carrier(30, 128), 10, CARRIER_RELEASE, (3700020000, 3410010000), 7)
+
+
+def slow_128(case):
+    steady_carrier(case, carrier(15, 128), 10, SLOW_CARRIER_RELEASE, (1842500000, 1877500000), 0)
+
+
+def slow_512(case):
+    steady_carrier(case, carrier(15, 512), 40, SLOW_CARRIER_RELEASE, (2112500000, 2152500000), 4)
+
+
+def slow_1024(case):
+    steady_carrier(case, carrier(15, 1024), 80, SLOW_CARRIER_RELEASE, (2655000000, 2680000000), 0)
+
+
+def slow_2048(case):
+    steady_carrier(case, carrier(15, 2048), 106, SLOW_CARRIER_RELEASE, (1815000000, 1962500000), 2)
 
 
 # The framer stops in the middle of the second symbol's output. The same stop
@@ -827,6 +888,11 @@ CASES = {
     "framer_stall": framer_stall,
     "sustained_512": sustained_512,
     "sustained_256": sustained_256,
+    "sustained_128": sustained_128,
+    "slow_128": slow_128,
+    "slow_512": slow_512,
+    "slow_1024": slow_1024,
+    "slow_2048": slow_2048,
 }
 
 for range_seed in RANGE_SEEDS:
