@@ -220,7 +220,8 @@ are cleared by ``rst_n`` only.
 ======  ===============  ====  ============  =====================================================
 addr    name             type  reset         fields
 ======  ===============  ====  ============  =====================================================
-0x000   ID               RO    0x444C4302    block identifier and version
+0x000   ID               RO    by release    bits 3:0 base-layer version, bits 7:4 metal
+                                             revision, bits 31:8 block identifier 0x444C43
 0x004   COMMIT           RW    0             bit 0: write 1 to request a commit; reads 1 while
                                              it is pending
 0x010   SIZE             RW    11            bits 3:0: log2 N, 7 to 11
@@ -252,6 +253,21 @@ addr    name             type  reset         fields
 Values outside a field's range are taken as written; the block's behaviour with
 them is not specified. The band reset (nprb 106, k0 1412, dc_gap 0) centres a
 40 MHz NR carrier at 30 kHz in 2048 points.
+
+``ID`` tells software which layout it runs on. The block identifier is
+"DLC" in ASCII. The base-layer version changes when the block is placed
+anew, and the metal revision counts the metal-only releases on the same base
+layers from 0, so software can tell a metal-only revision from a new base.
+The fields were defined with release 2.2. Every earlier release reads base
+version 2 and metal revision 0, so ``ID`` does not tell releases 1.0 to 2.1
+apart.
+
+==========  ==========  ==================  ==============
+release     ID          base-layer version  metal revision
+==========  ==========  ==================  ==============
+1.0 to 2.1  0x444C4302  2                   0
+2.2         0x444C4312  2                   1
+==========  ==========  ==================  ==============
 
 Commit
 ~~~~~~
