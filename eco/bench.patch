@@ -1,0 +1,53 @@
+--- a/model/dlc_model.py
++++ b/model/dlc_model.py
+@@ -174,7 +174,7 @@
+ 
+ # REGISTERS
+ 
+-ID_VALUE = 0x444C4302
++ID_VALUE = 0x444C4312
+ 
+ ADDRESS = {
+     "ID": 0x000,
+--- a/tb/dlc_tb.sv
++++ b/tb/dlc_tb.sv
+@@ -44,7 +44,7 @@
+     localparam [11:0] ADDRESS_READ_PUSHES = 12'h058;
+     localparam [11:0] ADDRESS_SYMBOLS     = 12'h05C;
+ 
+-    localparam [31:0] IDENTIFIER    = 32'h444C4302;
++    localparam [31:0] IDENTIFIER    = 32'h444C4312;
+     localparam [31:0] RESET_BAND    = 32'h0005846A;
+     localparam [31:0] RESET_RELEASE = 32'd67456;
+ 
+--- a/tests/model/test_model.py
++++ b/tests/model/test_model.py
+@@ -444,7 +444,7 @@
+ 
+ def test_register_reset_values_and_widths():
+     block = model.Block()
+-    assert block.read(model.ADDRESS["ID"], 0, False) == 0x444C4302
++    assert block.read(model.ADDRESS["ID"], 0, False) == 0x444C4312
+     assert block.read(model.ADDRESS["RELEASE"], 0, False) == 67456
+     assert block.read(model.ADDRESS["PREFIX_LONG"], 0, False) == 176
+     block.write(model.ADDRESS["RELEASE"], 0xFFFFFFFF)
+--- a/tests/unit/infra/tb_infra.sv
++++ b/tests/unit/infra/tb_infra.sv
+@@ -338,7 +338,7 @@
+         s_axil_rready = 1'b0;
+ 
+         // RESET VALUES
+-        check_register(12'h000, 32'h444C4302, "ID");
++        check_register(12'h000, 32'h444C4312, "ID");
+         check_register(12'h004, 32'd0, "COMMIT reset");
+         check_register(12'h010, 32'd11, "SIZE reset");
+         check_register(12'h014, 32'd144, "PREFIX reset");
+@@ -403,7 +403,7 @@
+         axi_write(12'h03C, 32'hFFFF_FFFF, 4'b1111);
+         check_register(12'h03C, 32'd0, "unlisted write ignored");
+         axi_write(12'h000, 32'hFFFF_FFFF, 4'b1111);
+-        check_register(12'h000, 32'h444C4302, "ID write ignored");
++        check_register(12'h000, 32'h444C4312, "ID write ignored");
+         axi_write(12'h004, 32'h0000_0001, 4'b0010);
+         check_register(12'h004, 32'd0, "COMMIT needs byte 0");
+ 
