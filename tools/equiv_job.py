@@ -20,6 +20,7 @@ parser.add_argument("--registers", choices=["paired", "free"])
 parser.add_argument("--polarity", choices=["same", "either"])
 parser.add_argument("--clock-gates", choices=["as_cells", "as_enables"])
 parser.add_argument("--controls", choices=["any", "plain"])
+parser.add_argument("--differences", type=int, help="how many points that differ are reported")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--wall", type=int, required=True)
 parser.add_argument("--report", required=True)
@@ -56,6 +57,8 @@ if args.constant:
     lines.append(f"constants: {{{pairs}}}")
 if args.hints:
     lines.append(f"hints: {quoted([args.hints])}")
+if args.differences:
+    lines.append(f"max_reported_differences: {args.differences}")
 lines += [
     f"threads: {args.threads}",
     f"budget_wall_s: {args.wall}",
