@@ -265,3 +265,4 @@ clean-flow:
 -include scripts/port_clocks.mk
 -include scripts/spare_eco.mk
 -include scripts/spares.mk
+-include scripts/eco.mk
