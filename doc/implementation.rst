@@ -380,6 +380,58 @@ cell is wanted. Each group holds two inverters and one cell of every other
 kind, so a change that needs many cells in one place may reach for groups
 further away, or be refused.
 
+ECO patch and targets
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only release leaves ``rtl/`` as the release built it, so that
+``make`` still rebuilds the release's database. Its RTL change is
+``eco/rtl.patch``, a unified diff against ``rtl/``, and the matching model
+and bench changes are ``eco/bench.patch``, a diff against the repository.
+Both are applied with ``patch -p1`` to copies in the build folder, and
+further fixes go into the same two files. ``eco/cones.txt`` lists the ends
+that the patch changes, and ``ECO_CHANGE`` in ``scripts/eco.mk`` names the
+change file, which ``make spare-eco SPARE_ECO_CHANGE=eco/NAME.change`` runs.
+
+==========================  ===========================================================
+target                      result
+==========================  ===========================================================
+``make eco-rtl``            ``build/eco_rtl``, which is ``rtl/`` with ``eco/rtl.patch``
+``make eco-synth``          ``build/eco_synth``, the patched RTL synthesized with the
+                            release's settings
+``make eco-cones``          the ends whose fan-in differs between the patched netlist
+                            and the release's synthesized and routed netlists, which
+                            must be exactly those of ``eco/cones.txt``
+``make eco-cones-change``   the same between the patched netlist and the netlist of
+                            the changed layout, where no end may differ
+``make eco-cones-faults``   a netlist cut off in a cell, and the release against
+                            itself, each of which must fail
+``make eco-equiv``          proof of the changed layout's netlist against the patched
+                            RTL
+``make eco-equiv-rtl``      the patched RTL against the release's, unit by unit, where
+                            the registers that differ must be exactly those of
+                            ``eco/cones.txt``
+``make eco-bench-copy``     ``build/eco_bench`` with the patched RTL, model, benches and
+                            tests, and the cases written again by the patched model
+``make eco-model``          the model's tests in that copy
+``make eco-unit-infra``     the register unit bench in that copy
+``make eco-bench``          the top-level testbench in that copy
+==========================  ===========================================================
+
+``scripts/eco_cones.py`` compares two flat netlists end by end. An end is
+an input of a register, clock gate or memory other than its clock, or an
+output port. Registers are matched by instance name and hold the same value
+on both sides, and the cones are simulated with the cells' Liberty
+functions over 10,240 patterns. Most patterns are biased towards 0 or 1, so
+that wide decodes such as an address equal to zero are hit. A difference
+that the script reports is real, but an end that it reports as unchanged may
+still differ in a pattern that was never drawn, so the proofs decide. The
+scan outputs and the spare cells are left out, since the release's routed
+netlist differs from the synthesized one there by design.
+
+Synthesis of the patched RTL draws many cells anew, so the gate and net
+names of ``build/eco_synth`` are no guide to the routed netlist. The change
+file names the routed netlist's nets (``build/views/dlc.v``).
+
 Development runs
 ~~~~~~~~~~~~~~~~
 

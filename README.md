@@ -108,6 +108,11 @@ Open, each with its reason:
   hold cells against 441; the flow's estimate does not see the offset, and
   a fix in the tree's repair, tried as a variant, raised the hold cells and
   was not kept (R51);
+- release 2.2, a metal-only revision whose `ID` reads metal revision 1:
+  the patch (`eco/`), one spare XOR2 on the database of release 2.1, the
+  proofs against the patched RTL and the release's, and the patched bench
+  pass (run record Metal revision 1), but the change has no sign-off
+  configuration and is not signed off;
 - the metal-only ECO stage writes no Liberty or abstract for its variant,
   and its second router pass, for a pin without access, never ran; each
   group holds one delay cell;
@@ -167,6 +172,9 @@ needs `rumur`), `make twiddle-settings`, `make four-state`, `make synth`,
 and `make check-outline` (the outline from the netlist), `make pin-moves`,
 `make spare-plan` and `make check-spare-plan`, `make port-clocks`,
 `make gated-paths` and `make memory-taps` (reports of the release notes).
+A functional change for a metal-only release is a patch in `eco/` with
+its own targets (`make eco-synth`, `make eco-cones`, `make eco-equiv`,
+`make eco-equiv-rtl`, `make eco-bench` and others, implementation notes).
 
 `build/` holds every result and may be a link to a scratch disk; every result
 is rebuilt from the committed files, and each stage reruns when the content of
