@@ -86,11 +86,15 @@ check                                              result                       
 ``make eco-model``                                 152 passed                                  34 s
 ``make eco-unit-infra``                            PASS ``tb_infra``                           46 s
 ``make eco-bench``                                 12 of 12 runs pass                          96 s
+``make check-spares``, with the changed layout as  1,125 spares in the DEF, netlist and GDS,   31 s
+views and ``SPARE_COUNT_ARGS=--allow-used``        one used (``spare_g004_xor2_0``)
 =================================================  ==========================================  ======
 
 The change proof first ran with the release's synthesis stages as hints and
 gave no answer after 839 s (the tools notes give its lines), so the target
-takes the stages of the patched synthesis. A proof of the whole design
+takes the stages of the patched synthesis. Given the release's own database
+in place of the change (``ECO_CHANGE_DB``), ``make eco-equiv`` failed as it
+must, though with no answer (exit 2 after 824 s) rather than a difference. A proof of the whole design
 against release 2.1 gave no answer either, and the comparison with the
 release is made unit by unit. The release's register unit bench was run on
 the patched RTL once, by hand, and failed as it must::
@@ -104,8 +108,7 @@ Not run
 * Sign-off: ``frozen``, ``equiv``, ``rtl``, ``bench``, ``slack``,
   ``routing``, ``drc`` and ``lvs`` on ``build/eco/metal1`` need a sign-off
   configuration of the change, which does not exist yet.
-* ``make check-spares`` on the changed layout, and the gate-level
-  simulation of its netlist.
+* The gate-level simulation of the changed netlist.
 * Liberty and abstract of the changed layout, which the stage does not write.
 
 The Makefile now includes ``scripts/eco.mk``, and the stages from the
