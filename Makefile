@@ -257,7 +257,6 @@ clean-flow:
 
 -include tests/unit/*/*.mk tb/bench.mk formal/model.mk
 -include tests/twiddle/twiddle.mk
--include tb/range.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
@@ -266,4 +265,3 @@ clean-flow:
 -include scripts/port_clocks.mk
 -include scripts/spare_eco.mk
 -include scripts/spares.mk
--include scripts/eco.mk

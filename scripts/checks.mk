@@ -4,7 +4,7 @@ PLACED_DEF = $(FLOW_DIR)/place.def
 .PHONY: ci model-test function check-place check-floorplan early four-state
 
 # CONTINUOUS INTEGRATION
-ci: model-test function regress place check-place check-floorplan early equiv
+ci: model-test function regress eco-regress-range place check-place check-floorplan early equiv
 
 model-test:
 	python3 -m pytest -q tests/model

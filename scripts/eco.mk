@@ -20,7 +20,7 @@ ECO_CHANGE_DB = $(FLOW_DIR)/results/asap7/dlc/spare_$(basename $(notdir $(ECO_CH
 # The proofs' rules take these folders as prerequisites.
 include tools/eco.mk
 
-.PHONY: eco-rtl eco-synth eco-cones eco-cones-change eco-cones-faults eco-bench-copy eco-model eco-unit-infra eco-bench
+.PHONY: eco-rtl eco-synth eco-cones eco-cones-change eco-cones-faults eco-bench-copy eco-model eco-unit-infra eco-bench eco-regress-range
 
 # PATCHED RTL
 # The copy is made afresh from rtl/ whenever rtl/ or the patch changes, and
@@ -122,3 +122,8 @@ eco-unit-infra: $(ECO_BENCH_DIR)/cases.txt
 
 eco-bench: $(ECO_BENCH_DIR)/cases.txt
 	$(MAKE) --no-print-directory -C $(ECO_BENCH_DIR) -f tb/bench.mk bench
+
+# The range cases on the patched RTL, which holds their fix. On the RTL of
+# release 2.1 four of them fail (make regress-range).
+eco-regress-range: $(ECO_BENCH_DIR)/cases.txt
+	$(MAKE) --no-print-directory -C $(ECO_BENCH_DIR) -f tb/bench.mk regress-range

@@ -72,3 +72,5 @@ spare-eco-errors:
 	        echo "FAIL $$name: stopped without '$$says'"; tail -3 $$log; failed=1; \
 	    fi; \
 	done; exit $$failed
+
+-include scripts/eco.mk

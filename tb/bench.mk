@@ -87,3 +87,5 @@ regress: $(BENCH_PROGRAM)
 	total=$$(wc -l < $(REGRESS_RUNS)); \
 	echo "regress: $$((total - failed)) passed, $$failed failed, $$(awk "BEGIN { printf \"%.0f\", $$(date +%s.%N) - $$start }") s"; \
 	test $$failed -eq 0
+
+-include tb/range.mk

@@ -5,7 +5,6 @@
 RANGE_RUNS = tb/range_runs.txt
 
 .PHONY: regress-range
-ci: regress-range
 
 regress-range: $(BENCH_PROGRAM) $(RANGE_RUNS)
 	@for stim in tests/cases/range_*.stim; do \
