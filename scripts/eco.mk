@@ -20,7 +20,7 @@ ECO_CHANGE_DB = $(FLOW_DIR)/results/asap7/dlc/spare_$(basename $(notdir $(ECO_CH
 # The proofs' rules take these folders as prerequisites.
 include tools/eco.mk
 
-.PHONY: eco-rtl eco-synth eco-cones eco-cones-change eco-cones-faults eco-bench-copy eco-model eco-unit-infra eco-bench eco-regress-range
+.PHONY: eco-design eco-rtl eco-synth eco-cones eco-cones-change eco-cones-faults eco-bench-copy eco-model eco-unit-infra eco-bench eco-regress-range
 
 # PATCHED RTL
 # The copy is made afresh from rtl/ whenever rtl/ or the patch changes, and
@@ -127,3 +127,12 @@ eco-bench: $(ECO_BENCH_DIR)/cases.txt
 # release 2.1 four of them fail (make regress-range).
 eco-regress-range: $(ECO_BENCH_DIR)/cases.txt
 	$(MAKE) --no-print-directory -C $(ECO_BENCH_DIR) -f tb/bench.mk regress-range
+
+-include scripts/eco_views.mk
+
+# The sign-off command's description of the patched design: RTL, bench,
+# cases and model of the copy.
+eco-design: $(ECO_BENCH_DIR)/design_signoff.json
+
+$(ECO_BENCH_DIR)/design_signoff.json: $(ECO_BENCH_DIR)/cases.txt scripts/eco_design.py design.json
+	python3 scripts/eco_design.py design.json $(ECO_BENCH_DIR) $@

@@ -497,11 +497,15 @@ def count(arguments):
     # USED SPARES
     print()
     for label in found:
-        if label in used or arguments.allow_used:
+        if label in used or arguments.allow_used or arguments.max_used is not None:
             print(f"{label}: {plural(len(used[label]), 'spare')} used" + (f": {' '.join(sorted(used[label]))}" if used[label] else ""))
     if not any(used.values()):
         print(f"used spares: none in {plural(len(found), 'file')}")
-    if not arguments.allow_used:
+    if arguments.max_used is not None:
+        for label, names in used.items():
+            if len(names) > arguments.max_used:
+                problems.append((label, "used", f"{len(names)} spares used, more than {arguments.max_used}"))
+    elif not arguments.allow_used:
         for label, names in used.items():
             for name in sorted(names):
                 problems.append((label, "used", f"{name} drives a net with another terminal"))
@@ -706,6 +710,7 @@ def main():
     counting.add_argument("--netlist")
     counting.add_argument("--gds", help="judged at the placement of the last DEF")
     counting.add_argument("--allow-used", action="store_true", help="list used spares without failing (ECO variants)")
+    counting.add_argument("--max-used", type=int, help="list used spares and fail on more than this many in a file")
 
     reaching = modes.add_parser("reach", help="distance from every standard cell to its nearest group")
     reaching.add_argument("def_file")

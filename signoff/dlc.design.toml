@@ -1,5 +1,4 @@
 include = "signoff/dlc.limits.toml"
-design = "design.json"
 
 # MACROS
 [[macro]]

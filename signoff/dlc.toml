@@ -1,4 +1,5 @@
 include = "signoff/dlc.design.toml"
+design = "design.json"
 
 # IMPLEMENTATION
 [files]

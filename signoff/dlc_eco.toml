@@ -1,4 +1,5 @@
 include = "signoff/dlc.design.toml"
+design = "design.json"
 
 # IMPLEMENTATION
 # The qualification change made with spare cells alone (make spare-eco).

@@ -1,0 +1,60 @@
+# VIEWS OF THE METAL REVISION
+# The revision is the release's routed database with eco/metal1.change made
+# by the spare-cell stage. Its hand-off views are written from that database
+# with the recipe of make views. The recipe is repeated here rather than
+# shared, because every layout stage hashes the Makefile, and a change there
+# would make the release's own build look stale.
+REVISION = $(basename $(notdir $(ECO_CHANGE)))
+REVISION_DIR = $(BUILD)/eco/$(REVISION)
+REVISION_VIEWS = $(REVISION_DIR)/views
+REVISION_CHECKS = $(REVISION_DIR)/checks
+REVISION_HANDOFF = $(REVISION_DIR)/handoff
+
+.PHONY: revision revision-checks revision-spares
+
+revision: $(REVISION_VIEWS)/dlc.def
+
+# The spare-cell stage decides by content whether the change must be made
+# again, and it needs the release's database, which make eco builds.
+$(REVISION_DIR)/dlc.def: $(FLOW_DIR)/eco.def FORCE
+	@$(MAKE) --no-print-directory spare-eco SPARE_ECO_CHANGE=$(ECO_CHANGE)
+
+$(REVISION_VIEWS)/views.sha256: $(REVISION_DIR)/dlc.def FORCE
+	$(call stamp,$(REVISION_DIR)/dlc.def $(FUNC_SDC) $(VIEW_SCRIPTS) $(HANDOFF_VIEW_INPUTS) tools/tools.mk tools/layout.mk \
+	    scripts/eco_views.mk)
+
+$(REVISION_VIEWS)/dlc.def: $(REVISION_VIEWS)/views.sha256
+	grep -v set_driving_cell $(FUNC_SDC) > $(REVISION_VIEWS)/dlc_views.sdc
+	VIEW_DB=$(CURDIR)/$(ECO_CHANGE_DB) VIEW_SDC=$(CURDIR)/$(REVISION_VIEWS)/dlc_views.sdc VIEW_DIR=$(CURDIR)/$(REVISION_VIEWS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(VIEW_COMMAND) > $(REVISION_VIEWS)/views.log 2>&1
+	for corner in SS TT FF; do \
+	    VIEW_DB=$(CURDIR)/$(ECO_CHANGE_DB) VIEW_SDC=$(CURDIR)/$(REVISION_VIEWS)/dlc_views.sdc VIEW_DIR=$(CURDIR)/$(REVISION_VIEWS) \
+	    VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) $(VIEW_TIMING_COMMAND) > $(REVISION_VIEWS)/timing_$$corner.log 2>&1 \
+	    || exit 1; done
+	cp $(REVISION_DIR)/dlc.gds $(REVISION_VIEWS)/dlc.gds
+	rm -f $(REVISION_VIEWS)/dlc.sdc
+	$(MAKE) --no-print-directory handoff-views HANDOFF_VIEWS_DIR=$(REVISION_VIEWS) HANDOFF_WORK=$(REVISION_HANDOFF)
+	DEF_FROM=$(CURDIR)/$(ECO_CHANGE_DB) DEF_TO=$(CURDIR)/$@ $(DEF_COMMAND)
+
+# OWN CHECKS OF THE REVISION
+# The release's own checks on the revision's views, the abstract against the
+# committed one of release 2.1 among them, and the spare check with the
+# spares that the change file takes.
+REVISION_CHECK_ARGS = CHECKS_DIR=$(REVISION_CHECKS) CHECK_LAYOUT_DEF=$(REVISION_VIEWS)/dlc.def \
+    CHECK_SPEF=$(REVISION_VIEWS)/dlc.spef SCAN_NETLIST=$(REVISION_VIEWS)/dlc.v CHECK_ABSTRACT_LEF=$(REVISION_VIEWS)/dlc.lef \
+    HANDOFF_VIEWS_DIR=$(REVISION_VIEWS) HANDOFF_WORK=$(REVISION_HANDOFF)
+
+revision-checks: $(REVISION_VIEWS)/dlc.def
+	$(MAKE) -k --no-print-directory four-state own-checks $(REVISION_CHECK_ARGS)
+
+# The revision's DEF, netlist and GDS hold every spare of the plan in its
+# placed site. A used spare is allowed, up to REVISION_SPARE_LIMIT in each
+# file: that is 1.4% of the spares, and a change that needs more is made in
+# the base layers.
+REVISION_SPARE_LIMIT = 16
+
+revision-spares: CHECKS_DIR = $(REVISION_CHECKS)
+revision-spares: $(REVISION_VIEWS)/dlc.def
+	@mkdir -p $(REVISION_CHECKS)
+	@$(call spare_run,count $(SPARE_PLAN) $(REVISION_VIEWS)/dlc.def --netlist $(REVISION_VIEWS)/dlc.v --gds $(REVISION_VIEWS)/dlc.gds \
+	    --placed $(FLOW_DIR)/place.def --max-used $(REVISION_SPARE_LIMIT),spares,kind )
