@@ -20,7 +20,8 @@ ECO_CHANGE_DB = $(FLOW_DIR)/results/asap7/dlc/spare_$(basename $(notdir $(ECO_CH
 # The proofs' rules take these folders as prerequisites.
 include tools/eco.mk
 
-.PHONY: eco-rtl eco-synth eco-cones eco-cones-change eco-cones-faults eco-bench-copy eco-model eco-unit-infra eco-bench eco-regress-range
+.PHONY: eco-rtl eco-synth eco-cones eco-cones-change eco-cones-faults eco-bench-copy eco-model eco-unit-infra eco-unit-control \
+    eco-unit-egress eco-bench eco-regress-range
 
 # PATCHED RTL
 # The copy is made afresh from rtl/ whenever rtl/ or the patch changes, and
@@ -112,13 +113,19 @@ $(ECO_BENCH_DIR)/cases.txt: $(ECO_BENCH_DIR)/bench.sha256
 	mv $(ECO_BENCH_DIR)/cases.new $@
 	@echo "cases changed by the patched model:"; cat $@
 
-# The model's tests, the register unit bench and the top-level testbench run
-# in the copy with its own make rules.
+# The model's tests, the unit benches of the changed units and the top-level
+# testbench run in the copy with its own make rules.
 eco-model: $(ECO_BENCH_DIR)/cases.txt
 	cd $(ECO_BENCH_DIR) && python3 -m pytest -q tests/model
 
 eco-unit-infra: $(ECO_BENCH_DIR)/cases.txt
 	$(MAKE) --no-print-directory -C $(ECO_BENCH_DIR) -f tests/unit/infra/infra.mk unit-infra-tb_infra
+
+eco-unit-control: $(ECO_BENCH_DIR)/cases.txt
+	$(MAKE) --no-print-directory -C $(ECO_BENCH_DIR) -f tests/unit/control/control.mk unit-control
+
+eco-unit-egress: $(ECO_BENCH_DIR)/cases.txt
+	$(MAKE) --no-print-directory -C $(ECO_BENCH_DIR) -f tests/unit/egress/egress.mk unit-egress
 
 eco-bench: $(ECO_BENCH_DIR)/cases.txt
 	$(MAKE) --no-print-directory -C $(ECO_BENCH_DIR) -f tb/bench.mk bench
