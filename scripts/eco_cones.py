@@ -10,8 +10,12 @@ import time
 # Blocks of patterns, in which a leaf is 1 with a chance of 1/2, 1/8, 7/8,
 # 1/32 and 31/32: the number of random words drawn and how they are joined.
 # Wide decodes (an address equal to zero, say) are hit in the biased blocks,
-# rarely in the even one.
-BIASES = ((1, "and"), (3, "and"), (3, "or"), (5, "and"), (5, "or"))
+# rarely in the even one. In the last block each register word, port or
+# macro output is all 0 in a quarter of the patterns and all 1 in another,
+# and even in the rest. A biased block sets all leaves alike, so it misses a
+# wide decode that is wanted together with flags of the other value, such as
+# an empty FIFO level with a tagged write.
+BIASES = ((1, "and"), (3, "and"), (3, "or"), (5, "and"), (5, "or"), (1, "word"))
 
 
 def fail(message):
@@ -375,12 +379,21 @@ class Patterns:
             value = value & other if join == "and" else value | other
         return value
 
+    # A bit of a word, with the word's own draw of all 0 and all 1
+    def word_bit(self, key, rng):
+        word = re.sub(r"\[\d+\]$", "", re.sub(r"\$.*$", "", key))
+        shared = random.Random(f"{self.seed}:word:{word}")
+        fixed = shared.getrandbits(self.block)
+        ones = fixed & shared.getrandbits(self.block)
+        return (rng.getrandbits(self.block) & ~fixed) | ones
+
     def leaf(self, key):
         if key not in self.cache:
             rng = random.Random(f"{self.seed}:{key}")
             value = 0
             for number, (draws, join) in enumerate(BIASES):
-                value |= self.word(draws, join, rng) << (number * self.block)
+                bits = self.word_bit(key, rng) if join == "word" else self.word(draws, join, rng)
+                value |= bits << (number * self.block)
             self.cache[key] = value
         return self.cache[key]
 
@@ -507,7 +520,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--constant", action="append", default=[], help="PORT=0 or PORT=1")
     parser.add_argument("--ignore", action="append", default=[], help="end pattern left out, such as 'port scan_out*'")
-    parser.add_argument("--patterns", type=int, default=10240)
+    parser.add_argument("--patterns", type=int, default=245760)
     parser.add_argument("--seed", default="dlc")
     parser.add_argument("--expect", help="file of the ends that must differ, one a line, and no others")
     parser.add_argument("--report")
