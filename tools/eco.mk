@@ -60,8 +60,8 @@ eco-equiv: $(ECO_CHANGE_DIR)/in/ref.v $(ECO_CHANGE_DIR)/in/net.v $(ECO_CHANGE_DI
 # (link, exit 0), which shows that every register pairs, and against the
 # patched RTL (patch, exit 1), whose registers that differ must be exactly
 # those of eco/cones.txt in the unit.
-ECO_UNITS = regs
-ECO_UNIT_FILES = dlc_regs.v
+ECO_UNITS = regs control egress
+ECO_UNIT_FILES = dlc_regs.v dlc_control.v dlc_egress.v
 ECO_UNIT_DIR = $(ECO_EQUIV_DIR)/units
 ECO_UNIT_THREADS = 4
 ECO_UNIT_WALL = 600
@@ -107,7 +107,7 @@ $(ECO_UNIT_DIR)/%/job.yaml: tools/equiv_job.py tools/eco.mk
 	@mkdir -p $(dir $@)
 	python3 tools/equiv_job.py --top dlc_$(firstword $(subst /, ,$*)) --boxes in/ref.v.boxes --golden in/cut.v \
 	    --candidate in/net.v $(addprefix --lib ,$(EQUIV_LIBS)) --clock $(call eco_unit_clock,$(firstword $(subst /, ,$*))) \
-	    --mode none --registers paired --polarity either --controls plain --hints in/stages --differences 64 \
+	    --mode none --registers paired --polarity either --controls plain --hints in/stages --differences 128 \
 	    --threads $(ECO_UNIT_THREADS) --wall $(ECO_UNIT_WALL) --report report.json --log eqcheck.log $@
 
 .PRECIOUS: $(ECO_UNIT_DIR)/%/synth/net.v $(ECO_UNIT_DIR)/%/link/in/ref.v $(ECO_UNIT_DIR)/%/patch/in/ref.v \

@@ -44,15 +44,27 @@ if diagnosis.get("undecided", 1) != 0:
 if diagnosis.get("failing_found") != len(failing):
     fail(f"{diagnosis.get('failing_found')} points differ and {len(failing)} are listed")
 
+# The diagnosis pairs registers by name or by behaviour. Two registers whose
+# data both differ can be paired with each other by behaviour, and then their
+# clocks differ too. Such a crossed point counts both registers, and any other
+# point that is not a register's data input fails.
 found = set()
+crossed = []
 for point in failing:
-    match = re.fullmatch(r"(.+):data", point.get("golden", ""))
-    if not match or match.group(1) not in pairs:
+    sides = [re.fullmatch(r"(.+):(\w+)", point.get(side, "")) for side in ("golden", "candidate")]
+    if not all(sides) or any(side.group(1) not in pairs for side in sides):
+        fail(f"point {point.get('golden')} against {point.get('candidate')} is not a pin of two paired registers")
+    registers = {side.group(1) for side in sides}
+    if len(registers) == 1 and sides[0].group(2) != "data":
         fail(f"point {point.get('golden')} is not the data input of a paired register")
-    found.add(f"{prefix}{pairs[match.group(1)]}/D")
+    if len(registers) > 1:
+        crossed.append(f"{point.get('golden')} against {point.get('candidate')}")
+    found |= {f"{prefix}{pairs[register]}/D" for register in registers}
 
 for difference in report.get("comparison", {}).get("differences", []):
     print(f"output {difference.get('golden')} differs after {difference.get('frames')} frames")
+for point in crossed:
+    print(f"crossed     {point}")
 for end in sorted(found):
     print(f"{'expected ' if end in expected else 'unexpected'}  {end}")
 for end in sorted(expected - found):
