@@ -1,70 +1,139 @@
 Metal revision 1
 ================
 
-Release 2.2 is to be a metal-only revision of release 2.1 whose ``ID``
+Release 2.2 is to be a metal-only revision of release 2.1. Its ``ID``
 register reads base-layer version 2 and metal revision 1 (0x444C4312, the
-interface notes, section Registers). We made the change on a copy of
-the released build (synthesized netlist, routed databases and views of
-release 2.1), with 4 threads on a shared machine. ``rtl/`` is unchanged.
+interface notes, section Registers), and it carries the fix for register
+values out of range (Frangipani-DLC interface, section Values out of range).
+We made the change on a copy of the released build (synthesized netlist,
+routed databases and views of release 2.1), with 4 threads on a shared
+machine. ``rtl/`` is unchanged.
 
 Patch and cones
 ---------------
 
-``eco/rtl.patch`` splits ``IDENTIFIER`` in ``dlc_regs`` into the block
-identifier, the metal revision and the base version, so only bit 4 of the
-constant changes. ``eco/bench.patch`` sets the same value in the model, the
-testbench, the register unit bench and the model test. The patched model
-writes one case anew, ``axil_reset.stim``, which reads ``ID`` after the
-reset.
+``eco/rtl.patch`` holds three changes to the RTL of release 2.1:
 
-Synthesis of the patched RTL took 80 s and gave 52,503 cells against the
+* ``dlc_regs`` splits ``IDENTIFIER`` into the block identifier, the metal
+  revision and the base version, so only bit 4 of the constant changes.
+* ``dlc_egress`` tags a symbol's last sample for a replay only when its
+  prefix is complete at that pair (``replay_ready``: the prefix flag is down
+  or the pair is the last prefix pair). A prefix of N samples or more then
+  ends its symbol without a replay, instead of leaving the egress waiting
+  for prefix words that are never written.
+* ``dlc_control`` takes SIZE 0 as 1 in the control word, so every symbol has
+  a last pair at the egress.
+
+``eco/bench.patch`` sets the new ``ID`` in the model, the testbench, the
+register unit bench and the model test, and makes the control unit bench's
+cycle model take SIZE 0 as 1, as the RTL does. The patched model writes one
+case anew, ``axil_reset.stim``, which reads ``ID`` after the reset. The range
+fix changes no case, since the model writes a free word for every symbol out
+of range and the fix changes no symbol in range.
+
+Synthesis of the patched RTL took 85 s and gave 52,101 cells against the
 release's 52,856, with the same 16,196 registers. ``make eco-cones``
-compared it with both netlists of the release in 16 to 24 s each::
+compared it with the synthesized and the routed netlist of the release in
+49 and 58 s::
 
-    18117 ends compared on 10240 patterns, 1 differ, 0 only in old, 0 only in new, 18 s
-    differ    u_regs/s_axil_rdata[4]$_DFFE_PP_/D  (103 of 10240 patterns)
-    PASS exactly the 1 ends of eco/cones.txt differ
+    18117 ends compared on 245760 patterns, 68 differ, 0 only in old, 0 only in new, 49 s
+    differ    u_control/operand_fields[0]$_DFF_P_/D  (74481 of 245760 patterns)
+    differ    u_egress/u_fifo/head_tag[3]$_SDFFE_PP0P_/D  (5 of 245760 patterns)
+    differ    u_egress/u_fifo/slot[0].tag[3]$_SDFF_PP0_/D  (5460 of 245760 patterns)
+    ...
+    differ    u_regs/s_axil_rdata[4]$_DFFE_PP_/D  (4569 of 245760 patterns)
+    PASS exactly the 68 ends of eco/cones.txt differ
 
-In the routed netlist the D pin of that flop is an AO32 (``_059511_``) that
-takes ``read_value[4]`` (``_019250_``, an OR5) when a read is taken and
-holds the flop otherwise. The decode of address 0 exists already as
-``_019175_`` (six loads). Bit 4 of the old identifier is 0, so
-``read_value[4]`` is low whenever the address is 0, and one XOR2 of the two
-nets gives their OR. ``eco/metal1.change`` puts a spare XOR2 between the
-OR5 and the AO32. No spare flop is needed.
+======================================  =====  =================================================
+register                                ends   why it differs
+======================================  =====  =================================================
+``u_regs/s_axil_rdata[4]``              1      ``ID`` bit 4 is read through it
+``u_control/operand_fields[0]``         1      bit 0 of ``log2_size``, which SIZE 0 now sets
+``u_egress/u_fifo/slot[0..31].tag[3]``  32     end tag of a last sample without a replay, now
+                                               also set for an incomplete prefix
+``u_egress/u_fifo/slot[0..31].tag[4]``  32     replay tag of a last sample, now cleared for an
+                                               incomplete prefix
+``u_egress/u_fifo/head_tag[3]``,        2      the same tags, written straight to the head when
+``head_tag[4]``                                the FIFO is empty
+======================================  =====  =================================================
+
+The comparison first ran with 10,240 patterns and found 66 ends, without the
+two head tags. These differ only when a write with a last-sample tag lands
+in an empty FIFO, which needs the six level bits at 0 together with several
+flags at 1, and no block of the even and biased patterns drew that. The
+script now adds a block in which every register word is all 0 or all 1
+together in half of the patterns, and draws 245,760 patterns in all. The
+unit proof below finds the same 68 ends.
+
+In the routed netlist the tag gates of the FIFO write are an AND4
+(``_090521_``, tag 3) and an OR4 (``_090522_``, the inverse of tag 4), and
+both take ``~has_prefix`` (``_015541_``, the QN of ``has_prefix``). The
+compare ``pair_index[7:0] != prefix_last`` exists as ``_056652_`` (an OR5 of
+the XOR2 bits, which also feeds the next ``pair_prefix``). An inverter on
+the QN of ``pair_prefix`` (``_015596_``), an AOI21 and a second inverter
+give ``~replay_ready`` for both gates. In the control unit the four AO32
+outputs ahead of ``operand_fields[3:0]`` (``_052382_`` to ``_052391_``) are
+``in_force[3:0]``. A NOR2 and an inverter give the two zero terms, and an
+AOI21 with an inverter gives ``in_force[0] | ~|in_force[3:1]`` at the D pin
+of ``operand_fields[0]``. No spare flop is needed.
 
 Stage
 -----
 
-``make spare-eco SPARE_ECO_CHANGE=eco/metal1.change`` took 89 s, with the
+``eco/metal1.change`` holds both changes, one group of lines for each cone.
+``make spare-eco SPARE_ECO_CHANGE=eco/metal1.change`` took 93 s, with the
 stock flow's report and GDS, the netlist and the extracted timing
 (``build/eco/metal1/spare_eco.rpt``)::
 
     cell   kind    spare                      wanted at (um)     distance (um)
     x0     xor2    spare_g004_xor2_0          14.57 34.75        7.9
+    e0     inv     spare_g003_inv_0           342.76 80.97       5.7
+    e1     aoi     spare_g003_aoi_0           341.52 81.24       5.1
+    e2     inv     spare_g003_inv_1           343.09 81.03       6.4
+    s0     nor2    spare_g025_nor2_0          41.21 31.59        6.8
+    s1     inv     spare_g025_inv_1           41.05 30.91        7.3
+    s2     aoi     spare_g025_aoi_0           40.19 30.11        8.2
+    s3     inv     spare_g025_inv_0           41.27 30.12        7.5
 
-    nets rerouted 4: _019175_ _019250_ n_x0 spare_g004_tie_lo
-    routing time 4.6 s (global and detailed, 1 router runs)
+    nets rerouted 20: _015541_ _015596_ _019175_ _019250_ _052382_ _052385_ _052388_ _052391_ _056652_ n_no_replay n_pair_prefix n_replay_ready n_size_bit0 n_size_bit0_low n_size_middle_zero n_size_top_zero n_x0 spare_g003_tie_lo spare_g004_tie_lo spare_g025_tie_lo
+    routing time 4.4 s (global and detailed, 1 router runs)
     router violations 0
     instance guard passed, 166767 instances with the same master, place, orientation and status
 
-The layout tool's extracted timing of the whole block is unchanged. At the
-changed end the XOR costs 33 ps of setup on the configuration clock:
+Eight spares are used, from three groups: one XOR2 of group 4 for ``ID``,
+two inverters and an AOI21 of group 3 for the egress, and two inverters, a
+NOR2 and an AOI21 of group 25 for the control unit. Every cell lies 5.1 to
+8.2 um from where it is wanted, well within the reach of 25 um, and no two
+parts share a group. Both inverters of groups 3 and 25 are now taken.
 
-==================================================  ===========  ===========
-figure                                              release 2.1  metal 1
-==================================================  ===========  ===========
-setup at SS, worst (ps)                             +58.7        +58.7
-hold at FF, worst (ps)                              +8.6         +8.6
-``s_axil_rdata[4]`` D, setup at SS / FF (ps)        +559.1 /     +526.3 /
-                                                    +714.2       +696.3
-``s_axil_rdata[4]`` D, hold at SS / FF (ps)         +79.2 /      +79.2 /
-                                                    +35.8        +35.8
-spares used                                         0            1 (xor2)
-==================================================  ===========  ===========
+The summary of the stage's ``timing.rpt`` is that of the release's last
+database (``eco_timing.rpt``) to the tenth of a picosecond. The changed ends
+lose setup margin, but stay far from the worst:
 
-The figures at the end were read in a session of the flow's timing set-up
-on each database with its SPEF, outside the make targets.
+=====================================================  ===========  ===========
+figure                                                 release 2.1  metal 1
+=====================================================  ===========  ===========
+setup at SS, worst (ps)                                +58.7        +58.7
+hold at SS, worst (ps)                                 +17.2        +17.2
+setup at FF, worst (ps)                                +262.0       +262.0
+hold at FF, worst (ps)                                 +8.6         +8.6
+``s_axil_rdata[4]`` D, setup at SS / FF (ps)           +559.1 /     +525.3 /
+                                                       +714.2       +695.8
+``operand_fields[0]`` D, setup at SS / FF (ps)         +413.8 /     +344.7 /
+                                                       +626.1       +589.7
+``operand_fields[0]`` D, hold at SS / FF (ps)          +43.2 /      +71.0 /
+                                                       +16.4        +31.4
+FIFO slot tags 3 and 4, worst setup at SS / FF (ps)    +498.6 /     +371.9 /
+                                                       +680.7       +607.4
+FIFO slot tags 3 and 4, worst hold at SS / FF (ps)     +76.7 /      +76.9 /
+                                                       +33.2        +33.2
+``head_tag[3]`` and ``[4]``, setup at SS (ps)          +147.5       +147.5
+spares used                                            0            8
+=====================================================  ===========  ===========
+
+The figures at the ends were read in a session of the flow's timing set-up
+on each database with its SPEF, outside the make targets. The worst path to
+``head_tag`` does not pass the new gates.
 
 Checks
 ------
@@ -72,35 +141,48 @@ Checks
 =================================================  ==========================================  ======
 check                                              result                                      time
 =================================================  ==========================================  ======
-``make eco-cones-change``                          0 of 18,117 ends differ between the         22 s
+``make eco-cones-change``                          0 of 18,117 ends differ between the         47 s
                                                    changed layout's netlist and the patched
                                                    netlist
-``make eco-cones-faults``                          the cut netlist and the release against     20 s
+``make eco-cones-faults``                          the cut netlist and the release against     46 s
                                                    itself fail, as they must
-``make eco-equiv``                                 changed layout's netlist proved equal to    87 s
-                                                   the patched RTL
-``make eco-equiv-rtl``                             other files identical, ``dlc_regs`` of      14 s
-                                                   release 2.1 proved equal to its RTL and
-                                                   differing from the patched RTL at
-                                                   ``s_axil_rdata[4]`` alone
-``make eco-model``                                 152 passed                                  34 s
-``make eco-unit-infra``                            PASS ``tb_infra``                           46 s
-``make eco-bench``                                 12 of 12 runs pass                          96 s
-``make check-spares``, with the changed layout as  1,125 spares in the DEF, netlist and GDS,   31 s
-views and ``SPARE_COUNT_ARGS=--allow-used``        one used (``spare_g004_xor2_0``)
+``make eco-equiv``                                 changed layout's netlist proved equal to    80 s
+                                                   the patched RTL (exit 0)
+``make eco-equiv-rtl``                             25 other files identical; ``regs``,         95 s
+                                                   ``control`` and ``egress`` of release 2.1
+                                                   proved equal to their RTL, and differing
+                                                   from the patched RTL at exactly the 68
+                                                   ends of ``eco/cones.txt``
+``make eco-regress-range``                         6 of 6 range runs pass                      52 s
+``make eco-bench``                                 12 of 12 runs pass                          65 s
+``make eco-model``                                 171 passed                                  54 s
+``make eco-unit-control``                          8 seeds pass                                33 s
+``make eco-unit-egress``                           83 of 83 runs pass                          88 s
+``make eco-unit-infra``                            PASS ``tb_infra``                           41 s
+``make check-spares``, with the changed layout as  1,125 spares in the DEF, netlist and GDS,   37 s
+views and ``SPARE_COUNT_ARGS=--allow-used``        eight used
 =================================================  ==========================================  ======
 
-The change proof first ran with the release's synthesis stages as hints and
-gave no answer after 839 s (the tools notes give its lines), so the target
-takes the stages of the patched synthesis. Given the release's own database
-in place of the change (``ECO_CHANGE_DB``), ``make eco-equiv`` failed as it
-must, though with no answer (exit 2 after 824 s) rather than a difference. A proof of the whole design
-against release 2.1 gave no answer either, and the comparison with the
-release is made unit by unit. The release's register unit bench was run on
-the patched RTL once, by hand, and failed as it must::
+The unit proofs of ``dlc_regs``, ``dlc_control`` and ``dlc_egress`` took 2
+to 29 s each (``control-patch``: ``operand_fields[0]``, output
+``symbol_control[0]`` after 10 frames; ``egress-patch``: 66 tag registers,
+output ``u_prefix.u_macro.addr_in[1]`` after 18 frames). In the egress
+diagnosis the tag 4 flops of slots 12 and 20 were paired with each other,
+and their clocks were listed as differing too. Both flops are among the
+expected ends, and the tools notes give the lines. With at most 64 reported
+points the same proof listed 64 of 68 and the check failed, as it must.
 
-    FAIL ID at 26216: expected 444c4302, got 444c4312
-    FAIL ID write ignored at 423976: expected 444c4302, got 444c4312
+On the patched RTL every range run sends each symbol whole, with
+``UNDERRUNS`` 0 and ``HOLDOFFS`` 0::
+
+    case range_1: 20994 samples matched, 9 symbols complete, 0 cut, 0 dropped, 0 core resets
+    case range_1: first samples of whole symbols taken 3 to 3 cycles after their release, UNDERRUNS 0, HOLDOFFS 0
+
+The change proof with the release's own database in place of the change
+(``ECO_CHANGE_DB``) was run for the identifier alone, where it gave no
+answer (exit 2 after 824 s) rather than a difference. We did not repeat it.
+A proof of the whole design against release 2.1 gave no answer either, and
+the comparison with the release is made unit by unit.
 
 Not run
 -------
@@ -108,12 +190,12 @@ Not run
 * Sign-off: ``frozen``, ``equiv``, ``rtl``, ``bench``, ``slack``,
   ``routing``, ``drc`` and ``lvs`` on ``build/eco/metal1`` need a sign-off
   configuration of the change, which does not exist yet.
-* The gate-level simulation of the changed netlist.
+* The gate-level simulation of the changed netlist, and the range runs on
+  it.
+* The 30 extra range seeds, on the patched copy.
 * Liberty and abstract of the changed layout, which the stage does not write.
 
-The Makefile now includes ``scripts/eco.mk``, and the stages from the
-floorplan to the views take the Makefile into their stamps, so ``make
-views`` on a release build made before this commit runs the flow again.
-The release notes find the flow deterministic, so it should give the same
-database, but we did not run it. ``make spare-eco`` reads the release's
-database without starting the flow.
+The stages from the floorplan to the views take the Makefile into their
+stamps. The range and ECO rules are included from the bench and spare-ECO
+includes, so the Makefile stays that of release 2.1 and ``make spare-eco``
+reads the release's database without starting the flow.

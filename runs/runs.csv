@@ -93,3 +93,4 @@ clean-signoff-2.1,b5c3b09 clean checkout beside the lock; make signoff SIGNOFF_A
 ci-clean-10,73975ce clean clone with HOME empty; .ci/run passed in 32.4 min at low priority beside a sign-off,place,,,,,not run,not run
 faults-2.1,aaa7872 signoff --only faults on the layout of release 2.1; 7 of 7 caught,signoff partial,,,,,not run,
 metal-revision-1,295e3f4 make spare-eco with eco/metal1.change on the database of release 2.1; 1 xor2 spare 7.9 um; 4 nets rerouted in 4.6 s; eco-equiv and eco-equiv-rtl pass; patched bench 12 of 12,spare-eco,58.7,0,8.6,0,0,
+metal-revision-1-range,da91f68 make spare-eco with eco/metal1.change holding ID and the range fix on the database of release 2.1; 8 spares 5.1 to 8.2 um; 20 nets rerouted in 4.4 s; eco-equiv and eco-equiv-rtl pass; range runs 6 of 6 and patched bench 12 of 12,spare-eco,58.7,0,8.6,0,0,
