@@ -414,17 +414,27 @@ target                      result
                             tests, and the cases written again by the patched model
 ``make eco-model``          the model's tests in that copy
 ``make eco-unit-infra``     the register unit bench in that copy
+``make eco-unit-control``   the control unit bench in that copy
+``make eco-unit-egress``    the egress unit bench in that copy
 ``make eco-bench``          the top-level testbench in that copy
+``make eco-regress-range``  the range runs in that copy
 ==========================  ===========================================================
 
 ``scripts/eco_cones.py`` compares two flat netlists end by end. An end is
 an input of a register, clock gate or memory other than its clock, or an
 output port. Registers are matched by instance name and hold the same value
 on both sides, and the cones are simulated with the cells' Liberty
-functions over 10,240 patterns. Most patterns are biased towards 0 or 1, so
-that wide decodes such as an address equal to zero are hit. A difference
-that the script reports is real, but an end that it reports as unchanged may
-still differ in a pattern that was never drawn, so the proofs decide. The
+functions over 245,760 patterns in six blocks. In the first block every
+input is even, and in the next four all inputs are biased alike towards 0
+or 1, so that wide decodes such as an address equal to zero are hit. In the
+last block each register word, port or macro output is all 0 in a quarter
+of the patterns and all 1 in another quarter. It hits a wide decode that is
+needed together with flags of the other value. The FIFO head tags of the
+range fix differ only for an empty level with a tagged write, in 5 of the
+245,760 patterns, and 10,240 patterns of the first five blocks missed them.
+A difference that the script reports is real, but an end that it reports as
+unchanged may still differ in a pattern that was never drawn, so the proofs
+decide. The
 scan outputs and the spare cells are left out, since the release's routed
 netlist differs from the synthesized one there by design.
 

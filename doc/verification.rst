@@ -201,19 +201,44 @@ below, symbol 12 stops at its first sample at cycle 141,004, and with the
 limits lifted in a throw-away run no sample leaves until the watchdog at
 cycle 254,450.
 
-The fix for a later release has two parts. The egress tags a last sample for
-the replay only if the prefix is complete at that pair, that is the prefix
-flag is down or the pair is the last prefix pair, and the control unit takes
-SIZE 0 as 1. Neither changes a symbol in range. With that RTL, all six runs
-and 30 more seeds (7 to 36) pass, every symbol out of range is sent whole
-(``UNDERRUNS`` 0), and the twelve sign-off runs pass. Without it, 12 of the 30
-extra seeds fail. ``make unit-egress`` passes on the fixed RTL. ``make
-unit-control`` draws SIZE 0 among its random banks and fails on it with 161
-control words until its cycle model takes SIZE 0 as 1 as well, which is part
-of the fix. As a metal-only change on the database of release 2.1 it
-takes three spares of group 3 (two inverters and an AOI21, 5.1 to 6.4 um
-from where they are wanted) and four of group 25 (two inverters, a NOR2 and
-an AOI21, 6.8 to 8.2 um), and reroutes 16 nets with no router violation.
+Release 2.2, the metal-only revision of release 2.1, carries the fix in
+``eco/rtl.patch``. It has two parts. The egress tags a last sample for the
+replay only if the prefix is complete at that pair, that is the prefix flag
+is down or the pair is the last prefix pair, and the control unit takes
+SIZE 0 as 1. Neither changes a symbol in range. ``make unit-control`` draws
+SIZE 0 among its random banks and failed on it with 161 control words until
+its cycle model took SIZE 0 as 1 as well, so ``eco/bench.patch`` changes that
+model too.
+
+``make eco-regress-range`` runs the same list on the patched RTL, in the
+patched copy of the bench, and ``make ci`` runs it. All six runs pass. Every
+symbol out of range is sent whole, ``UNDERRUNS`` and ``HOLDOFFS`` read 0, and
+each first sample is taken three cycles after its release:
+
+=========  ================  ===============  =================  ======
+run        symbols complete  samples matched  longest beat wait  time
+=========  ================  ===============  =================  ======
+range_1    9                 20,994           20 cycles          3.3 s
+range_2    8                 17,524           28 cycles          3.4 s
+range_3    8                 15,572           19 cycles          4.7 s
+range_4    7                 17,578           26 cycles          3.4 s
+range_5    6                 23,106           23 cycles          3.2 s
+range_6    7                 24,052           28 cycles          3.2 s
+=========  ================  ===============  =================  ======
+
+On the patched copy the twelve sign-off runs (``make eco-bench``), the
+control unit bench with its eight seeds (``make eco-unit-control``) and the
+83 runs of the egress unit bench (``make eco-unit-egress``) pass as well.
+Before the patch was written, the same RTL passed 30 more seeds of the range
+cases (7 to 36), of which 12 fail without the fix. Those seeds were not run
+on the patched copy.
+
+As a metal-only change on the database of release 2.1 the fix takes three
+spares of group 3 (two inverters and an AOI21, 5.1 to 6.4 um from where they
+are wanted) and four of group 25 (two inverters, a NOR2 and an AOI21, 6.8 to
+8.2 um). The changed layout is proved equal to the patched RTL, and the
+patched RTL differs from that of release 2.1 at exactly the 68 ends of
+``eco/cones.txt`` (run record Metal revision 1).
 
 Each new check was seen to fail once on a bad input, in throw-away runs:
 

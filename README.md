@@ -108,11 +108,13 @@ Open, each with its reason:
   hold cells against 441; the flow's estimate does not see the offset, and
   a fix in the tree's repair, tried as a variant, raised the hold cells and
   was not kept (R51);
-- release 2.2, a metal-only revision whose `ID` reads metal revision 1:
-  the patch (`eco/`), one spare XOR2 on the database of release 2.1, the
-  proofs against the patched RTL and the release's, and the patched bench
-  pass (run record Metal revision 1), but the change has no sign-off
-  configuration and is not signed off;
+- release 2.2, a metal-only revision whose `ID` reads metal revision 1
+  and which fixes the egress for register values out of range: the patch
+  (`eco/`), eight spares on the database of release 2.1 (an XOR2 for `ID`,
+  seven cells for the fix), the proofs against the patched RTL and the
+  release's, the patched bench and the six range runs pass (run record
+  Metal revision 1), but the change has no sign-off configuration and is
+  not signed off;
 - the metal-only ECO stage writes no Liberty or abstract for its variant,
   and its second router pass, for a pin without access, never ran; each
   group holds one delay cell;
