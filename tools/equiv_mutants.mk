@@ -5,8 +5,8 @@
 MUTANTS_DIR = $(EQUIV_DIR)/mutants
 MUTANTS_WALL = 900
 MUTANTS_THREADS = 4
-EQUIV_MUTANTS = 20 26
-EQUIV_MUTANT_FAULTS = 20_zero 26_zero
+EQUIV_MUTANTS = 20 26 96
+EQUIV_MUTANT_FAULTS = 20_zero 26_zero 96_late
 
 # Mutant 20: read_pending of u_delay10 loses its reset. Line 30 also resets
 # hold_valid, so the change is made where read_pending takes its reset value.
@@ -26,6 +26,16 @@ MUTANT_26_LINE = 54
 MUTANT_26_OLD = ~advance & read_pending
 MUTANT_26_NEW = 1'b1 & read_pending
 
+# Mutant 96: grid 1 is handed over a cycle late when a read of grid 0
+# starts, a cycle in which the read side does not look at grid_ready. The
+# proof needs both units, so it is made on the pair as the top joins them.
+MUTANT_96_TOP = dlc_order_grid
+MUTANT_96_SOURCES = formal/dlc_order_grid.v
+MUTANT_96_FILE = dlc_order.v
+MUTANT_96_LINE = 214
+MUTANT_96_OLD = read_start & read_pointer
+MUTANT_96_NEW = read_start & 1'b1
+
 # Faults that the proofs must find
 MUTANT_20_zero_TOP = dlc_ifft
 MUTANT_20_zero_FILE = dlc_ram_256x128.v
@@ -39,11 +49,22 @@ MUTANT_26_zero_LINE = 54
 MUTANT_26_zero_OLD = ~advance & read_pending
 MUTANT_26_zero_NEW = 1'b0 & read_pending
 
+# read_pointer stuck at 0 in the same place changes nothing, even at the
+# order unit's ports, so this fault delays the first hand-over of grid 0
+# instead, while the read side may be waiting for it.
+MUTANT_96_late_TOP = dlc_order_grid
+MUTANT_96_late_SOURCES = formal/dlc_order_grid.v
+MUTANT_96_late_FILE = dlc_order.v
+MUTANT_96_late_LINE = 213
+MUTANT_96_late_OLD = strobe_taken & order_valid & ~fill
+MUTANT_96_late_NEW = 1'b0
+
 .PHONY: equiv-mutants equiv-mutants-fault
 .NOTPARALLEL: equiv-mutants equiv-mutants-fault
 
 mutant_top = $(or $(MUTANT_$(1)_TOP),$(error mutant $(1) is not defined in tools/equiv_mutants.mk))
 mutant_parameters = $(if $(filter dlc_ifft,$(call mutant_top,$(1))),$(SYNTH_PARAMETERS))
+mutant_sources = $(MUTANT_$(1)_SOURCES)
 
 # MUTANT RTL
 $(MUTANTS_DIR)/%/change.txt: $(RTL) tools/equiv_rtl_mutant.py tools/equiv_mutants.mk
@@ -54,22 +75,22 @@ $(MUTANTS_DIR)/%/change.txt: $(RTL) tools/equiv_rtl_mutant.py tools/equiv_mutant
 	@cat $@
 
 # UNIT NETLISTS
-$(MUTANTS_DIR)/%/synth/net.v: $(MUTANTS_DIR)/%/change.txt tools/synth_unit.tcl
+$(MUTANTS_DIR)/%/synth/net.v: $(MUTANTS_DIR)/%/change.txt tools/synth_unit.tcl $(wildcard formal/*.v)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(MUTANTS_THREADS) SYNTH_PARAMETERS="$(call mutant_parameters,$*)" \
-	    gatesyn tools/synth_unit.tcl $(dir $@) $(call mutant_top,$*) $(MUTANTS_DIR)/$*/rtl/*.v \
+	    gatesyn tools/synth_unit.tcl $(dir $@) $(call mutant_top,$*) $(MUTANTS_DIR)/$*/rtl/*.v $(call mutant_sources,$*) \
 	    > $(MUTANTS_DIR)/$*/synth.log 2>&1 || { tail -20 $(MUTANTS_DIR)/$*/synth.log; exit 1; }
 
 # REFERENCES
-$(MUTANTS_DIR)/%/mutant/in/ref.v: $(RTL) tools/equiv_mutants.mk
+$(MUTANTS_DIR)/%/mutant/in/ref.v: $(RTL) tools/equiv_mutants.mk $(wildcard formal/*.v)
 	@mkdir -p $(dir $@)
 	gatesyn ref --top $(call mutant_top,$*) $(addprefix -G ,$(call mutant_parameters,$*)) $(addprefix --lib ,$(EQUIV_LIBS)) \
-	    --findings $(dir $@)ref.findings -o $@ $(RTL) \
+	    --findings $(dir $@)ref.findings -o $@ $(RTL) $(call mutant_sources,$*) \
 	    > $(MUTANTS_DIR)/$*/mutant/ref.log 2>&1 || { tail -20 $(MUTANTS_DIR)/$*/mutant/ref.log; exit 1; }
 
-$(MUTANTS_DIR)/%/link/in/ref.v: $(MUTANTS_DIR)/%/change.txt
+$(MUTANTS_DIR)/%/link/in/ref.v: $(MUTANTS_DIR)/%/change.txt $(wildcard formal/*.v)
 	@mkdir -p $(dir $@)
 	gatesyn ref --top $(call mutant_top,$*) $(addprefix -G ,$(call mutant_parameters,$*)) $(addprefix --lib ,$(EQUIV_LIBS)) \
-	    --findings $(dir $@)ref.findings -o $@ $(MUTANTS_DIR)/$*/rtl/*.v \
+	    --findings $(dir $@)ref.findings -o $@ $(MUTANTS_DIR)/$*/rtl/*.v $(call mutant_sources,$*) \
 	    > $(MUTANTS_DIR)/$*/link/ref.log 2>&1 || { tail -20 $(MUTANTS_DIR)/$*/link/ref.log; exit 1; }
 
 # CANDIDATES
