@@ -329,8 +329,9 @@ number  mutant                                                  answer
                                                                 transform, below
 26      ``~advance`` stuck at 1 in the enable of ``u_grid0``'s  proved equivalent on the
         hold gate                                               wrapper, below
-96      ``read_pointer`` stuck at 1 in ``ready_next1`` of       order unit bench, hand-over check
-        ``u_order``
+96      ``read_pointer`` stuck at 1 in ``ready_next1`` of       order unit bench, hand-over check;
+        ``u_order``                                             proof on the order and grid pair
+                                                                undecided, below
 ======  ======================================================  =====================================
 
 * Mutant 20: ``read_pending`` loads ``chip_enable & ~write_enable`` in
@@ -357,29 +358,63 @@ number  mutant                                                  answer
   grid_ready 0 index 1``. The sign-off draw runs only the top-level bench,
   which is locked, so the survivor stays in its count.
 
-``make equiv-mutants`` proves mutants 20 and 26 with the equivalence checker.
-Each mutant is written as a one-line change in a copy of the RTL. For mutant
-20 that is line 31, where ``read_pending`` takes its reset value, because the
-``if (!reset_n)`` of line 30 also resets ``hold_valid``. The unit is
-synthesized from the copy and its netlist is proved equal to the mutant RTL
-(link) and to the RTL (mutant). Both designs start from one clock edge with
-``reset_n`` low and are compared from then on, with free registers and every
-other input free, including ``gate_test``. Without the reset the search found
-no relation for mutant 26, whose ``hold_data`` differs between the designs
-while ``hold_valid`` is clear.
+  At the ports of the order and grid units together the mutant should be
+  equivalent. The grid unit registers ``read_start`` from the cycle in
+  which it takes grid 0, and at the same edge it sets ``reading`` and
+  clears ``sample_last`` and ``sample_index``. The order unit sees
+  ``read_start`` a cycle later, and the mutant's ``grid_ready`` differs in
+  the cycle after that. There ``reading`` is still set and ``sample_last``
+  is still clear, because a read takes at least 256 pushes, so ``start``
+  and ``run_next`` do not depend on ``grid_ready``. The order unit reads
+  nothing back from ``grid_ready``, so from the next cycle on both designs
+  agree. This holds with ``gate_test`` high too, and a reset at any of
+  these edges clears ``grid_ready`` in both designs.
+
+``make equiv-mutants`` proves mutants 20 and 26 with the equivalence checker
+and tries mutant 96. Each mutant is written as a one-line change in a copy of
+the RTL. For mutant 20 that is line 31, where ``read_pending`` takes its reset
+value, because the ``if (!reset_n)`` of line 30 also resets ``hold_valid``.
+The unit is synthesized from the copy and its netlist is proved equal to the
+mutant RTL (link) and to the RTL (mutant). Both designs start from one clock
+edge with ``reset_n`` low and are compared from then on, with free registers
+and every other input free, including ``gate_test``. Without the reset the
+search found no relation for mutant 26, whose ``hold_data`` differs between
+the designs while ``hold_valid`` is clear.
+
+Mutant 96 needs the order and grid units together, and no unit below the top
+holds both. ``formal/dlc_order_grid.v`` therefore joins the two as the top
+does and leaves their other inputs free, so a proof on this pair would also
+hold in the top. The results of the last run, with two threads a proof:
 
 ======  ====================  =======================  =======================
 mutant  unit                  link proof               mutant proof
 ======  ====================  =======================  =======================
-20      ``dlc_ifft``          equivalent, 64 s         equivalent, 61 s
-26      ``dlc_ram_256x256``   equivalent, 2 s          equivalent, 6 s
+20      ``dlc_ifft``          equivalent, 63 s         equivalent, 66 s
+26      ``dlc_ram_256x256``   equivalent, 2 s          equivalent, 5 s
+96      ``dlc_order_grid``    equivalent, 4 s          no answer after 824 s
 ======  ====================  =======================  =======================
 
-The whole target took 2.5 minutes (3.0 in a second run, with 78 s and 9 s
-for the mutant proofs). On the wrapper ``dlc_ram_256x128`` alone, mutant 20
-ends as not equivalent in 3 s, with the read during reset described above.
+The run took 16 minutes and failed with 1 of 6 proofs not passed. Mutants 20
+and 26 alone took 2.5 to 3.0 minutes in earlier runs. For mutant 96 the
+checker found no difference and no trace in which the designs part, but no
+relation between the registers within its budget either, so the mutant stays
+unproved. The top with its memories as boxes gave no answer after 860 s, nor
+after 1324 s with the registers that the reset leaves unset chosen after it.
+On the pair a budget of 2400 s (no answer after 2242 s), ``gate_test`` held
+low and a one-way comparison gave no answer either. On the order unit alone
+the mutant differs at ``grid_ready`` in 13 s, as expected. On the wrapper
+``dlc_ram_256x128`` alone, mutant 20 ends as not equivalent in 3 s, with the
+read during reset described above.
+
 ``make equiv-mutants-fault`` runs the same proofs on ``read_pending`` of
-``u_delay10`` stuck at 0 and on ``~advance`` stuck at 0 in the hold gate, and
-passes only if both end as not equivalent, which they do in 114 s and 2 s.
-The proofs do not cover the state before the first reset, glitches, clock
-crossings or timing. The tools/ notes give the settings and the verdicts.
+``u_delay10`` stuck at 0, on ``~advance`` stuck at 0 in the hold gate and, on
+the pair, on the strobe term of ``ready_next0`` stuck at 0, which hands grid 0
+over a cycle late when it becomes ready. It passes only if all three end as
+not equivalent, which they do in 114 s, 2 s and 27 s. The third differs at
+``run_next`` in a trace of 14 frames, where a symbol waits in the read side's
+queue for grid 0. ``read_pointer`` stuck at 0 in the place of mutant 96
+cannot serve as a fault. Where ``ready_next1`` is chosen,
+``read_start & read_pointer`` is always 0, and the checker proves that fault
+equivalent on the order unit alone in 5 s. The proofs do not cover the state
+before the first reset, glitches, clock crossings or timing. The tools/ notes
+give the settings and the verdicts.

@@ -119,7 +119,8 @@ Open, each with its reason:
 - mutants 3 and 16 (proved equivalent as 4 and 17 of release 1.0), 20 and 26
   (proved equivalent on their units, `make equiv-mutants`) and 96 (caught by
   the order unit bench, which the sign-off draw does not run) survive in the
-  sign-off draw;
+  sign-off draw; the proof of 96 on the order and grid units together ends
+  without an answer, so `make equiv-mutants` fails on it;
 - the proof against release 1.0 covers functional mode only, and four of
   the six changed units with free registers;
 - storing the pipes outside the transform inverted was taken back: it gave
@@ -190,7 +191,7 @@ runs are in `tools/README.rst`; everything that names them is in `tools/`.
 | `model/` | reference model, case generator, release cycle model |
 | `tests/` | generated cases, unit benches, model tests |
 | `tb/` | top-level testbench and the four-state bench |
-| `formal/` | Murphi models of the ordering rules |
+| `formal/` | Murphi models of the ordering rules, and the order and grid units joined for proofs |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | flow settings and hook scripts |
 | `scripts/` | the project's own checks |
