@@ -10,16 +10,16 @@ REVISION_VIEWS = $(REVISION_DIR)/views
 REVISION_CHECKS = $(REVISION_DIR)/checks
 REVISION_HANDOFF = $(REVISION_DIR)/handoff
 
-.PHONY: revision revision-checks revision-spares
+.PHONY: revision revision-layout revision-checks revision-spares
 
 revision: $(REVISION_VIEWS)/dlc.def
 
 # The spare-cell stage decides by content whether the change must be made
 # again, and it needs the release's database, which make eco builds.
-$(REVISION_DIR)/dlc.def: $(FLOW_DIR)/eco.def FORCE
+revision-layout: $(FLOW_DIR)/eco.def
 	@$(MAKE) --no-print-directory spare-eco SPARE_ECO_CHANGE=$(ECO_CHANGE)
 
-$(REVISION_VIEWS)/views.sha256: $(REVISION_DIR)/dlc.def FORCE
+$(REVISION_VIEWS)/views.sha256: revision-layout FORCE
 	$(call stamp,$(REVISION_DIR)/dlc.def $(FUNC_SDC) $(VIEW_SCRIPTS) $(HANDOFF_VIEW_INPUTS) tools/tools.mk tools/layout.mk \
 	    scripts/eco_views.mk)
 
