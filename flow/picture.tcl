@@ -32,6 +32,22 @@ dict for {group box} $groups {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M9] [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
 }
 
+# USED SPARES
+# A metal revision's picture marks the spares that its change took, each by
+# a larger obstruction on M7.
+if {[info exists ::env(PICTURE_USED)]} {
+    set margin [expr {4 * [$block getDbUnitsPerMicron]}]
+    foreach name $::env(PICTURE_USED) {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "PICTURE_USED names $name, which the layout does not hold"
+        }
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] [expr {[$box xMin] - $margin}] \
+            [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    }
+}
+
 # The supply mesh hides everything under it.
 save_image -width 1600 \
     -display_option {Nets/Power false} \

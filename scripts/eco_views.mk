@@ -10,7 +10,7 @@ REVISION_VIEWS = $(REVISION_DIR)/views
 REVISION_CHECKS = $(REVISION_DIR)/checks
 REVISION_HANDOFF = $(REVISION_DIR)/handoff
 
-.PHONY: revision revision-layout revision-checks revision-spares
+.PHONY: revision revision-layout revision-checks revision-spares revision-picture
 
 revision: $(REVISION_VIEWS)/dlc.def
 
@@ -58,3 +58,12 @@ revision-spares: $(REVISION_VIEWS)/dlc.def
 	@mkdir -p $(REVISION_CHECKS)
 	@$(call spare_run,count $(SPARE_PLAN) $(REVISION_VIEWS)/dlc.def --netlist $(REVISION_VIEWS)/dlc.v --gds $(REVISION_VIEWS)/dlc.gds \
 	    --placed $(FLOW_DIR)/place.def --max-used $(REVISION_SPARE_LIMIT),spares,kind )
+
+# PICTURE
+# The revision's layout with the spares that its change took marked.
+REVISION_PICTURE = doc/layout_$(REVISION).png
+revision-picture: $(REVISION_PICTURE)
+
+$(REVISION_PICTURE): $(REVISION_VIEWS)/dlc.def flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ \
+	    PICTURE_USED="$$(awk '$$3 ~ /^spare_g/ { print $$3 }' $(REVISION_DIR)/spare_eco.rpt)" $(PICTURE_COMMAND)
