@@ -597,3 +597,75 @@ each with the run that covers it (``runs/release-2.1.rst``).
        estimate does not see the offset, and a fix in the tree's repair,
        tried as a variant, raised the hold cells, so it was not kept (open).
      - ``make port-clocks``; ``VARIANT=ingress_leaves``
+
+Release 2.2
+-----------
+
+Release 2.2 is the first metal revision of release 2.1. The top-level cases
+that the bench had never run come first (R52 to R55) and test the RTL of
+release 2.1. The revision then carries the fault that they found and a new
+field of the identifier (R56), made with spare cells alone
+(``runs/metal-revision-1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R52
+     - low
+     - No top-level run started a grid read with both grids full after a
+       late grid, and mutant 96 (``read_pointer`` stuck at 1 in
+       ``ready_next1`` of ``u_order``), which hands grid 1 over a cycle late
+       in that state, survived the draw.
+     - The ``holdoff`` run goes on with a framer stop of 2,500 cycles in
+       which two strobes 900 cycles apart close both grids, bit-exact with
+       ``HOLDOFFS`` 2. Mutant 96 still survives: its late cycle never reaches
+       a port, by the argument of the verification plan, and the proof on
+       the order and grid units together ended without an answer after 824
+       and 2,242 s (open).
+     - bench run ``holdoff``; order unit bench; ``make equiv-mutants``
+       (fails on 96), ``make equiv-mutants-fault``
+   * - R53
+     - medium
+     - 128 points at 30 and 15 kHz, and 15 kHz at 512, 1024 and 2048 points,
+       had been run only in the release cycle model.
+     - Five top-level runs at their output pacing (R = 144, 288, 72, 36 and
+       18 cycles), each sample taken R cycles after the one before, with
+       long-prefix symbols, bit-exact and with ``UNDERRUNS`` 0.
+     - ``make regress`` (in ``make ci``)
+   * - R54
+     - high
+     - With a prefix of N or more at 128 points or fewer, or SIZE 0, the
+       egress tags a prefix replay that it never reads, or keeps a word that
+       no symbol replays. The next symbols lose their replay, and after
+       SIZE 0 with a prefix of 1 the datapath stops until a core reset. Four
+       of the six range runs fail on release 2.1.
+     - The interface states what holds for each field out of range. The
+       egress replays only a prefix that is complete at the last pair, and
+       SIZE 0 is taken as 1: release 2.2's patch, seven spare cells.
+       Release 2.1 keeps the fault.
+     - ``make regress-range`` (release 2.1, four fail); ``make
+       eco-regress-range`` (release 2.2, in ``make ci``)
+   * - R55
+     - medium
+     - Mutants 20 and 26 survived the draw and the plan argued them
+       equivalent without a proof. The argument for 20 does not hold on the
+       memory wrapper alone.
+     - Both are proved equivalent from one clock of ``reset_n`` low with free
+       registers and ``gate_test`` free: 20 on the transform (61 s), 26 on
+       the 256x256 wrapper (6 s).
+     - ``make equiv-mutants``; ``make equiv-mutants-fault``
+   * - R56
+     - medium
+     - The identifier reads 0x444C4302 in every release, so software cannot
+       tell a metal revision from its base.
+     - Bits 3:0 hold the base-layer version and bits 7:4 the metal revision.
+       Releases 1.0 to 2.1 read base 2, revision 0; release 2.2 reads
+       0x444C4312. One spare XOR2 sets bit 4 of the read data.
+     - ``make eco-equiv``, ``make eco-equiv-rtl``, ``make eco-cones``;
+       sign-off of ``signoff/dlc_metal.toml``
