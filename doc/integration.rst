@@ -109,11 +109,53 @@ this block alone, with the base layers of all eight converters unchanged.
   holds the result to the released base layers, pins, pin order and outline.
 * **Delivery.** The stage writes a DEF, netlist, SPEF and GDS of its own in
   ``build/eco/NAME``, beside the release. The outline, pins and cells are
-  those of the release, so the abstract stays. The stage writes no Liberty,
-  so a change that alters the port timing needs the views target run on the
-  new layout before chip integration takes it. Only the metal and via
-  layers of the GDS differ from the release, so the chip takes new masks
-  for those layers alone.
+  those of the release, so the abstract stays. For a revision that chip
+  integration takes, ``make revision`` writes the whole hand-off from the
+  changed layout (below). Only the metal and via layers of the GDS differ
+  from the release, so the chip takes new masks for those layers alone.
+
+Release 2.2, metal revision 1
+-----------------------------
+
+Release 2.2 is release 2.1 with one change file (``eco/metal1.change``)
+made in metal and vias. It takes eight spares: an XOR2 in group 4 for the
+identifier, and seven cells in groups 3 and 25 for the fix of register
+values out of range. No cell is added, removed, moved or resized.
+
+What software sees differently:
+
+* ``ID`` reads 0x444C4312 (base-layer version 2, metal revision 1), where
+  every earlier release reads 0x444C4302. Software that compares the whole
+  register with 0x444C4302 must compare bits 31:8 and 3:0 instead.
+* A symbol closed with register values out of range no longer upsets the
+  symbols after it (interface, section Values out of range). With values in
+  range the block behaves exactly as release 2.1.
+
+``make revision`` builds release 2.1's routed database from the committed
+files, makes the change on a copy of it and writes the hand-off views to
+``build/eco/metal1/views``:
+
+==================  =============================================================
+view                against release 2.1
+==================  =============================================================
+``dlc.lef``         equal, byte for byte (``make revision-checks`` runs
+                    ``check-abstract`` on it)
+``dlc.gds``         the metal and via layers differ, the base layers are equal
+                    (sign-off ``frozen``)
+``dlc.v``           eight spares connected (``make revision-spares``)
+``dlc.spef``        extracted again from the changed layout, 20 nets rerouted
+``dlc_ss.lib`` ...  written anew at SS, TT and FF, one session a corner
+``dlc_func.sdc``,   written anew from the same constraints
+``dlc_shift.sdc``
+==================  =============================================================
+
+The chip takes a metal revision as follows. The floorplan and the block's
+place stay, since the abstract is unchanged. The block's GDS is replaced,
+and only the masks of the metal and via layers over the block are made
+again, for every instance of the block on the die. The chip's timing runs
+again with the new netlist, SPEF and Liberty of every corner, and its
+equivalence or simulation uses the revision's netlist. Software reads
+``ID`` to tell the revision from its base.
 
 Power
 -----
