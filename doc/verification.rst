@@ -83,9 +83,15 @@ run                                                           checks
                                                               long-prefix first and last symbols
 ============================================================  ========================================
 
-On a loaded machine the twelve runs take 65 to 73 s together on the RTL with
-``make bench``, and the sign-off bench check counted 47 s. The ``holdoff`` run
-takes 2.0 to 2.5 s of that since it got its stop, against 1.0 s before. The
+The twelve runs should take under 40 s together, since gate-level runs and
+mutants repeat them. No quiet machine was at hand for release 2.2. With
+``make bench`` at a higher priority than a whole sign-off run beside it,
+they took 44.6 s, of which ``holdoff`` took 1.3 s and the three steady runs
+25.6 s. The sign-off bench check counted 40 to 48 s on the same loaded
+machine, on the RTL of release 2.1 before and after the longer ``holdoff``
+run. The ``holdoff`` run took 1.0 s before its stop was added, under
+another load, so the extension costs about a second at most. The limit of
+40 s is not shown to hold on this machine. The
 runs of nine cases, all but ``framer_stall`` and the two sustained ones, also
 run under the other twiddle settings with ``make twiddle-settings``.
 
