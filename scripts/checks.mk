@@ -45,7 +45,8 @@ four-state:
 # WHOLE SIGN-OFF
 # Rebuilds the layout through the ECO to the hand-off views, runs the sign-off
 # command on them, then the project's own checks on the same views (DEF,
-# SPEF and netlist). Every part runs even when an earlier one fails, and the
+# SPEF and netlist), and then the same for the metal revision
+# (signoff-revision). Every part runs even when an earlier one fails, and the
 # target fails if any did. SIGNOFF_ARGS=--release judges the release bars.
 SIGNOFF_ARGS ?=
 
@@ -55,4 +56,5 @@ signoff: views
 	signoff run signoff/dlc.toml $(SIGNOFF_ARGS) --out build/signoff/dlc || status=1; \
 	$(MAKE) -k --no-print-directory four-state own-checks CHECK_LAYOUT_DEF=$(VIEWS)/dlc.def \
 	    CHECK_SPEF=$(VIEWS)/dlc.spef SCAN_NETLIST=$(VIEWS)/dlc.v || status=1; \
+	$(MAKE) --no-print-directory signoff-revision || status=1; \
 	exit $$status

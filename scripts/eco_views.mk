@@ -10,7 +10,7 @@ REVISION_VIEWS = $(REVISION_DIR)/views
 REVISION_CHECKS = $(REVISION_DIR)/checks
 REVISION_HANDOFF = $(REVISION_DIR)/handoff
 
-.PHONY: revision revision-layout revision-checks revision-spares revision-picture
+.PHONY: revision revision-layout revision-checks revision-spares revision-picture signoff-revision
 
 revision: $(REVISION_VIEWS)/dlc.def
 
@@ -44,8 +44,13 @@ REVISION_CHECK_ARGS = CHECKS_DIR=$(REVISION_CHECKS) CHECK_LAYOUT_DEF=$(REVISION_
     CHECK_SPEF=$(REVISION_VIEWS)/dlc.spef SCAN_NETLIST=$(REVISION_VIEWS)/dlc.v CHECK_ABSTRACT_LEF=$(REVISION_VIEWS)/dlc.lef \
     HANDOFF_VIEWS_DIR=$(REVISION_VIEWS) HANDOFF_WORK=$(REVISION_HANDOFF)
 
-revision-checks: $(REVISION_VIEWS)/dlc.def
-	$(MAKE) -k --no-print-directory four-state own-checks $(REVISION_CHECK_ARGS)
+# The four-state run takes the patched RTL.
+revision-checks: $(REVISION_VIEWS)/dlc.def $(ECO_RTL_DIR)/files.txt
+	@status=0; \
+	$(MAKE) --no-print-directory four-state RTL="$(eco_rtl)" || status=1; \
+	$(MAKE) -k --no-print-directory own-checks $(REVISION_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory revision-spares || status=1; \
+	exit $$status
 
 # The revision's DEF, netlist and GDS hold every spare of the plan in its
 # placed site. A used spare is allowed, up to REVISION_SPARE_LIMIT in each
@@ -67,3 +72,13 @@ revision-picture: $(REVISION_PICTURE)
 $(REVISION_PICTURE): $(REVISION_VIEWS)/dlc.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ \
 	    PICTURE_USED="$$(awk '$$3 ~ /^spare_g/ { print $$3 }' $(REVISION_DIR)/spare_eco.rpt)" $(PICTURE_COMMAND)
+
+# WHOLE SIGN-OFF OF THE REVISION
+# The revision's views, patched copies and netlist, then the sign-off
+# command on signoff/dlc_metal.toml and the own checks. Every part runs even
+# when an earlier one fails.
+signoff-revision: $(REVISION_VIEWS)/dlc.def $(ECO_BENCH_DIR)/design_signoff.json $(ECO_SYNTH_DIR)/dlc.v
+	@status=0; \
+	signoff run signoff/dlc_metal.toml $(SIGNOFF_ARGS) --out build/signoff/dlc_$(REVISION) || status=1; \
+	$(MAKE) --no-print-directory revision-checks || status=1; \
+	exit $$status
