@@ -5,6 +5,7 @@
 # shared, because every layout stage hashes the Makefile, and a change there
 # would make the release's own build look stale.
 REVISION = $(basename $(notdir $(ECO_CHANGE)))
+REVISION_NAME = release 2.2, metal revision 1 of release 2.1
 REVISION_DIR = $(BUILD)/eco/$(REVISION)
 REVISION_VIEWS = $(REVISION_DIR)/views
 REVISION_CHECKS = $(REVISION_DIR)/checks
@@ -34,7 +35,9 @@ $(REVISION_VIEWS)/dlc.def: $(REVISION_VIEWS)/views.sha256
 	cp $(REVISION_DIR)/dlc.gds $(REVISION_VIEWS)/dlc.gds
 	rm -f $(REVISION_VIEWS)/dlc.sdc
 	$(MAKE) --no-print-directory handoff-views HANDOFF_VIEWS_DIR=$(REVISION_VIEWS) HANDOFF_WORK=$(REVISION_HANDOFF)
+	echo "$(REVISION_NAME)" > $(REVISION_VIEWS)/release.txt
 	DEF_FROM=$(CURDIR)/$(ECO_CHANGE_DB) DEF_TO=$(CURDIR)/$@ $(DEF_COMMAND)
+	@echo "built the views of $(REVISION_NAME) in $(REVISION_VIEWS)"
 
 # OWN CHECKS OF THE REVISION
 # The release's own checks on the revision's views, the abstract against the
