@@ -92,3 +92,4 @@ r21-qualification-2,8ed417f make spare-eco on the released database; 9 delay spa
 clean-signoff-2.1,b5c3b09 clean checkout beside the lock; make signoff SIGNOFF_ARGS=--release in 93.2 min; rebuilt 7 of 7; record 16 of 16; SIGNOFF FAIL 30 passed; faults: the scan fault's build stopped on the spare flops; own checks pass,signoff,63.0,0,8.5,0,0,25669
 ci-clean-10,73975ce clean clone with HOME empty; .ci/run passed in 32.4 min at low priority beside a sign-off,place,,,,,not run,not run
 faults-2.1,aaa7872 signoff --only faults on the layout of release 2.1; 7 of 7 caught,signoff partial,,,,,not run,
+record-2.1,5231007 signoff --record on the released layout of 2.1; SIGNOFF PASS 30 passed in 85.9 min (a first start timed out in gatesim on a loaded machine),signoff,63.0,0,8.5,0,0,

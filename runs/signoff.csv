@@ -1,15 +1,15 @@
 name,figure,value
 dlc,bench_cycles_per_sample,9
 dlc,bench_enabled_cycles_per_symbol,4096
-dlc,cell_area_um2,10321.3
+dlc,cell_area_um2,10391.2
 dlc,core_area_um2,46317.2
 dlc,die_area_um2,48455.6
 dlc,excepted_endpoints,0
 dlc,exceptions,4
-dlc,hold_slack_ns,0.008505
+dlc,hold_slack_ns,0.008503
 dlc,period_ns,0.904
-dlc,power_mw,62.6198
-dlc,setup_slack_ns,0.058239
+dlc,power_mw,62.6515
+dlc,setup_slack_ns,0.062952
 dlc,synth_cells,52846
 dlc,timed_endpoints,67926
-dlc,wire_length_um,357228
+dlc,wire_length_um,357673
