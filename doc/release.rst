@@ -7,20 +7,27 @@ RTL, constraints, flow scripts and settings that ``make views`` builds the
 layout from; later commits of its notes change documents, run records,
 checks and committed views only.
 
-=======  =============  ===========  ================================================
-release  layout inputs  notes        change
-=======  =============  ===========  ================================================
-1.0      ``bbf6802``    ``812aa14``  long-prefix symbols, hand-off views
-1.1      ``69f0841``    ``127fcce``  area and power recovery on the outline and pins
-                                     of 1.0: clock gates, inverted storage in the
-                                     transform's delay lines, fewer hold cells
-2.0      ``9ce7ba8``    ``49948e5``  the netlist of 1.1 on the outline that 54% gives
-                                     it (48,456 um2 against 50,074); same pins, edges
-                                     and order, new positions and abstract
-2.1      ``89ff3a8``    ``53d8e16``  1,125 spare cells in 75 groups and a metal-only
-                                     ECO stage on the layout of 2.0; same outline,
-                                     pins and abstract
-=======  =============  ===========  ================================================
+=======  =============  ===========  ====================  ======================================
+release  layout inputs  notes        signed off            change
+=======  =============  ===========  ====================  ======================================
+1.0      ``bbf6802``    ``812aa14``  ``dfbad99``           long-prefix symbols, hand-off views
+1.1      ``69f0841``    ``127fcce``  ``ae1fda7``,          area and power recovery on the outline
+                                     ``72660c1``           and pins of 1.0: clock gates, inverted
+                                                           storage in the transform's delay lines,
+                                                           fewer hold cells
+2.0      ``9ce7ba8``    ``49948e5``  ``945507c``           the netlist of 1.1 on the outline that
+                                                           54% gives it (48,456 um2 against
+                                                           50,074); same pins, edges and order,
+                                                           new positions and abstract
+2.1      ``89ff3a8``    see below    ``5578f03``           1,125 spare cells in 75 groups and a
+                                                           metal-only ECO stage on the layout of
+                                                           2.0; same outline, pins and abstract
+=======  =============  ===========  ====================  ======================================
+
+The signed-off column names the commits of the passing release run
+(``signoff run --release`` on a clean tree) and of the clean-checkout
+``make signoff``, one commit where one run served both
+(``runs/release.rst``).
 
 A release is rebuilt from its notes commit: check it out into a clean
 folder, link ``build`` to an empty folder, and run ``make views`` (the
@@ -47,13 +54,14 @@ Release 2.1 adds spare cells and a metal-only ECO stage to release 2.0, with
 the same RTL (hash ``49fdb5304830``), outline, pins, memory places and
 abstract (``make check-abstract``). Its layout inputs are the flow of
 ``89ff3a8``: the placement of ``51b3e3c``, the memory clock aim of
-``0eaceac`` and an ECO list of 219 ends. ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
-``b5c3b09`` rebuilt every stage to the checksums below and passed 30
-checks, the 16 recorded figures and every own check, but gave ``SIGNOFF
-FAIL`` on ``faults``: the scan fault's build script stopped on the spare
-flops. The script is fixed (``aaa7872``) and ``signoff run --only faults`` then caught all seven of its faults. The release
-bars were not run again as a whole on the fixed tree, so release 2.1 is
-not signed off (``runs/release.rst``).
+``0eaceac`` and an ECO list of 219 ends. Release 2.1 is signed off:
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+``5578f03``, which holds the record of the released layout, rebuilt every
+stage to the checksums below and gave ``SIGNOFF PASS`` with 31 checks,
+every fault of a release run caught (9 of 9), the 16 recorded figures and
+every own check. An earlier release run, on ``b5c3b09``, failed only on the
+scan fault's build script, which stopped on the spare flops and was fixed in
+``aaa7872`` (``runs/release.rst``).
 
 What changed:
 
@@ -124,7 +132,9 @@ Open items of release 2.1
   and its second router pass, for a pin without access, never ran.
 * The spares' plan holds one delay cell a group. The ten ends with the
   least hold lie together, so the qualification took a buffer for one.
-* Power at SS and FF was not measured for this release.
+* Power at SS and FF is measured from committed configurations
+  (``signoff/dlc_power_ss.toml`` and ``dlc_power_ff.toml``): 62.03 and
+  65.22 mW (estimates), against 62.65 mW at TT.
 * Carried from release 2.0: the repairs aim 30 ps past zero setup slack;
   the north-east corner stays nearly empty; mutants 3, 16, 20, 26 and 96
   survive; the proof against release 1.0 covers functional mode only; 772

@@ -4,6 +4,58 @@ Release runs
 Release 2.1
 -----------
 
+Release bars, clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of ``5578f03``
+(the commit that holds the record below) beside the lock folder, with an
+empty build folder, rebuilt synthesis, layout, ECO and views in 11.7
+minutes, ran ``signoff run signoff/dlc.toml --release`` on that clean tree,
+then the own checks. The whole target took 83.0 minutes and exited 0. This
+one run stands for both runs that the release asks for: the release bars
+on a clean tree of the recorded commit, and the clean-checkout rebuild.
+
+The rebuilt netlist, SPEF and DEF have the checksums of the release notes
+(``5d87acbf...``, ``dde85696...``, ``395997b2...``), and the seven
+committed small views equal the rebuilt ones::
+
+    PASS  rebuilt      7 of 7 items passed, 3 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 140 s
+    PASS  mutants      2 of 2 items passed, 374 s
+    PASS  slack        36 of 36 items passed, 332 s
+    PASS  gatesim      24 of 24 items passed, 2090 s
+    PASS  faults       9 of 9 items passed, 1484 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... cell_area_um2=10391 wire_length_um=3.5767e+05 power_mw=62.652 period_ns=0.904
+    setup_slack_ns=0.062952 hold_slack_ns=0.008503 timed_endpoints=67926 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS dlc: 31 passed; not applicable: frozen, antenna, levels
+
+The own checks passed on the rebuilt views::
+
+    four-state check: no unknown control output in 3000 cycles after reset
+    ok   flow/outline.mk is the outline that the netlist gives
+    SCAN PASS: 16 chains
+    ok   utilization 54.3%, within 1.0 points of 54.0%
+    ok   SLVT 8.4% of cells, within 25.0%
+    skew: within 80 ps at SS TT FF
+    enable slack: non-negative in every unit
+    check-handoff-sdc: every end and port is timed alike
+    check-handoff-liberty at ff: every port group meets its budget
+    ok   abstract 377.028 x 128.52 um, 338 signal pins as committed and in the plan's order
+
+The benches, the case files of release 2.0 and the design description are
+those of ``945507c``: ``git diff 945507c 5578f03 -- tb tests/cases
+design.json`` shows only the four change files of release 2.1
+(``eco_bad_name``, ``eco_bad_reach``, ``eco_bad_resize`` and
+``eco_hold_ends``). Release 2.1 is signed off.
+
+Every figure of the README's targets table and of the release table that
+the run reports equals the run's (setup, hold, skew, port skew, clock slew,
+cells, power and its groups, drop, utilization, wire length, coverage,
+mutants). Hold cells, spares and the skew with memory clock pins come from
+the own scripts, which the run does not report.
+
 Record on the released layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -41,6 +93,9 @@ memory clock aim of 52 ps (``0eaceac``) and the ECO list of 219 ends
 (``89ff3a8``), whose figures ``runs/release-2.1.rst`` gives. Every figure
 moved by less than the 2% that the record allows.
 
+First release run
+~~~~~~~~~~~~~~~~~
+
 ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of ``b5c3b09``
 beside the lock folder rebuilt synthesis, layout, ECO and views in its own
 build folder, ran the whole sign-off with the release bars, then the own
@@ -70,7 +125,7 @@ The fault's script, which leaves one flop out of its chain, read every
 ``SDFH`` flop of the netlist as a chain member, and the spare flops have no
 net on their output. It now takes the flops with a connected output only
 (``aaa7872``). ``signoff run signoff/dlc.toml --only faults`` on the fixed tree then caught all seven faults that run outside a release, the scan fault among them (7 of 7, 1,478 s). The release bars were not run again as a whole
-on the fixed tree, so release 2.1 is not signed off.
+on the fixed tree then, which the run above did.
 
 The own checks that ``make signoff`` runs after the sign-off passed on the
 rebuilt views::

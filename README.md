@@ -14,22 +14,21 @@ Releases are named by commit in `doc/release.rst`. Release 2.1 (RTL hash
 groups to the layout of release 2.0, placed where the logic is so that every
 cell lies within 23.0 um of a group, and a scripted metal-only ECO stage
 that uses them (`make spare-eco`, `doc/implementation.rst`). Outline, pins
-and abstract are those of release 2.0. Release 2.1 is **not signed off**: `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout of `b5c3b09` rebuilt every stage byte for byte and
-passed 30 checks, the recorded figures (16 of 16) and every own check, but
-failed `faults`, whose scan fault's own build script stopped on the spare
-flops. The script is fixed (`aaa7872`) and `signoff run --only faults` then caught all seven of its faults; the release bars
-were not run again as a whole (`runs/release.rst`).
-Release 2.0 (layout inputs `9ce7ba8`, notes `49948e5`) is signed off on the
-same outline without spares (`runs/release-2.0.rst`) and is rebuilt from
-its own commits, as is release 1.1. `signoff/pending` is empty.
+and abstract are those of release 2.0. Release 2.1 is **signed off**: `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout of `5578f03` rebuilt
+every stage byte for byte and gave `SIGNOFF PASS dlc: 31 passed`, with all
+nine faults of a release run caught, the 16 recorded figures and every own
+check (`runs/release.rst`). Release 2.2, the first metal revision of 2.1,
+is built and under sign-off (below). Release 2.0 (layout inputs `9ce7ba8`,
+notes `49948e5`) is signed off on the same outline without spares and is
+rebuilt from its own commits, as is release 1.1. `signoff/pending` is empty.
 
 ## Targets and results
 
 Figures are from release 2.1's layout (inputs `89ff3a8`, views `b5c3b09`):
-sign-off's `slack` run and its `placement`, `routing`, `power`, `ir` and
-`clocks` checks with `--only` on the hand-off views, and the own checks on
-the same views. Bench, coverage, mutants and gate simulation are the same RTL's and passed in the whole runs on `db6f127` and `b5c3b09`. Timing is the sign-off command's, on extracted
+the whole release run of `make signoff SIGNOFF_ARGS=--release` on a clean
+checkout of `5578f03`, and the own checks of the same run, which equal
+every figure below that the run reports. Timing is the sign-off command's, on extracted
 parasitics with 5% OCV. All figures that pass through the memories rest on
 their typical-only models and assumed power, so they are estimates.
 
@@ -63,9 +62,19 @@ Closed:
 - specification (`doc/plan.rst`, `doc/interface.rst`, `doc/ordering.rst`,
   `doc/floorplan.rst`, `doc/implementation.rst`), test plan
   (`doc/verification.rst`), integration notes (`doc/integration.rst`), the
-  design review table (`doc/design_review.rst`, findings R1 to R51) and the
+  design review table (`doc/design_review.rst`, findings R1 to R56) and the
   release notes (`doc/release.rst`);
-- release 2.1: spare kinds and 75 groups derived from the netlist (R46,
+- release 2.2's cases on the RTL of release 2.1: the `holdoff` run reaches
+  a grid read with both grids full (R52); 128 points at 30 and 15 kHz and
+  15 kHz at 512, 1024 and 2048 points run bit-exact at their output pacing
+  (R53, `make regress`); the guarantees for register values out of range
+  are specified and tested by six seeded range runs (R54, `make
+  regress-range`); mutants 20 and 26 are proved equivalent (R55, `make
+  equiv-mutants`); power at SS and FF comes from committed configurations
+  (`signoff/dlc_power_ss.toml`, `dlc_power_ff.toml`: 62.03 and 65.22 mW for
+  release 2.1, estimates);
+- release 2.1 signed off (`runs/release.rst`): spare kinds and 75 groups
+  derived from the netlist (R46,
   `make check-spare-plan`), drawn over the logic so that every cell lies
   within 23.0 um of a group (`make spare-reach`), fixed on legal sites and
   found in every stage DEF, the netlist and the GDS (R47, `make
@@ -108,18 +117,26 @@ Open, each with its reason:
   hold cells against 441; the flow's estimate does not see the offset, and
   a fix in the tree's repair, tried as a variant, raised the hold cells and
   was not kept (R51);
-- release 2.2, a metal-only revision whose `ID` reads metal revision 1
-  and which fixes the egress for register values out of range: the patch
+- release 2.2, the metal revision whose `ID` reads metal revision 1 and
+  which fixes the egress for register values out of range (R56): the patch
   (`eco/`), eight spares on the database of release 2.1 (an XOR2 for `ID`,
   seven cells for the fix), the proofs against the patched RTL and the
-  release's, the patched bench and the six range runs pass (run record
-  Metal revision 1), but the change has no sign-off configuration and is
-  not signed off;
-- the metal-only ECO stage writes no Liberty or abstract for its variant,
-  and its second router pass, for a pin without access, never ran; each
-  group holds one delay cell;
+  release's, the patched bench and the six range runs pass, and `make
+  revision` writes its whole hand-off (run record Metal revision 1); its
+  whole sign-off (`make signoff-revision`, `signoff/dlc_metal.toml`) is
+  running, and its release run and clean-checkout run have not been made,
+  so it is not signed off;
+- the metal-only ECO stage's second router pass, for a pin without access,
+  never ran; each group holds one delay cell;
 - the own power by group (`make power-groups`) timed out on a loaded
-  machine for release 2.1, and power at SS and FF was not measured;
+  machine for release 2.1;
+- release 2.1 keeps the fault that the range runs found (R54): with a
+  prefix of N or more at 128 points or fewer, or SIZE 0, the egress loses
+  the replay of later symbols, and after SIZE 0 with a prefix of 1 the
+  datapath stops until a core reset; four of the six range runs fail on it
+  (`make regress-range`), and release 2.2 carries the fix;
+- the twelve bench runs took 44.6 s together beside a whole sign-off run,
+  so their limit of 40 s is not shown on this machine;
 - release 1.1 starts at 52.2% on the outline of release 1.0 and keeps that
   miss in its record; it is superseded by release 2.0 for a chip that can
   take the new abstract;
@@ -156,13 +173,16 @@ The test command, which CI runs (`.ci/run`), is:
 
 It runs the model's tests, the sign-off command's `lock`, `design`, `bench`,
 `coverage` and `mutants` checks, the regression (`make regress`, the
-sustained carriers outside the bench list), synthesis and the flow through placement,
-the placement and floorplan checks, the early sign-off check on the placed
-DEF, and the equivalence of the placed netlist with the RTL (23 minutes on
-a clean clone of `db6f127` on a loaded machine, 13 on an idle one). `make
-signoff` rebuilds the layout to the hand-off views and runs the whole
-sign-off and the own checks (`SIGNOFF_ARGS=--release` applies the release
-bars), and `make handoff` checks the views and copies the small ones into
+sustained carriers outside the bench list), the range runs on release
+2.2's patched RTL (`make eco-regress-range`), synthesis and the flow
+through placement, the placement and floorplan checks, the early sign-off
+check on the placed DEF, and the equivalence of the placed netlist with the
+RTL (47.7 minutes on a clean clone of `27ecf7e` at low priority beside a
+whole sign-off run). `make signoff` rebuilds the layout to the hand-off
+views and runs the whole sign-off and the own checks, then the same for
+release 2.2 (`make signoff-revision`); `SIGNOFF_ARGS=--release` applies the
+release bars. `make revision` builds release 2.2's hand-off views from
+release 2.1's database and `eco/metal1.change`, and `make handoff` checks the views and copies the small ones into
 `views/`. `make spare-eco` makes a change file with the spare cells on the
 release's database (its default is `tests/cases/eco_hold_ends.change`),
 `make spare-eco-errors` runs the bad change files, `make check-spares`,
