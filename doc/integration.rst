@@ -202,22 +202,24 @@ memory                          instances   assumed power each (mW)
 ``fakeregfile_64x64``           1           1.2
 ==============================  ==========  ============================
 
-The supply figures of release 2.0, from the sign-off command's power check
-on the workload run (2048 points, 30 kHz) at TT in the recorded run, and
-from the same check with its corner set to SS and to FF. The drop is
-computed at TT only.
+The supply figures of releases 2.1 and 2.2, from the sign-off command's
+power check on the workload run (2048 points, 30 kHz): at TT in the
+recorded run of release 2.1, at SS and FF from the committed
+configurations ``signoff/dlc_power_ss.toml`` and ``dlc_power_ff.toml``
+(``runs/power-corners.rst``). Release 2.2 reads the same to 0.01 mW. The
+drop is computed at TT only.
 
 =======  ================  ================================  =====================
 corner   total power (mW)  of it the memories (mW, assumed)  static drop VDD / VSS
 =======  ================  ================================  =====================
-SS       61.8              54.1                              not computed
-TT       62.4              54.1                              2.31% / 2.06%
-FF       64.9              54.1                              not computed
+SS       62.0              54.1                              not computed
+TT       62.7              54.1                              2.30% / 2.06%
+FF       65.2              54.1                              not computed
 =======  ================  ================================  =====================
 
 Some 87% of the power is the memories' assumed figure, so every power
-and drop figure here is an estimate. The cells alone take 7.7 mW at SS,
-8.3 mW at TT and 10.8 mW at FF; the leakage of the whole block is
+and drop figure here is an estimate. The cells alone take 7.9 mW at SS,
+8.6 mW at TT and 11.1 mW at FF, and the leakage of the whole block is
 2.3, 1.4 and 1.4 mW.
 
 Clocks

@@ -19,7 +19,7 @@ release  layout inputs  notes        signed off            change
                                                            54% gives it (48,456 um2 against
                                                            50,074); same pins, edges and order,
                                                            new positions and abstract
-2.1      ``89ff3a8``    see below    ``5578f03``           1,125 spare cells in 75 groups and a
+2.1      ``89ff3a8``    ``001e73b``  ``5578f03``           1,125 spare cells in 75 groups and a
                                                            metal-only ECO stage on the layout of
                                                            2.0; same outline, pins and abstract
 =======  =============  ===========  ====================  ======================================
