@@ -41,3 +41,34 @@ max = 58908
 [[goal]]
 figure = "router_violations"
 max = 0
+
+# FAULTS OF THE REVISION
+# A metal revision may change no base layer: an unused spare resized in the
+# revision's DEF must fail the frozen comparison with release 2.1.
+[[fault]]
+name = "revision_spare_resized"
+build = "python3 tests/faults/damage_spare.py resize build/eco/metal1/views/dlc.def build/eco/metal1/views/dlc.def spare_g020_inv_1 INVx2_ASAP7_75t_L"
+fails = "frozen"
+needs = ["build/eco/metal1/views/dlc.def"]
+
+# The own checks run on the revision's views, not on those of release 2.1:
+# a spare deleted from the revision's GDS, and a memory clock pin loaded in
+# its SPEF. The spare check finds the abutting cells at the deleted spare's
+# placement and names the spare as resized. The revision's DEF is taken as it stands (-o), since its rule
+# would make the change again.
+[[fault]]
+name = "revision_spare_deleted"
+build = "python3 tests/faults/damage_spare.py gds build/eco/metal1/views/dlc.gds build/eco/metal1/views/dlc.gds spare_g040_xor2_0 build/eco/metal1/views/dlc.def"
+command = "make -o build/eco/metal1/views/dlc.def revision-spares"
+says = "FAIL dlc.gds: resized spare_g040_xor2_0"
+needs = ["build/eco/metal1/views/dlc.def", "build/eco/metal1/views/dlc.v", "build/eco/metal1/views/dlc.gds",
+         "build/flow/place.def"]
+release = true
+
+[[fault]]
+name = "revision_memory_clock_loaded"
+build = "python3 tests/faults/load_net.py build/eco/metal1/views/dlc.spef build/eco/metal1/views/dlc.spef u_ifft/u_delay11/u_macro clk 0.15"
+command = "make skew CHECKS_DIR=build/eco/metal1/checks CHECK_LAYOUT_DEF=build/eco/metal1/views/dlc.def CHECK_SPEF=build/eco/metal1/views/dlc.spef"
+says = "FAIL skew"
+needs = ["build/eco/metal1/views/dlc.def", "build/eco/metal1/views/dlc.spef"]
+release = true
