@@ -19,6 +19,29 @@ start = "build/views/dlc.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only revision of the released layout: spare cells placed with release 2.1 are wired in with metal and vias alone, so every cell keeps its master and place and the pins and outline stay; the logic changes with the patched RTL"
 
+# HAND-OFF VIEWS OF THE REVISION
+# The abstract and pin table are those of release 2.1. Liberty and
+# constraints of the revision are committed in views/metal1.
+[[rebuilt]]
+committed = "views/dlc.lef"
+built = "build/eco/metal1/views/dlc.lef"
+
+[[rebuilt]]
+committed = "views/dlc_pins.rst"
+built = "build/eco/metal1/views/dlc_pins.rst"
+
+[[rebuilt]]
+committed = "views/metal1/dlc_*.lib"
+built = "build/eco/metal1/views/dlc_*.lib"
+
+[[rebuilt]]
+committed = "views/metal1/dlc_func.sdc"
+built = "build/eco/metal1/views/dlc_func.sdc"
+
+[[rebuilt]]
+committed = "views/metal1/dlc_shift.sdc"
+built = "build/eco/metal1/views/dlc_shift.sdc"
+
 # TARGETS OF THE REVISION
 # Those of release 2.1, and no cell added or removed.
 [[goal]]
