@@ -144,10 +144,15 @@ view                against release 2.1
                     (sign-off ``frozen``)
 ``dlc.v``           eight spares connected (``make revision-spares``)
 ``dlc.spef``        extracted again from the changed layout, 20 nets rerouted
-``dlc_ss.lib`` ...  written anew at SS, TT and FF, one session a corner
-``dlc_func.sdc``,   written anew from the same constraints
-``dlc_shift.sdc``
+``dlc_ss.lib`` ...  written anew at SS, TT and FF, one session a corner, and
+                    committed in ``views/metal1``
+``dlc_func.sdc``,   written anew from the same constraints, and committed in
+``dlc_shift.sdc``   ``views/metal1``; the port budgets at TT move by 0.011 ps
 ==================  =============================================================
+
+The sign-off of the revision (``signoff/dlc_metal.toml``) compares the views
+just built with the committed ones: the abstract and pin table with those of
+release 2.1, Liberty and constraints with ``views/metal1``.
 
 The chip takes a metal revision as follows. The floorplan and the block's
 place stay, since the abstract is unchanged. The block's GDS is replaced,
