@@ -33,18 +33,28 @@ dict for {group box} $groups {
 }
 
 # USED SPARES
-# A metal revision's picture marks the spares that its change took, each by
-# a larger obstruction on M7.
+# A metal revision's picture frames the spares that its change took. The
+# frames are hollow obstructions on M9, so they stand out from the filled
+# marks of the groups.
 if {[info exists ::env(PICTURE_USED)]} {
-    set margin [expr {4 * [$block getDbUnitsPerMicron]}]
+    set units [$block getDbUnitsPerMicron]
+    set margin [expr {8 * $units}]
+    set width [expr {$units}]
+    set top [[ord::get_db_tech] findLayer M9]
     foreach name $::env(PICTURE_USED) {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             error "PICTURE_USED names $name, which the layout does not hold"
         }
         set box [$inst getBBox]
-        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] [expr {[$box xMin] - $margin}] \
-            [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+        set x0 [expr {[$box xMin] - $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        odb::dbObstruction_create $block $top $x0 $y0 $x1 [expr {$y0 + $width}]
+        odb::dbObstruction_create $block $top $x0 [expr {$y1 - $width}] $x1 $y1
+        odb::dbObstruction_create $block $top $x0 $y0 [expr {$x0 + $width}] $y1
+        odb::dbObstruction_create $block $top [expr {$x1 - $width}] $y0 $x1 $y1
     }
 }
 
