@@ -47,6 +47,75 @@ check of release 2.0, which holds the starting utilization at 54% within one
 point, fails on it (52.2%). A chip that holds the abstract of release 1.1
 builds it from its own commits, with its own limits.
 
+Release 2.2
+-----------
+
+Release 2.2 is the first metal revision of release 2.1. Base layers,
+outline, pins, abstract and every cell's master and place are those of
+release 2.1, and eight of its spare cells are wired in with metal and vias
+alone (``eco/metal1.change``). ``rtl/`` and the flow stay those of release
+2.1, so ``make views`` still builds release 2.1. ``make revision`` builds
+release 2.1's routed database, applies ``eco/rtl.patch`` and
+``eco/bench.patch`` to copies of the RTL, model, bench and cases, makes the
+change on a copy of the database and writes the revision's hand-off views
+to ``build/eco/metal1/views``, whose ``release.txt`` names the release.
+
+What changed:
+
+* **Identifier.** ``ID`` reads 0x444C4312: base-layer version 2 in bits
+  3:0 and metal revision 1 in bits 7:4. Releases 1.0 to 2.1 read
+  0x444C4302. One XOR2 (group 4, 7.9 um from where it is wanted) makes the
+  new bit.
+* **Values out of range.** The egress tags a symbol's last sample for a
+  replay only when its prefix is complete, and the control unit takes SIZE
+  0 as 1, so a symbol closed with values out of range no longer stops the
+  replay of later symbols or the datapath (interface, section Values out
+  of range). Seven cells of groups 3 and 25 make the change, 5.1 to 8.2 um
+  from where they are wanted. Four of the six range runs fail on release
+  2.1 and all six pass on release 2.2.
+* **Hand-off views.** The abstract and pin table are those of release 2.1,
+  byte for byte. Liberty at SS, TT and FF and the constraints of both modes
+  are written anew and committed in ``views/metal1``.
+
+The change takes no spare flop, so the scan chains are those of release
+2.1. ``runs/metal-revision-1.rst`` gives the cones, the spares by kind and
+distance, and the run of each check. ``doc/layout_metal1.png`` frames the
+eight spares.
+
+==========================================  =====================  =====================
+figure                                      release 2.1            release 2.2
+==========================================  =====================  =====================
+spares used                                 0 of 1,125             8 of 1,125
+nets rerouted                               none                   20, 0 router violations
+placed cells, cell area                     58,908, 10,391 um2     58,908, 10,391 um2
+setup at SS / TT / FF, func (ps)            +63.0 / +223.2 /       +63.0 / +223.0 /
+                                            +261.5                 +261.5
+setup at SS / TT / FF, shift (ps)           +2,009 / +2,154 /      +2,009 / +2,154 /
+                                            +2,230                 +2,230
+hold at SS / TT / FF, func (ps)             +16.4 / +13.8 / +8.5   +16.4 / +13.8 / +8.5
+hold at SS / TT / FF, shift (ps)            +16.4 / +13.8 / +8.5   +16.4 / +13.8 / +8.5
+skew with memory clock pins, SS / TT / FF   56.3 / 42.6 / 38.1 ps  56.3 / 42.6 / 38.1 ps
+enable slack, worst unit (``u_egress``)     +169.4 ps              +169.0 ps
+IR drop, VDD / VSS                          2.30% / 2.06%          2.30% / 2.06%
+power at SS / TT / FF (estimate)            62.03 / 62.65 /        62.03 / 62.65 /
+                                            65.22 mW               65.22 mW
+wire length                                 357,673 um             357,748 um
+==========================================  =====================  =====================
+
+Timing, skew over registers, IR drop and power at TT come from sign-off:
+the revision's recorded run on ``8f4b74b`` and, for release 2.1, a run of
+``--only slack,clocks,ir,power`` on its views beside it. Skew with memory
+clock pins and enable slack come from the own checks, for release 2.1 from
+its release run. Power at SS and FF comes from the committed power
+configurations of each release (``runs/power-corners.rst``). Every figure
+that passes through the memories rests on their typical-only models, so
+power and IR drop are estimates.
+
+The revision's recorded run passed (``SIGNOFF PASS dlc-metal1: 30
+passed``, with every own check). Its release run, in ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of ``2b07ec6``, has not
+ended, so release 2.2 is not yet signed off.
+
 Release 2.1
 -----------
 

@@ -96,3 +96,4 @@ record-2.1,5231007 signoff --record on the released layout of 2.1; SIGNOFF PASS 
 metal-revision-1,295e3f4 make spare-eco with eco/metal1.change on the database of release 2.1; 1 xor2 spare 7.9 um; 4 nets rerouted in 4.6 s; eco-equiv and eco-equiv-rtl pass; patched bench 12 of 12,spare-eco,58.7,0,8.6,0,0,
 metal-revision-1-range,da91f68 make spare-eco with eco/metal1.change holding ID and the range fix on the database of release 2.1; 8 spares 5.1 to 8.2 um; 20 nets rerouted in 4.4 s; eco-equiv and eco-equiv-rtl pass; range runs 6 of 6 and patched bench 12 of 12,spare-eco,58.7,0,8.6,0,0,
 release-2.1,5578f03 clean checkout beside the lock; make signoff SIGNOFF_ARGS=--release exit 0 in 83.0 min (rebuild 11.7 min byte for byte); SIGNOFF PASS 31 passed; faults 9 of 9; record 16 of 16; own checks pass,signoff,63.0,0,8.5,0,0,
+record-2.2,8f4b74b make signoff-revision SIGNOFF_ARGS=--record on the metal revision; SIGNOFF PASS dlc-metal1 30 passed in 51 min; every own check passed; exit 0 in 76 min,signoff,63.0,0,8.5,0,0,
