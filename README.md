@@ -25,35 +25,36 @@ rebuilt from its own commits, as is release 1.1. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from release 2.1's layout (inputs `89ff3a8`, views `b5c3b09`):
-the whole release run of `make signoff SIGNOFF_ARGS=--release` on a clean
-checkout of `5578f03`, and the own checks of the same run, which equal
-every figure below that the run reports. Timing is the sign-off command's, on extracted
-parasitics with 5% OCV. All figures that pass through the memories rest on
+Figures are from release 2.2, the metal revision of release 2.1: the
+recorded run of its sign-off (`make signoff-revision
+SIGNOFF_ARGS=--record` on `8f4b74b`) and the own checks of the same run.
+Release 2.1's figures are in the release notes, beside these; none of the
+sign-off's moved by more than 0.3 ps or 0.1%. Timing is the sign-off
+command's, on extracted parasitics with 5% OCV. All figures that pass through the memories rest on
 their typical-only models and assumed power, so they are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, setup | 1105.92 MHz (904 ps) at SS with 5% OCV; the release keeps +45 ps at SS | +63.0 ps at SS, +223.2 at TT, +261.5 at FF in func (+2,009, +2,154, +2,230 in shift), TNS 0 | sign-off `slack` |
+| clock, setup | 1105.92 MHz (904 ps) at SS with 5% OCV; the release keeps +45 ps at SS | +63.0 ps at SS, +223.0 at TT, +261.5 at FF in func (+2,009, +2,154, +2,230 in shift), TNS 0 | sign-off `slack` |
 | hold | non-negative at SS and FF; the release keeps +8 ps at FF in both modes | +16.4 ps at SS, +13.8 at TT, +8.5 at FF, both modes | sign-off `slack` |
 | skew | at most 80 ps | 36.9 ps over registers, port skew 16.2 ps, clock slew 41.1 ps; with memory clock pins 56.3 / 42.6 / 38.1 ps at SS / TT / FF (own check) | sign-off `clocks`, `make skew` |
-| enable slack from its flags | non-negative at SS with OCV | +169.4 ps (u_egress), +298.2 (u_grid), +295.0 (u_ifft), +456.3 (u_rotate), +443.8 (u_enable) | `make enable-slack` (`views/enable_slack.rpt`) |
+| enable slack from its flags | non-negative at SS with OCV | +169.0 ps (u_egress), +298.1 (u_grid), +295.0 (u_ifft), +456.3 (u_rotate), +443.5 (u_enable) | `make enable-slack` in `make revision-checks` |
 | sustained output | one sample every 9 cycles | 9.000 cycles per sample; every sample R cycles after the one before across long-prefix symbols at 30 and 15 kHz, for every size at 15 kHz and for 128, 512 and 2048 points at 30 kHz | bench runs `workload`, `sustained_512`, `sustained_256`, `make regress` |
 | enabled cycles per 2048-point symbol | 4,096 | 4,096 | bench run `workload` |
 | bit-exact against the model | every run, RTL and netlists | 12 of 12 runs on RTL; gate-level from random and all-ones starts | sign-off `bench`, `gatesim` |
-| cells | about 52,000 placed (bar 104,000); at most 2,500 hold cells | 52,846 synthesized, 58,908 placed, of them 2,204 hold cells and 1,125 spares | sign-off `size`, `placement`, `scripts/hold_cells.py` |
-| spare cells | 1 to 2% of the cell area, every cell within 25 um of a group | 75 groups, 1,125 cells, 126.8 um2 (1.48% of the synthesized cell area); every cell within 23.0 um; all in every stage DEF, the netlist and the GDS | `make check-spare-plan`, `make spare-reach`, `make check-spares` |
+| cells | about 52,000 placed (bar 104,000); at most 2,500 hold cells | 52,846 synthesized for the layout (52,091 from the patched RTL, for the proofs), 58,908 placed, of them 2,204 hold cells and 1,125 spares | sign-off `size`, `placement`, `scripts/hold_cells.py` |
+| spare cells | 1 to 2% of the cell area, every cell within 25 um of a group | 75 groups, 1,125 cells, 126.8 um2 (1.48% of the synthesized cell area); every cell within 23.0 um; all in every stage DEF, the netlist and the GDS; 8 used by release 2.2 (limit 16) | `make check-spare-plan`, `make spare-reach`, `make check-spares` |
 | outline | 3:1 strip at 54%, die at most 48,600 um2; pins on the edges chip integration placed them | die 377.028 x 128.52 um (48,456 um2), core 3.00:1; abstract of release 2.0 | sign-off `goals`, `make check-abstract` |
 | utilization | 54% at the start, spares counted | 54.3% at the floorplan with the planned spares, 55.8% routed | `make check-cells`, sign-off `placement` |
 | SLVT share | at most 25% of cells | 8.4% of routed cells | `make check-cells` |
 | IR drop | 3% per rail | 2.30% VDD, 2.06% VSS, at the stage 7 memory | sign-off `ir` |
 | power | (reported) | 62.65 mW at TT, 54.09 mW of it the memories'; clock network 2.58 mW, registers 4.86 mW, logic 1.12 mW | sign-off `power` |
 | DRC, LVS | no class of error beyond a stock block's | pass, 0 router violations | sign-off `drc`, `lvs`, `routing` |
-| scan | 16 chains, full scan | 16 chains of 1,012 and 1,013 flops, shift simulation passes; the spare flops are in no chain | `make scan-shift` |
-| equivalence | netlist equal to RTL | proved at placement and by sign-off on the routed netlist | `make equiv`, sign-off `equiv`, `rtl` |
+| scan | 16 chains, full scan | 16 chains of 1,012 and 1,013 flops, shift simulation passes on the revision's netlist; the spare flops are in no chain, and the revision takes none | `make scan-shift` |
+| equivalence | netlist equal to RTL | release 2.1 proved at placement and by sign-off; the revision's routed netlist proved by sign-off against the patched RTL, and only the 68 ends of `eco/cones.txt` differ from release 2.1 | `make equiv`, sign-off `equiv`, `rtl`, `make eco-equiv-rtl` |
 | coverage | 90% of lines and branches | 99.9% and 99.9% | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | sign-off `mutants` |
-| metal-only ECO | a change with spares alone, frozen base layers | ten spares ahead of the ten lowest hold ends at FF: 29 nets rerouted in 2.4 s, `frozen` (base layers, pins, pin order, outline, logic), `equiv`, `slack`, `routing`, `drc`, `lvs` pass | `make spare-eco`, `signoff/dlc_eco.toml`, `make spare-eco-errors` |
+| metal-only ECO | a change with spares alone, frozen base layers | release 2.2: eight spares for `ID` and the fix of values out of range, 20 nets rerouted with no router violation, the whole sign-off with `frozen` (base layers, pins, pin order, outline) passes; the stage's qualification on release 2.1 took ten spares for hold | `make revision`, `signoff/dlc_metal.toml`, `signoff/dlc_eco.toml`, `make spare-eco-errors` |
 | hand-off views | stand alone, rebuilt from committed files | hand-off constraints time every end as sign-off's; Liberty meets every port budget at SS, TT, FF | `make check-handoff-sdc`, `make check-handoff-liberty`, sign-off `rebuilt` |
 
 ## Status
@@ -123,8 +124,9 @@ Open, each with its reason:
   seven cells for the fix), the proofs against the patched RTL and the
   release's, the patched bench and the six range runs pass, and `make
   revision` writes its whole hand-off (run record Metal revision 1); its
-  whole sign-off (`make signoff-revision`, `signoff/dlc_metal.toml`) is
-  running, and its release run and clean-checkout run have not been made,
+  whole sign-off with `--record` passed on `8f4b74b` with every own check
+  (`make signoff-revision`, `signoff/dlc_metal.toml`), and its release run
+  in a clean-checkout `make signoff SIGNOFF_ARGS=--release` has not ended,
   so it is not signed off;
 - the metal-only ECO stage's second router pass, for a pin without access,
   never ran; each group holds one delay cell;
