@@ -39,6 +39,18 @@ $(REVISION_VIEWS)/dlc.def: $(REVISION_VIEWS)/views.sha256
 	DEF_FROM=$(CURDIR)/$(ECO_CHANGE_DB) DEF_TO=$(CURDIR)/$@ $(DEF_COMMAND)
 	@echo "built the views of $(REVISION_NAME) in $(REVISION_VIEWS)"
 
+# RELEASE NAMES
+# make views builds release 2.1 and names it beside its views, as make
+# revision does for the revision. The rule stays out of the Makefile, whose
+# content every layout stage hashes.
+RELEASE_NAME = release 2.1
+
+views: $(VIEWS)/release.txt
+
+$(VIEWS)/release.txt: $(VIEWS)/dlc.def
+	echo "$(RELEASE_NAME)" > $@
+	@echo "built the views of $(RELEASE_NAME) in $(VIEWS)"
+
 # OWN CHECKS OF THE REVISION
 # The release's own checks on the revision's views, the abstract against the
 # committed one of release 2.1 among them, and the spare check with the
