@@ -179,12 +179,14 @@ sustained carriers outside the bench list), the range runs on release
 2.2's patched RTL (`make eco-regress-range`), synthesis and the flow
 through placement, the placement and floorplan checks, the early sign-off
 check on the placed DEF, and the equivalence of the placed netlist with the
-RTL (47.7 minutes on a clean clone of `27ecf7e` at low priority beside a
+RTL (53.7 minutes on a clean clone of `8f4b74b` at low priority beside a
 whole sign-off run). `make signoff` rebuilds the layout to the hand-off
 views and runs the whole sign-off and the own checks, then the same for
 release 2.2 (`make signoff-revision`); `SIGNOFF_ARGS=--release` applies the
-release bars. `make revision` builds release 2.2's hand-off views from
-release 2.1's database and `eco/metal1.change`, and `make handoff` checks the views and copies the small ones into
+release bars. `make views` builds release 2.1's hand-off views and `make
+revision` release 2.2's, from release 2.1's database and
+`eco/metal1.change`; each names its release in `release.txt` beside the
+views. `make handoff` checks the views and copies the small ones into
 `views/`. `make spare-eco` makes a change file with the spare cells on the
 release's database (its default is `tests/cases/eco_hold_ends.change`),
 `make spare-eco-errors` runs the bad change files, `make check-spares`,
