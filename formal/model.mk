@@ -19,3 +19,5 @@ model-pipeline:
 	rumur --threads $(MODEL_THREADS) --bound $(PIPELINE_BOUND) --deadlock-detection stuck formal/ordering_pipeline.m -o $(MODEL_BUILD)/ordering_pipeline.c
 	cc -O2 -mcx16 $(MODEL_BUILD)/ordering_pipeline.c -o $(MODEL_BUILD)/ordering_pipeline -lpthread
 	timeout 300 $(MODEL_BUILD)/ordering_pipeline
+
+include formal/mutant96/mutant96.mk
