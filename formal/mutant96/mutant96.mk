@@ -25,7 +25,7 @@ define mutant96_prove
 	python3 formal/mutant96/pair.py $(MUTANT96_BUILD)/$(1)/copies.json $(MUTANT96_BUILD)/$(1)/pair.v \
 	    --apart u_order.grid_ready $(addprefix --show ,$(MUTANT96_SHOW))
 	cp formal/mutant96/miter.sv formal/mutant96/mutant96.sby $(MUTANT96_BUILD)/$(1)/
-	-cd $(MUTANT96_BUILD)/$(1) && sby -j 3 -f mutant96.sby $(5) > sby.log 2>&1
+	cd $(MUTANT96_BUILD)/$(1) && { sby -j 3 -f mutant96.sby $(5) > sby.log 2>&1 || echo "prover exit $$?"; }
 	@for task in $(5); do \
 	    log=$(MUTANT96_BUILD)/$(1)/mutant96_$$task/logfile.txt; \
 	    grep 'summary: \(Elapsed clock\|engine\|successful\|counterexample\|  failed\)' $$log | cut -d' ' -f4-; \
