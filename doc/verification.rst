@@ -516,8 +516,8 @@ number  mutant                                                  answer
 26      ``~advance`` stuck at 1 in the enable of ``u_grid0``'s  proved equivalent on the
         hold gate                                               wrapper, below
 96      ``read_pointer`` stuck at 1 in ``ready_next1`` of       order unit bench, hand-over check;
-        ``u_order``                                             proof on the order and grid pair
-                                                                undecided, below
+        ``u_order``                                             proved equivalent on the order and
+                                                                grid pair by induction, below
 ======  ======================================================  =====================================
 
 * Mutant 20: ``read_pending`` loads ``chip_enable & ~write_enable`` in
@@ -586,9 +586,10 @@ mutant  unit                  link proof               mutant proof
 The run took 16 minutes and failed with 1 of 6 proofs not passed. Mutants 20
 and 26 alone took 2.5 to 3.0 minutes in earlier runs. For mutant 96 the
 checker found no difference and no trace in which the designs part, but no
-relation between the registers within its budget either, so the mutant stays
-unproved. The top with its memories as boxes gave no answer after 860 s, nor
-after 1324 s with the registers that the reset leaves unset chosen after it.
+relation between the registers within its budget either, so the checker
+leaves the mutant unproved (see Mutant 96 by induction). The top with its
+memories as boxes gave no answer after 860 s, nor after 1324 s with the
+registers that the reset leaves unset chosen after it.
 On the pair a budget of 2400 s (no answer after 2242 s), ``gate_test`` held
 low and a one-way comparison gave no answer either. On the order unit alone
 the mutant differs at ``grid_ready`` in 13 s, as expected. On the wrapper
@@ -607,3 +608,78 @@ cannot serve as a fault. Where ``ready_next1`` is chosen,
 equivalent on the order unit alone in 5 s. The proofs do not cover the state
 before the first reset, glitches, clock crossings or timing. The tools/ notes
 give the settings and the verdicts.
+
+Mutant 96 by induction
+~~~~~~~~~~~~~~~~~~~~~~
+
+Because the equivalence checker gives no answer on mutant 96, we decide it
+with the open prover (SymbiYosys with Yices) in its place. ``make
+prove-mutant-96`` writes the mutant copy of ``dlc_order.v`` as above,
+flattens the pair of ``formal/dlc_order_grid.v`` from the RTL and from the
+copy, and joins the two in a miter (``formal/mutant96/``). The set-up
+follows that of the checker's mutant proofs:
+
+* Both copies see the same inputs, all of them free, ``gate_test``,
+  ``enable`` and ``symbol_close`` among them.
+* Both power up in the same free state. The mutant has the registers of the
+  original, so a state of one is also a state of the other.
+* ``reset_n`` is low in the first cycle, and all 13 output ports are
+  compared from the next cycle on.
+* Each clock gate is read as the cell's simulation model and becomes an
+  enable of its registers on ``clk``.
+* The four macros are cut out. Each returns one free read value per cycle
+  to both copies, and their 20 pins are checked equal in every cycle, so a
+  memory with the same contents would return the same data to both.
+* The x values of the RTL (the idle arms of the indexed writes of
+  ``valid_map0``, ``valid_map1``, ``staged`` and ``numbers``, and bit
+  selects out of range) are free in each copy on its own.
+
+Induction on the ports alone would start from states in which the copies
+differ deep in the read pipeline. The miter therefore also asserts the
+argument of the Release 1.1 section as invariants. They are proved together
+with the ports, and nothing is assumed after the reset cycle:
+
+================  ==============================================================
+assertion         claim
+================  ==============================================================
+``ports``         every output port of the pair is equal, from the cycle after
+                  the reset on
+``pins``          every macro pin is equal
+``registers``     each of the 156 registers (3,167 bits), except ``grid_ready``,
+                  equals its partner
+``ready_apart``   the two ``grid_ready`` differ only while ``reading`` is set
+                  and ``sample_last`` and ``read_start`` are clear
+``read_started``  after the reset, ``read_start`` implies that ``reading`` is
+                  set, ``sample_last`` and ``sample_axc`` are clear and
+                  ``sample_index`` is 0
+================  ==============================================================
+
+``make prove-mutant-96-fault`` runs the same miter on fault ``96_late``. Its
+first difference lies seven cycles after the reset, when the second strobe
+is taken, so its base case runs to a depth of 8. A second run keeps only
+the port and pin checks and must fail at a port. The target passes only if
+both end with a counterexample. Results of the last runs, beside a
+whole sign-off run:
+
+=============  ============================  ===============================================  ======
+copy           run                           result                                           time
+=============  ============================  ===============================================  ======
+mutant 96      k-induction, depth 3          proved (base case and induction pass)            134 s
+``96_late``    k-induction, depth 8          counterexample at step 7 (``ready_apart``)       832 s
+``96_late``    bounded, ports and pins only  counterexample at step 7, ``run_next`` 1 in the  640 s
+                                             RTL and 0 in the fault
+``96_late``    k-induction, depth 3          no answer (induction fails), target fails        126 s
+mutant 96      PDR, same miter               no answer, stopped                               1500 s
+=============  ============================  ===============================================  ======
+
+In three runs each the mutant took 101 to 134 s and the fault target 10 to
+14 minutes, its two runs side by side, as the sign-off run's load varied.
+The fourth row is ``prove-mutant-96`` given the fault as its mutant, and the
+last a run by hand.
+
+This proof stands in for the checker's undecided mutant proof of 96. ``make
+equiv-mutants`` does not read it and still fails on 96. As with the
+checker's proofs, the state before the first reset, glitches, clock
+crossings and timing are not covered. The clock gates are taken as enables
+sampled at the clock edge, and the memory cut assumes that a macro's read
+data depend only on its contents and the history of its pins.
