@@ -144,8 +144,10 @@ Open, each with its reason:
   (proved equivalent on their units, `make equiv-mutants`) and 96 (caught by
   the order unit bench, which the sign-off draw does not run) survive in the
   sign-off draw; the `holdoff` run reaches the state of 96 with both grids
-  full, and the proof of 96 on the order and grid units together ends
-  without an answer, so `make equiv-mutants` fails on it;
+  full, and the equivalence proof of 96 on the order and grid units
+  together ends without an answer, so `make equiv-mutants` fails on it;
+  the open prover proves 96 on the same pair by induction instead (`make
+  prove-mutant-96`, with its fault check `make prove-mutant-96-fault`);
 - the proof against release 1.0 covers functional mode only, and four of
   the six changed units with free registers;
 - storing the pipes outside the transform inverted was taken back: it gave
@@ -193,7 +195,8 @@ targets: `make bench`, `make regress`,
 needs `rumur`), `make twiddle-settings`, `make four-state`, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make eco`, `make views`, `make own-checks`, `make layout-picture`,
-`make equiv-release`, `make equiv-mutants`, `make power-activity`, `make power-groups`, `make outline`
+`make equiv-release`, `make equiv-mutants`, `make prove-mutant-96` (needs
+`sby`), `make power-activity`, `make power-groups`, `make outline`
 and `make check-outline` (the outline from the netlist), `make pin-moves`,
 `make spare-plan` and `make check-spare-plan`, `make port-clocks`,
 `make gated-paths` and `make memory-taps` (reports of the release notes).
@@ -222,7 +225,7 @@ runs are in `tools/README.rst`; everything that names them is in `tools/`.
 | `model/` | reference model, case generator, release cycle model |
 | `tests/` | generated cases, unit benches, model tests |
 | `tb/` | top-level testbench and the four-state bench |
-| `formal/` | Murphi models of the ordering rules, and the order and grid units joined for proofs |
+| `formal/` | Murphi models of the ordering rules, the order and grid units joined for proofs, and the miter of mutant 96 |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | flow settings and hook scripts |
 | `scripts/` | the project's own checks |
