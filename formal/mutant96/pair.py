@@ -41,12 +41,13 @@ for name in args.apart + args.show:
         sys.exit(f"{name} is not a register of the copies")
 
 # Every register bit must reach an output, or the invariant misses it.
-exposed = {bit for name in registers for bit in original["ports"][name]["bits"]}
-for cell_name, cell in original["cells"].items():
-    if "ff" in cell["type"]:
-        missing = [bit for bit in cell["connections"]["Q"] if bit not in exposed]
-        if missing:
-            sys.exit(f"register {cell_name} has {len(missing)} bits that no output carries")
+for copy, module in (("original", original), ("mutant", mutant)):
+    exposed = {bit for name in registers for bit in module["ports"][name]["bits"]}
+    for cell_name, cell in module["cells"].items():
+        if "ff" in cell["type"]:
+            missing = [bit for bit in cell["connections"]["Q"] if bit not in exposed]
+            if missing:
+                sys.exit(f"register {cell_name} of the {copy} has {len(missing)} bits that no output carries")
 
 # MODULE
 lines = ["module dlc_order_grid_pair ("]
