@@ -664,7 +664,7 @@ whole sign-off run:
 =============  ============================  ===============================================  ======
 copy           run                           result                                           time
 =============  ============================  ===============================================  ======
-mutant 96      k-induction, depth 3          proved (base case and induction pass)            134 s
+mutant 96      k-induction, depth 3          proved (base case and induction pass)            146 s
 ``96_late``    k-induction, depth 8          counterexample at step 7 (``ready_apart``)       832 s
 ``96_late``    bounded, ports and pins only  counterexample at step 7, ``run_next`` 1 in the  640 s
                                              RTL and 0 in the fault
@@ -672,8 +672,9 @@ mutant 96      k-induction, depth 3          proved (base case and induction pas
 mutant 96      PDR, same miter               no answer, stopped                               1500 s
 =============  ============================  ===============================================  ======
 
-In three runs each the mutant took 101 to 134 s and the fault target 10 to
-14 minutes, its two runs side by side, as the sign-off run's load varied.
+In four runs the mutant took 101 to 146 s, and in three the fault target
+took 10 to 14 minutes with its two runs side by side, as the sign-off run's
+load varied.
 The fourth row is ``prove-mutant-96`` given the fault as its mutant, and the
 last a run by hand.
 
