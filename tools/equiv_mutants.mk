@@ -136,13 +136,26 @@ $(MUTANTS_DIR)/%/link/result.txt: $(MUTANTS_DIR)/%/link/in/ref.v $(MUTANTS_DIR)/
 
 mutant_results = $(foreach mutant,$(1),$(MUTANTS_DIR)/$(mutant)/link/result.txt $(MUTANTS_DIR)/$(mutant)/mutant/result.txt)
 
+# MUTANT 96 BY INDUCTION
+# eqcheck ends without an answer on mutant 96 (824 s, 2242 s with a longer
+# budget), so its mutant proof is taken from the k-induction proof on the
+# same pair (make prove-mutant-96). The link proof stays with eqcheck. Only a
+# full proof gives exit 0.
+$(MUTANTS_DIR)/96/mutant/result.txt: FORCE
+	@mkdir -p $(dir $@)
+	@start=$$(date +%s); status=0; \
+	    $(MAKE) --no-print-directory prove-mutant-96 > $(dir $@)induction.log 2>&1 || status=$$?; \
+	    printf '%-8s %-8s exit %s  %4s s  %s\n' 96 mutant $$status $$(( $$(date +%s) - start )) \
+	        "$$(tail -1 $(dir $@)induction.log | cut -c1-400)" > $@; \
+	    cat $@
+
 # CHECK
 # Only exit 0 is a pass. Exit 2 (no answer) can hide a real difference.
 equiv-mutants: $(call mutant_results,$(EQUIV_MUTANTS))
 	@cat $^ > $(MUTANTS_DIR)/results.txt
 	@if grep -v ' exit 0 ' $(MUTANTS_DIR)/results.txt > /dev/null; then \
 	    echo "FAIL equiv-mutants: $$(grep -vc ' exit 0 ' $(MUTANTS_DIR)/results.txt) of $(words $^) proofs did not pass"; exit 1; fi
-	@echo "PASS equiv-mutants (mutants $(EQUIV_MUTANTS) proved equivalent)"
+	@echo "PASS equiv-mutants (mutants $(EQUIV_MUTANTS) proved equivalent, 96 by induction)"
 
 # FAULTS
 # Each fault's link proof must pass and its mutant proof must end as not
