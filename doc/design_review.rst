@@ -625,11 +625,14 @@ field of the identifier (R56), made with spare cells alone
      - The ``holdoff`` run goes on with a framer stop of 2,500 cycles in
        which two strobes 900 cycles apart close both grids, bit-exact with
        ``HOLDOFFS`` 2. Mutant 96 still survives: its late cycle never reaches
-       a port, by the argument of the verification plan, and the proof on
-       the order and grid units together ended without an answer after 824
-       and 2,242 s (open).
+       a port, by the argument of the verification plan. The equivalence
+       checker's proof on the order and grid units together ended without
+       an answer after 824 and 2,242 s, and a proof by k-induction on the
+       same pair shows the mutant equivalent (162 s) and finds the fault
+       ``96_late`` at a port.
      - bench run ``holdoff``; order unit bench; ``make equiv-mutants``
-       (fails on 96), ``make equiv-mutants-fault``
+       (96 by induction), ``make prove-mutant-96-fault``, ``make
+       equiv-mutants-fault``
    * - R53
      - medium
      - 128 points at 30 and 15 kHz, and 15 kHz at 512, 1024 and 2048 points,

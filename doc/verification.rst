@@ -559,8 +559,8 @@ number  mutant                                                  answer
   on the RTL with the new ``holdoff`` run again catches 26 of 30 over all
   modules and 19 of 20 in control logic, with mutant 96 a survivor.
 
-``make equiv-mutants`` proves mutants 20 and 26 with the equivalence checker
-and tries mutant 96. Each mutant is written as a one-line change in a copy of
+``make equiv-mutants`` proves mutants 20 and 26 with the equivalence checker,
+and mutant 96 by induction (see Mutant 96 by induction). Each mutant is written as a one-line change in a copy of
 the RTL. For mutant 20 that is line 31, where ``read_pending`` takes its reset
 value, because the ``if (!reset_n)`` of line 30 also resets ``hold_valid``.
 The unit is synthesized from the copy and its netlist is proved equal to the
@@ -679,8 +679,14 @@ The fourth row is ``prove-mutant-96`` given the fault as its mutant, and the
 last a run by hand.
 
 This proof stands in for the checker's undecided mutant proof of 96. ``make
-equiv-mutants`` does not read it and still fails on 96. As with the
-checker's proofs, the state before the first reset, glitches, clock
+equiv-mutants`` runs it in place of that proof and keeps the checker's link
+proof, and it then passed in 6.4 minutes, with the mutant proof of 96 in
+162 s::
+
+    96       mutant   exit 0   162 s  PASS prove-mutant-96 (mutant 96 equivalent on dlc_order_grid from reset)
+    PASS equiv-mutants (mutants 20 26 96 proved equivalent, 96 by induction)
+
+As with the checker's proofs, the state before the first reset, glitches, clock
 crossings and timing are not covered. The clock gates are taken as enables
 sampled at the clock edge, and the memory cut assumes that a macro's read
 data depend only on its contents and the history of its pins.

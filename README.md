@@ -146,10 +146,11 @@ Open, each with its reason:
   (proved equivalent on their units, `make equiv-mutants`) and 96 (caught by
   the order unit bench, which the sign-off draw does not run) survive in the
   sign-off draw; the `holdoff` run reaches the state of 96 with both grids
-  full, and the equivalence proof of 96 on the order and grid units
-  together ends without an answer, so `make equiv-mutants` fails on it;
-  the open prover proves 96 on the same pair by induction instead (`make
-  prove-mutant-96`, with its fault check `make prove-mutant-96-fault`);
+  full, and its late cycle reaches no port: the equivalence checker ends
+  without an answer on the order and grid units together, and the open
+  prover proves the mutant equivalent on the same pair by induction (`make
+  prove-mutant-96`, with its fault check `make prove-mutant-96-fault`),
+  which `make equiv-mutants` now takes in place of the checker's proof;
 - the proof against release 1.0 covers functional mode only, and four of
   the six changed units with free registers;
 - storing the pipes outside the transform inverted was taken back: it gave
