@@ -22,6 +22,10 @@ release  layout inputs  notes        signed off            change
 2.1      ``89ff3a8``    ``001e73b``  ``5578f03``           1,125 spare cells in 75 groups and a
                                                            metal-only ECO stage on the layout of
                                                            2.0; same outline, pins and abstract
+2.2      ``89ff3a8``,   ``XXXXXXX``  ``2b07ec6``           metal revision 1 of 2.1: eight spares
+         ``da91f68``                                       give ``ID`` its metal revision and fix
+                                                           register values out of range; same
+                                                           base layers, pins and abstract
 =======  =============  ===========  ====================  ======================================
 
 The signed-off column names the commits of the passing release run
@@ -111,10 +115,29 @@ configurations of each release (``runs/power-corners.rst``). Every figure
 that passes through the memories rests on their typical-only models, so
 power and IR drop are estimates.
 
-The revision's recorded run passed (``SIGNOFF PASS dlc-metal1: 30
-passed``, with every own check). Its release run, in ``make signoff
-SIGNOFF_ARGS=--release`` from a clean checkout of ``2b07ec6``, has not
-ended, so release 2.2 is not yet signed off.
+Release 2.2 is signed off. The revision's recorded run on ``8f4b74b``
+passed with every own check. ``make signoff SIGNOFF_ARGS=--release`` from
+a clean checkout of ``2b07ec6`` then rebuilt release 2.1 to the checksums
+below, passed its release run again (``SIGNOFF PASS dlc: 31 passed``) and
+gave ``SIGNOFF PASS dlc-metal1: 32 passed`` for the revision, with its
+three faults caught, the 16 recorded figures, the seven committed views
+rebuilt and every own check (``runs/release.rst``).
+
+Open items of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The range runs run on the patched RTL only, not at gate level, and the
+  30 extra range seeds were not run on the patched copy.
+* The twelve bench runs took 40.4 s in the recorded run's bench check, so
+  their limit of 40 s is not shown on this machine.
+* Mutants 3, 16, 20, 26 and 96 survive the sign-off draw. Each is proved
+  equivalent by the project's own proofs, 96 by induction on the order and
+  grid units together, since the equivalence checker gave no answer there.
+* Both inverters of spare groups 3 and 25 are taken, so a later revision
+  near the egress's tag gates or the control unit reaches further.
+* Carried from release 2.1: the 30 ps setup over-aim, the nearly empty
+  north-east corner, the ingress port registers' late clock and one delay
+  cell per spare group.
 
 Release 2.1
 -----------

@@ -1,6 +1,58 @@
 Release runs
 ============
 
+Release 2.2
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+``2b07ec6`` (the commit that holds the revision's record) beside the lock
+folder, with an empty build folder, signs off release 2.1 and its metal
+revision in one target. It rebuilt synthesis, layout, ECO and views of
+release 2.1 in 10.0 minutes, to the netlist, SPEF and DEF checksums of the
+release notes, and ran release 2.1's whole release run and own checks
+(79 and 21 minutes)::
+
+    PASS  faults       9 of 9 items passed, 1834 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dlc: 31 passed; not applicable: frozen, antenna, levels
+
+It then built the revision's copies, netlist and views from release 2.1's
+database and ran the revision's release run (53 minutes) and own checks::
+
+    PASS  rebuilt      7 of 7 items passed, 3 s
+    PASS  frozen       4 of 4 items passed, 656 s
+    PASS  equiv        6 of 6 items passed, 607 s
+    PASS  gatesim      24 of 24 items passed, 2767 s
+    PASS  faults       3 of 3 items passed, 377 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dlc-metal1: 32 passed; not applicable: antenna, levels
+
+The three faults of the revision were each caught: the resized spare by
+``frozen`` (base layers), the spare deleted from the GDS by the spare
+check, and the loaded memory clock by the skew check on the revision's
+views. ``rebuilt`` compared the abstract and pin table with those of
+release 2.1 and the Liberty and constraints with ``views/metal1``.
+
+The revision's own checks passed on its views, and the whole target
+exited 0 after 192.2 minutes::
+
+    four-state check: no unknown control output in 3000 cycles after reset
+    SCAN PASS: 16 chains
+    ok   SLVT 8.4% of cells, within 25.0%
+    skew: within 80 ps at SS TT FF
+    enable slack: non-negative in every unit
+    check-handoff-sdc: every end and port is timed alike
+    check-handoff-liberty at ff: every port group meets its budget
+    ok   abstract 377.028 x 128.52 um, 338 signal pins as committed and in the plan's order
+    spare count: PASS, 1125 cells in 75 groups as planned in 3 files, in place and tied since place.def
+
+Every figure of the README's targets table that this run reports equals
+the revision's recorded run, which the table names.
+
+As for release 2.1, this one run stands for the release run on a clean
+tree of the recorded commit and for the clean-checkout rebuild. Release
+2.2 is signed off.
+
 Release 2.1
 -----------
 

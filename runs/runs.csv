@@ -97,3 +97,4 @@ metal-revision-1,295e3f4 make spare-eco with eco/metal1.change on the database o
 metal-revision-1-range,da91f68 make spare-eco with eco/metal1.change holding ID and the range fix on the database of release 2.1; 8 spares 5.1 to 8.2 um; 20 nets rerouted in 4.4 s; eco-equiv and eco-equiv-rtl pass; range runs 6 of 6 and patched bench 12 of 12,spare-eco,58.7,0,8.6,0,0,
 release-2.1,5578f03 clean checkout beside the lock; make signoff SIGNOFF_ARGS=--release exit 0 in 83.0 min (rebuild 11.7 min byte for byte); SIGNOFF PASS 31 passed; faults 9 of 9; record 16 of 16; own checks pass,signoff,63.0,0,8.5,0,0,
 record-2.2,8f4b74b make signoff-revision SIGNOFF_ARGS=--record on the metal revision; SIGNOFF PASS dlc-metal1 30 passed in 51 min; every own check passed; exit 0 in 76 min,signoff,63.0,0,8.5,0,0,
+release-2.2,2b07ec6 clean checkout beside the lock; make signoff SIGNOFF_ARGS=--release exit 0 in 192.2 min (rebuild of 2.1 10.0 min byte for byte); SIGNOFF PASS dlc 31 passed and SIGNOFF PASS dlc-metal1 32 passed; revision faults 3 of 3; record 16 of 16; rebuilt 7 of 7; own checks pass,signoff,63.0,0,8.5,0,0,

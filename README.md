@@ -7,9 +7,18 @@ time-domain samples with their cyclic prefix, after a streaming inverse FFT of
 up to 2048 points. The block is one flat hard macro, `dlc`, on ASAP7 at
 1105.92 MHz, with ten SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Routed layout of release 2.2, with the eight spares that its change took framed](doc/layout_metal1.png)
 
-Releases are named by commit in `doc/release.rst`. Release 2.1 (RTL hash
+Releases are named by commit in `doc/release.rst`. Release 2.2 is the
+first metal revision of release 2.1: eight of its spare cells, wired in
+with metal and vias alone, give the `ID` register a metal revision field
+(it reads 0x444C4312) and fix the egress for register values out of range.
+Base layers, pins and abstract are those of release 2.1. Release 2.2 is
+**signed off**: `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of `2b07ec6` rebuilt release 2.1 byte for byte, passed its release
+run again, and gave `SIGNOFF PASS dlc-metal1: 32 passed` for the revision,
+with its faults, record, rebuilt views and every own check
+(`runs/release.rst`). Release 2.1 (RTL hash
 `49fdb5304830`, layout inputs `89ff3a8`) adds 1,125 spare cells in 75
 groups to the layout of release 2.0, placed where the logic is so that every
 cell lies within 23.0 um of a group, and a scripted metal-only ECO stage
@@ -18,8 +27,7 @@ and abstract are those of release 2.0. Release 2.1 is **signed off**: `make
 signoff SIGNOFF_ARGS=--release` from a clean checkout of `5578f03` rebuilt
 every stage byte for byte and gave `SIGNOFF PASS dlc: 31 passed`, with all
 nine faults of a release run caught, the 16 recorded figures and every own
-check (`runs/release.rst`). Release 2.2, the first metal revision of 2.1,
-is built and under sign-off (below). Release 2.0 (layout inputs `9ce7ba8`,
+check (`runs/release.rst`). Release 2.0 (layout inputs `9ce7ba8`,
 notes `49948e5`) is signed off on the same outline without spares and is
 rebuilt from its own commits, as is release 1.1. `signoff/pending` is empty.
 
@@ -65,6 +73,12 @@ Closed:
   (`doc/verification.rst`), integration notes (`doc/integration.rst`), the
   design review table (`doc/design_review.rst`, findings R1 to R56) and the
   release notes (`doc/release.rst`);
+- release 2.2, metal revision 1 of release 2.1 (R56, `make revision`,
+  `signoff/dlc_metal.toml`, run records Metal revision 1 and Release runs):
+  the patch in `eco/`, eight spares, proofs against the patched RTL and
+  against release 2.1 (only the 68 ends of `eco/cones.txt` differ), the
+  patched bench and the six range runs, its whole hand-off with Liberty and
+  constraints in `views/metal1`, and its release run;
 - release 2.2's cases on the RTL of release 2.1: the `holdoff` run reaches
   a grid read with both grids full (R52); 128 points at 30 and 15 kHz and
   15 kHz at 512, 1024 and 2048 points run bit-exact at their output pacing
@@ -118,16 +132,6 @@ Open, each with its reason:
   hold cells against 441; the flow's estimate does not see the offset, and
   a fix in the tree's repair, tried as a variant, raised the hold cells and
   was not kept (R51);
-- release 2.2, the metal revision whose `ID` reads metal revision 1 and
-  which fixes the egress for register values out of range (R56): the patch
-  (`eco/`), eight spares on the database of release 2.1 (an XOR2 for `ID`,
-  seven cells for the fix), the proofs against the patched RTL and the
-  release's, the patched bench and the six range runs pass, and `make
-  revision` writes its whole hand-off (run record Metal revision 1); its
-  whole sign-off with `--record` passed on `8f4b74b` with every own check
-  (`make signoff-revision`, `signoff/dlc_metal.toml`), and its release run
-  in a clean-checkout `make signoff SIGNOFF_ARGS=--release` has not ended,
-  so it is not signed off;
 - the metal-only ECO stage's second router pass, for a pin without access,
   never ran; each group holds one delay cell;
 - the own power by group (`make power-groups`) timed out on a loaded
@@ -138,7 +142,8 @@ Open, each with its reason:
   datapath stops until a core reset; four of the six range runs fail on it
   (`make regress-range`), and release 2.2 carries the fix;
 - the twelve bench runs took 44.6 s together beside a whole sign-off run,
-  so their limit of 40 s is not shown on this machine;
+  and 40.4 s in the bench check of release 2.2's recorded run, so their
+  limit of 40 s is not shown on this machine;
 - release 1.1 starts at 52.2% on the outline of release 1.0 and keeps that
   miss in its record; it is superseded by release 2.0 for a chip that can
   take the new abstract;
