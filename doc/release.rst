@@ -22,11 +22,14 @@ release  layout inputs  notes        signed off            change
 2.1      ``89ff3a8``    ``001e73b``  ``5578f03``           1,125 spare cells in 75 groups and a
                                                            metal-only ECO stage on the layout of
                                                            2.0; same outline, pins and abstract
-2.2      ``89ff3a8``,   ``XXXXXXX``  ``2b07ec6``           metal revision 1 of 2.1: eight spares
+2.2      ``89ff3a8``,   ``4c7bc29``  ``2b07ec6``           metal revision 1 of 2.1: eight spares
          ``da91f68``                                       give ``ID`` its metal revision and fix
                                                            register values out of range; same
                                                            base layers, pins and abstract
 =======  =============  ===========  ====================  ======================================
+
+Release 2.2's layout inputs are those of release 2.1 and the change file
+and patches in ``eco/`` of ``da91f68``.
 
 The signed-off column names the commits of the passing release run
 (``signoff run --release`` on a clean tree) and of the clean-checkout
