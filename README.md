@@ -187,8 +187,9 @@ sustained carriers outside the bench list), the range runs on release
 2.2's patched RTL (`make eco-regress-range`), synthesis and the flow
 through placement, the placement and floorplan checks, the early sign-off
 check on the placed DEF, and the equivalence of the placed netlist with the
-RTL (53.7 minutes on a clean clone of `8f4b74b` at low priority beside a
-whole sign-off run). `make signoff` rebuilds the layout to the hand-off
+RTL (20.2 minutes on a clean clone of `f48af74` on an otherwise idle
+machine, 53.7 minutes on `8f4b74b` at low priority beside a whole sign-off
+run). `make signoff` rebuilds the layout to the hand-off
 views and runs the whole sign-off and the own checks, then the same for
 release 2.2 (`make signoff-revision`); `SIGNOFF_ARGS=--release` applies the
 release bars. `make views` builds release 2.1's hand-off views and `make
