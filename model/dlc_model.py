@@ -174,7 +174,7 @@ def ifft(x_stream, n, scaling, twiddle_multipliers):
 
 # REGISTERS
 
-ID_VALUE = 0x444C4302
+ID_VALUE = 0x444C4303
 
 ADDRESS = {
     "ID": 0x000,

@@ -104,7 +104,8 @@ module dlc_control (
 
     wire [154:0] in_force = load ? bank_sampled : active;
 
-    wire [3:0]  log2_size      = in_force[3:0];
+    // SIZE 0 is taken as 1, so that every symbol has a last pair at the egress.
+    wire [3:0]  log2_size      = {in_force[3:1], in_force[0] | ~|in_force[3:1]};
     wire [8:0]  prefix         = in_force[12:4];
     wire [10:0] scaling        = in_force[23:13];
     wire [17:0] release_cycles = in_force[41:24];

@@ -189,6 +189,11 @@ module dlc_egress (
 
     assign fifo_write = enable & in_valid;
 
+    // A prefix of N samples or more is not complete at the symbol's last
+    // sample, so that symbol ends without a replay. Its replay would wait
+    // for prefix words that are never written.
+    wire        replay_ready = has_prefix & (~pair_prefix | (pair_index[7:0] == prefix_last));
+
     // Drops do not wait for the port, so the read side also runs while no
     // replay is being sent.
     dlc_clock_gate u_fifo_gate (
@@ -206,7 +211,7 @@ module dlc_egress (
         .gate_test        (gate_test),
         .write            (fifo_write),
         .write_data       (in_data),
-        .write_tag        ({sample_last & has_prefix, sample_last & ~has_prefix, in_first, in_axc, in_first & input_late}),
+        .write_tag        ({sample_last & replay_ready, sample_last & ~replay_ready, in_first, in_axc, in_first & input_late}),
         .read             (fifo_pop),
         .read_data        (head_data),
         .read_tag         (fifo_head_tag),

@@ -444,7 +444,7 @@ def test_core_reset_clears_ordering_and_loads_bank():
 
 def test_register_reset_values_and_widths():
     block = model.Block()
-    assert block.read(model.ADDRESS["ID"], 0, False) == 0x444C4302
+    assert block.read(model.ADDRESS["ID"], 0, False) == 0x444C4303
     assert block.read(model.ADDRESS["RELEASE"], 0, False) == 67456
     assert block.read(model.ADDRESS["PREFIX_LONG"], 0, False) == 176
     block.write(model.ADDRESS["RELEASE"], 0xFFFFFFFF)

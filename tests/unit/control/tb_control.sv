@@ -220,7 +220,7 @@ module tb_control;
                 model_closed_before = 1'b1;
                 model_closed_number = model_filling;
                 word_prefix = model_filling_long ? model_active[122:114] : model_active[12:4];
-                word = {model_active[81:42], model_phase1, model_phase0, model_active[23:13], word_prefix, model_active[3:0]};
+                word = {model_active[81:42], model_phase1, model_phase0, model_active[23:13], word_prefix, model_active[3:1], model_active[0] | ~|model_active[3:1]};
                 if (model_filling_long)
                     long_closes = long_closes + 1;
                 expected_word[(queue_head + queue_count) % QUEUE_DEPTH] = word;

@@ -338,7 +338,7 @@ module tb_infra;
         s_axil_rready = 1'b0;
 
         // RESET VALUES
-        check_register(12'h000, 32'h444C4302, "ID");
+        check_register(12'h000, 32'h444C4303, "ID");
         check_register(12'h004, 32'd0, "COMMIT reset");
         check_register(12'h010, 32'd11, "SIZE reset");
         check_register(12'h014, 32'd144, "PREFIX reset");
@@ -403,7 +403,7 @@ module tb_infra;
         axi_write(12'h03C, 32'hFFFF_FFFF, 4'b1111);
         check_register(12'h03C, 32'd0, "unlisted write ignored");
         axi_write(12'h000, 32'hFFFF_FFFF, 4'b1111);
-        check_register(12'h000, 32'h444C4302, "ID write ignored");
+        check_register(12'h000, 32'h444C4303, "ID write ignored");
         axi_write(12'h004, 32'h0000_0001, 4'b0010);
         check_register(12'h004, 32'd0, "COMMIT needs byte 0");
 
