@@ -5,7 +5,7 @@ SYNTH_DIR = $(BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
 RESULTS = $(FLOW_DIR)/results/asap7/dlc/base
 RTL = $(sort $(wildcard rtl/*.v))
-FUNC_SDC = constraints/dlc_func.sdc
+FUNC_SDC = constraints/dlc_1229_func.sdc
 FLOW_CONFIG = flow/config.mk
 FLOOR_SCRIPTS = flow/scan_swap.tcl flow/pins.tcl flow/pin_plan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/pins.tcl flow/pin_plan.tcl flow/place_settings.tcl flow/global_place_done.tcl flow/scan_chains.tcl \
@@ -75,14 +75,18 @@ $(SYNTH_DIR)/dlc.v: $(SYNTH_DIR)/synth.sha256
 	$(SYNTH_COMMAND)
 
 # OUTLINE
-# The outline and zones in flow/outline.mk are derived from the synthesized
-# netlist. make outline writes them again, and check-outline fails when the
-# committed file differs from what the netlist gives.
+# The grade keeps the core of release 2.1 (372.924 x 124.2 um), so that the
+# block drops into the same place in the chip. The zones in flow/outline.mk
+# are derived from the synthesized netlist on that core. make outline writes
+# them again, and check-outline fails when the committed file differs from
+# what the netlist gives.
+OUTLINE_CORE = 372.924 124.200
+
 outline: $(SYNTH_DIR)/dlc.v
-	python3 scripts/outline.py $< --write flow/outline.mk
+	python3 scripts/outline.py $< --core $(OUTLINE_CORE) --write flow/outline.mk
 
 check-outline: $(SYNTH_DIR)/dlc.v
-	@python3 scripts/outline.py $< --check flow/outline.mk
+	@python3 scripts/outline.py $< --core $(OUTLINE_CORE) --check flow/outline.mk
 
 # SPARE PLAN
 # flow/spares.txt gives the spare cells' kinds and group count, derived from

@@ -31,7 +31,7 @@
     "rtl/dlc.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.904, "target_ns": 0.904}],
+  "clocks": [{"port": "clk", "period_ns": 0.8138, "target_ns": 0.8138}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "more_resets": [{"port": "s_axil_aresetn", "active": "low", "sync": true}],
   "bench": {

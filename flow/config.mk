@@ -10,7 +10,7 @@ DLC_MACROS = fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64 fak
 DLC_NETLIST ?= $(DLC_ROOT)/build/synth/dlc.v
 export SYNTH_NETLIST_FILES = $(DLC_NETLIST)
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(DLC_ROOT)/constraints/dlc_func.sdc
+export SDC_FILE = $(DLC_ROOT)/constraints/dlc_1229_func.sdc
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(foreach macro,$(DLC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -65,7 +65,7 @@ export PRE_FINAL_REPORT_TCL = $(DLC_ROOT)/flow/layer_rc.tcl
 # a typical view only, which both corners take.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export DLC_FUNC_SDC = $(DLC_ROOT)/constraints/dlc_func.sdc
+export DLC_FUNC_SDC = $(DLC_ROOT)/constraints/dlc_1229_func.sdc
 
 # Hold repair keeps 8 ps at every end. The memory inputs get 6 ps more
 # (DLC_MEMORY_HOLD_MARGIN, set in the Makefile for the ECO too), because

@@ -3,6 +3,7 @@
 
     python3 scripts/outline.py build/synth/dlc.v --write flow/outline.mk
     python3 scripts/outline.py build/synth/dlc.v --check flow/outline.mk
+    python3 scripts/outline.py build/synth/dlc.v --core 372.924 124.200 --check flow/outline.mk
 """
 import argparse
 import collections
@@ -192,11 +193,16 @@ def derive(arguments):
     flop_area = sizes["SDFHx1_ASAP7_75t_R"][0] * sizes["SDFHx1_ASAP7_75t_R"][1]
 
     # CORE
-    # A 3:1 core on whole rows and sites, at or just under 54%.
+    # A 3:1 core on whole rows and sites, at or just under 54%, unless the
+    # core is given, as it is for a grade that keeps an earlier outline.
     core_target = (cell_area + memory_area) / UTILIZATION
-    rows = round(math.sqrt(core_target / ASPECT) / ROW)
+    if arguments.core:
+        sites = round(arguments.core[0] / SITE)
+        rows = round(arguments.core[1] / ROW)
+    else:
+        rows = round(math.sqrt(core_target / ASPECT) / ROW)
+        sites = math.ceil(core_target / (rows * ROW) / SITE)
     height = rows * ROW
-    sites = math.ceil(core_target / height / SITE)
     width = sites * SITE
     aspect = width / height
     if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
@@ -262,6 +268,7 @@ def main():
     parser = argparse.ArgumentParser(description="outline and zones from the synthesized netlist")
     parser.add_argument("netlist")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="core size in um, kept as given")
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--write", metavar="FILE")
     action.add_argument("--check", metavar="FILE")
