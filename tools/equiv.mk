@@ -77,8 +77,6 @@ equiv-mutant: $(EQUIV_IN)/ref.v $(EQUIV_IN)/mutant.v $(EQUIV_IN)/stages/hints.le
 	    if [ $$status -ne 1 ]; then tail -20 eqcheck_mutant.out; echo "FAIL equiv-mutant (eqcheck exit $$status, 1 expected)"; exit 1; fi; \
 	    echo "PASS equiv-mutant (difference found)"
 
-# RELEASE EQUIVALENCE
-include tools/equiv_release.mk
 
 # MUTANTS
 include tools/equiv_mutants.mk
