@@ -60,7 +60,7 @@
   "model": "model/dlc_model.py",
   "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeram_256x64", "fakeram7_128x64", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dlc_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dlc_1229_func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

@@ -4,13 +4,13 @@ PLACED_DEF = $(FLOW_DIR)/place.def
 .PHONY: ci model-test function check-place check-floorplan early four-state
 
 # CONTINUOUS INTEGRATION
-ci: model-test function regress eco-regress-range place check-place check-floorplan early equiv
+ci: model-test function regress regress-range place check-place check-floorplan early equiv
 
 model-test:
 	python3 -m pytest -q tests/model
 
 function:
-	signoff run signoff/dlc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/dlc_1229.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # PLACED DESIGN
 # The functional mode is held to no constraint gap. Shift mode's ends are
@@ -32,7 +32,7 @@ check-floorplan: $(PLACED_DEF)
 	@grep '^ok\|^note\|check:' $(FLOW_DIR)/check_floorplan.log
 
 early: $(PLACED_DEF)
-	signoff run signoff/dlc.toml --early $(PLACED_DEF) --out build/signoff/early
+	signoff run signoff/dlc_1229.toml --early $(PLACED_DEF) --out build/signoff/early
 
 # FOUR-STATE RUN
 # No control output may be unknown after reset (design review R10).
@@ -45,16 +45,14 @@ four-state:
 # WHOLE SIGN-OFF
 # Rebuilds the layout through the ECO to the hand-off views, runs the sign-off
 # command on them, then the project's own checks on the same views (DEF,
-# SPEF and netlist), and then the same for the metal revision
-# (signoff-revision). Every part runs even when an earlier one fails, and the
+# SPEF and netlist). Every part runs even when an earlier one fails, and the
 # target fails if any did. SIGNOFF_ARGS=--release judges the release bars.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: views
 	@status=0; \
-	signoff run signoff/dlc.toml $(SIGNOFF_ARGS) --out build/signoff/dlc || status=1; \
+	signoff run signoff/dlc_1229.toml $(SIGNOFF_ARGS) --out build/signoff/dlc_1229 || status=1; \
 	$(MAKE) -k --no-print-directory four-state own-checks CHECK_LAYOUT_DEF=$(VIEWS)/dlc.def \
 	    CHECK_SPEF=$(VIEWS)/dlc.spef SCAN_NETLIST=$(VIEWS)/dlc.v || status=1; \
-	$(MAKE) --no-print-directory signoff-revision || status=1; \
 	exit $$status

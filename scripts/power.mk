@@ -9,7 +9,7 @@ POWER_NETLIST ?= $(VIEWS)/dlc.v
 POWER_SPEF ?= $(VIEWS)/dlc.spef
 POWER_SDC ?= $(FUNC_SDC)
 POWER_ACTIVITY ?= $(POWER_DIR)/activity.saif
-POWER_LIMITS = signoff/dlc.limits.toml
+POWER_LIMITS = signoff/dlc_1229.limits.toml
 POWER_TIMEOUT = 1800
 
 # The window opens once samples flow (cycle 68,067 of the run) and spans

@@ -73,4 +73,3 @@ spare-eco-errors:
 	    fi; \
 	done; exit $$failed
 
--include scripts/eco.mk

@@ -4,12 +4,12 @@
 # Every timing session here runs on one thread, HANDOFF_JOBS at a time.
 HANDOFF_VIEWS_DIR ?= $(VIEWS)
 HANDOFF_WORK ?= $(BUILD)/handoff
-HANDOFF_DIR ?= views
+HANDOFF_DIR ?= views/1229
 HANDOFF_JOBS = 4
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_TOLERANCE = 0.1
-HANDOFF_LIMITS = signoff/dlc.limits.toml
+HANDOFF_LIMITS = signoff/dlc_1229.limits.toml
 HANDOFF_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) timeout $(CHECK_TIMEOUT) openroad -no_splash -threads 1 -exit
 HANDOFF_SESSION = scripts/handoff_design.tcl flow/libraries.tcl
 HANDOFF_INPUTS = $(HANDOFF_VIEWS_DIR)/dlc.v $(HANDOFF_VIEWS_DIR)/dlc.spef
@@ -111,3 +111,14 @@ handoff: handoff-finished check-handoff-sdc check-handoff-liberty
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(addprefix $(HANDOFF_VIEWS_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_DIR)/
 	cp $(CHECKS_DIR)/enable_slack.rpt $(HANDOFF_DIR)/enable_slack.rpt
+
+# RELEASE NAME
+# make views names the release and grade beside its views. The rule stays
+# out of the Makefile, whose content every layout stage hashes.
+RELEASE_NAME = release 3.0, 1228.8 MHz grade
+
+views: $(VIEWS)/release.txt
+
+$(VIEWS)/release.txt: $(VIEWS)/dlc.def
+	echo "$(RELEASE_NAME)" > $@
+	@echo "built the views of $(RELEASE_NAME) in $(VIEWS)"
