@@ -484,6 +484,7 @@ module dlc_egress (
     // the skid flag. The skid register takes the sample that was chosen in
     // the cycle the port stopped.
     reg         out_valid;
+    reg         port_valid;         // copy of out_valid that drives eg_valid alone
     reg  [31:0] out_data;
     reg         out_axc;
     reg         out_first;
@@ -532,11 +533,13 @@ module dlc_egress (
     always @(posedge port_clk) begin
         if (!reset_n) begin
             out_valid <= 1'b0;
+            port_valid <= 1'b0;
             out_axc <= 1'b0;
             out_first <= 1'b0;
             out_end <= 1'b0;
         end else begin
             out_valid <= skid_valid | take;
+            port_valid <= skid_valid | take;
             out_axc <= skid_select ? skid_axc : (take & offer_axc);
             out_first <= skid_select ? skid_first : (take & offer_first);
             out_end <= skid_select ? skid_end : (take & offer_end);
@@ -547,7 +550,9 @@ module dlc_egress (
         out_data <= skid_select ? skid_data : offer_data;
     end
 
-    assign eg_valid = out_valid & reset_n;
+    // The port takes its own copy of the valid flag, so that the output path
+    // is one flop and one gate at 813.8 ps with the 410 ps budget outside.
+    assign eg_valid = port_valid & reset_n;
     assign eg_data = out_data;
     assign eg_axc = out_axc;
     assign eg_first = out_first;
