@@ -58,8 +58,15 @@ if {[info exists ::env(PICTURE_USED)]} {
     }
 }
 
-# The supply mesh hides everything under it.
-save_image -width 1600 \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $::env(PICTURE_PNG)
+# The supply mesh hides everything under it. A congestion picture shows the
+# placement's estimate of routing demand (RUDY) in place of the wires.
+set options [list {Nets/Power false} {Nets/Ground false}]
+if {[info exists ::env(PICTURE_CONGESTION)]} {
+    gui::set_heatmap RUDY ShowLegend 1
+    lappend options {Nets/Signal false} [list "Heat Maps/Estimated Congestion (RUDY)" true]
+}
+set arguments {}
+foreach option $options {
+    lappend arguments -display_option $option
+}
+save_image -width 1600 {*}$arguments $::env(PICTURE_PNG)

@@ -1,7 +1,7 @@
 CHECK_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit
 PLACED_DEF = $(FLOW_DIR)/place.def
 
-.PHONY: ci model-test function check-place check-floorplan early four-state
+.PHONY: ci model-test function check-place check-floorplan early four-state place-pictures place-zones
 
 # CONTINUOUS INTEGRATION
 ci: model-test function regress regress-range place check-place check-floorplan early equiv
@@ -56,3 +56,16 @@ signoff: views
 	$(MAKE) -k --no-print-directory four-state own-checks CHECK_LAYOUT_DEF=$(VIEWS)/dlc.def \
 	    CHECK_SPEF=$(VIEWS)/dlc.spef SCAN_NETLIST=$(VIEWS)/dlc.v || status=1; \
 	exit $$status
+
+# PLACEMENT RECORD
+# Pictures of the placed layout, with the placement's congestion estimate,
+# and the cell density by zone with the wire length.
+place-pictures: $(PLACED_DEF) flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(CURDIR)/$(PLACED_DEF) PICTURE_PNG=$(CURDIR)/doc/layout_1229_place.png $(PICTURE_COMMAND)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(CURDIR)/$(PLACED_DEF) PICTURE_PNG=$(CURDIR)/doc/congestion_1229_place.png \
+	    PICTURE_CONGESTION=1 $(PICTURE_COMMAND)
+
+place-zones: $(PLACED_DEF)
+	ZONE_DEF=$(PLACED_DEF) $(CHECK_OPENROAD) scripts/place_zones.tcl > $(FLOW_DIR)/place_zones.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/place_zones.log; exit 1; }
+	@sed -n '/^column/,$$p' $(FLOW_DIR)/place_zones.log
