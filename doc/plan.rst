@@ -8,8 +8,9 @@ sorted into a grid per symbol. The grid is read back in bit-reversed order,
 expanded, rotated, transformed by a streaming inverse FFT, given its cyclic
 prefix and sent to the CPRI framer as 32-bit samples.
 
-The block is one flat hard macro, ``dlc``, on ASAP7 at 1105.92 MHz, with ten
-SRAM macros. It was planned at about 52,000 placed cells and takes about
+The block is one flat hard macro, ``dlc``, on ASAP7, with ten SRAM macros. It
+is built in two speed grades, 1105.92 MHz and 1228.8 MHz, on the same outline
+and pins (see Speed grades). It was planned at about 52,000 placed cells and takes about
 72,000 (see Size). It sits in a 3:1 strip between the
 fronthaul packet engine (north) and the CPRI framers (south). The ports, the
 section format, the register map and the behaviour at the ports are given in
@@ -64,14 +65,14 @@ register file model has the wrong ports.
 Clocks and resets
 -----------------
 
-=========  =======  =====================================  =====================================
-clock      period   source                                 serves
-=========  =======  =====================================  =====================================
-clk        904 ps   port ``clk``                           everything except the AXI4-Lite slave
-clk_cfg    1808 ps  clock gate in ``dlc_clock``, enabled   AXI4-Lite slave and register bank
-                    every second cycle by a toggle
-                    register
-=========  =======  =====================================  =====================================
+=========  ================  =====================================  =====================================
+clock      period            source                                 serves
+=========  ================  =====================================  =====================================
+clk        904 or 813.8 ps   port ``clk``                           everything except the AXI4-Lite slave
+clk_cfg    1808 or 1627.6    clock gate in ``dlc_clock``, enabled   AXI4-Lite slave and register bank
+           ps                every second cycle by a toggle
+                             register
+=========  ================  =====================================  =====================================
 
 ``clk_cfg`` is synchronous to ``clk`` and is defined as a generated clock on the
 clock gate's output pin. Paths between the two clocks are ordinary single-cycle
@@ -100,8 +101,8 @@ Modes
 =======  ===================================================================
 mode     description
 =======  ===================================================================
-func     ``clk`` at 904 ps, ``clk_cfg`` at 1808 ps, ``scan_en`` and
-         ``test_mode`` at 0
+func     ``clk`` at the grade's period, ``clk_cfg`` at twice that,
+         ``scan_en`` and ``test_mode`` at 0
 shift    every flop on ``clk`` at 5.0 ns, ``scan_en`` = 1, ``test_mode`` = 1;
          every clock gate is open, so ``clk_cfg`` equals ``clk``
 =======  ===================================================================
@@ -533,8 +534,10 @@ u_egress/u_prefix      fakeram_256x64        prefix buffer, up to 256 per AxC
 Timing rules
 ------------
 
-At SS, 0.63 V, 100 C, 904 ps less 27 ps of uncertainty and 5% derate leaves
-about 830 ps of logic and wire, of which a scan flop takes about 100.
+At SS, 0.63 V, 100 C, the 1105.92 MHz grade's 904 ps less 27 ps of
+uncertainty and 5% derate leaves about 830 ps of logic and wire, of which a
+scan flop takes about 100. The rules below hold at both grades, and the
+tighter budget of the 1228.8 MHz grade is given under Speed grades.
 
 * An SRAM output (218 ps at SS) goes straight into its capture register.
   Address, data and enables come from registers placed in the pin channel.
@@ -545,6 +548,129 @@ about 830 ps of logic and wire, of which a scan flop takes about 100.
   register at each end.
 * The datapath enable gets one cycle from its flag registers to the clock-gate
   enable and chip-enable pins, less the clock gates' earlier clock arrival.
+
+Speed grades
+------------
+
+Releases 2.1 and 2.2 are the 1105.92 MHz grade (18 x 61.44 MHz). Release 3.0
+is the 1228.8 MHz grade, for a gateway whose core PLL runs at 20 x 61.44 MHz.
+It carries release 2.2's function in its base layers, and ``ID`` reads
+0x444C4303 (base-layer version 3, metal revision 0). Both grades have the same
+outline (377.028 x 128.52 um), the same pins in the same order and the same
+abstract, and the same port budgets in picoseconds, except that the scan
+ports get half the period. Each grade has its own
+sign-off configuration and limits, ``signoff/dlc.toml`` for the slower one (in
+the commits of releases 2.1 and 2.2) and ``signoff/dlc_1229.toml`` for the
+faster one.
+
+==========================================  ======================  ======================
+item                                        1105.92 MHz             1228.8 MHz
+==========================================  ======================  ======================
+``clk``                                     904 ps                  813.8 ps
+``clk_cfg``                                 1808 ps                 1627.6 ps
+scan shift, 16 chains                       5.0 ns                  5.0 ns
+output samples at 2048 points, 30 kHz       one every 9 cycles      one every 10 cycles
+pushes per 2048-point symbol of both AxC    4,096                   4,096
+assumed power of a 256x256 / 256x128 /      3.0 / 2.0 / 1.2 mW      3.334 / 2.223 / 1.334 mW
+smaller memory
+==========================================  ======================  ======================
+
+The framer takes 122.88 Msps at the faster grade, both AxC of a 2048-point,
+30 kHz carrier interleaved. The memories' power was scaled from the slower
+grade by 20/18 and rounded up. The memories have typical-only models, so
+every figure of this grade that rests on their timing or power is an estimate.
+
+Timing at 813.8 ps
+~~~~~~~~~~~~~~~~~~
+
+At SS, 27 ps of setup uncertainty and 5% derate leave about 750 ps for a path
+from flop to flop, and about 650 ps of logic and wire beside a scan flop. The
+pipeline rules under Timing rules are unchanged. The grade is signed off to
+these limits:
+
+* Setup at SS closes at zero slack or better.
+* Hold at FF is at least +8 ps in functional mode and in scan shift. A flat
+  analysis of the chip reads hold 4 to 6 ps lower than the block alone.
+* Uncertainty is 27 ps for setup and 8 ps for hold, with 5% derate on cells
+  and nets.
+* Clock skew is at most 80 ps, SLVT cells are at most 25% of all cells, and
+  the static drop is at most 3% per rail.
+
+Strobe periods
+~~~~~~~~~~~~~~
+
+A carrier of N points has Ncp = 9N/128. The long prefix is Ncp + N/64 on
+every 14th symbol at 30 kHz, and Ncp + N/128 on every 7th at 15 kHz. At the
+1228.8 MHz grade the framer period is R = 20480/N cycles at 30 kHz and
+40960/N at 15 kHz (18432/N and 36864/N at 1105.92 MHz), and a symbol, which
+is also its strobe period, lasts 2 (N + Ncp) R cycles. The periods are thus
+the same for every size of one spacing. A half subframe takes 552,960 cycles
+at 1105.92 MHz and 614,400 at 1228.8 MHz, 0.5 ms at either spacing.
+
+=======  ====  ===  =====  ====  ======  ======  ====  ======  ======
+\                          1105.92 MHz grade     1228.8 MHz grade
+-------------------------  --------------------  --------------------
+spacing  N     Ncp  long   R     normal  long    R     normal  long
+                    Ncp
+=======  ====  ===  =====  ====  ======  ======  ====  ======  ======
+30 kHz   2048  144  176    9     39,456  40,032  10    43,840  44,480
+30 kHz   1024  72   88     18    39,456  40,032  20    43,840  44,480
+30 kHz   512   36   44     36    39,456  40,032  40    43,840  44,480
+30 kHz   256   18   22     72    39,456  40,032  80    43,840  44,480
+30 kHz   128   9    11     144   39,456  40,032  160   43,840  44,480
+15 kHz   2048  144  160    18    78,912  79,488  20    87,680  88,320
+15 kHz   1024  72   80     36    78,912  79,488  40    87,680  88,320
+15 kHz   512   36   40     72    78,912  79,488  80    87,680  88,320
+15 kHz   256   18   20     144   78,912  79,488  160   87,680  88,320
+15 kHz   128   9    10     288   78,912  79,488  320   87,680  88,320
+=======  ====  ===  =====  ====  ======  ======  ====  ======  ======
+
+The good ranges of ``RELEASE`` at both clocks are given under Throughput and
+latency.
+
+Counter widths
+~~~~~~~~~~~~~~
+
+Every register that counts cycles was checked against the longest interval
+that it must span at 813.8 ps. That is two strobe periods of a 15 kHz carrier
+at 2048 points, one of them with the long prefix, 87,680 + 88,320 = 176,000
+cycles (158,400 at 904 ps). ``RELEASE`` must stay below it, and the count
+since the last strobe reaches it when one strobe is lost. Registers that
+count pushes, FIFO entries or symbols do not depend on the clock, because a
+symbol takes 2N pushes at either grade. They are listed for completeness.
+
+==================================  =======  ====  =============  =======  =======
+register                            counts   bits  largest value  limit    margin
+==================================  =======  ====  =============  =======  =======
+``RELEASE`` and its copies          cycles   18    175,999        262,143  86,144
+``u_control/elapsed``, held at the  cycles   18    176,004        262,143  86,139
+limit
+``u_control/elapsed_closed``        cycles   18    176,004        262,143  86,139
+``u_control/timer_count``           cycles   18    88,315         262,143  173,828
+``u_grid/drain_count``              pushes   13    4,608          8,191    3,583
+``u_grid/push_count`` and           pushes   13    4,096          8,191    4,095
+``read_pushes``
+ages in ``u_ifft/u_queue``          pushes   13    4,129          8,191    4,062
+``u_egress/u_fifo/level``           entries  6     32             63       31
+==================================  =======  ====  =============  =======  =======
+
+The copies of ``RELEASE`` are its field in the register bank, in the
+control unit's sampled and active banks and in ``u_control/release_closed``.
+The queue ages stop one push after the age of 4,128 at which a word
+retires, with two twiddle multipliers as built.
+
+The count since the last strobe starts at 5 (``ELAPSED_START``), so at a
+close it reads the strobe period plus 4, 88,324 after a long symbol and
+176,004 after a lost strobe. The timer starts at ``RELEASE`` less that count,
+which is below the next strobe period less 4, and never above ``RELEASE``.
+The RTL has no watchdog or time-out counter. These counters wrap by design:
+
+* the push count within a symbol in each stage track (12 bits, 2N - 1 at
+  most, 4,095 at 2048 points) and the word counts of the delay memories;
+* the FIFO pointers (5 bits, 32 entries);
+* the egress release count and symbol indices (4 bits, modulo 16);
+* the event counters of the register map (32 bits), whose rates of PRBs,
+  sections, strobes and symbols the air interface sets at either grade.
 
 Unit boundaries
 ---------------
