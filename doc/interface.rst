@@ -2,9 +2,12 @@ Frangipani-DLC interface
 ========================
 
 This is what is seen at the ports and registers of ``dlc``, in enough detail to
-verify the block from. Times are in ``clk`` cycles unless stated. A cycle is
-named by the rising edge of ``clk`` that ends it, and a transfer on a
-valid/ready pair happens at an edge where both are high.
+verify the block from. Times are in ``clk`` cycles unless stated. The block
+comes in two speed grades, with ``clk`` at 1105.92 MHz (904 ps, releases 2.1
+and 2.2) or at 1228.8 MHz (813.8 ps, release 3.0). The rules below hold in
+cycles at both, and the symbol periods and the good range of ``RELEASE`` differ
+between them. A cycle is named by the rising edge of ``clk`` that ends it, and
+a transfer on a valid/ready pair happens at an edge where both are high.
 
 Ports
 -----
@@ -16,7 +19,7 @@ gate level. ``scan_en`` and ``test_mode`` are buffered only.
 =====================  ===  =====  =======  ========================================================
 port                   dir  width  clock    description
 =====================  ===  =====  =======  ========================================================
-clk                    in   1               core clock, 1105.92 MHz
+clk                    in   1               core clock, 1105.92 or 1228.8 MHz
 rst_n                  in   1      clk      core reset, active low, synchronous
 cfg_phase              out  1      clk      high in each cycle that begins with a ``clk_cfg`` edge
 s_axis_tvalid          in   1      clk      ingress beat valid
@@ -152,10 +155,11 @@ length of symbol s, and the symbol is sent from S(s) + ``RELEASE`` to
 S(s+1) + ``RELEASE``. Symbols with the long prefix and symbols with the normal
 one thus leave back to back, with no cut and no gap, when the framer takes
 samples at the carrier's rate and ``RELEASE`` lies in the good range of the
-carrier given in the specification (Frangipani-DLC specification, Throughput
-and latency). Below that range symbols are dropped. ``RELEASE`` must be less
-than the length of a symbol plus that of the next one. A symbol whose release
-would fall later is released at the strobe that closes the next symbol.
+carrier at the grade's clock, given in the specification (Frangipani-DLC
+specification, Throughput and latency). Below that range symbols are dropped.
+``RELEASE`` must be less than the length of a symbol plus that of the next
+one. A symbol whose release would fall later is released at the strobe that
+closes the next symbol.
 
 A symbol that is not ready by its release time is dropped whole. A symbol that
 has not started, or is still being sent, when the next symbol's release time
@@ -181,9 +185,10 @@ passed by the time the grid closes. It is then dropped and counted in
 number is not the previous one plus one changes nothing in this timing.
 
 The block counts the cycles since the last strobe in 18 bits and holds the
-count at 2\ :sup:`18` - 1 (262,143) once it gets there, so the count never
-wraps. A symbol that closes after a longer pause in the strobes has therefore
-passed its release at its close, and it is always dropped.
+count at 2\ :sup:`18` - 1 (262,143, or 213 us at 1228.8 MHz and 237 us at
+1105.92 MHz) once it gets there, so the count never wraps. A symbol that closes
+after a longer pause in the strobes has therefore passed its release at its
+close, and it is always dropped.
 
 Symbol phase
 ------------
@@ -251,7 +256,9 @@ addr    name             type  reset         fields
 ======  ===============  ====  ============  =====================================================
 
 The band reset (nprb 106, k0 1412, dc_gap 0) centres a 40 MHz NR carrier at
-30 kHz in 2048 points.
+30 kHz in 2048 points. The ``RELEASE`` reset lies in the good range of that
+carrier at both grades, and at 1228.8 MHz in that of every carrier at
+30 kHz (Frangipani-DLC specification, Throughput and latency).
 
 Values out of range
 ~~~~~~~~~~~~~~~~~~~
@@ -317,13 +324,15 @@ anew, and the metal revision counts the metal-only releases on the same base
 layers from 0, so software can tell a metal-only revision from a new base.
 The fields were defined with release 2.2. Every earlier release reads base
 version 2 and metal revision 0, so ``ID`` does not tell releases 1.0 to 2.1
-apart.
+apart. Release 3.0, the 1228.8 MHz grade, has the function of release 2.2
+in new base layers, and its metal revision starts again from 0.
 
 ==========  ==========  ==================  ==============
 release     ID          base-layer version  metal revision
 ==========  ==========  ==================  ==============
 1.0 to 2.1  0x444C4302  2                   0
 2.2         0x444C4312  2                   1
+3.0         0x444C4303  3                   0
 ==========  ==========  ==================  ==============
 
 Commit
