@@ -2,8 +2,9 @@ Integration notes
 =================
 
 ``dlc`` is a flat hard macro on ASAP7 that converts the downlink U-plane of two
-antenna-carriers from O-RAN split 7.2 to CPRI samples at 1105.92 MHz
-(``clk``, 904 ps). It sits in the strip between the fronthaul packet engine
+antenna-carriers from O-RAN split 7.2 to CPRI samples. Releases 2.1 and 2.2
+run ``clk`` at 1105.92 MHz (904 ps), and release 3.0 at 1228.8 MHz
+(813.8 ps). It sits in the strip between the fronthaul packet engine
 (north) and the CPRI framers (south). The ports, the registers, the symbol
 strobe inputs (``sym_long_prefix`` among them) and the release rule are
 specified in the interface description, and are not repeated here.
@@ -162,6 +163,80 @@ again with the new netlist, SPEF and Liberty of every corner, and its
 equivalence or simulation uses the revision's netlist. Software reads
 ``ID`` to tell the revision from its base.
 
+Release 3.0, 1228.8 MHz grade
+-----------------------------
+
+Release 3.0 is the block for a gateway whose core PLL runs at
+20 x 61.44 MHz. It runs ``clk`` at 1228.8 MHz (813.8 ps) and sends one
+sample every ten cycles at 2048 points and 30 kHz, where releases 2.1 and
+2.2 take nine. Its function is that of release 2.2, now built into the base
+layers, and ``ID`` reads 0x444C4303 (base-layer version 3, metal revision 0).
+
+The chip places release 3.0 where it placed release 2.1. The outline, the
+pins and their order along each edge, and the abstract are those of release
+2.1, and ``make check-abstract`` holds the grade to them. What the chip sees
+at each grade:
+
+=================================  ======================  ======================
+item                               releases 2.1 and 2.2    release 3.0
+=================================  ======================  ======================
+``clk``                            904 ps                  813.8 ps
+``clk_cfg``, high for              1808 ps, 452 ps         1627.6 ps, 406.9 ps
+``rst_n`` input, ``cfg_phase``     452 ps                  452 ps
+output
+scan ports in functional mode      452 ps                  406.9 ps
+other port budgets                 as in Timing at the     the same
+                                   top
+AXI4-Lite multicycle setup         1808 ps                 1627.6 ps
+``ID``                             0x444C4302, 0x444C4312  0x444C4303
+memory power                       as in Power             20/18 of it
+=================================  ======================  ======================
+
+``rst_n`` and ``cfg_phase`` keep the chip's share of the slower grade's half
+period, so the chip's reset tree and its rebuild of ``clk_cfg`` need not
+change. The supply bump sites follow the memories, and are read again from
+the grade's routed layout (see Power). Every power and drop figure of the
+grade, and every timing figure through a memory, rests on the memories'
+typical-only models and assumed power, and is an estimate. The clock
+latencies, hold slack, scan chains and supply figures in the sections below
+are those of the 1105.92 MHz grade. The grade's own come with its hand-off
+views.
+
+``RELEASE`` counts cycles of ``clk``, so its good range for a carrier
+depends on the grade. The specification gives the ranges of every carrier at
+both clocks (Frangipani-DLC specification, Throughput and latency). These
+values serve, from the cycle model of the specification:
+
+=========================================  ==================  ==================
+carrier                                    1105.92 MHz         1228.8 MHz
+=========================================  ==================  ==================
+2048 points at 30 kHz, reset value         67,456              67,456
+every carrier at 30 kHz                    72,456              72,456
+every carrier at 15 kHz                    84,000 to 157,500   93,000 to 175,000
+15 kHz, no hold-off after a framer stop    up to 153,727       up to 171,263
+=========================================  ==================  ==================
+
+At 1228.8 MHz the reset value also serves every other carrier at 30 kHz,
+whose ranges start at 65,500 or lower. One value per spacing therefore
+serves both grades, 72,456 at 30 kHz and 100,000 at 15 kHz, with no hold-off
+after a framer stop. The latency in time is shorter at the faster grade
+(67,456 cycles are 61.0 us at 1105.92 MHz and 54.9 us at 1228.8 MHz).
+
+Releases 2.1 and 2.2 stay the signed-off 1105.92 MHz grade. The main line
+now builds release 3.0, so they are rebuilt from their own commits, each in
+a worktree of its own with an empty ``build`` folder, as the release notes
+describe (Releases)::
+
+    git worktree add ../dlc-2.2 2b07ec6
+    cd ../dlc-2.2
+    make views revision
+
+At ``2b07ec6``, ``make views`` writes release 2.1's views to
+``build/views``, and ``make revision`` writes the hand-off of release 2.2 to
+``build/eco/metal1/views``. ``make views`` at ``5578f03``, the commit that
+signed off release 2.1's layout inputs of ``89ff3a8``, builds release 2.1
+alone.
+
 Power
 -----
 
@@ -195,17 +270,19 @@ sites must go into ``scripts/power_sources.py`` and the sign-off drop
 analysis must be run again before the block's share is agreed.
 
 Every memory is taken at the power that the specification assumes, which
-is not measured:
+is not measured. At 1228.8 MHz it is the figure of the slower grade scaled
+by 20/18 and rounded up:
 
-==============================  ==========  ============================
-memory                          instances   assumed power each (mW)
-==============================  ==========  ============================
-``fakeram7_256x256``            4           3.0
-``fakeram_256x128``             1           2.0
-``fakeram_256x64``              3           1.2
-``fakeram7_128x64``             1           1.2
-``fakeregfile_64x64``           1           1.2
-==============================  ==========  ============================
+==============================  ==========  ===================  ===================
+memory                          instances   each at 1105.92 MHz  each at 1228.8 MHz
+                                            (mW)                 (mW)
+==============================  ==========  ===================  ===================
+``fakeram7_256x256``            4           3.0                  3.334
+``fakeram_256x128``             1           2.0                  2.223
+``fakeram_256x64``              3           1.2                  1.334
+``fakeram7_128x64``             1           1.2                  1.334
+``fakeregfile_64x64``           1           1.2                  1.334
+==============================  ==========  ===================  ===================
 
 The supply figures of releases 2.1 and 2.2, from the sign-off command's
 power check on the workload run (2048 points, 30 kHz): at TT in the
@@ -231,8 +308,9 @@ Clocks
 ------
 
 ``clk`` is the only clock input. Inside, a clock gate that is opened every
-second cycle makes ``clk_cfg``, which is high for 452 ps of 1808 and clocks
-the AXI4-Lite slave. The chip must run its AXI4-Lite master on the same
+second cycle makes ``clk_cfg``, which clocks the AXI4-Lite slave. It is high
+for one ``clk`` pulse in two, 452 ps of 1808 at 1105.92 MHz and 406.9 ps of
+1627.6 at 1228.8 MHz. The chip must run its AXI4-Lite master on the same
 edges. It rebuilds ``clk_cfg`` with a clock gate on ``clk`` whose enable is
 the inverse of ``cfg_phase``, because ``cfg_phase`` is high in each ``clk``
 cycle that begins with a ``clk_cfg`` edge and the gate takes its enable in
@@ -343,16 +421,22 @@ ports          edge    clock    input (ps)  output (ps)
 ``eg_*``       south   clk      410         410
 ``sym_*``      west    clk      500
 ``s_axil_*``   west    clk_cfg  900         900
-others         west    clk      452         452
+``rst_n``,     west    clk      452         452
+``cfg_phase``
+scan ports     west    clk      half the    half the
+                                period      period
 =============  ======  =======  ==========  ===========
 
-In scan shift every port has 2500 ps, half the shift period.
+The budgets are the same at both grades. The scan ports (``scan_en``,
+``test_mode``, ``scan_in``, ``scan_out``) get 452 ps at 1105.92 MHz and
+406.9 ps at 1228.8 MHz in functional mode, and in scan shift every port has
+2500 ps, half the shift period.
 
 The Liberty relates the AXI4-Lite ports to ``clk``, its only clock pin,
 although they are launched and captured only on ``clk_cfg`` edges. With the
-Liberty, a timer would give the paths between them and the chip's
-``clk_cfg`` registers one cycle of ``clk`` (904 ps). The chip must give them
-one cycle of ``clk_cfg`` instead (instance ``u_dlc``)::
+Liberty, a timer would give the paths between them and the chip's ``clk_cfg``
+registers one cycle of ``clk`` (904 or 813.8 ps). The chip must give them one
+cycle of ``clk_cfg`` instead (instance ``u_dlc``)::
 
     set axil_in [get_pins -filter "direction == input" u_dlc/s_axil_*]
     set axil_out [get_pins -filter "direction == output" u_dlc/s_axil_*]
@@ -361,9 +445,9 @@ one cycle of ``clk_cfg`` instead (instance ``u_dlc``)::
     set_multicycle_path 2 -setup -start -through $axil_out
     set_multicycle_path 1 -hold -start -through $axil_out
 
-In OpenSTA these give 1808 ps for setup and keep hold on the same edge, in
-both directions. The netlist needs none of them, since it holds the clock
-gate of ``clk_cfg``.
+In OpenSTA these give one ``clk_cfg`` period for setup (1808 or 1627.6 ps) and
+keep hold on the same edge, in both directions. The netlist needs none of them,
+since it holds the clock gate of ``clk_cfg``.
 
 A flat analysis of a block in its top has read hold inside the block 4 to
 6 ps worse than the block alone on this kit. The block's worst hold slack at
