@@ -1,7 +1,7 @@
 CHECK_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit
 PLACED_DEF = $(FLOW_DIR)/place.def
 
-.PHONY: ci model-test function check-place check-floorplan early four-state place-pictures place-zones
+.PHONY: ci model-test function check-place check-floorplan early four-state place-pictures place-zones port-budgets
 
 # CONTINUOUS INTEGRATION
 ci: model-test function regress regress-range place check-place check-floorplan early equiv
@@ -69,3 +69,15 @@ place-zones: $(PLACED_DEF)
 	ZONE_DEF=$(PLACED_DEF) $(CHECK_OPENROAD) scripts/place_zones.tcl > $(FLOW_DIR)/place_zones.log 2>&1 \
 	    || { tail -5 $(FLOW_DIR)/place_zones.log; exit 1; }
 	@sed -n '/^column/,$$p' $(FLOW_DIR)/place_zones.log
+
+# PORT PATHS
+# Every port group's worst setup slack against its budget, on a placed or
+# routed DEF (PORT_DEF), at SS.
+PORT_DEF ?= $(PLACED_DEF)
+
+port-budgets: $(PORT_DEF)
+	@mkdir -p $(BUILD)/checks
+	CHECK_DEF=$(PORT_DEF) CHECK_CORNER=SS CHECK_SDC=$(FUNC_SDC) CHECK_SPEF= CHECK_WORK=$(BUILD)/checks \
+	    $(CHECK_OPENROAD) scripts/port_budgets.tcl > $(BUILD)/checks/port_budgets.log 2>&1 \
+	    || { grep 'FAIL\|Error' $(BUILD)/checks/port_budgets.log; exit 1; }
+	@sed -n '/^port paths/,$$p' $(BUILD)/checks/port_budgets.log
