@@ -98,3 +98,7 @@ metal-revision-1-range,da91f68 make spare-eco with eco/metal1.change holding ID 
 release-2.1,5578f03 clean checkout beside the lock; make signoff SIGNOFF_ARGS=--release exit 0 in 83.0 min (rebuild 11.7 min byte for byte); SIGNOFF PASS 31 passed; faults 9 of 9; record 16 of 16; own checks pass,signoff,63.0,0,8.5,0,0,
 record-2.2,8f4b74b make signoff-revision SIGNOFF_ARGS=--record on the metal revision; SIGNOFF PASS dlc-metal1 30 passed in 51 min; every own check passed; exit 0 in 76 min,signoff,63.0,0,8.5,0,0,
 release-2.2,2b07ec6 clean checkout beside the lock; make signoff SIGNOFF_ARGS=--release exit 0 in 192.2 min (rebuild of 2.1 10.0 min byte for byte); SIGNOFF PASS dlc 31 passed and SIGNOFF PASS dlc-metal1 32 passed; revision faults 3 of 3; record 16 of 16; rebuilt 7 of 7; own checks pass,signoff,63.0,0,8.5,0,0,
+synth-1229,daa8149 first synthesis at 813.8 ps of release 3.0 (release 2.2's function in the base); 53474 standard cells; SLVT 14.7%; estimate with the 1.10 late derate,synth,-108.8,-4287.4,,,not run,23688
+place-1229-1,daa8149 release 2.1's core and floorplan at 813.8 ps; worst out_valid to eg_valid against the 410 ps budget; next +54.5,place,-15.4,-15.4,8.0,0.099,not run,25619
+place-1229-2,3ee1fa7 eg_valid from a register of its own; worst reset_n to s_axis_tready -19.6 then -3.1 and -2.9; enable slack +117.9 (egress); middle zone 37.2%; early and equiv pass,place,-19.6,-25.6,7.9,0.099,not run,25618
+grt-1229-2,3ee1fa7 the tree and global route of place-1229-2; FF hold +8.0; SLVT 12.9%; wire 477406 um; no new pipeline register,grt,63.1,0,12.7,0,not run,25999
