@@ -101,4 +101,4 @@ release-2.2,2b07ec6 clean checkout beside the lock; make signoff SIGNOFF_ARGS=--
 synth-1229,daa8149 first synthesis at 813.8 ps of release 3.0 (release 2.2's function in the base); 53474 standard cells; SLVT 14.7%; estimate with the 1.10 late derate,synth,-108.8,-4287.4,,,not run,23688
 place-1229-1,daa8149 release 2.1's core and floorplan at 813.8 ps; worst out_valid to eg_valid against the 410 ps budget; next +54.5,place,-15.4,-15.4,8.0,0.099,not run,25619
 place-1229-2,3ee1fa7 eg_valid from a register of its own; worst reset_n to s_axis_tready -19.6 then -3.1 and -2.9; enable slack +117.9 (egress); middle zone 37.2%; early and equiv pass,place,-19.6,-25.6,7.9,0.099,not run,25618
-grt-1229-2,3ee1fa7 the tree and global route of place-1229-2; FF hold +8.0; SLVT 12.9%; wire 477406 um; no new pipeline register,grt,63.1,0,12.7,0,not run,25999
+grt-1229-2,3ee1fa7 the tree and global route of place-1229-2; SS hold +12.7; SLVT 12.9%; wire 477406 um; no new pipeline register,grt,63.1,0,8.0,0,not run,25999
