@@ -26,6 +26,9 @@ release  layout inputs  notes        signed off            change
          ``da91f68``                                       give ``ID`` its metal revision and fix
                                                            register values out of range; same
                                                            base layers, pins and abstract
+3.0      at trial       at trial     not signed off        the 1228.8 MHz grade: the function of
+                                                           2.2 in the base layers at 813.8 ps;
+                                                           same outline, pins and abstract as 2.1
 =======  =============  ===========  ====================  ======================================
 
 Release 2.2's layout inputs are those of release 2.1 and the change file
@@ -47,12 +50,50 @@ below. Its commits stay in the history of ``main``. Release 1.1 was rebuilt
 in the same way from ``127fcce`` on the machine of release 2.0 and gave the
 checksums of its table.
 
+The main line carries release 3.0 from ``7ef5073`` on, so releases 2.1
+and 2.2 are built from their own commits in a work tree of their own::
+
+    git worktree add ../dlc-2.2 2b07ec6
+    ln -s /path/to/empty/folder ../dlc-2.2/build
+    cd ../dlc-2.2 && make views revision
+
+``make views`` there builds release 2.1 and ``make revision`` release 2.2
+(``make signoff`` adds both sign-off runs and the own checks). Such a
+rebuild on the machine of release 3.0 took 14.7 minutes. It gave release
+2.1's netlist, SPEF and DEF at the checksums of its table below, the
+revision's netlist, SPEF and DEF at those of its table, and every committed
+small view of both releases byte for byte. Beside today's lock,
+``signoff lock`` in that tree fails on one file alone, the limits of the
+1228.8 MHz grade (``signoff/dlc_1229.limits.toml``), which those commits
+predate::
+
+    fail files: 1 of 2 locked files are missing or changed: signoff/dlc_1229.limits.toml
+    LOCK FAIL
+
+A sign-off of releases 2.1 and 2.2 beside that lock therefore fails its
+``lock`` check. Copying the grade's limits file into the tree changes
+nothing that those releases read.
+
 Each release is signed off against the limits of its time. Beside the
 limits of release 2.0, which add a die-area goal of at most 48,600 um2, the
 sign-off of release 1.1 would miss that goal (50,074 um2), and the cell
 check of release 2.0, which holds the starting utilization at 54% within one
 point, fails on it (52.2%). A chip that holds the abstract of release 1.1
 builds it from its own commits, with its own limits.
+
+Release 3.0 (trial)
+-------------------
+
+Release 3.0 is the 1228.8 MHz grade: ``clk`` at 813.8 ps, ``clk_cfg`` at
+1627.6 ps, one output sample every ten cycles. Its base layers carry the
+function of release 2.2 (``ID`` reads 0x444C4303), on the outline, pins,
+floorplan and abstract of release 2.1. It is at trial: the bench and cases
+of the grade are complete, and the last placement (``3ee1fa7``) met timing
+after the tree and global routing (+63.1 ps at SS, +8.0 ps hold at FF, no
+overflow). The RTL's one change for the clock gives ``eg_valid`` a register
+of its own. Routing, the hand-off views and the sign-off of the grade
+(``signoff/dlc_1229.toml``) come with its closure. The trial's record is
+``runs/release-3.0-trial.rst``.
 
 Release 2.2
 -----------
@@ -125,6 +166,18 @@ below, passed its release run again (``SIGNOFF PASS dlc: 31 passed``) and
 gave ``SIGNOFF PASS dlc-metal1: 32 passed`` for the revision, with its
 three faults caught, the 16 recorded figures, the seven committed views
 rebuilt and every own check (``runs/release.rst``).
+
+The revision's views from a build of ``2b07ec6`` (SHA-256). The release
+run's build and the rebuild on the machine of release 3.0 gave the same
+netlist, SPEF and DEF; the GDS checksum changes with the date in its header:
+
+=================  ===========  ================================================================
+file               bytes        SHA-256
+=================  ===========  ================================================================
+``dlc.v``          8,039,727    938aca66e64d03f37b9532a1f6d1222ecac93f00d52f74a63969239efa693d6c
+``dlc.spef``       61,607,257   cab04db5d6abf1a30f3e2d8e3a6b3ebd3e84aa0f11b376c7e5c1619d09e79d80
+``dlc.def``        74,196,935   639cae0463b56a3aab565049053178ef07d834e129e50ef55cbc525d76c80de7
+=================  ===========  ================================================================
 
 Open items of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
