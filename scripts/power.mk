@@ -12,11 +12,12 @@ POWER_ACTIVITY ?= $(POWER_DIR)/activity.saif
 POWER_LIMITS = signoff/dlc_1229.limits.toml
 POWER_TIMEOUT = 1800
 
-# The window opens once samples flow (cycle 68,067 of the run) and spans
-# one symbol pair of the 30 kHz workload, 39,500 cycles or 35,708 ns.
-POWER_RUN = +case=workload +ready=9 +phase=2
-POWER_FROM_NS ?= 65000
-POWER_TO_NS ?= 100708
+# The window opens at cycle 71,903 of the run, once samples flow, and spans
+# one symbol pair of the 30 kHz workload at the grade's rate, 43,840 cycles
+# or 35,677 ns.
+POWER_RUN = +case=workload +ready=10 +phase=2
+POWER_FROM_NS ?= 58515
+POWER_TO_NS ?= 94192
 
 POWER_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 POWER_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(POWER_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
