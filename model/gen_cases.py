@@ -11,11 +11,18 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dlc_model as model
 import release_model
 from dlc_model import ADDRESS, Event, band_value
-from release_model import carrier
+
+# The cases still run the framer at nine cycles per sample (1105.92 MHz grade).
+CYCLES_PER_SAMPLE = 9
+
+
+def carrier(spacing, size):
+    return release_model.carrier(spacing, size, CYCLES_PER_SAMPLE)
+
 
 CLOSE_TO_RELEASE = 6000     # closing strobe to release in the cases with short strobe periods
 RESET_RELEASE = model.CONFIG_RESET["RELEASE"]
-CARRIER_RELEASE = release_model.CARRIER_RELEASE
+CARRIER_RELEASE = release_model.grade_releases(CYCLES_PER_SAMPLE)[1]
 QUIET = model.STROBE_QUIET
 PIPELINE = 5500         # pipeline and release margin added to each strobe period
 RESET_BANDS = (106, 106)

@@ -9,9 +9,21 @@ FIFO_DEPTH = 32
 MARK = 28
 OLD_MARK = 4
 PIPELINES = (4140, 4300)
-RESET_RELEASE = 67456
-CARRIER_RELEASE = 72456     # every carrier at 30 kHz spacing
 RELEASE_STEP = 500
+# Clock cycles per output sample at the full rate of 2048 points and 30 kHz:
+# ten for the 1228.8 MHz grade (122.88 Msps), nine for the 1105.92 MHz grade
+# of releases 2.1 and 2.2.
+CYCLES_PER_SAMPLE = 10
+# Reset RELEASE, RELEASE for every carrier at 30 kHz and at 15 kHz, per grade
+GRADE_RELEASES = {
+    10: (67456, 72456, 100000),
+    9: (67456, 72456, 90000),
+}
+RESET_RELEASE, CARRIER_RELEASE, SLOW_CARRIER_RELEASE = GRADE_RELEASES[CYCLES_PER_SAMPLE]
+
+
+def grade_releases(cycles_per_sample=None):
+    return GRADE_RELEASES[CYCLES_PER_SAMPLE if cycles_per_sample is None else cycles_per_sample]
 
 
 @dataclasses.dataclass(frozen=True)
@@ -39,15 +51,24 @@ class Carrier:
         return 2 * (self.size + (self.long_prefix if long else self.prefix)) * self.framer_period
 
 
-def carrier(spacing, size):
+def carrier(spacing, size, cycles_per_sample=None):
+    """The framer period R is 2048 cycles_per_sample / N at 30 kHz and twice
+    that at 15 kHz (20480/N and 40960/N at ten cycles per sample)."""
+    if cycles_per_sample is None:
+        cycles_per_sample = CYCLES_PER_SAMPLE
     prefix = 9 * size // 128
     if spacing == 30:
-        return Carrier(30, size, prefix, prefix + size // 64, 14, 18432 // size)
-    return Carrier(15, size, prefix, prefix + size // 128, 7, 36864 // size)
+        return Carrier(30, size, prefix, prefix + size // 64, 14, 2048 * cycles_per_sample // size)
+    return Carrier(15, size, prefix, prefix + size // 128, 7, 4096 * cycles_per_sample // size)
 
 
-CARRIERS = ([carrier(30, size) for size in (256, 512, 1024, 2048)] + [carrier(30, 128)]
-            + [carrier(15, size) for size in (128, 256, 512, 1024, 2048)])
+def carriers(cycles_per_sample=None):
+    return ([carrier(30, size, cycles_per_sample) for size in (256, 512, 1024, 2048)]
+            + [carrier(30, 128, cycles_per_sample)]
+            + [carrier(15, size, cycles_per_sample) for size in (128, 256, 512, 1024, 2048)])
+
+
+CARRIERS = carriers()
 
 
 def long_symbols(carrier, count, position=0):
@@ -544,33 +565,43 @@ def number(value):
     return "-" if value is None else f"{value:,}"
 
 
-def table(step, symbols):
+def table(step, symbols, cycles_per_sample=None):
+    reset_release, carrier_release, slow_release = grade_releases(cycles_per_sample)
+    print(f"{cycles_per_sample or CYCLES_PER_SAMPLE} cycles per sample at 2048 points and 30 kHz")
     print(f"sustained run: exactly R cycles per sample, no hold-off, drop or cut, over a half subframe and "
           f"one symbol from two positions; RELEASE from T in steps of {step:,}; good for both pipelines "
           f"unless a lowest value is given per pipeline")
     header = (f"{'carrier':16} {'Ncp':>4} {'long':>4} {'R':>4} {'MARK':>4}  {'lowest':>7} {'at 4,140':>8} "
-              f"{'at 4,300':>8} {'highest':>7}  {'67,456':>6} {'72,456':>6}  good RELEASE")
+              f"{'at 4,300':>8} {'highest':>7}  {reset_release:>7,} {carrier_release:>7,} {slow_release:>7,}  good RELEASE")
     print(header)
     print("-" * len(header))
-    for carrier in CARRIERS:
+    for carrier in carriers(cycles_per_sample):
         for mark in (MARK, OLD_MARK):
             each = [good_releases(carrier, mark, pipeline, step, symbols) for pipeline in PIPELINES]
             good = sorted(set(each[0]) & set(each[1]))
             lowest = [number(runs[0] if runs else None) for runs in each]
-            inside = ["-", "-"]
-            if carrier.spacing == 30:
-                inside = ["yes" if all(sustained_good(carrier, release, mark, pipeline, symbols)
-                                       for pipeline in PIPELINES) else "no"
-                          for release in (RESET_RELEASE, CARRIER_RELEASE)]
+            chosen = (reset_release, carrier_release, None) if carrier.spacing == 30 else (None, None, slow_release)
+            inside = ["-" if release is None else
+                      "yes" if all(sustained_good(carrier, release, mark, pipeline, symbols)
+                                   for pipeline in PIPELINES) else "no"
+                      for release in chosen]
             print(f"{carrier.name:16} {carrier.prefix:4d} {carrier.long_prefix:4d} {carrier.framer_period:4d} "
                   f"{mark:4d}  {number(good[0] if good else None):>7} {lowest[0]:>8} {lowest[1]:>8} "
-                  f"{number(good[-1] if good else None):>7}  {inside[0]:>6} {inside[1]:>6}  "
+                  f"{number(good[-1] if good else None):>7}  {inside[0]:>7} {inside[1]:>7} {inside[2]:>7}  "
                   f"{describe(good, step)}", flush=True)
 
 
 # FRAMER STALL
-STALL_CARRIERS = (carrier(30, 1024), carrier(30, 2048))
-BOUND_CARRIERS = STALL_CARRIERS + (carrier(15, 2048),)
+def stall_carriers(cycles_per_sample=None):
+    return carrier(30, 1024, cycles_per_sample), carrier(30, 2048, cycles_per_sample)
+
+
+def bound_carriers(cycles_per_sample=None):
+    return stall_carriers(cycles_per_sample) + (carrier(15, 2048, cycles_per_sample),)
+
+
+STALL_CARRIERS = stall_carriers()
+BOUND_CARRIERS = bound_carriers()
 STALL_LENGTH = 80000
 STALL_SYMBOLS = 12
 
@@ -599,14 +630,14 @@ def symbols_text(symbols):
     return " ".join(map(str, symbols)) or "-"
 
 
-def stall_table(release, length, pipeline):
+def stall_table(release, length, pipeline, cycles_per_sample=None):
     print(f"framer stop of {length:,} cycles from the middle of symbol 1's output; RELEASE {release:,}, "
           f"pipeline {pipeline:,}, MARK {MARK}, {STALL_SYMBOLS} symbols")
     header = (f"{'carrier':16} {'rules':5}  {'dropped':8} {'cut':6} {'late':22} {'back':>4} {'stop end to':>11}  "
               f"{'hold-offs':>9} {'on ready':>8} {'no grid':>7}")
     print(header)
     print("-" * len(header))
-    for carrier in STALL_CARRIERS:
+    for carrier in stall_carriers(cycles_per_sample):
         for old_rules in (False, True):
             model, result, back = stall_run(carrier, release, length, old_rules=old_rules, pipeline=pipeline)
             after = model.slots[back] - model.stall_end if back is not None else None
@@ -664,15 +695,15 @@ def read_lateness(carrier, release, start, length):
             for strobe, _, _ in result.holdoffs if strobe - 2 in result.read_ends}
 
 
-def bound_table(phases):
+def bound_table(phases, cycles_per_sample=None):
     count = phases * len(list(stall_cases(STALL_CARRIERS[0], 1)))
     print(f"largest RELEASE with no hold-off after a framer stop; {count} stops per RELEASE "
           f"({phases} start phases, lengths 1,000 cycles to 8 symbols), MARK {MARK}")
     header = f"{'carrier':16} {'2T - 2N':>7} {'bound':>7} {'2T-2N-bound':>11} {'at 4,300':>8}  bounding case at bound + 1"
     print(header)
     print("-" * len(header))
-    for carrier in BOUND_CARRIERS:
-        bound, case = holdoff_bound(carrier, phases)
+    for carrier in bound_carriers(cycles_per_sample):
+        bound, case = holdoff_bound(carrier, phases, grade_releases(cycles_per_sample)[0])
         limit = 2 * carrier.symbol_period - 2 * carrier.size
         other = "pass" if first_holdoff(carrier, bound, phases, PIPELINES[1]) is None else "FAIL"
         text = "none up to 2T - 1"
@@ -702,14 +733,14 @@ def first_sample_lateness(carrier, release, pipeline, mark):
     return model.entered_at[1] - model.release_at[1]
 
 
-def fifo_table(release):
+def fifo_table(release, cycles_per_sample=None):
     print(f"a normal symbol after a normal one at RELEASE {release:,}: cycles by which the empty pushes overrun "
           f"the next release, by the count (pipeline - 2N - (MARK + 2 Ncp) R) and in the cycle model (first "
           f"sample into the FIFO less release), pipelines {PIPELINES[0]:,} and {PIPELINES[1]:,}")
     header = f"{'carrier':16} {'Ncp':>4} {'R':>4} {'MARK':>4}  {'count':>11}  {'cycle model':>11}"
     print(header)
     print("-" * len(header))
-    for carrier in CARRIERS:
+    for carrier in carriers(cycles_per_sample):
         if carrier.spacing != 30:
             continue
         for mark in (OLD_MARK, MARK):
@@ -721,7 +752,7 @@ def fifo_table(release):
 
 # SINGLE RUNS
 def single(arguments):
-    chosen = carrier(arguments.spacing, arguments.size)
+    chosen = carrier(arguments.spacing, arguments.size, arguments.cycles_per_sample)
     origin = "closing" if arguments.from_close else "opening"
     print(f"{chosen.name}, Ncp {chosen.prefix}, long {chosen.long_prefix}, R {chosen.framer_period}, "
           f"MARK {arguments.mark}, pipeline {arguments.pipeline:,}, first symbol at position {arguments.position}, "
@@ -741,7 +772,7 @@ def main():
     parser.add_argument("--table", action="store_true")
     parser.add_argument("--stall", action="store_true")
     parser.add_argument("--bound", action="store_true")
-    parser.add_argument("--fifo", type=int, nargs="?", const=CARRIER_RELEASE, metavar="RELEASE")
+    parser.add_argument("--fifo", type=int, nargs="?", const=-1, metavar="RELEASE")
     parser.add_argument("--step", type=int, default=RELEASE_STEP)
     parser.add_argument("--symbols", type=int)
     parser.add_argument("--position", type=int, default=0)
@@ -751,19 +782,27 @@ def main():
     parser.add_argument("--size", type=int, default=2048)
     parser.add_argument("--mark", type=int, default=MARK)
     parser.add_argument("--pipeline", type=int, default=PIPELINES[0])
-    parser.add_argument("--stall-release", type=int, default=RESET_RELEASE)
+    parser.add_argument("--stall-release", type=int)
     parser.add_argument("--stall-length", type=int, default=STALL_LENGTH)
+    parser.add_argument("--cycles-per-sample", type=int, choices=sorted(GRADE_RELEASES), default=CYCLES_PER_SAMPLE,
+                        help="framer cycles per sample at 2048 points and 30 kHz: 10 for the 1228.8 MHz grade, "
+                             "9 for the 1105.92 MHz grade")
     arguments = parser.parse_args()
+    cycles = arguments.cycles_per_sample
+    if arguments.stall_release is None:
+        arguments.stall_release = grade_releases(cycles)[0]
+    if arguments.fifo == -1:
+        arguments.fifo = grade_releases(cycles)[1]
 
     began = time.time()
     if arguments.table:
-        table(arguments.step, arguments.symbols)
+        table(arguments.step, arguments.symbols, cycles)
     if arguments.stall:
-        stall_table(arguments.stall_release, arguments.stall_length, arguments.pipeline)
+        stall_table(arguments.stall_release, arguments.stall_length, arguments.pipeline, cycles)
     if arguments.bound:
-        bound_table(arguments.phases)
+        bound_table(arguments.phases, cycles)
     if arguments.fifo:
-        fifo_table(arguments.fifo)
+        fifo_table(arguments.fifo, cycles)
     if arguments.release:
         single(arguments)
     if not (arguments.table or arguments.stall or arguments.bound or arguments.fifo or arguments.release):
