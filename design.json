@@ -42,7 +42,7 @@
     "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=workload +ready=9 +phase=2",
+      "+case=workload +ready=10 +phase=2",
       "+case=stalls +ready=random +seed=2",
       "+case=long_stall +ready=random +seed=3 +stop=30000:6000",
       "+case=sizes",
@@ -51,9 +51,9 @@
       "+case=core_reset",
       "+case=axil_reset",
       "+case=holdoff +ready=4 +stop=63000:2500",
-      "+case=framer_stall +ready=18 +stop=127000:80000",
-      "+case=sustained_512 +ready=36 +phase=2",
-      "+case=sustained_256 +ready=144 +phase=2"
+      "+case=framer_stall +ready=20 +stop=134000:80000",
+      "+case=sustained_512 +ready=40 +phase=2",
+      "+case=sustained_256 +ready=160 +phase=2"
     ]
   },
   "spec": "doc/plan.rst",

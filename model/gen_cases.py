@@ -12,8 +12,10 @@ import dlc_model as model
 import release_model
 from dlc_model import ADDRESS, Event, band_value
 
-# The cases still run the framer at nine cycles per sample (1105.92 MHz grade).
-CYCLES_PER_SAMPLE = 9
+# The carriers' framer periods and RELEASE values are those of the 1228.8 MHz
+# grade, ten cycles per output sample at 2048 points and 30 kHz (R = 20480/N
+# at 30 kHz and 40960/N at 15 kHz).
+CYCLES_PER_SAMPLE = 10
 
 
 def carrier(spacing, size):
@@ -22,7 +24,7 @@ def carrier(spacing, size):
 
 CLOSE_TO_RELEASE = 6000     # closing strobe to release in the cases with short strobe periods
 RESET_RELEASE = model.CONFIG_RESET["RELEASE"]
-CARRIER_RELEASE = release_model.grade_releases(CYCLES_PER_SAMPLE)[1]
+_, CARRIER_RELEASE, SLOW_CARRIER_RELEASE = release_model.grade_releases(CYCLES_PER_SAMPLE)
 QUIET = model.STROBE_QUIET
 PIPELINE = 5500         # pipeline and release margin added to each strobe period
 RESET_BANDS = (106, 106)
@@ -683,9 +685,9 @@ def sustained_like(case, chosen, nprb, release, frequencies, closed=None, positi
     return strobes
 
 
-# At 30 kHz, 512 points set the lowest RELEASE, so this run takes the value
-# given for every 30 kHz carrier. It starts in the middle of a half subframe,
-# so that its long-prefix symbol comes in steady state.
+# This run takes the RELEASE given for every 30 kHz carrier, where the other
+# sustained runs at 30 kHz take the reset value. It starts in the middle of a
+# half subframe, so that its long-prefix symbol comes in steady state.
 def sustained_512(case):
     strobes = sustained_like(case, carrier(30, 512), 24, CARRIER_RELEASE, (3549990000, 3300030000), position=7)
     case.steady = True
@@ -694,10 +696,8 @@ def sustained_512(case):
     case.finish(done)
 
 
-# At 15 kHz the run covers a half subframe of seven symbols and one more, at a
-# RELEASE inside the range given for that spacing.
-SLOW_CARRIER_RELEASE = 90000
-
+# At 15 kHz the run covers a half subframe of seven symbols and one more, at the
+# RELEASE given for that spacing (SLOW_CARRIER_RELEASE of the cycle model).
 
 def sustained_256(case):
     strobes = sustained_like(case, carrier(15, 256), 11, SLOW_CARRIER_RELEASE, (2140000000, 2167300000))
@@ -722,6 +722,14 @@ def sustained_128(case):
     steady_carrier(case, carrier(30, 128), 10, CARRIER_RELEASE, (3700020000, 3410010000), 7)
 
 
+# At 1024 points and 30 kHz the reset RELEASE lies nearest the lowest good
+# value of any carrier at 30 kHz (65,351 in the cycle model), which the long
+# symbol sets. The run takes the reset value, with the long prefix on the first
+# symbol and on the last, which comes in steady state.
+def sustained_1024(case):
+    steady_carrier(case, carrier(30, 1024), 64, RESET_RELEASE, (3510030000, 3689985000), 0)
+
+
 def slow_128(case):
     steady_carrier(case, carrier(15, 128), 10, SLOW_CARRIER_RELEASE, (1842500000, 1877500000), 0)
 
@@ -738,9 +746,10 @@ def slow_2048(case):
     steady_carrier(case, carrier(15, 2048), 106, SLOW_CARRIER_RELEASE, (1815000000, 1962500000), 2)
 
 
-# The framer stops in the middle of the second symbol's output. The same stop
-# must be given to the bench as +stop=FIRST:LENGTH.
-FRAMER_STOP = (127000, 80000)
+# The framer stops in the middle of the second symbol's output (from 112,536 to
+# 156,376 at one sample in 20 cycles). The same stop must be given to the
+# bench as +stop=FIRST:LENGTH.
+FRAMER_STOP = (134000, 80000)
 
 
 def framer_stall(case):
@@ -896,6 +905,7 @@ CASES = {
     "sustained_512": sustained_512,
     "sustained_256": sustained_256,
     "sustained_128": sustained_128,
+    "sustained_1024": sustained_1024,
     "slow_128": slow_128,
     "slow_512": slow_512,
     "slow_1024": slow_1024,

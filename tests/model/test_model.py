@@ -736,3 +736,54 @@ def test_case_files_are_current(name):
     with open(os.path.join(folder, name + ".stim")) as stim:
         assert [line.strip() for line in stim] == [event.encode() for event in events]
     assert model.read_expect(os.path.join(folder, name + ".expect")) == result.expect
+
+
+# RUN LISTS
+# The framer rate of every sustained run and of the stop run is the framer
+# period R of its carrier at the grade's ten cycles per sample, and every stop
+# is the one that the generator assumed when it marked the symbols that may be
+# lost.
+RUN_CARRIERS = {
+    "workload": (30, 2048),
+    "framer_stall": (30, 1024),
+    "sustained_512": (30, 512),
+    "sustained_256": (15, 256),
+    "sustained_128": (30, 128),
+    "sustained_1024": (30, 1024),
+    "slow_128": (15, 128),
+    "slow_512": (15, 512),
+    "slow_1024": (15, 1024),
+    "slow_2048": (15, 2048),
+}
+RUN_STOPS = {"framer_stall": gen_cases.FRAMER_STOP, "holdoff": gen_cases.HOLDOFF_STOP}
+
+
+def run_lists():
+    import json
+    with open(os.path.join(ROOT, "design.json")) as design:
+        runs = list(json.load(design)["bench"]["plusargs"])
+    for name in ("regress.txt", "range_runs.txt"):
+        with open(os.path.join(ROOT, "tb", name)) as listed:
+            runs += [line.strip() for line in listed if line.strip()]
+    parsed = {}
+    for run in runs:
+        options = dict((item[1:].split("=", 1) + [""])[:2] for item in run.split())
+        parsed[options["case"]] = options
+    return parsed
+
+
+def test_runs_at_the_grade_rates():
+    runs = run_lists()
+    assert gen_cases.CYCLES_PER_SAMPLE == 10
+    for name, (spacing, size) in RUN_CARRIERS.items():
+        assert name in runs, name
+        period = gen_cases.carrier(spacing, size).framer_period
+        assert period == (20480 if spacing == 30 else 40960) // size
+        assert int(runs[name]["ready"]) == period, name
+    for name, (first, length) in RUN_STOPS.items():
+        assert runs[name]["stop"] == "%d:%d" % (first, length), name
+
+
+def test_every_case_has_a_run():
+    runs = run_lists()
+    assert sorted(runs) == sorted(gen_cases.CASES)
