@@ -395,7 +395,7 @@ the FIFO, and must have passed by the next release. They get the prefix replay
 and the FIFO's content to do it, (MARK + 2 Ncp) R cycles for a framer period of
 R cycles and an almost-full mark of MARK entries. By this count a mark of four
 falls short at 30 kHz spacing with 512, 256 and 128 points. The cycle model
-(``model/release_model.py --fifo``) falls shorter still, because the read of
+(``model/release_model.py --fifo --cycles-per-sample 9``) falls shorter still, because the read of
 the next grid waits for its closing strobe and the pushes wait one framer
 period for the FIFO to fall below the mark. For a normal symbol after a normal
 one at RELEASE 72,456 and pipelines of 4,140 and 4,300 pushes, the empty
@@ -419,7 +419,7 @@ The carriers are those of 15 and 30 kHz spacing: a normal symbol period T of
 Ncp + N/64 on every 7th or 14th symbol, and R = 36864/N or 18432/N cycles per
 output sample. We checked each with a cycle model of the pipeline, the FIFO,
 the replay hold, the release and the drop rules (``model/release_model.py
---table``, pipelines of 4,140 and 4,300 pushes). Each run covers one half
+--table --cycles-per-sample 9``, pipelines of 4,140 and 4,300 pushes). Each run covers one half
 subframe and one more symbol, once from the long symbol and once from the
 middle of a half subframe. A RELEASE is good when every sample leaves exactly
 R cycles after the one before from the first sample on, with no hold-off, drop
@@ -465,11 +465,12 @@ cut and two dropped, and the output is back on schedule from the sixth
 symbol. Under the earlier rule, which sent a late symbol at once, every later
 symbol stayed late and each strobe from the fourth on waited for a grid.
 
-The testbench runs the sustained workload at the reset size, prefixes and
-RELEASE (2048 points, 30 kHz, 15 symbols with the long prefix on the first and
-the last), 512 points at 30 kHz and 72,456 (15 symbols from the middle of a
-half subframe), 256 points at 15 kHz and 90,000 (8 symbols with the long
-prefix on the first and the last), and the stop at 1024 points. Each run
+The testbench runs, at the framer periods of the 1228.8 MHz grade (below),
+the sustained workload at the reset size, prefixes and RELEASE (2048 points,
+30 kHz, 15 symbols with the long prefix on the first and the last), 512 points
+at 30 kHz and 72,456 (15 symbols from the middle of a half subframe), 256
+points at 15 kHz and 100,000 (8 symbols with the long prefix on the first and
+the last), and the stop at 1024 points. Each run
 checks that no pull is missed outside the stop and that every whole symbol
 starts within R + 3 cycles of its release. The three sustained runs also
 check that every sample leaves exactly R cycles after the one before and that
@@ -486,6 +487,68 @@ ordering unit, the grid memory's read latency and the control queue, and it
 holds the pipeline at a fixed length. It keeps the output and skid registers
 only in the cut rule: at the next release a symbol with at most two samples
 left, or one if the framer took a sample in the cycle before, is not cut.
+
+1228.8 MHz grade
+~~~~~~~~~~~~~~~~
+
+The 1228.8 MHz grade (``clk`` at 813.8 ps) sends 122.88 Msps at 2048 points
+and 30 kHz, one output sample every ten cycles, so every framer period is 10/9
+of the one above: R = 20480/N cycles at 30 kHz and 40960/N at 15 kHz. A
+2048-point symbol lasts 43,840 cycles with Ncp 144 and 44,480 with Ncp 176,
+and still takes 4,096 pushes. The same search of the cycle model
+(``model/release_model.py --table``, ten cycles per sample by default, nine
+with ``--cycles-per-sample 9`` for the table above), with pipelines of 4,140
+and 4,300 pushes, gives:
+
+==============  ======  ==============  =======  =====================  ====================
+carrier         Ncp     long Ncp        R        good RELEASE, mark 28  good RELEASE, mark 4
+==============  ======  ==============  =======  =====================  ====================
+30 kHz, N 2048  144     176             10       59,500 to 87,500       61,500 to 87,500
+30 kHz, N 1024  72      88              20       65,500 to 87,500       74,500 to 87,500
+30 kHz, N 512   36      44              40       61,000 to 87,500       none
+30 kHz, N 256   18      22              80       49,000 to 87,500       none
+30 kHz, N 128   9       11              160      49,000 to 87,500       none
+15 kHz, any N   9N/128  9N/128 + N/128  40960/N  93,000 to 175,000      93,000 to 175,000
+==============  ======  ==============  =======  =====================  ====================
+
+RELEASE must stay below two normal periods, 87,680 at 30 kHz and 175,360 at
+15 kHz. Searched to the cycle below each range, the lowest values good for
+both pipelines are 59,106
+at 2048 points, 65,351 at 1024, 60,873 at 512 and 48,782 at 256 and 128. At
+1024 points the long symbol sets it: 500 cycles lower its own first sample
+misses the release. At 512 points a normal symbol sets it: 500 cycles lower
+every other symbol reaches the FIFO after its release and is dropped. At
+15 kHz the long
+symbol needs 4,302 cycles from its close, so the range starts at its period,
+88,320, plus 4,302, or 92,622. A framer stop causes no hold-off up to
+2T - 2N - 1, 83,583 at 2048 points and 85,631 at 1024, 30 kHz, and 171,263
+at 2048 points, 15 kHz (``--bound``).
+
+The reset value stays 67,456. It lies in the range of the reset carrier
+(2048 points, Ncp 144 and 176, 30 kHz), 8,350 cycles above its lowest value
+and 16,127 below the stop bound, and at this grade it also serves every other
+carrier at 30 kHz, at 1024 points with the least room, 2,105 cycles. The
+read of a grid at 2048 points and 67,456 ends 21,329 cycles before the grid
+must reopen. After an 80,000-cycle framer stop at 2048 or 1024 points, two
+symbols are cut and two dropped and the output is back on schedule from the
+sixth symbol, as at nine cycles per sample. We keep 72,456 for every carrier
+at 30 kHz, 7,105 cycles above the lowest value at 1024 points and 11,127
+below the stop bound at 2048. At 15 kHz 90,000 now drops the long symbols, so
+the grade takes 100,000, the old value scaled by 10/9 and 7,378 cycles above
+the lowest value. At this grade a mark of four still falls short at 512, 256
+and 128 points: for a normal symbol after a normal one at 72,456 the cycle
+model puts the first sample into the FIFO 486 to 646, 688 to 848 and 609 to
+769 cycles after its release, and 95, 175 and 335 cycles before it at mark 28
+(``--fifo``).
+
+A register added to the transform lengthens the pipeline by a push, which
+moves the lowest good RELEASE up by about one framer period. In the cycle
+model 67,456 holds the rate at 1024 points up to a pipeline of 4,410 pushes
+and at 512 points up to 4,448, 72,456 up to 4,660 and 4,573, and both at
+2048, 256 and 128 points, like 100,000 at 15 kHz, up to 4,800 or more, the
+end of the search, each length checked in turn from 4,300 on. The values
+above therefore hold for a pipeline of 4,140 pushes and for every length from
+4,300 to 4,410.
 
 Datapath enable
 ---------------

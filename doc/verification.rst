@@ -57,7 +57,7 @@ Runs
 ============================================================  ========================================
 run                                                           checks
 ============================================================  ========================================
-``+case=workload +ready=9 +phase=2``                          2048 points at 30 kHz, reset values,
+``+case=workload +ready=10 +phase=2``                         2048 points at 30 kHz, reset values,
                                                               15 symbols with two long-prefix
                                                               ones, NR phase steps, the cycle
                                                               figures
@@ -76,10 +76,10 @@ run                                                           checks
 ``+case=holdoff +ready=4 +stop=63000:2500``                   a grid that reopens late, a dropped
                                                               symbol, both grids full at a read
                                                               start
-``+case=framer_stall +ready=18 +stop=127000:80000``           a stop of 80,000 cycles at 1024 points
-``+case=sustained_512 +ready=36 +phase=2``                    steady output at 512 points, 30 kHz,
+``+case=framer_stall +ready=20 +stop=134000:80000``           a stop of 80,000 cycles at 1024 points
+``+case=sustained_512 +ready=40 +phase=2``                    steady output at 512 points, 30 kHz,
                                                               from mid half subframe
-``+case=sustained_256 +ready=144 +phase=2``                   steady output at 256 points, 15 kHz,
+``+case=sustained_256 +ready=160 +phase=2``                   steady output at 256 points, 15 kHz,
                                                               long-prefix first and last symbols
 ============================================================  ========================================
 
@@ -91,7 +91,12 @@ they took 44.6 s, of which ``holdoff`` took 1.3 s and the three steady runs
 machine, on the RTL of release 2.1 before and after the longer ``holdoff``
 run. The ``holdoff`` run took 1.0 s before its stop was added, under
 another load, so the extension costs about a second at most. The limit of
-40 s is not shown to hold on this machine. The
+40 s is not shown to hold on this machine. At the 1228.8 MHz grade the runs
+that follow a carrier last 10/9 as many cycles. Beside another flow run on
+eight cores, ``make bench`` took 59.3 s over its twelve runs, and right after
+it, under the same load, 55.6 s on the bench of the release 3.0 base at nine
+cycles per sample (whose ``axil_reset`` run fails at once on the identifier).
+The sign-off bench check of release 3.0 counted 47 s. The
 runs of nine cases, all but ``framer_stall`` and the two sustained ones, also
 run under the other twiddle settings with ``make twiddle-settings``.
 
@@ -298,17 +303,70 @@ after the one before, from the first on, with ``UNDERRUNS`` 0.
 =============================================  =======  ====  ========  =======  ===========
 run                                            spacing  N     prefixes  RELEASE  long prefix
 =============================================  =======  ====  ========  =======  ===========
-``+case=sustained_128 +ready=144 +phase=2``    30 kHz   128   9, 11     72,456   8th of 15
-``+case=slow_128 +ready=288 +phase=2``         15 kHz   128   9, 10     90,000   1st and 8th
-``+case=slow_512 +ready=72 +phase=2``          15 kHz   512   36, 40    90,000   4th of 8
-``+case=slow_1024 +ready=36 +phase=2``         15 kHz   1024  72, 80    90,000   1st and 8th
-``+case=slow_2048 +ready=18 +phase=2``         15 kHz   2048  144, 160  90,000   6th of 8
+``+case=sustained_128 +ready=160 +phase=2``    30 kHz   128   9, 11     72,456   8th of 15
+``+case=sustained_1024 +ready=20 +phase=2``    30 kHz   1024  72, 88    67,456   1st and 15th
+``+case=slow_128 +ready=320 +phase=2``         15 kHz   128   9, 10     100,000  1st and 8th
+``+case=slow_512 +ready=80 +phase=2``          15 kHz   512   36, 40    100,000  4th of 8
+``+case=slow_1024 +ready=40 +phase=2``         15 kHz   1024  72, 80    100,000  1st and 8th
+``+case=slow_2048 +ready=20 +phase=2``         15 kHz   2048  144, 160  100,000  6th of 8
 =============================================  =======  ====  ========  =======  ===========
 
-R is 18432/N cycles at 30 kHz and 36864/N at 15 kHz. The regression runs four
-at a time and takes 32 to 34 s, each run 16 to 19 s. ``make ci`` runs it
+R is 20480/N cycles at 30 kHz and 40960/N at 15 kHz, the framer periods of the
+1228.8 MHz grade. ``sustained_1024`` runs the carrier at 30 kHz whose good
+range leaves the reset RELEASE the least room (Frangipani-DLC specification,
+section Throughput and latency). The regression runs four at a time and took
+31 s on a loaded machine, each run 11 to 18 s. ``make ci`` runs it
 after the sign-off checks. It fails on a wrong framer period, an unknown case,
 a blank line and a missing list.
+
+Bench of the 1228.8 MHz grade
+-----------------------------
+
+Release 2.2's bench was that of release 2.1 with its bench patch
+(``eco/bench.patch``), and its cases were written again by the patched model.
+Against it, release 3.0 changes the following in ``tb/`` and ``tests/cases/``:
+
+=====================================  ================================================================
+change                                 reason
+=====================================  ================================================================
+``IDENTIFIER`` in ``tb/dlc_tb.sv``     release 3.0 builds release 2.2's function into the base layers
+0x444C4303 (was 0x444C4312)            as base version 3, metal revision 0
+``+period_ns`` default 0.8138 ns in    the grade's ``clk``; the sign-off runs and ``make bench`` give
+``tb/dlc_tb.sv`` (was 0.904)           the period from ``design.json`` in any case, so only a run
+                                       without it changes
+``workload``, ``sustained_512``,       the generator takes the grade's carriers, R = 20480/N cycles at
+``sustained_256``, ``sustained_128``,  30 kHz and 40960/N at 15 kHz, so the strobes, the sections'
+``slow_128``, ``slow_512``,            cycles and the release cycles of the expected files are the
+``slow_1024``, ``slow_2048`` written   grade's, and the runs pull at ten, 40, 160, 160, 320, 80, 40
+again; their runs in ``design.json``   and 20 cycles (was nine, 36, 144, 144, 288, 72, 36 and 18).
+and ``tb/regress.txt``                 The sample data do not change
+RELEASE 100,000 at 15 kHz in           at ten cycles per sample 90,000 drops the long symbols; the
+``sustained_256`` and ``slow_*``       grade's range starts at 93,000
+(was 90,000)
+``framer_stall`` written again, run    1024 points at one sample in 20 cycles; the stop moves with the
+``+ready=20 +stop=134000:80000``       second symbol's output, now 112,536 to 156,376, so that it
+(was 18 and 127,000)                   still begins in its middle
+``axil_reset.stim`` written again      its read of ``ID`` expects the identifier above
+new case ``sustained_1024`` and its    1024 points at 30 kHz at the reset RELEASE, the carrier whose
+run in ``tb/regress.txt``              range leaves that value the least room at this grade (2,105
+                                       cycles in the cycle model)
+``tests/cases/README.rst``             the framer rates, RELEASE values and stop above, and the new
+                                       case
+=====================================  ================================================================
+
+The cases ``stalls``, ``long_stall``, ``sizes``, ``small``, ``ordering``,
+``core_reset``, ``holdoff`` and ``range_1`` to ``range_6`` are written again
+unchanged, since their framer pulls in every cycle, at random or one sample
+in four, and they set their own strobe periods and ``RELEASE``. For the same
+reason ``tb/range_runs.txt`` is unchanged. No check of the bench changed. The
+model tests now also hold every sustained run and the stop run of
+``design.json`` and ``tb/regress.txt`` to its carrier's R, each stop to the
+generator's, and each case to one run.
+
+With these cases the sign-off checks ``bench``, ``coverage`` and ``mutants``
+pass on the RTL of release 3.0: 99.94 % of lines and 99.88 % of branches, and
+26 of 30 mutants over all modules and 19 of 20 in control logic, with the
+five survivors of release 1.1 (3, 16, 20, 26 and 96, see Mutants).
 
 Unit benches
 ------------
