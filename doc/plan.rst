@@ -550,6 +550,13 @@ end of the search, each length checked in turn from 4,300 on. The values
 above therefore hold for a pipeline of 4,140 pushes and for every length from
 4,300 to 4,410.
 
+The RTL has more room than the cycle model's longer pipeline. In throw-away
+runs of the regression's 1024-point cases with other values of RELEASE, the
+RTL held the rate at 30 kHz down to 61,900 and lost the long symbol at its
+first pull at 61,800, so 67,456 leaves it about 5,550 cycles, near 280 pushes
+at R = 20. At 15 kHz it held the rate at 92,600 and dropped both long
+symbols at 92,400, about 7,400 cycles below 100,000.
+
 Datapath enable
 ---------------
 
