@@ -361,7 +361,10 @@ in four, and they set their own strobe periods and ``RELEASE``. For the same
 reason ``tb/range_runs.txt`` is unchanged. No check of the bench changed. The
 model tests now also hold every sustained run and the stop run of
 ``design.json`` and ``tb/regress.txt`` to its carrier's R, each stop to the
-generator's, and each case to one run.
+generator's, and each case to one run. The egress unit bench adds the
+grade's framer rates, 2048 points at one sample in ten cycles and 1024 points
+at one in 20, each at every pull phase, beside its runs at nine and 18
+(113 runs in all).
 
 With these cases the sign-off checks ``bench``, ``coverage`` and ``mutants``
 pass on the RTL of release 3.0: 99.94 % of lines and 99.88 % of branches, and

@@ -35,10 +35,13 @@ EGRESS_RUNS := \
 
 # Releases spaced by each symbol's own length with the framer pulling once
 # per pace at every phase after the release (2048 points with long prefixes
-# at one sample in nine cycles, 1024 points at one in 18, random sizes at one
-# in nine and one in two, and prefixes of 0 and 1 at one in four). From phase 0
+# at one sample in ten cycles and in nine, 1024 points at one in 20 and in 18,
+# the rates of the 1228.8 and the 1105.92 MHz grade, random sizes at one in
+# nine and one in two, and prefixes of 0 and 1 at one in four). From phase 0
 # to 2 the last sample of a symbol leaves after the next release.
 EGRESS_RUNS += \
+	$(foreach phase,0 1 2 3 4 5 6 7 8 9,+size=2048+prefix=144+ready=4+pace=10+phase=$(phase)+long=7+seed=15$(phase)) \
+	$(foreach phase,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19,+size=1024+prefix=72+ready=4+pace=20+phase=$(phase)+long=7+long_prefix=88+seed=16$(phase)) \
 	$(foreach phase,0 1 2 3 4 5 6 7 8,+size=2048+prefix=144+ready=4+pace=9+phase=$(phase)+long=7+seed=8$(phase)) \
 	$(foreach phase,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17,+size=1024+prefix=72+ready=4+pace=18+phase=$(phase)+long=7+long_prefix=88+seed=9$(phase)) \
 	$(foreach phase,0 1 2 3 4 5 6 7 8,+ready=4+pace=9+phase=$(phase)+seed=10$(phase)) \
