@@ -1,6 +1,6 @@
 lassign $argv signoff_sdc output arrival_dir
 set corners {ss tt ff}
-set mode [string map {dlc_ {}} [file rootname [file tail $signoff_sdc]]]
+set mode [lindex [split [file rootname [file tail $signoff_sdc]] _] end]
 set sections {func "ports in functional mode" shift "ports in scan shift"}
 if {![dict exists $sections $mode]} {
     error "no section of the specification's limits is known for mode $mode"
