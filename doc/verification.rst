@@ -305,6 +305,7 @@ run                                            spacing  N     prefixes  RELEASE 
 =============================================  =======  ====  ========  =======  ===========
 ``+case=sustained_128 +ready=160 +phase=2``    30 kHz   128   9, 11     72,456   8th of 15
 ``+case=sustained_1024 +ready=20 +phase=2``    30 kHz   1024  72, 88    67,456   1st and 15th
+``+case=sustained_256_30 +ready=80 +phase=2``  30 kHz   256   18, 22    72,456   12th of 15
 ``+case=slow_128 +ready=320 +phase=2``         15 kHz   128   9, 10     100,000  1st and 8th
 ``+case=slow_512 +ready=80 +phase=2``          15 kHz   512   36, 40    100,000  4th of 8
 ``+case=slow_1024 +ready=40 +phase=2``         15 kHz   1024  72, 80    100,000  1st and 8th
@@ -350,8 +351,11 @@ RELEASE 100,000 at 15 kHz in           at ten cycles per sample 90,000 drops the
 new case ``sustained_1024`` and its    1024 points at 30 kHz at the reset RELEASE, the carrier whose
 run in ``tb/regress.txt``              range leaves that value the least room at this grade (2,105
                                        cycles in the cycle model)
+new case ``sustained_256_30`` and     256 points at 30 kHz, the one size and spacing that no run
+its run in ``tb/regress.txt``          took at either grade; every sample 80 cycles after the one
+                                       before, ``UNDERRUNS`` 0
 ``tests/cases/README.rst``             the framer rates, RELEASE values and stop above, and the new
-                                       case
+                                       cases
 =====================================  ================================================================
 
 The cases ``stalls``, ``long_stall``, ``sizes``, ``small``, ``ordering``,

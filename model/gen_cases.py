@@ -722,6 +722,10 @@ def sustained_128(case):
     steady_carrier(case, carrier(30, 128), 10, CARRIER_RELEASE, (3700020000, 3410010000), 7)
 
 
+def sustained_256_30(case):
+    steady_carrier(case, carrier(30, 256), 11, CARRIER_RELEASE, (3600010000, 3450020000), 3)
+
+
 # At 1024 points and 30 kHz the reset RELEASE lies nearest the lowest good
 # value of any carrier at 30 kHz (65,351 in the cycle model), which the long
 # symbol sets. The run takes the reset value, with the long prefix on the first
@@ -906,6 +910,7 @@ CASES = {
     "sustained_256": sustained_256,
     "sustained_128": sustained_128,
     "sustained_1024": sustained_1024,
+    "sustained_256_30": sustained_256_30,
     "slow_128": slow_128,
     "slow_512": slow_512,
     "slow_1024": slow_1024,
