@@ -672,3 +672,145 @@ field of the identifier (R56), made with spare cells alone
        0x444C4312. One spare XOR2 sets bit 4 of the read data.
      - ``make eco-equiv``, ``make eco-equiv-rtl``, ``make eco-cones``;
        sign-off of ``signoff/dlc_metal.toml``
+
+Release 3.0, 1228.8 MHz grade
+-----------------------------
+
+The plan's speed grade section and the grade's limits were read by a
+reviewer who had no part in them, with the requirements, the plan and the
+landed design's documents and figures, and no flow run. G1 to G4 are its
+findings (R57 to R60). R61 to R68 are the cases that the trial of the grade
+had to settle, each with the failing case that it guards against
+(``runs/release-3.0-trial.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R57 (G1)
+     - high
+     - With only the specification's zero, sign-off would pass hold at +2 ps
+       at FF, which the chip's flat analysis reads as -2 to -4 ps. Release
+       2.2's paths become -27 ps at 813.8 ps and the repair aims 30 ps past
+       zero, so a pipeline decision taken against zero at placement would
+       show its shortfall only in closure.
+     - Hold at FF at least +8 ps in both modes; setup at SS zero or better.
+       The trial ran the tree and global routing before deciding on new
+       registers: +63.1 ps at SS against the aim of +30, +8.0 ps hold at
+       FF, so no register was added.
+     - goals ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns`` in
+       ``signoff/dlc_1229.toml``; trial runs ``place-1229-2`` and
+       ``grt-1229-2``
+   * - R58 (G2)
+     - medium
+     - The die-area bound alone passes a die one row taller or one site
+       column wider, and nothing locked holds the pins or their order.
+     - The grade keeps release 2.1's core (``OUTLINE_CORE`` in the
+       Makefile), and its abstract and pin table are compared with release
+       2.1's committed ``views/dlc.lef`` and ``views/dlc_pins.rst``.
+     - ``[[rebuilt]]`` entries of ``signoff/dlc_1229.toml``; ``make
+       check-abstract``; ``make check-outline``; ``make check-floorplan``
+   * - R59 (G3)
+     - medium
+     - ``rst_n`` and ``cfg_phase`` at 50% of the period would leave the chip
+       406.9 ps instead of 452 ps, so a chip whose reset tree or ``clk_cfg``
+       rebuild needs 410 to 452 ps passes with release 2.2 and fails with
+       3.0.
+     - Named entries at 452 ps in the grade's limits, and in its functional
+       constraints ahead of the scan ports at half the period.
+     - ``signoff run --early`` (sdc 20 of 20); ``make port-budgets``
+       (``rst_n`` +128.2 ps, ``cfg_phase`` +224.3 ps at placement); the
+       hand-off Liberty check at closure
+   * - R60 (G4)
+     - medium
+     - Repair cells were to go to the empty north-east corner, but the
+       paths that fail lie west of about x = 305 um, and spreading the
+       transform there cost 12% of wire length and 11 ps in release 2.0.
+     - No change of the floorplan or density. The trial reads density by
+       zone, wire length and worst paths.
+     - ``make place-zones`` (middle zone 37.2% placed, 38.0% after the
+       tree, 35.7% in release 2.1); ``doc/layout_1229_place.png``,
+       ``doc/congestion_1229_place.png``
+   * - R61
+     - high
+     - A grade built from release 2.1's base would lose release 2.2's fix
+       for register values out of range and read the old identifier.
+     - ``eco/rtl.patch`` and ``eco/bench.patch`` are in the RTL, model,
+       bench and unit benches; ``ID`` reads 0x444C4303. Releases 2.1 and
+       2.2 are rebuilt from ``2b07ec6`` (release notes).
+     - ``make regress-range``; unit benches ``unit-infra``,
+       ``unit-control``; bench run ``axil_reset``; ``make model-test``;
+       rebuild of ``2b07ec6`` (checksums equal)
+   * - R62
+     - high
+     - A carrier run at the other grade's cycle counts would release its
+       symbols early or late at 813.8 ps, and a reset value of ``RELEASE``
+       outside the grade's good range would drop symbols after reset.
+     - The specification gives one sample every ten cycles, the strobe
+       periods of every size and spacing at both grades, the good ranges of
+       ``RELEASE`` at both clocks from the cycle model, the reset values
+       (``RELEASE`` 67,456 stays in the reset carrier's range) and every
+       cycle counter against 176,000 cycles.
+     - ``model/release_model.py --cycles-per-sample 10 --table``; the cycle
+       model's tests in ``make model-test``
+   * - R63
+     - high
+     - A bench that still paces the framer at nine cycles would pass a
+       grade that cannot keep ten, and would miss the grade's timing of
+       strobes and releases.
+     - ``signoff/dlc_1229.toml`` with its own draw of twelve runs, every
+       carrier at the grade's rate; the regression adds 1024 points at 30
+       kHz at the reset ``RELEASE``, the grade's tightest carrier, and 256
+       points at 30 kHz, which no run had taken.
+     - sign-off ``bench``, ``coverage`` and ``mutants`` of the grade (``make
+       function``); ``make regress``; ``make regress-range``
+   * - R64
+     - medium
+     - Constraints carried over from the 904 ps grade, or a flow tuned at
+       placement only, would hide the grade's misses until routing.
+     - Constraints of both modes from the grade's limits; the flow runs at
+       813.8 ps from its first run with scan, clock gates, OCV and
+       uncertainty; spares planned again from the grade's netlist.
+     - ``make early``; ``make check-place``; ``make check-spare-plan``
+       (77 groups)
+   * - R65
+     - low
+     - A grade that grows the netlist past the outline's density would fail
+       placement late.
+     - Cells counted at the first synthesis at 813.8 ps: 53,474 standard
+       cells against 52,846, SLVT 14.7%; ``TWIDDLE_MULTIPLIERS`` stays 2.
+     - trial run ``synth-1229``
+   * - R66
+     - high
+     - A path class that the physical repair cannot close, left to closure,
+       would need an RTL change after the freeze.
+     - Worst paths read at placement and after the tree. The egress output
+       path got a register of its own (``eg_valid``). The reset to
+       ``s_axis_tready``, the reset into a 32-bit counter and the stage 5
+       multiplier adder were closed by the tree stage's repair.
+     - trial runs ``place-1229-1``, ``place-1229-2``, ``grt-1229-2``;
+       ``make equiv`` on the placed netlist
+   * - R67
+     - medium
+     - The enable's one cycle across the strip, the port budgets in
+       picoseconds and the middle zone's density are the risks that a
+       faster clock tightens first.
+     - Read at placement, at SS with OCV: enable slack +117.9 ps (egress),
+       every port group non-negative but the ingress output, which the tree
+       stage closes.
+     - ``make enable-slack``, ``make port-budgets``, ``make place-zones``
+       on the placed DEF
+   * - R68
+     - medium
+     - CI that still ran the other grade's placement would not hold this
+       grade's constraints, bench or netlist at every landing.
+     - ``make ci`` runs the grade's lock, design, bench, coverage and
+       mutants, its regression and range runs, and its flow through
+       placement with the early check and the placed netlist's
+       equivalence.
+     - ``.ci/run``
