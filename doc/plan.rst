@@ -368,8 +368,11 @@ Throughput and latency
 ----------------------
 
 One subcarrier enters per push, so a symbol of N points takes 2N pushes, and
-4,096 for 2048 points. At 61.44 Msps with Ncp = 144 a symbol lasts 39,456
-cycles and carries 2 x 2,192 = 4,384 output samples, one every nine cycles.
+4,096 for 2048 points. At 61.44 Msps with Ncp = 144 a symbol carries 2 x 2,192
+= 4,384 output samples. At 1105.92 MHz it lasts 39,456 cycles, one sample
+every nine cycles, and the figures of this section up to the subsection on
+the 1228.8 MHz grade are those of that clock. At 1228.8 MHz it lasts 43,840
+cycles, one sample every ten cycles.
 
 The first symbol of each half subframe has a longer prefix, 176 samples at
 2048 points and 30 kHz, so it lasts 40,032 cycles. The timing unit marks it
