@@ -138,59 +138,116 @@ good ranges of ``RELEASE`` and the cases stay as the specification gives
 them. The one RTL change of the trial is the egress port register, which
 adds no cycle.
 
+A route of placement 2, and placement 3
+---------------------------------------
+
+Beyond the trial, we routed placement 2 to the hand-off views (``make
+views``, 4.5 minutes to the ECO) and ran the sign-off command's ``slack``,
+``clocks`` and ``electrical`` checks on it. Slack and clocks passed, at
++73.7 ps of setup and +7.3 ps of hold in the worst mode and corner, and
+electrical failed::
+
+    FAIL  electrical   12 of 13 items passed, 289 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: eg_valid
+
+The placement's repair had rebuffered the output buffer of ``eg_valid`` into
+two inverters, and the tree stage's remapping folded them into the reset
+gate, an AND2 that drove the pin. Fix, in the flow (``1be6c16``): after the
+placement's repair every functional output whose driver is not a buffer
+gets one beside its pin (five outputs), and every output buffer is held
+(78). The scan outputs are left out, because their chains are ordered again
+after the tree, and the first try, which held them too, stopped the tree
+stage on ``scan_out_buffer_0`` (ODB-0370).
+
+Placement 3, of ``1be6c16``, is the trial's placement. It reads as
+placement 2 (-19.8, -2.8 and -2.2 ps on the same three paths, TNS -24.8 ps,
+global placement overflow 0.099). After the tree and global routing it
+meets at +56.6 ps of setup at SS and +7.7 ps of hold at FF, with no
+overflow, 59,214 cells less taps and memories, SLVT 13.1% and 477,233 um of
+global-route wire. The route of placement 3, read by the sign-off command
+(``--only slack,clocks,electrical,rebuilt``):
+
+=============================================  ======================================
+figure, route of placement 3                   value
+=============================================  ======================================
+setup at SS / TT / FF, func                    +69.9 / +139.8 / +175.4 ps
+setup at SS / TT / FF, shift                   +2,107 / +2,219 / +2,278 ps
+hold at SS / TT / FF, both modes               +16.3 / +12.3 / +6.6 ps
+ends under 8 ps of hold at FF                  5, from 6.6 to 7.5 ps
+skew with memory clock pins, SS / TT / FF      61.6 / 47.9 / 43.8 ps (``make skew``)
+enable slack, worst unit                       +160.3 ps (``u_egress``)
+skew over registers, port skew, clock slew     32.6 ps, 15.9 ps, 39.2 ps (``clocks`` 13 of 13)
+electrical                                     13 of 13 passed
+abstract and pin table against release 2.1     2 of 2 passed (``rebuilt``)
+router violations                              0
+=============================================  ======================================
+
+Hold at FF after the ECO is 8.1 ps by the flow's own reading and 6.6 ps by
+the sign-off command's, below the grade's goal of 8 ps (G1). The ECO's list
+of ends that sign-off reads low (``flow/eco_hold_ends.txt``) is still the
+one written from release 2.1's sign-off, so it names none of these five.
+Writing it again from the grade's sign-off is closure's first step.
+
 Known risks at placement
 ------------------------
 
-On placement 2, at SS with ideal clocks and 5% OCV.
+On placement 3, at SS with ideal clocks and 5% OCV.
 
 Enable slack from the flags (``make enable-slack`` on the placed DEF)::
 
-    u_egress       21     117.9     36     326.2      2     372.2      117.9  u_egress/u_fifo/head_tag[0]$_SDFFE_PP0P_/D
-    u_enable        5     312.8      0         -      0         -      312.8  u_enable/almost_full_ifft_flops$_SDFF_PP0_/D
-    u_grid          8     266.6     10     275.1      2     375.7      266.6  u_grid/queue_count[1]$_SDFFE_PP0P_/D
-    u_ifft         10     329.8     27     329.7      6     320.8      320.8  u_ifft/u_delay11/u_macro/ce_in
-    u_rotate        0         -      3     564.6      0         -      564.6  u_rotate/u_gate_control/u_cell/ENA
+    u_egress       21     117.2     36     326.1      2     372.4      117.2  u_egress/u_fifo/head_tag[0]$_SDFFE_PP0P_/D
+    u_enable        5     312.4      0         -      0         -      312.4  u_enable/almost_full_ifft_flops$_SDFF_PP0_/D
+    u_grid          8     268.0     10     276.6      2     376.6      268.0  u_grid/queue_count[1]$_SDFFE_PP0P_/D
+    u_ifft         10     328.8     27     328.1      6     320.1      320.1  u_ifft/u_delay11/u_macro/ce_in
+    u_rotate        0         -      3     565.5      0         -      565.5  u_rotate/u_gate_control/u_cell/ENA
 
-The worst, +117.9 ps in the egress, has no clock tree yet. The clock gates'
-earlier arrival will take some of it, and the plan expects about +79 ps.
+The worst, +117.2 ps in the egress, has no clock tree yet. The plan expected
+about +79 ps once the clock gates' earlier arrival is counted. On the route
+of placement 3, with the tree and extracted wires, the worst is +160.3 ps
+(``u_egress``), then +208.5 ps (``u_grid``), +215.1 ps (``u_ifft``), +317.8
+ps (``u_enable``) and +392.8 ps (``u_rotate``).
 
 Port paths against their budgets (``make port-budgets``)::
 
     group          dir   slack ps     paths  worst path
     ingress        in       328.2       144  s_axis_tvalid -> u_ingress/port_valid$_SDFF_PP0_/D
-    ingress        out      -19.5         1  u_clock/reset_n$_DFF_P_/QN -> s_axis_tready
-    egress         in       251.2         4  eg_ready -> u_egress/skid_select$_SDFF_PP0_/D
-    egress         out      172.1        35  u_egress/port_valid$_SDFF_PP0_/QN -> eg_valid
-    strobe         in       214.6        10  sym_strobe -> u_control/strobe$_SDFF_PP0_/D
-    axi4-lite      in       533.0        50  s_axil_awvalid -> u_regs/write_address[5]$_DFFE_PP_/D
-    axi4-lite      out      511.7        37  u_clock/cfg_reset_n$_DFF_P_/QN -> s_axil_arready
-    reset          in       128.2         1  rst_n -> u_clock/reset_n$_DFF_P_/D
-    phase          out      224.3         1  u_clock/cfg_phase$_DFF_P_/QN -> cfg_phase
+    ingress        out      -19.7         1  u_clock/reset_n$_DFF_P_/QN -> s_axis_tready
+    egress         in       250.6         4  eg_ready -> u_egress/skid_select$_SDFF_PP0_/D
+    egress         out      133.8        35  u_egress/port_valid$_SDFF_PP0_/QN -> eg_valid
+    strobe         in       214.4        10  sym_strobe -> u_control/strobe$_SDFF_PP0_/D
+    axi4-lite      in       532.8        50  s_axil_awvalid -> u_regs/write_address[5]$_DFFE_PP_/D
+    axi4-lite      out      510.8        37  u_clock/cfg_reset_n$_DFF_P_/QN -> s_axil_arready
+    reset          in       127.9         1  rst_n -> u_clock/reset_n$_DFF_P_/D
+    phase          out      225.2         1  u_clock/cfg_phase$_DFF_P_/QN -> cfg_phase
 
 Every group but the ingress outputs keeps over 100 ps. The ingress output is
 the reset path above, which the tree stage closes. The ``rst_n`` input and
 the ``cfg_phase`` output are timed against the chip's 452 ps.
 
-Density by 20 um column (``make place-zones``) is within 3 points of
-release 2.1 in every column of the middle zone and above the stage 7 to 10
-memories, where the repairs add their cells. The full-height middle zone
-reads 37.2% at placement and 38.0% after the tree's repairs. The
-north-east corner above the stage 10 and 11 memories stays as empty as in
-release 2.1. The placement picture (``doc/layout_1229_place.png``) and
-the congestion estimate (``doc/congestion_1229_place.png``) show no hot
-spot outside the macros' own pin edges.
+Density by 20 um column (``make place-zones``) differs from release 2.1's
+placement by at most 6 points in any column. The columns of the middle zone
+and above the stage 7 to 10 memories, where the repairs add their cells,
+gain up to 5.7 points (222 to 242 um: 45.7% against 40.0%), and columns at
+82 to 102 um and 322 to 362 um lose 3 to 6. The full-height middle zone
+reads 37.3% on placement 3 (37.2% on placement 2, and 38.0% there after the
+tree's repairs, against 35.7% for release 2.1). The north-east corner above
+the stage 10 and 11 memories stays as empty as in release 2.1. The
+placement picture (``doc/layout_1229_place.png``) and the congestion
+estimate (``doc/congestion_1229_place.png``) show no hot spot outside the
+macros' own pin edges.
 
 Checks
 ------
 
-On placement 2: ``make check-place`` and ``make check-floorplan`` pass
-(utilization 54.9% with the spares, 16,274 scan flops in 16 chains),
+On placements 2 and 3: ``make check-place`` and ``make check-floorplan``
+pass (utilization 54.9% with the spares, 16,274 scan flops in 16 chains),
 ``make equiv`` proves the placed netlist equal to the RTL (EQUIVALENT, exit
 0), and ``signoff run signoff/dlc_1229.toml --early`` on the placed DEF
-gives SIGNOFF PARTIAL with lock, placement, sdc, constrained and exceptions
-passed. The early check reads no slack, so the paths above are the flow's
-own.
+gives SIGNOFF PARTIAL with lock, placement, sdc (20 of 20), constrained and
+exceptions passed. The early check reads no slack, so the paths above are
+the flow's own.
 
-Not run in the trial: detailed routing, the extraction and every check of
-the whole sign-off. Hold at FF after global routing is exactly the flow's
-margin of 8 ps, and the repairs of closure will decide it.
+Not run in the trial: IR drop, power, DRC, LVS, antennas, gate-level
+simulation, the faults, the record and the rest of the whole sign-off. The
+route of placement 3 was made to read the risks after the tree, and it is
+not a closure run.

@@ -102,3 +102,6 @@ synth-1229,daa8149 first synthesis at 813.8 ps of release 3.0 (release 2.2's fun
 place-1229-1,daa8149 release 2.1's core and floorplan at 813.8 ps; worst out_valid to eg_valid against the 410 ps budget; next +54.5,place,-15.4,-15.4,8.0,0.099,not run,25619
 place-1229-2,3ee1fa7 eg_valid from a register of its own; worst reset_n to s_axis_tready -19.6 then -3.1 and -2.9; enable slack +117.9 (egress); middle zone 37.2%; early and equiv pass,place,-19.6,-25.6,7.9,0.099,not run,25618
 grt-1229-2,3ee1fa7 the tree and global route of place-1229-2; SS hold +12.7; SLVT 12.9%; wire 477406 um; no new pipeline register,grt,63.1,0,8.0,0,not run,25999
+route-1229-2,3ee1fa7 make views on place-1229-2 and sign-off --only slack clocks electrical; slack and clocks pass (setup +73.7 hold +7.3); electrical fails: eg_valid driven by an AND2 after the tree stage's remapping,signoff-partial,73.7,0,7.3,0,0,
+place-1229-3,1be6c16 every functional output buffered and held after the placement's repair; worst reset_n to s_axis_tready -19.8; enable slack +117.2 (egress); middle zone 37.3%; early and equiv pass; global route +56.6 and FF hold +7.7 with no overflow,place,-19.8,-24.8,7.9,0.099,not run,25618
+route-1229-3,1be6c16 make views on place-1229-3 and sign-off --only slack clocks electrical rebuilt: all pass; setup +69.9 SS; hold FF +6.6 under the grade's 8 ps in five ends; skew with memory pins 61.6 ps; enable slack +160.3,signoff-partial,69.9,0,6.6,0,0,
