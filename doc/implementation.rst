@@ -383,7 +383,10 @@ further away, or be refused.
 ECO patch and targets
 ~~~~~~~~~~~~~~~~~~~~~
 
-A metal-only release leaves ``rtl/`` as the release built it, so that
+The targets below served release 2.2 and stay with its commit
+(``2b07ec6``). Release 3.0 carries that release's patches in ``rtl/``, so the
+main line has no ``eco/`` folder, and a metal revision of release 3.0 will
+bring its own. A metal-only release leaves ``rtl/`` as the release built it, so that
 ``make`` still rebuilds the release's database. Its RTL change is
 ``eco/rtl.patch``, a unified diff against ``rtl/``, and the matching model
 and bench changes are ``eco/bench.patch``, a diff against the repository.

@@ -132,9 +132,9 @@ What software sees differently:
   symbols after it (interface, section Values out of range). With values in
   range the block behaves exactly as release 2.1.
 
-``make revision`` builds release 2.1's routed database from the committed
-files, makes the change on a copy of it and writes the hand-off views to
-``build/eco/metal1/views``:
+At ``2b07ec6``, ``make revision`` builds release 2.1's routed database from
+the committed files, makes the change on a copy of it and writes the hand-off
+views to ``build/eco/metal1/views``:
 
 ==================  =============================================================
 view                against release 2.1
@@ -258,7 +258,7 @@ the routed DEF, so the sites follow the memories when the floorplan moves. Each
 bump's pad is taken as 20 um long and lands on the M9 strap of its rail
 nearest the bump centre, which lies at most 5.4 um from it. The drop analysis
 of the sign-off feeds that strap at points every 2 um along the pad
-(``scripts/power_sources.py`` writes them into ``signoff/dlc.toml``).
+(``scripts/power_sources.py`` writes them into ``signoff/dlc_1229.design.toml``, and into ``signoff/dlc.design.toml`` at the commits of releases 2.1 and 2.2).
 
 The specification allows 3% of static drop per rail for the chip's whole
 path from bump to cell. The chip's own grid from the bumps down to M9 comes

@@ -221,8 +221,11 @@ SIZE 0 among its random banks and failed on it with 161 control words until
 its cycle model took SIZE 0 as 1 as well, so ``eco/bench.patch`` changes that
 model too.
 
-``make eco-regress-range`` runs the same list on the patched RTL, in the
-patched copy of the bench, and ``make ci`` runs it. All six runs pass. Every
+At release 2.2, ``make eco-regress-range`` ran the same list on the patched
+RTL, in the patched copy of the bench. Release 3.0 carries the patch in its
+base layers, so ``make regress-range`` now runs the list on ``rtl/`` itself,
+in ``make ci``, and all six runs pass there as well. On the patched copy of
+release 2.2 all six runs passed. Every
 symbol out of range is sent whole, ``UNDERRUNS`` and ``HOLDOFFS`` read 0, and
 each first sample is taken three cycles after its release:
 
@@ -351,7 +354,7 @@ RELEASE 100,000 at 15 kHz in           at ten cycles per sample 90,000 drops the
 new case ``sustained_1024`` and its    1024 points at 30 kHz at the reset RELEASE, the carrier whose
 run in ``tb/regress.txt``              range leaves that value the least room at this grade (2,105
                                        cycles in the cycle model)
-new case ``sustained_256_30`` and     256 points at 30 kHz, the one size and spacing that no run
+new case ``sustained_256_30`` and      256 points at 30 kHz, the one size and spacing that no run
 its run in ``tb/regress.txt``          took at either grade; every sample 80 cycles after the one
                                        before, ``UNDERRUNS`` 0
 ``tests/cases/README.rst``             the framer rates, RELEASE values and stop above, and the new

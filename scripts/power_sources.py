@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the [power] sources of signoff/dlc.design.toml from the bump sites.
+"""Print the [power] sources of signoff/dlc_1229.design.toml from the bump sites.
 
 The bumps of each rail stand 50 um apart in both directions. A VDD bump sits
 over the centre of the stage 7 delay memory and a VSS bump over that of the
