@@ -724,8 +724,9 @@ had to settle, each with the failing case that it guards against
      - Named entries at 452 ps in the grade's limits, and in its functional
        constraints ahead of the scan ports at half the period.
      - ``signoff run --early`` (sdc 20 of 20); ``make port-budgets``
-       (``rst_n`` +128.2 ps, ``cfg_phase`` +224.3 ps at placement); the
-       hand-off Liberty check at closure
+       (``rst_n`` +127.9 ps, ``cfg_phase`` +225.2 ps at placement); ``make
+       check-handoff-liberty`` on the trial's route (``rst_n`` +112.4 ps,
+       ``cfg_phase`` +249.8 ps at SS)
    * - R60 (G4)
      - medium
      - Repair cells were to go to the empty north-east corner, but the
@@ -733,7 +734,7 @@ had to settle, each with the failing case that it guards against
        transform there cost 12% of wire length and 11 ps in release 2.0.
      - No change of the floorplan or density. The trial reads density by
        zone, wire length and worst paths.
-     - ``make place-zones`` (middle zone 37.2% placed, 38.0% after the
+     - ``make place-zones`` (middle zone 37.3% placed, 38.0% after the
        tree, 35.7% in release 2.1); ``doc/layout_1229_place.png``,
        ``doc/congestion_1229_place.png``
    * - R61
@@ -792,15 +793,18 @@ had to settle, each with the failing case that it guards against
      - Worst paths read at placement and after the tree. The egress output
        path got a register of its own (``eg_valid``). The reset to
        ``s_axis_tready``, the reset into a 32-bit counter and the stage 5
-       multiplier adder were closed by the tree stage's repair.
-     - trial runs ``place-1229-1``, ``place-1229-2``, ``grt-1229-2``;
-       ``make equiv`` on the placed netlist
+       multiplier adder were closed by the tree stage's repair. A route of
+       the trial's placement left ``eg_valid`` without a port buffer, so the
+       flow now buffers and holds every functional output.
+     - trial runs ``place-1229-1``, ``place-1229-2``, ``grt-1229-2``,
+       ``route-1229-2``, ``place-1229-3``, ``route-1229-3``; ``make equiv``
+       on the placed netlist; sign-off ``electrical`` on the route
    * - R67
      - medium
      - The enable's one cycle across the strip, the port budgets in
        picoseconds and the middle zone's density are the risks that a
        faster clock tightens first.
-     - Read at placement, at SS with OCV: enable slack +117.9 ps (egress),
+     - Read at placement, at SS with OCV: enable slack +117.2 ps (egress),
        every port group non-negative but the ingress output, which the tree
        stage closes.
      - ``make enable-slack``, ``make port-budgets``, ``make place-zones``

@@ -180,6 +180,8 @@ skew over registers, port skew, clock slew     32.6 ps, 15.9 ps, 39.2 ps (``cloc
 electrical                                     13 of 13 passed
 abstract and pin table against release 2.1     2 of 2 passed (``rebuilt``)
 router violations                              0
+hand-off Liberty against the port budgets      every group met at SS, TT and FF
+hand-off constraints against sign-off's        every end and port timed alike
 =============================================  ======================================
 
 Hold at FF after the ECO is 8.1 ps by the flow's own reading and 6.6 ps by
