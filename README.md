@@ -115,8 +115,10 @@ Open, each with its reason:
 - the north-east corner above the stage 10 and 11 memories stays nearly
   empty (R41, R60);
 - mutants 3, 16, 20, 26 and 96 survive the grade's draw as they did
-  release 2.2's, and are proved equivalent by the project's own proofs
-  (`make equiv-mutants`, `make prove-mutant-96`);
+  release 2.2's; `make equiv-mutants` proves 20, 26 and 96 equivalent on
+  the RTL of release 3.0 (182 s, 96 by induction), and 3 and 16 rest on the
+  proofs of their twins 4 and 17 in release 1.0 (verification plan), which
+  were not run again;
 - the ingress port registers' late clock (R51), one delay cell per spare
   group, and the own power by group (`make power-groups`, whose window is
   set for the grade from the cycle counts but not run) are carried from
