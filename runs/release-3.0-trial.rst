@@ -150,6 +150,10 @@ electrical failed::
     FAIL  electrical   12 of 13 items passed, 289 s
             fail port_buffers: 1 ports meet logic with no buffer or pad between: eg_valid
 
+On the same route ``make skew`` read 78.8, 63.4 and 57.5 ps with the memory
+clock pins at SS, TT and FF, within the 80 ps limit by 1.2 ps at SS, and the
+enable slack was +133.6 ps (``u_egress``).
+
 The placement's repair had rebuffered the output buffer of ``eg_valid`` into
 two inverters, and the tree stage's remapping folded them into the reset
 gate, an AND2 that drove the pin. Fix, in the flow (``1be6c16``): after the
