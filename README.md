@@ -148,7 +148,7 @@ floorplan checks, the early sign-off check on the placed DEF, and the
 equivalence of the placed netlist with the RTL. With an empty `HOME`, it
 passed on clean clones of `9aba4c1` (20.1 minutes, beside a four-thread
 hand-off check) and `8145aa9` (20.5 minutes, beside a four-thread proof for
-part of the run); the commits after `8145aa9` change the README only. `make signoff`
+part of the run); the commits after `8145aa9` change documents only. `make signoff`
 rebuilds the layout to the hand-off views and runs the whole sign-off of
 the grade and the own checks; `SIGNOFF_ARGS=--release` applies the release
 bars. `make views` builds the hand-off views and names the release and grade
