@@ -444,24 +444,27 @@ STROBE_QUIET = 600      # cycles after a strobe with no new section
 ACCESS_CYCLES = 20      # one register access on the bench master, estimated
 ACCESS_GUARD = 100      # cycles kept between a register access and a strobe
 PIPELINE_CYCLES = 4700  # grid read start to first sample, with margin
+TRANSFORM_READS = 4     # symbols that may be inside the transform
+TRANSFORM_CYCLES = 4151 # grid read start to the next read start it lets in, two twiddle multipliers
 
 _PRIORITY = {"load": 0, CORE_RESET: 1, AXIL_RESET: 1, STROBE: 2, BEAT: 3,
              WRITE: 4, READ: 5, READ_AT_LEAST: 5, END: 6}
 
 
 class ClosedSymbol:
-    def __init__(self, opened, cycle, control, release, read_end, grid):
+    def __init__(self, opened, cycle, control, release, read_start, grid):
         self.opened = opened
         self.cycle = cycle
         self.grid = grid
         self.control = control
         self.release = release
-        self.read_end = read_end
+        self.read_start = read_start
+        self.read_end = read_start + 2 * (1 << control.n)
 
     @property
     def earliest_done(self):
         size = 1 << self.control.n
-        return (max(self.opened + self.release, self.cycle + PIPELINE_CYCLES)
+        return (max(self.opened + self.release, self.read_start + PIPELINE_CYCLES)
                 + 2 * (size + self.control.prefix))
 
 
@@ -501,6 +504,8 @@ class Block:
         self.section = None
         self.closed = []
         self.reopen = None
+        self.hold_start = None
+        self.last_beat = None
 
     def hazard(self, cycle, text):
         self.hazards.append("cycle %d: %s" % (cycle, text))
@@ -508,6 +513,7 @@ class Block:
     # INGRESS
 
     def beat(self, event, cycle):
+        self.last_beat = cycle
         raw = event.data.to_bytes(16, "little")
         if not self.in_section:
             if event.user:
@@ -562,8 +568,13 @@ class Block:
 
     # CONTROL AND ORDERING
 
+    # A strobe that comes while the ingress is still held for an earlier one
+    # waits, and beats held with it may then be taken after it. Such a strobe
+    # is allowed only if no beat came since the strobe that began the hold.
     def strobe(self, number, cycle, long_prefix=False):
-        if self.reopen is not None and cycle < self.reopen + STROBE_QUIET:
+        if self.reopen is None or cycle >= self.reopen + STROBE_QUIET:
+            self.hold_start = cycle
+        elif self.last_beat is not None and self.last_beat >= self.hold_start:
             self.hazard(cycle, "strobe before the previous grid opening is done")
         if self.filling_symbol is None:
             self.filling_symbol = number
@@ -610,8 +621,9 @@ class Block:
         self.closed_number = symbol
         control = self._symbol_control()
 
-        # Reads take at least 2N cycles each, one after another. A grid whose
-        # read cannot have ended by the strobe that reopens it is a hold-off.
+        # Reads take at least 2N cycles each, one after another, and a read
+        # waits while the transform holds four symbols. A grid whose read cannot
+        # have ended by the strobe that reopens it is a hold-off.
         self.reopen = cycle
         read_start = cycle
         if self.closed:
@@ -620,8 +632,10 @@ class Block:
                 self.counters["HOLDOFFS"] += 1
                 self.reopen = previous_end
             read_start = max(cycle, previous_end)
+        if len(self.closed) >= TRANSFORM_READS:
+            read_start = max(read_start, self.closed[-TRANSFORM_READS].read_start + TRANSFORM_CYCLES)
         closed = ClosedSymbol(self.opened, cycle, control, self.active["RELEASE"],
-                              read_start + 2 * (1 << control.n), self.filling)
+                              read_start, self.filling)
         self.closed.append(closed)
         self.closed_total.append(closed)
 

@@ -51,6 +51,7 @@ class Case:
         self.stray = []
         self.estimate = 0
         self.holdoffs = False
+        self.exact_holdoffs = False # HOLDOFFS is read exactly
         self.steady = False
         self.stop = None          # framer stop, (first cycle, length)
         self.free_symbols = False # out-of-range symbols leave free words
@@ -764,6 +765,124 @@ def framer_stall(case):
     case.finish(done)
 
 
+# STROBE BURSTS
+# A symbol opened 12,000 cycles ahead of a burst of strobes 300 to 400 cycles
+# apart, at RELEASE 100, so that every symbol of the burst is released before it
+# can reach the egress and is dropped. No section comes during a burst. A commit
+# of RELEASE 20,000 follows, and strobes every 12,000 cycles with the sections
+# of their symbols, each of which must then be sent whole.
+BURST_RELEASE = 100
+BURST_SPACING = (300, 400)
+STEADY_PERIOD = 12000
+STEADY_RELEASE = 20000
+STEADY_SYMBOLS = 6
+
+
+def burst_settings(n):
+    size = 1 << n
+    prefix, prefix_long = size * 9 // 128, size * 10 // 128
+    return {
+        "SIZE": n,
+        "PREFIX": prefix,
+        "PREFIX_LONG": prefix_long,
+        "SCALING": size - 1,
+        "RELEASE": BURST_RELEASE,
+        "BAND0": band_value(10, size - 60),
+        "BAND1": band_value(9, size - 54, 1),
+        "PHASE_STEP0": 0x0C35,
+        "PHASE_STEP1": 0x7FE1,
+    }
+
+
+def grid_openings(case):
+    """Opening cycle of the grid of every strobe so far, from a run of the model
+    on the strobes and commits alone."""
+    events = sorted((event for event in case.events if event.kind != model.BEAT),
+                    key=lambda event: event.cycle)
+    closed = model.run(events).closed
+    openings = [None]
+    for index, symbol in enumerate(closed):
+        previous_end = closed[index - 1].read_end if index else symbol.cycle
+        openings.append(max(symbol.cycle, previous_end))
+    return openings
+
+
+def strobe_bursts(case, n, bursts, first=800):
+    """Bursts of the given numbers of strobes, each with its opening symbol ahead
+    of it and its steady strobes after it."""
+    case.configure(0, burst_settings(n))
+    strobes = [first]
+    for burst, count in enumerate(bursts):
+        cycle = strobes[-1] + STEADY_PERIOD
+        for index in range(count):
+            if index:
+                cycle += case.random.randint(*BURST_SPACING)
+            strobes.append(cycle)
+        case.configure(cycle + 1000, {"RELEASE": STEADY_RELEASE})
+        for _ in range(STEADY_SYMBOLS):
+            strobes.append(strobes[-1] + STEADY_PERIOD)
+        if burst + 1 < len(bursts):
+            case.configure(strobes[-1] + 1000, {"RELEASE": BURST_RELEASE})
+    numbers = [(40 + index) % 256 for index in range(len(strobes))]
+    for cycle, number in zip(strobes, numbers):
+        case.strobe(cycle, number)
+
+    # sections of every symbol followed by a steady period, once its grid is open
+    openings = grid_openings(case)
+    for index in range(len(strobes) - 1):
+        if strobes[index + 1] - strobes[index] < STEADY_PERIOD:
+            continue
+        start = max(strobes[index], openings[index] or strobes[index]) + QUIET
+        plan = plan_symbol(case, numbers[index], (10, 9), max_length=4)
+        needed = sum(beats_of(section) for section in plan) * 13 // 10 + 4 * len(plan)
+        if strobes[index + 1] - 100 - start < needed:
+            continue
+        burst_next = index + 2 < len(strobes) and strobes[index + 2] - strobes[index + 1] < STEADY_PERIOD
+        window(case, start, strobes[index + 1], plan, None if burst_next else take_in_flight(plan))
+
+    done = strobes[-2] + STEADY_RELEASE + output_cycles(1 << n, burst_settings(n)["PREFIX"]) + 1000
+    return strobes, done
+
+
+# A burst of four strobes in the grid of 2048 points: the first holds off while
+# the grid of its opening symbol is read, and the other three wait behind it, so
+# four closed symbols wait for a read.
+def holdoff_burst_4(case):
+    _, done = strobe_bursts(case, 11, [4])
+    case.holdoffs = True
+    case.exact_holdoffs = True
+    case.read_all(done, ["SYMBOLS", "HOLDOFFS", "LATE"])
+    case.finish(done)
+
+
+def holdoff_burst_5(case):
+    _, done = strobe_bursts(case, 11, [5])
+    case.holdoffs = True
+    case.exact_holdoffs = True
+    case.read_all(done, ["SYMBOLS", "HOLDOFFS", "LATE"])
+    case.finish(done)
+
+
+# Bursts of four and then five strobes at 128 points. Every read ends before the
+# next strobe, so no strobe holds off, and four and then five symbols enter the
+# transform within its latency.
+def transform_bursts(case):
+    _, done = strobe_bursts(case, 7, [4, 5])
+    case.read_all(done, ["SYMBOLS", "LATE"])
+    case.finish(done)
+
+
+# A burst of eight strobes at 128 points. Four symbols fill the transform, two
+# grids wait for a read and two strobes wait behind a hold-off, so eight symbols
+# are released before the first of them reaches the egress.
+def release_burst(case):
+    _, done = strobe_bursts(case, 7, [8])
+    case.holdoffs = True
+    case.read_all(done, ["SYMBOLS", "LATE"])
+    case.read(done + 200, "HOLDOFFS", at_least=True)
+    case.finish(done + 200)
+
+
 # VALUES OUT OF RANGE
 # Each range case commits stretches of values out of range between in-range
 # ones, one commit at each strobe. Every strobe period and RELEASE leave room
@@ -915,6 +1034,10 @@ CASES = {
     "slow_512": slow_512,
     "slow_1024": slow_1024,
     "slow_2048": slow_2048,
+    "holdoff_burst_4": holdoff_burst_4,
+    "holdoff_burst_5": holdoff_burst_5,
+    "transform_bursts": transform_bursts,
+    "release_burst": release_burst,
 }
 
 for range_seed in RANGE_SEEDS:
@@ -936,8 +1059,16 @@ def build(name, twiddle_multipliers):
         if any(start <= cycle <= end for start, end in spans):
             raise RuntimeError("%s: stray beat inside a section at cycle %d" % (name, cycle))
     events = sorted(case.events, key=lambda event: event.cycle)
+    exact = [event for event in events
+             if case.exact_holdoffs and event.kind == model.READ and model.NAME.get(event.address) == "HOLDOFFS"]
+    for event in exact:
+        event.kind = model.READ_AT_LEAST
     model.wrap_count[0] = 0
     result = model.run(events, twiddle_multipliers, case.free_symbols)
+    for event in exact:
+        event.kind = model.READ
+    if exact:
+        check_holdoff_margin(case, result)
     if model.wrap_count[0]:
         raise RuntimeError("%s: %d results overflow 16 bits" % (name, model.wrap_count[0]))
     if result.hazards:
@@ -958,6 +1089,19 @@ def build(name, twiddle_multipliers):
         event.value = value
     result.expect = annotate(case, result, cycles, may_cut)
     return case, events, result
+
+
+# The model counts a hold-off where the read before a close ends after it. With
+# the framer taking every cycle, that count is exact when every close is far
+# from the end of that read.
+HOLDOFF_MARGIN = 500
+
+
+def check_holdoff_margin(case, result):
+    for previous, symbol in zip(result.closed, result.closed[1:]):
+        if abs(previous.read_end - symbol.cycle) < HOLDOFF_MARGIN:
+            raise RuntimeError("%s: HOLDOFFS read exactly, but the close at %d is %d cycles from a read end" % (
+                case.name, symbol.cycle, previous.read_end - symbol.cycle))
 
 
 # RELEASE SCHEDULE
@@ -988,10 +1132,10 @@ def release_cycles(case, result):
 
 
 def early_releases(result, cycles):
-    """Symbols released too soon after their close to cross the pipeline, which
-    are dropped."""
+    """Symbols released too soon after the start of their read to cross the
+    pipeline, which are dropped."""
     return {index for index, (symbol, cycle) in enumerate(zip(result.closed, cycles))
-            if cycle < symbol.cycle + model.PIPELINE_CYCLES}
+            if cycle < symbol.read_start + model.PIPELINE_CYCLES}
 
 
 def stopped_symbols(cycles, stop):

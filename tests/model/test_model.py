@@ -419,6 +419,46 @@ def test_later_arrival_wins_and_skip_drops_staged():
     assert grid == {(0, 2): second, (1, 0): first}
 
 
+def strobe_burst_case(name, section_in_burst=False):
+    case = small_case(name)
+    case.strobe(1000, 10)
+    case.section(1700, 10, 0, 2, [case.word()])
+    for index, cycle in enumerate([8000, 8300, 8600, 8900, 9200]):
+        case.strobe(cycle, 11 + index)
+        if section_in_burst and index == 1:
+            case.section(cycle + 100, 12, 0, 0, [case.word()])
+    case.strobe(21000, 16)
+    return case
+
+
+def test_strobe_burst_without_beats_is_allowed():
+    result = model.run(build_events(strobe_burst_case("test burst")))
+    assert result.hazards == []
+
+
+def test_beat_in_a_strobe_burst_is_a_hazard():
+    result = model.run(build_events(strobe_burst_case("test burst beat", section_in_burst=True)))
+    assert any("grid opening" in hazard for hazard in result.hazards)
+
+
+def test_fifth_read_waits_for_a_transform_entry():
+    result = model.run(build_events(strobe_burst_case("test burst reads")))
+    starts = [symbol.read_start for symbol in result.closed]
+    assert starts[:4] == [8000, 8300, 8600, 8900]
+    assert starts[4] == 8000 + model.TRANSFORM_CYCLES
+    assert starts[5] == 21000
+    assert result.closed[4].read_end == starts[4] + 256
+
+
+def test_early_release_counts_from_the_read_start():
+    case = strobe_burst_case("test burst release")
+    case.configure(9500, {"RELEASE": 20000})
+    result = model.run(build_events(case))
+    cycles = gen_cases.release_cycles(case, result)
+    assert gen_cases.early_releases(result, cycles) == {0, 1, 2, 3, 4}
+    assert cycles[5] == 9200 + 20000
+
+
 def test_core_reset_clears_ordering_and_loads_bank():
     case = small_case("test reset")
     case.configure(100, {"PHASE_STEP0": 0x4000})
