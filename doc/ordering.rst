@@ -141,6 +141,10 @@ choice keeps the checks below.
   the read unit is behind by more than two symbols, which the specification's
   strobe period and read time exclude; the block's behaviour then is not
   specified.
+* The read unit's queue of control words holds six. A word waits from its
+  close to the start of its read, and its symbol is then either in a READY
+  grid, of which there are two, or closed by one of the at most four strobes
+  that wait, so six words cover every case that the rules above allow.
 * A beat with ``s_axis_tuser`` always starts a new section, even inside one.
 * A section cut by reset is lost; after reset beats are dropped until one with
   ``s_axis_tuser``. ``s_axis_tready`` is low while the registered reset is low

@@ -31,17 +31,26 @@ module dlc_grid (
 
     // CONTROL QUEUE
     // The oldest word always sits in the head register, so no pointer mux lies on the read side.
+    // The five words behind it wait in a ring. Six words cover two unread grids and four
+    // strobes waiting in the order unit, each of which has closed a symbol.
+    localparam [2:0] QUEUE_WORDS = 3'd6;
+    localparam [2:0] RING_LAST = 3'd4;
+
     reg  [95:0] queue_head;
-    reg  [95:0] queue_tail;
-    reg  [1:0]  queue_count;
+    reg  [95:0] ring [0:4];
+    reg  [2:0]  ring_read;
+    reg  [2:0]  ring_write;
+    reg  [2:0]  queue_count;
     wire        queue_pop;
 
-    // A close that finds both entries taken is dropped, so the queue never loses its order.
-    wire queue_push = symbol_close & ((queue_count != 2'd2) | queue_pop);
-    wire head_load = (queue_pop & (queue_count == 2'd2)) | (queue_push & ((queue_count == 2'd0) | (queue_count == 2'd1 & queue_pop)));
-    wire tail_load = queue_push & ((queue_count == 2'd2) | (queue_count == 2'd1 & ~queue_pop));
+    // A close that finds every word taken is dropped, so the queue never loses its order.
+    wire queue_push = symbol_close & ((queue_count != QUEUE_WORDS) | queue_pop);
+    wire queue_empty = queue_count == 3'd0;
+    wire queue_single = queue_count == 3'd1;
+    wire head_from_ring = queue_pop & ~queue_empty & ~queue_single;
+    wire head_load = head_from_ring | (queue_push & (queue_empty | (queue_single & queue_pop)));
+    wire ring_load = queue_push & ~queue_empty & ~(queue_single & queue_pop);
     wire clk_head;
-    wire clk_tail;
 
     dlc_clock_gate u_gate_head (
         .clk         (clk),
@@ -50,28 +59,43 @@ module dlc_grid (
         .gated_clk   (clk_head)
     );
 
-    dlc_clock_gate u_gate_tail (
-        .clk         (clk),
-        .enable      (tail_load),
-        .test_enable (gate_test),
-        .gated_clk   (clk_tail)
-    );
-
     always @(posedge clk_head) begin
-        queue_head <= (queue_count == 2'd2) ? queue_tail : symbol_control;
+        queue_head <= head_from_ring ? ring[ring_read] : symbol_control;
     end
 
-    always @(posedge clk_tail) begin
-        queue_tail <= symbol_control;
-    end
+    genvar slot;
+    generate
+        for (slot = 0; slot < 5; slot = slot + 1) begin : queue_ring
+            wire clk_slot;
+
+            dlc_clock_gate u_gate_slot (
+                .clk         (clk),
+                .enable      (ring_load & (ring_write == slot)),
+                .test_enable (gate_test),
+                .gated_clk   (clk_slot)
+            );
+
+            always @(posedge clk_slot) begin
+                ring[slot] <= symbol_control;
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
-        if (!reset_n)
-            queue_count <= 2'd0;
-        else if (queue_push && !queue_pop)
-            queue_count <= queue_count + 2'd1;
-        else if (queue_pop && !queue_push)
-            queue_count <= queue_count - 2'd1;
+        if (!reset_n) begin
+            queue_count <= 3'd0;
+            ring_read <= 3'd0;
+            ring_write <= 3'd0;
+        end else begin
+            if (queue_push && !queue_pop)
+                queue_count <= queue_count + 3'd1;
+            else if (queue_pop && !queue_push)
+                queue_count <= queue_count - 3'd1;
+            if (head_from_ring)
+                ring_read <= (ring_read == RING_LAST) ? 3'd0 : ring_read + 3'd1;
+            if (ring_load)
+                ring_write <= (ring_write == RING_LAST) ? 3'd0 : ring_write + 3'd1;
+        end
     end
 
     // READ ZONE CLOCK
@@ -108,7 +132,7 @@ module dlc_grid (
     reg         symbol_gap1;
     reg  [55:0] symbol_word;
 
-    wire ready = grid_ready & (queue_count != 2'd0);
+    wire ready = grid_ready & ~queue_empty;
     wire start = ready & (~reading | sample_last);
 
     assign queue_pop = enable & start;

@@ -6,6 +6,7 @@ module tb_grid;
     localparam SYMBOL_MAX = 16;
     localparam EXPECTED_MAX = 65536;
     localparam DRAIN_AFTER_OUTPUT = 4601;
+    localparam QUEUE_WORDS = 6;           // closed symbols that may wait for a read
 
     reg          clk = 1'b0;
     reg          reset_n = 1'b0;
@@ -122,9 +123,9 @@ module tb_grid;
         start_seen <= read_start;
         done_seen <= read_done;
         cycles <= cycles + 1;
-        if (u_dut.queue_count == 2'd2)
+        if (u_dut.queue_count == QUEUE_WORDS)
             queue_full <= queue_full + 1;
-        if (grid_ready && u_dut.queue_count == 2'd0)
+        if (grid_ready && u_dut.queue_count == 3'd0)
             ready_early <= ready_early + 1;
         if (grid_read0 || grid_read1)
             reads <= reads + 1;
@@ -166,11 +167,11 @@ module tb_grid;
     integer write_address = 0;
     integer write_count = 0;
     integer write_step = 1;
-    integer close_due [$];
     integer ready_due [$];
     integer close_symbol = 0;
+    integer close_at = 0;
+    reg     close_early = 1'b0;
     integer ready_symbol = 0;
-    integer last_close = 0;
     integer last_ready = 0;
     integer symbol_size;
 
@@ -215,11 +216,15 @@ module tb_grid;
 
             symbol_close = 1'b0;
             symbol_control = {$urandom, $urandom, $urandom};
-            if (close_due.size() != 0 && close_due[0] <= cycles) begin
-                void'(close_due.pop_front());
+            // Some closes come early, before their grid is written, as closes do while
+            // strobes wait behind a hold-off. A run of them from symbol 3 on fills the queue.
+            if (close_symbol < counts[0] && close_at <= cycles && close_symbol - starts < QUEUE_WORDS
+                && (close_early || close_symbol < write_symbol)) begin
                 symbol_close = 1'b1;
                 symbol_control = controls[close_symbol];
                 close_symbol = close_symbol + 1;
+                close_early = (close_symbol >= 3 && close_symbol < 3 + QUEUE_WORDS) || ($urandom % 100) < 30;
+                close_at = cycles + (close_early ? $urandom % 40 : handshake_delay());
             end
 
             if (ready_due.size() != 0 && ready_due[0] <= cycles) begin
@@ -251,9 +256,7 @@ module tb_grid;
                 write_address = (write_address + write_step) % 256;
                 write_count = write_count + 1;
                 if (write_count == 256) begin
-                    last_close = max_of(last_close + 1, cycles + handshake_delay());
                     last_ready = max_of(last_ready + 1, cycles + handshake_delay());
-                    close_due.push_back(last_close);
                     ready_due.push_back(last_ready);
                     write_symbol = write_symbol + 1;
                     writer_state = WAITING;
@@ -321,8 +324,12 @@ module tb_grid;
         end
         $display("grid: %0d symbols, %0d samples, %0d grid reads, %0d drain pushes, %0d cycles",
                  dones, checked, reads, pushes_after_output, cycles);
-        $display("grid: %0d cycles with two queued words, %0d with a ready grid and no word",
-                 queue_full, ready_early);
+        if (queue_full == 0) begin
+            $display("ERROR: the control queue never held %0d words", QUEUE_WORDS);
+            errors = errors + 1;
+        end
+        $display("grid: %0d cycles with %0d queued words, %0d with a ready grid and no word",
+                 queue_full, QUEUE_WORDS, ready_early);
         if (errors != 0)
             $fatal(1, "grid: %0d errors", errors);
         $finish;
