@@ -134,9 +134,12 @@ samples (no SRAM read) whenever no grid is ready to be read while any symbol is
 still inside the transform, and the egress drops them. Empty samples only ever
 fall between symbols. Every symbol drains without waiting for the next one,
 sizes can change from one symbol to the next with no flush. Normally at most
-two symbols are inside the transform at once. After two hold-offs three grids
-can be read back to back, and three symbols then overlap for a few pushes,
-which the control queue's four entries cover.
+two symbols are inside the transform at once. Strobes closer together than the
+transform's latency of about 4,130 pushes can put more there, since a read of
+128 points takes only 256 pushes. The transform's control queue has four
+entries, so the read unit starts a read only while fewer than four started
+symbols hold an entry, and a fifth symbol waits in its grid. The wait can give
+a hold-off, as a long read does.
 
 Control word
 ------------
@@ -784,6 +787,8 @@ grid_ready,                 order, grid     a closed grid waits to be read; exac
 grid_ready_index                            each ``symbol_close``, in the same order
 read_start, read_done       grid, order     the read of the ready grid began; it ended, and
                                             the grid may be written from the next cycle
+transform_retire            ifft, grid      one pulse, a cycle late, for each transform
+                                            control word whose symbol has left the stages
 run_next                    grid, enable    next value of the run flag: a grid to read or a
                                             symbol to drain
 almost_full_next,           egress,         next values of the almost-full and replay flags

@@ -245,6 +245,7 @@ module dlc #(
     wire [10:0] read_bin;
     wire [31:0] read_data;
     wire [55:0] read_control;
+    wire        transform_retire;
 
     dlc_grid u_grid (
         .clk                 (clk),
@@ -263,6 +264,7 @@ module dlc #(
         .read_done           (read_done),
         .symbol_close        (symbol_close),
         .symbol_control      (symbol_control),
+        .transform_retire    (transform_retire),
         .run_next            (run_next),
         .read_valid          (read_valid),
         .read_first          (read_first),
@@ -322,7 +324,8 @@ module dlc #(
         .out_first       (ifft_first),
         .out_axc         (ifft_axc),
         .out_data        (ifft_data),
-        .out_control     (ifft_control)
+        .out_control     (ifft_control),
+        .retire          (transform_retire)
     );
 
     // EGRESS

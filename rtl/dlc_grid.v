@@ -16,6 +16,7 @@ module dlc_grid (
     output reg          read_done,
     input  wire         symbol_close,
     input  wire [95:0]  symbol_control,
+    input  wire         transform_retire,
     output wire         run_next,
     output reg          read_valid,
     output reg          read_first,
@@ -132,8 +133,24 @@ module dlc_grid (
     reg         symbol_gap1;
     reg  [55:0] symbol_word;
 
+    // TRANSFORM ENTRIES
+    // The transform holds the control words of four symbols for its whole latency, which
+    // is far longer than a short read. A read therefore starts only while fewer than four
+    // started symbols hold an entry, and a burst of short symbols waits in its grid.
+    reg  [2:0]  transform_symbols;
+    wire        transform_full = transform_symbols == 3'd4;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            transform_symbols <= 3'd0;
+        else if (queue_pop && !transform_retire)
+            transform_symbols <= transform_symbols + 3'd1;
+        else if (transform_retire && !queue_pop)
+            transform_symbols <= transform_symbols - 3'd1;
+    end
+
     wire ready = grid_ready & ~queue_empty;
-    wire start = ready & (~reading | sample_last);
+    wire start = ready & ~transform_full & (~reading | sample_last);
 
     assign queue_pop = enable & start;
     assign run_next = reading | ready | (drain_count != 13'd0);

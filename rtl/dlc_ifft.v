@@ -16,7 +16,8 @@ module dlc_ifft #(
     output wire        out_first,
     output wire        out_axc,
     output wire [31:0] out_data,
-    output wire [12:0] out_control
+    output wire [12:0] out_control,
+    output wire        retire
 );
 
     // STAGE GROUPS
@@ -139,7 +140,8 @@ module dlc_ifft #(
         .write_control  (in_control),
         .entry_valid    (entry_valid),
         .entry_age      (entry_age),
-        .entry_control  (entry_control)
+        .entry_control  (entry_control),
+        .retire         (retire)
     );
 
     // STAGES

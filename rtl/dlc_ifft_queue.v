@@ -11,7 +11,8 @@ module dlc_ifft_queue #(
     input  wire [23:0] write_control,
     output wire [3:0]  entry_valid,
     output wire [51:0] entry_age,
-    output wire [95:0] entry_control
+    output wire [95:0] entry_control,
+    output reg         retire         // one cycle for each entry that ends
 );
 
     reg  [1:0]  write_pointer;
@@ -45,6 +46,17 @@ module dlc_ifft_queue #(
                     age[k] <= age[k] + 13'd1;
             end
         end
+    end
+
+    // RETIRE PULSE
+    wire ending = (valid[0] & (age[0] == RETIRE_AGE)) | (valid[1] & (age[1] == RETIRE_AGE))
+                | (valid[2] & (age[2] == RETIRE_AGE)) | (valid[3] & (age[3] == RETIRE_AGE));
+
+    always @(posedge root_clk) begin
+        if (!reset_n)
+            retire <= 1'b0;
+        else
+            retire <= enable & ending;
     end
 
     // CONTROL WORDS

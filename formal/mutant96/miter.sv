@@ -12,6 +12,7 @@ module dlc_order_grid_miter (
     input  wire         enable,
     input  wire         symbol_close,
     input  wire [95:0]  symbol_control,
+    input  wire         transform_retire,
     input  wire [255:0] staging_read,       // macro read data, one value for both copies
     input  wire [63:0]  list_read,
     input  wire [255:0] grid0_read,
@@ -42,6 +43,7 @@ module dlc_order_grid_miter (
         .enable                         (enable),
         .symbol_close                   (symbol_close),
         .symbol_control                 (symbol_control),
+        .transform_retire               (transform_retire),
         .u_order_u_staging_u_macro_rd_out (staging_read),
         .u_order_u_list_u_macro_rd_out (list_read),
         .u_grid_u_grid0_u_macro_rd_out (grid0_read),

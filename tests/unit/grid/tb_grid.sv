@@ -3,10 +3,12 @@
 
 module tb_grid;
 
-    localparam SYMBOL_MAX = 16;
+    localparam SYMBOL_MAX = 24;
     localparam EXPECTED_MAX = 65536;
     localparam DRAIN_AFTER_OUTPUT = 4601;
     localparam QUEUE_WORDS = 6;           // closed symbols that may wait for a read
+    localparam TRANSFORM_ENTRIES = 4;
+    localparam TRANSFORM_PUSHES = 4150;   // read start to the end of its transform entry
 
     reg          clk = 1'b0;
     reg          reset_n = 1'b0;
@@ -25,6 +27,7 @@ module tb_grid;
     reg          grid_ready_index = 1'b0;
     reg          symbol_close = 1'b0;
     reg  [95:0]  symbol_control = 96'd0;
+    reg          transform_retire = 1'b0;
     wire         read_start;
     wire         read_done;
     wire         run_next;
@@ -65,6 +68,7 @@ module tb_grid;
         .read_done          (read_done),
         .symbol_close       (symbol_close),
         .symbol_control     (symbol_control),
+        .transform_retire   (transform_retire),
         .run_next           (run_next),
         .read_valid         (read_valid),
         .read_first         (read_first),
@@ -106,6 +110,7 @@ module tb_grid;
     integer reads = 0;
     integer cycles = 0;
     integer queue_full = 0;
+    integer transform_waits = 0;
     integer starts = 0;
     integer dones = 0;
     integer ready_early = 0;
@@ -127,6 +132,8 @@ module tb_grid;
             queue_full <= queue_full + 1;
         if (grid_ready && u_dut.queue_count == 3'd0)
             ready_early <= ready_early + 1;
+        if (u_dut.ready && u_dut.transform_full && (!u_dut.reading || u_dut.sample_last))
+            transform_waits <= transform_waits + 1;
         if (grid_read0 || grid_read1)
             reads <= reads + 1;
         if (reset_n && !enable && (grid_read0 || grid_read1)) begin
@@ -155,6 +162,29 @@ module tb_grid;
             $display("ERROR: read_done longer than one cycle");
             errors = errors + 1;
         end
+    end
+
+    // TRANSFORM STAND-IN
+    // Each read start holds an entry for a fixed number of pushes, and the end of
+    // the entry is a one-cycle pulse.
+    integer pushes = 0;
+    integer entry_end [$];
+    integer entries_taken = 0;
+
+    always @(posedge clk) begin
+        if (enable)
+            pushes <= pushes + 1;
+        transform_retire <= reset_n && enable && entry_end.size() != 0 && entry_end[0] == pushes;
+        if (reset_n && enable && entry_end.size() != 0 && entry_end[0] == pushes)
+            void'(entry_end.pop_front());
+        if (reset_n && enable && u_dut.start) begin
+            if (entries_taken == TRANSFORM_ENTRIES) begin
+                $display("ERROR: read start with %0d symbols in the transform at cycle %0d", entries_taken, cycles);
+                errors = errors + 1;
+            end
+            entry_end.push_back(pushes + TRANSFORM_PUSHES);
+        end
+        entries_taken <= entries_taken + (reset_n && enable && u_dut.start) - transform_retire;
     end
 
     // ORDERING STAND-IN
@@ -328,8 +358,12 @@ module tb_grid;
             $display("ERROR: the control queue never held %0d words", QUEUE_WORDS);
             errors = errors + 1;
         end
-        $display("grid: %0d cycles with %0d queued words, %0d with a ready grid and no word",
-                 queue_full, QUEUE_WORDS, ready_early);
+        if (transform_waits == 0) begin
+            $display("ERROR: no read waited for a transform entry");
+            errors = errors + 1;
+        end
+        $display("grid: %0d cycles with %0d queued words, %0d with a ready grid and no word, %0d with a read waiting for the transform",
+                 queue_full, QUEUE_WORDS, ready_early, transform_waits);
         if (errors != 0)
             $fatal(1, "grid: %0d errors", errors);
         $finish;

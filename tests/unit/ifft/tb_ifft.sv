@@ -20,6 +20,7 @@ module tb_ifft;
     wire        out_axc;
     wire [31:0] out_data;
     wire [12:0] out_control;
+    wire        retire;
 
     always #452 clk = ~clk;
 
@@ -40,7 +41,8 @@ module tb_ifft;
         .out_first     (out_first),
         .out_axc       (out_axc),
         .out_data      (out_data),
-        .out_control   (out_control)
+        .out_control   (out_control),
+        .retire        (retire)
     );
 
     reg  [63:0] stimulus [0:DEPTH-1];
@@ -57,6 +59,7 @@ module tb_ifft;
     integer     errors = 0;
     integer     symbols_in = 0;
     integer     symbols_out = 0;
+    integer     retires = 0;
     integer     stall_percent = 25;
     integer     long_stall = 0;
     integer     seed = 1;
@@ -85,6 +88,7 @@ module tb_ifft;
     // Inputs change after the falling edge, and a push takes inputs and outputs at the next rising edge.
     always @(negedge clk) begin
         cycles = cycles + 1;
+        retires = retires + retire;
         lfsr = step_lfsr(step_lfsr(lfsr));
         if (cycles == 6)
             reset_n = 1'b1;
@@ -124,6 +128,11 @@ module tb_ifft;
                 end
                 next_out = next_out + 1;
                 if (out_first) begin
+                    // the entry of this symbol ends at the push that loads its output
+                    if (retires != symbols_out + 1) begin
+                        $display("FAIL symbol %0d: %0d retire pulses at its first output", symbols_out, retires);
+                        errors = errors + 1;
+                    end
                     if (pushes - starts[symbols_out % 64] != LATENCY) begin
                         $display("FAIL symbol %0d: latency %0d pushes, expected %0d", symbols_out,
                                  pushes - starts[symbols_out % 64], LATENCY);
