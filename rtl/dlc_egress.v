@@ -156,14 +156,17 @@ module dlc_egress (
 
     // SYMBOL INDEX AT THE INPUT
     // Release count and symbol indices wrap at 16. A symbol is released while
-    // the count is 1 to 7 ahead of its index.
+    // the count is ahead of its index. The count is never behind it, because a
+    // symbol is released at the latest by the close of the next one. It is at
+    // most ten ahead at the input, with six symbols waiting for a read and four
+    // in the transform, which leaves room in the 16 for those in the FIFO.
     reg  [3:0]  release_count;
     reg  [3:0]  input_index;
     wire [3:0]  input_distance;
     wire        input_late;
 
     assign input_distance = release_count - input_index;
-    assign input_late = ~input_distance[3] & (|input_distance[2:0]);
+    assign input_late = |input_distance;
 
     always @(posedge input_clk) begin
         if (!reset_n)
@@ -254,11 +257,11 @@ module dlc_egress (
     wire        cut;
 
     assign head_start = (head_distance == 4'd1);
-    assign head_abandoned = ~head_distance[3] & (|head_distance[2:1]);
+    assign head_abandoned = |head_distance[3:1];
 
     // The current symbol is one behind the head symbol, so it is abandoned
-    // at a head distance of 1 to 6.
-    assign cut = current_open & ~head_distance[3] & (|head_distance[2:0]) & (head_distance[2:0] != 3'd7);
+    // once the head symbol is released.
+    assign cut = current_open & (|head_distance);
 
     // OUTPUT SIDE SELECTION
     reg         word_valid;
