@@ -298,10 +298,11 @@ Regression
 ~~~~~~~~~~
 
 ``make regress`` runs the carriers that the twelve runs leave out, at the
-specification's framer period R and RELEASE, on the bench program and with
-the judge of the bench. The list is ``tb/regress.txt``. Every run is a
-sustained case (``+phase=2``), so every sample must be taken exactly R cycles
-after the one before, from the first on, with ``UNDERRUNS`` 0.
+specification's framer period R and RELEASE, and the strobe bursts, on the
+bench program and with the judge of the bench. The list is
+``tb/regress.txt``. Every carrier run is a sustained case (``+phase=2``), so
+every sample must be taken exactly R cycles after the one before, from the
+first on, with ``UNDERRUNS`` 0.
 
 =============================================  =======  ====  ========  =======  ===========
 run                                            spacing  N     prefixes  RELEASE  long prefix
@@ -315,11 +316,27 @@ run                                            spacing  N     prefixes  RELEASE 
 ``+case=slow_2048 +ready=20 +phase=2``         15 kHz   2048  144, 160  100,000  6th of 8
 =============================================  =======  ====  ========  =======  ===========
 
+The burst runs pull in every cycle. Each symbol of a burst is released
+before it can reach the egress and is dropped, and every symbol after the
+burst must be sent whole, so ``UNDERRUNS`` ends at the number of burst
+symbols dropped.
+
+==========================  =====  ==========  ==========================================  ========
+run                         N      burst       what the burst fills                        HOLDOFFS
+==========================  =====  ==========  ==========================================  ========
+``+case=holdoff_burst_4``   2048   4           three closed symbols wait for a read        4
+``+case=holdoff_burst_5``   2048   5           four closed symbols wait for a read         5
+``+case=transform_bursts``  128    4, then 5   four, then five symbols in the transform    0
+``+case=release_burst``     128    8           eight symbols released before the first     3 or
+                                               reaches the egress                          more
+==========================  =====  ==========  ==========================================  ========
+
 R is 20480/N cycles at 30 kHz and 40960/N at 15 kHz, the framer periods of the
 1228.8 MHz grade. ``sustained_1024`` runs the carrier at 30 kHz whose good
 range leaves the reset RELEASE the least room (Frangipani-DLC specification,
 section Throughput and latency). The regression runs four at a time and took
-31 s on a loaded machine, each run 11 to 18 s. ``make ci`` runs it
+19 s on a loaded machine, each carrier run 8 to 11 s and each burst run 2 to
+4 s. ``make ci`` runs it
 after the sign-off checks. It fails on a wrong framer period, an unknown case,
 a blank line and a missing list.
 
@@ -359,6 +376,17 @@ its run in ``tb/regress.txt``          took at either grade; every sample 80 cyc
                                        before, ``UNDERRUNS`` 0
 ``tests/cases/README.rst``             the framer rates, RELEASE values and stop above, and the new
                                        cases
+new cases ``holdoff_burst_4`` and      a hold-off with strobes waiting behind it left more closed
+``holdoff_burst_5`` and their runs in  symbols than the grid's control queue held, and no symbol was
+``tb/regress.txt``                     sent again until ``rst_n``; both failed before the queue of six
+new case ``transform_bursts`` and its  a fifth symbol inside the transform overwrote a live control
+run in ``tb/regress.txt``              word, and no symbol was sent again; it failed before the read
+                                       unit waited for a free entry
+new case ``release_burst`` and its     eight symbols released before the first reached the egress
+run in ``tb/regress.txt``              were taken as not yet released; it failed before the egress
+                                       took every nonzero distance as released
+``tests/cases/README.rst``             the burst cases, and a symbol that may be lost counted from
+                                       the start of its read
 =====================================  ================================================================
 
 The cases ``stalls``, ``long_stall``, ``sizes``, ``small``, ``ordering``,
@@ -372,6 +400,16 @@ generator's, and each case to one run. The egress unit bench adds the
 grade's framer rates, 2048 points at one sample in ten cycles and 1024 points
 at one in 20, each at every pull phase, beside its runs at nine and 18
 (113 runs in all).
+
+For the burst cases the model takes three rules. A strobe that comes while the
+ingress is still held for an earlier one is a hazard only if a beat came since
+the strobe that began the hold. A read waits while four symbols are inside the
+transform. A symbol may be lost when it is released less than 4,700 cycles
+after the start of its read, not of its close. The other cases are written
+again unchanged. The grid's unit bench lets some closes come before their
+grid is written, so that its control queue holds six words, and it models the
+transform's four entries with five short reads back to back. The transform's
+unit bench checks one retire pulse for each symbol at its first output.
 
 With these cases the sign-off checks ``bench``, ``coverage`` and ``mutants``
 pass on the RTL of release 3.0: 99.94 % of lines and 99.88 % of branches, and
@@ -613,9 +651,9 @@ number  mutant                                                  answer
   The ``holdoff`` run now reaches the same state at the top level (see Both
   grids full), and the mutant still passes it and the other eleven runs,
   because the late cycle never reaches a port. ``grid_ready`` is read only
-  by the read unit, as ``ready = grid_ready & (queue_count != 0)``, which
-  feeds ``start = ready & (~reading | sample_last)`` and ``run_next =
-  reading | ready | (drain_count != 0)``. ``read_start`` is ``queue_pop``
+  by the read unit, as ``ready = grid_ready & ~queue_empty``, which feeds
+  ``start = ready & ~transform_full & (~reading | sample_last)`` and
+  ``run_next = reading | ready | (drain_count != 0)``. ``read_start`` is ``queue_pop``
   registered, so the cycle that the mutant changes is the second after the
   pop. ``reading`` has been set by then and ``sample_last`` is clear, since a
   read takes 2N pushes (at least 256), whether or not the test pin holds the
