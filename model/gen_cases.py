@@ -895,6 +895,37 @@ def out_of_range(case, seed):
     case.finish(done)
 
 
+# DROPPED SYMBOLS WITH A FULL PREFIX
+# The symbol closed by the third strobe has a prefix as long as the symbol as
+# the egress takes it, so the prefix ends on its last pair. RELEASE 100 releases
+# it at its close, before it reaches the egress, and it is dropped. The symbols
+# from the next commit on are in range and must leave whole and on schedule.
+PREFIX_DROP_PERIOD = 8000
+PREFIX_DROP_RELEASE = 14000
+PREFIX_DROP_SETTINGS = [(8, 256), (0, 2)] + [(n, prefix) for n in range(1, 8)
+                                              for prefix in (1 << n, (1 << n) + 256)]
+PREFIX_DROP_IN_RANGE = {"SIZE": 9, "PREFIX": 36, "PREFIX_LONG": 40, "SCALING": 0x1FF,
+                        "BAND0": band_value(40, 272), "BAND1": band_value(40, 272)}
+
+
+def prefix_drop(case, size, prefix):
+    case.free_symbols = True
+    case.configure(0, dict(PREFIX_DROP_IN_RANGE, RELEASE=PREFIX_DROP_RELEASE))
+    numbers = [(60 + index) % 256 for index in range(7)]
+    strobes = [800 + index * PREFIX_DROP_PERIOD for index in range(7)]
+    for strobe_cycle, number in zip(strobes, numbers):
+        case.strobe(strobe_cycle, number)
+    case.configure(strobes[1] + 200, {"SIZE": size, "PREFIX": prefix, "RELEASE": 100})
+    case.configure(strobes[2] + 200, dict(PREFIX_DROP_IN_RANGE, RELEASE=PREFIX_DROP_RELEASE))
+
+    plans = [plan_symbol(case, number, (40, 40)) for number in numbers[:-1]]
+    stream_traffic(case, strobes, numbers, plans)
+
+    done = strobes[-1] + PREFIX_DROP_RELEASE - PREFIX_DROP_PERIOD + output_cycles(512, 36) + 1000
+    case.read_all(done, ["SYMBOLS", "LATE"])
+    case.finish(done)
+
+
 CASES = {
     "workload": workload,
     "stalls": stalls,
@@ -919,6 +950,10 @@ CASES = {
 
 for range_seed in RANGE_SEEDS:
     CASES["range_%d" % range_seed] = functools.partial(out_of_range, seed=range_seed)
+
+for drop_size, drop_prefix in PREFIX_DROP_SETTINGS:
+    CASES["prefix_drop_%d_%d" % (drop_size, drop_prefix)] = functools.partial(
+        prefix_drop, size=drop_size, prefix=drop_prefix)
 
 
 # OUTPUT

@@ -105,6 +105,7 @@ module dlc_egress (
     // macro pins are driven from registers.
     reg         write_request;
     reg         write_last;
+    reg         write_end;          // the pair is the symbol's last
     reg  [7:0]  write_address;
     reg  [31:0] prefix_low;
     reg  [31:0] prefix_high;
@@ -122,6 +123,7 @@ module dlc_egress (
         if (in_valid && in_axc) begin
             write_address <= pair_index[7:0];
             write_last <= (pair_index[7:0] == prefix_last);
+            write_end <= pair_last;
         end
     end
 
@@ -178,6 +180,7 @@ module dlc_egress (
     wire        fifo_read_clk;
     wire [4:0]  fifo_head_tag;
     wire        fifo_not_empty;
+    wire        fifo_single;        // the head is the only entry
     wire        head_replay;
     wire        head_end;
     wire        head_first;
@@ -216,6 +219,7 @@ module dlc_egress (
         .read_data        (head_data),
         .read_tag         (fifo_head_tag),
         .not_empty        (fifo_not_empty),
+        .single           (fifo_single),
         .almost_full_next (almost_full_next)
     );
 
@@ -354,6 +358,10 @@ module dlc_egress (
     reg  [7:0]  read_address;
     reg  [7:0]  replay_last;        // Ncp - 1 of the symbol being replayed
     reg         replay_active;
+    reg         prefix_stale;       // the due prefix write is of a cancelled symbol
+    wire        prefix_due;
+    wire        stale_cancel;
+    wire        prefix_ready;
     wire        read_issue;
     wire        address_is_last;
     wire        read_pending_next;
@@ -368,10 +376,19 @@ module dlc_egress (
     assign read_issue = advance & read_request;
     assign address_is_last = (read_address == replay_last);
 
+    // A prefix that ends on the symbol's last pair is written one push after
+    // the last sample, so the symbol can be dropped or cut before or at that
+    // write. The cancelled symbol's last sample is then the newest FIFO entry:
+    // the only one at a drop, none left during its replay. Its write is kept
+    // out of the reads.
+    assign prefix_due = write_request & write_last & write_end;
+    assign stale_cancel = prefix_due & ((fifo_drop & head_replay & fifo_single) | (cut & replay_mode & ~fifo_not_empty));
+    assign prefix_ready = prefix_done & ~prefix_stale & ~stale_cancel;
+
     // A pending read at a cancel belongs to the next symbol once the
     // cancelled symbol's own reads are done.
-    assign read_pending_next = replay_cancel ? (read_pending & reads_done) | prefix_done
-                                             : (read_pending | prefix_done) & ~(read_issue & address_is_last);
+    assign read_pending_next = replay_cancel ? (read_pending & reads_done) | prefix_ready
+                                             : (read_pending | prefix_ready) & ~(read_issue & address_is_last);
     assign reads_done_next = (reads_done | (read_issue & address_is_last)) & ~replay_end & ~replay_cancel;
 
     assign replay_mode_advanced = (fifo_offer & head_replay) | (replay_mode & ~(word_valid & word_half & word_last));
@@ -388,8 +405,10 @@ module dlc_egress (
             read_pending <= 1'b0;
             read_request <= 1'b0;
             reads_done <= 1'b0;
+            prefix_stale <= 1'b0;
         end else begin
             read_pending <= read_pending_next;
+            prefix_stale <= (prefix_stale | stale_cancel) & ~prefix_write;
             read_request <= read_pending_next & ~read_inflight_next & ~reads_done_next & (~word_valid_next | replay_mode_next);
             reads_done <= reads_done_next;
         end
@@ -456,8 +475,9 @@ module dlc_egress (
     // While replay words remain to be read, the next symbol's first sample
     // stops the datapath. The flag is registered, so that sample may already
     // have been pushed, but its pair is written only after the AxC 1 sample,
-    // which stays held. The flag falls one cycle after the last read.
-    assign replay_next = (replay_active | (in_valid & in_first)) & read_pending;
+    // which stays held. The flag falls one cycle after the last read. A
+    // prefix written at the push of the next first sample holds it as well.
+    assign replay_next = (replay_active | (in_valid & in_first)) & (read_pending | (prefix_done & ~prefix_stale));
 
     always @(posedge clk) begin
         if (!reset_n)

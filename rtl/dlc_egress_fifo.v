@@ -12,6 +12,7 @@ module dlc_egress_fifo (
     output wire [31:0] read_data,
     output wire [4:0]  read_tag,
     output wire        not_empty,
+    output wire        single,
     output wire        almost_full_next
 );
 
@@ -76,6 +77,7 @@ module dlc_egress_fifo (
     end
 
     assign not_empty = |level;
+    assign single = (level == 6'd1);
     assign almost_full_next = level_high | (level_near & write);
 
     // STORAGE

@@ -48,6 +48,17 @@ EGRESS_RUNS += \
 	$(foreach phase,0 1,+ready=4+pace=2+phase=$(phase)+seed=11$(phase)) \
 	$(foreach prefix,0 1,$(foreach phase,0 1 2 3,+ready=4+pace=4+prefix=$(prefix)+phase=$(phase)+seed=12$(prefix)$(phase)))
 
+# Symbols of 128 and 256 points with a prefix of their own size, which ends
+# on the last pair, against each framer pattern. Half of them are released
+# before their first sample and dropped, and the datapath stops for a cycle
+# after the last sample of every second symbol, so that a drop comes both
+# with the last prefix write and before it. The seeds are chosen so that each
+# run has both.
+EGRESS_RUNS += \
+	$(foreach size,128 256,+size=$(size)+full=1+ready=1+seed=210 +size=$(size)+full=1+delay=2+ready=2+seed=222 \
+	    +size=$(size)+full=1+ready=3+seed=230) \
+	+size=128+full=1+seed=200 +size=256+full=1+delay=2+seed=203
+
 .PHONY: unit-egress
 
 $(EGRESS_BUILD)/verilator/tb_egress: $(EGRESS_SOURCES)

@@ -21,6 +21,7 @@ module tb_egress;
     integer long_every = 0;         // every this many symbols, from symbol 1, has the long prefix
     integer long_prefix = 176;
     integer pull_phase = 0;         // framer pull in cycles after each release, ready mode 4
+    integer full_prefix = 0;        // symbols of up to 256 points take a prefix of their own size
 
     // CLOCK AND RESET
     reg clk = 1'b0;
@@ -148,8 +149,10 @@ module tb_egress;
                     prefix[s] = fixed_prefix;
                 if (prefix[s] >= size[s])
                     prefix[s] = 16;
+                if (full_prefix != 0 && size[s] <= 256)
+                    prefix[s] = size[s];
                 gap[s] = ($urandom % 3 == 0) ? 0 : $urandom % 40;
-                early[s] = (late_symbols != 0) && (period == 0) && (pace == 0) && ($urandom % 4 == 0);
+                early[s] = (late_symbols != 0) && (period == 0) && (pace == 0) && ($urandom % (full_prefix ? 2 : 4) == 0);
                 hold[s] = $urandom % 4;
             end
         end
@@ -198,6 +201,10 @@ module tb_egress;
     integer missed_pulls;
     integer late_tails;             // symbols whose last sample is taken after the next release
     integer tail_lag;               // most cycles from that release to the last sample's transfer
+    reg     stop_after_last;        // stop the datapath for a cycle after this last sample
+    reg     write_due;              // a full prefix's last pair is still to be written
+    integer cancels_with_write;
+    integer cancels_before_write;
 
     task automatic clear_state;
         integer s;
@@ -229,6 +236,10 @@ module tb_egress;
             missed_pulls = 0;
             late_tails = 0;
             tail_lag = 0;
+            stop_after_last = 1'b0;
+            write_due = 1'b0;
+            cancels_with_write = 0;
+            cancels_before_write = 0;
             for (s = 0; s < MAX_SYMBOLS; s = s + 1) begin
                 status[s] = ABSENT;
                 first_written[s] = 1'b0;
@@ -280,6 +291,7 @@ module tb_egress;
                         in_control <= {prefix[produce_symbol][8:0], log2_size(n)};
                     end
                     produce_position = produce_position + 1;
+                    stop_after_last = (produce_position == 2 * n) && (prefix[produce_symbol] == n) && produce_symbol[0];
                     if (produce_position == 2 * n) begin
                         produce_gap = gap[produce_symbol];
                         produce_position = 0;
@@ -430,7 +442,10 @@ module tb_egress;
                         fail("sample AxC");
                     if (eg_first !== (output_position == 0))
                         fail("first flag");
-                    in_replay_window = (ready_mode == 0) && (period == 0) && (output_position >= 2 * n - 1) && (output_position < 2 * (n + ncp) - 1);
+                    // A full prefix is written one push after the last sample, so
+                    // its replay may start late.
+                    in_replay_window = (ready_mode == 0) && (period == 0) && (ncp < n)
+                                       && (output_position >= 2 * n - 1) && (output_position < 2 * (n + ncp) - 1);
                     output_position = output_position + 1;
                     if (output_position == 2 * (n + ncp)) begin
                         if (output_symbol + 1 < release_next && cycle >= pulse_cycle[output_symbol+1]) begin
@@ -524,6 +539,19 @@ module tb_egress;
                 fail("eg_valid in the first cycles after reset");
             check_structure;
             check_output;
+            // A full prefix ends on the symbol's last pair, whose write follows
+            // the last sample by one push. A drop or cut may cancel the replay
+            // in the cycle of that write or before it.
+            if (u_egress.replay_cancel && write_due) begin
+                if (enable_late)
+                    cancels_with_write = cancels_with_write + 1;
+                else
+                    cancels_before_write = cancels_before_write + 1;
+            end
+            if (enable_late)
+                write_due = in_valid && presented_position == 2 * size[presented_symbol] - 1
+                            && prefix[presented_symbol] == size[presented_symbol];
+
             if (enable_late && in_valid) begin
                 fifo_writes = fifo_writes + 1;
                 idle_cycles = 0;
@@ -543,7 +571,9 @@ module tb_egress;
             if (enable_late)
                 produce_next;
             enable_expected = (run_next && !almost_full_next && !replay_next) ? 1 : 0;
-            run_next <= (produce_symbol < symbol_count || in_valid) && ($urandom % 16 != 0);
+            run_next <= (produce_symbol < symbol_count || in_valid || full_prefix != 0) && ($urandom % 16 != 0)
+                        && !stop_after_last;
+            stop_after_last = 1'b0;
             drive_ready;
             drive_release;
             idle_cycles = idle_cycles + 1;
@@ -639,6 +669,12 @@ module tb_egress;
                     $display("tb_egress: pull %0d cycles after each release: %0d last samples taken after the next release, up to %0d cycles after it",
                              pull_phase, late_tails, tail_lag);
             end
+            if (full_prefix != 0) begin
+                if (cancels_with_write == 0 || cancels_before_write == 0)
+                    fail("no replay cancelled both with and before its last write");
+                $display("tb_egress: full prefixes: %0d replays cancelled with the last prefix write, %0d before it",
+                         cancels_with_write, cancels_before_write);
+            end
             if (stall_length > 0) begin
                 if (after_stall < 0)
                     fail("no symbol released after the stall");
@@ -677,6 +713,7 @@ module tb_egress;
         void'($value$plusargs("long=%d", long_every));
         void'($value$plusargs("long_prefix=%d", long_prefix));
         void'($value$plusargs("phase=%d", pull_phase));
+        void'($value$plusargs("full=%d", full_prefix));
         void'($urandom(seed));
         if (symbol_count > MAX_SYMBOLS)
             symbol_count = MAX_SYMBOLS;
