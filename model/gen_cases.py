@@ -587,6 +587,64 @@ def axil_reset(case):
     case.finish(done)
 
 
+# COMMIT reads during core resets. The pending bit is part of the register bank,
+# which rst_n keeps: it reads as before the reset, a commit written during the
+# reset reads 1 until the load that follows the reset, and so does one left
+# pending when the reset begins. The resets fall after an odd and an even
+# number of commits.
+def commit_reset(case):
+    n, prefix = 7, 9
+    period = 6000
+    release = period + CLOSE_TO_RELEASE
+    settings = {
+        "RELEASE": release,
+        "SIZE": n,
+        "PREFIX": prefix,
+        "PREFIX_LONG": 10,
+        "SCALING": 0x07F,
+        "BAND0": band_value(10, 68),
+        "BAND1": band_value(10, 68),
+    }
+    nprbs = (10, 10)
+    length = 300
+
+    def symbols(first, numbers):
+        strobes = [first + index * period for index in range(len(numbers))]
+        for strobe_cycle, number in zip(strobes, numbers):
+            case.strobe(strobe_cycle, number)
+        plans = [plan_symbol(case, number, nprbs, max_length=4) for number in numbers[:-1]]
+        stream_traffic(case, strobes, numbers, plans)
+        return strobes
+
+    def reset_with_reads(cycle, written=None):
+        case.read(cycle - 200, "COMMIT")
+        case.core_reset(cycle, length)
+        if written is not None:
+            case.configure(cycle + 20, written)
+        case.read(cycle + 150, "COMMIT")
+        case.read(cycle + length + 150, "COMMIT")
+        return cycle + length
+
+    # one commit, loaded by the first close
+    case.configure(0, settings)
+    strobes = symbols(800, [20, 21, 22])
+    after = reset_with_reads(strobes[-1] + release + output_cycles(1 << n, prefix) + 1000)
+
+    # a second commit, loaded by the first close after the reset
+    case.configure(after + 500, {"PREFIX": 12})
+    strobes = symbols(after + 800, [30, 31, 32])
+    after = reset_with_reads(strobes[-1] + 2000, written={"PREFIX": 20})
+
+    # a commit left pending when the reset begins, after three commits
+    case.configure(after + 500, {"PREFIX": 16})
+    after = reset_with_reads(after + 1000)
+    strobes = symbols(after + 800, [40, 41, 42])
+
+    done = strobes[-1] + release + output_cycles(1 << n, 16) + 1000
+    case.read_all(done, ["SYMBOLS", "COMMIT", "PREFIX"])
+    case.finish(done)
+
+
 def holdoff(case):
     n, prefix = 9, 36
     slow = 4
@@ -935,6 +993,7 @@ CASES = {
     "ordering": ordering,
     "core_reset": core_reset,
     "axil_reset": axil_reset,
+    "commit_reset": commit_reset,
     "holdoff": holdoff,
     "framer_stall": framer_stall,
     "sustained_512": sustained_512,

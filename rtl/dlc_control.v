@@ -2,6 +2,7 @@
 module dlc_control (
     input  wire          clk,
     input  wire          reset_n,
+    input  wire          cfg_reset_n,
     input  wire          gate_test,
     input  wire          sym_strobe,
     input  wire [7:0]    sym_number,
@@ -81,11 +82,16 @@ module dlc_control (
     end
 
     // COMMIT ACKNOWLEDGE
+    // The acknowledge is part of the pending bit, which the register bank keeps
+    // through rst_n, so rst_n alone holds it. It clears only while both resets
+    // are asserted, and the request follows it there.
     always @(posedge clk) begin
-        if (!reset_n)
-            commit_ack <= 1'b0;
-        else if (load)
+        if (!reset_n) begin
+            if (!cfg_reset_n)
+                commit_ack <= 1'b0;
+        end else if (load) begin
             commit_ack <= request_sampled;
+        end
     end
 
     // ACTIVE BANK

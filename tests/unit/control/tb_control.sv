@@ -11,6 +11,7 @@ module tb_control;
     // CLOCK AND STIMULUS
     reg          clk = 1'b0;
     reg          reset_n = 1'b0;
+    reg          cfg_reset_n = 1'b0;
     reg          sym_strobe = 1'b0;
     reg  [7:0]   sym_number = 8'd0;
     reg          sym_long_prefix = 1'b0;
@@ -33,6 +34,7 @@ module tb_control;
     dlc_control u_control (
         .clk             (clk),
         .reset_n         (reset_n),
+        .cfg_reset_n     (cfg_reset_n),
         .gate_test       (1'b0),
         .sym_strobe      (sym_strobe),
         .sym_number      (sym_number),
@@ -181,8 +183,10 @@ module tb_control;
         if (!reset_n) begin
             closes_dropped = closes_dropped + queue_count;
             queue_count = 0;
+            // rst_n alone keeps the acknowledge of the register bank's request
             model_loaded = 1'b0;
-            model_ack = 1'b0;
+            if (!cfg_reset_n)
+                model_ack = 1'b0;
             model_seen = 1'b0;
             model_closed_before = 1'b0;
             model_filling_long = 1'b0;
@@ -418,8 +422,9 @@ module tb_control;
         void'($value$plusargs("strobes=%d", strobe_total));
         void'($urandom(seed));
 
-        // Directed cases
+        // Directed cases, after both resets
         wait_cycles(4);
+        cfg_reset_n = 1'b1;
         load_bank(16'h4000, 16'h0123, 18'd40, 1'b0);
         core_reset(1);
         send_strobe(8'd9, 1'b0, 6);
