@@ -345,8 +345,10 @@ Its release time is also taken from the new ``RELEASE``, counted from its own
 opening strobe.
 The pending bit then clears. A register write takes effect at the ``clk_cfg``
 edge that updates the register bank. One that takes effect at the edge that
-samples the strobe, or later, is not in that load. A commit written during
-``rst_n`` waits for the load that follows the reset.
+samples the strobe, or later, is not in that load. The pending bit belongs to
+the register bank, so ``rst_n`` leaves it as it was. A commit that is pending
+when ``rst_n`` is asserted, or written during it, reads 1 until the load that
+follows the reset, which takes it.
 
 Resets
 ------
@@ -357,9 +359,9 @@ reset                  effect
 rst_n                  clears the datapath, the ordering state, the counters and the active
                        bank; ``s_axis_tready`` and ``eg_valid`` are low from the first cycle
                        of reset to the first cycle after it. The register bank keeps its
-                       contents, and the active bank is loaded from it in the first cycle
-                       after the reset. After the reset the ingress drops beats until one
-                       with ``s_axis_tuser``.
+                       contents and its pending commit, and the active bank is loaded from
+                       it in the first cycle after the reset. After the reset the ingress
+                       drops beats until one with ``s_axis_tuser``.
 s_axil_aresetn         clears the AXI4-Lite slave and the register bank, and a pending
                        commit. No AXI4-Lite channel accepts a transfer during it. The
                        datapath runs on with the active bank.

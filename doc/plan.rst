@@ -86,9 +86,13 @@ asynchronous reset. Each is registered once at the block edge in ``dlc_clock``,
 
 * ``rst_n`` resets the datapath, the ordering state, the counters and the
   active control bank. The active bank is loaded from the register bank in the
-  first cycle after ``rst_n`` ends.
+  first cycle after ``rst_n`` ends. The control unit keeps the commit
+  acknowledge through ``rst_n``, because a commit pending in the register bank
+  must stay pending until that load.
 * ``s_axil_aresetn`` resets the AXI4-Lite slave and the register bank, and
-  clears a pending commit. The datapath runs on with the active bank.
+  clears a pending commit. The datapath runs on with the active bank. While
+  both resets are asserted, the acknowledge and the request clear to 0, which
+  gives the pair its value at power-up.
 * While a domain's reset is asserted every clock-gate enable in that domain is
   forced on, so that the synchronous reset reaches registers behind a closed
   gate. SRAM chip enables are low during reset.
@@ -363,6 +367,11 @@ numbers the symbols in order of arrival, both modulo 16:
 
 The replay reads of the next symbol wait until the current symbol's replay has
 ended, so that cancelling a replay never touches the next symbol's reads.
+
+A prefix as long as its symbol, which only a symbol out of range can have,
+ends on the last pair, and that pair is written one push after the symbol's
+last sample. The hold then begins at the push of that write, and a drop or cut
+of the symbol before or at the write leaves no replay read behind it.
 
 Throughput and latency
 ----------------------
@@ -761,7 +770,8 @@ bank[154:0]                 regs, control   register bank on ``clk_cfg``: [3:0] 
                                             [113:98] phase step 1, [122:114] long Ncp,
                                             [138:123] long advance 0, [154:139] long
                                             advance 1; a band is {dc_gap, k0, nprb}
-commit_request, commit_ack  regs, control   toggles; a commit is pending while they differ
+commit_request, commit_ack  regs, control   toggles; a commit is pending while they differ.
+                                            ``rst_n`` alone keeps both
 strobe, strobe_number       control         registered ``sym_strobe`` and ``sym_number``, high
                                             in the cycle after the edge that sampled the strobe;
                                             ``sym_long_prefix`` is registered beside them

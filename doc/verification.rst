@@ -179,7 +179,8 @@ bench skips its data but keeps the other checks. In addition it checks:
 ``make regress-range`` runs the list in ``tb/range_runs.txt`` with the
 sign-off bench program and judge, and ``make ci`` runs it. The target fails if
 a range case has no run. The range runs are not in the sign-off draw. The six
-runs take about 22 s.
+range runs and the sixteen prefix runs below took 22 s together, 1.6 to 1.9 s
+each for the range runs and 0.6 to 1.0 s for the others.
 
 On the RTL of release 2.1, four of the six runs fail:
 
@@ -280,6 +281,46 @@ run list                          ``range_4`` left out            ``range_4 has 
 The free words of the reference model have tests of their own, which fail
 when the model writes a sample in place of the free word.
 
+Prefixes as long as the symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A prefix that the egress takes as long as its symbol ends on the last pair,
+and the egress writes that pair one push after the symbol's last sample. If
+the symbol is dropped or cut, the cancel of its replay can come in the cycle
+of that write or, when the datapath stops in between, before it. Sixteen
+cases, ``prefix_drop_S_P``, drop such a symbol. Their strobes come 8,000
+cycles apart with ``RELEASE`` 14,000 at 512 points and a prefix of 36, but the
+second symbol is closed with SIZE S, PREFIX P and RELEASE 100. It is released
+at its close, long before it reaches the egress, and dropped. The settings
+are SIZE 8 with PREFIX 256, SIZE 1 to 7 with PREFIX 2\ :sup:`S` and
+2\ :sup:`S` + 256, and SIZE 0 with PREFIX 2, every one whose prefix as the
+egress takes it equals its size. The commit after it is in range again, and
+the four symbols from that commit on must be whole, bit-exact and on offer by
+their release, with the framer pulling in every cycle (``+ready=1``).
+
+At the top level the cancel meets the write in the same cycle. After every
+symbol the read unit goes on pushing for the drain, and the FIFO of a dropped
+symbol holds one entry, so the datapath stops after a last sample only on the
+almost-full flag. That sample then stands at the mark, and its write comes
+before it reaches the head. We found no input that stops the datapath between
+the last sample and its write with that sample at the head, so the order in
+which the cancel comes first is checked in the egress unit bench. Its runs
+with ``+full=1`` give symbols of 128 and 256 points a prefix of their own
+size. Half of the symbols are released before their first sample and dropped,
+and the bench stops the datapath for one cycle after the last sample of every
+second symbol. It counts the cancels that come with the last prefix write and
+those that come before it, and fails a run that does not have both. Its
+checks that no prefix is written while replay reads are pending and that the
+replay hold stops only the next symbol's first pair cover the symbol that
+follows such a prefix directly, whose first sample enters at the push of the
+write.
+
+On the RTL before the mend, every ``prefix_drop`` run failed with ``missed
+pull in symbol 2 after 1 of 1096 samples``: the symbol after the dropped one
+offered its first sample and stopped. Of the eight unit runs, four stopped
+(``no progress``) and four failed with ``prefix write before the replay was
+read``.
+
 Both grids full
 ~~~~~~~~~~~~~~~
 
@@ -299,9 +340,10 @@ Regression
 
 ``make regress`` runs the carriers that the twelve runs leave out, at the
 specification's framer period R and RELEASE, on the bench program and with
-the judge of the bench. The list is ``tb/regress.txt``. Every run is a
-sustained case (``+phase=2``), so every sample must be taken exactly R cycles
-after the one before, from the first on, with ``UNDERRUNS`` 0.
+the judge of the bench, and the ``commit_reset`` run below. The list is
+``tb/regress.txt``. Every carrier run is a sustained case (``+phase=2``), so
+every sample must be taken exactly R cycles after the one before, from the
+first on, with ``UNDERRUNS`` 0.
 
 =============================================  =======  ====  ========  =======  ===========
 run                                            spacing  N     prefixes  RELEASE  long prefix
@@ -319,9 +361,27 @@ R is 20480/N cycles at 30 kHz and 40960/N at 15 kHz, the framer periods of the
 1228.8 MHz grade. ``sustained_1024`` runs the carrier at 30 kHz whose good
 range leaves the reset RELEASE the least room (Frangipani-DLC specification,
 section Throughput and latency). The regression runs four at a time and took
-31 s on a loaded machine, each run 11 to 18 s. ``make ci`` runs it
-after the sign-off checks. It fails on a wrong framer period, an unknown case,
-a blank line and a missing list.
+16 s with its eight runs. ``make ci`` runs it after the sign-off checks. It
+fails on a wrong framer period, an unknown case, a blank line and a missing
+list.
+
+``+case=commit_reset`` reads ``COMMIT`` 200 cycles before each of three core
+resets of 300 cycles, 150 cycles into the reset and 150 cycles after it. The
+pending bit must read through the reset as the register bank holds it
+(Frangipani-DLC interface, sections Commit and Resets):
+
+======  ==============================================  ======  ======  =====
+reset   commits before it                               before  during  after
+======  ==============================================  ======  ======  =====
+1       one, loaded at the first close                  0       0       0
+2       two, and a third written 20 cycles into it      0       1       0
+3       a fourth, written 500 cycles before it          1       1       0
+======  ==============================================  ======  ======  =====
+
+The symbols after the third reset must carry the fourth commit's PREFIX,
+which the load after the reset takes. On the RTL before the mend, the read
+during the first reset gave 1, and with that read left out, the read during
+the third gave 0.
 
 Bench of the 1228.8 MHz grade
 -----------------------------
@@ -359,14 +419,27 @@ its run in ``tb/regress.txt``          took at either grade; every sample 80 cyc
                                        before, ``UNDERRUNS`` 0
 ``tests/cases/README.rst``             the framer rates, RELEASE values and stop above, and the new
                                        cases
+new cases ``prefix_drop_S_P``          a dropped symbol whose prefix ends on its last pair left its
+(sixteen) and their runs in            replay reads pending and stopped the block at the next symbol
+``tb/range_runs.txt``                  until a core reset; the cases check that the symbols from
+                                       the next in-range commit on leave whole (see Prefixes as long
+                                       as the symbol)
+new case ``commit_reset`` and its      ``COMMIT`` read 1 during a core reset after an odd number of
+run in ``tb/regress.txt``              commits with none pending; the case reads it around three
+                                       resets (see Regression)
+``+full`` in the egress unit bench     we found no way to reach the cancel before the last prefix
+and eight runs with it                 write at the top level
+model of the acknowledge in the        rst_n alone keeps the acknowledge; the bench drives
+control unit bench                     ``cfg_reset_n``, low with ``reset_n`` at its start
 =====================================  ================================================================
 
 The cases ``stalls``, ``long_stall``, ``sizes``, ``small``, ``ordering``,
 ``core_reset``, ``holdoff`` and ``range_1`` to ``range_6`` are written again
 unchanged, since their framer pulls in every cycle, at random or one sample
 in four, and they set their own strobe periods and ``RELEASE``. For the same
-reason ``tb/range_runs.txt`` is unchanged. No check of the bench changed. The
-model tests now also hold every sustained run and the stop run of
+reason the runs of ``range_1`` to ``range_6`` in ``tb/range_runs.txt`` are
+unchanged. No check of the bench changed. The model tests now also hold every
+sustained run and the stop run of
 ``design.json`` and ``tb/regress.txt`` to its carrier's R, each stop to the
 generator's, and each case to one run. The egress unit bench adds the
 grade's framer rates, 2048 points at one sample in ten cycles and 1024 points
@@ -376,7 +449,9 @@ at one in 20, each at every pull phase, beside its runs at nine and 18
 With these cases the sign-off checks ``bench``, ``coverage`` and ``mutants``
 pass on the RTL of release 3.0: 99.94 % of lines and 99.88 % of branches, and
 26 of 30 mutants over all modules and 19 of 20 in control logic, with the
-five survivors of release 1.1 (3, 16, 20, 26 and 96, see Mutants).
+five survivors of release 1.1 (3, 16, 20, 26 and 96, see Mutants). These
+figures are from the RTL before the egress and commit mends, and the
+``coverage`` and ``mutants`` checks were not run again after them.
 
 Unit benches
 ------------
@@ -388,7 +463,8 @@ target                       bench
                              control word, skip and release outputs, eight seeds
 ``make unit-egress``         egress and datapath enable against a transform stand-in
                              and a framer model, with late stops, scheduled releases,
-                             long stalls, one-word prefixes and resets
+                             long stalls, one-word prefixes, prefixes as long as the
+                             symbol and resets
 ``make unit-grid``           grid read and rotation units against the reference model,
                              with random stalls
 ``make unit-ifft``           transform against the reference model for each twiddle
