@@ -588,6 +588,64 @@ def axil_reset(case):
     case.finish(done)
 
 
+# COMMIT reads during core resets. The pending bit is part of the register bank,
+# which rst_n keeps: it reads as before the reset, a commit written during the
+# reset reads 1 until the load that follows the reset, and so does one left
+# pending when the reset begins. The resets fall after an odd and an even
+# number of commits.
+def commit_reset(case):
+    n, prefix = 7, 9
+    period = 6000
+    release = period + CLOSE_TO_RELEASE
+    settings = {
+        "RELEASE": release,
+        "SIZE": n,
+        "PREFIX": prefix,
+        "PREFIX_LONG": 10,
+        "SCALING": 0x07F,
+        "BAND0": band_value(10, 68),
+        "BAND1": band_value(10, 68),
+    }
+    nprbs = (10, 10)
+    length = 300
+
+    def symbols(first, numbers):
+        strobes = [first + index * period for index in range(len(numbers))]
+        for strobe_cycle, number in zip(strobes, numbers):
+            case.strobe(strobe_cycle, number)
+        plans = [plan_symbol(case, number, nprbs, max_length=4) for number in numbers[:-1]]
+        stream_traffic(case, strobes, numbers, plans)
+        return strobes
+
+    def reset_with_reads(cycle, written=None):
+        case.read(cycle - 200, "COMMIT")
+        case.core_reset(cycle, length)
+        if written is not None:
+            case.configure(cycle + 20, written)
+        case.read(cycle + 150, "COMMIT")
+        case.read(cycle + length + 150, "COMMIT")
+        return cycle + length
+
+    # one commit, loaded by the first close
+    case.configure(0, settings)
+    strobes = symbols(800, [20, 21, 22])
+    after = reset_with_reads(strobes[-1] + release + output_cycles(1 << n, prefix) + 1000)
+
+    # a second commit, loaded by the first close after the reset
+    case.configure(after + 500, {"PREFIX": 12})
+    strobes = symbols(after + 800, [30, 31, 32])
+    after = reset_with_reads(strobes[-1] + 2000, written={"PREFIX": 20})
+
+    # a commit left pending when the reset begins, after three commits
+    case.configure(after + 500, {"PREFIX": 16})
+    after = reset_with_reads(after + 1000)
+    strobes = symbols(after + 800, [40, 41, 42])
+
+    done = strobes[-1] + release + output_cycles(1 << n, 16) + 1000
+    case.read_all(done, ["SYMBOLS", "COMMIT", "PREFIX"])
+    case.finish(done)
+
+
 def holdoff(case):
     n, prefix = 9, 36
     slow = 4
@@ -1014,6 +1072,37 @@ def out_of_range(case, seed):
     case.finish(done)
 
 
+# DROPPED SYMBOLS WITH A FULL PREFIX
+# The symbol closed by the third strobe has a prefix as long as the symbol as
+# the egress takes it, so the prefix ends on its last pair. RELEASE 100 releases
+# it at its close, before it reaches the egress, and it is dropped. The symbols
+# from the next commit on are in range and must leave whole and on schedule.
+PREFIX_DROP_PERIOD = 8000
+PREFIX_DROP_RELEASE = 14000
+PREFIX_DROP_SETTINGS = [(8, 256), (0, 2)] + [(n, prefix) for n in range(1, 8)
+                                              for prefix in (1 << n, (1 << n) + 256)]
+PREFIX_DROP_IN_RANGE = {"SIZE": 9, "PREFIX": 36, "PREFIX_LONG": 40, "SCALING": 0x1FF,
+                        "BAND0": band_value(40, 272), "BAND1": band_value(40, 272)}
+
+
+def prefix_drop(case, size, prefix):
+    case.free_symbols = True
+    case.configure(0, dict(PREFIX_DROP_IN_RANGE, RELEASE=PREFIX_DROP_RELEASE))
+    numbers = [(60 + index) % 256 for index in range(7)]
+    strobes = [800 + index * PREFIX_DROP_PERIOD for index in range(7)]
+    for strobe_cycle, number in zip(strobes, numbers):
+        case.strobe(strobe_cycle, number)
+    case.configure(strobes[1] + 200, {"SIZE": size, "PREFIX": prefix, "RELEASE": 100})
+    case.configure(strobes[2] + 200, dict(PREFIX_DROP_IN_RANGE, RELEASE=PREFIX_DROP_RELEASE))
+
+    plans = [plan_symbol(case, number, (40, 40)) for number in numbers[:-1]]
+    stream_traffic(case, strobes, numbers, plans)
+
+    done = strobes[-1] + PREFIX_DROP_RELEASE - PREFIX_DROP_PERIOD + output_cycles(512, 36) + 1000
+    case.read_all(done, ["SYMBOLS", "LATE"])
+    case.finish(done)
+
+
 CASES = {
     "workload": workload,
     "stalls": stalls,
@@ -1023,6 +1112,7 @@ CASES = {
     "ordering": ordering,
     "core_reset": core_reset,
     "axil_reset": axil_reset,
+    "commit_reset": commit_reset,
     "holdoff": holdoff,
     "framer_stall": framer_stall,
     "sustained_512": sustained_512,
@@ -1042,6 +1132,10 @@ CASES = {
 
 for range_seed in RANGE_SEEDS:
     CASES["range_%d" % range_seed] = functools.partial(out_of_range, seed=range_seed)
+
+for drop_size, drop_prefix in PREFIX_DROP_SETTINGS:
+    CASES["prefix_drop_%d_%d" % (drop_size, drop_prefix)] = functools.partial(
+        prefix_drop, size=drop_size, prefix=drop_prefix)
 
 
 # OUTPUT
