@@ -203,11 +203,16 @@ later symbol s, with p the symbol closed before it,
 where step_a is ``PHASE_STEP0`` or ``PHASE_STEP1`` and long_a is
 ``PHASE_LONG0`` or ``PHASE_LONG1``, as in force for s (see Commit), and
 long(s) is the ``sym_long_prefix`` that came with the strobe that opened s.
-The step is the advance into a symbol with the normal prefix, f0 (N + Ncp) Ts
-for a carrier at f0 and a sample period Ts, and long_a is the advance into a
-long-prefix symbol, with the Ncp of ``PREFIX_LONG``. For example, with 2048
-points at 30 kHz and f0 = 3,450 MHz, the step is 61,440 and the long advance
-53,248. A long-prefix symbol s = p + 1 thus gets theta_a(p) + long_a.
+
+The phase makes a radio whose oscillator runs freely at f0 give the
+upconversion of 3GPP TS 38.211 (NR; Physical channels and modulation), clause
+5.4. Against such an oscillator that upconversion turns symbol l by
+-2 pi f0 (t_start,l + N_CP,l Tc), which changes from one symbol to the next by
+-f0 (N + Ncp) Ts turns, with the Ncp of the new symbol and a sample period Ts.
+The step is therefore -f0 (N + Ncp) Ts modulo one turn, and long_a is the same
+with the Ncp of ``PREFIX_LONG``. For example, with 2048 points at 30 kHz and
+f0 = 3,450 MHz, the step is 4,096 and the long advance 12,288. A long-prefix
+symbol s = p + 1 thus gets theta_a(p) + long_a.
 
 The step counts the symbol numbers, so a lost strobe costs no phase on the
 normal symbols that it hides. If a lost strobe hides a long-prefix symbol

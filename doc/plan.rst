@@ -158,10 +158,12 @@ band1         20     AxC 1 band
 ============  =====  ==========================================================
 
 The phase of AxC a follows the symbol numbers, so that a lost strobe costs no
-phase. From one symbol to the next it advances by f0 (N + Ncp) Ts, with the
-Ncp of the new symbol, so the advance into a long-prefix symbol differs from
-the normal step. It is 0 for the first symbol closed after ``rst_n``. For a
-later closed symbol s, with p the symbol closed before it,
+phase. From one symbol to the next it changes by -f0 (N + Ncp) Ts modulo one
+turn, with the Ncp of the new symbol, as the upconversion of 3GPP TS 38.211
+(NR; Physical channels and modulation), clause 5.4, needs behind a radio whose
+oscillator runs freely at f0. The advance into a long-prefix symbol therefore
+differs from the normal step. It is 0 for the first symbol closed after
+``rst_n``. For a later closed symbol s, with p the symbol closed before it,
 
   theta_a(s) = (theta_a(p) + step_a ((s - p) mod 256) + (long(s) ? long_a - step_a : 0)) mod 65536,
 
