@@ -157,9 +157,8 @@ one thus leave back to back, with no cut and no gap, when the framer takes
 samples at the carrier's rate and ``RELEASE`` lies in the good range of the
 carrier at the grade's clock, given in the specification (Frangipani-DLC
 specification, Throughput and latency). Below that range symbols are dropped.
-``RELEASE`` must be less than the length of a symbol plus that of the next
-one. A symbol whose release would fall later is released at the strobe that
-closes the next symbol.
+A symbol whose release would fall more than two cycles after the strobe that
+closes the next symbol is released two cycles after that strobe.
 
 A symbol that is not ready by its release time is dropped whole. A symbol that
 has not started, or is still being sent, when the next symbol's release time

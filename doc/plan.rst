@@ -444,8 +444,9 @@ carrier         Ncp     long Ncp        R        good RELEASE, mark 28  good REL
 
 The ranges were searched in steps of 500 cycles up to two normal symbol
 periods. The timer runs from the close for RELEASE less the closed symbol's
-period, and it must end before the next close, so RELEASE must stay below
-78,912 at 30 kHz and 157,824 at 15 kHz. The lowest values are set by the long
+period, and a close that comes first ends it and releases the symbol, so the
+search stops below 78,912 at 30 kHz and 157,824 at 15 kHz. The lowest values
+are set by the long
 symbol, which has the least time from its close to its release. At 15 kHz it
 needs 4,302 cycles to cross the 4,300-push pipeline, after reset and in steady
 state alike, so the range starts at 83,790, or 84,000 in steps of 500. The
@@ -517,8 +518,8 @@ carrier         Ncp     long Ncp        R        good RELEASE, mark 28  good REL
 15 kHz, any N   9N/128  9N/128 + N/128  40960/N  93,000 to 175,000      93,000 to 175,000
 ==============  ======  ==============  =======  =====================  ====================
 
-RELEASE must stay below two normal periods, 87,680 at 30 kHz and 175,360 at
-15 kHz. Searched to the cycle below each range, the lowest values good for
+The search again stops below two normal periods, 87,680 at 30 kHz and 175,360
+at 15 kHz. Searched to the cycle below each range, the lowest values good for
 both pipelines are 59,106
 at 2048 points, 65,351 at 1024, 60,873 at 512 and 48,782 at 256 and 128. At
 1024 points the long symbol sets it: 500 cycles lower its own first sample
@@ -709,8 +710,9 @@ Counter widths
 Every register that counts cycles was checked against the longest interval
 that it must span at 813.8 ps. That is two strobe periods of a 15 kHz carrier
 at 2048 points, one of them with the long prefix, 87,680 + 88,320 = 176,000
-cycles (158,400 at 904 ps). ``RELEASE`` must stay below it, and the count
-since the last strobe reaches it when one strobe is lost. Registers that
+cycles (158,400 at 904 ps). A larger ``RELEASE`` releases each symbol at the
+strobe that closes the next one, and the count since the last strobe reaches
+it when one strobe is lost. Registers that
 count pushes, FIFO entries or symbols do not depend on the clock, because a
 symbol takes 2N pushes at either grade. They are listed for completeness.
 
