@@ -118,7 +118,7 @@ ready to read, and opens the other grid for symbol F. Opening clears the grid's
 valid map and moves every staged PRB of symbol F into it. Staged PRBs of another
 symbol are dropped and counted in ``LATE``. A strobe number that is not the
 previous one plus one is counted in ``SKIPS``. The first strobe after ``rst_n``
-closes nothing.
+closes nothing and is not counted in ``SKIPS``.
 
 ``sym_long_prefix`` is sampled only in the cycle that samples ``sym_strobe``
 high. When it is high, symbol F has the long prefix, and the control word built
@@ -136,7 +136,13 @@ Where requests meet on one address or resource, the outcome is fixed:
   completion edge, so a section of the filling symbol that is cut by the strobe
   loses the PRBs that complete at or after the strobe's edge (``LATE``).
 * A grid still being read when it must reopen: ``s_axis_tready`` is low until
-  the read ends, and the event is counted in ``HOLDOFFS``.
+  the read ends, and the event is counted in ``HOLDOFFS``. When the read of a
+  grid neither waits for an earlier read nor stalls, a strobe sampled up to
+  2N + 9 cycles after the strobe that closed the grid holds off, and a later
+  one does not. That bound holds when the datapath is idle at the closing
+  strobe, as for the first grid after ``rst_n``. While an earlier symbol is
+  still on its way to the egress, the read starts a cycle sooner and the bound
+  is 2N + 8.
 * A register write against a commit at a strobe: see Commit below.
 
 Egress
@@ -166,16 +172,17 @@ comes is cut, and the rest of it is never offered. Either way the symbol is
 counted once in ``UNDERRUNS``, and the next symbol keeps its own release time.
 A framer stall therefore costs the symbols whose release falls in it, and the
 output is on schedule again from the first symbol that was ready at its
-release.
+release. A cut symbol is counted within a few cycles of the release that cuts
+it, and a dropped one when its first sample reaches the egress from the
+transform, which can be thousands of cycles after its release.
 
 The cut is decided exactly as follows. With T the cycle of the next symbol's
 release (S(s+1) + ``RELEASE`` in normal operation), that symbol's first sample
-can be offered from cycle T + 3. Symbol s is whole if its last sample has been
-offered on the port by cycle T + 2, or is held then in the skid register
-behind the offered sample, which happens only while the framer holds
-``eg_ready`` low. Otherwise it is cut. A sample that has reached the output or
-skid register is always offered and stays on the port until it is taken, so a
-symbol whose last sample is taken after T is whole and is not counted.
+can be offered from cycle T + 3. Symbol s is whole if its second-to-last
+sample has been offered on the port by cycle T + 1, and cut otherwise. The
+last sample of a whole symbol follows it and stays on the port until it is
+taken, however long the framer holds ``eg_ready`` low, so a symbol whose last
+sample is taken after T is whole and is not counted.
 
 A lost strobe leaves a grid open for two strobe periods. The symbol in it has
 the prefix that its own opening strobe gave, and its release has normally
@@ -221,7 +228,8 @@ Registers
 ---------
 
 All registers are 32 bits wide at word addresses. Reads of unlisted addresses
-return 0 and writes to them are ignored. The configuration registers are a
+return 0 and writes to them are ignored. Bits outside the fields read as 0,
+and writes to them are ignored. The configuration registers are a
 register bank on ``clk_cfg``. They take effect through a commit, which loads
 the active bank on ``clk``. Counters are on ``clk``, wrap at 2\ :sup:`32`, and
 are cleared by ``rst_n`` only.
@@ -231,8 +239,8 @@ addr    name             type  reset         fields
 ======  ===============  ====  ============  =====================================================
 0x000   ID               RO    by release    bits 3:0 base-layer version, bits 7:4 metal
                                              revision, bits 31:8 block identifier 0x444C43
-0x004   COMMIT           RW    0             bit 0: write 1 to request a commit; reads 1 while
-                                             it is pending
+0x004   COMMIT           RW    0             bit 0: write 1 to request a commit, and writing 0
+                                             has no effect. Reads 1 while it is pending
 0x010   SIZE             RW    11            bits 3:0: log2 N, 7 to 11
 0x014   PREFIX           RW    144           bits 8:0: Ncp, 0 to 256, less than N
 0x018   SCALING          RW    0x7FF         bits 10:0: stage s scales by one half if bit s-1
@@ -347,9 +355,9 @@ closes a grid, the active bank is loaded from the register bank, and the
 control word of the symbol closed by that strobe is built from the new values.
 Its release time is also taken from the new ``RELEASE``, counted from its own
 opening strobe.
-The pending bit then clears. A register write takes effect at the ``clk_cfg``
-edge that updates the register bank. One that takes effect at the edge that
-samples the strobe, or later, is not in that load. A commit written during
+The pending bit then clears. A write takes effect at the ``clk_cfg`` edge that
+raises its BVALID. One that takes effect at the edge that samples the strobe,
+or later, is not in that load. A commit written during
 ``rst_n`` waits for the load that follows the reset.
 
 Resets
@@ -375,6 +383,7 @@ low is discarded. ``s_axis_tready`` and ``eg_valid`` are low in every cycle
 after an edge that samples ``rst_n`` low. The first cycle after a reset is the
 cycle after the first edge that samples the reset high. Both stay low in that
 cycle too, and ``s_axis_tready`` rises in the next one, so a beat offered in
-the first cycle after the reset is taken one cycle later. An AXI4-Lite access
-offered in the first ``clk_cfg`` cycle after either reset is accepted, and
-every access behaves as from the reset state.
+the first cycle after the reset is taken one cycle later. A strobe sampled at
+or before the edge that first samples ``rst_n`` high is ignored. An AXI4-Lite
+access offered in the first ``clk_cfg`` cycle after either reset is accepted,
+and every access behaves as from the reset state.
