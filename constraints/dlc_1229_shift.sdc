@@ -1,7 +1,7 @@
 # Times in ps, loads in fF.
 
 # CLOCKS
-# Every clock gate is open in shift, so all flops take clk directly.
+# Every clock gate is open in shift, so all flops take clk through their gate.
 create_clock -name clk -period 5000 [get_ports clk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -18,10 +18,15 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfi
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 # MODE
-# Scan shift with test mode on: the flops take their scan inputs and every
-# clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH* && name !~ spare_*" *]
+
+# Scan shift: every flop takes its scan input. The enable is held at each
+# scan flop's own pin, not at the port, because the timer passes no rising
+# edge through a clock gate whose test enable is held at 1, which would leave
+# every register behind a gate untimed. The gates' test enable (scan_en or
+# test_mode) stays a timed input, which holds the gates open in shift. The
+# spare flops have their enable tied low and are left out.
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -430,7 +430,11 @@ scan ports     west    clk      half the    half the
 The budgets are the same at both grades. The scan ports (``scan_en``,
 ``test_mode``, ``scan_in``, ``scan_out``) get 452 ps at 1105.92 MHz and
 406.9 ps at 1228.8 MHz in functional mode, and in scan shift every port has
-2500 ps, half the shift period.
+2500 ps, half the shift period. The scan shift constraints hold the enable
+at each scan flop's own pin rather than at ``scan_en``, because the timer
+passes no rising edge through a clock gate whose test enable is held at 1.
+``scan_en`` and ``test_mode`` are therefore timed inputs in that mode, and
+both must be high throughout the shift.
 
 The Liberty relates the AXI4-Lite ports to ``clk``, its only clock pin,
 although they are launched and captured only on ``clk_cfg`` edges. With the

@@ -31,7 +31,7 @@ export MAX_ROUTING_LAYER = M7
 # REPAIR
 # The repairs aim 30 ps past zero setup slack. The gated branches of the
 # tree leave up to 20 ps between launch and capture in the transform, and
-# sign-off must keep 45 ps (5% of the period) at SS. The branches evened out
+# sign-off must keep 40.7 ps (5% of the period) at SS. The branches evened out
 # by slack kept setup at a zero aim but spent the skew that the memory clocks
 # need (runs/release-2.0.rst).
 export SETUP_SLACK_MARGIN = 30

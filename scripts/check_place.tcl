@@ -46,20 +46,14 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 read_sdc $::env(CHECK_SDC)
 
 # UNCONSTRAINED ENDS AND OTHER GAPS
-# The timer passes no clock edge through a clock gate whose test enable is
-# held at 1, so in scan shift every register behind a gate looks unclocked.
-# That mode's ends are judged by the sign-off early check instead (CHECK_GAPS=0).
-set check_gaps [expr {[info exists ::env(CHECK_GAPS)] ? $::env(CHECK_GAPS) : 1}]
 set report_file [file join [file dirname $::env(CHECK_DEF)] check_setup.[file rootname [file tail $::env(CHECK_SDC)]].txt]
 check_setup -verbose > $report_file
 set handle [open $report_file]
 set gaps [string trim [read $handle]]
 close $handle
-if {!$check_gaps} {
-    puts "note constraint gaps not judged in this mode ([llength [split $gaps \n]] report lines in $report_file)"
-} elseif {$gaps ne ""} {
+if {$gaps ne ""} {
     fail "constraint gaps (see $report_file):"
-    puts $gaps
+    puts [join [lrange [split $gaps \n] 0 20] \n]
 } else {
     puts "ok   no unconstrained end, unclocked register or loop"
 }

@@ -13,12 +13,11 @@ function:
 	signoff run signoff/dlc_1229.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # PLACED DESIGN
-# The functional mode is held to no constraint gap. Shift mode's ends are
-# judged by the early sign-off check, see scripts/check_place.tcl.
+# Both modes are held to no constraint gap.
 check-place: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_SDC=constraints/dlc_1229_func.sdc $(CHECK_OPENROAD) scripts/check_place.tcl > $(FLOW_DIR)/check_place_func.log 2>&1 \
 	    || { grep 'FAIL\|check:' $(FLOW_DIR)/check_place_func.log; exit 1; }
-	CHECK_DEF=$(PLACED_DEF) CHECK_SDC=constraints/dlc_1229_shift.sdc CHECK_GAPS=0 $(CHECK_OPENROAD) scripts/check_place.tcl > $(FLOW_DIR)/check_place_shift.log 2>&1 \
+	CHECK_DEF=$(PLACED_DEF) CHECK_SDC=constraints/dlc_1229_shift.sdc $(CHECK_OPENROAD) scripts/check_place.tcl > $(FLOW_DIR)/check_place_shift.log 2>&1 \
 	    || { grep 'FAIL\|check:' $(FLOW_DIR)/check_place_shift.log; exit 1; }
 	@grep -h '^ok\|^note\|check:' $(FLOW_DIR)/check_place_func.log $(FLOW_DIR)/check_place_shift.log
 
