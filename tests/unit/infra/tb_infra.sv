@@ -96,6 +96,7 @@ module tb_infra;
     dlc_control u_control (
         .clk             (clk),
         .reset_n         (reset_n),
+        .cfg_reset_n     (cfg_reset_n),
         .gate_test       (gate_test),
         .sym_strobe      (sym_strobe),
         .sym_number      (sym_number),
