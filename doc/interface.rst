@@ -120,6 +120,16 @@ symbol are dropped and counted in ``LATE``. A strobe number that is not the
 previous one plus one is counted in ``SKIPS``. The first strobe after ``rst_n``
 closes nothing and is not counted in ``SKIPS``.
 
+Strobes may come at any spacing. A strobe sampled during a staging move or a
+hold-off waits, and waiting strobes are taken one at a time in order, each with
+the move or hold-off that its own grid needs. ``s_axis_tready`` is low while a
+strobe waits. The rules of this section hold while at most four strobes wait,
+and so whenever at most four strobes are sampled in any one stretch of
+``s_axis_tready`` low. A hold-off lasts until the read of the grid ends (see
+the bound below), so up to four further strobes may come within that read.
+With more strobes waiting the block's behaviour is not specified, and a core
+reset may be needed.
+
 ``sym_long_prefix`` is sampled only in the cycle that samples ``sym_strobe``
 high. When it is high, symbol F has the long prefix, and the control word built
 at its close carries ``PREFIX_LONG`` in place of ``PREFIX``. A symbol keeps the
