@@ -89,6 +89,13 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 set failing [failing_ends $floor]
+
+# LIMITS OF THE TEST NETS
+# Under case analysis the timer gives the test-enable nets no real slew, so
+# their limits are read and repaired with the mode ports free. Sign-off reads
+# those nets' slew in every mode.
+set mode_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $mode_ports
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set limit_misses [regexp -all -line {VIOLATED} $limits]
 utl::report "Limit violations: $limit_misses"
@@ -114,6 +121,7 @@ set_dont_use $::env(ECO_DONT_USE)
 remove_fillers
 global_route -start_incremental
 repair_design
+set_case_analysis 0 $mode_ports
 repair_timing -setup -setup_margin [dict get $floor max]
 repair_timing -hold -hold_margin [dict get $floor min] {*}[expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : ""}]
 
