@@ -87,7 +87,10 @@ scan-shift-broken: $(SCAN_DIR)/cells.v $(SCAN_NETLIST) tb/dlc_scan_tb.sv scripts
 
 # CELLS AND UTILIZATION
 # The floorplan gives the starting utilization, the latest stage the Vt mix.
-UTIL_TARGET = 54
+# The grade keeps release 2.1's core, so its start is what the grade's
+# netlist gives on it (plan, Speed grades): 55.1% for release 3.0, against
+# the 54% that sized the outline.
+UTIL_TARGET = 55
 UTIL_TOLERANCE = 1
 SLVT_LIMIT = 25
 
