@@ -224,6 +224,15 @@ def derive(arguments):
     west = snap(west_area / (height * density) + HALO, STEP)
     egress_area = unit_area["u_egress"] - cone_area["u_egress/u_prefix"]
     egress = snap(egress_area / (height * density) + HALO, STEP)
+
+    # The two end blocks set the pins' spans, so a grade that keeps an
+    # earlier release's pins keeps their widths, which must hold the cells.
+    if arguments.blocks:
+        for label, needed, kept in (("west", west, arguments.blocks[0]), ("egress", egress, arguments.blocks[1])):
+            if kept < needed:
+                sys.exit(f"the {label} block of {kept:.1f} um is narrower than the {needed:.1f} um that its cells need")
+            print(f"{label + ' block kept':40s} {kept:.1f} um, the cells need {needed:.1f} um")
+        west, egress = arguments.blocks
     channels = {}
     for key, facing in CHANNELS.items():
         area = sum(cone_area[memory] for memory in facing)
@@ -269,6 +278,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="core size in um, kept as given")
+    parser.add_argument("--blocks", nargs=2, type=float, metavar=("WEST", "EGRESS"), help="end block widths in um, kept as given")
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--write", metavar="FILE")
     action.add_argument("--check", metavar="FILE")
