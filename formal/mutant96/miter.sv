@@ -29,6 +29,8 @@ module dlc_order_grid_miter (
     wire        sample_axc;
     wire [10:0] sample_index;
     wire        read_start;
+    wire [2:0]  ring_read;
+    wire [2:0]  ring_write;
 
     dlc_order_grid_pair pair (
         .clk                            (clk),
@@ -57,12 +59,16 @@ module dlc_order_grid_miter (
         .u_grid_sample_last             (sample_last),
         .u_grid_sample_axc              (sample_axc),
         .u_grid_sample_index            (sample_index),
-        .u_grid_read_start              (read_start)
+        .u_grid_read_start              (read_start),
+        .u_grid_ring_read               (ring_read),
+        .u_grid_ring_write              (ring_write)
     );
 
     // RESET CYCLE
     // Both copies power up in one and the same state, whatever it is, since
-    // the mutant has the registers of the original.
+    // the mutant has the registers of the original. The grid's ring pointers
+    // power up in range: out of range, each copy would read a free value of
+    // its own from the control ring into the head word during the reset cycle.
     reg checking = 1'b0;
 
     always @(posedge clk)
@@ -73,6 +79,7 @@ module dlc_order_grid_miter (
             assume (!reset_n);
             assume (registers_equal);
             assume (original_grid_ready == mutant_grid_ready);
+            assume ((ring_read <= 3'd4) && (ring_write <= 3'd4));
         end
     end
 
@@ -88,6 +95,7 @@ module dlc_order_grid_miter (
     always @(*) begin
         pins: assert (pins_equal);
         registers: assert (registers_equal);
+        pointers: assert ((ring_read <= 3'd4) && (ring_write <= 3'd4));
         if (original_grid_ready != mutant_grid_ready)
             ready_apart: assert (reading & ~sample_last & ~read_start);
         if (checking & read_start)

@@ -4,7 +4,8 @@
 # k-induction. Only a full proof passes the mutant, and only a counterexample
 # from the base case passes the fault.
 MUTANT96_BUILD = build/formal/mutant96
-MUTANT96_SHOW = u_grid.reading u_grid.sample_last u_grid.sample_axc u_grid.sample_index u_grid.read_start
+MUTANT96_SHOW = u_grid.reading u_grid.sample_last u_grid.sample_axc u_grid.sample_index u_grid.read_start \
+    u_grid.ring_read u_grid.ring_write
 MUTANT96_LINE = 214
 MUTANT96_OLD = read_start & read_pointer
 MUTANT96_NEW = read_start & 1'b1
