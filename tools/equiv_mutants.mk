@@ -123,6 +123,14 @@ $(MUTANTS_DIR)/%/link/job.yaml: tools/equiv_job.py tools/equiv_mutants.mk
 	$(MUTANTS_JOB) --top $(call mutant_top,$*) $@
 
 # PROOFS
+# Each proof writes one line: mutant, proof, exit status, seconds, verdict.
+define release_prove
+	@cd $(1) && start=$$(date +%s) && status=0 && eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	    verdict=$$(grep -h 'Verdict:' eqcheck.out | sed 's/^.*Verdict: //' | cut -c1-400); \
+	    printf '%-8s %-8s exit %s  %4s s  %s\n' $(2) $(3) $$status $$(( $$(date +%s) - start )) "$${verdict:-none}" > result.txt; \
+	    cat result.txt
+endef
+
 $(MUTANTS_DIR)/%/mutant/result.txt: $(MUTANTS_DIR)/%/mutant/in/ref.v $(MUTANTS_DIR)/%/mutant/in/net.v $(MUTANTS_DIR)/%/mutant/job.yaml FORCE
 	$(call release_prove,$(MUTANTS_DIR)/$*/mutant,$*,mutant)
 
