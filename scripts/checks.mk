@@ -1,7 +1,7 @@
 CHECK_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit
 PLACED_DEF = $(FLOW_DIR)/place.def
 
-.PHONY: ci model-test function check-place check-floorplan early four-state place-pictures place-zones port-budgets
+.PHONY: ci model-test function check-place check-floorplan early four-state place-pictures route-picture place-zones port-budgets
 
 # CONTINUOUS INTEGRATION
 ci: model-test function regress regress-range place check-place check-floorplan early equiv
@@ -59,6 +59,10 @@ signoff: views
 # PLACEMENT RECORD
 # Pictures of the placed layout, with the placement's congestion estimate,
 # and the cell density by zone with the wire length.
+# The routed layout after the ECO, for the README.
+route-picture: $(FLOW_DIR)/eco.def flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/doc/layout_1229.png $(PICTURE_COMMAND)
+
 place-pictures: $(PLACED_DEF) flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(CURDIR)/$(PLACED_DEF) PICTURE_PNG=$(CURDIR)/doc/layout_1229_place.png $(PICTURE_COMMAND)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(CURDIR)/$(PLACED_DEF) PICTURE_PNG=$(CURDIR)/doc/congestion_1229_place.png \
