@@ -82,16 +82,18 @@ $(SYNTH_DIR)/dlc.v: $(SYNTH_DIR)/synth.sha256
 # what the netlist gives.
 OUTLINE_CORE = 372.924 124.200
 
-# The west and egress blocks set the spans of the north and south pins, so
-# the grade keeps release 2.1's widths for them, and the netlist's cells must
-# fit in them.
-OUTLINE_BLOCKS = 34.0 21.5
+# The grade also keeps the zones of its trial (west and egress blocks, list,
+# grid, delay and prefix channels), because the end blocks set the spans of
+# the north and south pins and the channels the memories' places, on which
+# the drop at the memories depends. Each zone must hold the cells that the
+# netlist gives it.
+OUTLINE_ZONES = 34.0 21.5 5.0 8.0 7.5 9.0
 
 outline: $(SYNTH_DIR)/dlc.v
-	python3 scripts/outline.py $< --core $(OUTLINE_CORE) --blocks $(OUTLINE_BLOCKS) --write flow/outline.mk
+	python3 scripts/outline.py $< --core $(OUTLINE_CORE) --zones $(OUTLINE_ZONES) --write flow/outline.mk
 
 check-outline: $(SYNTH_DIR)/dlc.v
-	@python3 scripts/outline.py $< --core $(OUTLINE_CORE) --blocks $(OUTLINE_BLOCKS) --check flow/outline.mk
+	@python3 scripts/outline.py $< --core $(OUTLINE_CORE) --zones $(OUTLINE_ZONES) --check flow/outline.mk
 
 # SPARE PLAN
 # flow/spares.txt gives the spare cells' kinds and group count, derived from

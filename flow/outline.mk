@@ -5,5 +5,5 @@ export WEST_BLOCK_WIDTH = 34.0
 export EGRESS_BLOCK_WIDTH = 21.5
 export CHANNEL_LIST = 5.0
 export CHANNEL_GRID = 8.0
-export CHANNEL_DELAY = 7.0
+export CHANNEL_DELAY = 7.5
 export CHANNEL_PREFIX = 9.0

@@ -224,20 +224,26 @@ def derive(arguments):
     west = snap(west_area / (height * density) + HALO, STEP)
     egress_area = unit_area["u_egress"] - cone_area["u_egress/u_prefix"]
     egress = snap(egress_area / (height * density) + HALO, STEP)
-
-    # The two end blocks set the pins' spans, so a grade that keeps an
-    # earlier release's pins keeps their widths, which must hold the cells.
-    if arguments.blocks:
-        for label, needed, kept in (("west", west, arguments.blocks[0]), ("egress", egress, arguments.blocks[1])):
-            if kept < needed:
-                sys.exit(f"the {label} block of {kept:.1f} um is narrower than the {needed:.1f} um that its cells need")
-            print(f"{label + ' block kept':40s} {kept:.1f} um, the cells need {needed:.1f} um")
-        west, egress = arguments.blocks
     channels = {}
     for key, facing in CHANNELS.items():
         area = sum(cone_area[memory] for memory in facing)
         tallest = max(memories[memory][2] for memory in facing)
         channels[key] = (area, snap(area / (tallest * density) + 2 * HALO, STEP))
+
+    # A grade that keeps an earlier release's floorplan keeps its zones,
+    # because the end blocks set the pins' spans and the channels the
+    # memories' places. Each kept zone must hold the cells that the netlist
+    # gives it.
+    if arguments.zones:
+        derived = {"west block": west, "egress block": egress}
+        derived.update({key.lower().replace("_", " "): value for key, (area, value) in channels.items()})
+        for (label, needed), kept in zip(derived.items(), arguments.zones):
+            if kept < needed:
+                sys.exit(f"the {label} of {kept:.1f} um is narrower than the {needed:.1f} um that its cells need")
+            print(f"{label + ' kept':40s} {kept:.1f} um, the cells need {needed:.1f} um")
+        west, egress = arguments.zones[:2]
+        channels = {key: (area, kept) for (key, (area, value)), kept in zip(channels.items(), arguments.zones[2:])}
+
     north = west + sum(memories[memory][1] for memory in NORTH_ROW) + channels["CHANNEL_LIST"][1] + channels["CHANNEL_GRID"][1]
     column = max(memories["u_ifft/u_delay7"][1], memories["u_ifft/u_delay8"][1])
     south = egress + column + sum(memories[memory][1] for memory in SOUTH_ROW[2:]) \
@@ -278,7 +284,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="core size in um, kept as given")
-    parser.add_argument("--blocks", nargs=2, type=float, metavar=("WEST", "EGRESS"), help="end block widths in um, kept as given")
+    parser.add_argument("--zones", nargs=6, type=float, metavar=("WEST", "EGRESS", "LIST", "GRID", "DELAY", "PREFIX"),
+                        help="zone widths in um, kept as given")
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--write", metavar="FILE")
     action.add_argument("--check", metavar="FILE")
