@@ -105,3 +105,16 @@ grt-1229-2,3ee1fa7 the tree and global route of place-1229-2; SS hold +12.7; SLV
 route-1229-2,3ee1fa7 make views on place-1229-2 and sign-off --only slack clocks electrical; slack and clocks pass (setup +73.7 hold +7.3); electrical fails: eg_valid driven by an AND2 after the tree stage's remapping,signoff-partial,73.7,0,7.3,0,0,
 place-1229-3,1be6c16 every functional output buffered and held after the placement's repair; worst reset_n to s_axis_tready -19.8; enable slack +117.2 (egress); middle zone 37.3%; early and equiv pass; global route +56.6 and FF hold +7.7 with no overflow,place,-19.8,-24.8,7.9,0.099,not run,25618
 route-1229-3,1be6c16 make views on place-1229-3 and sign-off --only slack clocks electrical rebuilt: all pass; setup +69.9 SS; hold FF +6.6 under the grade's 8 ps in five ends; skew with memory pins 61.6 ps; enable slack +160.3,signoff-partial,69.9,0,6.6,0,0,
+synth-1229-2,b4e39f1 synthesis of the mended RTL (grid queue of six; transform entry wait; egress release window; replay after a drop; commit acknowledge through rst_n); 55324 standard cells; 16554 registers,synth,-152.5,-4692.6,,,not run,23918
+route-1229-4,8888b77 make views of the mended RTL with the shift constraints at the flops; placement +39.4; global route +54.2 with no overflow; route 0 violations; ECO with release 2.1's hold-end list (196 hold buffers); sign-off --only slack: setup +63.0 hold +7.375 (17 ends under 8 ps),signoff-partial,63.0,0,7.4,0,0,
+eco-1229-5,0ea5168 ECO again with the hold ends of route-1229-4 (249 hold buffers); sign-off --only slack: setup +63.0 hold +7.986 (1 end under 8 ps),signoff-partial,63.0,0,8.0,0,0,
+eco-1229-6,4a60626 ECO again with the one end of eco-1229-5; sign-off --only slack: setup +63.0 hold +8.506,signoff-partial,63.0,0,8.5,0,0,
+record-1229-1,4a60626 make signoff SIGNOFF_ARGS=--record on eco-1229-6; SIGNOFF FAIL 28 passed; electrical: test-enable net at 322 ps slew against 320 (the flow's timer gave it no slew under case analysis); faults: slvt_buffers failed without the fault (check-cells 55.1% against 54 +/- 1); own checks check-outline and check-cells failed; IR and gatesim passed,signoff,63.0,0,8.5,0,0,
+eco-1229-7,b3bae0b ECO repairs the test-enable nets' limits with scan_en and test_mode free (one cell resized); sign-off --only slack electrical pass,signoff-partial,63.0,0,8.5,0,0,
+route-1229-8,327718f zones and spares written again from the mended netlist (west 33.0 egress 21.0 delay 7.0; 79 groups); placement -71.7 (port_valid to eg_valid); sign-off --only slack electrical: hold +7.085,signoff-partial,53.5,0,7.1,0,0,
+eco-1229-9,6481c3a ECO with the hold ends of route-1229-8 (138 hold buffers): hold +8.225; the record run on it failed rebuilt (north and south pins moved with the west and egress blocks) and was stopped,signoff-partial,53.5,0,8.2,0,0,
+route-1229-10,59a109f west and egress blocks kept at 34.0 and 21.5 um; abstract and pin table equal to release 2.1's; sign-off --only slack electrical rebuilt: hold +6.99,signoff-partial,63.9,0,7.0,0,0,
+eco-1229-11,797c76b ECO with the hold ends of route-1229-10 (164 hold buffers): hold +8.035; make signoff --record: SIGNOFF FAIL 29 passed; ir: 3.29% at the stage 7 memory against 3% (delay channel 7.0 um),signoff,63.9,0,8.0,0,0,
+route-1229-12,c015c76 every zone of the trial kept (delay channel 7.5 um); sign-off --only slack electrical rebuilt ir: IR 2.96%; hold +7.185,signoff-partial,52.8,0,7.2,0,0,
+eco-1229-13,7ec4dbe ECO with the hold ends of route-1229-12 (180 hold buffers); sign-off --only slack electrical rebuilt: setup +52.8 hold +8.506,signoff-partial,52.8,0,8.5,0,0,
+record-1229,7ec4dbe make signoff SIGNOFF_ARGS=--record in a clean checkout of eco-1229-13; SIGNOFF PASS dlc_1229 30 passed; every own check passed; exit 0 in 58 min; IR 2.96%; skew with memory pins 71.0 ps; enable slack +144.2 ps (u_grid),signoff,52.8,0,8.5,0,0,
