@@ -818,3 +818,67 @@ had to settle, each with the failing case that it guards against
        placement with the early check and the placed netlist's
        equivalence.
      - ``.ci/run``
+
+Release 3.0, faults found after the trial
+-----------------------------------------
+
+R69 to R74 are faults that reports against the trial's RTL and constraints
+named, and one (R71) that we found while mending them
+(``runs/release-3.0.rst``). Each has a failing case that no earlier run
+held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R69
+     - high
+     - A hold-off with two strobes waiting behind it closes a third symbol
+       while the grid's control queue holds two words. The close is dropped,
+       and no symbol is sent again until ``rst_n``.
+     - The queue holds six words, one for each closed symbol that the
+       ordering rules let wait.
+     - ``holdoff_burst_4``, ``holdoff_burst_5`` in ``make regress``;
+       ``make unit-grid``
+   * - R70
+     - high
+     - Five short symbols enter the transform within its latency, and the
+       fifth control word overwrites a live one. The egress pairing is off
+       by one for good.
+     - A read starts only while fewer than four started symbols hold a
+       transform entry.
+     - ``transform_bursts`` in ``make regress``; ``make unit-grid``,
+       ``make unit-ifft``
+   * - R71
+     - high
+     - Eight symbols are released before the first reaches the egress, which
+       takes a release count 8 to 15 ahead as not yet released.
+     - Any nonzero distance counts as released.
+     - ``release_burst`` in ``make regress``
+   * - R72
+     - high
+     - A dropped symbol whose prefix ends on its last pair leaves its replay
+       reads pending, and the datapath waits at the next symbol for good.
+     - The late write of that pair stays out of the reads when the drop or
+       cut comes with it or before it.
+     - sixteen ``prefix_drop`` cases in ``make regress-range``; ``make
+       unit-egress`` with ``+full``
+   * - R73
+     - medium
+     - ``COMMIT`` reads 1 during ``rst_n`` after an odd number of commits,
+       with none pending.
+     - ``rst_n`` alone keeps the commit acknowledge.
+     - ``commit_reset`` in ``make regress``; ``make unit-control``
+   * - R74
+     - high
+     - The shift constraints hold the clock gates' test enable at 1, so the
+       timer passes no rising edge through them and about three quarters of
+       the flops are untimed in shift, while the checks pass.
+     - The enable is held at each scan flop's pin. The placement check
+       judges shift-mode constraint gaps.
+     - ``make check-place``; sign-off ``slack`` in both modes

@@ -197,10 +197,18 @@ period, so the chip's reset tree and its rebuild of ``clk_cfg`` need not
 change. The supply bump sites follow the memories, and are read again from
 the grade's routed layout (see Power). Every power and drop figure of the
 grade, and every timing figure through a memory, rests on the memories'
-typical-only models and assumed power, and is an estimate. The clock
-latencies, hold slack, scan chains and supply figures in the sections below
-are those of the 1105.92 MHz grade. The grade's own come with its hand-off
-views.
+typical-only models and assumed power, and is an estimate. Release 3.0's hand-off views are
+in ``views/1229``. Its mean clock arrival at the registers is 279, 208 and
+169 ps at SS, TT and FF, hold at FF is +8.5 ps in both modes, and the drop
+is 2.96% (estimate), from its recorded sign-off run. The clock latencies,
+hold slack, scan chains and supply figures in the sections below are those
+of the 1105.92 MHz grade.
+
+Software sees two changes in release 3.0 against release 2.2. ``COMMIT``
+keeps its pending bit through ``rst_n``, and a commit pending at a core
+reset is taken by the load after it. Strobes may come at any spacing while
+at most four wait (interface, Ordering), where release 2.2 could stop until
+``rst_n`` after a burst of strobes.
 
 ``RELEASE`` counts cycles of ``clk``, so its good range for a carrier
 depends on the grade. The specification gives the ranges of every carrier at

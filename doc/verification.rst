@@ -483,11 +483,10 @@ transform's four entries with five short reads back to back. The transform's
 unit bench checks one retire pulse for each symbol at its first output.
 
 With these cases the sign-off checks ``bench``, ``coverage`` and ``mutants``
-pass on the RTL of release 3.0: 99.94 % of lines and 99.88 % of branches, and
-26 of 30 mutants over all modules and 19 of 20 in control logic, with the
-five survivors of release 1.1 (3, 16, 20, 26 and 96, see Mutants). These
-figures are from the RTL before the egress and commit mends, and the
-``coverage`` and ``mutants`` checks were not run again after them.
+pass on the mended RTL of release 3.0 (``make function`` on ``b4e39f1``, and
+the recorded sign-off run on ``7ec4dbe``):
+99.94 % of lines and 99.65 % of branches, and 26 of 30 mutants over all
+modules and 17 of 20 in control logic (see Mutants of the mended RTL).
 
 Unit benches
 ------------
@@ -739,6 +738,34 @@ number  mutant                                                  answer
   on the RTL with the new ``holdoff`` run again catches 26 of 30 over all
   modules and 19 of 20 in control logic, with mutant 96 a survivor.
 
+Mutants of the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mends of release 3.0 moved the draw again. Over all modules 3, 16, 20
+and 26 survive as above. In control logic three survive:
+
+======  ======================================================  =====================================
+number  mutant                                                  answer
+======  ======================================================  =====================================
+90      bit 0 of the decremented count of symbols in the        ``release_burst`` and
+        transform inverted                                      ``transform_bursts`` (``make
+                                                                regress``), on a copy of the mutant
+91      ``prefix_stale`` of the egress stuck at 0               egress unit bench with ``+full``
+                                                                (``make unit-egress``), on a copy
+98      mutant 96 above, renumbered                             as mutant 96
+======  ======================================================  =====================================
+
+The twelve runs of the draw hold none of the new cases, and the sign-off's
+design check allows no thirteenth. On a copy of mutant 90, ``release_burst``
+fails at the ``SYMBOLS`` read (``expected at least 6, seen 0``) and
+``transform_bursts`` too (``expected at least 12, seen 0``). On a copy of
+mutant 91 the egress unit bench fails with ``no progress at cycle 30135``,
+while ``prefix_drop_8_256`` passes. Mutant 91 only changes a cancel that
+comes before the late prefix write, and we found no top-level input that
+stops the datapath there, so the top-level bench cannot tell it apart. That
+is an argument, not a proof. ``make equiv-mutants`` still names release
+2.2's number 96 for mutant 98.
+
 ``make equiv-mutants`` proves mutants 20 and 26 with the equivalence checker,
 and mutant 96 by induction (see Mutant 96 by induction). Each mutant is written as a one-line change in a copy of
 the RTL. For mutant 20 that is line 31, where ``read_pending`` takes its reset
@@ -858,10 +885,26 @@ load varied.
 The fourth row is ``prove-mutant-96`` given the fault as its mutant, and the
 last a run by hand.
 
-This proof stands in for the checker's undecided mutant proof of 96. ``make
-equiv-mutants`` runs it in place of that proof and keeps the checker's link
-proof, and it then passed in 6.4 minutes, with the mutant proof of 96 in
-162 s::
+The grid's control queue of six keeps its last five words in a ring read
+through a pointer that stays within 0 to 4. A pointer out of range would
+read an x arm, a free value in each copy. The copies therefore power up with
+both ring pointers in range, and the miter asserts ``pointers`` (both in
+range) as one more invariant. With it the mutant of the mended RTL (163
+registers, 3,561 bits) is proved by induction in 83 to 96 s. Without it the
+base case failed at step 1 on the ``registers`` assertion.
+
+On the mended RTL ``make equiv-mutants`` proves mutants 20 and 26 with the
+checker and mutant 96 by induction, but the checker's link proof of 96 (the
+pair's netlist against its RTL) ended without an answer after 675 s, so the
+target fails::
+
+    96       link     exit 2   675 s  INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 674 s
+    96       mutant   exit 0    96 s  PASS prove-mutant-96 (mutant 96 equivalent on dlc_order_grid from reset)
+    FAIL equiv-mutants: 1 of 6 proofs did not pass
+
+Before the mends this proof stood in for the checker's undecided mutant
+proof of 96 in the same way, and ``make equiv-mutants`` then passed in 6.4
+minutes, with the mutant proof of 96 in 162 s::
 
     96       mutant   exit 0   162 s  PASS prove-mutant-96 (mutant 96 equivalent on dlc_order_grid from reset)
     PASS equiv-mutants (mutants 20 26 96 proved equivalent, 96 by induction)
