@@ -26,9 +26,11 @@ release  layout inputs  notes        signed off            change
          ``da91f68``                                       give ``ID`` its metal revision and fix
                                                            register values out of range; same
                                                            base layers, pins and abstract
-3.0      at trial       at trial     not signed off        the 1228.8 MHz grade: the function of
-                                                           2.2 in the base layers at 813.8 ps;
-                                                           same outline, pins and abstract as 2.1
+3.0      ``7ec4dbe``    NOTES_HASH   ``7ec4dbe`` (record   the 1228.8 MHz grade: the function of
+                                     run only)             2.2 with five RTL faults mended and
+                                                           the shift constraints of every gated
+                                                           flop, at 813.8 ps; same outline,
+                                                           pins and abstract as 2.1
 =======  =============  ===========  ====================  ======================================
 
 Release 2.2's layout inputs are those of release 2.1 and the change file
@@ -81,19 +83,115 @@ check of release 2.0, which holds the starting utilization at 54% within one
 point, fails on it (52.2%). A chip that holds the abstract of release 1.1
 builds it from its own commits, with its own limits.
 
-Release 3.0 (trial)
--------------------
+Release 3.0
+-----------
 
 Release 3.0 is the 1228.8 MHz grade: ``clk`` at 813.8 ps, ``clk_cfg`` at
-1627.6 ps, one output sample every ten cycles. Its base layers carry the
-function of release 2.2 (``ID`` reads 0x444C4303), on the outline, pins,
-floorplan and abstract of release 2.1. It is at trial: the bench and cases
-of the grade are complete, and the last placement (``3ee1fa7``) met timing
-after the tree and global routing (+63.1 ps at SS, +8.0 ps hold at FF, no
-overflow). The RTL's one change for the clock gives ``eg_valid`` a register
-of its own. Routing, the hand-off views and the sign-off of the grade
-(``signoff/dlc_1229.toml``) come with its closure. The trial's record is
-``runs/release-3.0-trial.rst``.
+1627.6 ps, one output sample every ten cycles. It carries the function of
+release 2.2 (``ID`` reads 0x444C4303) with five faults of the RTL mended,
+and shift-mode constraints that time every gated flop, on the outline,
+pins and abstract of release 2.1. The trial's record is
+``runs/release-3.0-trial.rst`` and the closure's ``runs/release-3.0.rst``.
+
+What changed against release 2.2:
+
+* **Grid control queue** (design review R69). The queue holds six words,
+  one for each closed symbol that the ordering rules let wait, so strobes
+  waiting behind a hold-off no longer drop a close.
+* **Transform entries** (R70). A read starts only while fewer than four
+  started symbols hold a transform entry, so strobes closer than the
+  transform's latency no longer overwrite a live control word.
+* **Egress release window** (R71). Any release count ahead of a symbol's
+  index counts as released, so up to ten symbols released before the first
+  reaches the egress are dropped as the Egress rules say.
+* **Replay after a drop** (R72). A dropped or cut symbol whose prefix ends
+  on its last pair no longer leaves its replay reads pending.
+* **COMMIT during rst_n** (R73). ``rst_n`` alone keeps the commit
+  acknowledge, so ``COMMIT`` reads as the register bank holds it.
+* **Shift constraints** (R74). The scan enable is held at each scan flop's
+  pin, so the clock gates pass ``clk`` in the timer and every register is
+  timed in scan shift.
+* **Interface description.** The symbol phase falls by f0 (N + Ncp) Ts per
+  symbol (3GPP TS 38.211, clause 5.4), and the strobe spacing, register
+  bits, write timing, the strobe at the end of ``rst_n``, ``SKIPS``, the
+  hold-off boundary, the cut rule and the time of ``UNDERRUNS`` are stated
+  at the ports.
+
+Every fault that the release mends is in earlier releases too. None of the
+new cases was run on their RTL, so the table comes from reading it:
+
+=========================================  ===========  ===========
+fault                                      release 2.1  release 2.2
+=========================================  ===========  ===========
+grid control queue of two words (R69)      yes          yes
+transform entries overwritten (R70)        yes          yes
+egress release window of 1 to 7 (R71)      yes          yes
+replay left pending after a drop (R72)     yes (1)      yes
+``COMMIT`` reads 1 during ``rst_n`` (R73)  yes          yes
+shift constraints miss gated flops (R74)   yes          yes
+=========================================  ===========  ===========
+
+(1) Release 2.1 has the same replay logic and, on these inputs, also the
+fault of values out of range (R54). Which of the two shows first was not
+run.
+
+Because of R74, the shift-mode figures of releases 2.1 and 2.2 cover only
+the flops outside clock gates.
+
+Sign-off: ``make signoff SIGNOFF_ARGS=--record`` on the layout of
+``7ec4dbe`` gave ``SIGNOFF PASS dlc_1229: 30 passed; not applicable: frozen,
+antenna, levels, record``, and every own check passed. No ``--release`` run
+from a clean checkout has been made. Figures from that run, with release
+2.2's at 1105.92 MHz beside them:
+
+==========================================  =====================  =====================
+figure                                      release 2.2            release 3.0
+==========================================  =====================  =====================
+clock                                       904 ps                 813.8 ps
+setup at SS / TT / FF (func)                +63.0 / +223.0 /       +52.8 / +129.5 /
+                                            +261.5 ps              +167.3 ps
+hold at SS / TT / FF                        16.4 / 13.8 / 8.5 ps   21.4 / 14.1 / 8.5 ps
+timed ends, both modes                      67,926                 69,472
+skew over registers                         not listed here        39.4 ps
+skew with memory pins at SS / TT / FF       56.3 / 42.6 / 38.1 ps  71.0 / 51.5 / 42.7 ps
+enable slack, least unit                    +169.0 ps (u_egress)   +144.2 ps (u_grid)
+IR drop (estimate)                          2.30%                  2.96%
+power at TT (estimate)                      62.65 mW               69.40 mW
+synthesized standard cells                  52,091                 55,314
+placed cells                                not listed here        61,430
+wire length                                 357,748 um             364,982 um
+==========================================  =====================  =====================
+
+Release 3.0's hand-off views are committed in ``views/1229``: the abstract
+and pin table, equal to release 2.1's, Liberty at SS, TT and FF, the
+constraints of both modes and the enable report. The large views of the
+recorded layout:
+
+=================  ============  ================================================================
+file               bytes         SHA-256
+=================  ============  ================================================================
+``dlc.v``          8,276,094     6b28d1990c1dd62e0368cfd32f0bd7d0230fe53584f94469d45984cbb32f8acf
+``dlc.spef``       61,861,981    5d811ab7817f95197d3178bf8b00ac1385d0ac5968e0c71711ba7f2ffc786692
+``dlc.def``        75,490,735    f4f4cb72cf80240bb468f809f8921f9117d8aace98507d5bf95f9be88dfb3be2
+=================  ============  ================================================================
+
+Open items of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No ``--release`` run from a clean checkout has been made, so the rebuild
+  of the recorded layout from its commit is not yet shown.
+* ``make equiv`` ends without an answer on the placed netlist, and so does
+  the checker's link proof of mutant 96 in ``make equiv-mutants``.
+  Sign-off's ``rtl`` and ``equiv`` checks pass.
+* Mutants 90 and 91 survive the sign-off draw in the new logic. Each fails
+  a test outside the draw (``release_burst``, the egress unit bench).
+* The starting utilization is 55.1%, 1.1 points over the requirements' 54%.
+* With more than four strobes waiting, which the interface leaves
+  unspecified, the block may need ``rst_n``.
+* Hold at FF (+8.5 ps) and IR drop (2.96%) lie close to their limits.
+* Carried from release 2.2: the 30 ps setup over-aim, the nearly empty
+  north-east corner, the ingress port registers' late clock, one delay cell
+  per spare group, and the range runs, not run at gate level.
 
 Release 2.2
 -----------
