@@ -26,7 +26,7 @@ release  layout inputs  notes        signed off            change
          ``da91f68``                                       give ``ID`` its metal revision and fix
                                                            register values out of range; same
                                                            base layers, pins and abstract
-3.0      ``7ec4dbe``    NOTES_HASH   ``7ec4dbe`` (record   the 1228.8 MHz grade: the function of
+3.0      ``7ec4dbe``    ``5a27630``  ``7ec4dbe`` (record   the 1228.8 MHz grade: the function of
                                      run only)             2.2 with five RTL faults mended and
                                                            the shift constraints of every gated
                                                            flop, at 813.8 ps; same outline,
