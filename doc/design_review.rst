@@ -876,9 +876,10 @@ held.
      - ``commit_reset`` in ``make regress``; ``make unit-control``
    * - R74
      - high
-     - The shift constraints hold the clock gates' test enable at 1, so the
-       timer passes no rising edge through them and about three quarters of
-       the flops are untimed in shift, while the checks pass.
+     - The shift constraints hold the clock gates' test enable at 1, so a
+       timer that reads them, as a chip reads the hand-off's, passes no
+       rising edge through the gates and leaves about three quarters of the
+       flops untimed in shift, while the flow's checks pass.
      - The enable is held at each scan flop's pin. The placement check
        judges shift-mode constraint gaps.
      - ``make check-place``; sign-off ``slack`` in both modes

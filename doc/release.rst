@@ -135,8 +135,10 @@ shift constraints miss gated flops (R74)   yes          yes
 fault of values out of range (R54). Which of the two shows first was not
 run.
 
-Because of R74, the shift-mode figures of releases 2.1 and 2.2 cover only
-the flops outside clock gates.
+Because of R74, a timer that reads the shift-mode hand-off constraints of
+releases 2.1 and 2.2 as they are leaves the registers behind clock gates
+untimed. Their sign-off figures counted those ends (67,926 timed ends over
+both modes for release 2.1).
 
 Sign-off: ``make signoff SIGNOFF_ARGS=--record`` on the layout of
 ``7ec4dbe`` gave ``SIGNOFF PASS dlc_1229: 30 passed; not applicable: frozen,

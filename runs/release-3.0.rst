@@ -72,12 +72,15 @@ Shift constraints
 -----------------
 
 The shift constraints held ``scan_en`` and ``test_mode`` at 1 at the ports.
-Behind an integrated clock gate whose ``SE`` is held at 1, the sign-off's
-timer passes no rising edge, so every register behind one of the 102 gates
-was untimed in shift. The constraints now hold the enable at each scan
-flop's ``SE`` pin, and the gates' test enable stays a timed input. Ends
-timed by clock on the tree of the trial's RTL (``make cts`` of ``7e7308f``),
-by the sign-off's timer at FF with placement parasitics:
+Behind an integrated clock gate whose ``SE`` is held at 1, OpenSTA as
+installed here (``openroad``) passes no rising edge, so a timing session on
+those constraints, as a chip would run on the hand-off's, left every
+register behind one of the 102 gates untimed in shift. The sign-off
+command's own figures counted those ends all the same (67,926 timed ends
+over both modes for release 2.1). The constraints now hold the enable at
+each scan flop's ``SE`` pin, and the gates' test enable stays a timed
+input. Ends timed by clock on the tree of the trial's RTL (``make cts`` of
+``7e7308f``), by ``openroad`` at FF with placement parasitics:
 
 ===================================  ===========  =====================
 constraints                          clock        ends
