@@ -123,12 +123,13 @@ closes nothing and is not counted in ``SKIPS``.
 Strobes may come at any spacing. A strobe sampled during a staging move or a
 hold-off waits, and waiting strobes are taken one at a time in order, each with
 the move or hold-off that its own grid needs. ``s_axis_tready`` is low while a
-strobe waits. The rules of this section hold while at most four strobes wait,
-and so whenever at most four strobes are sampled in any one stretch of
-``s_axis_tready`` low. A hold-off lasts until the read of the grid ends (see
-the bound below), so up to four further strobes may come within that read.
-With more strobes waiting the block's behaviour is not specified, and a core
-reset may be needed.
+strobe waits. A strobe sampled in the last cycle in which ``s_axis_tready`` is
+low can be taken after it, with ``s_axis_tready`` high for one cycle between.
+The rules of this section hold while at most four strobes wait, and so whenever
+at most four strobes are sampled in any one stretch of ``s_axis_tready`` low. A
+hold-off lasts until the read of the grid ends (see the bound below), so up to
+four further strobes may come within that read. With more strobes waiting the
+block's behaviour is not specified, and a core reset may be needed.
 
 ``sym_long_prefix`` is sampled only in the cycle that samples ``sym_strobe``
 high. When it is high, symbol F has the long prefix, and the control word built
@@ -152,7 +153,9 @@ Where requests meet on one address or resource, the outcome is fixed:
   one does not. That bound holds when the datapath is idle at the closing
   strobe, as for the first grid after ``rst_n``. While an earlier symbol is
   still on its way to the egress, the read starts a cycle sooner and the bound
-  is 2N + 8.
+  is 2N + 8. The bound also needs fewer than four earlier symbols in the
+  transform. Each stays there for about 4,130 pushes from the start of its
+  read, and a fifth read waits for it.
 * A register write against a commit at a strobe: see Commit below.
 
 Egress
@@ -178,21 +181,22 @@ closes the next symbol is released two cycles after that strobe.
 
 A symbol that is not ready by its release time is dropped whole. A symbol that
 has not started, or is still being sent, when the next symbol's release time
-comes is cut, and the rest of it is never offered. Either way the symbol is
-counted once in ``UNDERRUNS``, and the next symbol keeps its own release time.
-A framer stall therefore costs the symbols whose release falls in it, and the
-output is on schedule again from the first symbol that was ready at its
-release. A cut symbol is counted within a few cycles of the release that cuts
-it, and a dropped one when its first sample reaches the egress from the
-transform, which can be thousands of cycles after its release.
+comes is cut, as stated exactly below. Either way the symbol is counted once in
+``UNDERRUNS``, and the next symbol keeps its own release time. A framer stall
+therefore costs the symbols whose release falls in it, and the output is on
+schedule again from the first symbol that was ready at its release. A cut
+symbol is counted within a few cycles of the release that cuts it, and a
+dropped one when its first sample reaches the egress from the transform, which
+can be thousands of cycles after its release.
 
 The cut is decided exactly as follows. With T the cycle of the next symbol's
 release (S(s+1) + ``RELEASE`` in normal operation), that symbol's first sample
-can be offered from cycle T + 3. Symbol s is whole if its second-to-last
-sample has been offered on the port by cycle T + 1, and cut otherwise. The
-last sample of a whole symbol follows it and stays on the port until it is
-taken, however long the framer holds ``eg_ready`` low, so a symbol whose last
-sample is taken after T is whole and is not counted.
+can be offered from cycle T + 3. Symbol s is whole if its second-to-last sample
+has been offered on the port by cycle T + 1, and cut otherwise. A cut symbol
+offers at most one more sample after cycle T + 1, and never its last. The last
+sample of a whole symbol follows it and stays on the port until it is taken,
+however long the framer holds ``eg_ready`` low, so a symbol whose last sample
+is taken after T is whole and is not counted.
 
 A lost strobe leaves a grid open for two strobe periods. The symbol in it has
 the prefix that its own opening strobe gave, and its release has normally

@@ -137,10 +137,9 @@ choice keeps the checks below.
 * A strobe while both grids are busy (one READY or READING, the other just
   closed) gives a hold-off, and a further strobe during that hold-off is taken
   after it, with a hold-off of its own when its grid is still unread.
-* The queue of strobe numbers holds four. More than four strobes waiting means
-  the read unit is behind by more than two symbols, which the specification's
-  strobe period and read time exclude; the block's behaviour then is not
-  specified.
+* The queue of strobe numbers holds four, since the interface allows at most
+  four strobes in one stretch of ``s_axis_tready`` low. With more strobes
+  waiting the block's behaviour is not specified.
 * The read unit's queue of control words holds six. A word waits from its
   close to the start of its read, and its symbol is then either in a READY
   grid, of which there are two, or closed by one of the at most four strobes
