@@ -26,8 +26,8 @@ release  layout inputs  notes        signed off            change
          ``da91f68``                                       give ``ID`` its metal revision and fix
                                                            register values out of range; same
                                                            base layers, pins and abstract
-3.0      ``7ec4dbe``    ``5a27630``  ``7ec4dbe`` (record   the 1228.8 MHz grade: the function of
-                                     run only)             2.2 with five RTL faults mended and
+3.0      ``7ec4dbe``    ``5a27630``  ``7ec4dbe`` record,   the 1228.8 MHz grade: the function of
+                                     ``668fa1b`` release   2.2 with five RTL faults mended and
                                                            the shift constraints of every gated
                                                            flop, at 813.8 ps; same outline,
                                                            pins and abstract as 2.1
@@ -142,9 +142,13 @@ both modes for release 2.1).
 
 Sign-off: ``make signoff SIGNOFF_ARGS=--record`` on the layout of
 ``7ec4dbe`` gave ``SIGNOFF PASS dlc_1229: 30 passed; not applicable: frozen,
-antenna, levels, record``, and every own check passed. No ``--release`` run
-from a clean checkout has been made. Figures from that run, with release
-2.2's at 1105.92 MHz beside them:
+antenna, levels, record``, and every own check passed. ``make signoff
+SIGNOFF_ARGS=--release`` in a fresh clone of ``668fa1b`` (the same layout
+inputs) with an empty build folder rebuilt the views to the checksums below
+and gave ``SIGNOFF PASS dlc_1229: 31 passed; not applicable: frozen,
+antenna, levels``, with every recorded figure within its record and every
+own check passing. Figures from the recorded run, with release 2.2's at
+1105.92 MHz beside them:
 
 ==========================================  =====================  =====================
 figure                                      release 2.2            release 3.0
@@ -180,8 +184,6 @@ file               bytes         SHA-256
 Open items of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* No ``--release`` run from a clean checkout has been made, so the rebuild
-  of the recorded layout from its commit is not yet shown.
 * ``make equiv`` ends without an answer on the placed netlist, and so does
   the checker's link proof of mutant 96 in ``make equiv-mutants``.
   Sign-off's ``rtl`` and ``equiv`` checks pass.

@@ -237,7 +237,6 @@ into ``views/1229``.
 
 Not run or not met:
 
-* No ``--release`` run from a clean checkout with an empty build folder.
 * ``make equiv`` ends without an answer on the placed netlist of the
   mended RTL (exit 2, 526 registers unpaired, the grid's control ring among
   them), so it left ``make ci``. In ``make equiv-mutants`` the checker's
@@ -245,3 +244,35 @@ Not run or not met:
   ``rtl`` and ``equiv`` checks pass.
 * The draw's survivors 90 and 91 in the new logic, whose tests lie outside
   the draw (verification plan, Mutants of the mended RTL).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of ``668fa1b``,
+whose layout inputs are those of ``7ec4dbe`` (the commits between them
+change documents only), with an empty build folder on a machine that had
+never built the project, and CI running beside it for its first 9
+minutes. make rebuilt synthesis, the layout, the ECO and the views in 5.5
+minutes, and the large views came out with the checksums of the release
+notes: ``dlc.v`` 6b28d199..., ``dlc.spef`` 5d811ab7..., ``dlc.def``
+f4f4cb72.... The abstract, pin table, Liberty at SS, TT and FF and the
+constraints of both modes equal ``views/1229`` byte for byte. The sign-off
+run took 46 minutes, and make exited 0 after 63 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    PASS  gatesim      24 of 24 items passed, 1816 s
+    PASS  faults       9 of 9 items passed, 965 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dlc_1229: 31 passed; not applicable: frozen, antenna, levels
+
+``faults`` held the two faults that run only with ``--release``
+(``memory_clock_loaded``, ``enable_flag_loaded``) besides the other seven.
+``record`` compared the 14 recorded figures with ``runs/signoff.csv``: each
+equal to its record within its rounding (cell area 10,733 against 10,732
+um2), and none missing. Every own check passed with the recorded run's
+figures: skew with memory pins 71.0 / 51.5 / 42.7 ps, enable slack +144.2 ps
+(``u_grid``), SLVT 12.3% at the floorplan and 10.8% routed, utilization
+55.1% against the grade's 55%, and every port group within its budget by
+the hand-off Liberty at SS, TT and FF. The bench's twelve runs took 28.6 s
+of simulation, against 22.9 s in the recorded run.

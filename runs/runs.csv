@@ -118,3 +118,4 @@ eco-1229-11,797c76b ECO with the hold ends of route-1229-10 (164 hold buffers): 
 route-1229-12,c015c76 every zone of the trial kept (delay channel 7.5 um); sign-off --only slack electrical rebuilt ir: IR 2.96%; hold +7.185,signoff-partial,52.8,0,7.2,0,0,
 eco-1229-13,7ec4dbe ECO with the hold ends of route-1229-12 (180 hold buffers); sign-off --only slack electrical rebuilt: setup +52.8 hold +8.506,signoff-partial,52.8,0,8.5,0,0,
 record-1229,7ec4dbe make signoff SIGNOFF_ARGS=--record in a clean checkout of eco-1229-13; SIGNOFF PASS dlc_1229 30 passed; every own check passed; exit 0 in 58 min; IR 2.96%; skew with memory pins 71.0 ps; enable slack +144.2 ps (u_grid),signoff,52.8,0,8.5,0,0,
+release-1229,668fa1b make signoff SIGNOFF_ARGS=--release in a fresh clone with an empty build folder (layout inputs of 7ec4dbe); views rebuilt to the release notes checksums; SIGNOFF PASS dlc_1229 31 passed; record 16 of 16 within the recorded figures; every own check passed; exit 0 in 63 min,signoff,52.8,0,8.5,0,0,

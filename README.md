@@ -16,8 +16,11 @@ release 2.2's function with five faults of the RTL mended (design review
 R69 to R73) and shift constraints that time every gated flop (R74), and
 `ID` reads 0x444C4303. Release 3.0 is **signed
 off**: `make signoff SIGNOFF_ARGS=--record` on the layout of `7ec4dbe` gave
-`SIGNOFF PASS dlc_1229: 30 passed`, and every own check passed
-(`runs/release-3.0.rst`).
+`SIGNOFF PASS dlc_1229: 30 passed`, and `make signoff SIGNOFF_ARGS=--release`
+in a fresh clone of `668fa1b` (the same layout inputs) with an empty build
+folder rebuilt the views to the release notes' checksums and gave `SIGNOFF
+PASS dlc_1229: 31 passed`, every recorded figure within its record; every
+own check passed in both (`runs/release-3.0.rst`).
 
 Releases 2.1 and 2.2 are the signed-off releases of the 1105.92 MHz grade
 (`doc/release.rst`). Release 2.2, metal revision 1 of release 2.1, gave
@@ -72,8 +75,8 @@ Release 2.2's signed-off figures at 1105.92 MHz are in `doc/release.rst`
 
 ## Status
 
-Release 3.0 is signed off, and the figures above come from `7ec4dbe`. No
-run with `--release` from a clean checkout has been made for it yet.
+Release 3.0 is signed off, and the figures above come from `7ec4dbe`; the
+release run on `668fa1b` (run `release-1229`) repeated each of them.
 
 Closed for release 3.0:
 - the function of release 2.2 in the base layers, `ID` 0x444C4303 (R61);
@@ -91,15 +94,17 @@ Closed for release 3.0:
   hold-off boundary, the cut rule and the time of `UNDERRUNS`;
 - the grade's specification, bench, constraints, flow, size, long paths and
   known risks (R57 to R68, `runs/release-3.0-trial.rst`);
-- `make ci` for the grade (R68).
+- `make ci` for the grade (R68);
+- the release run from a clean checkout with an empty build folder;
+- the interface's words on the hold-off bound after four quick reads, a
+  strobe in the last low cycle of `s_axis_tready`, what a cut symbol still
+  offers, and the reason for the queue of four strobe numbers.
 
 RTL freeze for release 3.0 holds. The RTL changed after it for the faults
 above alone, each with its failing case. A change to `rtl/`, `tb/` or
 `tests/cases/` needs a reason from a report, a review or a failing test.
 
 Open, each with its reason:
-- a run of `make signoff SIGNOFF_ARGS=--release` from a clean checkout,
-  which checks the rebuild against the recorded figures, has not been made;
 - hold at FF is +8.5 ps by sign-off, at the grade's goal of 8 ps, after the
   ECO's list of low ends was written again from each layout's sign-off read
   (`flow/eco_hold_ends.txt`); IR drop is 2.96%, under the 3% limit by 0.04
