@@ -155,8 +155,10 @@ the range runs, synthesis and the flow through placement, the placement and
 floorplan checks, and the early sign-off check on the placed DEF. The
 equivalence of the placed netlist with the RTL (`make equiv`) is left out
 while it ends without an answer (Status). With an empty `HOME` it passed on clean clones of `1e3811d` (20.3
-minutes, beside a whole sign-off run) and `888b0cf` (8.6 minutes on an
-idle machine); the commits after `888b0cf` change documents only. `make signoff`
+minutes, beside a whole sign-off run), `888b0cf` (8.6 minutes on an idle
+machine), `668fa1b` (about 9 minutes, beside the release run's rebuild, on
+a machine that had never built the project) and `0ccb40b` (7.0 minutes on
+an idle machine); the commits after `0ccb40b` change documents only. `make signoff`
 rebuilds the layout to the hand-off views and runs the whole sign-off of
 the grade and the own checks; `SIGNOFF_ARGS=--record` writes the recorded
 figures and `SIGNOFF_ARGS=--release` applies the release bars. `make views`
