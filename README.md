@@ -156,7 +156,7 @@ floorplan checks, and the early sign-off check on the placed DEF. The
 equivalence of the placed netlist with the RTL (`make equiv`) is left out
 while it ends without an answer (Status). With an empty `HOME` it passed on clean clones of `1e3811d` (20.3
 minutes, beside a whole sign-off run), `888b0cf` (8.6 minutes on an idle
-machine), `668fa1b` (about 9 minutes, beside the release run's rebuild, on
+machine), `668fa1b` (10.0 minutes, beside the release run's rebuild, on
 a machine that had never built the project) and `0ccb40b` (7.0 minutes on
 an idle machine); the commits after `0ccb40b` change documents only. `make signoff`
 rebuilds the layout to the hand-off views and runs the whole sign-off of
