@@ -883,3 +883,31 @@ held.
      - The enable is held at each scan flop's pin. The placement check
        judges shift-mode constraint gaps.
      - ``make check-place``; sign-off ``slack`` in both modes
+
+Release 3.0, test gaps found after sign-off
+-------------------------------------------
+
+R75 is a gap in the tests that a report against the signed-off commit named:
+a one-line fault of the RTL that every test of ``make ci`` passed. The RTL is
+unchanged; the row holds the case that now fails on the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 34 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R75
+     - medium
+     - A core reset that leaves the ingress output register's valid flag set
+       lets a PRB from before the reset be taken after it. The PRB is counted
+       in ``AHEAD`` or ``LATE``, or staged and dropped at the first strobe,
+       so a counter reads 1 where it must read 0.
+     - Case ``reset_in_flight``: four pairs of resets one cycle apart in a
+       section sent beat after beat, so one of each pair lands on a held
+       PRB, with ``LATE`` and ``AHEAD`` read exactly after each. No RTL
+       change.
+     - ``reset_in_flight`` in ``make regress``

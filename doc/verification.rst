@@ -340,8 +340,8 @@ Regression
 
 ``make regress`` runs the carriers that the twelve runs leave out, at the
 specification's framer period R and RELEASE, the strobe bursts and the
-``commit_reset`` run below, on the bench program and with the judge of the
-bench. The list is
+``commit_reset`` and ``reset_in_flight`` runs below, on the bench program and
+with the judge of the bench. The list is
 ``tb/regress.txt``. Every carrier run is a sustained case (``+phase=2``), so
 every sample must be taken exactly R cycles after the one before, from the
 first on, with ``UNDERRUNS`` 0.
@@ -398,6 +398,52 @@ which the load after the reset takes. On the RTL before the mend, the read
 during the first reset gave 1, and with that read left out, the read during
 the third gave 0.
 
+``+case=reset_in_flight`` resets the core while a PRB waits in the ingress
+output register, whose valid flag the core reset clears, so that no PRB from
+before the reset is taken after it. Each of its four pairs of resets comes 9
+and 10 cycles after the header of a section of ten PRBs sent beat after beat.
+In such a section a PRB completes in four beats of every seven, and never two
+beats running without one, so one reset of each pair lands while the register
+holds a PRB, whatever the pipeline's depth. The pairs differ in the class of
+that PRB, and a PRB kept through the reset would show in a counter:
+
+==============================  ===============================  ==============================
+PRBs of the section             a PRB kept through the reset     read exactly, 0
+==============================  ===============================  ==============================
+symbol 5, no strobe since the   counted in ``AHEAD``             ``LATE``, ``AHEAD`` after the
+reset before                                                     reset
+symbol 10, filling symbol 20    counted in ``LATE``              as above
+symbol 31, filling symbol 30    staged, then dropped and         ``LATE``, ``AHEAD`` 700 cycles
+                                counted in ``LATE`` at the       after the first strobe after
+                                first strobe after the reset     the reset
+symbol 60, filling symbol 60    written to the grid that the     ``LATE``, ``AHEAD``,
+                                second strobe after the reset    ``SYMBOLS`` after two whole
+                                opens, which clears its valid    symbols, 70 and 71
+                                map first
+==============================  ===============================  ==============================
+
+A reset with no traffic ends each pair that leaves a symbol filling, so that
+no strobe closes a symbol across the next pair. Symbol 71 leaves slots 0 to 7
+of AxC 0 empty, where the kept PRB of the last pair would lie.
+
+On a copy of the RTL whose core reset leaves the flag alone
+(``rtl/dlc_ingress.v``, ``prb_valid <= 1'b0;`` under ``if (!reset_n)``
+removed), the case fails at its first read::
+
+    BENCH FAIL: register read stimulus word 28 (read 0x044): expected 0x00000000, seen 0x00000001
+
+A probe on the RTL, a display of the register at each core reset edge,
+showed a PRB held at the first reset of each pair (slot 3, of class 3, 2, 1
+and 0 in turn) and none at the second. Run with one pair at a time, the
+first three pairs each fail on that copy,
+at ``AHEAD`` (0x044), ``LATE`` (0x040) and ``LATE`` after the first strobe,
+each with the reset 9 cycles after the header and none with it at 10. The
+fourth pair passes on the copy at both offsets: a PRB of the filling symbol
+kept through the reset goes to grid 1, which the first strobe after the
+reset leaves alone and the second opens, clearing its valid map before any
+PRB of its symbol is written, so no port shows it. That last part rests on
+reading ``rtl/dlc_order.v`` and on this run, not on a proof.
+
 Bench of the 1228.8 MHz grade
 -----------------------------
 
@@ -453,6 +499,11 @@ new cases ``prefix_drop_S_P``          a dropped symbol whose prefix ends on its
 new case ``commit_reset`` and its      ``COMMIT`` read 1 during a core reset after an odd number of
 run in ``tb/regress.txt``              commits with none pending; the case reads it around three
                                        resets (see Regression)
+new case ``reset_in_flight`` and its   no other case resets the core while a PRB waits in the
+run in ``tb/regress.txt``              ingress output register (a probe on ``core_reset`` and
+                                       ``commit_reset`` found none); the case fails on a copy of the
+                                       RTL whose core reset leaves that register's valid flag alone
+                                       (see Regression)
 ``+full`` in the egress unit bench     we found no way to reach the cancel before the last prefix
 and eight runs with it                 write at the top level
 model of the acknowledge in the        rst_n alone keeps the acknowledge; the bench drives

@@ -646,6 +646,77 @@ def commit_reset(case):
     case.finish(done)
 
 
+# Core resets while a PRB waits in the ingress output register. In a section
+# sent beat after beat, a PRB completes in four beats of every seven and never
+# two beats apart without one, so of two resets one beat apart in the same
+# section at least one lands while the register holds a PRB. Each pair is made
+# with the PRB of one class: ahead (no strobe since the reset before), late,
+# staged for the next symbol, and of the filling symbol. After each reset the
+# counters read exactly zero, after the first strobe where a staged PRB would
+# be dropped. The filling symbol's pair is followed by two whole symbols that
+# leave the reset's slots empty, so the grid the PRB would reach is read. A
+# reset with no traffic ends each pair that leaves a symbol filling.
+def reset_in_flight(case):
+    n, prefix = 7, 9
+    period = 6000
+    release = period + CLOSE_TO_RELEASE
+    case.configure(0, {
+        "RELEASE": release,
+        "SIZE": n,
+        "PREFIX": prefix,
+        "SCALING": 0x07F,
+        "BAND0": band_value(10, 68),
+        "BAND1": band_value(10, 68),
+    })
+    offsets = (9, 10)       # reset cycle after the section's header beat
+    length = 50
+    counters = ["LATE", "AHEAD"]
+
+    def held(cycle, symbol, offset):
+        words = [case.word() for _ in range(10)]
+        case.section(cycle, symbol, 0, 0, words, gaps=False)
+        case.core_reset(cycle + offset, length)
+        return cycle + offset + length
+
+    cycle = 800
+    for offset in offsets:                  # ahead: no strobe since the reset
+        after = held(cycle, 5, offset)
+        case.read_all(after + 100, counters)
+        cycle = after + 800
+
+    for offset in offsets:                  # late: ten symbols behind the filling one
+        case.strobe(cycle, 20)
+        after = held(cycle + QUIET + 100, 10, offset)
+        case.read_all(after + 100, counters)
+        cycle = after + 800
+
+    for offset in offsets:                  # staged: the symbol after the filling one
+        case.strobe(cycle, 30)
+        after = held(cycle + QUIET + 100, 31, offset)
+        case.strobe(after + 800, 50)
+        case.read_all(after + 800 + QUIET + 100, counters)
+        case.core_reset(after + 800 + 2 * QUIET, length)   # no strobe is left to close
+        cycle = after + 1600 + 2 * QUIET
+
+    for offset in offsets:                  # the filling symbol, then two whole symbols
+        case.strobe(cycle, 60)
+        after = held(cycle + QUIET + 100, 60, offset)
+        numbers = [70, 71, 72]
+        strobes = [after + 800 + index * period for index in range(3)]
+        for strobe_cycle, number in zip(strobes, numbers):
+            case.strobe(strobe_cycle, number)
+        plans = [plan_symbol(case, 70, (10, 10), max_length=4),
+                 [{"symbol": 71, "axc": 0, "first": 8, "words": [case.word() for _ in range(2)]},
+                  {"symbol": 71, "axc": 1, "first": 0, "words": [case.word() for _ in range(10)]}]]
+        stream_traffic(case, strobes, numbers, plans)
+        done = strobes[-1] + release + output_cycles(1 << n, prefix) + 1000
+        case.read_all(done, counters + ["SYMBOLS"])
+        case.core_reset(done + 200, length)
+        cycle = done + 1000
+
+    case.finish(cycle)
+
+
 def holdoff(case):
     n, prefix = 9, 36
     slow = 4
@@ -1113,6 +1184,7 @@ CASES = {
     "core_reset": core_reset,
     "axil_reset": axil_reset,
     "commit_reset": commit_reset,
+    "reset_in_flight": reset_in_flight,
     "holdoff": holdoff,
     "framer_stall": framer_stall,
     "sustained_512": sustained_512,
