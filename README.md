@@ -57,7 +57,7 @@ so they are estimates.
 | port budgets | ingress 360, egress 410, strobe 500, AXI4-Lite 900 ps; `rst_n` and `cfg_phase` 452 ps | met by the hand-off Liberty at SS, TT and FF | `make check-handoff-liberty` |
 | sustained output | one sample every 10 cycles | 10.000 cycles per sample; every sample R cycles after the one before for 128 to 2048 points at 30 and 15 kHz | bench run `workload`, `make regress` |
 | enabled cycles per 2048-point symbol | 4,096 | 4,096 | bench run `workload` |
-| bit-exact against the model | every run | 12 of 12 runs on RTL and 24 of 24 gate-level items, 12 of 12 regression runs, 22 of 22 range runs | sign-off `bench`, `gatesim`; `make regress`, `make regress-range` |
+| bit-exact against the model | every run | 12 of 12 runs on RTL and 24 of 24 gate-level items; 13 of 13 regression runs and 22 of 22 range runs at `0c53a44` | sign-off `bench`, `gatesim`; `make regress`, `make regress-range` |
 | coverage | 90% of lines and branches | 99.94% and 99.65% | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | sign-off `mutants` |
 | cells | about 52,000 (bar 104,000) | 55,314 standard cells synthesized, 61,430 placed | sign-off `size` |
@@ -76,7 +76,9 @@ Release 2.2's signed-off figures at 1105.92 MHz are in `doc/release.rst`
 ## Status
 
 Release 3.0 is signed off, and the figures above come from `7ec4dbe`; the
-release run on `668fa1b` (run `release-1229`) repeated each of them.
+release run on `668fa1b` (run `release-1229`) repeated each of them. The
+commits after it change no RTL or layout input; the regression and range
+counts come from CI on `0c53a44`.
 
 Closed for release 3.0:
 - the function of release 2.2 in the base layers, `ID` 0x444C4303 (R61);
@@ -98,7 +100,11 @@ Closed for release 3.0:
 - the release run from a clean checkout with an empty build folder;
 - the interface's words on the hold-off bound after four quick reads, a
   strobe in the last low cycle of `s_axis_tready`, what a cut symbol still
-  offers, and the reason for the queue of four strobe numbers.
+  offers, and the reason for the queue of four strobe numbers;
+- a case for a core reset while a PRB waits in the ingress output register
+  (R75, `reset_in_flight` in `make regress`), which fails on a copy of the
+  RTL whose core reset leaves that register's valid flag set, at its first
+  read of `AHEAD` (expected 0, seen 1).
 
 RTL freeze for release 3.0 holds. The RTL changed after it for the faults
 above alone, each with its failing case. A change to `rtl/`, `tb/` or
@@ -136,6 +142,10 @@ Open, each with its reason:
   grade) are carried from release 2.2;
 - the range runs are not run at gate level, and hold at FF is read 4 to 6
   ps lower by a flat analysis at the top on this kit;
+- the four-state run (`make four-state`) reads no register, and it passed
+  on the copy with R75's fault. Read from the RTL, that fault leaves the
+  valid flag unknown from power-up until just after the first reset, which
+  a counter read might show; no such read was tried;
 - 60 kHz carriers cannot stream, since the transform's latency is two of
   their symbols; the specification names 15 and 30 kHz.
 
@@ -157,8 +167,9 @@ equivalence of the placed netlist with the RTL (`make equiv`) is left out
 while it ends without an answer (Status). With an empty `HOME` it passed on clean clones of `1e3811d` (20.3
 minutes, beside a whole sign-off run), `888b0cf` (8.6 minutes on an idle
 machine), `668fa1b` (10.0 minutes, beside the release run's rebuild, on
-a machine that had never built the project) and `0ccb40b` (7.0 minutes on
-an idle machine); the commits after `0ccb40b` change documents only. `make signoff`
+a machine that had never built the project), `0ccb40b` (7.0 minutes on
+an idle machine) and `0c53a44` (4.8 minutes, 13 of 13 regression runs, on
+an idle machine); the commits after `0c53a44` change documents only. `make signoff`
 rebuilds the layout to the hand-off views and runs the whole sign-off of
 the grade and the own checks; `SIGNOFF_ARGS=--record` writes the recorded
 figures and `SIGNOFF_ARGS=--release` applies the release bars. `make views`
